@@ -2,7 +2,15 @@
 // rdc_pkg.sv  Shared constants of the corner-turn store
 // ============================================================================
 
+`ifndef RDC_BITMAP_GATES
+`define RDC_BITMAP_GATES 8
+`endif
+
 package rdc_pkg;
+
+  // Bitmap store depth, 8 or 16
+  localparam int BITMAP_GATES = `RDC_BITMAP_GATES;
+  localparam int WINDOW_GATES = BITMAP_GATES / 2;
 
   // Packet types
   localparam logic [3:0] TYPE_GATE   = 4'h1;
@@ -15,6 +23,9 @@ package rdc_pkg;
   localparam int GATE_BITS     = 24;
   localparam int WINDOW_BITS   = 22;
   localparam int SUM_BITS      = 22;
+
+  // Spread of the engines' gate starts that a full read survives
+  localparam int SPREAD_MAX_NS = 1900;
 
   // Core-side stream record kinds
   localparam logic [1:0] KIND_HEAD   = 2'd0;
