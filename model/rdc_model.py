@@ -1,0 +1,613 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rdc_model.py  Bit-exact reference model of Njombe-RDC
+# ============================================================================
+
+import os
+import sys
+
+# ============================================================================
+# Constants
+# ============================================================================
+
+BINS            = 128
+CHANNELS        = 64
+BEATS_PER_BIN   = 16
+BEATS_PER_GATE  = BINS * BEATS_PER_BIN
+PARTITIONS      = 4
+BITMAP_GATES    = 8
+WINDOW_GATES    = BITMAP_GATES // 2
+
+SUM_BITS        = 22
+TRAIN_BITS      = 27
+SCALE_BITS      = 16
+SCALE_FRACTION  = 12
+FLOOR_BITS      = 22
+GUARD           = 1
+TRAIN_REACH     = 13
+SCALE_RESET     = 0x02AB
+FLOOR_RESET     = 4096
+
+SLOTS           = 128
+WORDS_PER_CELL  = 16
+BANKS_PER_SET   = 8
+BANK_ROWS       = 256
+LANES           = 4
+
+# Timing figures in ns
+BEAT_NS         = 2
+GATE_BEATS      = 1 + BEATS_PER_GATE
+REQUEST_NS      = 2
+FULL_READ_REQUESTS = SLOTS * 2 * LANES
+GATHER_LATENCY  = 5
+GATHER_BUDGET   = 6
+DELIVERY_NS     = 100
+SPREAD_MAX_NS   = 1900
+
+MASK32 = 0xFFFFFFFF
+MASK128 = (1 << 128) - 1
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def noise(gate, bin_, channel):
+    h0 = (gate * 2654435761 + bin_ * 40503 + channel * 97 + 12345) & MASK32
+    h1 = h0 ^ (h0 >> 15)
+    h2 = (h1 * 2246822519) & MASK32
+    h = h2 ^ (h2 >> 13)
+    return (h & 0x7FF) - 1024, ((h >> 11) & 0x7FF) - 1024
+
+
+def sample(gate, bin_, channel, targets):
+    i, q = noise(gate, bin_, channel)
+    amplitude = targets.get((gate, bin_))
+    if amplitude is not None:
+        i = sat16(i + amplitude)
+        q = sat16(q - (amplitude >> 1))
+    return i, q
+
+
+def beat_word(gate, bin_, beat, targets):
+    word = 0
+    for lane in range(4):
+        i, q = sample(gate, bin_, 4 * beat + lane, targets)
+        word |= ((i & 0xFFFF) | ((q & 0xFFFF) << 16)) << (32 * lane)
+    return word
+
+
+def bin_samples(gate, bin_, targets):
+    return [sample(gate, bin_, c, targets) for c in range(CHANNELS)]
+
+
+# ============================================================================
+# Detection
+# ============================================================================
+
+def magnitude(i, q):
+    a = min(abs(i), 32767)
+    b = min(abs(q), 32767)
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def bin_sum(samples):
+    total = sum(magnitude(i, q) for i, q in samples)
+    assert total < (1 << SUM_BITS)
+    return total
+
+
+def gate_sums(gate, targets):
+    return [bin_sum(bin_samples(gate, b, targets)) for b in range(BINS)]
+
+
+def training_bins(bin_):
+    near = range(GUARD + 1, TRAIN_REACH + 1)
+    return sorted({(bin_ - d) % BINS for d in near} | {(bin_ + d) % BINS for d in near})
+
+
+def training_sum(previous, bin_):
+    total = sum(previous[b] for b in training_bins(bin_))
+    assert total < (1 << TRAIN_BITS)
+    return total
+
+
+def threshold(previous, bin_, scale, floor):
+    return max(floor, (scale * training_sum(previous, bin_)) >> SCALE_FRACTION)
+
+
+def keep_bitmap(sums, previous, scale, floor):
+    if previous is None:
+        return 0
+    bitmap = 0
+    for b in range(BINS):
+        if sums[b] > threshold(previous, b, scale, floor):
+            bitmap |= 1 << b
+    return bitmap
+
+
+def detect(gates, targets, scale=SCALE_RESET, floor=FLOOR_RESET):
+    """Keep bitmaps of complete gates, each partition training on its last gate."""
+    previous = {}
+    result = {}
+    for gate in sorted(gates):
+        part = gate % PARTITIONS
+        sums = gate_sums(gate, targets)
+        prior = previous.get(part)
+        thresholds = None
+        if prior is not None:
+            thresholds = [threshold(prior, b, scale, floor) for b in range(BINS)]
+        result[gate] = {
+            "bitmap": keep_bitmap(sums, prior, scale, floor),
+            "sums": sums,
+            "thresholds": thresholds,
+        }
+        previous[part] = sums
+    return result
+
+
+# ============================================================================
+# Windows and sets
+# ============================================================================
+
+def window_of(gate):
+    return gate // WINDOW_GATES
+
+
+def gate_in_window(gate):
+    return gate % WINDOW_GATES
+
+
+def set_of(window):
+    return window % 2
+
+
+def header_action(set_state, set_window, window):
+    """Action on a gate header of window W, given the state of set W mod 2."""
+    if set_state == "empty" or set_window <= window - 2:
+        return "reclaim"
+    if set_window >= window + 2 or set_state == "readable":
+        return "discard"
+    return "open"
+
+
+# ============================================================================
+# Shared cell pool
+# ============================================================================
+
+def bits(bitmap):
+    return [b for b in range(BINS) if bitmap >> b & 1]
+
+
+def default_arrivals(bitmaps):
+    """Arrival order of aligned engines: ascending bin, ties by gate."""
+    order = []
+    for b in range(BINS):
+        for gate in sorted(bitmaps):
+            if bitmaps[gate] >> b & 1:
+                order.append((gate, b))
+    return order
+
+
+def allocate(bitmaps, arrivals=None):
+    """Fill the 128 slots of one window in arrival order of (gate, bin) cells.
+
+    The gate is the gate within the window, which equals the partition number
+    when WINDOW_GATES is 4.
+    """
+    if arrivals is None:
+        arrivals = default_arrivals(bitmaps)
+    expected = sorted((g, b) for g, m in bitmaps.items() for b in bits(m))
+    if sorted(arrivals) != expected:
+        raise ValueError("arrivals must name every kept cell exactly once")
+
+    slots = []
+    stored = {g: 0 for g in bitmaps}
+    dropped = {g: 0 for g in bitmaps}
+    for gate, b in arrivals:
+        if len(slots) < SLOTS:
+            slots.append((gate, b))
+            stored[gate] |= 1 << b
+        else:
+            dropped[gate] += 1
+    return {"slots": slots, "stored": stored, "dropped": dropped}
+
+
+# ============================================================================
+# Bank mapping
+# ============================================================================
+
+def bank_of(word):
+    r, q = divmod(word, 4)
+    return (r + q) % 4 + 4 * (r // 2)
+
+
+def row_of(slot, word):
+    return 2 * slot + (word // 4) % 2
+
+
+def subarray_words(orient, index):
+    if orient == 0:
+        return [4 * index + j for j in range(4)]
+    return [index + 4 * j for j in range(4)]
+
+
+# ============================================================================
+# Gather
+# ============================================================================
+
+class Window:
+    """A readable window: its gates, stored cells and their words."""
+
+    def __init__(self, number, bitmaps, targets, arrivals=None):
+        self.number = number
+        self.targets = targets
+        self.pool = allocate(bitmaps, arrivals)
+        self.slot = {cell: s for s, cell in enumerate(self.pool["slots"])}
+
+    def records(self):
+        return [
+            {
+                "window": self.number % 16,
+                "gate": g,
+                "bitmap": self.pool["stored"].get(g, 0),
+                "dropped": self.pool["dropped"].get(g, 0),
+                "last": g == WINDOW_GATES - 1,
+            }
+            for g in range(WINDOW_GATES)
+        ]
+
+    def word(self, gate, bin_, word):
+        return beat_word(WINDOW_GATES * self.number + gate, bin_, word, self.targets)
+
+    def banks(self):
+        """Contents of the set's eight banks as {(bank, row): word}."""
+        memory = {}
+        for s, (gate, b) in enumerate(self.pool["slots"]):
+            for w in range(WORDS_PER_CELL):
+                key = (bank_of(w), row_of(s, w))
+                assert key not in memory
+                memory[key] = self.word(gate, b, w)
+        return memory
+
+
+def gather(readable, request):
+    """Response to one request; readable lists the windows that can be read."""
+    response = {"closed": 0, "kept": 0, "window": request["window"], "data": 0}
+    match = [w for w in readable if w.number % 16 == request["window"]]
+    if not match:
+        response["closed"] = 1
+        return response
+
+    window = match[0]
+    gate, b = request["gate"], request["bin"]
+    if gate >= WINDOW_GATES or (gate, b) not in window.slot:
+        return response
+
+    slot = window.slot[(gate, b)]
+    memory = window.banks()
+    data = 0
+    for lane, w in enumerate(subarray_words(request["orient"], request["index"])):
+        data |= memory[(bank_of(w), row_of(slot, w))] << (128 * lane)
+    response["kept"] = 1
+    response["data"] = data
+    return response
+
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+def ingest_accept_pct(offered=BEATS_PER_GATE + 1, stalled=0):
+    return 100.0 * (offered - stalled) / offered
+
+
+def gather_rate_pct(offered=FULL_READ_REQUESTS, stalled=0):
+    return 100.0 * (offered - stalled) / offered
+
+
+def gate_ns():
+    return GATE_BEATS * BEAT_NS
+
+
+def full_read_ns():
+    return FULL_READ_REQUESTS * REQUEST_NS
+
+
+def window_span_ns(spread_ns, window_gates=WINDOW_GATES):
+    return window_gates // PARTITIONS * gate_ns() + spread_ns
+
+
+def window_read_pct(spread_ns=0, window_gates=WINDOW_GATES):
+    return 100.0 * full_read_ns() / window_span_ns(spread_ns, window_gates)
+
+
+def spread_limit_ns(delivery_ns=DELIVERY_NS, window_gates=WINDOW_GATES):
+    """Largest gate-start spread at which a full read ends before reclaim.
+
+    Window W becomes readable one delivery latency after the latest engine
+    ends its last gate of W, and its set is reclaimed by the earliest engine's
+    first header of W+2. The last response must leave before the reclaim.
+    """
+    open_time = window_gates // PARTITIONS * gate_ns()
+    return open_time - full_read_ns() - GATHER_LATENCY * REQUEST_NS - delivery_ns
+
+
+# ============================================================================
+# Case files
+# ============================================================================
+
+def case_files(name):
+    from cases import CASES
+
+    case = CASES[name]
+    targets = {(g, b): a for g, b, a, _ in case["targets"]}
+    if len(targets) != len(case["targets"]):
+        raise ValueError("two targets on one cell")
+
+    result = detect(case["gates"], targets, case["scale"], case["floor"])
+
+    # The case must still show what it was written for
+    for g, b, a, kept in case["targets"]:
+        if bool(result[g]["bitmap"] >> b & 1) != kept:
+            raise ValueError(f"{name}: gate {g} bin {b} kept should be {kept}")
+    for g in result:
+        for b in bits(result[g]["bitmap"]):
+            if (g, b) not in targets:
+                raise ValueError(f"{name}: gate {g} keeps noise at bin {b}")
+
+    header = f"// generated by python3 model/rdc_model.py case {name}\n"
+    target_lines = [f"{g:06X}{b:02X}{a:04X}\n" for (g, b), a in sorted(targets.items())]
+    files = {
+        "targets.hex": header + "".join(target_lines) + "FFFFFFFFFFFF\n",
+        "config.hex": header + f"{case['scale']:04X}{case['floor']:06X}\n",
+        "expected.hex": header + "".join(
+            f"{g:06X}{result[g]['bitmap']:032X}\n" for g in sorted(result)
+        ),
+    }
+    return files, result, targets
+
+
+def write_case(name):
+    from cases import CASES
+
+    floor = CASES[name]["floor"]
+    files, result, targets = case_files(name)
+    folder = os.path.join(REPO, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    for file_name, text in files.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
+
+    print(f"{'gate':>5} {'part':>5} {'kept':>5}  bins")
+    for g in sorted(result):
+        kept = bits(result[g]["bitmap"])
+        print(f"{g:5d} {g % PARTITIONS:5d} {len(kept):5d}  {kept}")
+
+    print(f"\n{'gate':>5} {'bin':>4} {'A':>6} {'sum':>9} {'threshold':>10} {'margin':>8}  kept")
+    for (g, b), a in sorted(targets.items()):
+        entry = result[g]
+        if entry["thresholds"] is None:
+            print(f"{g:5d} {b:4d} {a:6d} {entry['sums'][b]:9d} {'-':>10} {'-':>8}  no")
+            continue
+        t = entry["thresholds"][b]
+        s = entry["sums"][b]
+        kept = "yes" if entry["bitmap"] >> b & 1 else "no"
+        source = "floor" if t == floor else ""
+        print(f"{g:5d} {b:4d} {a:6d} {s:9d} {t:10d} {s - t:8d}  {kept:4} {source}".rstrip())
+
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+def check_noise_vector():
+    # h0 = 12345, h1 = h0, h2 = 12345 * 2246822519 mod 2^32 = 0x0776_647F
+    h2 = 0x0776647F
+    h = h2 ^ (h2 >> 13)
+    assert noise(0, 0, 0) == ((h & 0x7FF) - 1024, ((h >> 11) & 0x7FF) - 1024)
+    assert noise(0, 0, 0) == (972, 715)
+
+
+def check_target_saturation():
+    i, q = sample(7, 3, 0, {(7, 3): 0xFFFF})
+    assert (i, q) == (32767, -32768)
+    assert magnitude(i, q) == 49150
+
+
+def check_magnitude():
+    assert magnitude(3, -4) == 5
+    assert magnitude(-32768, 0) == 32767
+    assert magnitude(-32768, -32768) == 32767 + 16383
+    assert magnitude(-7, 7) == 10
+
+
+def check_bin_sum():
+    assert bin_sum([(100, -40)] * CHANNELS) == 64 * 120
+    assert bin_sum([(-32768, 32767)] * CHANNELS) == 3145600
+    assert 3145600 < 1 << SUM_BITS and 24 * 3145600 < 1 << TRAIN_BITS
+
+
+def check_training_window():
+    assert training_bins(20) == list(range(7, 19)) + list(range(22, 34))
+    previous = [0] * BINS
+    previous[127] = 1
+    raised = [b for b in range(BINS) if training_sum(previous, b)]
+    assert raised == list(range(1, 13)) + list(range(114, 126))
+
+
+def check_threshold():
+    previous = [1000] * BINS
+    # 683 * 24000 = 16,392,000, shifted right by 12 gives 4001
+    assert threshold(previous, 5, 683, 0) == 4001
+    assert threshold(previous, 5, 683, 4096) == 4096
+    sums = [4001] * BINS
+    sums[9] = 4002
+    assert keep_bitmap(sums, previous, 683, 0) == 1 << 9
+    assert keep_bitmap(sums, None, 683, 0) == 0
+
+
+def check_detect_training():
+    # A strong target in gate 0 masks a weaker one two bins away in gate 4
+    targets = {(0, 10): 20000, (4, 12): 3000, (4, 11): 3000}
+    result = detect([0, 4], targets, 0x0200, 0)
+    assert result[0]["bitmap"] == 0
+    assert result[4]["bitmap"] >> 11 & 1 and not result[4]["bitmap"] >> 12 & 1
+
+
+def check_bank_mapping():
+    for orient in range(2):
+        for index in range(4):
+            words = subarray_words(orient, index)
+            assert len({bank_of(w) for w in words}) == 4
+    seen = set()
+    for slot in range(SLOTS):
+        for w in range(WORDS_PER_CELL):
+            key = (bank_of(w), row_of(slot, w))
+            assert 0 <= key[0] < BANKS_PER_SET and 0 <= key[1] < BANK_ROWS
+            assert key not in seen
+            seen.add(key)
+    assert len(seen) == BANKS_PER_SET * BANK_ROWS
+
+
+def check_pool():
+    # Four gates of 33, 29, 29 and 29 cells share the pool with no loss
+    sizes = [33, 29, 29, 29]
+    bitmaps = {g: (1 << n) - 1 for g, n in enumerate(sizes)}
+    pool = allocate(bitmaps)
+    assert pool["stored"] == bitmaps and sum(pool["dropped"].values()) == 0
+
+    bitmaps = {0: MASK128, 1: 0b11, 2: 0, 3: 0}
+    arrivals = [(1, 0)] + [(0, b) for b in range(BINS)] + [(1, 1)]
+    pool = allocate(bitmaps, arrivals)
+    assert pool["dropped"] == {0: 1, 1: 1, 2: 0, 3: 0}
+    assert pool["stored"][0] == MASK128 ^ 1 << 127 and pool["stored"][1] == 1
+    assert pool["slots"][0] == (1, 0) and pool["slots"][127] == (0, 126)
+
+
+def check_header_action():
+    assert header_action("empty", 0, 5) == "reclaim"
+    assert header_action("filling", 3, 5) == "reclaim"
+    assert header_action("filling", 5, 5) == "open"
+    assert header_action("readable", 5, 5) == "discard"
+    assert header_action("readable", 3, 5) == "reclaim"
+    assert header_action("filling", 7, 5) == "discard"
+
+
+def check_gather():
+    targets = {(4, 9): 5000}
+    bitmaps = {0: 1 << 9, 1: 0, 2: 0, 3: 1 << 100}
+    window = Window(1, bitmaps, targets)
+    request = {"window": 1, "gate": 0, "bin": 9, "orient": 1, "index": 2}
+    response = gather([window], request)
+    assert response["closed"] == 0 and response["kept"] == 1
+    for lane, w in enumerate([2, 6, 10, 14]):
+        word = response["data"] >> (128 * lane) & MASK128
+        assert word == beat_word(4, 9, w, targets)
+
+    request["orient"], request["index"] = 0, 3
+    response = gather([window], request)
+    assert response["data"] & MASK128 == beat_word(4, 9, 12, targets)
+
+    for changes, outcome in [
+        ({"bin": 10}, (0, 0)),
+        ({"gate": 4}, (0, 0)),
+        ({"window": 3}, (1, 0)),
+    ]:
+        response = gather([window], dict(request, **changes))
+        assert (response["closed"], response["kept"], response["data"]) == outcome + (0,)
+
+    records = window.records()
+    assert [r["bitmap"] for r in records] == [1 << 9, 0, 0, 1 << 100]
+    assert [r["last"] for r in records] == [False, False, False, True]
+
+
+def check_figures():
+    assert gate_ns() == 4098 and full_read_ns() == 2048
+    assert abs(window_read_pct(0) - 49.976) < 0.001
+    assert window_read_pct(SPREAD_MAX_NS) < window_read_pct(0) <= 50
+    assert spread_limit_ns() == 1940
+    assert SPREAD_MAX_NS <= spread_limit_ns()
+    assert GATHER_LATENCY < GATHER_BUDGET
+    assert ingest_accept_pct() == 100.0 and gather_rate_pct() == 100.0
+
+
+def check_case_files():
+    from cases import CASES
+
+    for name in CASES:
+        files = case_files(name)[0]
+        for file_name, text in files.items():
+            path = os.path.join(REPO, "tests", "cases", name, file_name)
+            with open(path) as handle:
+                assert handle.read() == text, f"{path} is out of date"
+
+
+CHECKS = [
+    check_noise_vector,
+    check_target_saturation,
+    check_magnitude,
+    check_bin_sum,
+    check_training_window,
+    check_threshold,
+    check_detect_training,
+    check_bank_mapping,
+    check_pool,
+    check_header_action,
+    check_gather,
+    check_figures,
+    check_case_files,
+]
+
+
+def selftest():
+    failures = 0
+    for check in CHECKS:
+        try:
+            check()
+            print(f"pass  {check.__name__}")
+        except Exception as error:
+            failures += 1
+            print(f"FAIL  {check.__name__}: {type(error).__name__} {error}")
+    print(f"{len(CHECKS) - failures} of {len(CHECKS)} checks passed")
+    return 1 if failures else 0
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def print_figures():
+    print(f"gate time            {gate_ns():8d} ns")
+    print(f"full read            {full_read_ns():8d} ns")
+    print(f"ingest_accept_pct    {ingest_accept_pct():8.2f}")
+    print(f"gather_rate_pct      {gather_rate_pct():8.2f}")
+    for spread in (0, 1000, SPREAD_MAX_NS):
+        print(f"window_read_pct      {window_read_pct(spread):8.2f}   spread {spread} ns")
+    limit = spread_limit_ns()
+    print(f"spread limit         {limit:8d} ns   delivery {DELIVERY_NS} ns")
+    print(f"SPREAD_MAX_NS        {SPREAD_MAX_NS:8d} ns   margin {limit - SPREAD_MAX_NS} ns")
+
+
+def main(argv):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    if len(argv) == 3 and argv[1] == "case":
+        write_case(argv[2])
+        return 0
+    if len(argv) == 2 and argv[1] == "selftest":
+        return selftest()
+    if len(argv) == 2 and argv[1] == "figures":
+        print_figures()
+        return 0
+    print("usage: rdc_model.py case NAME | selftest | figures", file=sys.stderr)
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
