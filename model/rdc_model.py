@@ -10,42 +10,45 @@ import sys
 # Constants
 # ============================================================================
 
-BINS            = 128
-CHANNELS        = 64
-BEATS_PER_BIN   = 16
-BEATS_PER_GATE  = BINS * BEATS_PER_BIN
-PARTITIONS      = 4
-BITMAP_GATES    = 8
-WINDOW_GATES    = BITMAP_GATES // 2
+BINS               = 128
+CHANNELS           = 64
+BEATS_PER_BIN      = 16
+BEATS_PER_GATE     = BINS * BEATS_PER_BIN
+PARTITIONS         = 4
+BITMAP_GATES       = 8
+WINDOW_GATES       = BITMAP_GATES // 2
 
-SUM_BITS        = 22
-TRAIN_BITS      = 27
-SCALE_BITS      = 16
-SCALE_FRACTION  = 12
-FLOOR_BITS      = 22
-GUARD           = 1
-TRAIN_REACH     = 13
-SCALE_RESET     = 0x02AB
-FLOOR_RESET     = 4096
+SUM_BITS           = 22
+TRAIN_BITS         = 27
+SCALE_BITS         = 16
+SCALE_FRACTION     = 12
+FLOOR_BITS         = 22
+GUARD              = 1
+TRAIN_REACH        = 13
+SCALE_RESET        = 0x02AB
+FLOOR_RESET        = 4096
 
-SLOTS           = 128
-WORDS_PER_CELL  = 16
-BANKS_PER_SET   = 8
-BANK_ROWS       = 256
-LANES           = 4
+SLOTS              = 128
+WORDS_PER_CELL     = 16
+BANKS_PER_SET      = 8
+BANK_ROWS          = 256
+LANES              = 4
 
-# Timing figures in ns
-BEAT_NS         = 2
-GATE_BEATS      = 1 + BEATS_PER_GATE
-REQUEST_NS      = 2
+# Timing in ns, gather latencies in output cycles
+BEAT_NS            = 2
+GATE_BEATS         = 1 + BEATS_PER_GATE
+REQUEST_NS         = 2
 FULL_READ_REQUESTS = SLOTS * 2 * LANES
-GATHER_LATENCY  = 5
-GATHER_BUDGET   = 6
-DELIVERY_NS     = 100
-SPREAD_MAX_NS   = 1900
+GATHER_LATENCY     = 5
+GATHER_BUDGET      = 6
 
-MASK32 = 0xFFFFFFFF
-MASK128 = (1 << 128) - 1
+# Allowance from the last beat of a window at the pins until its records
+# have been sent, with the last cells of all four partitions arriving together
+DELIVERY_NS        = 100
+SPREAD_MAX_NS      = 1900
+
+MASK32             = 0xFFFFFFFF
+MASK128            = (1 << 128) - 1
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -206,6 +209,10 @@ def allocate(bitmaps, arrivals=None):
     expected = sorted((g, b) for g, m in bitmaps.items() for b in bits(m))
     if sorted(arrivals) != expected:
         raise ValueError("arrivals must name every kept cell exactly once")
+    for g in bitmaps:
+        own = [b for gate, b in arrivals if gate == g]
+        if own != sorted(own):
+            raise ValueError("a gate's cells must arrive in ascending bin order")
 
     slots = []
     stored = {g: 0 for g in bitmaps}
@@ -249,7 +256,15 @@ class Window:
         self.number = number
         self.targets = targets
         self.pool = allocate(bitmaps, arrivals)
-        self.slot = {cell: s for s, cell in enumerate(self.pool["slots"])}
+        self.owner = [g for g, _ in self.pool["slots"]]
+
+    def slot_of(self, gate, bin_):
+        """The gate's k-th slot, where k counts its stored bins below bin_."""
+        stored = self.pool["stored"].get(gate, 0)
+        if not stored >> bin_ & 1:
+            return None
+        rank = bin(stored & ((1 << bin_) - 1)).count("1")
+        return [s for s, g in enumerate(self.owner) if g == gate][rank]
 
     def records(self):
         return [
@@ -278,7 +293,7 @@ class Window:
 
 
 def gather(readable, request):
-    """Response to one request; readable lists the windows that can be read."""
+    """Response to one request, given the windows that are readable."""
     response = {"closed": 0, "kept": 0, "window": request["window"], "data": 0}
     match = [w for w in readable if w.number % 16 == request["window"]]
     if not match:
@@ -287,10 +302,10 @@ def gather(readable, request):
 
     window = match[0]
     gate, b = request["gate"], request["bin"]
-    if gate >= WINDOW_GATES or (gate, b) not in window.slot:
+    slot = window.slot_of(gate, b) if gate < WINDOW_GATES else None
+    if slot is None:
         return response
 
-    slot = window.slot[(gate, b)]
     memory = window.banks()
     data = 0
     for lane, w in enumerate(subarray_words(request["orient"], request["index"])):
@@ -350,7 +365,12 @@ def case_files(name):
     targets = {(g, b): a for g, b, a, _ in case["targets"]}
     if len(targets) != len(case["targets"]):
         raise ValueError("two targets on one cell")
+    for g, b, a, _ in case["targets"]:
+        if not (0 <= g < 1 << 24 and 0 <= b < BINS and 0 <= a < 1 << 16):
+            raise ValueError(f"target {g} {b} {a} out of range")
 
+    if not (0 <= case["scale"] < 1 << SCALE_BITS and 0 <= case["floor"] < 1 << FLOOR_BITS):
+        raise ValueError("scale or floor out of range")
     result = detect(case["gates"], targets, case["scale"], case["floor"])
 
     # The case must still show what it was written for
@@ -490,6 +510,28 @@ def check_pool():
     assert pool["stored"][0] == MASK128 ^ 1 << 127 and pool["stored"][1] == 1
     assert pool["slots"][0] == (1, 0) and pool["slots"][127] == (0, 126)
 
+    try:
+        allocate({0: 0b11}, [(0, 1), (0, 0)])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("descending arrivals accepted")
+
+
+def check_slot_lookup():
+    # Interleaved gates and an over-full pool, ascending bins within a gate
+    bitmaps = {0: 0xFF << 40 | 0xF, 1: MASK128, 2: 0b1010 << 90, 3: 1 << 127}
+    order = {g: bits(m) for g, m in bitmaps.items()}
+    cells = [(g, b) for g in order for b in order[g]]
+    arrivals = sorted(cells, key=lambda c: ((order[c[0]].index(c[1]) + 1) * (c[0] + 2), c[0]))
+    window = Window(0, bitmaps, {}, arrivals)
+    assert sum(window.pool["dropped"].values()) == len(cells) - SLOTS
+    for s, (g, b) in enumerate(window.pool["slots"]):
+        assert window.slot_of(g, b) == s
+    for g, b in cells:
+        if not window.pool["stored"][g] >> b & 1:
+            assert window.slot_of(g, b) is None
+
 
 def check_header_action():
     assert header_action("empty", 0, 5) == "reclaim"
@@ -559,6 +601,7 @@ CHECKS = [
     check_detect_training,
     check_bank_mapping,
     check_pool,
+    check_slot_lookup,
     check_header_action,
     check_gather,
     check_figures,
