@@ -1,0 +1,497 @@
+.. ===========================================================================
+.. spec.rst  Functional specification of the corner-turn store
+.. ===========================================================================
+
+====================================
+Njombe-RDC functional specification
+====================================
+
+1 Design overview and data flow
+===============================
+
+1.1 Function
+------------
+
+Njombe-RDC is the corner-turn store between four Doppler FFT engines and one
+angle FFT engine of a radar receiver. Every range gate carries 128 Doppler
+bins of 64 complex channel samples. The store keeps only the cells (one bin of
+one gate, all 64 channels) that stand out of the noise, and lets the angle FFT
+engine read them back across channels in 16-channel subarrays.
+
+The design has four hardened ingest partitions ``rdc_ingest`` and a top level
+``njombe_rdc``. Partition p takes the gates G with G mod 4 = p from engine p,
+detects cells with a cell-averaging threshold trained on its previous gate,
+and forwards the kept cells with a keep bitmap for each gate. The top level
+allocates each kept cell a slot in the shared pool of one window, writes it
+into one of two SRAM sets, and answers gather requests on the other set. The
+ports and packets are given in the Njombe-RDC interface datasheet, sections 2
+and 3.
+
+1.2 Data flow
+-------------
+
+A beat passes through the stages in the following table. Each stage is
+described in the chapter given in the last column.
+
+=================  ============  ==========================================  =======
+Stage              Clock         Function                                    Chapter
+=================  ============  ==========================================  =======
+Ingest port        clk_ingp      One 128-bit beat per cycle                  7
+Detection          clk_ingp      Magnitude, bin sum, threshold, decision     2
+Cell FIFO          clk_ingp to   Beats of a bin written as they arrive,      2
+                   clk_core      committed only when the bin is kept
+Core stream        clk_core      Header, cell words and end record           3
+Pool and write     clk_core      Slot allocation, bank mapping, bitmaps      3, 4
+Window records     clk_out       Stored bitmaps once a window is readable    3
+Gather             clk_out       Slot lookup, four-bank read, response       4
+=================  ============  ==========================================  =======
+
+The decision for bin b can only be taken after its last beat, so the
+partition writes every beat into its cell FIFO and commits the 16 beats of a
+bin at once when the bin is kept. The beats of a rejected bin are released
+without reaching the core domain.
+
+1.3 Sizes
+---------
+
+The main sizes of the store are listed in the following table.
+
+=============================  =============================================
+Item                           Size
+=============================  =============================================
+Sample                         32 bits (I and Q, 16 bits each)
+Word                           128 bits, four channels of one bin
+Cell                           16 words, 2,048 bits
+Gate                           128 cells, 2,049 beats with the header
+SRAM                           fakeram_256x128, 256 rows of 128 bits
+SRAM set                       8 SRAMs, 128 cells, 32 KiB
+Store                          2 sets, 16 SRAMs, 64 KiB
+Bitmap store                   ``BITMAP_GATES`` x 128 bits
+Window                         ``WINDOW_GATES`` = ``BITMAP_GATES``/2 gates
+=============================  =============================================
+
+The reference model (``python3 model/rdc_model.py``) computes the results of
+chapters 2 to 4 bit for bit, and writes the test cases under
+``tests/cases``.
+
+2 Detection arithmetic
+======================
+
+2.1 Magnitude and bin sum
+-------------------------
+
+Each sample gives the magnitude estimate m = max(\|I\|, \|Q\|) + (min(\|I\|,
+\|Q\|) >> 1), with \|-32768\| taken as 32767 so that both absolute values fit
+in 15 bits. The 64 estimates of a bin are added into its bin sum S. The
+widths of the datapath follow from the largest values in the table below.
+
+=======================  ==============================  =======================
+Quantity                 Largest value                   Width
+=======================  ==============================  =======================
+I, Q                     -32,768 to 32,767               16 bits, signed
+\|I\|, \|Q\|             32,767                          15 bits
+m                        32,767 + 16,383 = 49,150        16 bits
+S, 64 estimates          64 x 49,150 = 3,145,600         22 bits (< 4,194,304)
+R, 24 bin sums           24 x 3,145,600 = 75,494,400     27 bits (< 134,217,728)
+scale                    65,535 (15.9998)                16 bits, 12 fraction
+scale x R                4,947,525,504,000               43 bits
+(scale x R) >> 12        1,207,891,968                   31 bits
+floor, threshold T       4,194,303                       22 bits
+=======================  ==============================  =======================
+
+Neither sum can overflow, so no saturation is needed before the threshold.
+
+2.2 Training window
+-------------------
+
+The threshold of bin b is trained on the 128 bin sums of the previous gate
+that the same partition completed. The training sum R(b) adds the sums of the
+24 bins b-13 to b-2 and b+2 to b+13, taken modulo 128. Bin b itself and its
+neighbours b-1 and b+1 are guard cells and are left out, so a target that
+spreads into the adjacent bin does not raise its own threshold. The wrap at
+the band edges is shown in the following table.
+
+=======  =================================  ========================
+Bin b    Training bins                      Guard cells
+=======  =================================  ========================
+0        2 to 13, 115 to 126                127, 0, 1
+1        3 to 14, 116 to 127                0, 1, 2
+64       51 to 62, 66 to 77                 63, 64, 65
+126      0 to 11, 113 to 124                125, 126, 127
+127      1 to 12, 114 to 125                126, 127, 0
+=======  =================================  ========================
+
+Each partition holds the 128 sums of its previous gate (2,816 bits). These
+sums are replaced only by those of a gate that was completed with all 2,048
+sample beats.
+
+2.3 Threshold and decision
+--------------------------
+
+The threshold is T(b) = max(floor, (scale x R(b)) >> 12), and bin b is kept
+when S(b) > T(b). A bin sum equal to its threshold is not kept. Because S is
+below 2^22, the comparison only needs bits 21 to 0 of the shifted product and
+one more bit that is set when any of bits 30 to 22 is set.
+
+The scale is an unsigned fixed-point number with 4 integer and 12 fraction
+bits. A threshold of α times the mean training bin sum needs a scale of
+α x 4096 / 24, rounded as shown by the examples below.
+
+==========  ==========  ==========
+Target α    scale       Exact α
+==========  ==========  ==========
+3           16'h0200    3.000
+4           16'h02AB    4.002
+5           16'h0355    4.998
+6           16'h0400    6.000
+==========  ==========  ==========
+
+The reset scale is 16'h02AB, which sets the threshold at four times the mean
+training bin sum.
+
+The floor keeps a quiet training gate from lowering the threshold to the noise
+of single bins. Its reset value of 4,096 is a mean magnitude of 64 in every
+sample of the bin.
+
+A hand-worked case is used by the model's own checks. When every bin sum of
+the previous gate is 1,000, R = 24,000 for every bin. With scale = 683 the
+product is 16,392,000, which gives 4,001 after the shift. With floor = 0 the
+bin sums 4,001 and 4,002 are rejected and kept respectively, and with the
+reset floor of 4,096 the threshold is 4,096.
+
+2.4 Gates without training
+--------------------------
+
+A gate keeps nothing when its partition has no training data. This is the
+case for the first gate after a reset of the ingest domain or the core
+domain, and for the first gate after a gate that ended early. The gate still
+opens in its window and is delivered with an empty bitmap.
+
+3 Windows, sets and the shared cell pool
+========================================
+
+3.1 Windows and sets
+--------------------
+
+Gate G belongs to window W = G div ``WINDOW_GATES`` as gate G mod
+``WINDOW_GATES`` of that window, and the window is stored in set W mod 2. The
+first windows for ``BITMAP_GATES`` = 8 are listed below.
+
+========  =========  ==========  =============================
+Window    Set        Gates       Gate p of the window
+========  =========  ==========  =============================
+0         0          0 to 3      Gate p of partition p
+1         1          4 to 7      Gate 4 + p of partition p
+2         0          8 to 11     Gate 8 + p of partition p
+========  =========  ==========  =============================
+
+With ``BITMAP_GATES`` = 16 a window holds two consecutive gates of every
+partition, and partition p supplies gates p and p + 4 of the window.
+
+A set is filled with window W while the other set can be read with window W-1.
+The window becomes readable when every gate of it has been delivered, and
+stays readable until the first header of window W+2 reclaims the set. The
+events that move a set between the empty, filling and readable states are
+listed in the Njombe-RDC interface datasheet, section 6.1.
+
+3.2 Slot allocation
+-------------------
+
+A set holds 128 cell slots, and all of them belong to the window that fills
+the set. A kept cell takes the next free slot when its first word reaches the
+top, so a window of up to 128 kept cells loses none, however the cells are
+spread over its gates. Cells that reach the top in the same core cycle are
+ordered by partition number. Once the 128th slot is taken, every later cell
+of the window is dropped, counted in the dropped count of its gate and
+removed from that gate's stored bitmap.
+
+Every slot has an entry in the slot owner table of the set, which holds a
+valid bit and the gate within the window (2 bits for ``BITMAP_GATES`` = 8,
+3 bits for 16). The table is cleared when the set is reclaimed.
+
+3.3 Block allocation and the owner table
+----------------------------------------
+
+An earlier plan split the 128 slots into 32 blocks of four cells and gave
+each gate whole blocks. A gate then wastes up to three slots in its last
+block, and a window of fewer than 128 cells can lose cells. The example below
+is a window whose four gates keep 120 cells in all.
+
+======  ==========  ================  ================
+Gate    Kept cells  Four-cell blocks  Slots, shared
+======  ==========  ================  ================
+0       33          9                 33
+1       29          8                 29
+2       29          8                 29
+3       29          8                 29
+Total   120         33 (32 exist)     120 (128 exist)
+======  ==========  ================  ================
+
+Blocks would lose one cell of this window although eight slots remain free.
+The owner table stores each cell in its own slot, so the window loses nothing.
+
+3.4 Slot lookup
+---------------
+
+A partition forwards its kept cells in ascending bin order, so the slots of
+one gate are taken in ascending bin order too, even when the gates of a
+window interleave. Once the pool is full every later cell is dropped, so the
+stored bins of a gate are always its lowest kept bins. The slot of a stored
+bin b of gate g is therefore found without a search by bin. The rank k is the
+number of stored bins of gate g below b, and the cell is in the k-th slot
+(counting from zero) that the owner table gives to gate g.
+
+3.5 Window records
+------------------
+
+When a window becomes readable, the top sends one record for each gate with
+the stored bitmap and the dropped count (8 bits, at most 128). The angle FFT
+engine learns from these records which cells to read, so no request is spent
+on a bin that was not stored.
+
+4 Bank mapping and gather
+=========================
+
+4.1 Bank mapping
+----------------
+
+Word w = 4r + q of a cell carries channels 4w to 4w+3, with r the row and q
+the quad of a 4 x 4 channel grid. The word is written into bank ((r + q) mod
+4) + 4 (r div 2) of the set at row 2 x slot + (r mod 2). The banks of the 16
+words are shown in the following table.
+
+========  ========  ========  ========  ========  ==========
+Row r     q = 0     q = 1     q = 2     q = 3     Bank row
+========  ========  ========  ========  ========  ==========
+0         0         1         2         3         2 x slot
+1         1         2         3         0         2 x slot + 1
+2         6         7         4         5         2 x slot
+3         7         4         5         6         2 x slot + 1
+========  ========  ========  ========  ========  ==========
+
+Every bank holds exactly two words of each cell, in rows 2 x slot and
+2 x slot + 1, so 128 slots fill the 256 rows. A row subarray (words 4r to
+4r+3) lies in four distinct banks because q runs through all four values in
+one half of the set. A column subarray (words q, q+4, q+8 and q+12) takes two
+distinct banks from banks 0 to 3 (rows 0 and 1 give (r + q) mod 4 values
+that differ by one) and two from banks 4 to 7 in the same way. Every request
+therefore reads each of its four banks once, with no bank conflict.
+
+4.2 Gather response
+-------------------
+
+A request carries the low four bits of the window number. The two sets hold
+windows that differ by one, so at most one set can match. A request whose
+window is not readable is answered closed whatever its gate and bin. A
+request to a readable window with a gate number not below ``WINDOW_GATES``,
+or with a bin that is not stored, is answered with kept low and zero data.
+Otherwise lane j of the response carries word j of the subarray, in the order
+given in the Njombe-RDC interface datasheet, section 5.3.
+
+A set can be reclaimed while a request to it is in the pipeline. The
+response stage checks the set again and answers such a request closed, so no
+word of the next window is ever returned under the old window number.
+
+4.3 Latency budget
+------------------
+
+The gather latency budget is 6 output cycles (12 core cycles) from the edge
+that accepts a request to the response. The design uses ``GATHER_LATENCY`` =
+5 output cycles (10 core cycles), which leaves one output cycle of margin.
+Because ``clk_out`` is
+``clk_core`` divided by two, every ``clk_out`` edge coincides with a core edge
+and the request needs no synchronizer. The following table gives the work
+done by each core edge, counted from the accepting edge.
+
+=========  ==========  =====================================================
+Core edge  Stage       Work
+=========  ==========  =====================================================
+0          accept      Request registered on edge k of ``clk_out``
+1          decode      Window match and closed flag, gate check, stored
+                       bitmap of the gate read
+2          rank        Kept bit, count k of stored bins below the bin
+3          count       Running count of the gate's slots in groups of 16
+4          select      Group offsets added, slot with count k selected
+5          address     Slot encoded, rows and enables of four banks
+                       registered at the SRAM pins
+6          read        SRAM read
+7          capture     SRAM outputs registered
+8          steer       Banks steered into lanes by orientation and index
+9          check       Reclaim check, data forced to zero unless kept
+10         respond     Response registered on edge k+5 of ``clk_out``
+=========  ==========  =====================================================
+
+5 Configuration
+===============
+
+5.1 Fields
+----------
+
+The configuration consists of the threshold scale (16 bits, 12 fraction bits)
+and the threshold floor (22 bits). It is loaded by a configuration packet on
+ingest port 0, whose format is given in the Njombe-RDC interface datasheet,
+section 3.3. After a core reset both fields return to their reset values
+(scale 16'h02AB and floor 4,096) in the top level and in every partition.
+
+5.2 Application at a window boundary
+------------------------------------
+
+A window must be detected with one configuration in all four partitions,
+although the engines start their gates up to ``SPREAD_MAX_NS`` apart. The top
+therefore stamps a new configuration with the effective window E = H + 2,
+where H is the highest window of any header delivered so far. A partition can
+already have started window H + 1 when the stamp is made, but no partition
+can reach window H + 2 before the configuration has reached it, because a
+window takes at least 4,098 ns of each engine while the configuration bus
+settles within tens of core cycles.
+
+Each partition applies the pending configuration at its first header of
+window E or later. The pending configuration becomes the active one when
+every live partition has delivered such a header. The following example
+shows the sequence.
+
+=====================================  ==========================================
+Event                                  Result
+=====================================  ==========================================
+Configuration reaches the top, H = 6   Pending, E = 8
+Partitions start gates of window 7     Old configuration used
+Partition 2 starts window 8            Partition 2 uses the new configuration
+Last live partition starts window 8    New configuration becomes active
+=====================================  ==========================================
+
+A second configuration that arrives while one is pending replaces it and is
+stamped with its own effective window. The ``cfg_*`` bus changes at most once
+in 16 core cycles, so a partition always sees a stable bus two ingest cycles
+after the toggle.
+
+6 Resets
+========
+
+Each of the five resets can be asserted alone and at any time. The pin reset
+is asynchronous and each clock domain releases its own synchronized copy. The
+outcome at the ports is fixed by the Njombe-RDC interface datasheet, section
+7, and the effect on the stored data is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset alone
+     - Partition and detection
+     - Stored windows
+     - Gather and configuration
+   * - ``rst_ingp_n``
+     - The packet in progress and the cell FIFO of partition p are dropped.
+       The training sums are lost, so the next gate of p keeps nothing.
+       Input is discarded up to the next header.
+     - The open gate of p is delivered with an empty bitmap, so its window
+       still becomes readable. Cells of that gate already stored keep their
+       slots until the set is reclaimed but are no longer readable.
+     - Unaffected. Partition p reloads the active and pending configuration
+       from the top before ``ingp_ready`` rises.
+   * - ``rst_core_n``
+     - Every partition drops its packet in progress and FIFO contents, loses
+       its training sums and discards input up to the next header. The first
+       gate of every partition after the reset keeps nothing.
+     - Both sets become empty. Windows are taken again from the gate numbers
+       in the headers, so partitions that resume in different windows are
+       stored correctly.
+     - Every request is closed until a window is readable. No response is
+       sent for a request accepted before the reset. The configuration
+       returns to its reset values everywhere.
+
+A partition that is not live (``stat_live`` low) is counted as having
+delivered every open or missing gate of a filling window, so a window never
+waits for a partition held in reset. When the core reset and an ingest reset
+overlap, the outcome is that of the core reset.
+
+7 Throughput and the window read budget
+=======================================
+
+7.1 Ingest and gather rates
+---------------------------
+
+``ingp_ready`` is never lowered for the read side, so every engine streams
+at one beat per ingest cycle. A gate of 2,049 beats then takes 2,049
+x 2 ns = 4,098 ns. The gather port accepts one request per output cycle,
+returning four words (512 bits) every 2 ns. The figures measured by the
+testbench are defined in the following table.
+
+===========================  ===========================================  ========  ========
+Figure                       Definition                                   Design    Goal
+===========================  ===========================================  ========  ========
+ingest_accept_pct            Beats accepted in the cycle offered, per     100       >= 100
+                             beats offered, in percent
+gather_rate_pct              Requests accepted in the cycle offered, per  100       >= 100
+                             requests offered, in percent
+max_gather_latency_cycles    Output cycles from request to response       5         <= 6
+window_read_pct              Full read time per window span, in percent   <= 49.98  <= 50
+===========================  ===========================================  ========  ========
+
+7.2 Window read
+---------------
+
+A full read of a window requests every stored cell in all four rows and all
+four columns, which is 128 x 8 = 1,024 requests. Issued back to back, they
+take 1,024 x 2 ns = 2,048 ns. The window span is the time from the first
+beat of the window's earliest gate to the last beat of its latest gate,
+(``WINDOW_GATES``/4) x 4,098 ns plus the spread s of the engines' gate
+starts. The figure is
+
+   window_read_pct = 100 x 2,048 ns / ((``WINDOW_GATES``/4) x 4,098 ns + s)
+
+and its values for a few spreads are shown below.
+
+================  ============  ==========  ================
+BITMAP_GATES      Spread s      Span        window_read_pct
+================  ============  ==========  ================
+8                 0 ns          4,098 ns    49.98
+8                 1,000 ns      5,098 ns    40.17
+8                 1,900 ns      5,998 ns    34.14
+16                0 ns          8,196 ns    24.99
+================  ============  ==========  ================
+
+7.3 Bound on the spread of gate starts
+--------------------------------------
+
+A full read must end before its window is reclaimed. Let the earliest engine
+start its gate of window W at time 0 and the latest at time s. Window W
+becomes readable one delivery allowance D after the latest engine's last
+beat of W, at s + 4,098 ns + D. Its set is reclaimed by the earliest engine's
+header of window W+2, at 2 x 4,098 ns. The last request must be accepted and
+answered (10 ns) before then, which gives
+
+   s + 4,098 + D + 2,048 + 10 <= 8,196, so s <= 2,040 - D (in ns).
+
+The delivery allowance is built up as follows.
+
+==================================================  ==========
+Step after the last beat of the window              Allowance
+==================================================  ==========
+Sum and decision of bin 127                         10 ns
+Cell FIFO crossing into the core domain             10 ns
+Last cells of four partitions, one word per ns      64 ns
+End records and window state                        8 ns
+Four window records on ``gth_win_*``                8 ns
+Total D                                             100 ns
+==================================================  ==========
+
+With D = 100 ns the spread may reach 1,940 ns. The design uses
+``rdc_pkg::SPREAD_MAX_NS`` = 1,900 ns, which leaves the margin shown below.
+The delay of the W+2 header through its partition postpones the reclaim and
+is not counted, so it adds to the margin.
+
+===========================================  ==========
+Item                                         Time
+===========================================  ==========
+Time from first header of W to that of W+2   8,196 ns
+Gate time of the latest engine               4,098 ns
+Spread at the bound                          1,900 ns
+Delivery allowance D                         100 ns
+Time left for reading                        2,098 ns
+Full read and last response                  2,058 ns
+Margin                                       40 ns
+===========================================  ==========
+
+With ``BITMAP_GATES`` = 16 the same derivation gives s <= 2 x 4,098 - 2,058 -
+100 = 6,038 ns, so the 1,900 ns bound holds for both depths.
