@@ -37,6 +37,14 @@ package rdc_pkg;
   localparam logic [15:0] SCALE_RESET = 16'h02AB;
   localparam logic [21:0] FLOOR_RESET = 22'd4096;
 
+  // Ingest partition internals: kind of an entry of the ingest FIFO and its
+  // depth (rdc_ingest only; the top level does not see them)
+  localparam logic [1:0] ENTRY_WORD   = 2'd0;  // sample beat, kept or a hole
+  localparam logic [1:0] ENTRY_HEAD   = 2'd1;  // gate header ([127] = no payload)
+  localparam logic [1:0] ENTRY_ENDZ   = 2'd2;  // gate ended early: END, zero map
+  localparam logic [1:0] ENTRY_CONFIG = 2'd3;  // first configuration payload beat
+  localparam int         ING_FIFO_DEPTH = 32;
+
   // Scan chains
   localparam int PART_CHAINS = 4;
   localparam int TOP_CHAINS  = 4;
