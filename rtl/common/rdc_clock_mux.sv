@@ -1,0 +1,14 @@
+// ============================================================================
+// rdc_clock_mux.sv  Test bypass multiplexer of a derived clock
+// ============================================================================
+
+module rdc_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk
+);
+
+  assign clk = test_mode ? clk_test : clk_func;
+
+endmodule
