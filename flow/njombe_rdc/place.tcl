@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl  Top input buffers, scan stitch and placement
+# ============================================================================
+
+set design njombe_rdc
+set blocks {rdc_ingest}
+source flow/common/tech.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+read_libraries
+read_db $build/floorplan.odb
+setup_timing
+
+set place_density 0.60
+
+# Every input gets a buffer of the top. Those of the ingest ports can only
+# land in the band above the partitions.
+buffer_ports -inputs
+
+# ----------------------------------------------------------------------------
+# Rough placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -overflow 0.3
+scan_stitch {0 1 2 3} $build/reports/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and picture
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set part_report [file dirname $build]/rdc_ingest/reports/place_timing.rpt
+report_placement $build/reports/place_timing.rpt [list rdc_ingest [placed_cell_area $part_report]]
+write_db $build/place.odb
+write_def $build/place.def
+
+write_picture $build/place.def $build/place.png \
+  [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+        {*}[lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}] \
+        $platform_dir/lef/$sram_master.lef [block_view rdc_ingest .lef]]

@@ -1,0 +1,50 @@
+# ============================================================================
+# place.tcl  Ingest partition scan stitch and placement
+# ============================================================================
+
+set design rdc_ingest
+source flow/common/tech.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+read_libraries
+read_db $build/floorplan.odb
+setup_timing
+
+set place_density 0.65
+
+# ----------------------------------------------------------------------------
+# Rough placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -overflow 0.3
+scan_stitch {0 1 2 3} $build/reports/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and views
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_placement $build/reports/place_timing.rpt
+write_db $build/place.odb
+write_def $build/place.def
+
+# The views need constraints of their own, so they come from a fresh session
+exec [info nameofexecutable] -exit -no_init -threads $threads flow/rdc_ingest/views.tcl \
+  > $build/views.log 2>@1
+
+write_picture $build/place.def $build/place.png \
+  [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+        {*}[lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}]]
