@@ -47,6 +47,7 @@ module rdc_ing_cfar
   input  logic [GATE_BITS-1:0] hdr_gate,
   input  logic        ev_smp,
   input  logic [3:0]  ev_k,
+  input  logic        ev_k0,
   input  logic [6:0]  ev_bin,
   input  logic        ev_done,
   input  logic        ev_early,
@@ -186,7 +187,7 @@ module rdc_ing_cfar
       g1_v_q <= 1'b0;
       rd_v_q <= 1'b0;
     end else begin
-      if (ev_smp && (ev_k == 4'd0))
+      if (ev_smp && ev_k0)
         rd_n_q <= 3'd4;
       else if (rd_n_q != 3'd0)
         rd_n_q <= rd_n_q - 3'd1;
@@ -197,7 +198,7 @@ module rdc_ing_cfar
   end
 
   always_ff @(posedge clk) begin
-    if (ev_smp && (ev_k == 4'd0))
+    if (ev_smp && ev_k0)
       rd_b_q <= ev_bin;
     ra_addr_q <= rd_b_q + rd_off;
     ra_sub_q  <= rd_sub;
@@ -244,7 +245,7 @@ module rdc_ing_cfar
   logic [21:0]   t_q;
   logic          gclk_m;
 
-  assign k0    = (ev_k == 4'd0);
+  assign k0    = ev_k0;
   assign m_op  = k0 ? racc_q : rcur_q;
   assign m_bit = k0 ? g_scale_q[0] : sc_q[0];
   assign m_sum = {1'b0, (k0 ? {RW{1'b0}} : m_a_q)} + {1'b0, (m_bit ? m_op : {RW{1'b0}})};

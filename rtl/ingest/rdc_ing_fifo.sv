@@ -172,6 +172,7 @@ module rdc_ing_fifo
   logic [AW:0] rptr_q;
   logic [AW:0] rptr_g_q;
   logic [AW:0] rptr_inc;
+  logic [DEPTH-1:0] rsel_q;     // one-hot of rptr_q[AW-1:0]
 
   rdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_sync_vis (
     .clk   (clk_core),
@@ -186,16 +187,26 @@ module rdc_ing_fifo
     if (!rd_rst_n) begin
       rptr_q   <= '0;
       rptr_g_q <= '0;
+      rsel_q   <= DEPTH'(1);
     end else if (rd_take) begin
       rptr_q   <= rptr_inc;
       rptr_g_q <= bin2gray(rptr_inc);
+      rsel_q   <= {rsel_q[DEPTH-2:0], rsel_q[DEPTH-1]};
     end
   end
 
   assign rd_avail = (vis_g_s != rptr_g_q);
-  assign rd_data  = ent_data[rptr_q[AW-1:0]];
-  assign rd_kind  = ent_kind[rptr_q[AW-1:0]];
-  assign rd_keep  = ent_keep_q[rptr_q[AW-1:0]];
+  // AND-OR read multiplexer with a registered one-hot select
+  always_comb begin
+    rd_data = '0;
+    rd_kind = '0;
+    rd_keep = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data |= ent_data[i] & {128{rsel_q[i]}};
+      rd_kind |= ent_kind[i] & {2{rsel_q[i]}};
+      rd_keep |= ent_keep_q[i] & rsel_q[i];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Simulation only: overflow check and occupancy high-water mark

@@ -46,6 +46,7 @@ module rdc_ing_frame
   output logic         ev_hdr_only,
   output logic         ev_smp,
   output logic [3:0]   ev_k,
+  output logic         ev_k0,        // ev_k == 0, from its own flop
   output logic [6:0]   ev_bin,
   output logic         ev_done,
   output logic         ev_early,
@@ -164,16 +165,21 @@ module rdc_ing_frame
     end
   end
 
+  logic k0_q;
+
   assign ev_k   = cnt_q[3:0];
+  assign ev_k0  = k0_q;
   assign ev_bin = cnt_q[10:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_q  <= up_mid_q ? ST_DISC : ST_HDR;
       cnt_q <= '0;
+      k0_q  <= 1'b1;
     end else begin
       st_q  <= st_d;
       cnt_q <= cnt_d;
+      k0_q  <= (cnt_d[3:0] == 4'd0);
     end
   end
 

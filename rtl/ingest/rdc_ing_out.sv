@@ -113,7 +113,9 @@ module rdc_ing_out
   logic         w_last;
 
   assign push_ok = (q_cnt_q != 2'd2);
-  assign w_last  = (w_cnt_q == LAST_WORD);
+  logic w_last_q;              // w_cnt_q == LAST_WORD
+
+  assign w_last  = w_last_q;
 
   // record of the current entry (rec_more: the entry has a second record)
   always_comb begin
@@ -182,6 +184,7 @@ module rdc_ing_out
       f_sec_q     <= 1'b0;
       g_open_q    <= 1'b0;
       w_cnt_q     <= '0;
+      w_last_q    <= 1'b0;
       bmap_q      <= '0;
       need_endz_q <= 1'b0;
     end else if (!rd_rst_n) begin
@@ -201,7 +204,8 @@ module rdc_ing_out
         unique case (f_kind_q)
           ENTRY_WORD: begin
             if (g_open_q && !rec_more) begin
-              w_cnt_q <= w_cnt_q + 11'd1;
+              w_cnt_q  <= w_cnt_q + 11'd1;
+              w_last_q <= (w_cnt_q == LAST_WORD - 11'd1);
               if (w_last)
                 g_open_q <= 1'b0;
             end
@@ -212,6 +216,7 @@ module rdc_ing_out
             if (!f_sec_q) begin
               g_open_q <= !f_data_q[127];
               w_cnt_q  <= '0;
+              w_last_q <= 1'b0;
               bmap_q   <= '0;
             end
           end

@@ -111,6 +111,7 @@ module rdc_ingest
   logic [127:0] a_data;
   logic         ev_hdr, ev_hdr_only, ev_smp, ev_done, ev_early, ev_cfg;
   logic [3:0]   ev_k;
+  logic         ev_k0;
   logic [6:0]   ev_bin;
   logic         cfg_loaded;
   logic [15:0]  act_scale, nxt_scale;
@@ -138,6 +139,7 @@ module rdc_ingest
     .ev_hdr_only (ev_hdr_only),
     .ev_smp      (ev_smp),
     .ev_k        (ev_k),
+    .ev_k0       (ev_k0),
     .ev_bin      (ev_bin),
     .ev_done     (ev_done),
     .ev_early    (ev_early),
@@ -168,6 +170,7 @@ module rdc_ingest
     .hdr_gate    (a_data[23:0]),
     .ev_smp      (ev_smp),
     .ev_k        (ev_k),
+    .ev_k0       (ev_k0),
     .ev_bin      (ev_bin),
     .ev_done     (ev_done),
     .ev_early    (ev_early),
@@ -212,7 +215,7 @@ module rdc_ingest
     .wr_en     (wr_en),
     .wr_kind   (wr_kind),
     .wr_data   (wr_data),
-    .wr_word0  (ev_smp && (ev_k == 4'd0)),
+    .wr_word0  (ev_smp && ev_k0),
     .wr_word15 (ev_smp && (ev_k == 4'd15)),
     .wr_early  (ev_early),
     .dec_v     (dec_v),
