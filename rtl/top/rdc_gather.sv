@@ -246,16 +246,15 @@ module rdc_gather #(
       final_valid  <= 1'b0;
       final_kept   <= 1'b0;
       final_closed <= 1'b0;
+      final_window <= 4'd0;
       lane_select  <= '0;
     end else begin
       final_valid  <= stage_valid[LAST];
       final_kept   <= last_kept;
       final_closed <= stage_valid[LAST] & (stage_closed[LAST] | set_clear[last_set]);
+      final_window <= stage_window[LAST];
       lane_select  <= last_select;
     end
-
-  always_ff @(posedge final_clk)
-    final_window <= stage_window[LAST];
 
   // ==========================================================================
   // Response port (clk_out)
