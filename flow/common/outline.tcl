@@ -14,7 +14,7 @@ proc snap_down {value step} {
 # ----------------------------------------------------------------------------
 
 # Scan-inserted standard cells with taps, fill and decap excluded
-set part_cell_area 4900.0
+set part_cell_area 5277.0
 set top_cell_area  2800.0
 
 set sram_w     16.72
@@ -34,8 +34,9 @@ set row_h     0.27
 set site_w    0.054
 set track_m45 0.048
 
-# Common multiple of rows and M4/M5 tracks, so that blocks keep their pins on track
+# Common multiples of rows, sites and M4/M5 tracks
 set block_step 2.16
+set width_step 0.432
 
 # ----------------------------------------------------------------------------
 # Top strip
@@ -56,7 +57,7 @@ set band_h 4.32
 set part_margin 1.08
 set part_h      [expr {$strip_h - $band_h}]
 set part_core_h [expr {$part_h - 2 * $part_margin}]
-set part_core_w [snap_up [expr {$part_cell_area / $part_util / $part_core_h}] $block_step]
+set part_core_w [snap_up [expr {$part_cell_area / $part_util / $part_core_h}] $width_step]
 set part_w      [expr {$part_core_w + 2 * $part_margin}]
 
 # ----------------------------------------------------------------------------
