@@ -1,0 +1,1127 @@
+// ============================================================================
+// njombe_rdc_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module njombe_rdc_tb;
+
+  import rdc_pkg::*;
+  import rdc_tb_pkg::*;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string test_name   = "workload";
+  string case_name   = "detect_basic";
+  string case_dir    = "";
+  real   period_ns   = 1.0;
+  real   ing_period [PARTS];
+  real   ing_phase  [PARTS];
+  real   t0;
+
+  // ==========================================================================
+  // Clocks, resets and test inputs
+  // ==========================================================================
+
+  logic        clk_core       = 1'b0;
+  logic        clk_ing [PARTS];
+  logic        rst_core_n     = 1'b0;
+  logic        rst_ing_n [PARTS];
+  logic        scan_en        = 1'b0;
+  logic        test_mode      = 1'b0;
+  logic [19:0] scan_in        = '0;
+  wire  [19:0] scan_out;
+  wire         clk_out;
+  bit          clocks_on      = 0;
+  bit          started        = 0;
+  bit          judge          = 0;
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      clk_ing[p]   = 1'b0;
+      rst_ing_n[p] = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : ing_clock
+    initial begin
+      wait (clocks_on);
+      #(ing_phase[p]);
+      forever #(ing_period[p] / 2.0) clk_ing[p] = ~clk_ing[p];
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         ing_valid [PARTS];
+  wire          ing_ready [PARTS];
+  logic [127:0] ing_data  [PARTS];
+  logic         ing_last  [PARTS];
+
+  logic         gth_req_valid  = 1'b0;
+  wire          gth_req_ready;
+  logic [3:0]   gth_req_window = '0;
+  logic [2:0]   gth_req_gate   = '0;
+  logic [6:0]   gth_req_bin    = '0;
+  logic         gth_req_orient = 1'b0;
+  logic [1:0]   gth_req_index  = '0;
+  wire          gth_rsp_valid;
+  wire          gth_rsp_kept;
+  wire          gth_rsp_closed;
+  wire  [3:0]   gth_rsp_window;
+  wire  [511:0] gth_rsp_data;
+  wire          gth_win_valid;
+  wire          gth_win_last;
+  wire  [3:0]   gth_win_window;
+  wire  [2:0]   gth_win_gate;
+  wire  [127:0] gth_win_bitmap;
+  wire  [7:0]   gth_win_dropped;
+
+  njombe_rdc dut (
+    .clk_core        (clk_core),
+    .clk_ing0        (clk_ing[0]),
+    .clk_ing1        (clk_ing[1]),
+    .clk_ing2        (clk_ing[2]),
+    .clk_ing3        (clk_ing[3]),
+    .rst_core_n      (rst_core_n),
+    .rst_ing0_n      (rst_ing_n[0]),
+    .rst_ing1_n      (rst_ing_n[1]),
+    .rst_ing2_n      (rst_ing_n[2]),
+    .rst_ing3_n      (rst_ing_n[3]),
+    .clk_out         (clk_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .ing0_valid      (ing_valid[0]),
+    .ing0_ready      (ing_ready[0]),
+    .ing0_data       (ing_data[0]),
+    .ing0_last       (ing_last[0]),
+    .ing1_valid      (ing_valid[1]),
+    .ing1_ready      (ing_ready[1]),
+    .ing1_data       (ing_data[1]),
+    .ing1_last       (ing_last[1]),
+    .ing2_valid      (ing_valid[2]),
+    .ing2_ready      (ing_ready[2]),
+    .ing2_data       (ing_data[2]),
+    .ing2_last       (ing_last[2]),
+    .ing3_valid      (ing_valid[3]),
+    .ing3_ready      (ing_ready[3]),
+    .ing3_data       (ing_data[3]),
+    .ing3_last       (ing_last[3]),
+    .gth_req_valid   (gth_req_valid),
+    .gth_req_ready   (gth_req_ready),
+    .gth_req_window  (gth_req_window),
+    .gth_req_gate    (gth_req_gate),
+    .gth_req_bin     (gth_req_bin),
+    .gth_req_orient  (gth_req_orient),
+    .gth_req_index   (gth_req_index),
+    .gth_rsp_valid   (gth_rsp_valid),
+    .gth_rsp_kept    (gth_rsp_kept),
+    .gth_rsp_closed  (gth_rsp_closed),
+    .gth_rsp_window  (gth_rsp_window),
+    .gth_rsp_data    (gth_rsp_data),
+    .gth_win_valid   (gth_win_valid),
+    .gth_win_last    (gth_win_last),
+    .gth_win_window  (gth_win_window),
+    .gth_win_gate    (gth_win_gate),
+    .gth_win_bitmap  (gth_win_bitmap),
+    .gth_win_dropped (gth_win_dropped)
+  );
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  scoreboard   sb;
+  target_table targets;
+  packet       plans [PARTS][$];
+  packet       current [PARTS];
+  int          beat_index [PARTS];
+  bit          link_reset [PARTS];
+  real         core_reset_ns = -1.0e9;
+  int          core_resets   = 0;
+
+  function automatic void error(string msg);
+    reporter::now_ns = $realtime;
+    reporter::error(msg);
+  endfunction
+
+  function automatic void note(string msg);
+    reporter::now_ns = $realtime;
+    reporter::note(msg);
+  endfunction
+
+  // ==========================================================================
+  // Engines
+  // ==========================================================================
+
+  // Each engine drives on its falling edge and sees the handshake on the
+  // rising edge. A packet marked skip_on_reset is dropped when a reset hits.
+  for (genvar p = 0; p < PARTS; p++) begin : engine
+    initial begin
+      ing_valid[p]  = 1'b0;
+      ing_data[p]   = '0;
+      ing_last[p]   = 1'b0;
+      current[p]    = null;
+      beat_index[p] = 0;
+      link_reset[p] = 0;
+      wait (started);
+      forever begin
+        @(negedge clk_ing[p]);
+        if (link_reset[p]) begin
+          link_reset[p] = 0;
+          if (current[p] != null && current[p].skip_on_reset)
+            current[p] = null;
+        end
+        if (current[p] == null && plans[p].size() > 0
+            && $realtime >= plans[p][0].start_ns) begin
+          current[p]    = plans[p].pop_front();
+          beat_index[p] = 0;
+        end
+        if (current[p] != null) begin
+          ing_valid[p] = 1'b1;
+          ing_data[p]  = current[p].beat(beat_index[p], targets);
+          ing_last[p]  = (beat_index[p] == current[p].beats() - 1);
+        end else begin
+          ing_valid[p] = 1'b0;
+          ing_last[p]  = 1'b0;
+        end
+        @(posedge clk_ing[p]);
+        if (ing_valid[p] && ing_ready[p] && current[p] != null) begin
+          beat_index[p]++;
+          if (beat_index[p] == current[p].beats())
+            current[p] = null;
+        end
+      end
+    end
+  end
+
+  function automatic bit engines_idle();
+    for (int p = 0; p < PARTS; p++)
+      if (current[p] != null || plans[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Ingest port monitors
+  // ==========================================================================
+
+  bit  measure_ingest = 0;
+  int  offered  [PARTS];
+  int  accepted [PARTS];
+  int  quiet    [PARTS];
+  int  ready_rise_max = 0;
+
+  for (genvar p = 0; p < PARTS; p++) begin : port_monitor
+    initial begin
+      offered[p]  = 0;
+      accepted[p] = 0;
+      quiet[p]    = 0;
+    end
+
+    always @(posedge clk_ing[p]) begin
+      if (ing_valid[p] && ing_ready[p] && started) begin
+        reporter::now_ns = $realtime;
+        sb.beat(p, ing_data[p], ing_last[p], $realtime);
+      end
+
+      if (measure_ingest && ing_valid[p]) begin
+        offered[p]++;
+        if (ing_ready[p])
+          accepted[p]++;
+      end
+
+      // Ready is low in reset, and high soon after both resets end
+      if (judge) begin
+        if (!rst_ing_n[p] || !rst_core_n) begin
+          quiet[p] = 0;
+          if (ing_ready[p] !== 1'b0)
+            error($sformatf("ing%0d_ready high during reset", p));
+        end else begin
+          quiet[p]++;
+          if (ing_ready[p] === 1'b1 && quiet[p] > ready_rise_max && quiet[p] < 1000)
+            ready_rise_max = quiet[p];
+          if (quiet[p] > 64 && ing_ready[p] !== 1'b1)
+            error($sformatf("ing%0d_ready low %0d cycles after reset", p, quiet[p]));
+          if (ing_ready[p] === 1'b1)
+            quiet[p] = 1000;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gather port
+  // ==========================================================================
+
+  request       req_queue [$];
+  request       pending   [$];
+  int           out_edge        = 0;
+  int           latency_max     = 0;
+  bit           auto_read       = 1;
+  int           full_reads      = 0;
+  int           figure_window   = -1;
+  int           burst_count     = 0;
+  real          burst_first     = 0.0;
+  real          burst_last      = 0.0;
+  int           burst_rsp       = 0;
+  int           burst_rsp_first = 0;
+  int           burst_rsp_last  = 0;
+  real          span_first      = 0.0;
+  real          span_last       = 0.0;
+  int           ready_quiet     = 0;
+  bit           will_accept     = 0;
+  int           rec_count       = 0;
+  int           rec_window      = 0;
+  logic [127:0] rec_bitmap  [BITMAP_GATES];
+  int           rec_dropped [BITMAP_GATES];
+
+  // Requests are driven on the falling edge of clk_out. Outputs are sampled
+  // a quarter core period before the rising edge, because clk_out edges
+  // coincide with core edges and core-domain outputs change on them.
+  initial begin
+    wait (started);
+    forever begin
+      @(negedge clk_out);
+      if (req_queue.size() > 0 && $realtime >= req_queue[0].not_before_ns) begin
+        gth_req_valid  = 1'b1;
+        gth_req_window = 4'(req_queue[0].window);
+        gth_req_gate   = 3'(req_queue[0].gate);
+        gth_req_bin    = 7'(req_queue[0].bin);
+        gth_req_orient = req_queue[0].orient[0];
+        gth_req_index  = 2'(req_queue[0].index);
+      end else begin
+        gth_req_valid  = 1'b0;
+      end
+
+      #(0.75 * period_ns);
+      sample_gather();
+
+      @(posedge clk_out);
+      out_edge++;
+      if (will_accept && rst_core_n) begin
+        request rq;
+        rq = req_queue.pop_front();
+        rq.accept_edge = out_edge;
+        rq.accept_ns   = $realtime;
+        pending.push_back(rq);
+        if (rq.group == 1) begin
+          if (burst_count == 0)
+            burst_first = $realtime;
+          burst_last = $realtime;
+          burst_count++;
+        end
+      end
+    end
+  end
+
+  function automatic void sample_gather();
+    request rq;
+    int     age;
+    will_accept = gth_req_valid && gth_req_ready === 1'b1 && rst_core_n;
+    if (!judge)
+      return;
+    reporter::now_ns = $realtime;
+
+    // Request ready
+    if (!rst_core_n) begin
+      ready_quiet = 0;
+      if (gth_req_ready !== 1'b0)
+        error("gth_req_ready high during core reset");
+    end else begin
+      ready_quiet++;
+      if (ready_quiet > 16 && gth_req_ready !== 1'b1)
+        error("gth_req_ready low out of reset");
+    end
+
+    // Responses in request order, GATHER_LATENCY edges after acceptance
+    if (gth_rsp_valid === 1'b1) begin
+      if (pending.size() == 0) begin
+        error("response without a request");
+      end else begin
+        rq  = pending.pop_front();
+        age = out_edge - rq.accept_edge;
+        if (age > latency_max)
+          latency_max = age;
+        if (age != GATHER_LATENCY)
+          error($sformatf("response after %0d output cycles", age));
+        sb.response(rq, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
+                    gth_rsp_window, gth_rsp_data);
+        if (rq.group == 1) begin
+          if (burst_rsp == 0)
+            burst_rsp_first = out_edge;
+          burst_rsp_last = out_edge;
+          burst_rsp++;
+        end
+      end
+    end else if (pending.size() > 0 && out_edge - pending[0].accept_edge > 12) begin
+      error($sformatf("no response to request w%0d g%0d b%0d", pending[0].window,
+                      pending[0].gate, pending[0].bin));
+      void'(pending.pop_front());
+    end
+
+    // Window records, consecutive, gate 0 first
+    if (gth_win_valid === 1'b1) begin
+      if (!rst_core_n)
+        error("window record during core reset");
+      if (rec_count == 0)
+        rec_window = int'(gth_win_window);
+      else if (int'(gth_win_window) != rec_window)
+        error($sformatf("record of window %0d inside window %0d", gth_win_window, rec_window));
+      if (int'(gth_win_gate) != rec_count)
+        error($sformatf("record of gate %0d, expected gate %0d", gth_win_gate, rec_count));
+      if (rec_count < BITMAP_GATES) begin
+        rec_bitmap[rec_count]  = gth_win_bitmap;
+        rec_dropped[rec_count] = int'(gth_win_dropped);
+      end
+      rec_count++;
+      if (gth_win_last === 1'b1) begin
+        if (rec_count != WINDOW_GATES)
+          error($sformatf("window %0d sent %0d records", rec_window, rec_count));
+        else
+          window_done(rec_window);
+        rec_count = 0;
+      end else if (rec_count >= WINDOW_GATES) begin
+        error($sformatf("window %0d records without last", rec_window));
+        rec_count = 0;
+      end
+    end else begin
+      if (rec_count != 0)
+        error($sformatf("window %0d records not consecutive", rec_window));
+      rec_count = 0;
+    end
+  endfunction
+
+  // Output clock is clk_core divided by two, and runs through a core reset
+  real out_last_edge      = -1.0;
+  int  out_edges_in_reset = 0;
+
+  always @(posedge clk_out) begin
+    real gap;
+    gap = $realtime - out_last_edge;
+    if (judge && out_last_edge >= 0.0 && $realtime - core_reset_ns > 6.0 * period_ns
+        && (gap < 1.99 * period_ns || gap > 2.01 * period_ns))
+      error($sformatf("clk_out period %0.3f ns", gap));
+    if (judge && !rst_core_n)
+      out_edges_in_reset++;
+    out_last_edge = $realtime;
+  end
+
+  function automatic void ask(int window, int gate, int bin, int orient, int index,
+                              int group = 0, real not_before_ns = 0.0);
+    request rq = new(window, gate, bin, orient, index, group);
+    rq.not_before_ns = not_before_ns;
+    req_queue.push_back(rq);
+  endfunction
+
+  function automatic void window_done(int low);
+    int full;
+    sb.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
+    full = sb.full_window(low);
+    if (auto_read && full != NONE)
+      read_window(low, full, rec_bitmap);
+  endfunction
+
+  // Every stored cell in four rows and four columns, then a few probes
+  function automatic void read_window(int low, int full, logic [127:0] bitmap [BITMAP_GATES]);
+    int     cells = 0;
+    int     group;
+    request rq;
+    int     free_bin;
+    for (int g = 0; g < WINDOW_GATES; g++)
+      cells += $countones(bitmap[g]);
+    group = (cells == SLOTS && full_reads == 0) ? 1 : 0;
+    if (group == 1) begin
+      full_reads++;
+      figure_window = full;
+      span_first = 1.0e12;
+      span_last  = 0.0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = full * WINDOW_GATES + g;
+        if (sb.gates.exists(number)) begin
+          if (sb.gates[number].head_ns < span_first)
+            span_first = sb.gates[number].head_ns;
+          if (sb.gates[number].end_ns > span_last)
+            span_last = sb.gates[number].end_ns;
+        end
+      end
+    end
+    for (int g = 0; g < WINDOW_GATES; g++)
+      for (int b = 0; b < BINS; b++)
+        if (bitmap[g][b])
+          for (int o = 0; o < 2; o++)
+            for (int i = 0; i < 4; i++)
+              ask(low, g, b, o, i, group);
+
+    free_bin = -1;
+    for (int b = BINS - 1; b >= 0; b--)
+      if (!bitmap[0][b])
+        free_bin = b;
+    if (free_bin >= 0)
+      ask(low, 0, free_bin, 1, 2);
+    ask(low, WINDOW_GATES, 3, 0, 1);
+    ask(low, BITMAP_GATES - 1, 127, 1, 3);
+    ask((low + 1) % 16, 1, 17, 0, 0);
+    ask((low + 15) % 16, 2, 90, 1, 1);
+  endfunction
+
+  // ==========================================================================
+  // Scan outputs
+  // ==========================================================================
+
+  always @(negedge clk_core)
+    if (judge && scan_out !== '0)
+      error($sformatf("scan_out %05h, driven low until stitched", scan_out));
+
+  // ==========================================================================
+  // Record deadline
+  // ==========================================================================
+
+  always @(posedge clk_out) begin
+    if (judge && out_edge % 64 == 0) begin
+      int top;
+      top = NONE;
+      foreach (sb.gates[g])
+        if (sb.gates[g].window > top)
+          top = sb.gates[g].window;
+      for (int w = top - 3; w <= top; w++)
+        if (w >= 0 && sb.overdue(w, $realtime)) begin
+          error($sformatf("window %0d not announced after its gates ended", w));
+          sb.windows[w] = new(w);
+          sb.windows[w].last_edge = out_edge;
+        end
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic real gate_ns(int p);
+    return ing_period[p] * GATE_BEATS;
+  endfunction
+
+  // Reset pin changes stay clear of every clock edge
+  function automatic real align(real at_ns);
+    return $floor(at_ns / period_ns) * period_ns + 0.2 * period_ns;
+  endfunction
+
+  function automatic packet gate_packet(int p, int round, real start_ns = 0.0);
+    packet pk = new(PK_GATE, round * PARTS + p);
+    pk.start_ns = start_ns;
+    return pk;
+  endfunction
+
+  function automatic void stream(int p, int first, int last, real start_ns);
+    for (int n = first; n <= last; n++)
+      plans[p].push_back(gate_packet(p, n, (n == first) ? start_ns : 0.0));
+  endfunction
+
+  function automatic packet config_packet(logic [15:0] scale, logic [21:0] floor,
+                                          int payload = 1, real start_ns = 0.0);
+    packet pk = new(PK_CONFIG);
+    pk.scale    = scale;
+    pk.floor    = floor;
+    pk.payload  = payload;
+    pk.start_ns = start_ns;
+    return pk;
+  endfunction
+
+  // Amplitudes cycle through the list, count bins from first
+  function automatic void mixed(int gate, int first, int count, int amplitudes [$]);
+    for (int n = 0; n < count; n++)
+      targets.add(gate, (first + 2 * n) % BINS, amplitudes[n % amplitudes.size()]);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic ing_reset(int p, real at_ns, real length_ns);
+    fork
+      begin
+        #(align(at_ns) - $realtime);
+        rst_ing_n[p] = 1'b0;
+        reporter::now_ns = $realtime;
+        sb.reset_partition(p, $realtime);
+        sb.held[p]    = 1;
+        link_reset[p] = 1;
+        note($sformatf("rst_ing%0d_n asserted for %0.0f ns", p, length_ns));
+        #(length_ns);
+        rst_ing_n[p] = 1'b1;
+        sb.held[p]   = 0;
+        sb.disturbed_ns[p] = $realtime;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset(real at_ns, real length_ns);
+    fork
+      begin
+        int edges_before;
+        #(align(at_ns) - $realtime);
+        rst_core_n = 1'b0;
+        reporter::now_ns = $realtime;
+        sb.reset_core($realtime);
+        for (int p = 0; p < PARTS; p++)
+          link_reset[p] = 1;
+        pending.delete();
+        rec_count     = 0;
+        core_reset_ns = $realtime;
+        core_resets++;
+        edges_before  = out_edges_in_reset;
+        note($sformatf("rst_core_n asserted for %0.0f ns", length_ns));
+        #(length_ns);
+        rst_core_n = 1'b1;
+        for (int p = 0; p < PARTS; p++)
+          sb.disturbed_ns[p] = $realtime;
+        if (out_edges_in_reset - edges_before < 2)
+          error("clk_out stopped during core reset");
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime)
+      #(at_ns - $realtime);
+  endtask
+
+  task automatic wait_window(int window, real limit_ns);
+    real limit_at = $realtime + limit_ns;
+    while (!sb.windows.exists(window) && $realtime < limit_at)
+      @(posedge clk_core);
+    if (!sb.windows.exists(window))
+      error($sformatf("window %0d never became readable", window));
+  endtask
+
+  task automatic wait_reader(real limit_ns);
+    real limit_at = $realtime + limit_ns;
+    while ((req_queue.size() > 0 || pending.size() > 0) && $realtime < limit_at)
+      @(posedge clk_core);
+    if (req_queue.size() > 0 || pending.size() > 0)
+      error($sformatf("reader still has %0d requests", req_queue.size() + pending.size()));
+    repeat (4)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_engines(real limit_ns);
+    real limit_at = $realtime + limit_ns;
+    while (!engines_idle() && $realtime < limit_at)
+      @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Targets alternate between halves so a gate never trains on a target
+  function automatic int half(int window);
+    return (window % 2 == 1) ? 64 : 0;
+  endfunction
+
+  task automatic test_workload();
+    real offset [PARTS] = '{0.0, 4.0, 8.0, 12.0};
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 2, t0 + offset[p] * period_ns);
+      for (int w = 0; w <= 2; w++)
+        targets.cluster(w * PARTS + p, half(w), 32, 4000);
+    end
+    measure_ingest = 1;
+    wait_window(1, 3.0 * gate_ns(0));
+    wait_window(2, 2.0 * gate_ns(0));
+    measure_ingest = 0;
+    wait_reader(4000.0 * period_ns);
+    if (figure_window != 1 || burst_count != 1024)
+      error($sformatf("full read of window 1 not made (%0d requests)", burst_count));
+  endtask
+
+  task automatic test_skew();
+    real   offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
+    packet pk;
+    int    amps [$] = '{2500, 4000, 8000};
+
+    // Port 0 idles after its first gate so the configuration meets the
+    // header of port 1 at the top
+    plans[0].push_back(gate_packet(0, 0, t0));
+    plans[0].push_back(config_packet(16'h0800, 22'd4096, 2,
+                                     t0 + gate_ns(0) + 196.0 * period_ns));
+    stream(0, 1, 3, 0.0);
+
+    // Port 1 sends a packet of an unknown type between gates
+    stream(1, 0, 1, t0 + offset[1] * period_ns);
+    pk = new(PK_OTHER);
+    pk.payload = 3;
+    plans[1].push_back(pk);
+    stream(1, 2, 3, 0.0);
+
+    // Port 2 ends its first gate early, then a header of another partition
+    pk = gate_packet(2, 0, t0 + offset[2] * period_ns);
+    pk.samples = 300;
+    plans[2].push_back(pk);
+    stream(2, 1, 2, t0 + offset[2] * period_ns + gate_ns(2));
+    pk = new(PK_GATE, 13);
+    pk.samples = 5;
+    plans[2].push_back(pk);
+    stream(2, 3, 3, 0.0);
+
+    // Port 3 sends extra beats after a gate, and a configuration it must drop
+    stream(3, 0, 0, t0 + offset[3] * period_ns);
+    pk = gate_packet(3, 1);
+    pk.extra = 3;
+    plans[3].push_back(pk);
+    plans[3].push_back(config_packet(16'h0010, 22'd100, 1));
+    stream(3, 2, 3, 0.0);
+
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w <= 3; w++)
+        mixed(w * PARTS + p, half(w), 12, amps);
+
+    for (int w = 0; w <= 3; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  task automatic test_spread();
+    real offset [PARTS];
+    real reclaim;
+    offset[0] = 0.0;
+    offset[1] = real'(SPREAD_MAX_NS);
+    offset[2] = real'(SPREAD_MAX_NS) / 3.0;
+    offset[3] = 2.0 * real'(SPREAD_MAX_NS) / 3.0;
+    stream(0, 0, 3, t0);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, 2, t0 + offset[p] * period_ns);
+    for (int p = 0; p < PARTS; p++) begin
+      targets.cluster(PARTS + p, 64, 32, 4000);
+      targets.cluster(2 * PARTS + p, 0, 32, 4000);
+    end
+
+    wait_window(1, 4.0 * gate_ns(0));
+    wait_reader(3000.0 * period_ns);
+    if (!sb.windows.exists(1))
+      error("window 1 was not read");
+    else if (sb.windows[1].open_kept != 1024)
+      error($sformatf("full read of window 1 made %0d open kept responses",
+                      sb.windows[1].open_kept));
+
+    // Requests after the reclaim by the first header of window 3
+    reclaim = t0 + 3.0 * gate_ns(0);
+    wait_until(reclaim + 300.0 * period_ns);
+    auto_read = 0;
+    for (int n = 0; n < 4; n++)
+      ask(1, n, 64 + n, n % 2, n);
+    wait_reader(200.0 * period_ns);
+  endtask
+
+  task automatic test_reset_ing();
+    real   offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
+    real   start [PARTS];
+    packet pk;
+    int    amps [$] = '{2500, 4000};
+
+    for (int p = 0; p < PARTS; p++)
+      start[p] = t0 + offset[p] * period_ns;
+
+    // Configuration with window 0 at the top only, so E = 2
+    plans[0].push_back(gate_packet(0, 0, start[0]));
+    plans[0].push_back(config_packet(16'h0400, 22'd4096));
+    stream(0, 1, 3, 0.0);
+    stream(1, 0, 3, start[1]);
+    for (int n = 0; n < 4; n++)
+      plans[1][n].skip_on_reset = 1;
+    stream(2, 0, 3, start[2]);
+
+    // Port 3 is held in reset from inside its gate of window 1 to window 3
+    stream(3, 0, 1, start[3]);
+    plans[3][1].skip_on_reset = 1;
+    plans[3].push_back(gate_packet(3, 3, start[3] + 3.0 * gate_ns(3)));
+
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w <= 3; w++)
+        mixed(w * PARTS + p, half(w), 10, amps);
+
+    ing_reset(0, start[0] + gate_ns(0) + 1500.0 * period_ns, 40.0 * period_ns);
+    ing_reset(3, start[3] + gate_ns(3) + 2500.0 * period_ns,
+              2.0 * gate_ns(3) - 2650.0 * period_ns);
+    ing_reset(1, start[1] + 3.0 * gate_ns(1) - 100.0 * period_ns, 40.0 * period_ns);
+
+    for (int w = 0; w <= 3; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  task automatic test_reset_core();
+    real   offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
+    real   first_reset;
+    real   second_reset;
+    real   restart;
+    int    amps [$] = '{2500, 4000};
+    packet pk;
+
+    // First reset inside window 0, every engine starts its gate again
+    first_reset = t0 + 500.0 * period_ns;
+    restart = align(first_reset) + 30.0 * period_ns;
+    for (int p = 0; p < PARTS; p++) begin
+      pk = gate_packet(p, 0, t0 + offset[p] * period_ns);
+      pk.skip_on_reset = 1;
+      plans[p].push_back(pk);
+      plans[p].push_back(gate_packet(p, 0, (p == 0) ? 0.0 : restart + offset[p] * period_ns));
+    end
+    plans[0].push_back(config_packet(16'h0400, 22'd4096));
+    stream(0, 1, 3, 0.0);
+
+    // Ports 1 to 3 pause after window 1 so that window 1 becomes readable
+    // while port 0 has already started window 2
+    second_reset = restart + 2.0 * gate_ns(0) + 600.0 * period_ns;
+    for (int p = 1; p < PARTS; p++) begin
+      stream(p, 1, 1, 0.0);
+      stream(p, 2, 3, second_reset + 10.0 * period_ns);
+    end
+
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w <= 3; w++)
+        mixed(w * PARTS + p, half(w), 10, amps);
+
+    // A request waits through the first reset
+    ask(0, 0, 0, 0, 0, 0, first_reset + 5.0 * period_ns);
+
+    core_reset(first_reset, 30.0 * period_ns);
+    core_reset(second_reset, 30.0 * period_ns);
+
+    wait_window(1, 4.0 * gate_ns(0));
+    wait_until(second_reset + 40.0 * period_ns);
+    wait_window(3, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  task automatic test_config();
+    real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
+    int  amps [$] = '{2500, 4000, 8000};
+
+    // A is replaced by B before any header of window 2
+    plans[0].push_back(gate_packet(0, 0, t0));
+    plans[0].push_back(config_packet(16'h0800, 22'd4096));
+    plans[0].push_back(gate_packet(0, 1));
+    plans[0].push_back(config_packet(16'h02AB, 22'd250000, 3));
+    plans[0].push_back(gate_packet(0, 2, t0 + 2.0 * gate_ns(0) + 300.0 * period_ns));
+    plans[0].push_back(gate_packet(0, 3));
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, 3, t0 + offset[p] * period_ns);
+
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w <= 3; w++)
+        mixed(w * PARTS + p, half(w), 12, amps);
+
+    for (int w = 0; w <= 3; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  task automatic test_dense();
+    real offset [PARTS] = '{60.0, 40.0, 20.0, 0.0};
+    int  window2 [PARTS] = '{33, 29, 29, 29};
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 3, t0 + offset[p] * period_ns);
+      targets.cluster(PARTS + p, 64, (p == 0) ? 40 : 5, 4000);
+      targets.cluster(2 * PARTS + p, 0, window2[p], 4000);
+      targets.cluster(3 * PARTS + p, 64, 40, 4000);
+    end
+    for (int w = 0; w <= 3; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  task automatic test_late_reader();
+    real          offset [PARTS] = '{0.0, 50.0, 100.0, 150.0};
+    real          reclaim;
+    logic [127:0] bitmap [BITMAP_GATES];
+    request       rq;
+    int           count;
+
+    auto_read = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 3, t0 + offset[p] * period_ns);
+      targets.cluster(PARTS + p, 64, 32, 4000);
+      targets.cluster(2 * PARTS + p, 0, 32, 4000);
+    end
+
+    // Window 1 while it fills, window 2 before it starts, window 0 readable
+    wait_until(t0 + gate_ns(0) + 1000.0 * period_ns);
+    for (int n = 0; n < 4; n++) begin
+      ask(1, n, 64 + n, 0, n);
+      ask(2, n, n, 1, n);
+      ask(0, n, 100 + n, 0, 0);
+    end
+
+    wait_window(1, 3.0 * gate_ns(0));
+    for (int g = 0; g < BITMAP_GATES; g++)
+      bitmap[g] = sb.windows[1].stored[g];
+
+    // Read window 1 from 1,000 ns before its set is reclaimed, with
+    // requests for window 2 and window 3 mixed in
+    reclaim = t0 + 3.0 * gate_ns(0);
+    count = 0;
+    for (int g = 0; g < WINDOW_GATES; g++)
+      for (int b = 0; b < BINS; b++)
+        if (bitmap[g][b])
+          for (int o = 0; o < 2; o++)
+            for (int i = 0; i < 4; i++) begin
+              ask(1, g, b, o, i, 0, reclaim - 1000.0 * period_ns);
+              count++;
+              if (count % 64 == 0) begin
+                ask(2, g, b ^ 64, o, i);
+                ask(3, g, b, o, i);
+              end
+            end
+
+    wait_window(2, 2.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    // Window 0 was reclaimed by window 2, window 2 is readable
+    for (int n = 0; n < 4; n++) begin
+      ask(0, n, 5, 0, 0);
+      ask(2, n, n, n % 2, 3 - n);
+    end
+    wait_reader(200.0 * period_ns);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case files shared with the reference model
+  // --------------------------------------------------------------------------
+
+  logic [47:0]  case_targets  [4096];
+  logic [39:0]  case_config   [4];
+  logic [151:0] case_expected [4096];
+
+  task automatic test_vectors();
+    string       dir;
+    int          count;
+    int          gates_seen;
+    int          last_gate;
+    int          windows [$];
+    logic [15:0] scale;
+    logic [21:0] floor;
+    int          first_gate [PARTS];
+    int          last_round [PARTS];
+    int          found;
+
+    dir = (case_dir != "") ? case_dir : {"tests/cases/", case_name};
+    foreach (case_targets[i])
+      case_targets[i] = '1;
+    foreach (case_expected[i])
+      case_expected[i] = '1;
+    case_config[0] = '1;
+    $readmemh({dir, "/targets.hex"}, case_targets);
+    $readmemh({dir, "/config.hex"}, case_config);
+    $readmemh({dir, "/expected.hex"}, case_expected);
+
+    // Targets end with a line of all ones
+    count = 0;
+    while (count < 4096 && case_targets[count] != 48'hFFFF_FFFF_FFFF) begin
+      targets.add(int'(case_targets[count][47:24]), int'(case_targets[count][23:16]),
+                  int'(case_targets[count][15:0]));
+      count++;
+    end
+    if (count == 4096)
+      error("targets.hex has no end line");
+    if (case_config[0] === '1)
+      error("config.hex has no line");
+    scale = case_config[0][39:24];
+    floor = case_config[0][21:0];
+    note($sformatf("case %s: %0d targets, scale %04h floor %0d", dir, count, scale, floor));
+
+    // Gates come from expected.hex, in ascending order
+    gates_seen = 0;
+    last_gate  = -1;
+    for (int p = 0; p < PARTS; p++) begin
+      first_gate[p] = -1;
+      last_round[p] = -1;
+    end
+    while (gates_seen < 4096 && case_expected[gates_seen][151:128] != 24'hFF_FFFF) begin
+      int number = int'(case_expected[gates_seen][151:128]);
+      int p      = number % PARTS;
+      if (number <= last_gate)
+        error($sformatf("expected.hex: gate %0d out of order", number));
+      if (last_round[p] >= 0 && number / PARTS != last_round[p] + 1)
+        error($sformatf("expected.hex: gate %0d leaves a gap in partition %0d", number, p));
+      if (first_gate[p] < 0)
+        first_gate[p] = number;
+      last_round[p] = number / PARTS;
+      last_gate = number;
+      gates_seen++;
+    end
+    if (gates_seen == 0)
+      error("expected.hex has no gate");
+
+    // The configuration reaches the top before any header
+    plans[0].push_back(config_packet(scale, floor, 1, t0));
+    for (int p = 0; p < PARTS; p++)
+      if (first_gate[p] >= 0)
+        stream(p, first_gate[p] / PARTS, last_round[p],
+               (p == 0) ? 0.0 : t0 + (300.0 + 10.0 * p) * period_ns);
+
+    for (int w = first_gate[0] / WINDOW_GATES; w <= last_gate / WINDOW_GATES; w++) begin
+      bit whole = 1;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = w * WINDOW_GATES + g;
+        whole &= (first_gate[number % PARTS] >= 0 && first_gate[number % PARTS] <= number
+                  && last_round[number % PARTS] >= number / PARTS);
+      end
+      if (whole)
+        windows.push_back(w);
+    end
+    foreach (windows[i])
+      wait_window(windows[i], 4.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    // Scoreboard against the model, line by line
+    found = 0;
+    for (int n = 0; n < gates_seen; n++) begin
+      int           number = int'(case_expected[n][151:128]);
+      logic [127:0] want   = case_expected[n][127:0];
+      logic [127:0] mine;
+      if (!sb.gates.exists(number)) begin
+        error($sformatf("case gate %0d was not sent", number));
+        continue;
+      end
+      if (!sb.gates[number].complete) begin
+        error($sformatf("case gate %0d was not sent whole", number));
+        continue;
+      end
+      mine = sb.gates[number].keep(scale, floor);
+      if (mine != want)
+        error($sformatf("case gate %0d: scoreboard keeps %032h, model %032h", number, mine, want));
+      if (sb.keep_log.exists(number)) begin
+        if (sb.keep_log[number] != want)
+          error($sformatf("case gate %0d: window check used %032h, model %032h",
+                          number, sb.keep_log[number], want));
+      end
+      found += $countones(want);
+    end
+    note($sformatf("case %s: %0d gates, %0d kept cells", dir, gates_seen, found));
+  endtask
+
+  task automatic test_ratio();
+    real offset [PARTS] = '{0.0, 30.0, 60.0, 90.0};
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 2, t0 + offset[p] * period_ns);
+      if (p % 2 == 0) begin
+        targets.cluster(PARTS + p, 0, BINS, 4000);
+        targets.cluster(2 * PARTS + p, 0, BINS, 20000);
+      end else begin
+        targets.cluster(2 * PARTS + p, 0, BINS, 4000);
+      end
+    end
+    for (int w = 0; w <= 2; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0)
+      period_ns = 1.0;
+
+    ing_period = '{2.0 * period_ns, 2.0 * period_ns, 2.0 * period_ns, 2.0 * period_ns};
+    ing_phase  = '{0.1 * period_ns, 0.6 * period_ns, 0.85 * period_ns, 0.35 * period_ns};
+    t0      = 200.0 * period_ns;
+    sb      = new(period_ns);
+    targets = new;
+    if (test_name == "ratio") begin
+      ing_period = '{1.96 * period_ns, 2.04 * period_ns, 1.98 * period_ns, 2.02 * period_ns};
+      ing_phase  = '{0.13 * period_ns, 0.71 * period_ns, 1.37 * period_ns, 0.49 * period_ns};
+    end
+    $display("NOTE  test %s, core period %0.3f ns", test_name, period_ns);
+
+    // Resets are held while every clock runs
+    clocks_on = 1;
+    #(20.0 * period_ns);
+    judge = 1;
+    #(align(40.0 * period_ns) - $realtime);
+    rst_core_n = 1'b1;
+    for (int p = 0; p < PARTS; p++)
+      rst_ing_n[p] = 1'b1;
+    core_reset_ns = $realtime;
+    started = 1;
+
+    case (test_name)
+      "workload":    test_workload();
+      "skew":        test_skew();
+      "spread":      test_spread();
+      "reset_ing":   test_reset_ing();
+      "reset_core":  test_reset_core();
+      "config":      test_config();
+      "dense":       test_dense();
+      "late_reader": test_late_reader();
+      "vectors":     test_vectors();
+      "ratio":       test_ratio();
+      default:       error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Figures and verdict
+  // ==========================================================================
+
+  task automatic finish_run();
+    int lowest = 100;
+    reporter::now_ns = $realtime;
+    if (test_name == "workload") begin
+      for (int p = 0; p < PARTS; p++) begin
+        int pct = (offered[p] == 0) ? 0 : (100 * accepted[p]) / offered[p];
+        if (pct < lowest)
+          lowest = pct;
+      end
+      $display("FIGURE ingest_accept_pct %0d", lowest);
+      if (burst_rsp > 0)
+        $display("FIGURE gather_rate_pct %0d",
+                 (100 * burst_rsp) / (burst_rsp_last - burst_rsp_first + 1));
+      if (burst_count > 1 && span_last > span_first)
+        $display("FIGURE window_read_pct %0d",
+                 int'($ceil(100.0 * (burst_last - burst_first) / (span_last - span_first))));
+    end
+    if (sb.open_count + sb.closed_count > 0)
+      $display("FIGURE gather_latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", int'($realtime / period_ns));
+    $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
+             sb.open_count, sb.kept_count, sb.closed_count, ready_rise_max);
+    if (reporter::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", reporter::errors);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    wait (started);
+    #(40000.0 * period_ns);
+    error("watchdog: run did not end");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,929 @@
+// ============================================================================
+// rdc_tb_pkg.sv  Stimulus and scoreboard classes of the testbench
+// ============================================================================
+
+package rdc_tb_pkg;
+
+  import rdc_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int PARTS          = 4;
+  localparam int SLOTS          = 128;
+  localparam int GATE_BEATS     = BEATS_PER_GATE + 1;
+  localparam int GATHER_LATENCY = 5;
+  localparam int NONE           = -1000000;
+
+  typedef logic [127:0] word_t;
+  typedef logic [511:0] lanes_t;
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  class reporter;
+    static int  errors  = 0;
+    static int  shown   = 0;
+    static real now_ns  = 0.0;
+
+    static function void error(string msg);
+      errors++;
+      if (shown < 40) begin
+        shown++;
+        $display("ERROR %0.3f ns: %s", now_ns, msg);
+      end else if (shown == 40) begin
+        shown++;
+        $display("ERROR further errors not shown");
+      end
+    endfunction
+
+    static function void note(string msg);
+      $display("NOTE  %0.3f ns: %s", now_ns, msg);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Stimulus arithmetic
+  // ==========================================================================
+
+  function automatic int sat16(int value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] noise_hash(int gate, int bin, int channel);
+    logic [31:0] h;
+    h = 32'(gate) * 32'd2654435761 + 32'(bin) * 32'd40503
+      + 32'(channel) * 32'd97 + 32'd12345;
+    h = h ^ (h >> 15);
+    h = h * 32'd2246822519;
+    h = h ^ (h >> 13);
+    return h;
+  endfunction
+
+  // Sample of one channel, I low and Q high; amplitude below zero means none
+  function automatic logic [31:0] sample_word(int gate, int bin, int channel,
+                                              int amplitude);
+    logic [31:0] h;
+    int          i;
+    int          q;
+    h = noise_hash(gate, bin, channel);
+    i = int'(h[10:0]) - 1024;
+    q = int'(h[21:11]) - 1024;
+    if (amplitude >= 0) begin
+      i = sat16(i + amplitude);
+      q = sat16(q - (amplitude >>> 1));
+    end
+    return {q[15:0], i[15:0]};
+  endfunction
+
+  function automatic int magnitude(logic [31:0] sample);
+    int i;
+    int q;
+    int a;
+    int b;
+    i = int'($signed(sample[15:0]));
+    q = int'($signed(sample[31:16]));
+    a = (i < 0) ? -i : i;
+    b = (q < 0) ? -q : q;
+    if (a > 32767)
+      a = 32767;
+    if (b > 32767)
+      b = 32767;
+    return (a > b) ? a + (b >> 1) : b + (a >> 1);
+  endfunction
+
+  function automatic int beat_magnitude(word_t beat);
+    int total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      total += magnitude(beat[32*lane +: 32]);
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Targets
+  // ==========================================================================
+
+  class target_table;
+    int amp [longint];
+
+    function longint key(int gate, int bin);
+      return longint'(gate) * 128 + longint'(bin);
+    endfunction
+
+    function void add(int gate, int bin, int amplitude);
+      amp[key(gate, bin)] = amplitude;
+    endfunction
+
+    function int get(int gate, int bin);
+      longint k = key(gate, bin);
+      return amp.exists(k) ? amp[k] : -1;
+    endfunction
+
+    // Count bins from first, step apart, modulo 128
+    function void cluster(int gate, int first, int count, int amplitude,
+                          int step = 1);
+      for (int n = 0; n < count; n++)
+        add(gate, (first + n * step) % BINS, amplitude);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Ingest packets
+  // ==========================================================================
+
+  typedef enum int {PK_GATE, PK_CONFIG, PK_OTHER} packet_kind_e;
+
+  class packet;
+    packet_kind_e kind;
+    int           gate;
+    int           samples;
+    int           extra;
+    int           payload;
+    logic [15:0]  scale;
+    logic [21:0]  floor;
+    real          start_ns;
+    bit           skip_on_reset;
+    logic [23:0]  header_gate;
+
+    function new(packet_kind_e kind = PK_GATE, int gate = 0);
+      this.kind          = kind;
+      this.gate          = gate;
+      this.header_gate   = 24'(gate);
+      this.samples       = BEATS_PER_GATE;
+      this.extra         = 0;
+      this.payload       = 1;
+      this.scale         = SCALE_RESET;
+      this.floor         = FLOOR_RESET;
+      this.start_ns      = 0.0;
+      this.skip_on_reset = 0;
+    endfunction
+
+    function int beats();
+      case (kind)
+        PK_GATE: return 1 + samples + extra;
+        default: return 1 + payload;
+      endcase
+    endfunction
+
+    function word_t beat(int index, target_table targets);
+      word_t data;
+      int    bin;
+      int    quad;
+      int    amplitude;
+      data = '0;
+      if (index == 0) begin
+        case (kind)
+          PK_GATE:   data[127:124] = TYPE_GATE;
+          PK_CONFIG: data[127:124] = TYPE_CONFIG;
+          default:   data[127:124] = 4'h3;
+        endcase
+        // Reserved header bits carry a pattern, the datasheet says ignored
+        data[123:24] = {25{4'hA}};
+        data[23:0]   = header_gate;
+        if (kind == PK_CONFIG)
+          data[23:0] = 24'h0;
+        return data;
+      end
+      if (kind == PK_CONFIG) begin
+        if (index == 1) begin
+          data[15:0]  = scale;
+          data[53:32] = floor;
+        end else begin
+          data = {4{32'h5A5A_0F0F}};
+        end
+        return data;
+      end
+      if (kind == PK_OTHER || index > samples)
+        return {4{32'h0123_0000 + 32'(index)}};
+      bin       = (index - 1) / BEATS_PER_BIN;
+      quad      = (index - 1) % BEATS_PER_BIN;
+      amplitude = targets.get(gate, bin);
+      for (int lane = 0; lane < 4; lane++)
+        data[32*lane +: 32] = sample_word(gate, bin, 4 * quad + lane, amplitude);
+      return data;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Gather requests
+  // ==========================================================================
+
+  class request;
+    int  window;
+    int  gate;
+    int  bin;
+    int  orient;
+    int  index;
+    real not_before_ns;
+    int  accept_edge;
+    real accept_ns;
+    int  epoch;
+    int  group;
+
+    function new(int window, int gate, int bin, int orient, int index,
+                 int group = 0);
+      this.window        = window;
+      this.gate          = gate;
+      this.bin           = bin;
+      this.orient        = orient;
+      this.index         = index;
+      this.group         = group;
+      this.not_before_ns = 0.0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Gates seen at the ports
+  // ==========================================================================
+
+  class gate_rec;
+    int          gate;
+    int          part;
+    int          window;
+    real         head_ns;
+    real         end_ns;
+    int          samples;
+    bit          complete;
+    bit          early;
+    bit          cut;
+    bit          uncertain;
+    word_t       words [];
+    int          sums [BINS];
+    gate_rec     train;
+
+    function new(int gate, int part, real head_ns, gate_rec train);
+      this.gate    = gate;
+      this.part    = part;
+      this.window  = gate / WINDOW_GATES;
+      this.head_ns = head_ns;
+      this.end_ns  = 0.0;
+      this.train   = train;
+      words        = new[BEATS_PER_GATE];
+      foreach (sums[b])
+        sums[b] = 0;
+    endfunction
+
+    function void add(word_t data);
+      words[samples] = data;
+      sums[samples / BEATS_PER_BIN] += beat_magnitude(data);
+      samples++;
+    endfunction
+
+    // Keep bitmap with the given configuration, before any pool limit
+    function logic [127:0] keep(logic [15:0] scale, logic [21:0] floor);
+      logic [127:0] bitmap;
+      longint       training;
+      longint       threshold;
+      bitmap = '0;
+      if (train == null)
+        return bitmap;
+      for (int b = 0; b < BINS; b++) begin
+        training = 0;
+        for (int d = 2; d <= 13; d++)
+          training += longint'(train.sums[(b + d) % BINS]) + longint'(train.sums[(b - d + BINS) % BINS]);
+        threshold = (longint'(scale) * training) >>> 12;
+        if (threshold < longint'(floor))
+          threshold = longint'(floor);
+        if (longint'(sums[b]) > threshold)
+          bitmap[b] = 1'b1;
+      end
+      return bitmap;
+    endfunction
+
+    // Upper bound on cells this gate can have written before it was cut
+    function int partial_cells(logic [15:0] scale, logic [21:0] floor);
+      logic [127:0] bitmap = keep(scale, floor);
+      int           count  = 0;
+      for (int b = 0; b < samples / BEATS_PER_BIN; b++)
+        count += int'(bitmap[b]);
+      return count;
+    endfunction
+
+    function lanes_t subarray(int bin, int orient, int index);
+      lanes_t data;
+      int     word;
+      for (int j = 0; j < 4; j++) begin
+        word = (orient == 0) ? 4 * index + j : index + 4 * j;
+        data[128*j +: 128] = words[BEATS_PER_BIN * bin + word];
+      end
+      return data;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Configurations seen on port 0
+  // ==========================================================================
+
+  class config_rec;
+    logic [15:0] scale;
+    logic [21:0] floor;
+    real         first_ns;
+    real         last_ns;
+    bit          bounded;
+    int          e_lo;
+    int          e_hi;
+
+    function new(real first_ns);
+      this.first_ns = first_ns;
+      this.last_ns  = first_ns;
+      this.scale    = SCALE_RESET;
+      this.floor    = FLOOR_RESET;
+      this.bounded  = 0;
+    endfunction
+  endclass
+
+  class header_rec;
+    int  part;
+    int  window;
+    real at_ns;
+
+    function new(int part, int window, real at_ns);
+      this.part   = part;
+      this.window = window;
+      this.at_ns  = at_ns;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Windows announced on gth_win_*
+  // ==========================================================================
+
+  class window_rec;
+    int           window;
+    int           last_edge;
+    real          announced_ns;
+    logic [127:0] stored [BITMAP_GATES];
+    int           dropped [BITMAP_GATES];
+    bit           closed_seen;
+    int           open_kept;
+
+    function new(int window);
+      this.window      = window;
+      this.closed_seen = 0;
+      this.open_kept   = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef enum int {ST_HEADER, ST_GATE, ST_CONFIG, ST_DROP} parse_e;
+  typedef enum int {RS_OPEN, RS_CLOSED, RS_EITHER} readable_e;
+
+  class scoreboard;
+
+    // Delivery allowance from a port to the top, and the record deadline
+    real          band_ns;
+    real          record_ns;
+    real          gate_ns;
+
+    int           epoch;
+    parse_e       state [PARTS];
+    gate_rec      open_gate [PARTS];
+    gate_rec      last_done [PARTS];
+    real          disturbed_ns [PARTS];
+    bit           held [PARTS];
+    config_rec    open_config;
+    bit           config_pushed;
+
+    gate_rec      gates [int];
+    header_rec    headers [$];
+    real          first_header_ns [int];
+    config_rec    configs [$];
+    window_rec    windows [int];
+    int           announced [$];
+
+    // Results kept for the vector check and the figures
+    logic [127:0] keep_log [int];
+    int           closed_count;
+    int           open_count;
+    int           kept_count;
+
+    function new(real period_ns);
+      band_ns      = 150.0 * period_ns;
+      record_ns    = 400.0 * period_ns;
+      gate_ns      = 2.0 * period_ns * GATE_BEATS;
+      epoch        = 0;
+      closed_count = 0;
+      open_count   = 0;
+      kept_count   = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        state[p]        = ST_HEADER;
+        open_gate[p]    = null;
+        last_done[p]    = null;
+        disturbed_ns[p] = -1.0e9;
+        held[p]         = 0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Port traffic
+    // ------------------------------------------------------------------------
+
+    function void beat(int p, word_t data, bit last, real at_ns);
+      gate_rec   g;
+      header_rec hdr;
+      int      number;
+      case (state[p])
+        ST_HEADER: begin
+          if (data[127:124] == TYPE_GATE) begin
+            number = int'(data[23:0]);
+            if (number % PARTS == p) begin
+              g = new(number, p, at_ns, last_done[p]);
+              open_gate[p] = g;
+              gates[number] = g;
+              hdr = new(p, g.window, at_ns);
+              headers.push_back(hdr);
+              if (!first_header_ns.exists(g.window))
+                first_header_ns[g.window] = at_ns;
+              state[p] = ST_GATE;
+              if (last)
+                end_early(p, at_ns);
+            end else begin
+              state[p] = last ? ST_HEADER : ST_DROP;
+            end
+          end else if (data[127:124] == TYPE_CONFIG && p == 0 && !last) begin
+            open_config   = new(at_ns);
+            config_pushed = 0;
+            state[p]      = ST_CONFIG;
+          end else begin
+            state[p] = last ? ST_HEADER : ST_DROP;
+          end
+        end
+
+        ST_GATE: begin
+          g = open_gate[p];
+          g.add(data);
+          if (g.samples == BEATS_PER_GATE) begin
+            g.complete   = 1;
+            g.end_ns     = at_ns;
+            last_done[p] = g;
+            open_gate[p] = null;
+            state[p]     = last ? ST_HEADER : ST_DROP;
+          end else if (last) begin
+            end_early(p, at_ns);
+          end
+        end
+
+        ST_CONFIG: begin
+          if (!config_pushed) begin
+            open_config.scale = data[15:0];
+            open_config.floor = data[53:32];
+            configs.push_back(open_config);
+            config_pushed = 1;
+          end
+          open_config.last_ns = at_ns;
+          if (last) begin
+            open_config = null;
+            state[p]    = ST_HEADER;
+          end
+        end
+
+        ST_DROP:
+          if (last)
+            state[p] = ST_HEADER;
+      endcase
+    endfunction
+
+    function void end_early(int p, real at_ns);
+      gate_rec g = open_gate[p];
+      g.early      = 1;
+      g.end_ns     = at_ns;
+      last_done[p] = null;
+      open_gate[p] = null;
+      state[p]     = ST_HEADER;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    function void reset_partition(int p, real at_ns);
+      if (open_gate[p] != null) begin
+        open_gate[p].cut    = 1;
+        open_gate[p].end_ns = at_ns;
+      end
+      if (last_done[p] != null && last_done[p].end_ns > at_ns - band_ns)
+        last_done[p].uncertain = 1;
+      if (state[p] == ST_CONFIG && config_pushed)
+        configs.delete(configs.size() - 1);
+      open_gate[p]    = null;
+      last_done[p]    = null;
+      state[p]        = ST_HEADER;
+      disturbed_ns[p] = at_ns;
+    endfunction
+
+    function void reset_core(real at_ns);
+      for (int p = 0; p < PARTS; p++)
+        reset_partition(p, at_ns);
+      open_config = null;
+      epoch++;
+      gates.delete();
+      headers.delete();
+      first_header_ns.delete();
+      configs.delete();
+      windows.delete();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration in force for a window
+    // ------------------------------------------------------------------------
+
+    function void bound_config(config_rec c);
+      int h_lo = NONE;
+      int h_hi = NONE;
+      if (c.bounded)
+        return;
+      foreach (headers[i]) begin
+        header_rec h = headers[i];
+        if (h.part == 0) begin
+          if (h.at_ns < c.first_ns) begin
+            h_lo = (h.window > h_lo) ? h.window : h_lo;
+            h_hi = (h.window > h_hi) ? h.window : h_hi;
+          end
+        end else begin
+          if (h.at_ns < c.first_ns - band_ns)
+            h_lo = (h.window > h_lo) ? h.window : h_lo;
+          if (h.at_ns <= c.last_ns + band_ns)
+            h_hi = (h.window > h_hi) ? h.window : h_hi;
+        end
+      end
+      // With no header delivered yet the configuration applies at once
+      c.e_lo    = (h_lo == NONE) ? 0 : h_lo + 2;
+      c.e_hi    = (h_hi == NONE) ? 0 : h_hi + 2;
+      c.bounded = 1;
+    endfunction
+
+    function real first_header_from(int window, int p);
+      foreach (headers[i])
+        if (headers[i].window >= window && (p < 0 || headers[i].part == p))
+          return headers[i].at_ns;
+      return 1.0e12;
+    endfunction
+
+    // A configuration is replaced when the next arrives before any header
+    // of its effective window, and stands when the next arrives after all
+    function bit replaced(int k);
+      config_rec c = configs[k];
+      config_rec n;
+      real       first;
+      real       all;
+      if (k + 1 >= configs.size())
+        return 0;
+      n = configs[k + 1];
+      bound_config(c);
+      first = first_header_from(c.e_lo, -1);
+      if (n.last_ns + band_ns < first)
+        return 1;
+      all = 0.0;
+      for (int p = 0; p < PARTS; p++) begin
+        real t = first_header_from(c.e_hi, p);
+        all = (t > all) ? t : all;
+      end
+      if (n.first_ns - band_ns > all)
+        return 0;
+      reporter::error($sformatf("bench: configuration %0d replaced while partly applied", k));
+      return 0;
+    endfunction
+
+    // Candidates: the configuration known to apply, and one that may
+    function void candidates(int window, output config_rec sure,
+                             output config_rec maybe);
+      sure  = null;
+      maybe = null;
+      foreach (configs[k]) begin
+        config_rec c = configs[k];
+        bound_config(c);
+        if (replaced(k))
+          continue;
+        if (window >= c.e_hi) begin
+          sure  = c;
+          maybe = null;
+        end else if (window >= c.e_lo) begin
+          maybe = c;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Window records
+    // ------------------------------------------------------------------------
+
+    function int full_window(int low);
+      int best = NONE;
+      foreach (gates[g]) begin
+        int w = gates[g].window;
+        if (w % 16 == low && w > best)
+          best = w;
+      end
+      return best;
+    endfunction
+
+    function bit may_be_missing(int p, real at_ns);
+      return held[p] || (at_ns - disturbed_ns[p] < 3.0 * gate_ns);
+    endfunction
+
+    // Match the records of one window against one configuration
+    function bit match_window(int window, logic [127:0] stored [BITMAP_GATES],
+                              int dropped [BITMAP_GATES], logic [15:0] scale,
+                              logic [21:0] floor, real at_ns, bit report);
+      logic [127:0] expect_keep [WINDOW_GATES];
+      bit           exact [WINDOW_GATES];
+      int           total_keep   = 0;
+      int           total_stored = 0;
+      int           abandoned    = 0;
+      bit           ok           = 1;
+      string        msg;
+
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int      number = window * WINDOW_GATES + g;
+        gate_rec rec    = gates.exists(number) ? gates[number] : null;
+        int      p      = number % PARTS;
+        expect_keep[g] = '0;
+        exact[g]       = 1;
+        if (rec == null) begin
+          if (!may_be_missing(p, at_ns)) begin
+            ok = 0;
+            if (report)
+              reporter::error($sformatf("window %0d readable without gate %0d", window, number));
+          end
+        end else if (rec.complete) begin
+          expect_keep[g] = rec.keep(scale, floor);
+          if (rec.uncertain)
+            exact[g] = 0;
+        end else if (rec.cut || rec.early) begin
+          if (rec.train != null)
+            abandoned += rec.partial_cells(scale, floor);
+        end else if (!may_be_missing(p, at_ns)) begin
+          ok = 0;
+          if (report)
+            reporter::error($sformatf("window %0d readable before gate %0d ended", window, number));
+        end
+        total_keep += $countones(expect_keep[g]);
+        total_stored += $countones(stored[g]);
+      end
+
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int kept_bits = $countones(expect_keep[g]);
+        int stored_bits = $countones(stored[g]);
+        if ((stored[g] & ~expect_keep[g]) != '0) begin
+          ok = 0;
+          if (report)
+            reporter::error($sformatf("window %0d gate %0d stored %032h, kept only %032h",
+                                      window, g, stored[g], expect_keep[g]));
+        end else if (!exact[g]) begin
+          if (stored[g] != '0 && stored_bits + dropped[g] != kept_bits) begin
+            ok = 0;
+            if (report)
+              reporter::error($sformatf("window %0d gate %0d stored %0d dropped %0d of %0d",
+                                        window, g, stored_bits, dropped[g], kept_bits));
+          end
+        end else if (total_keep + abandoned <= SLOTS) begin
+          if (stored[g] != expect_keep[g] || dropped[g] != 0) begin
+            ok = 0;
+            if (report)
+              reporter::error($sformatf("window %0d gate %0d bitmap %032h dropped %0d, expected %032h dropped 0",
+                                        window, g, stored[g], dropped[g], expect_keep[g]));
+          end
+        end else if (stored_bits + dropped[g] != kept_bits) begin
+          ok = 0;
+          if (report)
+            reporter::error($sformatf("window %0d gate %0d stored %0d dropped %0d of %0d kept",
+                                      window, g, stored_bits, dropped[g], kept_bits));
+        end
+      end
+
+      if (total_stored > SLOTS) begin
+        ok = 0;
+        if (report)
+          reporter::error($sformatf("window %0d stores %0d cells", window, total_stored));
+      end
+      if (abandoned == 0 && total_keep > SLOTS && total_stored != SLOTS) begin
+        bit all_exact = 1;
+        for (int g = 0; g < WINDOW_GATES; g++)
+          all_exact &= exact[g];
+        if (all_exact) begin
+          ok = 0;
+          if (report)
+            reporter::error($sformatf("window %0d over-full with %0d kept but %0d stored",
+                                      window, total_keep, total_stored));
+        end
+      end
+      return ok;
+    endfunction
+
+    function void window_records(int low, logic [127:0] stored [BITMAP_GATES],
+                                 int dropped [BITMAP_GATES], int last_edge,
+                                 real at_ns);
+      int        window = full_window(low);
+      config_rec sure;
+      config_rec maybe;
+      logic [15:0] scale;
+      logic [21:0] floor;
+      bit        fit_sure;
+      bit        fit_maybe;
+      window_rec rec;
+
+      if (window == NONE) begin
+        reporter::error($sformatf("records for window %0d, no gate of it was sent", low));
+        return;
+      end
+      if (windows.exists(window)) begin
+        reporter::error($sformatf("window %0d announced twice", window));
+        return;
+      end
+
+      rec = new(window);
+      rec.last_edge    = last_edge;
+      rec.announced_ns = at_ns;
+      for (int g = 0; g < BITMAP_GATES; g++) begin
+        rec.stored[g]  = stored[g];
+        rec.dropped[g] = dropped[g];
+      end
+      windows[window] = rec;
+      announced.push_back(window);
+
+      candidates(window, sure, maybe);
+      scale = (sure == null) ? SCALE_RESET : sure.scale;
+      floor = (sure == null) ? FLOOR_RESET : sure.floor;
+      fit_sure = match_window(window, stored, dropped, scale, floor, at_ns, 0);
+      fit_maybe = 0;
+      if (maybe != null)
+        fit_maybe = match_window(window, stored, dropped, maybe.scale, maybe.floor, at_ns, 0);
+
+      if (maybe != null && fit_maybe && !fit_sure)
+        maybe.e_hi = window;
+      else if (maybe != null && fit_sure && !fit_maybe)
+        maybe.e_lo = window + 1;
+      else if (!fit_sure && !fit_maybe) begin
+        if (maybe != null)
+          reporter::note($sformatf("window %0d fits neither configuration, report against the earlier", window));
+        void'(match_window(window, stored, dropped, scale, floor, at_ns, 1));
+      end
+
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = window * WINDOW_GATES + g;
+        if (gates.exists(number))
+          if (gates[number].complete)
+            keep_log[number] = gates[number].keep(
+                (fit_maybe && !fit_sure) ? maybe.scale : scale,
+                (fit_maybe && !fit_sure) ? maybe.floor : floor);
+      end
+    endfunction
+
+    // Deadline for records once every gate of a window has ended cleanly
+    function bit overdue(int window, real now_ns);
+      real last = 0.0;
+      if (windows.exists(window))
+        return 0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = window * WINDOW_GATES + g;
+        if (!gates.exists(number))
+          return 0;
+        if (!gates[number].complete || gates[number].uncertain)
+          return 0;
+        if (gates[number].end_ns > last)
+          last = gates[number].end_ns;
+      end
+      if (first_header_ns.exists(window + 2))
+        if (first_header_ns[window + 2] < last + record_ns)
+          return 0;
+      return now_ns > last + record_ns;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Gather responses
+    // ------------------------------------------------------------------------
+
+    // Earliest time the window can have become readable
+    function real possible_ns(int window, real at_ns);
+      real last = 0.0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = window * WINDOW_GATES + g;
+        int p      = number % PARTS;
+        real ended = 0.0;
+        if (gates.exists(number))
+          ended = gates[number].end_ns;
+        if (ended > 0.0) begin
+          if (ended > last)
+            last = ended;
+        end else if (!may_be_missing(p, at_ns)) begin
+          return 1.0e12;
+        end
+      end
+      return last;
+    endfunction
+
+    function readable_e readable(request rq, int rsp_edge, real rsp_ns,
+                                 output int window);
+      real reclaim;
+      window = full_window(rq.window);
+      if (window == NONE)
+        return RS_CLOSED;
+      if (windows.exists(window)) begin
+        if (rq.accept_edge <= windows[window].last_edge)
+          return (rq.accept_ns < possible_ns(window, rq.accept_ns)) ? RS_CLOSED : RS_EITHER;
+        if (!first_header_ns.exists(window + 2))
+          return RS_OPEN;
+        reclaim = first_header_ns[window + 2];
+        if (reclaim >= rsp_ns)
+          return RS_OPEN;
+        if (reclaim + band_ns < rq.accept_ns)
+          return RS_CLOSED;
+        return RS_EITHER;
+      end
+      if (rq.accept_ns < possible_ns(window, rq.accept_ns))
+        return RS_CLOSED;
+      return RS_EITHER;
+    endfunction
+
+    function void response(request rq, int rsp_edge, real rsp_ns, bit kept,
+                           bit closed, logic [3:0] window_out, lanes_t data);
+      int        window;
+      readable_e status;
+      bit        open_ok;
+      bit        closed_ok;
+      bit        want_kept;
+      lanes_t    want;
+      string     what;
+
+      what = $sformatf("request w%0d g%0d b%0d o%0d i%0d", rq.window, rq.gate,
+                       rq.bin, rq.orient, rq.index);
+      if (window_out != 4'(rq.window))
+        reporter::error($sformatf("%s answered for window %0d", what, window_out));
+      if ((closed || !kept) && data != '0)
+        reporter::error($sformatf("%s: data not zero with kept %0b closed %0b", what, kept, closed));
+      if (kept && closed)
+        reporter::error($sformatf("%s: kept and closed together", what));
+
+      status    = readable(rq, rsp_edge, rsp_ns, window);
+      want_kept = 0;
+      want      = '0;
+      if (status != RS_CLOSED && rq.gate < WINDOW_GATES) begin
+        window_rec w = windows.exists(window) ? windows[window] : null;
+        if (w != null && w.stored[rq.gate][rq.bin]) begin
+          int number = window * WINDOW_GATES + rq.gate;
+          want_kept = 1;
+          if (gates.exists(number))
+            want = gates[number].subarray(rq.bin, rq.orient, rq.index);
+          else
+            reporter::error($sformatf("%s: stored bit for a gate never sent", what));
+        end
+      end
+
+      open_ok   = !closed && kept == want_kept && (!kept || data == want);
+      closed_ok = closed && !kept;
+      if (status == RS_OPEN && !windows.exists(window))
+        open_ok = 0;
+
+      case (status)
+        RS_OPEN:
+          if (!open_ok) begin
+            if (closed)
+              reporter::error($sformatf("%s closed, window %0d readable", what, window));
+            else if (kept != want_kept)
+              reporter::error($sformatf("%s kept %0b, expected %0b", what, kept, want_kept));
+            else
+              reporter::error($sformatf("%s data %0h, expected %0h", what, data, want));
+          end
+        RS_CLOSED:
+          if (!closed_ok)
+            reporter::error($sformatf("%s not closed (kept %0b), window %0d not readable",
+                                      what, kept, window));
+        default:
+          if (!open_ok && !closed_ok) begin
+            if (kept != want_kept)
+              reporter::error($sformatf("%s kept %0b, expected %0b or closed", what, kept, want_kept));
+            else
+              reporter::error($sformatf("%s data %0h, expected %0h or closed", what, data, want));
+          end
+      endcase
+
+      if (closed) begin
+        closed_count++;
+        if (window != NONE && windows.exists(window))
+          if (rq.accept_edge > windows[window].last_edge)
+            windows[window].closed_seen = 1;
+      end else begin
+        open_count++;
+        if (window != NONE && windows.exists(window)) begin
+          if (windows[window].closed_seen)
+            reporter::error($sformatf("%s open after the window was closed", what));
+          if (kept)
+            windows[window].open_kept++;
+        end
+      end
+      if (kept)
+        kept_count++;
+    endfunction
+
+  endclass
+
+endpackage
