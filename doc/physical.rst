@@ -1,0 +1,362 @@
+.. ===========================================================================
+.. physical.rst  Floorplan, pins, clocks, power, scan and routing layers
+.. ===========================================================================
+
+==================================
+Njombe-RDC physical specification
+==================================
+
+1 Floorplan
+===========
+
+1.1 Strip
+---------
+
+The die is a strip of aspect ratio 5:1 between two neighbours on the SoC. The
+Doppler FFT engines sit to the north and the angle FFT engine to the south.
+From west to east the core holds an entry region for clocks, resets and test,
+partitions P0 and P1, the SRAM block, and partitions P2 and P3. P2 and P3 are
+placed mirrored (MY), so the core side of every partition faces the SRAM
+block. The four partitions stand on the south edge of the core and leave a
+band along the north edge, where the top places the buffers of the ingest
+ports.
+
+The top core is sized from the flat utilization of 52%: the standard-cell area
+of every level plus the SRAM area, over the top core. The regions along the
+strip are listed below, west to east.
+
+======================  ==========  ==========================================
+Region                  Width (um)  Contents
+======================  ==========  ==========================================
+Entry                   10.800      Clock, reset and test buffers
+P0                      75.168      Partition, R0
+Plain channel           6.480       Wires only
+P1                      75.168      Partition, R0
+Side gap                4.320       Vias from the partition's M4 pins to M6
+SRAM block              329.856     Eight bank-pair columns of 41.232
+Side gap                4.320       As above
+P2                      75.168      Partition, MY
+Plain channel           6.480       Wires only
+P3                      75.168      Partition, MY
+East margin             4.320       Wires to the ingest-side pins of P3
+======================  ==========  ==========================================
+
+The SRAM block takes what the other regions leave, rounded down to a whole
+M5 track for each column. P2 and P3 are placed from the east edge, so the
+remainder (0.192 um) widens the side gap east of the block.
+
+1.2 Partition outline
+---------------------
+
+The partition core is sized from its scan-inserted standard-cell area at 57%
+utilization. The area counts taps and the scan flops that replace every flop,
+and leaves out fill and decap. Its height fills the strip below the band, so
+only the width follows from the area. All steps are in the following table.
+
+============================  ===============================  ===============
+Quantity                      Rule                             Value
+============================  ===============================  ===============
+Scan-inserted cell area A_p   Floorplan run, taps included     5,277 um2
+Die height                    Strip height less the band       129.600 um
+Core height                   Die height less 2 x 1.080        127.440 um
+Core width                    A_p / 0.57 / core height,        73.008 um
+                              rounded up to 0.432 um
+Die width                     Core width plus 2 x 1.080        75.168 um
+Utilization at floorplan      A_p over the core                56.7%
+============================  ===============================  ===============
+
+A_p comes from the floorplan run on the ingest netlist synthesized from commit
+ddf07a2 (20,228 cells, 11,326 of them registers, 4,410.5 um2 before the scan
+swap). The step of 0.432 um is the least common multiple of the site width
+(0.054 um) and the M4/M5 track pitch (0.048 um). The core margin of 1.080 um
+(four rows) keeps the edge pins clear of the rows.
+
+1.3 Top core
+------------
+
+The top core area is (4 A_p + A_t + A_s) / 0.52, where A_t is the top's own
+standard-cell area and A_s the area of the sixteen SRAMs. The height is the
+square root of a fifth of that area, rounded up to 2.160 um, the common
+multiple of the row height and the M4/M5 track pitch, and the width is the
+area over the height, rounded up the same way.
+
+============================  ===============================  ===============
+Quantity                      Rule                             Value
+============================  ===============================  ===============
+Top cell area A_t             Estimate from the plan           2,800 um2
+SRAM area A_s                 16 x 16.72 x 84.0                22,471.7 um2
+Core area                     (4 A_p + A_t + A_s) / 0.52       89,192 um2
+Core height                   Rounded up to 2.160 um           133.920 um
+Core width                    Rounded up to 2.160 um           667.440 um
+Core margin                   To the die edge                  2.160 um
+Die                           Core plus margins                671.760 x
+                                                               138.240 um
+Band above the partitions     Ingest buffers                   4.320 um
+============================  ===============================  ===============
+
+A_t is the plan's estimate until the top netlist is complete, and the outline
+is fixed at RTL freeze. The command's own utilisation_pct counts each
+partition's whole outline, so it reads higher than the flat figure and is not
+the basis.
+
+1.4 SRAM block
+--------------
+
+The SRAM block holds eight bank-pair columns, one for each bank i. In column i,
+bank Ai of set A is mirrored (MY) so that its pins face east, the bank-pair
+channel with the logic of rdc_bank_pair i follows, and bank Bi of set B is
+placed R0 with its pins facing west. The columns abut back to back, so the
+pinless edges of Bi and A(i+1) touch. The column pitch and channel follow from
+the block width.
+
+============================  ===============================  ===============
+Quantity                      Rule                             Value
+============================  ===============================  ===============
+Column pitch                  Block width / 8, rounded down    41.232 um
+                              to 0.048 um
+Bank-pair channel             Pitch less 2 x 16.720            7.792 um
+SRAM row origin               0.6 of the free height above     28.080 um
+                              the core edge, rounded down
+                              to 2.160 um
+North band over the SRAMs     Core height less origin and 84   21.840 um
+============================  ===============================  ===============
+
+The SRAMs sit nearer the north edge because the south band holds more logic
+(gather, index and bitmap store) than the north band (write crossbar and
+configuration). The address, clock and control pins of an SRAM are at its
+north end and its read data in its south half, so writes enter from the north
+band and read data leaves toward the south band.
+
+1.5 Keep-outs
+-------------
+
+The plain channels between P0 and P1 and between P2 and P3 have no rows and a
+hard placement blockage over the height of the partitions. Rows are cut 1.080
+um from every partition and SRAM (tapcell halo). The SRAM grid keeps its own
+straps within 0.540 um of the macro, so the core grid reaches the rows beside
+it.
+
+Taps (TAPCELL_ASAP7_75t_R) are placed as end caps at both ends of every row
+piece and inside rows at a distance of 25 um, alternating between rows. No
+cell is then farther than 25 um from a tap in its own row, within the kit's
+limit of 30 um.
+
+2 Pin plan
+==========
+
+2.1 Partition
+-------------
+
+Partition pins are placed by name in a fixed order, so that the top can find
+each one. Pins on the north edge are on M5, pins on the east and west edges on
+M4, all on track. The following table gives the order as seen in R0.
+
+=====  ==========================================  ===========================
+Edge   Pins, in order                              Place
+=====  ==========================================  ===========================
+North  ing_valid, ing_ready, ing_last,             West to east, four M5
+       ing_data[0] to ing_data[127]                tracks apart, centred
+                                                   (x = 25.02 to 49.98 um)
+East   kept_valid, kept_ready, kept_kind[1:0],     North to south, two M4
+       kept_bin[6:0], kept_data[0] to [127],       tracks apart, from 2 um
+       stat_live, cfg_toggle, cfg_part_id,         below the north edge
+       cfg_scale, cfg_floor, cfg_next_valid,       (y = 127.60 to 104.46 um)
+       cfg_next_scale, cfg_next_floor,
+       cfg_next_window, each bus lowest bit first
+East   clk_core, rst_core_n                        Mid height, eight tracks
+                                                   apart (y = 64.81, 64.43 um)
+West   clk_ing, rst_ing_n                          Mid height, eight tracks
+                                                   apart (y = 64.81, 64.43 um)
+West   scan_en, test_mode, scan_in[0] to [3],      From 2 um below mid height
+       scan_out[0] to [3]                          southward, two tracks apart
+=====  ==========================================  ===========================
+
+The stream and configuration pins sit at the north end of the east edge, level
+with the top's write crossbar in the band above the SRAMs. In P2 and P3 the
+order along the north edge runs east to west.
+
+2.2 Top
+-------
+
+The top ports are grouped by edge as follows.
+
+=====  ==========================================  ===========================
+Edge   Ports                                       Place
+=====  ==========================================  ===========================
+North  ingp_valid, ingp_ready, ingp_last,          M5, each straight above
+       ingp_data for p = 0 to 3                    the partition pin it feeds
+South  gth_rsp_data, gth_req_*, gth_rsp_valid,     M5, two tracks apart,
+       gth_rsp_kept, gth_rsp_closed,               centred on the SRAM block
+       gth_rsp_window, clk_out, gth_win_*
+West   clk_core, clk_ing0 to clk_ing3              M4, 10 um above mid height,
+                                                   ten tracks apart
+West   rst_core_n, rst_ing0_n to rst_ing3_n        M4, 20 um above mid height
+West   scan_en, test_mode, scan_in, scan_out       M4, from 4 um below mid
+                                                   height, one track apart
+=====  ==========================================  ===========================
+
+Every top input gets a buffer at the top. The buffers of the ingest ports can
+only be placed in the band between the north edge and the partitions.
+
+3 Clock structure
+=================
+
+This section is the plan for the clock tree, which is built after placement.
+The clocks and their insertion targets are listed below.
+
+==============  ==================  ============  ============================
+Clock           Source              Period        Insertion target
+==============  ==================  ============  ============================
+clk_core        Port, west edge     1.0 ns        350 ps at top flops, 600 ps
+                                                  at partition flops
+clk_ing0..3     Ports, west edge    2.0 ns        600 ps at partition flops
+clk_out         rdc_clock_div       2.0 ns        420 ps through the divider
+==============  ==================  ============  ============================
+
+clk_core enters at the west edge and runs east at mid height on an M6 trunk
+with a rule of double width and double spacing, to a tap point at the centre
+of the SRAM block. From there it branches symmetrically to the banks, the
+bands and the four partitions, whose clk_core pins are at mid height on their
+core-side edge. The branch to P0 crosses P1 on M6 and drops in the plain
+channel. The divider sits at the tap point, and the clk_out tree serves only
+the gather port registers in the south band.
+
+The SRAMs need 50 ps of hold at every corner. Their clock pins are therefore
+taken off the macro tree and hung on an early branch of the register tree,
+about 60 ps (SS) ahead of the bank-pair registers.
+
+Each ingest clock runs from the west edge to its own partition. clk_ing0 and
+clk_ing1 reach the west pins of P0 and P1 directly or through the plain
+channel. clk_ing2 and clk_ing3 cross the strip on M6 to the ingest-side pins of
+P2 and P3, which face the plain channel and the east margin.
+
+Skew is held to 80 ps within a domain at each level and to 100 ps for clk_core
+across the hierarchy.
+
+4 Power grid
+============
+
+4.1 Partition
+-------------
+
+The partition grid ends on M5, and its M5 stripes are the block's supply
+pins. The top lands its M6 straps on them.
+
+=====  ============  ==========  =====================================
+Layer  Width (um)    Pitch (um)  Use
+=====  ============  ==========  =====================================
+M1     0.018         0.540       Rails along the rows
+M2     0.018         0.540       Rails along the rows
+M5     0.120         5.400       VDD and VSS stripes, 0.072 apart,
+                                 die edge to die edge, supply pins
+=====  ============  ==========  =====================================
+
+4.2 Top
+-------
+
+The top grid runs from M1 to M9. It joins the partitions from M6 through a
+block grid that adds only the M5 to M6 vias, and the SRAMs through an SRAM
+grid of M5 straps over their M4 supply pins.
+
+=====  ============  ==========  =====================================
+Layer  Width (um)    Pitch (um)  Use
+=====  ============  ==========  =====================================
+M1     0.018         0.540       Rails along the rows
+M2     0.018         0.540       Rails along the rows
+M5     0.120         5.400       Stripes over the top's rows
+M5     0.120         2.700       SRAM grid, over each SRAM
+M6     0.288         5.400       Straps over the whole core
+M7     0.544         10.800      Straps
+M8     1.600         21.600      Straps
+M9     1.600         40.000      One VDD and one VSS strap per pitch,
+                                 20 um apart, under the bump columns
+=====  ============  ==========  =====================================
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+a cut pitch of 0.114 um, because the default arrays break the kit's cut
+spacing.
+
+4.3 Bumps and drop
+------------------
+
+The grid is fed at bumps on a regular pitch along the strip. A bump sits on
+every M9 strap in two rows, at a quarter and three quarters of the core height.
+Each rail therefore has a bump every 40 um along the strip, and the two rails
+alternate every 20 um. The bump positions, which are the sources of the static
+drop analysis, are listed below (k counts from 0).
+
+=====  ==========================  ======================  ==================
+Net    x (um)                      y (um)                  Bumps
+=====  ==========================  ======================  ==================
+VSS    11.36 + 40 k, k = 0 to 16   35.64 and 102.60        34
+VDD    31.36 + 40 k, k = 0 to 15   35.64 and 102.60        32
+=====  ==========================  ======================  ==================
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add: 2% for the top and 1% for a partition. Each SRAM is
+taken at 2.5 mW.
+
+5 Scan
+======
+
+Every flop is replaced by its scan twin (DFFHQNx1 to SDFHx1, and so on for each
+drive) before placement, with SE on scan_en. ASAP7 has no scan flop with an
+asynchronous reset, so the RTL uses synchronous resets only. The chains are
+stitched by location after a first global placement.
+
+============================  =========================  =====================
+Quantity                      Partition                  Top
+============================  =========================  =====================
+Chains                        4 (scan_in[k] to           4 of its own (0 to 3)
+                              scan_out[k], k = 0 to 3)
+Flops                         11,326                     Top netlist
+Chain length                  2,832 or 2,831             Flops / 4
+Clock trees                   clk_ing, clk_core          clk_core, clk_out
+Lockup latches                1                          One per change
+============================  =========================  =====================
+
+Chains 4 to 19 of the top pass through the partitions (chains 4+4p to 7+4p
+through partition p) and are wired in the RTL. The partition figures come from
+the placement run on the netlist of section 1.2.
+
+Within a level, the flops are ordered by clock tree, largest first, and within
+a tree along a serpentine over vertical stripes, whose width keeps the hops
+short. The ordered list is cut into chains whose lengths differ by one at
+most, so a chain changes clock tree only where a tree's share ends. There a
+lockup latch (DLLx1_ASAP7_75t_R, transparent while its clock is low) is
+clocked by the earlier tree and holds the bit for half a cycle. The six clock
+trees are clk_core, clk_ing0 to clk_ing3 and clk_out.
+
+The first stage of each synchronizer (rdc_sync and rdc_reset_sync) is kept
+just ahead of its second stage, and no chain ends on a first stage. A flop
+whose D comes from a port or from another clock tree through buffers alone is
+treated as a first stage too.
+
+SDFHx1 has only a QN output, so each flop inverts the shifted bit. A chain of
+odd length delivers the complement of what entered it. The layout writes the
+length, the latches, the inversion and the order of every chain to
+reports/scan_chains.rpt and reports/scan_chains.order in the level's build
+folder. scan_en reaches every flop through a buffer tree that the placement
+repair builds.
+
+6 Routing layers
+================
+
+The layers of each level are listed below. M2, M4, M6 and M8 are horizontal,
+and the odd layers vertical.
+
+=========  ==================  ===========================================
+Level      Layers              Use
+=========  ==================  ===========================================
+Partition  M2 to M5            Signals and clocks
+Partition  M5                  Supply pins, north edge pins
+Partition  M4                  East and west edge pins
+Top        M2 to M7            Signals, with M6 and M7 only over the
+                               partitions and M5 to M7 over the SRAMs
+Top        M6                  clk_core trunk, double width and spacing
+Top        M8, M9              Supply only
+=========  ==================  ===========================================
+
+The write crossbar buses run east and west on M6 in the north band, and the
+gather lanes in the south band, to the response register at the centre of the
+south edge.
