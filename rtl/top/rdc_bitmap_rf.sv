@@ -60,7 +60,7 @@ module rdc_bitmap_rf #(
     for (int s = 0; s < 2; s++) begin
       total[s] = 3'd0;
       for (int p = 0; p < 4; p++) begin
-        request[s][p] = alloc_valid[p] & (alloc_set[p] == s[0]) & ~clear[s];
+        request[s][p] = alloc_valid[p] & (alloc_set[p] == s[0]);
         rank[s][p]    = total[s][1:0];
         total[s]      = total[s] + {2'd0, request[s][p]};
       end
@@ -68,14 +68,14 @@ module rdc_bitmap_rf #(
 
     for (int p = 0; p < 4; p++) begin
       slot_sum[p] = fill[alloc_set[p]] + {6'd0, rank[alloc_set[p]][p]};
-      granted[p]  = request[alloc_set[p]][p] & ~slot_sum[p][7];
-      refused[p]  = request[alloc_set[p]][p] & slot_sum[p][7];
+      granted[p]  = request[alloc_set[p]][p] & ~slot_sum[p][7] & ~clear[alloc_set[p]];
+      refused[p]  = request[alloc_set[p]][p] & slot_sum[p][7] & ~clear[alloc_set[p]];
     end
 
     for (int s = 0; s < 2; s++) begin
       fill_sum[s]    = {1'b0, fill[s]} + {6'd0, total[s]};
       fill_next[s]   = fill_sum[s][7] ? 8'd128 : fill_sum[s][7:0];
-      grant_count[s] = fill_next[s][2:0] - fill[s][2:0];
+      grant_count[s] = clear[s] ? 3'd0 : fill_next[s][2:0] - fill[s][2:0];
       for (int k = 0; k < 4; k++) begin
         grant_gate[s][k] = '0;
         for (int p = 0; p < 4; p++)
@@ -239,16 +239,23 @@ module rdc_bitmap_rf #(
   // Read port
   // ==========================================================================
 
-  logic [127:0] read_bitmap;
-  logic [127:0] read_owners;
-  logic         request_clk;
-  logic         record_clk;
+  logic [1:0][127:0] used;
+  logic [127:0]      read_bitmap;
+  logic [127:0]      read_owners;
+  logic              request_clk;
+  logic              record_clk;
+
+  // Slots in use are decoded for both sets ahead of the set select
+  always_comb
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 128; e++)
+        used[s][e] = (e < fill[s]);
 
   assign read_bitmap = bitmap[read_set][read_gate];
 
   always_comb
     for (int e = 0; e < 128; e++)
-      read_owners[e] = (owner[read_set][e] == read_gate) & (e < fill[read_set]);
+      read_owners[e] = (owner[read_set][e] == read_gate) & used[read_set][e];
 
   rdc_clock_gate u_request_gate (
     .clk         (clk),

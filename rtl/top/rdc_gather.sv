@@ -137,18 +137,33 @@ module rdc_gather #(
   // ==========================================================================
 
   // A request reads in the second core cycle of an output cycle and a window
-  // record in the first, so the two never meet.
-  logic       record_busy;
-  logic       record_set;
-  logic [2:0] record_gate;
-  logic [3:0] record_window;
-  logic       record_step;
+  // record in the first, so the two never meet. The address is registered
+  // for the cycle ahead, which keeps a select off the wide read multiplexer.
+  logic                  record_busy;
+  logic                  record_set;
+  logic [2:0]            record_gate;
+  logic [3:0]            record_window;
+  logic                  record_step;
+  logic [1:0]            record_start;
+  logic                  record_choice;
+  logic                  record_next_set;
+  logic [OWNER_BITS-1:0] record_next_gate;
 
-  assign record_step  = record_busy & out_phase;
+  assign record_step      = record_busy & out_phase;
+  assign record_next_set  = (|record_start) ? record_choice : record_set;
+  assign record_next_gate = (|record_start) ? '0 : record_gate[OWNER_BITS-1:0];
+
+  always_ff @(posedge clk_core)
+    if (out_phase) begin
+      read_set  <= request_window[0];
+      read_gate <= request_gate[OWNER_BITS-1:0];
+    end else begin
+      read_set  <= record_next_set;
+      read_gate <= record_next_gate;
+    end
+
   assign read_request = capture_valid;
   assign read_record  = record_step;
-  assign read_set     = capture_valid ? capture_set : record_set;
-  assign read_gate    = capture_valid ? capture_gate[OWNER_BITS-1:0] : record_gate[OWNER_BITS-1:0];
 
   // ==========================================================================
   // Request pipeline
@@ -301,8 +316,6 @@ module rdc_gather #(
   // and the older window is then sent first.
   logic [1:0] readable_last;
   logic [1:0] record_pending;
-  logic [1:0] record_start;
-  logic       record_choice;
   logic       record_final;
   logic       entry_clk;
   logic       entry_valid;
