@@ -213,11 +213,14 @@ module rdc_ing_out
               bmap_q[w_cnt_q[10:4]] <= 1'b1;
           end
           ENTRY_HEAD: begin
+            // a header-only packet stays open until its END has been queued
             if (!f_sec_q) begin
-              g_open_q <= !f_data_q[127];
+              g_open_q <= 1'b1;
               w_cnt_q  <= '0;
               w_last_q <= 1'b0;
               bmap_q   <= '0;
+            end else begin
+              g_open_q <= 1'b0;
             end
           end
           ENTRY_ENDZ: g_open_q <= 1'b0;

@@ -22,6 +22,10 @@
 //                   side (training data, packet, FIFO write side,
 //                   configuration).
 //   ing_at_core_n   ing_rst_q synchronized into clk_core
+//   fifo_rst_q      ing_rst_q delayed by two ingest cycles: the write side of
+//                   the FIFO (and so its visible Gray pointer) is cleared only
+//                   after the read side has been put into reset, so the core
+//                   never samples the pointer's jump back to zero
 //   rd_rst_q        FIFO read-side reset: low while the core is in reset, while
 //                   the ingest domain is seen in reset, and after a core reset
 //                   until the ingest domain has been seen entering its reset
@@ -89,8 +93,13 @@ module rdc_ingest
   rdc_reset_sync #(.STAGES(3)) u_rs_core (.clk(clk_core), .rst_in_n(rst_core_n), .rst_out_n(core_loc_n));
   rdc_reset_sync #(.STAGES(2)) u_rs_c2i  (.clk(clk_ing),  .rst_in_n(core_loc_n), .rst_out_n(core_at_ing_n));
 
-  always_ff @(posedge clk_ing)
-    ing_rst_q <= ing_loc_n & core_at_ing_n;
+  logic fifo_rst_d_q, fifo_rst_q;
+
+  always_ff @(posedge clk_ing) begin
+    ing_rst_q    <= ing_loc_n & core_at_ing_n;
+    fifo_rst_d_q <= ing_rst_q;
+    fifo_rst_q   <= fifo_rst_d_q;
+  end
 
   assign trk_clr = ~ing_loc_n & ~core_at_ing_n;
 
@@ -200,7 +209,9 @@ module rdc_ingest
   logic [1:0]   rd_kind;
   logic [127:0] rd_data;
 
-  assign wr_en   = ev_hdr | ev_smp | ev_early | ev_cfg;
+  // no write in the cycles in which the ingest side is in reset and the
+  // FIFO not yet
+  assign wr_en   = (ev_hdr | ev_smp | ev_early | ev_cfg) & ing_rst_q;
   assign wr_kind = ev_hdr   ? ENTRY_HEAD
                  : ev_early ? ENTRY_ENDZ
                  : ev_cfg   ? ENTRY_CONFIG
@@ -210,14 +221,14 @@ module rdc_ingest
 
   rdc_ing_fifo #(.DEPTH(ING_FIFO_DEPTH)) u_fifo (
     .clk_ing   (clk_ing),
-    .ing_rst_n (ing_rst_q),
+    .ing_rst_n (fifo_rst_q),
     .test_en   (test_en),
     .wr_en     (wr_en),
     .wr_kind   (wr_kind),
     .wr_data   (wr_data),
-    .wr_word0  (ev_smp && ev_k0),
-    .wr_word15 (ev_smp && (ev_k == 4'd15)),
-    .wr_early  (ev_early),
+    .wr_word0  (ev_smp && ev_k0 && ing_rst_q),
+    .wr_word15 (ev_smp && (ev_k == 4'd15) && ing_rst_q),
+    .wr_early  (ev_early && ing_rst_q),
     .dec_v     (dec_v),
     .dec_keep  (dec_keep),
     .clk_core  (clk_core),
