@@ -1,0 +1,150 @@
+# ============================================================================
+# rdc_ingest.shift.sdc  Ingest partition constraints, scan shift mode
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Both clock ports carry the 100 MHz shift clock
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ing  -period 10000 [get_ports clk_ing]
+
+set_clock_uncertainty -setup 50 [get_clocks {clk_core clk_ing}]
+set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_ing}]
+
+# ============================================================================
+# Test inputs
+# ============================================================================
+
+# Scan shift is on
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode opens every clock gate
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Derates, drivers and loads
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+set shift_clock [at_mean_arrival clk_core]
+
+set_input_delay  {*}$shift_clock -max 2000 [get_ports scan_in[*]]
+set_input_delay  {*}$shift_clock -min    0 [get_ports scan_in[*]]
+set_output_delay {*}$shift_clock -max 2000 [get_ports scan_out[*]]
+set_output_delay {*}$shift_clock -min    0 [get_ports scan_out[*]]
+
+# ============================================================================
+# clk_ing: ingest port
+# ============================================================================
+
+set ing_inputs [get_ports {ing_valid ing_data[*] ing_last}]
+set ing_clock  [at_mean_arrival clk_ing]
+
+set_input_delay  {*}$ing_clock -max 1000 $ing_inputs
+set_input_delay  {*}$ing_clock -min    0 $ing_inputs
+set_output_delay {*}$ing_clock -max 1000 [get_ports ing_ready]
+set_output_delay {*}$ing_clock -min    0 [get_ports ing_ready]
+
+# ============================================================================
+# clk_core: kept stream and status
+# ============================================================================
+
+set core_outputs [get_ports {kept_valid kept_kind[*] kept_data[*] kept_bin[*] stat_live}]
+set core_clock   [at_mean_arrival clk_core]
+
+set_input_delay  {*}$core_clock -max 600 [get_ports kept_ready]
+set_input_delay  {*}$core_clock -min   0 [get_ports kept_ready]
+set_output_delay {*}$core_clock -max 600 $core_outputs
+set_output_delay {*}$core_clock -min   0 $core_outputs
+
+# ============================================================================
+# Configuration bus
+# ============================================================================
+
+set cfg_bus [get_ports {cfg_toggle cfg_scale[*] cfg_floor[*] cfg_next_*}]
+
+# The bus crosses into clk_ing as in functional mode
+set_max_delay 2000 -ignore_clock_latency -from $cfg_bus
+# Asynchronous bus, sampled only while stable
+set_false_path -hold -from $cfg_bus
+
+# The partition number is tied at the top and never changes
+set_max_delay 2000 -ignore_clock_latency -from [get_ports cfg_part_id[*]]
+# Static tie that never toggles
+set_false_path -hold -from [get_ports cfg_part_id[*]]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Raw resets reach only the first synchronizers of their own domain
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_ing_n]
+# Asynchronous reset input
+set_false_path -hold -from [get_ports rst_ing_n]
+# Raw core reset, as above
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous reset input
+set_false_path -hold -from [get_ports rst_core_n]
+
+set core_reset   [get_cells u_rs_core.stages_q*]
+set core_at_ing  [get_cells u_rs_c2i.stages_q*]
+set ing_reset    [get_cells ing_rst_q*]
+set ing_at_core  [get_cells u_rs_i2c.stages_q*]
+
+# The functional crossings keep their structure in shift mode, where the
+# flops that scan leaves out still sample across domains. They keep the
+# bounds of functional mode.
+set_max_delay 1000 -ignore_clock_latency -from $core_reset -to $core_at_ing
+# Reset synchronizer input
+set_false_path -hold -from $core_reset -to $core_at_ing
+# The ingest-domain reset, synchronized into clk_core
+set_max_delay 1000 -ignore_clock_latency -from $ing_reset -to $ing_at_core
+# Reset synchronizer input
+set_false_path -hold -from $ing_reset -to $ing_at_core
+
+# ============================================================================
+# FIFO crossing
+# ============================================================================
+
+set visible_gray [get_cells u_fifo.vis_g_q*]
+set visible_sync [get_cells u_fifo.u_sync_vis.stage_q*]
+
+# Gray pointer into clk_core, bounded as in functional mode
+set_max_delay 1000 -ignore_clock_latency -from $visible_gray -to $visible_sync
+# Gray pointer synchronizer input
+set_false_path -hold -from $visible_gray -to $visible_sync
+
+set entries [get_cells {u_fifo.g_ent*data_q* u_fifo.g_ent*kind_q* u_fifo.ent_keep_q*}]
+set fetch   [get_cells {u_out.f_data_q* u_out.f_kind_q* u_out.f_keep_q*}]
+
+# Entries read by clk_core, bounded as in functional mode
+set_max_delay 2000 -ignore_clock_latency -from $entries -to $fetch
+# Entries are read only while held
+set_false_path -hold -from $entries -to $fetch
+
+# ============================================================================
+# Status crossing
+# ============================================================================
+
+set ready_flop [get_cells u_frame.ready_q*]
+set ready_sync [get_cells u_out.u_sync_rdy.stage_q*]
+
+# Level synchronizer, bounded as in functional mode
+set_max_delay 1000 -ignore_clock_latency -from $ready_flop -to $ready_sync
+# Level synchronizer input
+set_false_path -hold -from $ready_flop -to $ready_sync
