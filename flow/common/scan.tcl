@@ -203,7 +203,7 @@ proc second_stage {inst} {
 # ----------------------------------------------------------------------------
 
 # Serpentine over vertical stripes, with the stripe width that makes hops short
-proc serpentine {units} {
+proc serpentine {units flip_x flip_y} {
   if {[llength $units] < 2} {
     return $units
   }
@@ -219,16 +219,34 @@ proc serpentine {units} {
   set y1 [tcl::mathfunc::max {*}$ys]
   set area [expr {max(1.0, ($x1 - $x0 + 1.0) * ($y1 - $y0 + 1.0))}]
   set stripe [expr {sqrt(3.0 * $area / [llength $units])}]
+  set last_column [expr {int(($x1 - $x0) / $stripe)}]
 
   set keyed {}
   foreach unit $units {
     lassign $unit x y
     set column [expr {int(($x - $x0) / $stripe)}]
-    set along [expr {$column % 2 ? -$y : $y}]
+    if {$flip_x} {
+      set column [expr {$last_column - $column}]
+    }
+    set along [expr {($column + $flip_y) % 2 ? -$y : $y}]
     lappend keyed [list $column $along $unit]
   }
   set sorted [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
   return [lmap item $sorted {lindex $item 2}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {units} {
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 0]}]
+    set y [expr {$y + [lindex $unit 1]}]
+  }
+  return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
 }
 
 proc flatten_order {units} {
@@ -344,7 +362,7 @@ proc scan_stitch {chains report} {
   }}} [dict keys $trees]]
 
   # Keep each synchronizer's first stage just ahead of its second stage
-  set order {}
+  set tree_units {}
   foreach tree $tree_order {
     set followers [dict create]
     set leaders [dict create]
@@ -373,7 +391,31 @@ proc scan_stitch {chains report} {
       lassign [$inst getLocation] x y
       lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members]
     }
-    foreach inst [flatten_order [serpentine $units]] {
+    lappend tree_units $units
+  }
+
+  # Each tree's serpentine starts near where the previous one ended and ends
+  # near the next tree, so the wire through a lockup latch stays short.
+  set order {}
+  set previous_end ""
+  foreach tree $tree_order units $tree_units next_units [lrange $tree_units 1 end] {
+    set best ""
+    foreach variant {{0 0} {0 1} {1 0} {1 1}} {
+      set candidate [serpentine $units {*}$variant]
+      set cost 0.0
+      if {$previous_end ne ""} {
+        set cost [expr {$cost + [distance $previous_end [lindex $candidate 0]]}]
+      }
+      if {$next_units ne ""} {
+        set cost [expr {$cost + [distance [lindex $candidate end] [centroid $next_units]]}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    set previous_end [lindex $best end]
+    foreach inst [flatten_order $best] {
       lappend order [list $tree $inst]
     }
   }
