@@ -112,6 +112,24 @@ proc report_placement {file {block_cells {}}} {
       -fields {fanout cap slew input_pins} -digits 1 >> $file
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops >> $file
+}
+
+# Every cell and block must have its supply pins on VDD and VSS
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$open ne {}} {
+    puts "Unconnected supply pins: [lrange $open 0 9]"
+    error "[llength $open] supply pins are not connected"
+  }
 }
 
 # Picture of a DEF, drawn by the open tool in a session of its own

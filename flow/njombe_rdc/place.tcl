@@ -36,6 +36,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply_pins
 
 # ----------------------------------------------------------------------------
 # Reports and picture
