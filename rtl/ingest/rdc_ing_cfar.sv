@@ -144,12 +144,19 @@ module rdc_ing_cfar
 
   assign r0_set = ((s_bin >= 7'd2) && (s_bin <= 7'd13)) || ((s_bin >= 7'd115) && (s_bin <= 7'd126));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+  logic gclk_r0;
+
+  rdc_clock_gate u_cg_r0 (
+    .clk         (clk),
+    .enable      (!rst_n || (s_v && ((s_bin == 7'd0) || r0_set))),
+    .test_enable (test_en),
+    .gated_clk   (gclk_r0)
+  );
+
+  always_ff @(posedge gclk_r0) begin
+    if (!rst_n || (s_bin == 7'd0))
       r0_q <= '0;
-    else if (s_v && (s_bin == 7'd0))
-      r0_q <= '0;
-    else if (s_v && r0_set)
+    else
       r0_q <= r0_q + RW'(s_sum);
   end
 
@@ -221,12 +228,21 @@ module rdc_ing_cfar
   always_ff @(posedge gclk_rd)
     rd_d_q <= g1_d_q[g1_sel_q];
 
-  always_ff @(posedge clk) begin
+  logic gclk_racc;
+
+  rdc_clock_gate u_cg_racc (
+    .clk         (clk),
+    .enable      (!rst_n || ev_hdr || rd_v_q),
+    .test_enable (test_en),
+    .gated_clk   (gclk_racc)
+  );
+
+  always_ff @(posedge gclk_racc) begin
     if (!rst_n)
       racc_q <= '0;
     else if (ev_hdr)
       racc_q <= r0_q;
-    else if (rd_v_q)
+    else
       racc_q <= rd_sub_q ? (racc_q - RW'(rd_d_q)) : (racc_q + RW'(rd_d_q));
   end
 

@@ -114,6 +114,10 @@ module rdc_ing_out
 
   assign push_ok = (q_cnt_q != 2'd2);
   logic w_last_q;              // w_cnt_q == LAST_WORD
+  logic       bm_set_q;        // set bit bm_idx_q of the bitmap (one cycle late)
+  logic [6:0] bm_idx_q;
+  logic       bm_clr;
+  logic       gclk_bm;
 
   assign w_last  = w_last_q;
 
@@ -185,11 +189,12 @@ module rdc_ing_out
       g_open_q    <= 1'b0;
       w_cnt_q     <= '0;
       w_last_q    <= 1'b0;
-      bmap_q      <= '0;
+      bm_set_q    <= 1'b0;
       need_endz_q <= 1'b0;
     end else if (!rd_rst_n) begin
-      f_v_q   <= 1'b0;
-      f_sec_q <= 1'b0;
+      f_v_q    <= 1'b0;
+      f_sec_q  <= 1'b0;
+      bm_set_q <= 1'b0;
       if (g_open_q)
         need_endz_q <= 1'b1;
       else if (push)
@@ -198,7 +203,10 @@ module rdc_ing_out
     end else begin
       if (need_endz_q && push)
         need_endz_q <= 1'b0;
-      f_v_q <= rd_take || (f_v_q && !consume);
+      f_v_q    <= rd_take || (f_v_q && !consume);
+      bm_set_q <= adv && (f_kind_q == ENTRY_WORD) && g_open_q && !f_sec_q && f_keep_q
+                  && (w_cnt_q[3:0] == 4'd0);
+      bm_idx_q <= w_cnt_q[10:4];
       if (adv) begin
         f_sec_q <= rec_more;
         unique case (f_kind_q)
@@ -209,8 +217,6 @@ module rdc_ing_out
               if (w_last)
                 g_open_q <= 1'b0;
             end
-            if (g_open_q && !f_sec_q && f_keep_q && (w_cnt_q[3:0] == 4'd0))
-              bmap_q[w_cnt_q[10:4]] <= 1'b1;
           end
           ENTRY_HEAD: begin
             // a header-only packet stays open until its END has been queued
@@ -218,7 +224,6 @@ module rdc_ing_out
               g_open_q <= 1'b1;
               w_cnt_q  <= '0;
               w_last_q <= 1'b0;
-              bmap_q   <= '0;
             end else begin
               g_open_q <= 1'b0;
             end
@@ -228,6 +233,24 @@ module rdc_ing_out
         endcase
       end
     end
+  end
+
+  // Bitmap: a bin's bit is set one cycle after its word 0 (the END of a
+  // gate follows its bin 127 by 15 entries at least), and cleared by HEAD.
+  assign bm_clr = adv && (f_kind_q == ENTRY_HEAD) && !f_sec_q;
+
+  rdc_clock_gate u_cg_bm (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || bm_set_q || bm_clr),
+    .test_enable (test_en),
+    .gated_clk   (gclk_bm)
+  );
+
+  always_ff @(posedge gclk_bm) begin
+    if (!core_rst_n || bm_clr)
+      bmap_q <= '0;
+    else
+      bmap_q[bm_idx_q] <= 1'b1;
   end
 
   // output queue
