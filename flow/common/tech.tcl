@@ -48,15 +48,22 @@ proc read_libraries {} {
 # Physical views
 # ----------------------------------------------------------------------------
 
-proc read_physical_views {} {
+proc lef_files {} {
   global platform_dir vt_tags sram_master blocks
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
   foreach vt $vt_tags {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform_dir/lef/$sram_master.lef
+  lappend files $platform_dir/lef/$sram_master.lef
   foreach block $blocks {
-    read_lef [block_view $block .lef]
+    lappend files [block_view $block .lef]
+  }
+  return $files
+}
+
+proc read_physical_views {} {
+  foreach file [lef_files] {
+    read_lef $file
   }
 }
 

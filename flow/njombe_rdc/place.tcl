@@ -49,7 +49,4 @@ report_placement $build/reports/place_timing.rpt [list rdc_ingest [placed_cell_a
 write_db $build/place.odb
 write_def $build/place.def
 
-write_picture $build/place.def $build/place.png \
-  [list $platform_dir/lef/asap7_tech_1x_201209.lef \
-        {*}[lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}] \
-        $platform_dir/lef/$sram_master.lef [block_view rdc_ingest .lef]]
+write_picture $build/place.def $build/place.png [lef_files]

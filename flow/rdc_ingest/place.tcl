@@ -47,6 +47,4 @@ write_def $build/place.def
 exec [info nameofexecutable] -exit -no_init -threads $threads flow/rdc_ingest/views.tcl \
   > $build/views.log 2>@1
 
-write_picture $build/place.def $build/place.png \
-  [list $platform_dir/lef/asap7_tech_1x_201209.lef \
-        {*}[lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}]]
+write_picture $build/place.def $build/place.png [lef_files]
