@@ -68,4 +68,12 @@ report_cell_usage              > $out/reports/cells.txt
 report_estimate -path_count 4  > $out/reports/estimate.txt
 report_checks -path_count 20 -format end > $out/reports/ends.txt
 report_checks -path_count 5    > $out/reports/paths.txt
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [all_registers -clock $name -data_pins]
+    if {[llength $ends]} {
+        report_checks -path_count 3 -to $ends > $out/reports/paths_$name.txt
+    }
+}
 report_self_check              > $out/reports/self_check.txt

@@ -19,14 +19,15 @@ SYN_CLOCK_GATE :=
 
 # synth TOP,OUT,RTL,SDC,BLACKBOXES
 define synth
-	mkdir -p $(2)
-	rm -rf $(2)/stages $(2)/hints
-	TOP='$(1)' OUT='$(2)' RTL='$(3)' SDC='$(4)' BLACKBOXES='$(5)' \
+	@echo "synthesis of $(1) into $(2)"
+	@mkdir -p $(2)
+	@rm -rf $(2)/stages $(2)/hints
+	@TOP='$(1)' OUT='$(2)' RTL='$(3)' SDC='$(4)' BLACKBOXES='$(5)' \
 	DEFINES='$(DEFINES)' LIBS='$(SLOW_LIBS)' LEFS='$(LEFS)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' SDC_DIR='$(SIGNOFF_DIR)' THREADS='$(THREADS)' \
 	DONT_USE='$(SYN_DONT_USE)' CLOCK_GATE='$(SYN_CLOCK_GATE)' \
 	$(SYN) $(SYN_SCRIPT) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log || true
+	@grep -E 'SDC-00[0-9]|FLOW-04[0-2]|PROOF-001' $(2)/synth.log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -77,13 +78,14 @@ endef
 
 # lec_run OUT,TOP,RTL,NETLIST,HINTS,CLOCKS,CONSTANTS,REMOVED_PORTS
 define lec_run
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+	@echo "equivalence of $(4) against the RTL of $(2)"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
 	    $(foreach define,$(DEFINES),-D $(define)) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
-	cp $(4) $(1)/in/synth.v
-	cp -r $(5) $(1)/in/hints
-	$(call lec_job,$(1),$(2),$(6),$(7))
-	cd $$(realpath $(1)) && $(LEC) --config job.yaml > run.log 2>&1; \
-	    status=$$?; tail -5 run.log; exit $$status
+	@cp $(4) $(1)/in/synth.v
+	@cp -r $(5) $(1)/in/hints
+	@$(call lec_job,$(1),$(2),$(6),$(7))
+	@cd $$(realpath $(1)) && $(LEC) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|ERROR|error' run.log | tail -5; exit $$status
 endef
