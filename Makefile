@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile  Build and check targets of Njombe-RDC
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+THREADS      := 4
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_DIR  := /opt/signoff
+DEFINES      :=
+comma        := ,
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# RVT comes first so that ties in cost fall to it, and the SRAM view comes last
+# because the first file sets the units.
+SLOW_LIBS    := $(foreach vt,RVT LVT SLVT, \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                $(LIB_DIR)/fakeram_256x128.lib
+
+LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(LEF_DIR)/fakeram_256x128.lef
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+COMMON_RTL   := rtl/common/rdc_pkg.sv $(filter-out rtl/common/rdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+INGEST_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/ingest/*.sv))
+TOP_RTL      := $(INGEST_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+INGEST       := build/rdc_ingest
+TOP          := build/njombe_rdc
+FLOW_COMMON  := $(sort $(wildcard flow/*.tcl flow/common/*))
+
+INGEST_SDC   := constraints/rdc_ingest.func.sdc constraints/rdc_ingest.shift.sdc
+TOP_SDC      := constraints/njombe_rdc.func.sdc constraints/njombe_rdc.shift.sdc
+
+# The top is timed against the partition's slow view once the layout has
+# written it, and against the black-box guesses of synthesis before that.
+INGEST_VIEWS := $(sort $(wildcard $(INGEST)/views/*))
+INGEST_SLOW  := $(wildcard $(INGEST)/views/rdc_ingest_SS.lib)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# run_stage NAME,INPUTS,SETTINGS,OUTPUTS
+# The stage runs again only when the md5 of its inputs' content and settings
+# differs from the one stored beside its outputs, or an output is missing.
+# Dates are not compared, because restored build folders carry fresh ones.
+define run_stage
+	@mkdir -p $(dir $(firstword $(4)))
+	@sum="$$( { md5sum $(2) | cut -d' ' -f1; echo '$(3)'; } | md5sum | cut -d' ' -f1 )" \
+	    || { echo "$(1): an input is missing"; exit 1; }; \
+	stamp=$(dir $(firstword $(4)))$(1).md5; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && ls $(4) > /dev/null 2>&1; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $$stamp && $(MAKE) --no-print-directory do-$(1) && echo "$$sum" > $$stamp; \
+	fi
+endef
+
+.PHONY: all synth-ingest synth-top early equiv-ingest \
+        floorplan-ingest place-ingest floorplan-top place-top
+
+all: synth-ingest synth-top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYN_SETTINGS := $(SYN_VERSION) $(SYN_DONT_USE) $(SYN_CLOCK_GATE) $(SLOW_LIBS) $(LEFS) $(DEFINES)
+
+synth-ingest:
+	$(call run_stage,synth-ingest,$(INGEST_RTL) constraints/rdc_ingest.func.sdc $(SYN_SCRIPT),$(SYN_SETTINGS),$(INGEST)/synth.v)
+
+do-synth-ingest:
+	$(call synth,rdc_ingest,$(INGEST),$(INGEST_RTL),constraints/rdc_ingest.func.sdc,)
+
+synth-top:
+	$(call run_stage,synth-top,$(TOP_RTL) constraints/njombe_rdc.func.sdc $(SYN_SCRIPT) $(INGEST_SLOW),$(SYN_SETTINGS),$(TOP)/synth.v)
+
+do-synth-top: SLOW_LIBS += $(INGEST_SLOW)
+do-synth-top:
+	$(call synth,njombe_rdc,$(TOP),$(TOP_RTL),constraints/njombe_rdc.func.sdc,rdc_ingest)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+equiv-ingest: synth-ingest
+	$(call run_stage,equiv-ingest,$(INGEST_RTL) $(INGEST)/synth.v,$(LEC_VERSION) $(SLOW_LIBS) $(DEFINES),$(INGEST)/equiv/report.json)
+
+# Scan shift is held off. Both clocks are listed, so glitch checks on
+# clocks and resets are off.
+do-equiv-ingest:
+	$(call lec_run,$(INGEST)/equiv,rdc_ingest,$(INGEST_RTL),$(INGEST)/synth.v,$(INGEST)/hints,clk_ing$(comma) clk_core,scan_en: 0,)
+
+# ----------------------------------------------------------------------------
+# Constraints before layout
+# ----------------------------------------------------------------------------
+
+early: synth-ingest synth-top
+	signoff run signoff/rdc_ingest.toml --early $(INGEST)/synth.v --out build/signoff_early_ingest
+	signoff run signoff/njombe_rdc.toml --early $(TOP)/synth.v --out build/signoff_early_top
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# layout LEVEL,STAGE
+define layout
+	BUILD=build/$(1) NETLIST=build/$(1)/synth.v \
+	SDC_FUNC=constraints/$(1).func.sdc SDC_SHIFT=constraints/$(1).shift.sdc THREADS=$(THREADS) \
+	$(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
+endef
+
+floorplan-ingest: synth-ingest
+	$(call run_stage,floorplan-ingest,$(INGEST)/synth.v flow/rdc_ingest/floorplan.tcl $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/floorplan.odb)
+
+do-floorplan-ingest:
+	$(call layout,rdc_ingest,floorplan)
+
+place-ingest: floorplan-ingest
+	$(call run_stage,place-ingest,$(INGEST)/floorplan.odb flow/rdc_ingest/place.tcl $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/place.odb $(INGEST)/place.def)
+
+do-place-ingest:
+	$(call layout,rdc_ingest,place)
+
+floorplan-top: synth-top
+	$(call run_stage,floorplan-top,$(TOP)/synth.v flow/njombe_rdc/floorplan.tcl $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/floorplan.odb)
+
+do-floorplan-top:
+	$(call layout,njombe_rdc,floorplan)
+
+place-top: floorplan-top
+	$(call run_stage,place-top,$(TOP)/floorplan.odb flow/njombe_rdc/place.tcl $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/place.odb $(TOP)/place.def)
+
+do-place-top:
+	$(call layout,njombe_rdc,place)
