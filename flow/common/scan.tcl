@@ -4,8 +4,9 @@
 
 set scan_latch_master DLLx1_ASAP7_75t_R
 
-# First stages of rdc_sync and rdc_reset_sync, as synthesis names them
-set scan_first_stage_patterns {*.stage_q\[0\]* *.stages_q\[0\]*}
+# First stages of rdc_sync and rdc_reset_sync, as synthesis names them. The
+# database keeps the netlist's escapes, which are dropped before matching.
+set scan_first_stage_patterns [list {*.stage_q\[0\]*} {*.stages_q\[0\]*}]
 
 # ----------------------------------------------------------------------------
 # Netlist queries
@@ -154,8 +155,9 @@ proc scan_swap_flops {enable_port} {
 # Ports that are plain data are caught too, which only keeps those flops away
 # from a chain's end.
 proc is_first_stage {inst root} {
+  set name [string map {\\ ""} [$inst getName]]
   foreach pattern $::scan_first_stage_patterns {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $name]} {
       return 1
     }
   }
@@ -172,8 +174,24 @@ proc is_first_stage {inst root} {
   return 0
 }
 
-# The single flop that a first stage feeds, behind buffers and inverters
-proc second_stage {inst} {
+# Register name without escapes and without the suffix that synthesis adds
+proc register_name {inst} {
+  return [regsub {\$.*$} [string map {\\ ""} [$inst getName]] ""]
+}
+
+# The flop that a first stage feeds: the next stage by name in the synchronizer
+# modules, else the single flop behind buffers and inverters
+proc second_stage {inst registers} {
+  set name [register_name $inst]
+  foreach {first second} {.stage_q[0] .stage_q[1] .stages_q[0] .stages_q[1]} {
+    set at [string first $first $name]
+    if {$at >= 0} {
+      set next [string replace $name $at [expr {$at + [string length $first] - 1}] $second]
+      if {[dict exists $registers $next]} {
+        return [dict get $registers $next]
+      }
+    }
+  }
   set net [[$inst findITerm QN] getNet]
   while {$net ne "NULL"} {
     set loads {}
@@ -328,6 +346,7 @@ proc scan_stitch {chains report} {
   # Flops by clock tree
   set trees [dict create]
   set first_stages [dict create]
+  set registers [dict create]
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
       continue
@@ -341,6 +360,7 @@ proc scan_stitch {chains report} {
     if {[is_first_stage $inst $root]} {
       dict set first_stages [$inst getName] 1
     }
+    dict set registers [register_name $inst] $inst
   }
   set flop_count 0
   dict for {tree flops} $trees {
@@ -368,7 +388,7 @@ proc scan_stitch {chains report} {
     set leaders [dict create]
     foreach inst [dict get $trees $tree] {
       if {[dict exists $first_stages [$inst getName]]} {
-        set next [second_stage $inst]
+        set next [second_stage $inst $registers]
         if {$next ne "" && [clock_root $next] eq [lindex $tree 0] \
               && ![dict exists $leaders [$next getName]]} {
           dict set followers [$inst getName] 1
