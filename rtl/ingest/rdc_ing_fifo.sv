@@ -215,10 +215,11 @@ module rdc_ing_fifo
 `ifndef SYNTHESIS
   // verilator lint_off BLKSEQ
   int unsigned occ_max;
+  logic [AW:0] occ;
   initial occ_max = 0;
+  assign occ = wptr_q - rptr_q;
   always @(posedge clk_ing) begin
     if (ing_rst_n && rd_rst_n && wr_en) begin
-      automatic logic [AW:0] occ = wptr_q - rptr_q;
       if (int'(occ) + 1 > int'(occ_max))
         occ_max = int'(occ) + 1;
       if (int'(occ) >= DEPTH)

@@ -53,19 +53,17 @@ module rdc_ing_frame
   output logic         ev_cfg
 );
 
-  typedef enum logic [1:0] {
-    ST_HDR  = 2'd0,   // next beat is a packet header
-    ST_GATE = 2'd1,   // sample beats of an open gate
-    ST_CFG  = 2'd2,   // first payload beat of a configuration packet
-    ST_DISC = 2'd3    // discard up to and including ing_last
-  } state_t;
+  localparam logic [1:0] ST_HDR  = 2'd0;   // next beat is a packet header
+  localparam logic [1:0] ST_GATE = 2'd1;   // sample beats of an open gate
+  localparam logic [1:0] ST_CFG  = 2'd2;   // first payload beat of a configuration packet
+  localparam logic [1:0] ST_DISC = 2'd3;   // discard up to and including ing_last
 
   logic         ready_q;
   logic         accept;
   logic         a_v_q;
   logic         a_last_q;
   logic         up_mid_q;
-  state_t       st_q, st_d;
+  logic [1:0]   st_q, st_d;
   logic [10:0]  cnt_q, cnt_d;
   logic         gclk_a;
 
@@ -126,7 +124,7 @@ module rdc_ing_frame
     ev_early    = 1'b0;
     ev_cfg      = 1'b0;
     if (a_v_q) begin
-      unique case (st_q)
+      case (st_q)
         ST_HDR: begin
           if (is_gate_hdr) begin
             ev_hdr      = 1'b1;
@@ -160,7 +158,6 @@ module rdc_ing_frame
           if (a_last_q)
             st_d = ST_HDR;
         end
-        default: st_d = ST_DISC;
       endcase
     end
   end
