@@ -100,6 +100,7 @@ module rdc_ing_out
   logic         need_endz_q;
   // output queue
   logic [1:0]   q_cnt_q;
+  logic         q_v_q;         // q_cnt_q != 0, as a flop
   logic [1:0]   q0_kind_q, q1_kind_q;
   logic [127:0] q0_data_q, q1_data_q;
   logic [6:0]   q0_bin_q, q1_bin_q;
@@ -170,7 +171,7 @@ module rdc_ing_out
   assign consume = adv && !rec_more;
   assign push    = rec_v && push_ok;
   assign rd_take = rd_rst_n && rd_avail && (!f_v_q || consume);
-  assign pop     = (q_cnt_q != 2'd0) && kept_ready;
+  assign pop     = q_v_q && kept_ready;
 
   logic gclk_f;
 
@@ -281,14 +282,22 @@ module rdc_ing_out
     q1_bin_q  <= rec_bin;
   end
 
+  // kept_valid has its own flop, so every kept_* output comes from a flop
+  logic [1:0] q_cnt_d;
+
+  assign q_cnt_d = q_cnt_q + {1'b0, push} - {1'b0, pop};
+
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       q_cnt_q <= '0;
-    else
-      q_cnt_q <= q_cnt_q + {1'b0, push} - {1'b0, pop};
+      q_v_q   <= 1'b0;
+    end else begin
+      q_cnt_q <= q_cnt_d;
+      q_v_q   <= (q_cnt_d != 2'd0);
+    end
   end
 
-  assign kept_valid = (q_cnt_q != 2'd0);
+  assign kept_valid = q_v_q;
   assign kept_kind  = q0_kind_q;
   assign kept_data  = q0_data_q;
   assign kept_bin   = q0_bin_q;
