@@ -38,6 +38,9 @@ foreach box $::env(BLACKBOXES) {
 foreach define $::env(DEFINES) {
     lappend read_options -define $define
 }
+foreach folder $::env(INCLUDES) {
+    lappend read_options -include $folder
+}
 read_rtl {*}$read_options {*}$rtl
 
 # Registers keep their names and stay even where constant or equal, so the

@@ -17,12 +17,12 @@ SYN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 # Clock gate for inferred gating, empty for none
 SYN_CLOCK_GATE :=
 
-# synth TOP,OUT,RTL,SDC,BLACKBOXES
+# synth TOP,OUT,RTL,SDC,BLACKBOXES,INCLUDES
 define synth
 	@echo "synthesis of $(1) into $(2)"
 	@mkdir -p $(2)
 	@rm -rf $(2)/stages $(2)/hints
-	@TOP='$(1)' OUT='$(2)' RTL='$(3)' SDC='$(4)' BLACKBOXES='$(5)' \
+	@TOP='$(1)' OUT='$(2)' RTL='$(3)' SDC='$(4)' BLACKBOXES='$(5)' INCLUDES='$(6)' \
 	DEFINES='$(DEFINES)' LIBS='$(SLOW_LIBS)' LEFS='$(LEFS)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' SDC_DIR='$(SIGNOFF_DIR)' THREADS='$(THREADS)' \
 	DONT_USE='$(SYN_DONT_USE)' CLOCK_GATE='$(SYN_CLOCK_GATE)' \
@@ -76,12 +76,12 @@ define lec_job
 	  echo "budget_wall_s: $(LEC_BUDGET_S)"; } > $(1)/job.yaml
 endef
 
-# lec_run OUT,TOP,RTL,NETLIST,HINTS,CLOCKS,CONSTANTS,REMOVED_PORTS
+# lec_run OUT,TOP,RTL,NETLIST,HINTS,CLOCKS,CONSTANTS,REMOVED_PORTS,INCLUDES
 define lec_run
 	@echo "equivalence of $(4) against the RTL of $(2)"
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@$(SYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
-	    $(foreach define,$(DEFINES),-D $(define)) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+	    $(foreach define,$(DEFINES),-D $(define)) $(foreach dir,$(9),-I $(dir)) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	@cp $(4) $(1)/in/synth.v
 	@cp -r $(5) $(1)/in/hints
