@@ -40,9 +40,16 @@ LEFS         := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # Sources
 # ----------------------------------------------------------------------------
 
-COMMON_RTL   := rtl/common/rdc_pkg.sv $(filter-out rtl/common/rdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-INGEST_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/ingest/*.sv))
-TOP_RTL      := $(INGEST_RTL) $(sort $(wildcard rtl/top/*.sv))
+# Sources and include folders are read from the design descriptions that
+# sign-off uses, so synthesis and sign-off always see the same files.
+design_field = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['$(2)']))")
+
+INGEST_JSON  := designs/rdc_ingest.json
+TOP_JSON     := design.json
+INGEST_RTL   := $(call design_field,$(INGEST_JSON),files)
+INGEST_INC   := $(call design_field,$(INGEST_JSON),inc)
+TOP_RTL      := $(call design_field,$(TOP_JSON),files)
+TOP_INC      := $(call design_field,$(TOP_JSON),inc)
 
 INGEST       := build/rdc_ingest
 TOP          := build/njombe_rdc
@@ -88,29 +95,29 @@ all: synth-ingest synth-top
 SYN_SETTINGS := $(SYN_VERSION) $(SYN_DONT_USE) $(SYN_CLOCK_GATE) $(SLOW_LIBS) $(LEFS) $(DEFINES)
 
 synth-ingest:
-	$(call run_stage,synth-ingest,$(INGEST_RTL) constraints/rdc_ingest.func.sdc $(SYN_SCRIPT),$(SYN_SETTINGS),$(INGEST)/synth.v)
+	$(call run_stage,synth-ingest,$(INGEST_JSON) $(INGEST_RTL) constraints/rdc_ingest.func.sdc $(SYN_SCRIPT),$(SYN_SETTINGS),$(INGEST)/synth.v)
 
 do-synth-ingest:
-	$(call synth,rdc_ingest,$(INGEST),$(INGEST_RTL),constraints/rdc_ingest.func.sdc,)
+	$(call synth,rdc_ingest,$(INGEST),$(INGEST_RTL),constraints/rdc_ingest.func.sdc,,$(INGEST_INC))
 
 synth-top:
-	$(call run_stage,synth-top,$(TOP_RTL) constraints/njombe_rdc.func.sdc $(SYN_SCRIPT) $(INGEST_SLOW),$(SYN_SETTINGS),$(TOP)/synth.v)
+	$(call run_stage,synth-top,$(TOP_JSON) $(TOP_RTL) constraints/njombe_rdc.func.sdc $(SYN_SCRIPT) $(INGEST_SLOW),$(SYN_SETTINGS),$(TOP)/synth.v)
 
 do-synth-top: SLOW_LIBS += $(INGEST_SLOW)
 do-synth-top:
-	$(call synth,njombe_rdc,$(TOP),$(TOP_RTL),constraints/njombe_rdc.func.sdc,rdc_ingest)
+	$(call synth,njombe_rdc,$(TOP),$(TOP_RTL),constraints/njombe_rdc.func.sdc,rdc_ingest,$(TOP_INC))
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
 equiv-ingest: synth-ingest
-	$(call run_stage,equiv-ingest,$(INGEST_RTL) $(INGEST)/synth.v,$(LEC_VERSION) $(SLOW_LIBS) $(DEFINES),$(INGEST)/equiv/report.json)
+	$(call run_stage,equiv-ingest,$(INGEST_JSON) $(INGEST_RTL) $(INGEST)/synth.v,$(LEC_VERSION) $(SLOW_LIBS) $(DEFINES),$(INGEST)/equiv/report.json)
 
 # Scan shift is held off. Both clocks are listed, so glitch checks on
 # clocks and resets are off.
 do-equiv-ingest:
-	$(call lec_run,$(INGEST)/equiv,rdc_ingest,$(INGEST_RTL),$(INGEST)/synth.v,$(INGEST)/hints,clk_ing$(comma) clk_core,scan_en: 0,)
+	$(call lec_run,$(INGEST)/equiv,rdc_ingest,$(INGEST_RTL),$(INGEST)/synth.v,$(INGEST)/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(INGEST_INC))
 
 # ----------------------------------------------------------------------------
 # Constraints before layout
