@@ -215,11 +215,16 @@ The response has the following outcome.
 =============================================  ======  ======  ==============
 Case                                           closed  kept    data
 =============================================  ======  ======  ==============
+Window not readable, or reclaimed in flight    1       0       zero
 Window readable, bin stored                    0       1       the subarray
 Window readable, bin not stored                0       0       zero
-Gate number not below ``WINDOW_GATES``         0       0       zero
-Window not readable, or reclaimed in flight    1       0       zero
+Window readable, gate not below                0       0       zero
+``WINDOW_GATES``
 =============================================  ======  ======  ==============
+
+The first row that matches decides the outcome. While ``gth_rsp_valid`` is
+low, ``gth_rsp_data``, ``gth_win_bitmap`` and ``gth_win_dropped`` hold their
+last value and carry no meaning.
 
 ``GATHER_LATENCY`` is 5 output cycles: a request accepted on edge k of
 ``clk_out`` has its response on the outputs after edge k+5.
@@ -267,7 +272,9 @@ header whose window is E or later, so every window uses one configuration in
 all partitions. Once every live partition has delivered a header of window E
 or later, the pending configuration becomes active. A configuration that
 arrives while another is pending replaces the pending one and keeps its own
-stamp.
+stamp. Window numbers are compared modulo 2^22 at ``BITMAP_GATES`` = 8. H is
+0 after a core reset, and headers that reach the top in the four core cycles
+before a stamp may be left out of H, which only delays the promotion.
 
 After a reset of ingest domain p alone, partition p loads the active and
 pending configuration from the top before it raises ``ingp_ready``. After a
@@ -300,6 +307,12 @@ rst_core_n alone     Both sets become empty and every request returns closed
                      No response or window record is sent for a request
                      accepted before the reset.
 ===================  =========================================================
+
+The partition follows the engine's packet boundaries through a reset of one
+domain alone, because the engine is stalled and not reset, so the beats up to
+the next header are discarded. After both domains have been in reset together,
+as at power-up, the first beat is taken as a header. ``ingp_ready`` rises
+about nine ingest cycles after the last of the two resets ends.
 
 A beat offered in the first cycle in which ``ingp_ready`` is high after a
 reset is accepted. A request offered in the first cycle in which
