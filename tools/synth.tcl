@@ -27,6 +27,10 @@ foreach lef $lefs {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A late derate 5% above the layout's leaves room for what placement and
+# routing lose on the deep adders.
+set_layout_estimate -figures {derate 0.05}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
