@@ -334,10 +334,11 @@ proc output_net {block inst} {
 }
 
 # Stitch the scan flops of the block into the chains scan_in[k] to scan_out[k]
-# for each k given. Flops are ordered by clock tree, then by location, so that a
-# chain changes tree at most where a tree's share ends, and a lockup latch on the
-# earlier tree's clock holds the bit for half a cycle there.
-proc scan_stitch {chains report} {
+# for each k given. Flops are ordered by clock tree, then by location, and
+# every chain ends with its share of the end tree, whose clock times the scan
+# outputs. A chain changes tree only where a share ends, and a lockup latch on
+# the earlier tree's clock holds the bit for half a cycle there.
+proc scan_stitch {chains end_root report} {
   global scan_latch_master
   set block [scan_block]
   set db [ord::get_db]
@@ -370,8 +371,9 @@ proc scan_stitch {chains report} {
     error "no scan flops to stitch"
   }
 
-  # Largest tree first; falling-edge flops ahead of rising ones of one root
-  set tree_order [lsort -command {apply {{a b} {
+  # Largest tree first, falling-edge flops ahead of rising ones of one root,
+  # and the end tree last
+  set sorted [lsort -command {apply {{a b} {
     upvar 1 trees trees
     set size_a [llength [dict get $trees $a]]
     set size_b [llength [dict get $trees $b]]
@@ -380,6 +382,19 @@ proc scan_stitch {chains report} {
     }
     return [expr {$size_b - $size_a}]
   }}} [dict keys $trees]]
+  set tree_order {}
+  set end_trees {}
+  foreach tree $sorted {
+    if {[lindex $tree 0] eq $end_root} {
+      lappend end_trees $tree
+    } else {
+      lappend tree_order $tree
+    }
+  }
+  if {$end_trees eq {}} {
+    error "no scan flop is clocked by $end_root"
+  }
+  lappend tree_order {*}$end_trees
 
   # Keep each synchronizer's first stage just ahead of its second stage
   set tree_units {}
@@ -440,29 +455,50 @@ proc scan_stitch {chains report} {
     }
   }
 
-  # Chain lengths differ by one at most
+  set other_order {}
+  set end_order {}
+  foreach member $order {
+    if {[lindex $member 0 0] eq $end_root} {
+      lappend end_order $member
+    } else {
+      lappend other_order $member
+    }
+  }
+
+  # Every chain ends with its share of the end tree. Remainders go to the
+  # first chains for the other trees and to the last for the end tree, so
+  # lengths differ by one at most.
   set chain_count [llength $chains]
-  set base [expr {$flop_count / $chain_count}]
-  set extra [expr {$flop_count % $chain_count}]
-  set start 0
+  set other_count [llength $other_order]
+  set end_count [llength $end_order]
+  set other_start 0
+  set end_start 0
   set lines {}
   set detail {}
   set latch_total 0
   set index -1
   foreach chain $chains {
     incr index
-    set length [expr {$base + ($index < $extra ? 1 : 0)}]
-    set members [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
+    set other_share [expr {$other_count / $chain_count + ($index < $other_count % $chain_count)}]
+    set end_share [expr {$end_count / $chain_count \
+                         + ($index >= $chain_count - $end_count % $chain_count)}]
+    if {$end_share == 0} {
+      error "scan chain $chain gets no flop of $end_root to end on"
+    }
+    set members [concat [lrange $other_order $other_start [expr {$other_start + $other_share - 1}]] \
+                        [lrange $end_order $end_start [expr {$end_start + $end_share - 1}]]]
+    incr other_start $other_share
+    incr end_start $end_share
 
     # No chain ends on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     set position $last
-    while {$position >= 0 && [dict exists $first_stages [[lindex $members $position 1] getName]]} {
+    while {$position >= $other_share \
+             && [dict exists $first_stages [[lindex $members $position 1] getName]]} {
       incr position -1
     }
-    if {$position < 0} {
-      error "scan chain $chain holds only synchronizer first stages"
+    if {$position < $other_share} {
+      error "scan chain $chain can end only on synchronizer first stages"
     }
     if {$position != $last} {
       set moved [lindex $members $position]

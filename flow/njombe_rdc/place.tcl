@@ -23,7 +23,7 @@ buffer_ports -inputs
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density -overflow 0.3
-scan_stitch {0 1 2 3} $build/reports/scan_chains.rpt
+scan_stitch {0 1 2 3} clk_core $build/reports/scan_chains.rpt
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

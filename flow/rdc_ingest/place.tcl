@@ -18,7 +18,7 @@ set place_density 0.65
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density -overflow 0.3
-scan_stitch {0 1 2 3} $build/reports/scan_chains.rpt
+scan_stitch {0 1 2 3} clk_core $build/reports/scan_chains.rpt
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
