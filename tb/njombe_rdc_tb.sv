@@ -427,6 +427,9 @@ module njombe_rdc_tb;
 
   function automatic void window_done(int low);
     int full;
+    if ($test$plusargs("show_records"))
+      for (int g = 0; g < WINDOW_GATES; g++)
+        note($sformatf("window %0d gate %0d bitmap %032h dropped %0d", low, g, rec_bitmap[g], rec_dropped[g]));
     sb.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
     full = sb.full_window(low);
     if (auto_read && full != NONE)
@@ -653,7 +656,7 @@ module njombe_rdc_tb;
   task automatic test_skew();
     real   offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
     packet pk;
-    int    amps [$] = '{2500, 4000, 8000};
+    int    amps [$] = '{3400, 5500, 11000};
 
     // Port 0 idles after its first gate so the configuration meets the
     // header of port 1 at the top
@@ -732,7 +735,7 @@ module njombe_rdc_tb;
     real   offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
     real   start [PARTS];
     packet pk;
-    int    amps [$] = '{2500, 4000};
+    int    amps [$] = '{3400, 5500};
 
     for (int p = 0; p < PARTS; p++)
       start[p] = t0 + offset[p] * period_ns;
@@ -751,9 +754,13 @@ module njombe_rdc_tb;
     plans[3][1].skip_on_reset = 1;
     plans[3].push_back(gate_packet(3, 3, start[3] + 3.0 * gate_ns(3)));
 
-    for (int p = 0; p < PARTS; p++)
-      for (int w = 0; w <= 3; w++)
-        mixed(w * PARTS + p, half(w), 10, amps);
+    // Window 3 of ports 1 and 3 keeps clear of window 1, so stale training
+    // would not hide a kept cell
+    for (int p = 0; p < PARTS; p++) begin
+      mixed(PARTS + p, 64, 10, amps);
+      mixed(2 * PARTS + p, 0, 10, amps);
+      mixed(3 * PARTS + p, (p % 2 == 1) ? 100 : 64, 10, amps);
+    end
 
     ing_reset(0, start[0] + gate_ns(0) + 1500.0 * period_ns, 40.0 * period_ns);
     ing_reset(3, start[3] + gate_ns(3) + 2500.0 * period_ns,
@@ -770,7 +777,7 @@ module njombe_rdc_tb;
     real   first_reset;
     real   second_reset;
     real   restart;
-    int    amps [$] = '{2500, 4000};
+    int    amps [$] = '{3400, 5500};
     packet pk;
 
     // First reset inside window 0, every engine starts its gate again
@@ -793,9 +800,11 @@ module njombe_rdc_tb;
       stream(p, 2, 3, second_reset + 10.0 * period_ns);
     end
 
-    for (int p = 0; p < PARTS; p++)
-      for (int w = 0; w <= 3; w++)
-        mixed(w * PARTS + p, half(w), 10, amps);
+    for (int p = 0; p < PARTS; p++) begin
+      mixed(PARTS + p, 64, 10, amps);
+      mixed(2 * PARTS + p, 0, 10, amps);
+      mixed(3 * PARTS + p, (p == 0) ? 100 : 64, 10, amps);
+    end
 
     // A request waits through the first reset
     ask(0, 0, 0, 0, 0, 0, first_reset + 5.0 * period_ns);
@@ -811,13 +820,13 @@ module njombe_rdc_tb;
 
   task automatic test_config();
     real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
-    int  amps [$] = '{2500, 4000, 8000};
+    int  amps [$] = '{3400, 6000, 11000};
 
     // A is replaced by B before any header of window 2
     plans[0].push_back(gate_packet(0, 0, t0));
     plans[0].push_back(config_packet(16'h0800, 22'd4096));
     plans[0].push_back(gate_packet(0, 1));
-    plans[0].push_back(config_packet(16'h02AB, 22'd250000, 3));
+    plans[0].push_back(config_packet(16'h02AB, 22'd400000, 3));
     plans[0].push_back(gate_packet(0, 2, t0 + 2.0 * gate_ns(0) + 300.0 * period_ns));
     plans[0].push_back(gate_packet(0, 3));
     for (int p = 1; p < PARTS; p++)
