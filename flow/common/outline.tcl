@@ -13,9 +13,10 @@ proc snap_down {value step} {
 # Basis areas (um2)
 # ----------------------------------------------------------------------------
 
-# Scan-inserted standard cells with taps, fill and decap excluded
-set part_cell_area 5277.0
-set top_cell_area  2800.0
+# Placed standard cells with scan flops, taps and placement repair, before
+# the clock tree, with fill and decap excluded
+set part_cell_area 5407.3
+set top_cell_area  7200.0
 
 set sram_w     16.72
 set sram_h     84.0
@@ -43,7 +44,7 @@ set width_step 0.432
 # ----------------------------------------------------------------------------
 
 set top_core_area [expr {(4 * $part_cell_area + $top_cell_area + $sram_area) / $top_util}]
-set strip_h       [snap_up [expr {sqrt($top_core_area / $strip_aspect)}] $block_step]
+set strip_h       [snap_up [expr {sqrt($top_core_area / $strip_aspect)}] $row_h]
 set strip_w       [snap_up [expr {$top_core_area / $strip_h}] $block_step]
 set top_margin    2.16
 

@@ -11,6 +11,7 @@ source flow/common/report.tcl
 read_libraries
 read_db $build/floorplan.odb
 setup_timing
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set place_density 0.60
 

@@ -10,6 +10,7 @@ source flow/common/report.tcl
 read_libraries
 read_db $build/floorplan.odb
 setup_timing
+set_routing_layers -signal M2-M5 -clock M4-M5
 
 set place_density 0.65
 
