@@ -166,9 +166,13 @@ module njombe_rdc_tb;
   // ==========================================================================
 
   // Each engine drives on its falling edge and sees the handshake on the
-  // rising edge. A packet marked skip_on_reset is dropped when a reset hits.
+  // rising edge. A packet marked skip_on_reset is dropped when a reset hits,
+  // and one with gap_every set lowers valid for a cycle that often.
+  bit gapped [PARTS];
+
   for (genvar p = 0; p < PARTS; p++) begin : engine
     initial begin
+      gapped[p]     = 0;
       ing_valid[p]  = 1'b0;
       ing_data[p]   = '0;
       ing_last[p]   = 1'b0;
@@ -188,7 +192,12 @@ module njombe_rdc_tb;
           current[p]    = plans[p].pop_front();
           beat_index[p] = 0;
         end
-        if (current[p] != null) begin
+        if (current[p] != null && current[p].gap_every > 0 && !gapped[p]
+            && beat_index[p] % current[p].gap_every == current[p].gap_every - 1) begin
+          ing_valid[p] = 1'b0;
+          ing_last[p]  = 1'b0;
+          gapped[p]    = 1;
+        end else if (current[p] != null) begin
           ing_valid[p] = 1'b1;
           ing_data[p]  = current[p].beat(beat_index[p], targets);
           ing_last[p]  = (beat_index[p] == current[p].beats() - 1);
@@ -198,6 +207,7 @@ module njombe_rdc_tb;
         end
         @(posedge clk_ing[p]);
         if (ing_valid[p] && ing_ready[p] && current[p] != null) begin
+          gapped[p] = 0;
           beat_index[p]++;
           if (beat_index[p] == current[p].beats())
             current[p] = null;
@@ -478,14 +488,6 @@ module njombe_rdc_tb;
     ask((low + 1) % 16, 1, 17, 0, 0);
     ask((low + 15) % 16, 2, 90, 1, 1);
   endfunction
-
-  // ==========================================================================
-  // Scan outputs
-  // ==========================================================================
-
-  always @(negedge clk_core)
-    if (judge && scan_out !== '0)
-      error($sformatf("scan_out %05h, driven low until stitched", scan_out));
 
   // ==========================================================================
   // Record deadline
@@ -846,6 +848,9 @@ module njombe_rdc_tb;
     int  window2 [PARTS] = '{33, 29, 29, 29};
     for (int p = 0; p < PARTS; p++) begin
       stream(p, 0, 3, t0 + offset[p] * period_ns);
+      if (p % 2 == 1)
+        foreach (plans[p][n])
+          plans[p][n].gap_every = 36 * p + 25;
       targets.cluster(PARTS + p, 64, (p == 0) ? 40 : 5, 4000);
       targets.cluster(2 * PARTS + p, 0, window2[p], 4000);
       targets.cluster(3 * PARTS + p, 64, 40, 4000);

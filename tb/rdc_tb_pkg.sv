@@ -149,6 +149,7 @@ package rdc_tb_pkg;
     logic [21:0]  floor;
     real          start_ns;
     bit           skip_on_reset;
+    int           gap_every;
     logic [23:0]  header_gate;
 
     function new(packet_kind_e kind = PK_GATE, int gate = 0);
@@ -162,6 +163,7 @@ package rdc_tb_pkg;
       this.floor         = FLOOR_RESET;
       this.start_ns      = 0.0;
       this.skip_on_reset = 0;
+      this.gap_every     = 0;
     endfunction
 
     function int beats();
