@@ -1,0 +1,351 @@
+.. ===========================================================================
+.. models.rst  Model checks of the handoff and gather protocols
+.. ===========================================================================
+
+==========================
+Njombe-RDC protocol models
+==========================
+
+1 Models
+========
+
+The window and set handoff, the gather pipeline and the configuration stamp
+are checked in Murphi before their RTL is written. Each model is one file in
+``model/murphi`` and is checked exhaustively by Rumur at the smallest size at
+which requests collide. ``make model`` generates each checker into
+``build/model``, compiles it with ``-O2 -mcx16``, runs it for at most five
+minutes on four threads and fails on any error, deadlock or time-out.
+``make model-broken`` runs every deliberately broken variant of section 5 and
+fails unless each one gives a counterexample. A run is defined as a model and
+a list of constants that replace the values in its file, so the broken
+variants are the same files with one constant set to 1.
+
+The models use the default ``BITMAP_GATES = 8``, so a window holds exactly one
+gate from each partition and "the gate of partition p in window W" is gate
+4W+p.
+
+2 Handoff model
+===============
+
+2.1 Contents
+------------
+
+``handoff.m`` holds the two SRAM sets with their state (empty, filling W,
+readable W), the gate state of every partition in each set (missing, open,
+delivered), the stored bitmap, the slot table and the slot contents. Each slot
+holds the window, partition and bin of the cell written into it and whether
+its last word arrived. Every partition stream sends a header of any later
+window, cells in ascending bin order and an end record. A cell is two records
+(first word, remaining words), so a reset between them leaves an abandoned
+slot. An ingest reset sends a zero end record for the open gate, holds
+``stat_live`` low until the partition is live again and lets the engine
+restart at any window. A core reset empties both sets and takes every
+partition down.
+
+The top level processes one record at a time with the rules of section 6.1 of
+the interface datasheet and the decisions of section 6. A record that the top
+cannot expect in its state (a cell outside a gate, a header inside a gate, a
+write into a set that is not filling) fails an assertion.
+
+The following properties are checked in every reachable state.
+
+==============================  ==============================================
+Property                        Meaning
+==============================  ==============================================
+stored bitmap names own cells   A set bit of a readable set points to a full
+                                slot that holds that window's cell of that
+                                partition and bin, so a reader never gets
+                                another window's data flagged as its own
+readable set never written      No partition writes into a readable set
+writer window matches its set   An open gate writes only into a set that
+                                holds its own window
+no stuck window                 A filling window whose every live partition
+                                is past it (or has ended its gate) is
+                                readable
+==============================================================================
+
+Two cover properties (a kept cell readable in window 2, a readable set with a
+full pool) show that the properties are not met vacuously.
+
+2.2 Sizes and omissions
+-----------------------
+
+The model is run at the two sizes of the following table. The four-partition
+size did not finish within five minutes (more than 110 million states at
+three slots, more than 20 million at three partitions and two slots), so the
+fourth partition is left out. Three partitions already give a leading, a
+lagging and a reset partition at once.
+
+==============  ==========  =======  ====  =====  ============================
+Run             Partitions  Windows  Bins  Slots  Collision covered
+==============  ==========  =======  ====  =====  ============================
+handoff         3           3        1     1      Reclaim, late gates, skips,
+                                                  resets, pool overflow
+handoff_pool    2           3        1     2      Two cells in one pool,
+                                                  abandoned slot beside a
+                                                  stored one
+==============  ==========  =======  ====  =====  ============================
+
+The model leaves out the following.
+
+* The ingest FIFO and the clock crossing. Records reach the top in stream
+  order, one at a time, which covers every interleaving of the partitions.
+* The gather pipeline. A request is answered at once, and its timing is the
+  gather model's.
+* The drop counts and the ``gth_win_*`` records.
+* Wrap of window numbers. Windows 0 to 2 are enough for set 0 to be reclaimed
+  from window 0 for window 2.
+* More than one bin per gate. Bins of one gate are written in order by one
+  partition, so they do not collide with each other.
+
+3 Gather model
+==============
+
+3.1 Contents
+------------
+
+``gather.m`` is cycle accurate in the core clock. Each step is one core
+cycle, in which the writer takes one action and the pipeline advances. Every
+read in a cycle sees the tables as they were at the start of the cycle. The
+writer can reclaim the set for a later window (clearing the bitmap and the
+slot table), write the first word of a cell (taking a slot and its slot table
+entry), write its remaining words, or close the window (set readable, bitmap
+from the stored cells). It starts with window 0 readable and both cells
+stored.
+
+A request is checked at cycle 0 (readable and window match) and carries the
+set's generation. It then reads the following tables.
+
+=================  ======  ===================================================
+Step               Cycle   Read
+=================  ======  ===================================================
+Check              0       Set state, window, generation
+Bitmap             1       Bitmap row of the gate
+Slot table         4       Slot of the bin
+SRAM               8       Slot contents
+Response           10      Generation recheck, outcome
+=================  ======  ===================================================
+
+A response is closed when the check failed or the set's generation differs
+from the one carried. The generation is the set's window number, which never
+repeats without a core reset. A response that is open and kept must carry
+exactly the full cell of the requested window, gate and bin, and every
+request during whose flight the set was reclaimed must be closed.
+
+3.2 Sizes and omissions
+-----------------------
+
+The model holds one set, two gates of one bin each, two slots and four
+windows of that set (W to W+6). Only one request is followed at a time.
+Requests write no table, so another request in flight cannot change its
+outcome. The stage numbers are those of the RTL plan. The stages between the
+reads only add delay, and their number matters only through the count of
+writer actions that fit between two reads. The output clock and its crossing
+are left out, so the response comes 10 core cycles after the check. The top
+takes up to four records in a core cycle, while the model's writer takes one,
+which halves the rate at which a set can be reclaimed and rewritten.
+
+4 Configuration model
+=====================
+
+4.1 Contents
+------------
+
+``config.m`` holds the top's active and pending configuration, the pending
+stamp E = H+2, the highest delivered window H, the last header that each
+partition delivered and the configuration used by the stored gates of each
+window. Each partition ingests a header, the header record reaches the top,
+the partition chooses its configuration, and the gate ends. Each partition
+sees the configuration bus through its own copy, which is updated at an
+arbitrary later step. Configuration packets reach the top at any time. A
+gate is stored when its window has been opened and is neither readable nor
+reclaimed, and every stored gate of a window must use the configuration of
+the first one.
+
+4.2 Sizes and omissions
+-----------------------
+
+The model has two partitions, four windows and three configurations after the
+reset one. The three-partition size passed 45 million states without
+finishing in five minutes. Cells and the end record's bitmap are left out,
+because the configuration changes only which bins are kept, and a window is
+taken as readable once every live partition has passed it or ended its gate.
+Window numbers do not wrap.
+
+5 Results
+=========
+
+The following table gives the clean runs of ``make model``.
+
+==============  =========  ============  =======  ============================
+Run             Result     States        Time     Covers hit
+==============  =========  ============  =======  ============================
+handoff         no error   2,656,782     40 s     both
+handoff_pool    no error   234,215       3 s      both
+gather          no error   11,167        < 1 s    kept open response after a
+                                                  rewrite
+config          no error   15,839,629    117 s    second and held
+                                                  configuration used
+==============  =========  ============  =======  ============================
+
+Every broken variant of ``make model-broken`` gives a counterexample, as the
+following table shows.
+
+=====================  ==========================  ===========================
+Run                    Broken rule                 Property failed
+=====================  ==========================  ===========================
+handoff_keep_open      Reclaim leaves other        writer window matches its
+                       partitions' gates open      set
+handoff_no_guard       Header of a readable        readable set never written
+                       window opens the gate
+handoff_late_open      No skip of partitions       no stuck window
+                       already past the window
+                       at reclaim
+gather_no_recheck      No generation recheck       closed flag missing after
+                                                   a reclaim (and, with that
+                                                   check removed, kept
+                                                   response carries another
+                                                   cell)
+gather_short_gen       One-bit reclaim counter     closed flag missing after
+                       as generation               a reclaim
+gather_no_guard        Cells written into a        readable set never written
+                       readable set
+config_decide_early    Configuration chosen at     window mixes configurations
+                       the ingest header
+config_replace_used    A new configuration         window mixes configurations
+                       replaces a pending one
+                       already in use
+=====================  ==========================  ===========================
+
+6 Decisions
+===========
+
+The datasheet was silent or wrong on the following points, and the models
+pass with the rules given here. Items 6.1, 6.6 and 6.7 were found as
+counterexamples of the datasheet's rules.
+
+6.1 Late open of a window
+-------------------------
+
+When partition 1 is already at window 1 and partition 2 sends the first header
+of window 0, set 0 is reclaimed for window 0 and waits for partition 1's gate
+1, which never comes. The window stays filling until partition 1 sends its
+next header, or forever if its engine stops. Rule: the top keeps the window of
+the last header that each partition delivered since its reset, and a set
+reclaimed for W marks as delivered empty the gate of every partition whose
+last header is above W.
+
+6.2 Open gates at reclaim
+-------------------------
+
+When a set is reclaimed, every gate of another partition that is open in it
+is switched to discard. Its remaining cells are dropped uncounted, and its end
+record delivers nothing. Without this rule the cells of window W are written
+into window W+2 and named by its bitmap.
+
+6.3 Header of a gate already delivered
+--------------------------------------
+
+A header whose gate is already delivered in a filling window (for example
+after an ingest reset, or a repeated gate number) is discarded with its
+packet, so that a delivered gate never reopens and readiness never goes back.
+
+6.4 Partitions that are not live
+--------------------------------
+
+``stat_live`` low counts a gate as delivered only while it is low. A set
+becomes readable in the cycle in which every live partition has delivered,
+and a partition that comes back before that is awaited again. An ingest reset
+clears the top's record of the partition's last header (rule 6.1).
+
+6.5 Gather tables
+-----------------
+
+A cleared slot table entry or SRAM slot reads as no cell. The generation
+carried by a request must not repeat during its flight, so the set's full
+window number is carried and rechecked at the response. A narrower reclaim
+counter must count more reclaims than can occur in 10 core cycles (one per
+header, up to four headers a cycle), and a one-bit counter fails.
+
+6.6 Moment of the configuration choice
+--------------------------------------
+
+The datasheet applies the pending configuration at the first header of window
+E or later. If the choice is made when the ingest side sees the header, a
+partition that is ahead can choose before its header reaches the top and
+before the stamp reflects its window, so one window mixes two
+configurations. Rule: a partition chooses the configuration of a gate when it
+computes the gate's thresholds, after the gate's header record has been
+accepted by the top and after the configuration bus has shown the top's state
+of that moment. A full gate lasts 4,096 core cycles and its header reaches the
+top behind at most 2,048 words of the previous gate, while the bus settles in
+less than 40 core cycles. A gate that ends early keeps nothing, so its choice
+does not matter.
+
+6.7 Replacing a pending configuration
+-------------------------------------
+
+A configuration that replaces a pending one already in use (some partition
+has delivered a header of window E or later) leaves that window with the old
+pending configuration in the partitions that passed it and the active one in
+those that follow. Rule: a configuration that arrives while the pending one
+is unused (H below E) replaces it with its own stamp. One that arrives while
+the pending one is in use is held at the top and stamped with H+2 when the
+pending one becomes active. A later one replaces the held one.
+
+6.8 Stamp after a core reset
+----------------------------
+
+A core reset clears H, so a configuration that arrives before any header is
+stamped E = 1 and applies from the first gate of every partition.
+
+7 Testbench runs
+================
+
+Each counterexample becomes a testbench run with the stimulus below.
+Partitions that take no part hold their ingest reset low, so their
+``stat_live`` is low. Gate numbers are those of ``BITMAP_GATES = 8``.
+
+============  ======================================  ==============================
+Run           Stimulus                                Expected outcome
+============  ======================================  ==============================
+late-open     Partitions 0 and 3 in reset. Partition  Window 0 becomes readable
+              1 sends the header of gate 5 and one    after partition 2's end, with
+              kept cell. Then partition 2 sends gate  gate 1 empty. Four window
+              2 complete.                             records are sent, and a
+                                                      request for window 0, gate 2
+                                                      is open.
+keep-open     Partition 1 sends the header of gate 1  Partition 1's cells of gate 1
+              and one word of a kept cell. Partition  are not stored, and every kept
+              0 then sends the header of gate 8.      response of window 2 carries
+              Partition 1 finishes gate 1, and all    window 2 data.
+              partitions then send gates 8 to 11.
+no-guard      Partition 1 alone sends the header of   Window 1 becomes readable with
+              gate 5 and the first word of a kept     gate 1 empty. The repeated
+              cell, then is reset and sends gate 5    gate 5 is discarded, set 1 is
+              again complete.                         not written, and its records
+                                                      and responses are unchanged.
+reclaim       Window 0 readable with bin 5 of gate 0  Every response is either
+              stored in slot 0. A request for window  closed with kept 0 and zero
+              0, gate 0, bin 5 is accepted, and       data, or open with kept 1 and
+              partition 0 sends the header of gate 8  window 0's words. With the
+              with bin 5 kept, its arrival swept      header in flight, it is
+              from 2 core cycles before to 12 after   closed.
+              the request.
+two-reclaims  As the reclaim run, with partition 1    The response is closed.
+              sending the header of gate 17 (window
+              4) right after gate 8, and partitions
+              2 and 3 completing window 4 with gates
+              18 and 19 within the request's flight.
+cfg-early     After a core reset, configurations A    Gates 4 and 5 both use C.
+              and B arrive on port 0. Partition 1
+              receives the header of gate 5 as
+              configuration C reaches the top, and
+              partition 0 then sends gate 4.
+cfg-used      Configurations A and B arrive before    Window 2 uses B in every
+              any header. Partition 0 sends gate 8    partition. C takes effect from
+              and is then reset. Configuration C      the window H+2 of the moment B
+              arrives, and partition 2 then sends     becomes active.
+              gate 10 while partition 1 is still at
+              window 0.
+============  ======================================  ==============================
