@@ -249,11 +249,26 @@ W is already readable                           dropped uncounted
 Header of gate G from partition p               Every earlier gate of p in a
                                                 filling window is delivered
                                                 empty if still open
+Header of a gate already delivered in a         Gate discarded
+filling window
+Set reclaimed for W                             Gates of other windows still
+                                                open in the set are switched
+                                                to discard. The gate of every
+                                                partition whose last header
+                                                is above W is delivered empty
 End of gate G                                   Gate delivered with its bitmap
 Partition p not live (``stat_live`` low)        Every open or missing gate of
-                                                p counts as delivered
+                                                p counts as delivered while
+                                                ``stat_live`` stays low
 All gates of W delivered                        W readable, records sent
 ==============================================  ==============================
+
+The top keeps the window of the last header that each partition delivered,
+and clears it when that partition's ``stat_live`` falls. A discarded gate's
+cells are dropped without being counted, and its end record delivers nothing.
+A request carries the full window number of its set through the gather
+pipeline and is answered closed when the set has been reclaimed before its
+SRAM read.
 
 When a window becomes readable, the top sends ``WINDOW_GATES`` records on the
 ``gth_win_*`` outputs in consecutive output cycles, gate 0 first, with
@@ -270,11 +285,22 @@ E = H+2, where H is the highest window whose header any partition has
 delivered. Each partition applies the pending configuration at the first
 header whose window is E or later, so every window uses one configuration in
 all partitions. Once every live partition has delivered a header of window E
-or later, the pending configuration becomes active. A configuration that
-arrives while another is pending replaces the pending one and keeps its own
-stamp. Window numbers are compared modulo 2^22 at ``BITMAP_GATES`` = 8. H is
-0 after a core reset, and headers that reach the top in the four core cycles
-before a stamp may be left out of H, which only delays the promotion.
+or later, the pending configuration becomes active.
+
+A pending configuration is never replaced, because a partition may already
+have applied it before its header reaches the top. A configuration that
+arrives while another is pending is held in the top, and a later one replaces
+the held one. The held configuration is stamped H+2 and becomes pending when
+the pending one becomes active. Window numbers are compared modulo 2^22 at
+``BITMAP_GATES`` = 8. H is cleared by a core reset, so a configuration that
+arrives before any header is stamped E = 1. Headers that reach the top in the
+four core cycles before a stamp may be left out of H, which only delays the
+promotion.
+
+The rule holds while every partition's header of a window reaches the top
+before the same partition starts a gate two windows later. A gate that ends
+early, followed at once by the next gate, can break that order. The window
+after such a gate may then mix two configurations in that partition.
 
 After a reset of ingest domain p alone, partition p loads the active and
 pending configuration from the top before it raises ``ingp_ready``. After a
