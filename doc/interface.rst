@@ -292,8 +292,8 @@ have applied it before its header reaches the top. A configuration that
 arrives while another is pending is held in the top, and a later one replaces
 the held one. The held configuration is stamped H+2 and becomes pending when
 the pending one becomes active. Window numbers are compared modulo 2^22 at
-``BITMAP_GATES`` = 8. H is cleared by a core reset, so a configuration that
-arrives before any header is stamped E = 1. Headers that reach the top in the
+``BITMAP_GATES`` = 8. H is 0 after a core reset, so a configuration that
+arrives before any header is stamped E = 2. Headers that reach the top in the
 four core cycles before a stamp may be left out of H, which only delays the
 promotion.
 
