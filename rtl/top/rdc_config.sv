@@ -154,15 +154,61 @@ module rdc_config #(
 
   assign stamp = stamp_delay[3];
 
+  // Held configuration
+  // A record that arrives while a configuration is pending or about to be
+  // advanced is held, because a partition may already have applied the
+  // pending one. A later record replaces the held one.
+  logic        held_clk;
+  logic        held_valid;
+  logic [15:0] held_scale;
+  logic [21:0] held_floor;
+  logic        hold_record;
+  logic        arm_record;
+  logic        promote;
+  logic [1:0]  advance_delay;
+  logic        advance;
+  logic        pending_valid;
+
+  assign hold_record = stamp & (pending_valid | held_valid);
+  assign arm_record  = stamp & ~pending_valid & ~held_valid;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else if (hold_record)
+      held_valid <= 1'b1;
+    else if (advance)
+      held_valid <= 1'b0;
+
+  rdc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (hold_record),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_scale <= record_scale_q;
+    held_floor <= record_floor_q;
+  end
+
+  // The held record advances two cycles after the promotion, so that the
+  // highest window includes the headers that completed the promotion.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      advance_delay <= '0;
+    else
+      advance_delay <= {advance_delay[0], promote & (held_valid | stamp)};
+
+  assign advance = advance_delay[1];
+
   // Pending configuration and the partitions that reached its window
   logic             pending_clk;
-  logic             pending_valid;
   logic [15:0]      pending_scale;
   logic [21:0]      pending_floor;
   logic [WIDTH-1:0] pending_window;
   logic [3:0]       reached;
   logic [3:0]       event_reached;
-  logic             promote;
 
   always_comb
     for (int p = 0; p < 4; p++)
@@ -174,7 +220,7 @@ module rdc_config #(
     if (!rst_n) begin
       pending_valid <= 1'b0;
       reached       <= '0;
-    end else if (stamp) begin
+    end else if (arm_record || advance) begin
       pending_valid <= 1'b1;
       reached       <= '0;
     end else begin
@@ -184,7 +230,7 @@ module rdc_config #(
 
   rdc_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (stamp | ~rst_n),
+    .enable      (arm_record | advance | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -195,8 +241,8 @@ module rdc_config #(
       pending_floor  <= rdc_pkg::FLOOR_RESET;
       pending_window <= '0;
     end else begin
-      pending_scale  <= record_scale_q;
-      pending_floor  <= record_floor_q;
+      pending_scale  <= advance ? held_scale : record_scale_q;
+      pending_floor  <= advance ? held_floor : record_floor_q;
       pending_window <= highest + WIDTH'(2);
     end
 
@@ -239,7 +285,7 @@ module rdc_config #(
       dirty <= 1'b1;
       hold  <= 4'd0;
     end else begin
-      dirty <= stamp | promote | (dirty & ~copy);
+      dirty <= stamp | promote | advance | (dirty & ~copy);
       if (copy)
         hold <= 4'd15;
       else if (hold != 4'd0)
