@@ -1,10 +1,6 @@
 // ============================================================================
 // rdc_clock_gate.sv  Integrated clock gate (ASAP7 ICGx1)
 // ============================================================================
-//
-// gated_clk = clk & (enable | test_enable), with the enable latched while
-// clk is low. enable is timed like the D input of a flop on clk.
-// test_enable is the scan shift enable, so that every gated flop shifts.
 
 module rdc_clock_gate (
   input  logic clk,

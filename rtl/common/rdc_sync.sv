@@ -1,12 +1,6 @@
 // ============================================================================
 // rdc_sync.sv  Multi-flop synchronizer
 // ============================================================================
-//
-// Brings a level signal (or a Gray-coded bus whose value changes in at most
-// one bit between two samples) into the domain of clk. The first stage may
-// go metastable; STAGES-1 further stages give it time to settle. The reset is
-// synchronous (ASAP7 scan flops have no asynchronous clear) and is the reset
-// of the receiving domain.
 
 module rdc_sync #(
   parameter int              WIDTH       = 1,
@@ -21,6 +15,8 @@ module rdc_sync #(
 
   logic [WIDTH-1:0] stage_q [STAGES];
 
+  // A bus wider than one bit must be Gray coded, changing in at most one bit
+  // between two samples. The reset is that of the receiving domain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < STAGES; i++)

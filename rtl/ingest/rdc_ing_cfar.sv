@@ -1,39 +1,6 @@
 // ============================================================================
 // rdc_ing_cfar.sv  Cell-averaging threshold and keep decision (clk_ing)
 // ============================================================================
-//
-// Sum store: two banks of 128 x 22-bit bin sums in clock-gated flops (one
-// clock gate per entry). The gate being received writes bank cur_bank; the
-// other bank holds the sums of the previous completed gate of the partition.
-// The bank roles swap on the 2,048th sample beat; each bin sum carries the
-// bank tag of its beats, so the last sums of a gate still land in its bank
-// after the swap.
-//
-// Training sum R(b) = sum of S'(b') for b' = b-13..b-2 and b+2..b+13 (mod
-// 128), running:
-//   R(0)   is accumulated while the previous gate is received (r0_q);
-//   R(b+1) = R(b) + S'(b+14) - S'(b+2) - S'(b-13) + S'(b-1)
-//          four reads of the previous bank, started by beat 0 of bin b.
-// A read goes through a 64:1 stage (bank and 32 entries) and a 4:1 stage,
-// each registered. S'(b-1) is read last: for bin 0 it is S'(127), which is
-// written four cycles after the header of the next gate at the earliest.
-//
-// Threshold T(b) = max(floor, (scale * R(b)) >> 12): the product is formed
-// bit-serially, one scale bit per sample beat of bin b (LSB first, 27-bit
-// partial product shifted right), so it is ready one cycle after beat 15 of
-// the bin, before the bin sum (four cycles after beat 15). A threshold of
-// 2^22-1 can never be exceeded and stands for "keep nothing" (gate without
-// training data) and for a product beyond 22 bits.
-//
-// Configuration: at each gate header the pending configuration is applied if
-// it exists and the header's window W is at least its effective window,
-// otherwise the active one. The scale and floor of a gate are registered at
-// its header; the last threshold of the previous gate is formed in the cycle
-// of the header at the latest, so it still uses its own gate's values.
-//
-// Training validity: set when a gate completes (2,048 sample beats), cleared
-// by reset, by an early end and by a header-only gate packet. A gate keeps
-// bins only if it was valid at its header.
 
 module rdc_ing_cfar
   import rdc_pkg::*;
@@ -58,19 +25,19 @@ module rdc_ing_cfar
   input  logic [15:0] nxt_scale,
   input  logic [21:0] nxt_floor,
   input  logic [21:0] nxt_window,
-  // bank tag of the beats entering the magnitude pipeline
+  // bank tag to the magnitude pipeline
   output logic        cur_tag,
   // bin sums
   input  logic        s_v,
   input  logic [6:0]  s_bin,
   input  logic        s_tag,
   input  logic [SUM_BITS-1:0] s_sum,
-  // decision, one per bin sum
+  // decision per bin sum
   output logic        dec_v,
   output logic        dec_keep
 );
 
-  localparam int WSHIFT = $clog2(WINDOW_GATES);   // rdc_pkg, from BITMAP_GATES
+  localparam int WSHIFT = $clog2(WINDOW_GATES);
   localparam int RW     = 27;     // 24 sums of up to 3,145,600
 
   // --------------------------------------------------------------------------
@@ -81,6 +48,9 @@ module rdc_ing_cfar
   logic train_q;
   logic gate_train_q;
 
+  // The banks swap on the last sample beat, while the last sums of the gate
+  // are still in the magnitude pipeline. Each sum carries its bank tag, so it
+  // still lands in the bank of its gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_bank_q   <= 1'b0;
@@ -100,6 +70,7 @@ module rdc_ing_cfar
 
   assign cur_tag = cur_bank_q;
 
+  // Pending or active configuration
   logic [WINDOW_BITS-1:0] hdr_window;
   logic        use_nxt;
   logic [15:0] g_scale_q;
@@ -111,6 +82,8 @@ module rdc_ing_cfar
 
   rdc_clock_gate u_cg_g (.clk(clk), .enable(ev_hdr), .test_enable(test_en), .gated_clk(gclk_g));
 
+  // The last threshold of the previous gate is formed in the header cycle at
+  // the latest, so it still sees the scale and floor of its own gate.
   always_ff @(posedge gclk_g) begin
     g_scale_q <= use_nxt ? nxt_scale : act_scale;
     g_floor_q <= use_nxt ? nxt_floor : act_floor;
@@ -136,9 +109,8 @@ module rdc_ing_cfar
     assign bank1_q[i] = e1_q;
   end
 
-  // R(0) of the next gate: sums of bins 2..13 and 115..126 of this gate.
-  // Cleared by the sum of bin 0, so that the sums of an early-ended gate
-  // still in the pipeline cannot reach the next gate's value.
+  // R(0) of the next gate from bins 2..13 and 115..126. The sum of bin 0
+  // clears it, to keep sums of an early-ended gate out of the next gate.
   logic [RW-1:0] r0_q;
   logic          r0_set;
 
@@ -161,11 +133,11 @@ module rdc_ing_cfar
   end
 
   // --------------------------------------------------------------------------
-  // Running training sum: four reads of the previous bank per bin
+  // Running training sum
   // --------------------------------------------------------------------------
 
-  logic [2:0]    rd_n_q;       // reads still to issue
-  logic [6:0]    rd_b_q;       // bin whose successor's sum is being formed
+  logic [2:0]    rd_n_q;       // reads left
+  logic [6:0]    rd_b_q;       // bin b
   logic [6:0]    rd_off;
   logic          rd_sub;
   logic          ra_v_q, ra_sub_q;
@@ -175,9 +147,11 @@ module rdc_ing_cfar
   logic [21:0]   g1_d_q [4];
   logic          rd_v_q, rd_sub_q;
   logic [21:0]   rd_d_q;
-  logic [RW-1:0] racc_q;       // R(b) at beat 0 of bin b, then R(b+1)
-  logic [RW-1:0] rcur_q;       // R(b) for beats 1..15 of bin b
+  logic [RW-1:0] racc_q;       // R(b), then R(b+1)
+  logic [RW-1:0] rcur_q;       // R(b) for beats 1..15
 
+  // S'(b-1) is read last because for bin 0 it is S'(127) of the previous
+  // gate, which can be written up to four cycles after the next header.
   always_comb begin
     unique case (rd_n_q)
       3'd4:    begin rd_off = 7'd14;  rd_sub = 1'b0; end   // + S'(b+14)
@@ -187,6 +161,7 @@ module rdc_ing_cfar
     endcase
   end
 
+  // Read sequence from beat 0
   always_ff @(posedge clk) begin
     if (!rst_n || ev_hdr) begin
       rd_n_q <= '0;
@@ -219,15 +194,18 @@ module rdc_ing_cfar
   rdc_clock_gate u_cg_g1 (.clk(clk), .enable(ra_v_q), .test_enable(test_en), .gated_clk(gclk_g1));
   rdc_clock_gate u_cg_rd (.clk(clk), .enable(g1_v_q), .test_enable(test_en), .gated_clk(gclk_rd));
 
+  // 64:1 bank and entry select
   always_ff @(posedge gclk_g1) begin
     for (int j = 0; j < 4; j++)
       g1_d_q[j] <= cur_bank_q ? bank0_q[{2'(j), ra_addr_q[4:0]}]
                               : bank1_q[{2'(j), ra_addr_q[4:0]}];
   end
 
+  // 4:1 select
   always_ff @(posedge gclk_rd)
     rd_d_q <= g1_d_q[g1_sel_q];
 
+  // Accumulate R(b+1)
   logic gclk_racc;
 
   rdc_clock_gate u_cg_racc (
@@ -247,20 +225,21 @@ module rdc_ing_cfar
   end
 
   // --------------------------------------------------------------------------
-  // Threshold: bit-serial scale multiply over the 16 beats of the bin
+  // Threshold
   // --------------------------------------------------------------------------
 
   logic          k0;
   logic [RW-1:0] m_op;
   logic          m_bit;
   logic [RW:0]   m_sum;
-  logic [RW-1:0] m_a_q;        // upper part of the partial product
+  logic [RW-1:0] m_a_q;        // partial product, upper part
   logic [3:0]    m_l_q;        // product bits 15:12
-  logic [14:0]   sc_q;         // scale bits still to use
+  logic [14:0]   sc_q;         // scale bits left
   logic          m_done_q;
   logic [21:0]   t_q;
   logic          gclk_m;
 
+  // Bit-serial scale multiply, LSB first
   assign k0    = ev_k0;
   assign m_op  = k0 ? racc_q : rcur_q;
   assign m_bit = k0 ? g_scale_q[0] : sc_q[0];
@@ -276,13 +255,16 @@ module rdc_ing_cfar
       rcur_q <= racc_q;
   end
 
-  // (scale * R) >> 12 = {m_a_q, m_l_q} after the 16th step
+  // (scale * R) >> 12 after 16 steps
   logic        p_sat;
   logic [21:0] p_low;
 
   assign p_sat = |m_a_q[RW-1:18];
   assign p_low = {m_a_q[17:0], m_l_q};
 
+  // The threshold is ready one cycle after beat 15, ahead of the bin sum four
+  // cycles after it. An all-ones threshold can never be exceeded and marks a
+  // gate without training data or a product beyond 22 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_done_q <= 1'b0;

@@ -1,44 +1,6 @@
 // ============================================================================
-// rdc_ing_fifo.sv  Speculative asynchronous FIFO, clk_ing -> clk_core
+// rdc_ing_fifo.sv  Speculative asynchronous FIFO to the core domain
 // ============================================================================
-//
-// Every record of the ingest stream takes one entry, written in the cycle its
-// beat is in stage A: a gate header (ENTRY_HEAD), each sample beat of an open
-// gate (ENTRY_WORD), an early end (ENTRY_ENDZ) and a configuration payload
-// beat (ENTRY_CONFIG). An entry holds 128 data bits, its kind and a keep flag.
-//
-// Speculation: the 16 words of a bin are written as they arrive, with keep
-// cleared. The keep decision of a bin arrives about five cycles after its
-// last word, while the first words of the next bin are already written
-// behind it, so a dropped bin is not taken back out of the FIFO: its keep
-// flags stay clear and the core side skips the 16 entries (a hole). A kept
-// bin has its 16 keep flags set. Words therefore never move and no decision
-// delay line of 128-bit beats is needed.
-//
-// Commit: entries up to the first word of the oldest undecided bin are final
-// (com). At most two bins are undecided: a complete one waiting for its
-// decision (pend) and the one being received (cur). An early end drops both
-// (the gate is delivered empty) and ignores a decision still in flight.
-//
-// Crossing: com can jump by 17 entries at once, so it is not crossed itself.
-// The visible pointer vis follows com one entry per ingest cycle, and its
-// Gray code (registered) is synchronized into clk_core: it changes in one
-// bit per ingest cycle. The ingest side never stalls (ing_ready is never
-// lowered for the read side), so the read pointer is not crossed back. The
-// depth must cover the worst-case residence of an entry (see the report in
-// doc or the design notes): about 24 entries with every bin kept at full
-// rate; 32 entries leave margin for kept_ready stalls of a few cycles.
-//
-// Resets: the write side is reset with the ingest domain (which includes the
-// core reset synchronized into it); the read side is reset by rd_rst_n, which
-// the partition top holds low from a core reset or an ingest reset until the
-// ingest domain has been seen leaving its reset, so both pointers are zero
-// before either side moves again.
-//
-// The entry data is read by clk_core directly from the clk_ing flops: paths
-// from the entry flops (and keep flags) to the core side are asynchronous,
-// covered by the pointer protocol (an entry is stable for at least two core
-// cycles before vis shows it).
 
 module rdc_ing_fifo
   import rdc_pkg::*;
@@ -52,9 +14,9 @@ module rdc_ing_fifo
   input  logic         wr_en,
   input  logic [1:0]   wr_kind,
   input  logic [127:0] wr_data,
-  input  logic         wr_word0,     // this write is word 0 of a bin
-  input  logic         wr_word15,    // this write is word 15 of a bin
-  input  logic         wr_early,     // gate ended early (with an ENDZ write)
+  input  logic         wr_word0,
+  input  logic         wr_word15,
+  input  logic         wr_early,     // with the ENDZ write
   input  logic         dec_v,
   input  logic         dec_keep,
   // core side
@@ -67,6 +29,9 @@ module rdc_ing_fifo
   input  logic         rd_take
 );
 
+  // The read pointer is not crossed back because the ingest side never
+  // stalls. DEPTH must cover the worst-case residence of an entry, about 24
+  // entries at full rate with every bin kept.
   localparam int AW = $clog2(DEPTH);
 
   function automatic logic [AW:0] bin2gray(input logic [AW:0] b);
@@ -87,6 +52,7 @@ module rdc_ing_fifo
 
   assign dec_hit = dec_v & pend_v_q;
 
+  // Undecided bins
   always_ff @(posedge clk_ing) begin
     if (!ing_rst_n) begin
       wptr_q     <= '0;
@@ -108,6 +74,8 @@ module rdc_ing_fifo
         pend_v_q   <= 1'b1;
         cur_v_q    <= 1'b0;
       end
+      // An early end drops both bins, and a decision still in flight then
+      // finds pend_v_q clear and is ignored.
       if (wr_early) begin
         cur_v_q  <= 1'b0;
         pend_v_q <= 1'b0;
@@ -115,9 +83,12 @@ module rdc_ing_fifo
     end
   end
 
+  // Commit point and visible pointer
   assign com   = pend_v_q ? pend_ptr_q : (cur_v_q ? cur_ptr_q : wptr_q);
   assign vis_d = vis_q + {{AW{1'b0}}, (vis_q != com)};
 
+  // com can jump by 17 entries at once and is not crossed. vis follows it by
+  // one entry per cycle, so its registered Gray code changes in one bit.
   always_ff @(posedge clk_ing) begin
     if (!ing_rst_n) begin
       vis_q   <= '0;
@@ -128,7 +99,7 @@ module rdc_ing_fifo
     end
   end
 
-  // Entries: data and kind behind one clock gate each, keep flags apart
+  // Entry storage
   logic [127:0]   ent_data [DEPTH];
   logic [1:0]     ent_kind [DEPTH];
   logic [DEPTH-1:0] ent_keep_q;
@@ -151,8 +122,9 @@ module rdc_ing_fifo
     assign ent_kind[i] = kind_q;
   end
 
-  // keep flag of entry i: cleared when the entry is written, set to the
-  // decision when it belongs to the pending bin (pend_ptr .. pend_ptr+15)
+  // Words are written with keep clear and never taken back, because the next
+  // bin is already behind them when the decision arrives. A kept bin has its
+  // 16 flags set, and a dropped bin stays as a hole that the core side skips.
   always_ff @(posedge clk_ing) begin
     for (int i = 0; i < DEPTH; i++) begin
       logic [AW-1:0] rel;
@@ -172,7 +144,7 @@ module rdc_ing_fifo
   logic [AW:0] rptr_q;
   logic [AW:0] rptr_g_q;
   logic [AW:0] rptr_inc;
-  logic [DEPTH-1:0] rsel_q;     // one-hot of rptr_q[AW-1:0]
+  logic [DEPTH-1:0] rsel_q;     // one-hot rptr_q
 
   rdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_sync_vis (
     .clk   (clk_core),
@@ -183,6 +155,8 @@ module rdc_ing_fifo
 
   assign rptr_inc = rptr_q + 1'b1;
 
+  // rd_rst_n is held low until the write side has been cleared, so both
+  // pointers are zero before either side moves again.
   always_ff @(posedge clk_core) begin
     if (!rd_rst_n) begin
       rptr_q   <= '0;
@@ -196,7 +170,10 @@ module rdc_ing_fifo
   end
 
   assign rd_avail = (vis_g_s != rptr_g_q);
-  // AND-OR read multiplexer with a registered one-hot select
+
+  // The entries are read straight from the clk_ing flops. These paths are
+  // asynchronous and safe, because an entry is stable for at least two core
+  // cycles before vis shows it.
   always_comb begin
     rd_data = '0;
     rd_kind = '0;
@@ -209,7 +186,7 @@ module rdc_ing_fifo
   end
 
   // --------------------------------------------------------------------------
-  // Simulation only: overflow check and occupancy high-water mark
+  // Simulation checks
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
@@ -218,6 +195,8 @@ module rdc_ing_fifo
   logic [AW:0] occ;
   initial occ_max = 0;
   assign occ = wptr_q - rptr_q;
+
+  // Overflow and high-water mark
   always @(posedge clk_ing) begin
     if (ing_rst_n && rd_rst_n && wr_en) begin
       if (int'(occ) + 1 > int'(occ_max))

@@ -1,37 +1,13 @@
 // ============================================================================
 // rdc_ing_frame.sv  Ingest port, packet framing and header decode (clk_ing)
 // ============================================================================
-//
-// Stage A of the ingest pipeline: the accepted beat is registered, then
-// classified against the packet state (doc/interface.rst section 3):
-//
-//   * a gate header whose gate number G has G mod 4 = part_id opens a gate
-//     (ev_hdr; ev_hdr_only when ing_last is already set on the header);
-//   * the 2,048 sample beats of an open gate (ev_smp, with bin and beat
-//     index); the 2,048th one also gives ev_done;
-//   * ing_last before the 2,048th sample beat ends the gate early (ev_early,
-//     the beat itself carries no sample);
-//   * on partition 0 only, the first payload beat of a configuration packet
-//     (ev_cfg);
-//   * everything else is discarded up to and including its last beat.
-//
-// ing_ready is a flop: high whenever the ingest domain (which includes the
-// core reset synchronized into it) is out of reset and the configuration has
-// been loaded.
-//
-// Discard after reset: the upstream engine is stalled, not reset, by a reset
-// of this partition, and resumes its packet where it stopped. up_mid_q
-// follows the upstream framing on every transferred beat and survives a
-// reset of either domain alone, so that after such a reset the input is
-// discarded up to the next header. It is cleared only while both domains are
-// in reset at once (trk_clr), as at power-up.
 
 module rdc_ing_frame
   import rdc_pkg::*;
 (
   input  logic         clk,
-  input  logic         rst_n,        // synchronous, ingest or core reset
-  input  logic         trk_clr,      // both domains in reset: clear tracker
+  input  logic         rst_n,
+  input  logic         trk_clr,      // both domains in reset
   input  logic         test_en,
   input  logic         cfg_loaded,
   input  logic [1:0]   part_id,
@@ -40,23 +16,23 @@ module rdc_ing_frame
   output logic         ing_ready,
   input  logic [127:0] ing_data,
   input  logic         ing_last,
-  // stage A: registered beat and its classification
+  // stage A beat and events
   output logic [127:0] a_data,
   output logic         ev_hdr,
   output logic         ev_hdr_only,
   output logic         ev_smp,
   output logic [3:0]   ev_k,
-  output logic         ev_k0,        // ev_k == 0, from its own flop
+  output logic         ev_k0,        // ev_k == 0, registered apart
   output logic [6:0]   ev_bin,
   output logic         ev_done,
   output logic         ev_early,
   output logic         ev_cfg
 );
 
-  localparam logic [1:0] ST_HDR  = 2'd0;   // next beat is a packet header
-  localparam logic [1:0] ST_GATE = 2'd1;   // sample beats of an open gate
-  localparam logic [1:0] ST_CFG  = 2'd2;   // first payload beat of a configuration packet
-  localparam logic [1:0] ST_DISC = 2'd3;   // discard up to and including ing_last
+  localparam logic [1:0] ST_HDR  = 2'd0;   // packet header next
+  localparam logic [1:0] ST_GATE = 2'd1;   // sample beats of a gate
+  localparam logic [1:0] ST_CFG  = 2'd2;   // first configuration payload beat
+  localparam logic [1:0] ST_DISC = 2'd3;   // discard through ing_last
 
   logic         ready_q;
   logic         accept;
@@ -71,7 +47,7 @@ module rdc_ing_frame
   assign accept    = ing_valid & ready_q;
 
   // --------------------------------------------------------------------------
-  // Input register (clock gated: loads only on a transferred beat)
+  // Input register
   // --------------------------------------------------------------------------
 
   rdc_clock_gate u_cg_a (
@@ -96,7 +72,9 @@ module rdc_ing_frame
     end
   end
 
-  // Upstream framing: no reset but the power-up one (see header)
+  // A reset of this partition stalls the upstream engine without resetting
+  // it, so it resumes mid-packet. up_mid_q therefore survives a reset of
+  // either domain alone and sends stage A to ST_DISC until the next header.
   always_ff @(posedge clk) begin
     if (trk_clr)
       up_mid_q <= 1'b0;
@@ -105,7 +83,7 @@ module rdc_ing_frame
   end
 
   // --------------------------------------------------------------------------
-  // Classification of the beat in stage A
+  // Stage A classification
   // --------------------------------------------------------------------------
 
   logic is_gate_hdr;
@@ -162,6 +140,7 @@ module rdc_ing_frame
     end
   end
 
+  // Beat index and bin
   logic k0_q;
 
   assign ev_k   = cnt_q[3:0];

@@ -1,20 +1,6 @@
 // ============================================================================
 // rdc_ing_magnitude.sv  Magnitude estimates and bin sum (clk_ing)
 // ============================================================================
-//
-// Four samples per beat, channel 4k+i in bits [32i+31:32i], I low, Q high.
-//   stage 1  |I|, |Q| (|-32768| taken as 32767), 15 bits each
-//   stage 2  m = max(|I|,|Q|) + (min(|I|,|Q|) >> 1), 16 bits
-//            (both candidate sums are formed next to the compare)
-//   stage 3  sum of the four estimates of the beat, 18 bits
-//   stage 4  bin sum S over the 16 beats of the bin, 22 bits
-// s_v pulses for one cycle with the final sum of a bin (beat 15); s_sum holds
-// until the next beat reaches stage 4. The bin number and the bank tag of the
-// sum store travel with the beat.
-//
-// Latency: a beat in stage A (the input register) at cycle t has its stage 4
-// result registered at the end of cycle t+3, so s_v of a bin is high in cycle
-// t+4 where t is the cycle of its beat 15 in stage A.
 
 module rdc_ing_magnitude (
   input  logic         clk,
@@ -45,7 +31,7 @@ module rdc_ing_magnitude (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Control pipeline (valid bits reset, the rest only loads with its beat)
+  // Control pipeline
   // --------------------------------------------------------------------------
 
   logic       p1_v_q, p2_v_q, p3_v_q;
@@ -69,7 +55,7 @@ module rdc_ing_magnitude (
   end
 
   // --------------------------------------------------------------------------
-  // Data stages, each behind a clock gate enabled by its input's valid
+  // Data stages
   // --------------------------------------------------------------------------
 
   logic gclk1, gclk2, gclk3, gclk4;
@@ -79,7 +65,7 @@ module rdc_ing_magnitude (
   rdc_clock_gate u_cg3 (.clk(clk), .enable(p2_v_q), .test_enable(test_en), .gated_clk(gclk3));
   rdc_clock_gate u_cg4 (.clk(clk), .enable(p3_v_q), .test_enable(test_en), .gated_clk(gclk4));
 
-  // stage 1: absolute values
+  // Absolute values of I and Q
   logic [14:0] p1_ai_q [4];
   logic [14:0] p1_aq_q [4];
 
@@ -94,7 +80,7 @@ module rdc_ing_magnitude (
     p1_tag_q <= in_tag;
   end
 
-  // stage 2: magnitude estimate
+  // Estimate max + min/2
   logic [15:0] p2_m_q [4];
 
   always_ff @(posedge gclk2) begin
@@ -110,7 +96,7 @@ module rdc_ing_magnitude (
     p2_tag_q <= p1_tag_q;
   end
 
-  // stage 3: beat sum
+  // Beat sum
   logic [17:0] p3_bs_q;
 
   always_ff @(posedge gclk3) begin
@@ -122,7 +108,7 @@ module rdc_ing_magnitude (
     p3_tag_q <= p2_tag_q;
   end
 
-  // stage 4: bin sum (64 estimates of at most 49,150 fit in 22 bits)
+  // Bin sum
   always_ff @(posedge gclk4) begin
     s_sum <= (p3_k0_q ? 22'd0 : s_sum) + {4'd0, p3_bs_q};
     s_bin <= p3_bin_q;

@@ -1,54 +1,14 @@
 // ============================================================================
 // rdc_ing_out.sv  Core-side stream, configuration crossing, stat_live
 // ============================================================================
-//
-// Core side (clk_core)
-// --------------------
-// Entries are taken from the FIFO into a fetch register and turned into
-// records of the kept stream, one record per core cycle:
-//
-//   ENTRY_HEAD    HEAD (kept_data[23:0] = G), then END with a zero bitmap if
-//                 the header had no payload (bit 127 of the entry)
-//   ENTRY_WORD    WORD if its keep flag is set (bin = word count / 16); the
-//                 2,048th word of the gate is followed by END with the bitmap
-//   ENTRY_ENDZ    END with a zero bitmap (gate ended early)
-//   ENTRY_CONFIG  CONFIG with the payload beat
-//
-// The word count and the bitmap are kept here: every sample beat of a gate
-// has an entry (dropped bins as holes), so the 2,048 word entries after a
-// header give the bin of each word, and the keep flag of word 0 of a bin is
-// its bitmap bit.
-//
-// Records go through a two-entry output queue whose head drives kept_*; it
-// takes a record only while it holds fewer than two, so kept_ready only
-// reaches the queue itself.
-//
-// Ingest reset: while rd_rst_n is low (ingest reset seen here, or a core
-// reset until the ingest domain has been through its own) the fetch
-// register is emptied; a gate whose HEAD has gone out and whose END has not
-// is closed with an END record with a zero bitmap, after the records already
-// queued (so possibly in the middle of a cell). A core reset empties
-// everything.
-//
-// stat_live = core side out of reset, ingest side out of reset and
-// configured (ing_ready synchronized).
-//
-// Ingest side (clk_ing): configuration bus
-// ----------------------------------------
-// cfg_toggle is synchronized (rdc_sync); two ingest cycles after the
-// synchronized toggle changes, the cfg_* bus is taken into the ingest domain
-// (it is stable for at least 16 core cycles around a change). After every
-// reset of the ingest domain the bus is taken once as well. cfg_loaded rises
-// three cycles after a take that no toggle change followed, so a take that
-// raced with a bus change cannot raise ing_ready.
 
 module rdc_ing_out
   import rdc_pkg::*;
 (
-  // ---- core domain ----
+  // core domain
   input  logic         clk_core,
-  input  logic         core_rst_n,   // core reset (synchronized)
-  input  logic         rd_rst_n,     // read-side reset (see rdc_ingest)
+  input  logic         core_rst_n,
+  input  logic         rd_rst_n,
   input  logic         test_en,
   input  logic         rd_avail,
   input  logic [1:0]   rd_kind,
@@ -62,7 +22,7 @@ module rdc_ing_out
   output logic [6:0]   kept_bin,
   input  logic         ing_ready,    // clk_ing flop, synchronized here
   output logic         stat_live,
-  // ---- ingest domain ----
+  // ingest domain
   input  logic         clk_ing,
   input  logic         ing_rst_n,
   input  logic         cfg_toggle,
@@ -89,7 +49,7 @@ module rdc_ing_out
 
   // fetch register
   logic         f_v_q;
-  logic         f_sec_q;       // first record of the entry already sent
+  logic         f_sec_q;       // first record already sent
   logic [1:0]   f_kind_q;
   logic         f_keep_q;
   logic [127:0] f_data_q;
@@ -100,7 +60,7 @@ module rdc_ing_out
   logic         need_endz_q;
   // output queue
   logic [1:0]   q_cnt_q;
-  logic         q_v_q;         // q_cnt_q != 0, as a flop
+  logic         q_v_q;         // q_cnt_q != 0
   logic [1:0]   q0_kind_q, q1_kind_q;
   logic [127:0] q0_data_q, q1_data_q;
   logic [6:0]   q0_bin_q, q1_bin_q;
@@ -115,14 +75,14 @@ module rdc_ing_out
 
   assign push_ok = (q_cnt_q != 2'd2);
   logic w_last_q;              // w_cnt_q == LAST_WORD
-  logic       bm_set_q;        // set bit bm_idx_q of the bitmap (one cycle late)
+  logic       bm_set_q;        // bitmap set, one cycle late
   logic [6:0] bm_idx_q;
   logic       bm_clr;
   logic       gclk_bm;
 
   assign w_last  = w_last_q;
 
-  // record of the current entry (rec_more: the entry has a second record)
+  // Record of the fetched entry
   always_comb begin
     rec_v    = 1'b0;
     rec_more = 1'b0;
@@ -167,12 +127,14 @@ module rdc_ing_out
     end
   end
 
+  // Fetch and queue handshakes
   assign adv     = f_v_q && rd_rst_n && !need_endz_q && (!rec_v || push_ok);
   assign consume = adv && !rec_more;
   assign push    = rec_v && push_ok;
   assign rd_take = rd_rst_n && rd_avail && (!f_v_q || consume);
   assign pop     = q_v_q && kept_ready;
 
+  // Fetch register
   logic gclk_f;
 
   rdc_clock_gate u_cg_f (.clk(clk_core), .enable(rd_take), .test_enable(test_en), .gated_clk(gclk_f));
@@ -183,6 +145,7 @@ module rdc_ing_out
     f_data_q <= rd_data;
   end
 
+  // Gate state and word count
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       f_v_q       <= 1'b0;
@@ -193,6 +156,8 @@ module rdc_ing_out
       bm_set_q    <= 1'b0;
       need_endz_q <= 1'b0;
     end else if (!rd_rst_n) begin
+      // A gate left open by an ingest reset is closed with a zero-bitmap END
+      // after the records already queued, which can fall in mid-cell.
       f_v_q    <= 1'b0;
       f_sec_q  <= 1'b0;
       bm_set_q <= 1'b0;
@@ -236,8 +201,9 @@ module rdc_ing_out
     end
   end
 
-  // Bitmap: a bin's bit is set one cycle after its word 0 (the END of a
-  // gate follows its bin 127 by 15 entries at least), and cleared by HEAD.
+  // Dropped bins still hold their 16 entries, so the word count gives the
+  // bin and the keep flag of word 0 gives the bitmap bit. Setting the bit a
+  // cycle late is safe because END follows bin 127 by at least 15 entries.
   assign bm_clr = adv && (f_kind_q == ENTRY_HEAD) && !f_sec_q;
 
   rdc_clock_gate u_cg_bm (
@@ -254,7 +220,8 @@ module rdc_ing_out
       bmap_q[bm_idx_q] <= 1'b1;
   end
 
-  // output queue
+  // The queue takes a record only while it holds fewer than two, to confine
+  // kept_ready to the queue.
   logic gclk_q0, gclk_q1;
   logic q0_en, q1_en;
 
@@ -282,7 +249,7 @@ module rdc_ing_out
     q1_bin_q  <= rec_bin;
   end
 
-  // kept_valid has its own flop, so every kept_* output comes from a flop
+  // Registered kept_valid
   logic [1:0] q_cnt_d;
 
   assign q_cnt_d = q_cnt_q + {1'b0, push} - {1'b0, pop};
@@ -302,7 +269,7 @@ module rdc_ing_out
   assign kept_data  = q0_data_q;
   assign kept_bin   = q0_bin_q;
 
-  // stat_live
+  // Partition status
   logic rdy_s;
 
   rdc_sync #(.WIDTH(1), .STAGES(2)) u_sync_rdy (
@@ -320,7 +287,7 @@ module rdc_ing_out
   end
 
   // ==========================================================================
-  // Ingest side: configuration bus
+  // Configuration bus (clk_ing)
   // ==========================================================================
 
   logic       tog_s, tog_q, tog_edge;
@@ -339,10 +306,14 @@ module rdc_ing_out
   assign tog_edge = tog_s ^ tog_q;
   assign cap      = (cap_cnt_q == 2'd1) && !tog_edge;
 
+  // The bus is taken two cycles after the synchronized toggle changes, since
+  // it is stable for at least 16 core cycles around a change. cfg_loaded then
+  // waits three cycles without a change, and a take that raced a bus change
+  // cannot raise ing_ready.
   always_ff @(posedge clk_ing) begin
     if (!ing_rst_n) begin
       tog_q      <= 1'b0;
-      cap_cnt_q  <= 2'd2;          // take the bus once after every reset
+      cap_cnt_q  <= 2'd2;          // take the bus after reset
       settle_q   <= 2'd0;
       cfg_loaded <= 1'b0;
     end else begin
@@ -362,6 +333,7 @@ module rdc_ing_out
     end
   end
 
+  // Configuration registers
   rdc_clock_gate u_cg_c (.clk(clk_ing), .enable(cap || !ing_rst_n), .test_enable(test_en), .gated_clk(gclk_c));
 
   always_ff @(posedge gclk_c) begin

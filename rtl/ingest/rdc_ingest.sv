@@ -1,43 +1,6 @@
 // ============================================================================
 // rdc_ingest.sv  Ingest partition of Njombe-RDC
 // ============================================================================
-//
-// One ingest port (clk_ing) to one kept-cell stream (clk_core), see
-// doc/interface.rst sections 3, 4, 7 and 8.
-//
-//   rdc_ing_frame      input register, packet framing, header decode
-//   rdc_ing_magnitude  magnitude estimates and bin sums
-//   rdc_ing_cfar       sum store, training sum, threshold, keep decision
-//   rdc_ing_fifo       speculative asynchronous FIFO to clk_core
-//   rdc_ing_out        kept stream, configuration crossing, stat_live
-//
-// Resets (all synchronous inside, raw at the ports)
-// -------------------------------------------------
-//   ing_loc_n       rst_ing_n synchronized into clk_ing (3 stages)
-//   core_loc_n      rst_core_n synchronized into clk_core (3 stages); the core
-//                   side of this partition (output queue, gate state)
-//   core_at_ing_n   core_loc_n synchronized into clk_ing
-//   ing_rst_q       ingest-domain reset: ing_loc_n AND core_at_ing_n,
-//                   registered. A core reset thus resets the whole ingest
-//                   side (training data, packet, FIFO write side,
-//                   configuration).
-//   ing_at_core_n   ing_rst_q synchronized into clk_core
-//   fifo_rst_q      ing_rst_q delayed by two ingest cycles: the write side of
-//                   the FIFO (and so its visible Gray pointer) is cleared only
-//                   after the read side has been put into reset, so the core
-//                   never samples the pointer's jump back to zero
-//   rd_rst_q        FIFO read-side reset: low while the core is in reset, while
-//                   the ingest domain is seen in reset, and after a core reset
-//                   until the ingest domain has been seen entering its reset
-//                   (wait_ing_q), so that the read pointer cannot leave zero
-//                   before the write side has been cleared.
-// Each raw reset must be low across at least one edge of its own clock, and
-// the clocks must run during reset. A synchronized reset lasts at least three
-// cycles of its clock, long enough to be caught by the other domain while
-// the ingest period stays below three core periods and vice versa.
-//
-// Test: every clock gate is enabled by scan_en or test_mode. scan_out is
-// driven low until the layout stitches the chains.
 
 module rdc_ingest
   import rdc_pkg::*;
@@ -77,6 +40,8 @@ module rdc_ingest
   logic test_en;
 
   assign test_en  = scan_en | test_mode;
+
+  // scan_out stays low until the layout stitches the chains
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
@@ -89,10 +54,17 @@ module rdc_ingest
   logic wait_ing_q;
   logic rd_rst_q;
 
+  // Each raw reset must stay low across at least one edge of its clock, and
+  // the clocks must run during reset. A synchronized reset lasts at least
+  // three cycles, which the other domain catches while neither clock period
+  // exceeds three periods of the other.
   rdc_reset_sync #(.STAGES(3)) u_rs_ing  (.clk(clk_ing),  .rst_in_n(rst_ing_n),  .rst_out_n(ing_loc_n));
   rdc_reset_sync #(.STAGES(3)) u_rs_core (.clk(clk_core), .rst_in_n(rst_core_n), .rst_out_n(core_loc_n));
   rdc_reset_sync #(.STAGES(2)) u_rs_c2i  (.clk(clk_ing),  .rst_in_n(core_loc_n), .rst_out_n(core_at_ing_n));
 
+  // A core reset also resets the whole ingest side. The FIFO write side
+  // follows two cycles later, after its read side is in reset, so the core
+  // never samples the visible pointer jumping back to zero.
   logic fifo_rst_d_q, fifo_rst_q;
 
   always_ff @(posedge clk_ing) begin
@@ -105,6 +77,9 @@ module rdc_ingest
 
   rdc_reset_sync #(.STAGES(2)) u_rs_i2c  (.clk(clk_core), .rst_in_n(ing_rst_q),  .rst_out_n(ing_at_core_n));
 
+  // After a core reset the read side waits until the ingest domain is seen
+  // entering reset, so the read pointer cannot leave zero before the write
+  // side has been cleared.
   always_ff @(posedge clk_core) begin
     if (!core_loc_n)
       wait_ing_q <= 1'b1;
@@ -132,6 +107,7 @@ module rdc_ingest
   logic [21:0]  s_sum;
   logic         dec_v, dec_keep;
 
+  // Framing and header decode
   rdc_ing_frame u_frame (
     .clk         (clk_ing),
     .rst_n       (ing_rst_q),
@@ -155,6 +131,7 @@ module rdc_ingest
     .ev_cfg      (ev_cfg)
   );
 
+  // Magnitude and bin sums
   rdc_ing_magnitude u_mag (
     .clk     (clk_ing),
     .rst_n   (ing_rst_q),
@@ -170,6 +147,7 @@ module rdc_ingest
     .s_sum   (s_sum)
   );
 
+  // Threshold and keep decision
   rdc_ing_cfar u_cfar (
     .clk         (clk_ing),
     .rst_n       (ing_rst_q),
@@ -209,14 +187,14 @@ module rdc_ingest
   logic [1:0]   rd_kind;
   logic [127:0] rd_data;
 
-  // no write in the cycles in which the ingest side is in reset and the
-  // FIFO not yet
+  // Writes are masked in the two cycles when the ingest side is in reset and
+  // the FIFO is not yet.
   assign wr_en   = (ev_hdr | ev_smp | ev_early | ev_cfg) & ing_rst_q;
   assign wr_kind = ev_hdr   ? ENTRY_HEAD
                  : ev_early ? ENTRY_ENDZ
                  : ev_cfg   ? ENTRY_CONFIG
                  :            ENTRY_WORD;
-  // a header entry keeps G in [23:0] and marks a header-only packet in [127]
+  // Header G in [23:0], header-only flag in [127]
   assign wr_data = {(ev_hdr ? ev_hdr_only : a_data[127]), a_data[126:0]};
 
   rdc_ing_fifo #(.DEPTH(ING_FIFO_DEPTH)) u_fifo (
@@ -241,7 +219,7 @@ module rdc_ingest
   );
 
   // --------------------------------------------------------------------------
-  // Core side and configuration crossing
+  // Core side and configuration
   // --------------------------------------------------------------------------
 
   rdc_ing_out u_out (
@@ -279,7 +257,7 @@ module rdc_ingest
     .cfg_loaded      (cfg_loaded)
   );
 
-  // scan_in enters the chains once they are stitched in the layout
+  // scan_in unused until stitching
   logic unused_scan;
   assign unused_scan = ^scan_in;
 

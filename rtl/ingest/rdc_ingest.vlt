@@ -1,9 +1,11 @@
 `verilator_config
-// Lint waivers of the ingest partition (verilator --lint-only -Wall)
-//
-// rdc_pkg holds constants of the whole chip; the top-level ones are unused in
-// the partition.
+// ============================================================================
+// rdc_ingest.vlt  Lint waivers of the ingest partition
+// ============================================================================
+
+// Chip-level constants unused here
 lint_off -rule UNUSEDPARAM -file "*/rdc_pkg.sv" -match "*SPREAD_MAX_NS*"
 lint_off -rule UNUSEDPARAM -file "*/rdc_pkg.sv" -match "*TOP_CHAINS*"
-// The behavioural clock gate model (tb/models) is a latch by design.
+
+// Clock gate model is a latch
 lint_off -rule LATCH -file "*/ICGx1_ASAP7_75t_R.v"
