@@ -147,7 +147,6 @@ module njombe_rdc_tb;
   packet       plans [PARTS][$];
   packet       current [PARTS];
   int          beat_index [PARTS];
-  bit          link_reset [PARTS];
   real         core_reset_ns = -1.0e9;
   int          core_resets   = 0;
 
@@ -166,8 +165,8 @@ module njombe_rdc_tb;
   // ==========================================================================
 
   // Each engine drives on its falling edge and sees the handshake on the
-  // rising edge. A packet marked skip_on_reset is dropped when a reset hits,
-  // and one with gap_every set lowers valid for a cycle that often.
+  // rising edge. It is stalled by a reset, never reset itself, and a packet
+  // with gap_every set lowers valid for one cycle that often.
   bit gapped [PARTS];
 
   for (genvar p = 0; p < PARTS; p++) begin : engine
@@ -178,15 +177,9 @@ module njombe_rdc_tb;
       ing_last[p]   = 1'b0;
       current[p]    = null;
       beat_index[p] = 0;
-      link_reset[p] = 0;
       wait (started);
       forever begin
         @(negedge clk_ing[p]);
-        if (link_reset[p]) begin
-          link_reset[p] = 0;
-          if (current[p] != null && current[p].skip_on_reset)
-            current[p] = null;
-        end
         if (current[p] == null && plans[p].size() > 0
             && $realtime >= plans[p][0].start_ns) begin
           current[p]    = plans[p].pop_front();
@@ -336,6 +329,11 @@ module njombe_rdc_tb;
     end
   end
 
+  lanes_t       held_data;
+  logic [127:0] held_bitmap;
+  logic [7:0]   held_dropped;
+  bit           hold_known = 0;
+
   function automatic void sample_gather();
     request rq;
     int     age;
@@ -343,6 +341,18 @@ module njombe_rdc_tb;
     if (!judge)
       return;
     reporter::now_ns = $realtime;
+
+    // Data outputs hold their last value while their valid is low
+    if (hold_known && rst_core_n && ready_quiet > 8) begin
+      if (!gth_rsp_valid && gth_rsp_data !== held_data)
+        error("gth_rsp_data changed while gth_rsp_valid was low");
+      if (!gth_win_valid && (gth_win_bitmap !== held_bitmap || gth_win_dropped !== held_dropped))
+        error("gth_win_bitmap or gth_win_dropped changed while gth_win_valid was low");
+    end
+    held_data    = gth_rsp_data;
+    held_bitmap  = gth_win_bitmap;
+    held_dropped = gth_win_dropped;
+    hold_known   = rst_core_n;
 
     // Request ready
     if (!rst_core_n) begin
@@ -553,20 +563,41 @@ module njombe_rdc_tb;
   // Resets
   // ==========================================================================
 
+  task automatic assert_ing_reset(int p, real length_ns);
+    rst_ing_n[p] = 1'b0;
+    reporter::now_ns = $realtime;
+    sb.reset_partition(p, $realtime, !rst_core_n);
+    sb.held[p] = 1;
+    note($sformatf("rst_ing%0d_n asserted for %0.0f ns", p, length_ns));
+    #(length_ns);
+    rst_ing_n[p] = 1'b1;
+    sb.held[p]   = 0;
+    sb.disturbed_ns[p] = $realtime;
+  endtask
+
   task automatic ing_reset(int p, real at_ns, real length_ns);
     fork
       begin
         #(align(at_ns) - $realtime);
-        rst_ing_n[p] = 1'b0;
-        reporter::now_ns = $realtime;
-        sb.reset_partition(p, $realtime);
-        sb.held[p]    = 1;
-        link_reset[p] = 1;
-        note($sformatf("rst_ing%0d_n asserted for %0.0f ns", p, length_ns));
-        #(length_ns);
-        rst_ing_n[p] = 1'b1;
-        sb.held[p]   = 0;
-        sb.disturbed_ns[p] = $realtime;
+        assert_ing_reset(p, length_ns);
+      end
+    join_none
+  endtask
+
+  // Reset between the last beat of a gate and the header after it, which
+  // the engine then holds through the reset
+  task automatic ing_reset_after(int p, int gate, real length_ns);
+    fork
+      begin
+        real ended = -1.0;
+        while (ended < 0.0) begin
+          @(clk_core);
+          if (sb.gates.exists(gate))
+            if (sb.gates[gate].complete)
+              ended = sb.gates[gate].end_ns;
+        end
+        wait_until(ended + 0.3 * ing_period[p]);
+        assert_ing_reset(p, length_ns);
       end
     join_none
   endtask
@@ -575,12 +606,13 @@ module njombe_rdc_tb;
     fork
       begin
         int edges_before;
+        bit both [PARTS];
         #(align(at_ns) - $realtime);
         rst_core_n = 1'b0;
         reporter::now_ns = $realtime;
-        sb.reset_core($realtime);
         for (int p = 0; p < PARTS; p++)
-          link_reset[p] = 1;
+          both[p] = !rst_ing_n[p];
+        sb.reset_core($realtime, both);
         pending.delete();
         rec_count     = 0;
         core_reset_ns = $realtime;
@@ -734,10 +766,10 @@ module njombe_rdc_tb;
   endtask
 
   task automatic test_reset_ing();
-    real   offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
-    real   start [PARTS];
-    packet pk;
-    int    amps [$] = '{3400, 5500};
+    real offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
+    real start [PARTS];
+    real window3;
+    int  amps [$] = '{3400, 5500};
 
     for (int p = 0; p < PARTS; p++)
       start[p] = t0 + offset[p] * period_ns;
@@ -747,14 +779,12 @@ module njombe_rdc_tb;
     plans[0].push_back(config_packet(16'h0400, 22'd4096));
     stream(0, 1, 3, 0.0);
     stream(1, 0, 3, start[1]);
-    for (int n = 0; n < 4; n++)
-      plans[1][n].skip_on_reset = 1;
     stream(2, 0, 3, start[2]);
 
-    // Port 3 is held in reset from inside its gate of window 1 to window 3
+    // Port 3 is held in reset for all of window 2 and comes back late
+    window3 = start[3] + 3.0 * gate_ns(3) + 400.0 * period_ns;
     stream(3, 0, 1, start[3]);
-    plans[3][1].skip_on_reset = 1;
-    plans[3].push_back(gate_packet(3, 3, start[3] + 3.0 * gate_ns(3)));
+    plans[3].push_back(gate_packet(3, 3, window3));
 
     // Window 3 of ports 1 and 3 keeps clear of window 1, so stale training
     // would not hide a kept cell
@@ -764,10 +794,11 @@ module njombe_rdc_tb;
       mixed(3 * PARTS + p, (p % 2 == 1) ? 100 : 64, 10, amps);
     end
 
+    // Port 0 inside a gate, port 1 just before a header
     ing_reset(0, start[0] + gate_ns(0) + 1500.0 * period_ns, 40.0 * period_ns);
-    ing_reset(3, start[3] + gate_ns(3) + 2500.0 * period_ns,
-              2.0 * gate_ns(3) - 2650.0 * period_ns);
-    ing_reset(1, start[1] + 3.0 * gate_ns(1) - 100.0 * period_ns, 40.0 * period_ns);
+    ing_reset_after(1, PARTS + 1, 40.0 * period_ns);
+    ing_reset(3, start[3] + 2.0 * gate_ns(3) + 300.0 * period_ns,
+              gate_ns(3) - 50.0 * period_ns);
 
     for (int w = 0; w <= 3; w++)
       wait_window(w, 3.0 * gate_ns(0));
@@ -775,31 +806,19 @@ module njombe_rdc_tb;
   endtask
 
   task automatic test_reset_core();
-    real   offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
-    real   first_reset;
-    real   second_reset;
-    real   restart;
-    int    amps [$] = '{3400, 5500};
-    packet pk;
-
-    // First reset inside window 0, every engine starts its gate again
-    first_reset = t0 + 500.0 * period_ns;
-    restart = align(first_reset) + 30.0 * period_ns;
-    for (int p = 0; p < PARTS; p++) begin
-      pk = gate_packet(p, 0, t0 + offset[p] * period_ns);
-      pk.skip_on_reset = 1;
-      plans[p].push_back(pk);
-      plans[p].push_back(gate_packet(p, 0, (p == 0) ? 0.0 : restart + offset[p] * period_ns));
-    end
-    plans[0].push_back(config_packet(16'h0400, 22'd4096));
-    stream(0, 1, 3, 0.0);
+    real offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
+    real reset_at;
+    int  amps [$] = '{3400, 5500};
 
     // Ports 1 to 3 pause after window 1 so that window 1 becomes readable
     // while port 0 has already started window 2
-    second_reset = restart + 2.0 * gate_ns(0) + 600.0 * period_ns;
+    plans[0].push_back(gate_packet(0, 0, t0));
+    plans[0].push_back(config_packet(16'h0400, 22'd4096));
+    stream(0, 1, 3, 0.0);
+    reset_at = t0 + 2.0 * gate_ns(0) + 600.0 * period_ns;
     for (int p = 1; p < PARTS; p++) begin
-      stream(p, 1, 1, 0.0);
-      stream(p, 2, 3, second_reset + 10.0 * period_ns);
+      stream(p, 0, 1, t0 + offset[p] * period_ns);
+      stream(p, 2, 3, reset_at + 10.0 * period_ns);
     end
 
     for (int p = 0; p < PARTS; p++) begin
@@ -808,14 +827,12 @@ module njombe_rdc_tb;
       mixed(3 * PARTS + p, (p == 0) ? 100 : 64, 10, amps);
     end
 
-    // A request waits through the first reset
-    ask(0, 0, 0, 0, 0, 0, first_reset + 5.0 * period_ns);
-
-    core_reset(first_reset, 30.0 * period_ns);
-    core_reset(second_reset, 30.0 * period_ns);
+    // Port 0 also has its ingest reset inside the core reset
+    core_reset(reset_at, 30.0 * period_ns);
+    ing_reset(0, reset_at + 6.0 * period_ns, 12.0 * period_ns);
 
     wait_window(1, 4.0 * gate_ns(0));
-    wait_until(second_reset + 40.0 * period_ns);
+    wait_until(reset_at + 40.0 * period_ns);
     wait_window(3, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
@@ -824,21 +841,22 @@ module njombe_rdc_tb;
     real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
     int  amps [$] = '{3400, 6000, 11000};
 
-    // A is replaced by B before any header of window 2
+    // A is pending from window 2. B and C arrive while A is pending, C
+    // replaces the held B and is stamped when A becomes active.
     plans[0].push_back(gate_packet(0, 0, t0));
     plans[0].push_back(config_packet(16'h0800, 22'd4096));
     plans[0].push_back(gate_packet(0, 1));
+    plans[0].push_back(config_packet(16'h0C00, 22'd4096, 2));
     plans[0].push_back(config_packet(16'h02AB, 22'd400000, 3));
-    plans[0].push_back(gate_packet(0, 2, t0 + 2.0 * gate_ns(0) + 300.0 * period_ns));
-    plans[0].push_back(gate_packet(0, 3));
+    stream(0, 2, 4, 0.0);
     for (int p = 1; p < PARTS; p++)
-      stream(p, 0, 3, t0 + offset[p] * period_ns);
+      stream(p, 0, 4, t0 + offset[p] * period_ns);
 
     for (int p = 0; p < PARTS; p++)
-      for (int w = 0; w <= 3; w++)
+      for (int w = 0; w <= 4; w++)
         mixed(w * PARTS + p, half(w), 12, amps);
 
-    for (int w = 0; w <= 3; w++)
+    for (int w = 0; w <= 4; w++)
       wait_window(w, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
@@ -933,6 +951,7 @@ module njombe_rdc_tb;
     int          first_gate [PARTS];
     int          last_round [PARTS];
     int          found;
+    int          first_cfg_window;
 
     dir = (case_dir != "") ? case_dir : {"tests/cases/", case_name};
     foreach (case_targets[i])
@@ -1003,7 +1022,11 @@ module njombe_rdc_tb;
       wait_window(windows[i], 4.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
 
-    // Scoreboard against the model, line by line
+    // Scoreboard against the model, line by line. The design uses the case
+    // configuration from its effective window, E = 2 when sent before any
+    // header, and the reset one before.
+    first_cfg_window = (sb.configs.size() > 0) ? sb.configs[0].e_hi : 0;
+    note($sformatf("case %s: design compared with the model from window %0d", dir, first_cfg_window));
     found = 0;
     for (int n = 0; n < gates_seen; n++) begin
       int           number = int'(case_expected[n][151:128]);
@@ -1020,7 +1043,7 @@ module njombe_rdc_tb;
       mine = sb.gates[number].keep(scale, floor);
       if (mine != want)
         error($sformatf("case gate %0d: scoreboard keeps %032h, model %032h", number, mine, want));
-      if (sb.keep_log.exists(number)) begin
+      if (sb.keep_log.exists(number) && number / WINDOW_GATES >= first_cfg_window) begin
         if (sb.keep_log[number] != want)
           error($sformatf("case gate %0d: window check used %032h, model %032h",
                           number, sb.keep_log[number], want));

@@ -148,7 +148,6 @@ package rdc_tb_pkg;
     logic [15:0]  scale;
     logic [21:0]  floor;
     real          start_ns;
-    bit           skip_on_reset;
     int           gap_every;
     logic [23:0]  header_gate;
 
@@ -162,7 +161,6 @@ package rdc_tb_pkg;
       this.scale         = SCALE_RESET;
       this.floor         = FLOOR_RESET;
       this.start_ns      = 0.0;
-      this.skip_on_reset = 0;
       this.gap_every     = 0;
     endfunction
 
@@ -327,7 +325,8 @@ package rdc_tb_pkg;
     logic [21:0] floor;
     real         first_ns;
     real         last_ns;
-    bit          bounded;
+    bit          stamped;
+    bit          dropped;
     int          e_lo;
     int          e_hi;
 
@@ -336,7 +335,8 @@ package rdc_tb_pkg;
       this.last_ns  = first_ns;
       this.scale    = SCALE_RESET;
       this.floor    = FLOOR_RESET;
-      this.bounded  = 0;
+      this.stamped  = 0;
+      this.dropped  = 0;
     endfunction
   endclass
 
@@ -507,7 +507,10 @@ package rdc_tb_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
-    function void reset_partition(int p, real at_ns);
+    // A reset of one domain alone keeps the engine's packet boundaries, so a
+    // packet in progress is discarded to its last beat. After both domains
+    // were in reset together the next beat is a header.
+    function void reset_partition(int p, real at_ns, bit both = 0);
       if (open_gate[p] != null) begin
         open_gate[p].cut    = 1;
         open_gate[p].end_ns = at_ns;
@@ -518,13 +521,13 @@ package rdc_tb_pkg;
         configs.delete(configs.size() - 1);
       open_gate[p]    = null;
       last_done[p]    = null;
-      state[p]        = ST_HEADER;
+      state[p]        = (both || state[p] == ST_HEADER) ? ST_HEADER : ST_DROP;
       disturbed_ns[p] = at_ns;
     endfunction
 
-    function void reset_core(real at_ns);
+    function void reset_core(real at_ns, bit both [PARTS]);
       for (int p = 0; p < PARTS; p++)
-        reset_partition(p, at_ns);
+        reset_partition(p, at_ns, both[p]);
       open_config = null;
       epoch++;
       gates.delete();
@@ -538,29 +541,39 @@ package rdc_tb_pkg;
     // Configuration in force for a window
     // ------------------------------------------------------------------------
 
-    function void bound_config(config_rec c);
-      int h_lo = NONE;
-      int h_hi = NONE;
-      if (c.bounded)
-        return;
+    // Highest header window the top can hold at a time, with H = 0 before
+    // any header. Port 0 headers before a configuration are known to be in.
+    function void highest(real lo_ns, real hi_ns, real port0_ns,
+                          output int h_lo, output int h_hi);
+      h_lo = 0;
+      h_hi = 0;
       foreach (headers[i]) begin
         header_rec h = headers[i];
-        if (h.part == 0) begin
-          if (h.at_ns < c.first_ns) begin
-            h_lo = (h.window > h_lo) ? h.window : h_lo;
-            h_hi = (h.window > h_hi) ? h.window : h_hi;
-          end
+        bit        in_lo;
+        bit        in_hi;
+        if (h.part == 0 && port0_ns >= 0.0) begin
+          in_lo = h.at_ns < port0_ns;
+          in_hi = in_lo;
         end else begin
-          if (h.at_ns < c.first_ns - band_ns)
-            h_lo = (h.window > h_lo) ? h.window : h_lo;
-          if (h.at_ns <= c.last_ns + band_ns)
-            h_hi = (h.window > h_hi) ? h.window : h_hi;
+          in_lo = h.at_ns <= lo_ns;
+          in_hi = h.at_ns <= hi_ns;
         end
+        if (in_lo)
+          h_lo = (h.window > h_lo) ? h.window : h_lo;
+        if (in_hi)
+          h_hi = (h.window > h_hi) ? h.window : h_hi;
       end
-      // With no header delivered yet the configuration applies at once
-      c.e_lo    = (h_lo == NONE) ? 0 : h_lo + 2;
-      c.e_hi    = (h_hi == NONE) ? 0 : h_hi + 2;
-      c.bounded = 1;
+    endfunction
+
+    function void stamp(config_rec c, real lo_ns, real hi_ns, real port0_ns);
+      int h_lo;
+      int h_hi;
+      if (c.stamped)
+        return;
+      highest(lo_ns, hi_ns, port0_ns, h_lo, h_hi);
+      c.e_lo    = h_lo + 2;
+      c.e_hi    = h_hi + 2;
+      c.stamped = 1;
     endfunction
 
     function real first_header_from(int window, int p);
@@ -570,29 +583,55 @@ package rdc_tb_pkg;
       return 1.0e12;
     endfunction
 
-    // A configuration is replaced when the next arrives before any header
-    // of its effective window, and stands when the next arrives after all
-    function bit replaced(int k);
-      config_rec c = configs[k];
-      config_rec n;
-      real       first;
-      real       all;
-      if (k + 1 >= configs.size())
-        return 0;
-      n = configs[k + 1];
-      bound_config(c);
-      first = first_header_from(c.e_lo, -1);
-      if (n.last_ns + band_ns < first)
-        return 1;
-      all = 0.0;
+    // A pending configuration becomes active once every partition has sent
+    // a header of its window or later
+    function real activation(config_rec c);
+      real all = 0.0;
       for (int p = 0; p < PARTS; p++) begin
         real t = first_header_from(c.e_hi, p);
         all = (t > all) ? t : all;
       end
-      if (n.first_ns - band_ns > all)
-        return 0;
-      reporter::error($sformatf("bench: configuration %0d replaced while partly applied", k));
-      return 0;
+      return all;
+    endfunction
+
+    // Pending and held configurations in arrival order. A configuration that
+    // arrives while one is pending is held, a later one replaces it, and the
+    // held one is stamped when the pending one becomes active.
+    function void resolve();
+      int  pend = -1;
+      int  held = -1;
+      real t_act;
+      foreach (configs[k]) begin
+        config_rec c = configs[k];
+        while (pend >= 0) begin
+          t_act = activation(configs[pend]);
+          if (t_act + band_ns < c.first_ns) begin
+            pend = -1;
+            if (held >= 0) begin
+              stamp(configs[held], t_act - band_ns, t_act + band_ns, -1.0);
+              pend = held;
+              held = -1;
+            end
+          end else begin
+            if (t_act <= c.last_ns + band_ns)
+              reporter::error($sformatf("bench: configuration %0d arrives as the pending one becomes active", k));
+            break;
+          end
+        end
+        if (pend < 0) begin
+          stamp(c, c.first_ns - band_ns, c.last_ns + band_ns, c.first_ns);
+          pend = k;
+        end else begin
+          if (held >= 0)
+            configs[held].dropped = 1;
+          held = k;
+        end
+      end
+      if (pend >= 0 && held >= 0) begin
+        t_act = activation(configs[pend]);
+        if (t_act < 1.0e12)
+          stamp(configs[held], t_act - band_ns, t_act + band_ns, -1.0);
+      end
     endfunction
 
     // Candidates: the configuration known to apply, and one that may
@@ -600,11 +639,13 @@ package rdc_tb_pkg;
                              output config_rec maybe);
       sure  = null;
       maybe = null;
+      resolve();
       foreach (configs[k]) begin
         config_rec c = configs[k];
-        bound_config(c);
-        if (replaced(k))
+        if (c.dropped)
           continue;
+        if (!c.stamped)
+          break;
         if (window >= c.e_hi) begin
           sure  = c;
           maybe = null;
