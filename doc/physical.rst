@@ -29,75 +29,80 @@ strip are listed below, west to east.
 Region                  Width (um)  Contents
 ======================  ==========  ==========================================
 Entry                   10.800      Clock, reset and test buffers
-P0                      75.168      Partition, R0
+P0                      73.008      Partition, R0
 Plain channel           6.480       Wires only
-P1                      75.168      Partition, R0
+P1                      73.008      Partition, R0
 Side gap                4.320       Vias from the partition's M4 pins to M6
-SRAM block              329.856     Eight bank-pair columns of 41.232
+SRAM block              373.248     Eight bank-pair columns of 46.656
 Side gap                4.320       As above
-P2                      75.168      Partition, MY
+P2                      73.008      Partition, MY
 Plain channel           6.480       Wires only
-P3                      75.168      Partition, MY
+P3                      73.008      Partition, MY
 East margin             4.320       Wires to the ingest-side pins of P3
 ======================  ==========  ==========================================
 
 The SRAM block takes what the other regions leave, rounded down to a whole
-M5 track for each column. P2 and P3 are placed from the east edge, so the
-remainder (0.192 um) widens the side gap east of the block.
+M5 track for each column. P2 and P3 are placed from the east edge, so any
+remainder widens the side gap east of the block.
 
 1.2 Partition outline
 ---------------------
 
-The partition core is sized from its scan-inserted standard-cell area at 57%
-utilization. The area counts taps and the scan flops that replace every flop,
-and leaves out fill and decap. Its height fills the strip below the band, so
-only the width follows from the area. All steps are in the following table.
+The partition core is sized from its placed standard-cell area at 57%
+utilization. The area counts the scan flops that replace every flop, the taps
+and the buffers of the placement repair, and leaves out fill and decap, so the
+placed design meets the target before the clock tree is built. The height
+fills the strip below the band, and only the width follows from the area. All
+steps are in the following table.
 
 ============================  ===============================  ===============
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
-Scan-inserted cell area A_p   Floorplan run, taps included     5,277 um2
-Die height                    Strip height less the band       129.600 um
-Core height                   Die height less 2 x 1.080        127.440 um
-Core width                    A_p / 0.57 / core height,        73.008 um
+Placed cell area A_p          Placement run, taps included     5,407.3 um2
+Die height                    Strip height less the band       136.350 um
+Core height                   Die height less 2 x 1.080        134.190 um
+Core width                    A_p / 0.57 / core height,        70.848 um
                               rounded up to 0.432 um
-Die width                     Core width plus 2 x 1.080        75.168 um
-Utilization at floorplan      A_p over the core                56.7%
+Die width                     Core width plus 2 x 1.080        73.008 um
+Utilization                   A_p over the core                56.9%
 ============================  ===============================  ===============
 
-A_p comes from the floorplan run on the ingest netlist synthesized from commit
-ddf07a2 (20,228 cells, 11,326 of them registers, 4,410.5 um2 before the scan
-swap). The step of 0.432 um is the least common multiple of the site width
-(0.054 um) and the M4/M5 track pitch (0.048 um). The core margin of 1.080 um
-(four rows) keeps the edge pins clear of the rows.
+A_p comes from the placement run of build/rdc_ingest on the ingest RTL of
+commit 3412002 (20,038 cells and 11,337 registers from synthesis, 4,392.1 um2,
+then 5,260 um2 with scan flops and taps, and 5,407.3 um2 after repair). The
+step of 0.432 um is the least common multiple of the site width (0.054 um) and
+the M4/M5 track pitch (0.048 um). The core margin of 1.080 um (four rows) keeps
+the edge pins clear of the rows.
 
 1.3 Top core
 ------------
 
 The top core area is (4 A_p + A_t + A_s) / 0.52, where A_t is the top's own
-standard-cell area and A_s the area of the sixteen SRAMs. The height is the
-square root of a fifth of that area, rounded up to 2.160 um, the common
-multiple of the row height and the M4/M5 track pitch, and the width is the
-area over the height, rounded up the same way.
+placed standard-cell area and A_s the area of the sixteen SRAMs. The height
+is the square root of a fifth of that area, rounded up to a whole row, and the
+width is the area over the height, rounded up to 2.160 um, the common multiple
+of the row height and the M4/M5 track pitch.
 
 ============================  ===============================  ===============
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
-Top cell area A_t             Estimate from the plan           2,800 um2
+Top cell area A_t             Placement run, taps included     7,200 um2
 SRAM area A_s                 16 x 16.72 x 84.0                22,471.7 um2
-Core area                     (4 A_p + A_t + A_s) / 0.52       89,192 um2
-Core height                   Rounded up to 2.160 um           133.920 um
-Core width                    Rounded up to 2.160 um           667.440 um
+Core area                     (4 A_p + A_t + A_s) / 0.52       98,656 um2
+Core height                   Rounded up to 0.270 um           140.670 um
+Core width                    Rounded up to 2.160 um           702.000 um
+Aspect ratio                  Width over height                4.99
 Core margin                   To the die edge                  2.160 um
-Die                           Core plus margins                671.760 x
-                                                               138.240 um
+Die                           Core plus margins                706.320 x
+                                                               144.990 um
 Band above the partitions     Ingest buffers                   4.320 um
+Flat utilization              At the basis                     51.95%
 ============================  ===============================  ===============
 
-A_t is the plan's estimate until the top netlist is complete, and the outline
-is fixed at RTL freeze. The command's own utilisation_pct counts each
-partition's whole outline, so it reads higher than the flat figure and is not
-the basis.
+A_t is taken from a trial placement of the top with the write crossbar not yet
+written, and the outline is fixed at RTL freeze. The command's own
+utilisation_pct counts each partition's whole outline, so it reads higher than
+the flat figure and is not the basis.
 
 1.4 SRAM block
 --------------
@@ -112,13 +117,13 @@ the block width.
 ============================  ===============================  ===============
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
-Column pitch                  Block width / 8, rounded down    41.232 um
+Column pitch                  Block width / 8, rounded down    46.656 um
                               to 0.048 um
-Bank-pair channel             Pitch less 2 x 16.720            7.792 um
-SRAM row origin               0.6 of the free height above     28.080 um
+Bank-pair channel             Pitch less 2 x 16.720            13.216 um
+SRAM row origin               0.6 of the free height above     32.400 um
                               the core edge, rounded down
                               to 2.160 um
-North band over the SRAMs     Core height less origin and 84   21.840 um
+North band over the SRAMs     Core height less origin and 84   24.270 um
 ============================  ===============================  ===============
 
 The SRAMs sit nearer the north edge because the south band holds more logic
@@ -156,17 +161,17 @@ Edge   Pins, in order                              Place
 =====  ==========================================  ===========================
 North  ing_valid, ing_ready, ing_last,             West to east, four M5
        ing_data[0] to ing_data[127]                tracks apart, centred
-                                                   (x = 25.02 to 49.98 um)
+                                                   (x = 23.92 to 48.88 um)
 East   kept_valid, kept_ready, kept_kind[1:0],     North to south, two M4
        kept_bin[6:0], kept_data[0] to [127],       tracks apart, from 2 um
        stat_live, cfg_toggle, cfg_part_id,         below the north edge
-       cfg_scale, cfg_floor, cfg_next_valid,       (y = 127.60 to 104.46 um)
+       cfg_scale, cfg_floor, cfg_next_valid,       (y = 134.36 to 111.23 um)
        cfg_next_scale, cfg_next_floor,
        cfg_next_window, each bus lowest bit first
 East   clk_core, rst_core_n                        Mid height, eight tracks
-                                                   apart (y = 64.81, 64.43 um)
+                                                   apart (y = 68.17, 67.79 um)
 West   clk_ing, rst_ing_n                          Mid height, eight tracks
-                                                   apart (y = 64.81, 64.43 um)
+                                                   apart (y = 68.17, 67.79 um)
 West   scan_en, test_mode, scan_in[0] to [3],      From 2 um below mid height
        scan_out[0] to [3]                          southward, two tracks apart
 =====  ==========================================  ===========================
@@ -288,8 +293,8 @@ drop analysis, are listed below (k counts from 0).
 =====  ==========================  ======================  ==================
 Net    x (um)                      y (um)                  Bumps
 =====  ==========================  ======================  ==================
-VSS    11.36 + 40 k, k = 0 to 16   35.64 and 102.60        34
-VDD    31.36 + 40 k, k = 0 to 15   35.64 and 102.60        32
+VSS    11.36 + 40 k, k = 0 to 17   37.33 and 107.66        36
+VDD    31.36 + 40 k, k = 0 to 16   37.33 and 107.66        34
 =====  ==========================  ======================  ==================
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
@@ -309,23 +314,27 @@ Quantity                      Partition                  Top
 ============================  =========================  =====================
 Chains                        4 (scan_in[k] to           4 of its own (0 to 3)
                               scan_out[k], k = 0 to 3)
-Flops                         11,326                     Top netlist
-Chain length                  2,832 or 2,831             Flops / 4
-Clock trees                   clk_ing, clk_core          clk_core, clk_out
-Lockup latches                1                          One per change
+Flops                         11,337                     Top netlist
+Chain length                  2,834 or 2,835             Flops / 4
+Clock trees                   clk_ing, then clk_core     clk_out, then
+                                                         clk_core
+Lockup latches                4, one per chain           4, one per chain
 ============================  =========================  =====================
 
 Chains 4 to 19 of the top pass through the partitions (chains 4+4p to 7+4p
 through partition p) and are wired in the RTL. The partition figures come from
-the placement run on the netlist of section 1.2.
+the placement run named in section 1.2.
 
-Within a level, the flops are ordered by clock tree, largest first, and within
-a tree along a serpentine over vertical stripes, whose width keeps the hops
-short. The ordered list is cut into chains whose lengths differ by one at
-most, so a chain changes clock tree only where a tree's share ends. There a
-lockup latch (DLLx1_ASAP7_75t_R, transparent while its clock is low) is
-clocked by the earlier tree and holds the bit for half a cycle. The six clock
-trees are clk_core, clk_ing0 to clk_ing3 and clk_out.
+The scan ports are timed on clk_core, so every chain ends with an equal share
+of the clk_core flops. The other trees come first, the largest first, and
+each tree's flops follow a serpentine over vertical stripes whose width keeps
+the hops short. Each serpentine is taken in the direction that starts nearest
+the end of the previous tree and ends nearest the next one. The other trees
+are cut into equal shares as well, so chain lengths differ by one at most and
+a chain changes clock tree only where a share ends. There a lockup latch
+(DLLx1_ASAP7_75t_R, transparent while its clock is low) is clocked by the
+earlier tree and holds the bit for half a cycle. The six clock trees are
+clk_core, clk_ing0 to clk_ing3 and clk_out.
 
 The first stage of each synchronizer (rdc_sync and rdc_reset_sync) is kept
 just ahead of its second stage, and no chain ends on a first stage. A flop
