@@ -151,26 +151,43 @@ which halves the rate at which a set can be reclaimed and rewritten.
 4.1 Contents
 ------------
 
-``config.m`` holds the top's active and pending configuration, the pending
-stamp E = H+2, the highest delivered window H, the last header that each
-partition delivered and the configuration used by the stored gates of each
-window. Each partition ingests a header, the header record reaches the top,
-the partition chooses its configuration, and the gate ends. Each partition
-sees the configuration bus through its own copy, which is updated at an
-arbitrary later step. Configuration packets reach the top at any time. A
-gate is stored when its window has been opened and is neither readable nor
-reclaimed, and every stored gate of a window must use the configuration of
-the first one.
+``config.m`` holds the top's active configuration, the pending one with its
+stamp E = H+2, the held one, the highest delivered window H and the last
+header that each partition delivered. Each partition sees headers of
+consecutive windows on its ingest side and chooses the configuration of the
+gate there, from its own copy of the configuration bus. The header record then
+waits in the partition's queue until it reaches the top, and the gate's end
+record follows it. A partition's copy of the bus is updated at an arbitrary
+later step. Configuration packets reach the top at any time. A gate is stored
+when its window is neither readable nor reclaimed, and every stored gate of a
+window must use the configuration of the first one.
+
+The model has no clock, so the timing that the rule relies on is given as two
+orderings. A partition sees a header only after its previous header has
+reached the top and the bus has settled since (``HEADER_DISTANCE = 1``). A
+change of the bus reaches a partition before it sees a second header. The
+first gate after an ingest or core reset keeps nothing, because its training
+data is lost, so its header may be of any window.
 
 4.2 Sizes and omissions
 -----------------------
 
 The model has two partitions, four windows and three configurations after the
-reset one. The three-partition size passed 45 million states without
-finishing in five minutes. Cells and the end record's bitmap are left out,
-because the configuration changes only which bins are kept, and a window is
-taken as readable once every live partition has passed it or ended its gate.
-Window numbers do not wrap.
+reset one. The three-partition size passed 24 million states without
+finishing in five minutes. Five windows pass in 199 s, which is too close to
+the limit of ``make model`` on a shared machine.
+
+The model leaves out the following.
+
+* Cells and the end record's bitmap, because the configuration changes only
+  which bins are kept. A window is taken as readable once every live
+  partition has passed it or ended its gate.
+* Gates that end early, and gaps in the windows of a running partition. Both
+  can break the orderings of section 4.1.
+* The four core cycles from a configuration record to its stamp and the two
+  from a promotion to the stamp of the held configuration. The margin of
+  section 6.6 covers them.
+* Wrap of window numbers.
 
 5 Results
 =========
@@ -184,7 +201,7 @@ handoff         no error   2,656,782     40 s     both
 handoff_pool    no error   234,215       3 s      both
 gather          no error   11,167        < 1 s    kept open response after a
                                                   rewrite
-config          no error   15,839,629    117 s    second and held
+config          no error   4,634,415     37 s     second and held
                                                   configuration used
 ==============  =========  ============  =======  ============================
 
@@ -210,12 +227,15 @@ gather_short_gen       One-bit reclaim counter     closed flag missing after
                        as generation               a reclaim
 gather_no_guard        Cells written into a        readable set never written
                        readable set
-config_decide_early    Configuration chosen at     window mixes configurations
-                       the ingest header
+config_decide_early    Pending configuration       window mixes configurations
+                       applied before its window
 config_replace_used    A new configuration         window mixes configurations
-                       replaces a pending one
-                       already in use
+                       replaces the pending one
 =====================  ==========================  ===========================
+
+The configuration model also gives a counterexample with ``HEADER_DISTANCE =
+2``, where a header has to reach the top only before the partition's gate two
+windows later (section 6.6).
 
 6 Decisions
 ===========
@@ -270,34 +290,45 @@ header, up to four headers a cycle), and a one-bit counter fails.
 6.6 Moment of the configuration choice
 --------------------------------------
 
-The datasheet applies the pending configuration at the first header of window
-E or later. If the choice is made when the ingest side sees the header, a
-partition that is ahead can choose before its header reaches the top and
-before the stamp reflects its window, so one window mixes two
-configurations. Rule: a partition chooses the configuration of a gate when it
-computes the gate's thresholds, after the gate's header record has been
-accepted by the top and after the configuration bus has shown the top's state
-of that moment. A full gate lasts 4,096 core cycles and its header reaches the
-top behind at most 2,048 words of the previous gate, while the bus settles in
-less than 40 core cycles. A gate that ends early keeps nothing, so its choice
-does not matter.
+A partition applies the pending configuration at the first header of window E
+or later that its ingest side sees. Choosing it once the top has accepted the
+gate's header would not depend on how far the ingest side runs ahead, but it
+needs a round trip to the top that the partition's decision pipeline cannot
+wait for.
+
+The choice at the ingest side is safe only while the windows that a partition
+chose before its bus showed a new pending configuration all lie below that
+configuration's stamp. A header at the top before the partition starts its
+gate two windows later is not enough. Partition 1 sees the headers of windows
+1 and 2 while neither has reached the top and H is 0. A configuration then
+arrives and is stamped E = 2, so partition 1 uses the active configuration
+for window 2, and partition 0, which sees window 2 later, uses the new one.
+Rule: a partition's header must reach the top, and the bus must have settled
+after that, before the partition sees its next header. The model also fails
+if the bus need not have settled. A full gate lasts 4,096 core cycles and its
+header reaches the top behind at most 2,048 words of the previous gate, while
+the stamp and the bus settle in less than 40 core cycles, so full gates meet
+the rule with about 2,000 core cycles to spare. A gate that ends early can
+break it.
 
 6.7 Replacing a pending configuration
 -------------------------------------
 
-A configuration that replaces a pending one already in use (some partition
-has delivered a header of window E or later) leaves that window with the old
-pending configuration in the partitions that passed it and the active one in
-those that follow. Rule: a configuration that arrives while the pending one
-is unused (H below E) replaces it with its own stamp. One that arrives while
-the pending one is in use is held at the top and stamped with H+2 when the
-pending one becomes active. A later one replaces the held one.
+A partition may apply the pending configuration before its header reaches the
+top, so the top cannot tell whether the pending one is in use. If a new
+configuration replaces it, window E can keep the old pending configuration in
+the partitions that passed it and get another in those that follow. Rule: a
+pending configuration is never replaced. One that arrives while another is
+pending is held at the top, and a later one replaces the held one. When the
+pending configuration becomes active, the held one becomes pending with the
+stamp H+2, where H includes the headers that completed the promotion.
 
 6.8 Stamp after a core reset
 ----------------------------
 
-A core reset clears H, so a configuration that arrives before any header is
-stamped E = 1 and applies from the first gate of every partition.
+A core reset sets H to 0, so a configuration that arrives before any header
+is stamped E = 2. The first gate of every partition after the reset keeps
+nothing, so the configuration that it uses does not matter.
 
 7 Testbench runs
 ================
@@ -337,15 +368,14 @@ two-reclaims  As the reclaim run, with partition 1    The response is closed.
               4) right after gate 8, and partitions
               2 and 3 completing window 4 with gates
               18 and 19 within the request's flight.
-cfg-early     After a core reset, configurations A    Gates 4 and 5 both use C.
-              and B arrive on port 0. Partition 1
-              receives the header of gate 5 as
-              configuration C reaches the top, and
-              partition 0 then sends gate 4.
-cfg-used      Configurations A and B arrive before    Window 2 uses B in every
-              any header. Partition 0 sends gate 8    partition. C takes effect from
-              and is then reset. Configuration C      the window H+2 of the moment B
-              arrives, and partition 2 then sends     becomes active.
-              gate 10 while partition 1 is still at
-              window 0.
+cfg-early     After a core reset, configuration A     Gates 4 and 5 use the reset
+              arrives on port 0 before any header.    configuration, and gates 8
+              Partitions 0 and 1 then send gates 0    and 9 use A.
+              and 1, 4 and 5, and 8 and 9.
+cfg-hold      After a core reset, partition 1 sends   A is stamped E = 3 and B is
+              gate 5. Configurations A and B arrive   held until C replaces it.
+              on port 0, partition 1 sends gates 9    Gates 12 and 13 both use A. C
+              and 13, and C arrives. Partition 0      becomes pending with E = 5
+              then sends gates 8 and 12.              once gate 12 has reached the
+                                                      top, and B is never used.
 ============  ======================================  ==============================

@@ -1,5 +1,5 @@
 -- ============================================================================
--- config.m  Configuration stamping and apply across partitions
+-- config.m  Configuration stamping, hold and apply across partitions
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
@@ -11,6 +11,11 @@ const
   WINDOWS           : 4;
   CONFIGS           : 4;
 
+  -- A partition sees a header only once its header this many windows back
+  -- has reached the top and the bus has settled since. A bus change reaches
+  -- the partition before it sees a second header in any case.
+  HEADER_DISTANCE   : 1;
+
   -- Broken variants, each must give a counterexample when set to 1
   BUG_DECIDE_EARLY  : 0;
   BUG_REPLACE_USED  : 0;
@@ -21,7 +26,8 @@ type
   LastWin : -1..WINDOWS-1;
   Stamp   : 0..WINDOWS+1;
   Cfg     : 0..CONFIGS-1;
-  Phase   : enum { Idle, Ingested, Delivered };
+  Depth   : 0..1;
+  Count   : 0..2;
 
   Bus : record
     active : Cfg;
@@ -30,23 +36,32 @@ type
     stamp  : Stamp;
   end;
 
+  -- Header record on its way to the top
+  Header : record
+    win   : Win;
+    cfg   : Cfg;
+    keeps : boolean;
+  end;
+
   Partition : record
-    live     : boolean;
-    phase    : Phase;
-    win      : Win;
-    decided  : boolean;
-    cfg      : Cfg;
-    view     : Bus;
-    stale    : boolean;
-    sync     : boolean;
+    live   : boolean;
+    last   : LastWin;
+    queue  : array [Depth] of Header;
+    count  : Count;
+    open   : boolean;
+    view   : Bus;
+    stale  : boolean;
+    missed : boolean;
+    behind : boolean;
   end;
 
 var
   top      : Bus;
   waiting  : boolean;
   held     : Cfg;
+  wasHeld  : array [Cfg] of boolean;
   arrivals : Cfg;
-  high     : LastWin;
+  high     : Win;
   hdr      : array [Part] of LastWin;
   stored   : array [Part] of boolean;
   opened   : array [Win] of boolean;
@@ -92,6 +107,7 @@ begin
       BusChanged();
       if waiting then
         waiting := false;
+        wasHeld[held] := true;
         Arm(held);
         undefine held;
       end;
@@ -105,7 +121,7 @@ begin
         if part[p].live & hdr[p] < w then
           done := false;
         end;
-        if part[p].live & hdr[p] = w & part[p].phase = Delivered then
+        if part[p].live & hdr[p] = w & part[p].open then
           done := false;
         end;
       end;
@@ -114,95 +130,108 @@ begin
   end;
 end;
 
--- A gate of a window that is still filling uses exactly the configuration
--- of every other stored gate of that window.
-procedure Check(p : Part);
-var w : Win;
+-- Every stored gate of a window uses the configuration of the first one.
+procedure Check(w : Win; c : Cfg);
 begin
-  w := part[p].win;
-  if stored[p] then
-    if isundefined(used[w]) then
-      used[w] := part[p].cfg;
-    else
-      assert used[w] = part[p].cfg "window mixes configurations";
-    end;
+  if isundefined(used[w]) then
+    used[w] := c;
+  else
+    assert used[w] = c "window mixes configurations";
   end;
-end;
-
-procedure Deliver(p : Part);
-var w : Win;
-begin
-  w := part[p].win;
-  hdr[p] := w;
-  if high < w then
-    high := w;
-  end;
-  stored[p] := !closed[w] & high < w + 2;
-  if stored[p] then
-    opened[w] := true;
-  end;
-  part[p].sync := part[p].stale;
-  Settle();
 end;
 
 -- ----------------------------------------------------------------------------
 -- Partitions
 -- ----------------------------------------------------------------------------
 
-function Choice(p : Part) : Cfg;
+function Choice(p : Part; w : Win) : Cfg;
 begin
-  if part[p].view.valid & part[p].win >= part[p].view.stamp then
+  if part[p].view.valid & (BUG_DECIDE_EARLY = 1 | w >= part[p].view.stamp) then
     return part[p].view.next;
   end;
   return part[p].view.active;
 end;
 
+procedure Ingest(p : Part; w : Win);
+var slot : Depth;
+begin
+  slot := part[p].count;
+  part[p].queue[slot].win := w;
+  part[p].queue[slot].cfg := Choice(p, w);
+  part[p].queue[slot].keeps := part[p].last >= 0;
+  part[p].count := part[p].count + 1;
+  part[p].last := w;
+  part[p].missed := part[p].stale;
+end;
+
+procedure Drop(p : Part);
+begin
+  part[p].live := false;
+  part[p].last := -1;
+  undefine part[p].queue;
+  part[p].count := 0;
+  part[p].open := false;
+  undefine part[p].view;
+  part[p].stale := false;
+  part[p].missed := false;
+  part[p].behind := false;
+  hdr[p] := -1;
+  stored[p] := false;
+end;
+
+-- The first gate after a reset keeps nothing, because its training data is
+-- lost, so its header may be of any window.
 ruleset p : Part; w : Win do
-  rule "ingest header"
-    part[p].live & part[p].phase = Idle & w > hdr[p]
+  rule "first header after reset"
+    part[p].live & part[p].last = -1 & part[p].count = 0
   ==>
   begin
-    part[p].phase := Ingested;
-    part[p].win := w;
-    part[p].decided := false;
+    Ingest(p, w);
   end;
 end;
 
 ruleset p : Part do
+  rule "next header"
+    part[p].live & part[p].last >= 0 & part[p].last < WINDOWS-1 &
+    part[p].count < HEADER_DISTANCE & !part[p].behind & !part[p].missed
+  ==>
+  begin
+    Ingest(p, part[p].last + 1);
+  end;
+
   rule "header reaches top"
-    part[p].phase = Ingested & (BUG_DECIDE_EARLY = 0 | part[p].decided)
+    part[p].count > 0 & !part[p].open
   ==>
+  var head : Header;
   begin
-    part[p].phase := Delivered;
-    Deliver(p);
-    if part[p].decided then
-      Check(p);
+    head := part[p].queue[0];
+    if part[p].count = 2 then
+      part[p].queue[0] := part[p].queue[1];
+    else
+      undefine part[p].queue[0];
     end;
+    undefine part[p].queue[1];
+    part[p].count := part[p].count - 1;
+
+    hdr[p] := head.win;
+    if high < head.win then
+      high := head.win;
+    end;
+    stored[p] := head.keeps & !closed[head.win] & high < head.win + 2;
+    if stored[p] then
+      opened[head.win] := true;
+      Check(head.win, head.cfg);
+    end;
+    part[p].open := true;
+    part[p].behind := part[p].stale;
+    Settle();
   end;
 
-  -- Thresholds are chosen at the end of the gate, after its header record
-  -- has reached the top and the bus has shown the top's state of that time.
-  rule "choose configuration"
-    !part[p].decided &
-    ((BUG_DECIDE_EARLY = 0 & part[p].phase = Delivered & !part[p].sync) |
-     (BUG_DECIDE_EARLY = 1 & part[p].phase = Ingested))
+  rule "end of gate reaches top"
+    part[p].open
   ==>
   begin
-    part[p].decided := true;
-    part[p].cfg := Choice(p);
-    if part[p].phase = Delivered then
-      Check(p);
-    end;
-  end;
-
-  rule "end of gate"
-    part[p].phase = Delivered & part[p].decided
-  ==>
-  begin
-    part[p].phase := Idle;
-    undefine part[p].win;
-    part[p].decided := false;
-    undefine part[p].cfg;
+    part[p].open := false;
     stored[p] := false;
     Settle();
   end;
@@ -213,21 +242,15 @@ ruleset p : Part do
   begin
     part[p].view := top;
     part[p].stale := false;
-    part[p].sync := false;
+    part[p].missed := false;
+    part[p].behind := false;
   end;
 
   rule "ingest reset"
     part[p].live
   ==>
   begin
-    part[p].live := false;
-    hdr[p] := -1;
-    part[p].phase := Idle;
-    undefine part[p].win;
-    part[p].decided := false;
-    undefine part[p].cfg;
-    part[p].sync := false;
-    stored[p] := false;
+    Drop(p);
     Settle();
   end;
 
@@ -237,7 +260,6 @@ ruleset p : Part do
   begin
     part[p].live := true;
     part[p].view := top;
-    part[p].stale := false;
     Settle();
   end;
 end;
@@ -251,7 +273,7 @@ rule "configuration reaches top"
 ==>
 begin
   arrivals := arrivals + 1;
-  if top.valid & high >= top.stamp & BUG_REPLACE_USED = 0 then
+  if top.valid & BUG_REPLACE_USED = 0 then
     waiting := true;
     held := arrivals;
   else
@@ -267,29 +289,22 @@ begin
   undefine top.stamp;
   waiting := false;
   undefine held;
-  high := -1;
+  high := 0;
   for w : Win do
     opened[w] := false;
     closed[w] := false;
   end;
   undefine used;
   for p : Part do
-    hdr[p] := -1;
-    stored[p] := false;
-    part[p].live := false;
-    hdr[p] := -1;
-    part[p].phase := Idle;
-    undefine part[p].win;
-    part[p].decided := false;
-    undefine part[p].cfg;
-    part[p].view := top;
-    part[p].stale := false;
-    part[p].sync := false;
+    Drop(p);
   end;
 end;
 
 startstate "core reset"
   arrivals := 0;
+  for c : Cfg do
+    wasHeld[c] := false;
+  end;
   Reset();
 end;
 
@@ -307,5 +322,5 @@ end;
 cover "second configuration used"
   exists w : Win do !isundefined(used[w]) & used[w] = 2 end;
 
-cover "held configuration stamped"
-  exists w : Win do !isundefined(used[w]) & used[w] = 3 end;
+cover "held configuration used"
+  exists w : Win do !isundefined(used[w]) & wasHeld[used[w]] end;
