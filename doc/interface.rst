@@ -297,10 +297,13 @@ arrives before any header is stamped E = 2. Headers that reach the top in the
 four core cycles before a stamp may be left out of H, which only delays the
 promotion.
 
-The rule holds while every partition's header of a window reaches the top
-before the same partition starts a gate two windows later. A gate that ends
-early, followed at once by the next gate, can break that order. The window
-after such a gate may then mix two configurations in that partition.
+The rule holds while each header of a partition reaches the top, and the
+configuration bus has settled after it, before the same partition sees its
+next header. A full gate meets this with about 2,000 core cycles to spare,
+because its header waits behind at most 2,048 words and the stamp and bus
+take under 40 core cycles. A gate that ends early, followed at once by the
+next gate, can break that order, and the window after it may then mix two
+configurations in that partition.
 
 After a reset of ingest domain p alone, partition p loads the active and
 pending configuration from the top before it raises ``ingp_ready``. After a
