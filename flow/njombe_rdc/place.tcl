@@ -34,6 +34,10 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# The crossbar and gather wires span the strip, and repeaters sized for slew
+# alone leave them far short, so setup is repaired before legalization.
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
