@@ -95,6 +95,24 @@ from   = ["rst_core_n"]
 to     = ["u_core_reset_sync.stages_q"]
 reason = "raw core reset, cleared synchronously into every stage of its synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ing*_n"]
+to     = ["u_ing*.rst_core_n", "u_ing*.rst_ing_n"]
+reason = "raw resets of the partitions, synchronized inside each partition, whose own run checks those synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_config.cfg_*"]
+to     = ["u_ing*.cfg_*"]
+reason = "configuration bus, taken into each partition's ingest domain behind its synchronized cfg_toggle, which the partition's own run checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_ing*.scan_in"]
+reason = "scan inputs of the partitions' chains: idle while scan_en is low, and in shift mode one tester clock drives every clock port"
+
 # ============================================================================
 # Scan
 # ============================================================================
