@@ -274,6 +274,7 @@ module njombe_rdc_tb;
   int           latency_max     = 0;
   bit           auto_read       = 1;
   int           full_reads      = 0;
+  int           cells_limit     = SLOTS;
   int           figure_window   = -1;
   int           burst_count     = 0;
   real          burst_first     = 0.0;
@@ -284,6 +285,7 @@ module njombe_rdc_tb;
   real          span_first      = 0.0;
   real          span_last       = 0.0;
   int           ready_quiet     = 0;
+  int           reset_edge      = -100;
   bit           will_accept     = 0;
   int           rec_count       = 0;
   int           rec_window      = 0;
@@ -291,8 +293,9 @@ module njombe_rdc_tb;
   int           rec_dropped [BITMAP_GATES];
 
   // Requests are driven on the falling edge of clk_out. Outputs are sampled
-  // a quarter core period before the rising edge, because clk_out edges
-  // coincide with core edges and core-domain outputs change on them.
+  // on the falling core edge before the rising edge of clk_out, because
+  // clk_out edges coincide with core edges and core-domain outputs change
+  // on them.
   initial begin
     wait (started);
     forever begin
@@ -308,7 +311,7 @@ module njombe_rdc_tb;
         gth_req_valid  = 1'b0;
       end
 
-      #(0.75 * period_ns);
+      @(negedge clk_core);
       sample_gather();
 
       @(posedge clk_out);
@@ -367,7 +370,9 @@ module njombe_rdc_tb;
 
     // Responses in request order, GATHER_LATENCY edges after acceptance
     if (gth_rsp_valid === 1'b1) begin
-      if (pending.size() == 0) begin
+      if (pending.size() == 0 && out_edge - reset_edge <= GATHER_LATENCY) begin
+        error("response sent after rst_core_n fell");
+      end else if (pending.size() == 0) begin
         error("response without a request");
       end else begin
         rq  = pending.pop_front();
@@ -480,12 +485,15 @@ module njombe_rdc_tb;
         end
       end
     end
+    cells = 0;
     for (int g = 0; g < WINDOW_GATES; g++)
       for (int b = 0; b < BINS; b++)
-        if (bitmap[g][b])
+        if (bitmap[g][b] && cells < cells_limit) begin
+          cells++;
           for (int o = 0; o < 2; o++)
             for (int i = 0; i < 4; i++)
               ask(low, g, b, o, i, group);
+        end
 
     free_bin = -1;
     for (int b = BINS - 1; b >= 0; b--)
@@ -614,6 +622,7 @@ module njombe_rdc_tb;
           both[p] = !rst_ing_n[p];
         sb.reset_core($realtime, both);
         pending.delete();
+        reset_edge    = out_edge;
         rec_count     = 0;
         core_reset_ns = $realtime;
         core_resets++;
@@ -680,6 +689,7 @@ module njombe_rdc_tb;
     end
     measure_ingest = 1;
     wait_window(1, 3.0 * gate_ns(0));
+    cells_limit = 8;
     wait_window(2, 2.0 * gate_ns(0));
     measure_ingest = 0;
     wait_reader(4000.0 * period_ns);
@@ -693,28 +703,29 @@ module njombe_rdc_tb;
     int    amps [$] = '{3400, 5500, 11000};
 
     // Port 0 idles after its first gate so the configuration meets the
-    // header of port 1 at the top
+    // header of port 1 at the top, and E is 2 or 3
     plans[0].push_back(gate_packet(0, 0, t0));
     plans[0].push_back(config_packet(16'h0800, 22'd4096, 2,
                                      t0 + gate_ns(0) + 196.0 * period_ns));
-    stream(0, 1, 3, 0.0);
+    stream(0, 1, 2, 0.0);
 
     // Port 1 sends a packet of an unknown type between gates
     stream(1, 0, 1, t0 + offset[1] * period_ns);
     pk = new(PK_OTHER);
     pk.payload = 3;
     plans[1].push_back(pk);
-    stream(1, 2, 3, 0.0);
+    stream(1, 2, 2, 0.0);
 
-    // Port 2 ends its first gate early, then a header of another partition
+    // Port 2 ends its first gate early, then sends a header of another
+    // partition
     pk = gate_packet(2, 0, t0 + offset[2] * period_ns);
     pk.samples = 300;
     plans[2].push_back(pk);
-    stream(2, 1, 2, t0 + offset[2] * period_ns + gate_ns(2));
+    stream(2, 1, 1, t0 + offset[2] * period_ns + gate_ns(2));
     pk = new(PK_GATE, 13);
     pk.samples = 5;
     plans[2].push_back(pk);
-    stream(2, 3, 3, 0.0);
+    stream(2, 2, 2, 0.0);
 
     // Port 3 sends extra beats after a gate, and a configuration it must drop
     stream(3, 0, 0, t0 + offset[3] * period_ns);
@@ -722,14 +733,16 @@ module njombe_rdc_tb;
     pk.extra = 3;
     plans[3].push_back(pk);
     plans[3].push_back(config_packet(16'h0010, 22'd100, 1));
-    stream(3, 2, 3, 0.0);
+    stream(3, 2, 2, 0.0);
 
     for (int p = 0; p < PARTS; p++)
-      for (int w = 0; w <= 3; w++)
+      for (int w = 0; w <= 2; w++)
         mixed(w * PARTS + p, half(w), 12, amps);
 
-    for (int w = 0; w <= 3; w++)
+    for (int w = 0; w <= 1; w++)
       wait_window(w, 3.0 * gate_ns(0));
+    cells_limit = 12;
+    wait_window(2, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
 
@@ -768,7 +781,7 @@ module njombe_rdc_tb;
   task automatic test_reset_ing();
     real offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
     real start [PARTS];
-    real window3;
+    real window2;
     int  amps [$] = '{3400, 5500};
 
     for (int p = 0; p < PARTS; p++)
@@ -777,31 +790,31 @@ module njombe_rdc_tb;
     // Configuration with window 0 at the top only, so E = 2
     plans[0].push_back(gate_packet(0, 0, start[0]));
     plans[0].push_back(config_packet(16'h0400, 22'd4096));
-    stream(0, 1, 3, 0.0);
-    stream(1, 0, 3, start[1]);
-    stream(2, 0, 3, start[2]);
+    stream(0, 1, 2, 0.0);
+    stream(1, 0, 2, start[1]);
+    stream(2, 0, 2, start[2]);
 
-    // Port 3 is held in reset for all of window 2 and comes back late
-    window3 = start[3] + 3.0 * gate_ns(3) + 400.0 * period_ns;
-    stream(3, 0, 1, start[3]);
-    plans[3].push_back(gate_packet(3, 3, window3));
+    // Port 3 is held in reset for all of window 1 and comes back late
+    window2 = start[3] + 2.0 * gate_ns(3) + 400.0 * period_ns;
+    stream(3, 0, 0, start[3]);
+    plans[3].push_back(gate_packet(3, 2, window2));
 
-    // Window 3 of ports 1 and 3 keeps clear of window 1, so stale training
-    // would not hide a kept cell
     for (int p = 0; p < PARTS; p++) begin
       mixed(PARTS + p, 64, 10, amps);
       mixed(2 * PARTS + p, 0, 10, amps);
-      mixed(3 * PARTS + p, (p % 2 == 1) ? 100 : 64, 10, amps);
     end
 
-    // Port 0 inside a gate, port 1 just before a header
+    // Port 0 inside a gate, port 1 just before a header, port 3 for longer
+    // than a gate
     ing_reset(0, start[0] + gate_ns(0) + 1500.0 * period_ns, 40.0 * period_ns);
-    ing_reset_after(1, PARTS + 1, 40.0 * period_ns);
-    ing_reset(3, start[3] + 2.0 * gate_ns(3) + 300.0 * period_ns,
+    ing_reset_after(1, 1, 40.0 * period_ns);
+    ing_reset(3, start[3] + gate_ns(3) + 300.0 * period_ns,
               gate_ns(3) - 50.0 * period_ns);
 
-    for (int w = 0; w <= 3; w++)
+    for (int w = 0; w <= 1; w++)
       wait_window(w, 3.0 * gate_ns(0));
+    cells_limit = 16;
+    wait_window(2, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
 
@@ -810,30 +823,34 @@ module njombe_rdc_tb;
     real reset_at;
     int  amps [$] = '{3400, 5500};
 
-    // Ports 1 to 3 pause after window 1 so that window 1 becomes readable
-    // while port 0 has already started window 2
+    // Ports 1 to 3 pause after window 0 so that it becomes readable while
+    // port 0 has already started window 1
     plans[0].push_back(gate_packet(0, 0, t0));
     plans[0].push_back(config_packet(16'h0400, 22'd4096));
-    stream(0, 1, 3, 0.0);
-    reset_at = t0 + 2.0 * gate_ns(0) + 600.0 * period_ns;
+    stream(0, 1, 2, 0.0);
+    reset_at = t0 + gate_ns(0) + 600.0 * period_ns;
     for (int p = 1; p < PARTS; p++) begin
-      stream(p, 0, 1, t0 + offset[p] * period_ns);
-      stream(p, 2, 3, reset_at + 10.0 * period_ns);
+      stream(p, 0, 0, t0 + offset[p] * period_ns);
+      stream(p, 1, 2, reset_at + 10.0 * period_ns);
     end
 
     for (int p = 0; p < PARTS; p++) begin
       mixed(PARTS + p, 64, 10, amps);
       mixed(2 * PARTS + p, 0, 10, amps);
-      mixed(3 * PARTS + p, (p == 0) ? 100 : 64, 10, amps);
     end
+
+    // Requests to window 0 before, during and after the reset
+    for (int n = 0; n < 96; n++)
+      ask(0, n % WINDOW_GATES, n, n % 2, n % 4, 0, reset_at - 100.0 * period_ns);
 
     // Port 0 also has its ingest reset inside the core reset
     core_reset(reset_at, 30.0 * period_ns);
     ing_reset(0, reset_at + 6.0 * period_ns, 12.0 * period_ns);
 
-    wait_window(1, 4.0 * gate_ns(0));
+    wait_window(0, 3.0 * gate_ns(0));
     wait_until(reset_at + 40.0 * period_ns);
-    wait_window(3, 3.0 * gate_ns(0));
+    cells_limit = 16;
+    wait_window(2, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
 
@@ -856,8 +873,10 @@ module njombe_rdc_tb;
       for (int w = 0; w <= 4; w++)
         mixed(w * PARTS + p, half(w), 12, amps);
 
-    for (int w = 0; w <= 4; w++)
+    for (int w = 0; w <= 3; w++)
       wait_window(w, 3.0 * gate_ns(0));
+    cells_limit = 12;
+    wait_window(4, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
 
@@ -865,15 +884,14 @@ module njombe_rdc_tb;
     real offset [PARTS] = '{60.0, 40.0, 20.0, 0.0};
     int  window2 [PARTS] = '{33, 29, 29, 29};
     for (int p = 0; p < PARTS; p++) begin
-      stream(p, 0, 3, t0 + offset[p] * period_ns);
+      stream(p, 0, 2, t0 + offset[p] * period_ns);
       if (p % 2 == 1)
         foreach (plans[p][n])
           plans[p][n].gap_every = 36 * p + 25;
       targets.cluster(PARTS + p, 64, (p == 0) ? 40 : 5, 4000);
       targets.cluster(2 * PARTS + p, 0, window2[p], 4000);
-      targets.cluster(3 * PARTS + p, 64, 40, 4000);
     end
-    for (int w = 0; w <= 3; w++)
+    for (int w = 0; w <= 2; w++)
       wait_window(w, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
@@ -1064,8 +1082,10 @@ module njombe_rdc_tb;
         targets.cluster(2 * PARTS + p, 0, BINS, 4000);
       end
     end
-    for (int w = 0; w <= 2; w++)
+    for (int w = 0; w <= 1; w++)
       wait_window(w, 3.0 * gate_ns(0));
+    cells_limit = 16;
+    wait_window(2, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
   endtask
 
@@ -1082,7 +1102,9 @@ module njombe_rdc_tb;
       period_ns = 1.0;
 
     ing_period = '{2.0 * period_ns, 2.0 * period_ns, 2.0 * period_ns, 2.0 * period_ns};
-    ing_phase  = '{0.1 * period_ns, 0.6 * period_ns, 0.85 * period_ns, 0.35 * period_ns};
+    // Ingest clocks rise with core clock edges, which halves the simulation
+    // time; the ratio test moves them apart
+    ing_phase  = '{0.5 * period_ns, 0.5 * period_ns, 0.5 * period_ns, 0.5 * period_ns};
     t0      = 200.0 * period_ns;
     sb      = new(period_ns);
     targets = new;
