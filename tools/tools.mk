@@ -28,6 +28,7 @@ define synth
 	DONT_USE='$(SYN_DONT_USE)' CLOCK_GATE='$(SYN_CLOCK_GATE)' \
 	$(SYN) $(SYN_SCRIPT) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 	@grep -E 'SDC-00[0-9]|FLOW-04[0-2]|PROOF-001' $(2)/synth.log || true
+	@! grep -q 'SDC-002' $(2)/synth.log || { rm -f $(2)/synth.v; echo "$(4): a constraint failed, see SDC-002 above"; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
