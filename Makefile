@@ -95,13 +95,13 @@ all: synth-ingest synth-top
 SYN_SETTINGS := $(SYN_VERSION) $(SYN_DONT_USE) $(SYN_CLOCK_GATE) $(SLOW_LIBS) $(LEFS) $(DEFINES)
 
 synth-ingest:
-	$(call run_stage,synth-ingest,$(INGEST_JSON) $(INGEST_RTL) constraints/rdc_ingest.func.sdc $(SYN_SCRIPT),$(SYN_SETTINGS),$(INGEST)/synth.v)
+	$(call run_stage,synth-ingest,$(INGEST_JSON) $(INGEST_RTL) constraints/rdc_ingest.func.sdc $(SYN_SCRIPT) tools/tools.mk,$(SYN_SETTINGS),$(INGEST)/synth.v)
 
 do-synth-ingest:
 	$(call synth,rdc_ingest,$(INGEST),$(INGEST_RTL),constraints/rdc_ingest.func.sdc,,$(INGEST_INC))
 
 synth-top:
-	$(call run_stage,synth-top,$(TOP_JSON) $(TOP_RTL) constraints/njombe_rdc.func.sdc $(SYN_SCRIPT) $(INGEST_SLOW),$(SYN_SETTINGS),$(TOP)/synth.v)
+	$(call run_stage,synth-top,$(TOP_JSON) $(TOP_RTL) constraints/njombe_rdc.func.sdc $(SYN_SCRIPT) tools/tools.mk $(INGEST_SLOW),$(SYN_SETTINGS),$(TOP)/synth.v)
 
 do-synth-top: SLOW_LIBS += $(INGEST_SLOW)
 do-synth-top:
