@@ -119,10 +119,11 @@ set_false_path -hold -to $partition_resets
 
 # The chain ports are timed on clk_core. With scan_en low the scan inputs
 # reach no enabled check, and every chain must end on a clk_core flop or be
-# gated by scan_en before its output.
+# gated by scan_en before its output. The partitions' chains take 600 ps of
+# the cycle at their own pins, which leaves the top 300 ps outside.
 set core_clock [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_clock -max 600 [get_ports scan_in[*]]
+set_input_delay  {*}$core_clock -max 300 [get_ports scan_in[*]]
 set_input_delay  {*}$core_clock -min   0 [get_ports scan_in[*]]
-set_output_delay {*}$core_clock -max 600 [get_ports scan_out[*]]
+set_output_delay {*}$core_clock -max 300 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min   0 [get_ports scan_out[*]]

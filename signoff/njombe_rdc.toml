@@ -68,12 +68,12 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.0, 0.3]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name      = "scan_in*"
