@@ -22,8 +22,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
-# RVT comes first so that ties in cost fall to it, and the SRAM view comes last
-# because the first file sets the units.
+# The first file sets the units (ps), so the SRAM view, which is in ns, comes
+# after the cell libraries.
 SLOW_LIBS    := $(foreach vt,RVT LVT SLVT, \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -54,6 +54,11 @@ TOP_INC      := $(call design_field,$(TOP_JSON),inc)
 INGEST       := build/rdc_ingest
 TOP          := build/njombe_rdc
 FLOW_COMMON  := $(sort $(wildcard flow/*.tcl flow/common/*))
+
+# A stage's script may source the level's other scripts, so each layout stage
+# hashes them all.
+FLOW_INGEST  := $(sort $(wildcard flow/rdc_ingest/*.tcl))
+FLOW_TOP     := $(sort $(wildcard flow/njombe_rdc/*.tcl))
 
 INGEST_SDC   := constraints/rdc_ingest.func.sdc constraints/rdc_ingest.shift.sdc
 TOP_SDC      := constraints/njombe_rdc.func.sdc constraints/njombe_rdc.shift.sdc
@@ -139,25 +144,25 @@ define layout
 endef
 
 floorplan-ingest: synth-ingest
-	$(call run_stage,floorplan-ingest,$(INGEST)/synth.v flow/rdc_ingest/floorplan.tcl $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/floorplan.odb)
+	$(call run_stage,floorplan-ingest,$(INGEST)/synth.v $(FLOW_INGEST) $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/floorplan.odb)
 
 do-floorplan-ingest:
 	$(call layout,rdc_ingest,floorplan)
 
 place-ingest: floorplan-ingest
-	$(call run_stage,place-ingest,$(INGEST)/floorplan.odb flow/rdc_ingest/place.tcl $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/place.odb $(INGEST)/place.def)
+	$(call run_stage,place-ingest,$(INGEST)/floorplan.odb $(FLOW_INGEST) $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/place.odb $(INGEST)/place.def)
 
 do-place-ingest:
 	$(call layout,rdc_ingest,place)
 
 floorplan-top: synth-top
-	$(call run_stage,floorplan-top,$(TOP)/synth.v flow/njombe_rdc/floorplan.tcl $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/floorplan.odb)
+	$(call run_stage,floorplan-top,$(TOP)/synth.v $(FLOW_TOP) $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/floorplan.odb)
 
 do-floorplan-top:
 	$(call layout,njombe_rdc,floorplan)
 
 place-top: floorplan-top
-	$(call run_stage,place-top,$(TOP)/floorplan.odb flow/njombe_rdc/place.tcl $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/place.odb $(TOP)/place.def)
+	$(call run_stage,place-top,$(TOP)/floorplan.odb $(FLOW_TOP) $(TOP_SDC) $(FLOW_COMMON) $(INGEST_VIEWS),$(PNR_VERSION),$(TOP)/place.odb $(TOP)/place.def)
 
 do-place-top:
 	$(call layout,njombe_rdc,place)
