@@ -129,8 +129,8 @@ do-equiv-ingest:
 # ----------------------------------------------------------------------------
 
 early: synth-ingest synth-top
-	signoff run signoff/rdc_ingest.toml --early $(INGEST)/synth.v --out build/signoff_early_ingest
-	signoff run signoff/njombe_rdc.toml --early $(TOP)/synth.v --out build/signoff_early_top
+	signoff run signoff/rdc_ingest.toml --early $(INGEST)/synth.v --out build/signoff_early_ingest -j $(THREADS)
+	signoff run signoff/njombe_rdc.toml --early $(TOP)/synth.v --out build/signoff_early_top -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Layout stages
