@@ -62,13 +62,17 @@ module rdc_wr_xbar #(
   logic [3:0][1:0][6:0]   entry_bin;
   logic [3:0][1:0]        entry_load;
   logic [3:0][1:0]        valid_next;
+  logic [3:0]             move_up;
+  logic [3:0]             front_free;
 
   assign take = kept_valid & kept_ready;
 
   always_comb
     for (int p = 0; p < 4; p++) begin
-      entry_load[p][0] = (consume[p] & entry_valid[p][1]) | (take[p] & (~entry_valid[p][0] | (consume[p] & ~entry_valid[p][1])));
-      entry_load[p][1] = take[p] & (consume[p] ? entry_valid[p][1] : (entry_valid[p][0] & ~entry_valid[p][1]));
+      move_up[p]       = consume[p] & entry_valid[p][1];
+      front_free[p]    = ~entry_valid[p][0] | (consume[p] & ~entry_valid[p][1]);
+      entry_load[p][0] = move_up[p] | (take[p] & front_free[p]);
+      entry_load[p][1] = take[p] & (move_up[p] | (~consume[p] & entry_valid[p][0] & ~entry_valid[p][1]));
       if (consume[p])
         valid_next[p] = {take[p] & entry_valid[p][1], entry_valid[p][1] | take[p]};
       else
@@ -109,7 +113,7 @@ module rdc_wr_xbar #(
 
     // Entry 0 takes entry 1 when it moves up, otherwise the new record
     always_ff @(posedge entry_clk[0])
-      if (consume[p] && entry_valid[p][1]) begin
+      if (move_up[p]) begin
         front_kind <= back_kind;
         front_data <= back_data;
         front_bin  <= back_bin;
