@@ -142,7 +142,7 @@ module njombe_rdc_tb;
   // Shared state
   // ==========================================================================
 
-  scoreboard   sb;
+  scoreboard   score;
   target_table targets;
   packet       plans [PARTS][$];
   packet       current [PARTS];
@@ -236,7 +236,7 @@ module njombe_rdc_tb;
     always @(posedge clk_ing[p]) begin
       if (ing_valid[p] && ing_ready[p] && started) begin
         reporter::now_ns = $realtime;
-        sb.beat(p, ing_data[p], ing_last[p], $realtime);
+        score.beat(p, ing_data[p], ing_last[p], $realtime);
       end
 
       if (measure_ingest && ing_valid[p]) begin
@@ -317,12 +317,12 @@ module njombe_rdc_tb;
       @(posedge clk_out);
       out_edge++;
       if (will_accept && rst_core_n) begin
-        request rq;
-        rq = req_queue.pop_front();
-        rq.accept_edge = out_edge;
-        rq.accept_ns   = $realtime;
-        pending.push_back(rq);
-        if (rq.group == 1) begin
+        request req;
+        req = req_queue.pop_front();
+        req.accept_edge = out_edge;
+        req.accept_ns   = $realtime;
+        pending.push_back(req);
+        if (req.group == 1) begin
           if (burst_count == 0)
             burst_first = $realtime;
           burst_last = $realtime;
@@ -338,7 +338,7 @@ module njombe_rdc_tb;
   bit           hold_known = 0;
 
   function automatic void sample_gather();
-    request rq;
+    request req;
     int     age;
     will_accept = gth_req_valid && gth_req_ready === 1'b1 && rst_core_n;
     if (!judge)
@@ -375,15 +375,15 @@ module njombe_rdc_tb;
       end else if (pending.size() == 0) begin
         error("response without a request");
       end else begin
-        rq  = pending.pop_front();
-        age = out_edge - rq.accept_edge;
+        req  = pending.pop_front();
+        age = out_edge - req.accept_edge;
         if (age > latency_max)
           latency_max = age;
         if (age != GATHER_LATENCY)
           error($sformatf("response after %0d output cycles", age));
-        sb.response(rq, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
+        score.response(req, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
                     gth_rsp_window, gth_rsp_data);
-        if (rq.group == 1) begin
+        if (req.group == 1) begin
           if (burst_rsp == 0)
             burst_rsp_first = out_edge;
           burst_rsp_last = out_edge;
@@ -445,9 +445,9 @@ module njombe_rdc_tb;
 
   function automatic void ask(int window, int gate, int bin, int orient, int index,
                               int group = 0, real not_before_ns = 0.0);
-    request rq = new(window, gate, bin, orient, index, group);
-    rq.not_before_ns = not_before_ns;
-    req_queue.push_back(rq);
+    request req = new(window, gate, bin, orient, index, group);
+    req.not_before_ns = not_before_ns;
+    req_queue.push_back(req);
   endfunction
 
   function automatic void window_done(int low);
@@ -455,8 +455,8 @@ module njombe_rdc_tb;
     if ($test$plusargs("show_records"))
       for (int g = 0; g < WINDOW_GATES; g++)
         note($sformatf("window %0d gate %0d bitmap %032h dropped %0d", low, g, rec_bitmap[g], rec_dropped[g]));
-    sb.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
-    full = sb.full_window(low);
+    score.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
+    full = score.full_window(low);
     if (auto_read && full != NONE)
       read_window(low, full, rec_bitmap);
   endfunction
@@ -465,7 +465,7 @@ module njombe_rdc_tb;
   function automatic void read_window(int low, int full, logic [127:0] bitmap [BITMAP_GATES]);
     int     cells = 0;
     int     group;
-    request rq;
+    request req;
     int     free_bin;
     for (int g = 0; g < WINDOW_GATES; g++)
       cells += $countones(bitmap[g]);
@@ -477,11 +477,11 @@ module njombe_rdc_tb;
       span_last  = 0.0;
       for (int g = 0; g < WINDOW_GATES; g++) begin
         int number = full * WINDOW_GATES + g;
-        if (sb.gates.exists(number)) begin
-          if (sb.gates[number].head_ns < span_first)
-            span_first = sb.gates[number].head_ns;
-          if (sb.gates[number].end_ns > span_last)
-            span_last = sb.gates[number].end_ns;
+        if (score.gates.exists(number)) begin
+          if (score.gates[number].head_ns < span_first)
+            span_first = score.gates[number].head_ns;
+          if (score.gates[number].end_ns > span_last)
+            span_last = score.gates[number].end_ns;
         end
       end
     end
@@ -515,14 +515,14 @@ module njombe_rdc_tb;
     if (judge && out_edge % 64 == 0) begin
       int top;
       top = NONE;
-      foreach (sb.gates[g])
-        if (sb.gates[g].window > top)
-          top = sb.gates[g].window;
+      foreach (score.gates[g])
+        if (score.gates[g].window > top)
+          top = score.gates[g].window;
       for (int w = top - 3; w <= top; w++)
-        if (w >= 0 && sb.overdue(w, $realtime)) begin
+        if (w >= 0 && score.overdue(w, $realtime)) begin
           error($sformatf("window %0d not announced after its gates ended", w));
-          sb.windows[w] = new(w);
-          sb.windows[w].last_edge = out_edge;
+          score.windows[w] = new(w);
+          score.windows[w].last_edge = out_edge;
         end
     end
   end
@@ -541,9 +541,9 @@ module njombe_rdc_tb;
   endfunction
 
   function automatic packet gate_packet(int p, int round, real start_ns = 0.0);
-    packet pk = new(PK_GATE, round * PARTS + p);
-    pk.start_ns = start_ns;
-    return pk;
+    packet pkt = new(PK_GATE, round * PARTS + p);
+    pkt.start_ns = start_ns;
+    return pkt;
   endfunction
 
   function automatic void stream(int p, int first, int last, real start_ns);
@@ -553,12 +553,12 @@ module njombe_rdc_tb;
 
   function automatic packet config_packet(logic [15:0] scale, logic [21:0] floor,
                                           int payload = 1, real start_ns = 0.0);
-    packet pk = new(PK_CONFIG);
-    pk.scale    = scale;
-    pk.floor    = floor;
-    pk.payload  = payload;
-    pk.start_ns = start_ns;
-    return pk;
+    packet pkt = new(PK_CONFIG);
+    pkt.scale    = scale;
+    pkt.floor    = floor;
+    pkt.payload  = payload;
+    pkt.start_ns = start_ns;
+    return pkt;
   endfunction
 
   // Amplitudes cycle through the list, count bins from first
@@ -574,13 +574,13 @@ module njombe_rdc_tb;
   task automatic assert_ing_reset(int p, real length_ns);
     rst_ing_n[p] = 1'b0;
     reporter::now_ns = $realtime;
-    sb.reset_partition(p, $realtime, !rst_core_n);
-    sb.held[p] = 1;
+    score.reset_partition(p, $realtime, !rst_core_n);
+    score.held[p] = 1;
     note($sformatf("rst_ing%0d_n asserted for %0.0f ns", p, length_ns));
     #(length_ns);
     rst_ing_n[p] = 1'b1;
-    sb.held[p]   = 0;
-    sb.disturbed_ns[p] = $realtime;
+    score.held[p]   = 0;
+    score.disturbed_ns[p] = $realtime;
   endtask
 
   task automatic ing_reset(int p, real at_ns, real length_ns);
@@ -600,9 +600,9 @@ module njombe_rdc_tb;
         real ended = -1.0;
         while (ended < 0.0) begin
           @(clk_core);
-          if (sb.gates.exists(gate))
-            if (sb.gates[gate].complete)
-              ended = sb.gates[gate].end_ns;
+          if (score.gates.exists(gate))
+            if (score.gates[gate].complete)
+              ended = score.gates[gate].end_ns;
         end
         wait_until(ended + 0.3 * ing_period[p]);
         assert_ing_reset(p, length_ns);
@@ -620,7 +620,7 @@ module njombe_rdc_tb;
         reporter::now_ns = $realtime;
         for (int p = 0; p < PARTS; p++)
           both[p] = !rst_ing_n[p];
-        sb.reset_core($realtime, both);
+        score.reset_core($realtime, both);
         pending.delete();
         reset_edge    = out_edge;
         rec_count     = 0;
@@ -631,7 +631,7 @@ module njombe_rdc_tb;
         #(length_ns);
         rst_core_n = 1'b1;
         for (int p = 0; p < PARTS; p++)
-          sb.disturbed_ns[p] = $realtime;
+          score.disturbed_ns[p] = $realtime;
         if (out_edges_in_reset - edges_before < 2)
           error("clk_out stopped during core reset");
       end
@@ -649,9 +649,9 @@ module njombe_rdc_tb;
 
   task automatic wait_window(int window, real limit_ns);
     real limit_at = $realtime + limit_ns;
-    while (!sb.windows.exists(window) && $realtime < limit_at)
+    while (!score.windows.exists(window) && $realtime < limit_at)
       @(posedge clk_core);
-    if (!sb.windows.exists(window))
+    if (!score.windows.exists(window))
       error($sformatf("window %0d never became readable", window));
   endtask
 
@@ -699,8 +699,8 @@ module njombe_rdc_tb;
 
   task automatic test_skew();
     real   offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
-    packet pk;
-    int    amps [$] = '{3400, 5500, 11000};
+    packet pkt;
+    int    amplitudes [$] = '{3400, 5500, 11000};
 
     // Port 0 idles after its first gate so the configuration meets the
     // header of port 1 at the top, and E is 2 or 3
@@ -711,33 +711,33 @@ module njombe_rdc_tb;
 
     // Port 1 sends a packet of an unknown type between gates
     stream(1, 0, 1, t0 + offset[1] * period_ns);
-    pk = new(PK_OTHER);
-    pk.payload = 3;
-    plans[1].push_back(pk);
+    pkt = new(PK_OTHER);
+    pkt.payload = 3;
+    plans[1].push_back(pkt);
     stream(1, 2, 2, 0.0);
 
     // Port 2 ends its first gate early, then sends a header of another
     // partition
-    pk = gate_packet(2, 0, t0 + offset[2] * period_ns);
-    pk.samples = 300;
-    plans[2].push_back(pk);
+    pkt = gate_packet(2, 0, t0 + offset[2] * period_ns);
+    pkt.samples = 300;
+    plans[2].push_back(pkt);
     stream(2, 1, 1, t0 + offset[2] * period_ns + gate_ns(2));
-    pk = new(PK_GATE, 13);
-    pk.samples = 5;
-    plans[2].push_back(pk);
+    pkt = new(PK_GATE, 13);
+    pkt.samples = 5;
+    plans[2].push_back(pkt);
     stream(2, 2, 2, 0.0);
 
     // Port 3 sends extra beats after a gate, and a configuration it must drop
     stream(3, 0, 0, t0 + offset[3] * period_ns);
-    pk = gate_packet(3, 1);
-    pk.extra = 3;
-    plans[3].push_back(pk);
+    pkt = gate_packet(3, 1);
+    pkt.extra = 3;
+    plans[3].push_back(pkt);
     plans[3].push_back(config_packet(16'h0010, 22'd100, 1));
     stream(3, 2, 2, 0.0);
 
     for (int p = 0; p < PARTS; p++)
       for (int w = 0; w <= 2; w++)
-        mixed(w * PARTS + p, half(w), 12, amps);
+        mixed(w * PARTS + p, half(w), 12, amplitudes);
 
     for (int w = 0; w <= 1; w++)
       wait_window(w, 3.0 * gate_ns(0));
@@ -763,11 +763,11 @@ module njombe_rdc_tb;
 
     wait_window(1, 4.0 * gate_ns(0));
     wait_reader(3000.0 * period_ns);
-    if (!sb.windows.exists(1))
+    if (!score.windows.exists(1))
       error("window 1 was not read");
-    else if (sb.windows[1].open_kept != 1024)
+    else if (score.windows[1].open_kept != 1024)
       error($sformatf("full read of window 1 made %0d open kept responses",
-                      sb.windows[1].open_kept));
+                      score.windows[1].open_kept));
 
     // Requests after the reclaim by the first header of window 3
     reclaim = t0 + 3.0 * gate_ns(0);
@@ -782,7 +782,7 @@ module njombe_rdc_tb;
     real offset [PARTS] = '{0.0, 300.0, 350.0, 400.0};
     real start [PARTS];
     real window2;
-    int  amps [$] = '{3400, 5500};
+    int  amplitudes [$] = '{3400, 5500};
 
     for (int p = 0; p < PARTS; p++)
       start[p] = t0 + offset[p] * period_ns;
@@ -800,8 +800,8 @@ module njombe_rdc_tb;
     plans[3].push_back(gate_packet(3, 2, window2));
 
     for (int p = 0; p < PARTS; p++) begin
-      mixed(PARTS + p, 64, 10, amps);
-      mixed(2 * PARTS + p, 0, 10, amps);
+      mixed(PARTS + p, 64, 10, amplitudes);
+      mixed(2 * PARTS + p, 0, 10, amplitudes);
     end
 
     // Port 0 inside a gate, port 1 just before a header, port 3 for longer
@@ -821,7 +821,7 @@ module njombe_rdc_tb;
   task automatic test_reset_core();
     real offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
     real reset_at;
-    int  amps [$] = '{3400, 5500};
+    int  amplitudes [$] = '{3400, 5500};
 
     // Ports 1 to 3 pause after window 0 so that it becomes readable while
     // port 0 has already started window 1
@@ -835,8 +835,8 @@ module njombe_rdc_tb;
     end
 
     for (int p = 0; p < PARTS; p++) begin
-      mixed(PARTS + p, 64, 10, amps);
-      mixed(2 * PARTS + p, 0, 10, amps);
+      mixed(PARTS + p, 64, 10, amplitudes);
+      mixed(2 * PARTS + p, 0, 10, amplitudes);
     end
 
     // Requests to window 0 before, during and after the reset
@@ -856,7 +856,7 @@ module njombe_rdc_tb;
 
   task automatic test_config();
     real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
-    int  amps [$] = '{3400, 6000, 11000};
+    int  amplitudes [$] = '{3400, 6000, 11000};
 
     // A is pending from window 2. B and C arrive while A is pending, C
     // replaces the held B and is stamped when A becomes active.
@@ -871,7 +871,7 @@ module njombe_rdc_tb;
 
     for (int p = 0; p < PARTS; p++)
       for (int w = 0; w <= 4; w++)
-        mixed(w * PARTS + p, half(w), 12, amps);
+        mixed(w * PARTS + p, half(w), 12, amplitudes);
 
     for (int w = 0; w <= 3; w++)
       wait_window(w, 3.0 * gate_ns(0));
@@ -900,7 +900,7 @@ module njombe_rdc_tb;
     real          offset [PARTS] = '{0.0, 50.0, 100.0, 150.0};
     real          reclaim;
     logic [127:0] bitmap [BITMAP_GATES];
-    request       rq;
+    request       req;
     int           count;
 
     auto_read = 0;
@@ -920,7 +920,7 @@ module njombe_rdc_tb;
 
     wait_window(1, 3.0 * gate_ns(0));
     for (int g = 0; g < BITMAP_GATES; g++)
-      bitmap[g] = sb.windows[1].stored[g];
+      bitmap[g] = score.windows[1].stored[g];
 
     // Read window 1 from 1,000 ns before its set is reclaimed, with
     // requests for window 2 and window 3 mixed in
@@ -1043,28 +1043,28 @@ module njombe_rdc_tb;
     // Scoreboard against the model, line by line. The design uses the case
     // configuration from its effective window, E = 2 when sent before any
     // header, and the reset one before.
-    first_cfg_window = (sb.configs.size() > 0) ? sb.configs[0].e_hi : 0;
+    first_cfg_window = (score.configs.size() > 0) ? score.configs[0].e_hi : 0;
     note($sformatf("case %s: design compared with the model from window %0d", dir, first_cfg_window));
     found = 0;
     for (int n = 0; n < gates_seen; n++) begin
       int           number = int'(case_expected[n][151:128]);
       logic [127:0] want   = case_expected[n][127:0];
       logic [127:0] mine;
-      if (!sb.gates.exists(number)) begin
+      if (!score.gates.exists(number)) begin
         error($sformatf("case gate %0d was not sent", number));
         continue;
       end
-      if (!sb.gates[number].complete) begin
+      if (!score.gates[number].complete) begin
         error($sformatf("case gate %0d was not sent whole", number));
         continue;
       end
-      mine = sb.gates[number].keep(scale, floor);
+      mine = score.gates[number].keep(scale, floor);
       if (mine != want)
         error($sformatf("case gate %0d: scoreboard keeps %032h, model %032h", number, mine, want));
-      if (sb.keep_log.exists(number) && number / WINDOW_GATES >= first_cfg_window) begin
-        if (sb.keep_log[number] != want)
+      if (score.keep_log.exists(number) && number / WINDOW_GATES >= first_cfg_window) begin
+        if (score.keep_log[number] != want)
           error($sformatf("case gate %0d: window check used %032h, model %032h",
-                          number, sb.keep_log[number], want));
+                          number, score.keep_log[number], want));
       end
       found += $countones(want);
     end
@@ -1106,7 +1106,7 @@ module njombe_rdc_tb;
     // time; the ratio test moves them apart
     ing_phase  = '{0.5 * period_ns, 0.5 * period_ns, 0.5 * period_ns, 0.5 * period_ns};
     t0      = 200.0 * period_ns;
-    sb      = new(period_ns);
+    score      = new(period_ns);
     targets = new;
     if (test_name == "ratio") begin
       ing_period = '{1.96 * period_ns, 2.04 * period_ns, 1.98 * period_ns, 2.02 * period_ns};
@@ -1162,11 +1162,11 @@ module njombe_rdc_tb;
         $display("FIGURE window_read_pct %0d",
                  int'($ceil(100.0 * (burst_last - burst_first) / (span_last - span_first))));
     end
-    if (sb.open_count + sb.closed_count > 0)
+    if (score.open_count + score.closed_count > 0)
       $display("FIGURE gather_latency_cycles %0d", latency_max);
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
-             sb.open_count, sb.kept_count, sb.closed_count, ready_rise_max);
+             score.open_count, score.kept_count, score.closed_count, ready_rise_max);
     if (reporter::errors == 0)
       $display("BENCH PASS");
     else

@@ -110,19 +110,19 @@ package rdc_tb_pkg;
   // ==========================================================================
 
   class target_table;
-    int amp [longint];
+    int amplitude_of [longint];
 
     function longint key(int gate, int bin);
       return longint'(gate) * 128 + longint'(bin);
     endfunction
 
     function void add(int gate, int bin, int amplitude);
-      amp[key(gate, bin)] = amplitude;
+      amplitude_of[key(gate, bin)] = amplitude;
     endfunction
 
     function int get(int gate, int bin);
       longint k = key(gate, bin);
-      return amp.exists(k) ? amp[k] : -1;
+      return amplitude_of.exists(k) ? amplitude_of[k] : -1;
     endfunction
 
     // Count bins from first, step apart, modulo 128
@@ -431,7 +431,7 @@ package rdc_tb_pkg;
 
     function void beat(int p, word_t data, bit last, real at_ns);
       gate_rec   g;
-      header_rec hdr;
+      header_rec header;
       int      number;
       case (state[p])
         ST_HEADER: begin
@@ -441,8 +441,8 @@ package rdc_tb_pkg;
               g = new(number, p, at_ns, last_done[p]);
               open_gate[p] = g;
               gates[number] = g;
-              hdr = new(p, g.window, at_ns);
-              headers.push_back(hdr);
+              header = new(p, g.window, at_ns);
+              headers.push_back(header);
               if (!first_header_ns.exists(g.window))
                 first_header_ns[g.window] = at_ns;
               state[p] = ST_GATE;
@@ -864,30 +864,30 @@ package rdc_tb_pkg;
       return last;
     endfunction
 
-    function readable_e readable(request rq, int rsp_edge, real rsp_ns,
+    function readable_e readable(request req, int rsp_edge, real rsp_ns,
                                  output int window);
       real reclaim;
-      window = full_window(rq.window);
+      window = full_window(req.window);
       if (window == NONE)
         return RS_CLOSED;
       if (windows.exists(window)) begin
-        if (rq.accept_edge <= windows[window].last_edge)
-          return (rq.accept_ns < possible_ns(window, rq.accept_ns)) ? RS_CLOSED : RS_EITHER;
+        if (req.accept_edge <= windows[window].last_edge)
+          return (req.accept_ns < possible_ns(window, req.accept_ns)) ? RS_CLOSED : RS_EITHER;
         if (!first_header_ns.exists(window + 2))
           return RS_OPEN;
         reclaim = first_header_ns[window + 2];
         if (reclaim >= rsp_ns)
           return RS_OPEN;
-        if (reclaim + band_ns < rq.accept_ns)
+        if (reclaim + band_ns < req.accept_ns)
           return RS_CLOSED;
         return RS_EITHER;
       end
-      if (rq.accept_ns < possible_ns(window, rq.accept_ns))
+      if (req.accept_ns < possible_ns(window, req.accept_ns))
         return RS_CLOSED;
       return RS_EITHER;
     endfunction
 
-    function void response(request rq, int rsp_edge, real rsp_ns, bit kept,
+    function void response(request req, int rsp_edge, real rsp_ns, bit kept,
                            bit closed, logic [3:0] window_out, lanes_t data);
       int        window;
       readable_e status;
@@ -897,25 +897,25 @@ package rdc_tb_pkg;
       lanes_t    want;
       string     what;
 
-      what = $sformatf("request w%0d g%0d b%0d o%0d i%0d", rq.window, rq.gate,
-                       rq.bin, rq.orient, rq.index);
-      if (window_out != 4'(rq.window))
+      what = $sformatf("request w%0d g%0d b%0d o%0d i%0d", req.window, req.gate,
+                       req.bin, req.orient, req.index);
+      if (window_out != 4'(req.window))
         reporter::error($sformatf("%s answered for window %0d", what, window_out));
       if ((closed || !kept) && data != '0)
         reporter::error($sformatf("%s: data not zero with kept %0b closed %0b", what, kept, closed));
       if (kept && closed)
         reporter::error($sformatf("%s: kept and closed together", what));
 
-      status    = readable(rq, rsp_edge, rsp_ns, window);
+      status    = readable(req, rsp_edge, rsp_ns, window);
       want_kept = 0;
       want      = '0;
-      if (status != RS_CLOSED && rq.gate < WINDOW_GATES) begin
+      if (status != RS_CLOSED && req.gate < WINDOW_GATES) begin
         window_rec w = windows.exists(window) ? windows[window] : null;
-        if (w != null && w.stored[rq.gate][rq.bin]) begin
-          int number = window * WINDOW_GATES + rq.gate;
+        if (w != null && w.stored[req.gate][req.bin]) begin
+          int number = window * WINDOW_GATES + req.gate;
           want_kept = 1;
           if (gates.exists(number))
-            want = gates[number].subarray(rq.bin, rq.orient, rq.index);
+            want = gates[number].subarray(req.bin, req.orient, req.index);
           else
             reporter::error($sformatf("%s: stored bit for a gate never sent", what));
         end
@@ -952,7 +952,7 @@ package rdc_tb_pkg;
       if (closed) begin
         closed_count++;
         if (window != NONE && windows.exists(window))
-          if (rq.accept_edge > windows[window].last_edge)
+          if (req.accept_edge > windows[window].last_edge)
             windows[window].closed_seen = 1;
       end else begin
         open_count++;
