@@ -148,7 +148,6 @@ module njombe_rdc_tb;
   packet       current [PARTS];
   int          beat_index [PARTS];
   real         core_reset_ns = -1.0e9;
-  int          core_resets   = 0;
 
   function automatic void error(string msg);
     reporter::now_ns = $realtime;
@@ -208,13 +207,6 @@ module njombe_rdc_tb;
       end
     end
   end
-
-  function automatic bit engines_idle();
-    for (int p = 0; p < PARTS; p++)
-      if (current[p] != null || plans[p].size() > 0)
-        return 0;
-    return 1;
-  endfunction
 
   // ==========================================================================
   // Ingest port monitors
@@ -625,7 +617,6 @@ module njombe_rdc_tb;
         reset_edge    = out_edge;
         rec_count     = 0;
         core_reset_ns = $realtime;
-        core_resets++;
         edges_before  = out_edges_in_reset;
         note($sformatf("rst_core_n asserted for %0.0f ns", length_ns));
         #(length_ns);
@@ -662,12 +653,6 @@ module njombe_rdc_tb;
     if (req_queue.size() > 0 || pending.size() > 0)
       error($sformatf("reader still has %0d requests", req_queue.size() + pending.size()));
     repeat (4)
-      @(posedge clk_core);
-  endtask
-
-  task automatic wait_engines(real limit_ns);
-    real limit_at = $realtime + limit_ns;
-    while (!engines_idle() && $realtime < limit_at)
       @(posedge clk_core);
   endtask
 
@@ -954,6 +939,8 @@ module njombe_rdc_tb;
   // Case files shared with the reference model
   // --------------------------------------------------------------------------
 
+  localparam logic [47:0] UNREAD = 48'hDEAD_0000_BEEF;
+
   logic [47:0]  case_targets  [4096];
   logic [39:0]  case_config   [4];
   logic [151:0] case_expected [4096];
@@ -972,8 +959,9 @@ module njombe_rdc_tb;
     int          first_cfg_window;
 
     dir = (case_dir != "") ? case_dir : {"tests/cases/", case_name};
+    // Lines that the files leave unread keep a marker
     foreach (case_targets[i])
-      case_targets[i] = '1;
+      case_targets[i] = UNREAD;
     foreach (case_expected[i])
       case_expected[i] = '1;
     case_config[0] = '1;
@@ -983,12 +971,13 @@ module njombe_rdc_tb;
 
     // Targets end with a line of all ones
     count = 0;
-    while (count < 4096 && case_targets[count] != 48'hFFFF_FFFF_FFFF) begin
+    while (count < 4096 && case_targets[count] != 48'hFFFF_FFFF_FFFF
+           && case_targets[count] != UNREAD) begin
       targets.add(int'(case_targets[count][47:24]), int'(case_targets[count][23:16]),
                   int'(case_targets[count][15:0]));
       count++;
     end
-    if (count == 4096)
+    if (count == 4096 || case_targets[count] == UNREAD)
       error("targets.hex has no end line");
     if (case_config[0] === '1)
       error("config.hex has no line");
