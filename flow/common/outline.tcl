@@ -16,7 +16,7 @@ proc snap_down {value step} {
 # Placed standard cells with scan flops, taps and placement repair, before
 # the clock tree, with fill and decap excluded
 set part_cell_area 5407.3
-set top_cell_area  7200.0
+set top_cell_area  8000.0
 
 set sram_w     16.72
 set sram_h     84.0

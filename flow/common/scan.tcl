@@ -257,6 +257,27 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc flop_location {inst} {
+  set dbu [[scan_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Centre of a placed port, or empty
+proc port_location {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return ""
+}
+
 proc centroid {units} {
   set x 0.0
   set y 0.0
@@ -267,12 +288,36 @@ proc centroid {units} {
   return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
 }
 
+# Flops of ordered units as {tree inst} pairs
 proc flatten_order {units} {
   set flops {}
   foreach unit $units {
-    lappend flops {*}[lindex $unit 2]
+    foreach inst [lindex $unit 2] {
+      lappend flops [list [lindex $unit 3] $inst]
+    }
   }
   return $flops
+}
+
+# The serpentine of four whose end lies nearest a point, or whose start lies
+# nearest one point and end nearest another
+proc best_serpentine {units start end} {
+  set best ""
+  foreach variant {{0 0} {0 1} {1 0} {1 1}} {
+    set candidate [serpentine $units {*}$variant]
+    set cost 0.0
+    if {$start ne ""} {
+      set cost [expr {$cost + [distance $start [lindex $candidate 0]]}]
+    }
+    if {$end ne ""} {
+      set cost [expr {$cost + [distance [lindex $candidate end] $end]}]
+    }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 # ----------------------------------------------------------------------------
@@ -424,71 +469,99 @@ proc scan_stitch {chains end_root report} {
         set members [linsert $members 0 $lead]
       }
       lassign [$inst getLocation] x y
-      lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members]
+      lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members $tree]
     }
     lappend tree_units $units
   }
 
-  # Each tree's serpentine starts near where the previous one ended and ends
-  # near the next tree, so the wire through a lockup latch stays short.
-  set order {}
-  set previous_end ""
-  foreach tree $tree_order units $tree_units next_units [lrange $tree_units 1 end] {
-    set best ""
-    foreach variant {{0 0} {0 1} {1 0} {1 1}} {
-      set candidate [serpentine $units {*}$variant]
-      set cost 0.0
-      if {$previous_end ne ""} {
-        set cost [expr {$cost + [distance $previous_end [lindex $candidate 0]]}]
-      }
-      if {$next_units ne ""} {
-        set cost [expr {$cost + [distance [lindex $candidate end] [centroid $next_units]]}]
-      }
-      if {$best eq "" || $cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
-    set previous_end [lindex $best end]
-    foreach inst [flatten_order $best] {
-      lappend order [list $tree $inst]
-    }
+  # The other trees follow one another, each serpentine starting near where
+  # the previous one ended and ending near the next, so the wire through a
+  # lockup latch stays short.
+  set tree_count [expr {[llength $tree_order] - [llength $end_trees]}]
+  set end_units {}
+  foreach units [lrange $tree_units $tree_count end] {
+    lappend end_units {*}$units
   }
-
   set other_order {}
-  set end_order {}
-  foreach member $order {
-    if {[lindex $member 0 0] eq $end_root} {
-      lappend end_order $member
-    } else {
-      lappend other_order $member
-    }
+  set previous_end ""
+  foreach units [lrange $tree_units 0 [expr {$tree_count - 1}]] \
+          next_units [lrange $tree_units 1 $tree_count] {
+    set best [best_serpentine $units $previous_end [centroid $next_units]]
+    set previous_end [lindex $best end]
+    lappend other_order {*}[flatten_order $best]
   }
 
-  # Every chain ends with its share of the end tree. Remainders go to the
-  # first chains for the other trees and to the last for the end tree, so
-  # lengths differ by one at most.
+  # Shares of each chain. Remainders go to the first chains for the other
+  # trees and to the last for the end tree, so lengths differ by one at most.
   set chain_count [llength $chains]
   set other_count [llength $other_order]
-  set end_count [llength $end_order]
+  set end_count 0
+  foreach unit $end_units {
+    incr end_count [llength [lindex $unit 2]]
+  }
+  set other_shares {}
+  set end_shares [dict create]
+  set index -1
+  foreach chain $chains {
+    incr index
+    lappend other_shares [expr {$other_count / $chain_count + ($index < $other_count % $chain_count)}]
+    set share [expr {$end_count / $chain_count + ($index >= $chain_count - $end_count % $chain_count)}]
+    if {$share == 0} {
+      error "scan chain $chain gets no flop of $end_root to end on"
+    }
+    dict set end_shares $chain $share
+  }
+
+  # The end tree is cut into bands by height, one for each chain in the order
+  # of their scan outputs, and each band runs toward its output, whose path is
+  # timed. A synchronizer pair that a cut divides is split.
+  set ports [dict create]
+  foreach chain $chains {
+    dict set ports $chain [port_location $block "scan_out\[$chain\]"]
+  }
+  set by_output [lsort -command {apply {{a b} {
+    upvar 1 ports ports
+    set port_a [dict get $ports $a]
+    set port_b [dict get $ports $b]
+    if {$port_a eq "" || $port_b eq ""} {
+      return 0
+    }
+    return [expr {[lindex $port_a 1] < [lindex $port_b 1] ? -1 : 1}]
+  }}} $chains]
+  set pieces {}
+  foreach unit [lsort -real -index 1 $end_units] {
+    foreach inst [lindex $unit 2] {
+      lappend pieces [list [lindex $unit 0] [lindex $unit 1] [list $inst] [lindex $unit 3]]
+    }
+  }
+  set tails [dict create]
+  set start 0
+  foreach chain $by_output {
+    set share [dict get $end_shares $chain]
+    set band {}
+    foreach piece [lrange $pieces $start [expr {$start + $share - 1}]] {
+      if {$band ne {} && [lrange [lindex $band end] 0 1] eq [lrange $piece 0 1]} {
+        lset band end 2 [concat [lindex $band end 2] [lindex $piece 2]]
+      } else {
+        lappend band $piece
+      }
+    }
+    incr start $share
+    dict set tails $chain [flatten_order [best_serpentine $band "" [dict get $ports $chain]]]
+  }
+
   set other_start 0
-  set end_start 0
   set lines {}
   set detail {}
   set latch_total 0
   set index -1
   foreach chain $chains {
     incr index
-    set other_share [expr {$other_count / $chain_count + ($index < $other_count % $chain_count)}]
-    set end_share [expr {$end_count / $chain_count \
-                         + ($index >= $chain_count - $end_count % $chain_count)}]
-    if {$end_share == 0} {
-      error "scan chain $chain gets no flop of $end_root to end on"
-    }
+    set other_share [lindex $other_shares $index]
+    set tail [dict get $tails $chain]
     set members [concat [lrange $other_order $other_start [expr {$other_start + $other_share - 1}]] \
-                        [lrange $end_order $end_start [expr {$end_start + $end_share - 1}]]]
+                        $tail]
     incr other_start $other_share
-    incr end_start $end_share
 
     # No chain ends on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]

@@ -35,8 +35,9 @@ estimate_parasitics -placement
 repair_design
 
 # The crossbar and gather wires span the strip, and repeaters sized for slew
-# alone leave them far short, so setup is repaired before legalization.
-repair_timing -setup
+# alone leave them far short, so setup is repaired before legalization, to
+# 50 ps of slack that the clock tree and the routed wires will take back.
+repair_timing -setup -setup_margin 50
 
 detailed_placement
 optimize_mirroring

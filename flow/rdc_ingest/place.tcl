@@ -29,6 +29,10 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Ends are repaired to 50 ps of setup slack, which the clock tree and the
+# routed wires will take back
+repair_timing -setup -setup_margin 50
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
