@@ -343,6 +343,21 @@ the next header are discarded. After both domains have been in reset together,
 as at power-up, the first beat is taken as a header. ``ingp_ready`` rises
 about nine ingest cycles after the last of the two resets ends.
 
+A reset acts when its synchronized copy reaches the logic behind a port.
+The resets are synchronized without an asynchronous clear, because no scan
+flop of the kit has one. The ports therefore keep transferring for a short
+time after a reset pin falls, as the following table gives. A beat accepted
+in that time belongs to the packet in progress and is lost with it. A request
+accepted in that time may or may not be answered.
+
+==========================  =================  ===============================
+Reset pin                   Port               Transfers at most until
+==========================  =================  ===============================
+rst_ingp_n                  ingp_*             3 ingest cycles after the pin
+rst_core_n                  ingp_*             5 ingest cycles after the pin
+rst_core_n                  gth_req_*          3 output cycles after the pin
+==========================  =================  ===============================
+
 A beat offered in the first cycle in which ``ingp_ready`` is high after a
 reset is accepted. A request offered in the first cycle in which
 ``gth_req_ready`` is high is accepted and answered.
