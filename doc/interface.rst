@@ -333,8 +333,8 @@ rst_core_n alone     Both sets become empty and every request returns closed
                      Every ``ingp_ready`` and ``gth_req_ready`` is low during
                      the reset. ``clk_out`` keeps running and the output
                      domain is held in reset for at least two of its edges.
-                     No response or window record is sent for a request
-                     accepted before the reset.
+                     Once the reset has acted, no response or window
+                     record is sent for a request accepted before it.
 ===================  =========================================================
 
 The partition follows the engine's packet boundaries through a reset of one
