@@ -88,7 +88,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth-ingest synth-top early equiv-ingest \
+.PHONY: all synth-ingest synth-top early equiv-ingest equiv-ingest-place ci \
         floorplan-ingest place-ingest floorplan-top place-top
 
 all: synth-ingest synth-top
@@ -123,6 +123,21 @@ equiv-ingest: synth-ingest
 # clocks and resets are off.
 do-equiv-ingest:
 	$(call lec_run,$(INGEST)/equiv,rdc_ingest,$(INGEST_RTL),$(INGEST)/synth.v,$(INGEST)/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(INGEST_INC))
+
+# The placed netlist carries the scan chains, so it is proved in functional
+# mode with scan_en held low and without the scan outputs.
+netlist-ingest-place: place-ingest
+	$(call run_stage,netlist-ingest-place,$(INGEST)/place.odb flow/common/write_netlist.tcl flow/common/tech.tcl,$(PNR_VERSION),$(INGEST)/place_equiv.v)
+
+do-netlist-ingest-place:
+	BUILD=$(INGEST) STAGE=place THREADS=$(THREADS) $(PNR) flow/common/write_netlist.tcl \
+	    > $(INGEST)/write_netlist.log 2>&1 || { tail -20 $(INGEST)/write_netlist.log; exit 1; }
+
+equiv-ingest-place: netlist-ingest-place synth-ingest
+	$(call run_stage,equiv-ingest-place,$(INGEST_JSON) $(INGEST_RTL) $(INGEST)/place_equiv.v,$(LEC_VERSION) $(SLOW_LIBS) $(DEFINES),$(INGEST)/equiv_place/report.json)
+
+do-equiv-ingest-place:
+	$(call lec_run,$(INGEST)/equiv_place,rdc_ingest,$(INGEST_RTL),$(INGEST)/place_equiv.v,$(INGEST)/hints,clk_ing$(comma) clk_core,scan_en: 0,scan_out,$(INGEST_INC))
 
 # ----------------------------------------------------------------------------
 # Constraints before layout
@@ -166,3 +181,12 @@ place-top: floorplan-top
 
 do-place-top:
 	$(call layout,njombe_rdc,place)
+
+# ----------------------------------------------------------------------------
+# Model checks and continuous integration
+# ----------------------------------------------------------------------------
+
+include model/model.mk
+
+ci:
+	bash scripts/ci.sh
