@@ -187,6 +187,8 @@ do-place-top:
 # ----------------------------------------------------------------------------
 
 include model/model.mk
+include mk/backend.mk
+include mk/checks.mk
 
 ci:
 	bash scripts/ci.sh
