@@ -21,6 +21,10 @@ set place_density 0.65
 global_placement -density $place_density -overflow 0.3
 scan_stitch {0 1 2 3} clk_core $build/reports/scan_chains.rpt
 
+# Every output leaves through a buffer of its own, so the top sees one drive
+# strength at each pin whatever flop the stitch or the RTL put behind it
+buffer_ports -outputs
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
