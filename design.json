@@ -107,7 +107,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rdc_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rdc_ingest"
   ],
   "platform": "asap7",
   "flow": {
