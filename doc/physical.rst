@@ -29,15 +29,15 @@ strip are listed below, west to east.
 Region                  Width (um)  Contents
 ======================  ==========  ==========================================
 Entry                   10.800      Clock, reset and test buffers
-P0                      73.008      Partition, R0
+P0                      72.576      Partition, R0
 Plain channel           6.480       Wires only
-P1                      73.008      Partition, R0
+P1                      72.576      Partition, R0
 Side gap                4.320       Vias from the partition's M4 pins to M6
-SRAM block              373.248     Eight bank-pair columns of 46.656
+SRAM block              381.312     Eight bank-pair columns of 47.664
 Side gap                4.320       As above
-P2                      73.008      Partition, MY
+P2                      72.576      Partition, MY
 Plain channel           6.480       Wires only
-P3                      73.008      Partition, MY
+P3                      72.576      Partition, MY
 East margin             4.320       Wires to the ingest-side pins of P3
 ======================  ==========  ==========================================
 
@@ -59,12 +59,12 @@ steps are in the following table.
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
 Placed cell area A_p          Placement run, taps included     5,407.3 um2
-Die height                    Strip height less the band       136.350 um
-Core height                   Die height less 2 x 1.080        134.190 um
-Core width                    A_p / 0.57 / core height,        70.848 um
+Die height                    Strip height less the band       137.430 um
+Core height                   Die height less 2 x 1.080        135.270 um
+Core width                    A_p / 0.57 / core height,        70.416 um
                               rounded up to 0.432 um
-Die width                     Core width plus 2 x 1.080        73.008 um
-Utilization                   A_p over the core                56.9%
+Die width                     Core width plus 2 x 1.080        72.576 um
+Utilization                   A_p over the core                56.8%
 ============================  ===============================  ===============
 
 A_p comes from the placement run of build/rdc_ingest on the ingest RTL of
@@ -86,21 +86,22 @@ of the row height and the M4/M5 track pitch.
 ============================  ===============================  ===============
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
-Top cell area A_t             Placement run, taps included     7,200 um2
+Top cell area A_t             Placement run, taps included     8,000 um2
 SRAM area A_s                 16 x 16.72 x 84.0                22,471.7 um2
-Core area                     (4 A_p + A_t + A_s) / 0.52       98,656 um2
-Core height                   Rounded up to 0.270 um           140.670 um
-Core width                    Rounded up to 2.160 um           702.000 um
-Aspect ratio                  Width over height                4.99
+Core area                     (4 A_p + A_t + A_s) / 0.52       100,194 um2
+Core height                   Rounded up to 0.270 um           141.750 um
+Core width                    Rounded up to 2.160 um           708.480 um
+Aspect ratio                  Width over height                5.00
 Core margin                   To the die edge                  2.160 um
-Die                           Core plus margins                706.320 x
-                                                               144.990 um
+Die                           Core plus margins                712.800 x
+                                                               146.070 um
 Band above the partitions     Ingest buffers                   4.320 um
-Flat utilization              At the basis                     51.95%
+Flat utilization              At the basis                     51.9%
 ============================  ===============================  ===============
 
-A_t is taken from a trial placement of the top with the write crossbar not yet
-written, and the outline is fixed at RTL freeze. The command's own
+A_t is the placed cell area of the first placement of the complete top RTL
+(7,943 um2, commit c8255c3), rounded up to 8,000 um2 for the spread between
+runs, and the outline is fixed at RTL freeze. The command's own
 utilisation_pct counts each partition's whole outline, so it reads higher than
 the flat figure and is not the basis.
 
@@ -117,13 +118,13 @@ the block width.
 ============================  ===============================  ===============
 Quantity                      Rule                             Value
 ============================  ===============================  ===============
-Column pitch                  Block width / 8, rounded down    46.656 um
+Column pitch                  Block width / 8, rounded down    47.664 um
                               to 0.048 um
-Bank-pair channel             Pitch less 2 x 16.720            13.216 um
-SRAM row origin               0.6 of the free height above     32.400 um
+Bank-pair channel             Pitch less 2 x 16.720            14.224 um
+SRAM row origin               0.6 of the free height above     34.560 um
                               the core edge, rounded down
                               to 2.160 um
-North band over the SRAMs     Core height less origin and 84   24.270 um
+North band over the SRAMs     Core height less origin and 84   23.190 um
 ============================  ===============================  ===============
 
 The SRAMs sit nearer the north edge because the south band holds more logic
@@ -161,24 +162,26 @@ Edge   Pins, in order                              Place
 =====  ==========================================  ===========================
 North  ing_valid, ing_ready, ing_last,             West to east, four M5
        ing_data[0] to ing_data[127]                tracks apart, centred
-                                                   (x = 23.92 to 48.88 um)
+                                                   (x = 23.72 to 48.68 um)
 East   kept_valid, kept_ready, kept_kind[1:0],     North to south, two M4
        kept_bin[6:0], kept_data[0] to [127],       tracks apart, from 2 um
        stat_live, cfg_toggle, cfg_part_id,         below the north edge
-       cfg_scale, cfg_floor, cfg_next_valid,       (y = 134.36 to 111.23 um)
+       cfg_scale, cfg_floor, cfg_next_valid,       (y = 135.42 to 112.28 um)
        cfg_next_scale, cfg_next_floor,
        cfg_next_window, each bus lowest bit first
 East   clk_core, rst_core_n                        Mid height, eight tracks
-                                                   apart (y = 68.17, 67.79 um)
+                                                   apart (y = 68.70, 68.32 um)
 West   clk_ing, rst_ing_n                          Mid height, eight tracks
-                                                   apart (y = 68.17, 67.79 um)
+                                                   apart (y = 68.70, 68.32 um)
 West   scan_en, test_mode, scan_in[0] to [3],      From 2 um below mid height
        scan_out[0] to [3]                          southward, two tracks apart
 =====  ==========================================  ===========================
 
 The stream and configuration pins sit at the north end of the east edge, level
 with the top's write crossbar in the band above the SRAMs. In P2 and P3 the
-order along the north edge runs east to west.
+order along the north edge runs east to west. Every output pin is driven by a
+buffer of its own, added after the scan stitch, so the top sees one drive
+strength at each pin.
 
 2.2 Top
 -------
@@ -293,8 +296,8 @@ drop analysis, are listed below (k counts from 0).
 =====  ==========================  ======================  ==================
 Net    x (um)                      y (um)                  Bumps
 =====  ==========================  ======================  ==================
-VSS    11.36 + 40 k, k = 0 to 17   37.33 and 107.66        36
-VDD    31.36 + 40 k, k = 0 to 16   37.33 and 107.66        34
+VSS    11.36 + 40 k, k = 0 to 17   37.60 and 108.47        36
+VDD    31.36 + 40 k, k = 0 to 16   37.60 and 108.47        34
 =====  ==========================  ======================  ==================
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
@@ -314,16 +317,16 @@ Quantity                      Partition                  Top
 ============================  =========================  =====================
 Chains                        4 (scan_in[k] to           4 of its own (0 to 3)
                               scan_out[k], k = 0 to 3)
-Flops                         11,337                     Top netlist
-Chain length                  2,834 or 2,835             Flops / 4
+Flops                         11,337                     8,787
+Chain length                  2,834 or 2,835             2,196 or 2,197
 Clock trees                   clk_ing, then clk_core     clk_out, then
                                                          clk_core
 Lockup latches                4, one per chain           4, one per chain
 ============================  =========================  =====================
 
 Chains 4 to 19 of the top pass through the partitions (chains 4+4p to 7+4p
-through partition p) and are wired in the RTL. The partition figures come from
-the placement run named in section 1.2.
+through partition p) and are wired in the RTL. The figures come from the
+placement runs of both levels at commit 18675e0.
 
 The scan ports are timed on clk_core, so every chain ends with an equal share
 of the clk_core flops. The other trees come first, the largest first, and
