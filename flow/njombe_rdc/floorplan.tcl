@@ -14,8 +14,8 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $design
 
-# Flops are rebuilt before the constraints are read, which would lose a
-# generated clock defined on a flop pin
+# Flops are rebuilt before the constraints are read, since rebuilding a flop
+# drops any generated clock defined on its pins
 scan_swap_flops scan_en
 setup_timing
 
