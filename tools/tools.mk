@@ -45,6 +45,13 @@ PNR_VERSION  := $(shell laypnr --version 2>/dev/null)
 SIM          := poppy sim
 SIM_VERSION  := $(shell poppy --version 2>/dev/null)
 
+# sim_run FILE_LIST,TOP,LOG,NETLIST
+# Four-state run from X. A netlist run (NETLIST not empty) leaves out the
+# cells' specify blocks, which hold only zero delays and checks.
+define sim_run
+	$(SIM) -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(if $(4),-nospecify) > $(3) 2>&1
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
