@@ -139,10 +139,21 @@ module njombe_rdc_tb;
   );
 
   // ==========================================================================
+  // Reset bounds
+  // ==========================================================================
+
+  // Cycles of the port's own clock in which it may still transfer after a
+  // reset pin falls
+  localparam int ING_RESET_CYCLES  = 3;
+  localparam int CORE_RESET_CYCLES = 5;
+  localparam int GTH_RESET_CYCLES  = 3;
+
+  // ==========================================================================
   // Shared state
   // ==========================================================================
 
   scoreboard   score;
+  scoreboard   retired;
   target_table targets;
   packet       plans [PARTS][$];
   packet       current [PARTS];
@@ -212,23 +223,41 @@ module njombe_rdc_tb;
   // Ingest port monitors
   // ==========================================================================
 
+
   bit  measure_ingest = 0;
-  int  offered  [PARTS];
-  int  accepted [PARTS];
-  int  quiet    [PARTS];
+  int  offered    [PARTS];
+  int  accepted   [PARTS];
+  int  quiet      [PARTS];
+  int  ing_edges  [PARTS];
+  int  core_edges [PARTS];
+  int  lost_beats = 0;
   int  ready_rise_max = 0;
 
   for (genvar p = 0; p < PARTS; p++) begin : port_monitor
     initial begin
-      offered[p]  = 0;
-      accepted[p] = 0;
-      quiet[p]    = 0;
+      offered[p]    = 0;
+      accepted[p]   = 0;
+      quiet[p]      = 0;
+      ing_edges[p]  = 0;
+      core_edges[p] = 0;
     end
 
     always @(posedge clk_ing[p]) begin
+      bit stopped;
+      ing_edges[p]  = rst_ing_n[p] ? 0 : ing_edges[p] + 1;
+      core_edges[p] = rst_core_n ? 0 : core_edges[p] + 1;
+      stopped = (!rst_ing_n[p] && ing_edges[p] > ING_RESET_CYCLES)
+             || (!rst_core_n && core_edges[p] > CORE_RESET_CYCLES);
+
       if (ing_valid[p] && ing_ready[p] && started) begin
         reporter::now_ns = $realtime;
-        score.beat(p, ing_data[p], ing_last[p], $realtime);
+        if (rst_ing_n[p] && rst_core_n) begin
+          score.beat(p, ing_data[p], ing_last[p], $realtime);
+        end else begin
+          lost_beats++;
+          score.lost_beat(p, ing_data[p], ing_last[p], $realtime,
+                          !rst_ing_n[p] && !rst_core_n);
+        end
       end
 
       if (measure_ingest && ing_valid[p]) begin
@@ -237,12 +266,14 @@ module njombe_rdc_tb;
           accepted[p]++;
       end
 
-      // Ready is low in reset, and high soon after both resets end
+      // Ready is low from the bound after a reset pin falls until the reset
+      // ends, and high soon after both resets end
       if (judge) begin
         if (!rst_ing_n[p] || !rst_core_n) begin
           quiet[p] = 0;
-          if (ing_ready[p] !== 1'b0)
-            error($sformatf("ing%0d_ready high during reset", p));
+          if (stopped && ing_ready[p] !== 1'b0)
+            error($sformatf("ing%0d_ready high %0d ingest cycles after rst_ing%0d_n and %0d after rst_core_n fell",
+                            p, ing_edges[p], p, core_edges[p]));
         end else begin
           quiet[p]++;
           if (ing_ready[p] === 1'b1 && quiet[p] > ready_rise_max && quiet[p] < 1000)
@@ -278,6 +309,8 @@ module njombe_rdc_tb;
   real          span_last       = 0.0;
   int           ready_quiet     = 0;
   int           reset_edge      = -100;
+  int           acted_edge      = -100;
+  real          rec_start_ns    = 0.0;
   bit           will_accept     = 0;
   int           rec_count       = 0;
   int           rec_window      = 0;
@@ -308,11 +341,12 @@ module njombe_rdc_tb;
 
       @(posedge clk_out);
       out_edge++;
-      if (will_accept && rst_core_n) begin
+      if (will_accept) begin
         request req;
         req = req_queue.pop_front();
         req.accept_edge = out_edge;
         req.accept_ns   = $realtime;
+        req.epoch       = score.epoch;
         pending.push_back(req);
         if (req.group == 1) begin
           if (burst_count == 0)
@@ -332,7 +366,7 @@ module njombe_rdc_tb;
   function automatic void sample_gather();
     request req;
     int     age;
-    will_accept = gth_req_valid && gth_req_ready === 1'b1 && rst_core_n;
+    will_accept = gth_req_valid && gth_req_ready === 1'b1;
     if (!judge)
       return;
     reporter::now_ns = $realtime;
@@ -349,21 +383,31 @@ module njombe_rdc_tb;
     held_dropped = gth_win_dropped;
     hold_known   = rst_core_n;
 
-    // Request ready
+    // Request ready may stay high for the first output cycles after
+    // rst_core_n falls. The first cycle with ready low marks the reset as
+    // acted, and requests accepted up to then are never answered after it.
     if (!rst_core_n) begin
       ready_quiet = 0;
-      if (gth_req_ready !== 1'b0)
-        error("gth_req_ready high during core reset");
+      if (out_edge - reset_edge >= GTH_RESET_CYCLES && gth_req_ready !== 1'b0)
+        error($sformatf("gth_req_ready high %0d output cycles after rst_core_n fell",
+                        out_edge - reset_edge));
+      if (acted_edge < reset_edge
+          && (gth_req_ready === 1'b0 || out_edge - reset_edge >= GTH_RESET_CYCLES))
+        acted_edge = out_edge;
     end else begin
       ready_quiet++;
       if (ready_quiet > 16 && gth_req_ready !== 1'b1)
         error("gth_req_ready low out of reset");
     end
+    if (acted_edge >= reset_edge && out_edge > acted_edge)
+      while (pending.size() > 0 && pending[0].accept_edge <= acted_edge)
+        void'(pending.pop_front());
 
     // Responses in request order, GATHER_LATENCY edges after acceptance
     if (gth_rsp_valid === 1'b1) begin
-      if (pending.size() == 0 && out_edge - reset_edge <= GATHER_LATENCY) begin
-        error("response sent after rst_core_n fell");
+      if (pending.size() == 0 && acted_edge >= reset_edge && out_edge > acted_edge
+          && out_edge - reset_edge <= GATHER_LATENCY + GTH_RESET_CYCLES) begin
+        error("response sent after the core reset acted");
       end else if (pending.size() == 0) begin
         error("response without a request");
       end else begin
@@ -373,8 +417,12 @@ module njombe_rdc_tb;
           latency_max = age;
         if (age != GATHER_LATENCY)
           error($sformatf("response after %0d output cycles", age));
-        score.response(req, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
-                    gth_rsp_window, gth_rsp_data);
+        if (req.epoch != score.epoch)
+          retired.response(req, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
+                           gth_rsp_window, gth_rsp_data);
+        else
+          score.response(req, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
+                         gth_rsp_window, gth_rsp_data);
         if (req.group == 1) begin
           if (burst_rsp == 0)
             burst_rsp_first = out_edge;
@@ -389,11 +437,15 @@ module njombe_rdc_tb;
     end
 
     // Window records, consecutive, gate 0 first
+    if (acted_edge >= reset_edge && out_edge > acted_edge && !rst_core_n)
+      rec_count = 0;
     if (gth_win_valid === 1'b1) begin
-      if (!rst_core_n)
-        error("window record during core reset");
-      if (rec_count == 0)
-        rec_window = int'(gth_win_window);
+      if (!rst_core_n && acted_edge >= reset_edge && out_edge > acted_edge)
+        error("window record after the core reset acted");
+      if (rec_count == 0) begin
+        rec_window   = int'(gth_win_window);
+        rec_start_ns = $realtime;
+      end
       else if (int'(gth_win_window) != rec_window)
         error($sformatf("record of window %0d inside window %0d", gth_win_window, rec_window));
       if (int'(gth_win_gate) != rec_count)
@@ -447,6 +499,11 @@ module njombe_rdc_tb;
     if ($test$plusargs("show_records"))
       for (int g = 0; g < WINDOW_GATES; g++)
         note($sformatf("window %0d gate %0d bitmap %032h dropped %0d", low, g, rec_bitmap[g], rec_dropped[g]));
+    // Records that began before rst_core_n fell belong to the old windows
+    if (rec_start_ns < core_reset_ns) begin
+      retired.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
+      return;
+    end
     score.window_records(low, rec_bitmap, rec_dropped, out_edge, $realtime);
     full = score.full_window(low);
     if (auto_read && full != NONE)
@@ -612,8 +669,8 @@ module njombe_rdc_tb;
         reporter::now_ns = $realtime;
         for (int p = 0; p < PARTS; p++)
           both[p] = !rst_ing_n[p];
+        retired = new score;
         score.reset_core($realtime, both);
-        pending.delete();
         reset_edge    = out_edge;
         rec_count     = 0;
         core_reset_ns = $realtime;
@@ -1156,6 +1213,8 @@ module njombe_rdc_tb;
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
              score.open_count, score.kept_count, score.closed_count, ready_rise_max);
+    if (lost_beats > 0)
+      $display("NOTE  %0d beats accepted after a reset pin fell were counted lost", lost_beats);
     if (reporter::errors == 0)
       $display("BENCH PASS");
     else

@@ -344,11 +344,13 @@ package rdc_tb_pkg;
     int  part;
     int  window;
     real at_ns;
+    bit  lost;
 
-    function new(int part, int window, real at_ns);
+    function new(int part, int window, real at_ns, bit lost = 0);
       this.part   = part;
       this.window = window;
       this.at_ns  = at_ns;
+      this.lost   = lost;
     endfunction
   endclass
 
@@ -494,6 +496,25 @@ package rdc_tb_pkg;
       endcase
     endfunction
 
+    // A beat accepted after a reset pin fell, before the reset acted. It
+    // belongs to the packet in progress and is lost with it, but still moves
+    // the packet boundary unless both domains are in reset. Its header may
+    // still reach the top.
+    function void lost_beat(int p, word_t data, bit last, real at_ns, bit joint);
+      header_rec header;
+      if (state[p] == ST_HEADER && data[127:124] == TYPE_GATE
+          && int'(data[23:0]) % PARTS == p) begin
+        header = new(p, int'(data[23:0]) / WINDOW_GATES, at_ns, 1);
+        headers.push_back(header);
+      end
+      if (joint)
+        return;
+      if (last)
+        state[p] = ST_HEADER;
+      else
+        state[p] = ST_DROP;
+    endfunction
+
     function void end_early(int p, real at_ns);
       gate_rec g = open_gate[p];
       g.early      = 1;
@@ -551,7 +572,10 @@ package rdc_tb_pkg;
         header_rec h = headers[i];
         bit        in_lo;
         bit        in_hi;
-        if (h.part == 0 && port0_ns >= 0.0) begin
+        if (h.lost) begin
+          in_lo = 0;
+          in_hi = h.at_ns <= hi_ns;
+        end else if (h.part == 0 && port0_ns >= 0.0) begin
           in_lo = h.at_ns < port0_ns;
           in_hi = in_lo;
         end else begin
@@ -578,17 +602,21 @@ package rdc_tb_pkg;
 
     function real first_header_from(int window, int p);
       foreach (headers[i])
-        if (headers[i].window >= window && (p < 0 || headers[i].part == p))
+        if (headers[i].window >= window && (p < 0 || headers[i].part == p)
+            && !headers[i].lost)
           return headers[i].at_ns;
       return 1.0e12;
     endfunction
 
-    // A pending configuration becomes active once every partition has sent
-    // a header of its window or later
+    // A pending configuration becomes active once every live partition has
+    // sent a header of its window or later
     function real activation(config_rec c);
       real all = 0.0;
       for (int p = 0; p < PARTS; p++) begin
-        real t = first_header_from(c.e_hi, p);
+        real t;
+        if (held[p])
+          continue;
+        t = first_header_from(c.e_hi, p);
         all = (t > all) ? t : all;
       end
       return all;
@@ -673,6 +701,37 @@ package rdc_tb_pkg;
       return held[p] || (at_ns - disturbed_ns[p] < 3.0 * gate_ns);
     endfunction
 
+    // The partition has moved past the window without sending its gate
+    function bit skipped(int p, int window, real at_ns);
+      foreach (headers[i])
+        if (headers[i].part == p && headers[i].window > window
+            && headers[i].at_ns <= at_ns && !headers[i].lost)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit excused(int p, int window, real at_ns);
+      return may_be_missing(p, at_ns) || skipped(p, window, at_ns);
+    endfunction
+
+    // First header that reclaims the set of the window, lost ones optional
+    function real reclaim_ns(int window, bit with_lost);
+      real first = 1.0e12;
+      foreach (headers[i])
+        if (headers[i].window >= window + 2 && (headers[i].window - window) % 2 == 0
+            && (with_lost || !headers[i].lost) && headers[i].at_ns < first)
+          first = headers[i].at_ns;
+      return first;
+    endfunction
+
+    // A later window of the same set has sent its records
+    function bit replaced(int window, int rsp_edge);
+      foreach (windows[w])
+        if (w >= window + 2 && (w - window) % 2 == 0 && windows[w].last_edge < rsp_edge)
+          return 1;
+      return 0;
+    endfunction
+
     // Match the records of one window against one configuration
     function bit match_window(int window, logic [127:0] stored [BITMAP_GATES],
                               int dropped [BITMAP_GATES], logic [15:0] scale,
@@ -692,7 +751,7 @@ package rdc_tb_pkg;
         expect_keep[g] = '0;
         exact[g]       = 1;
         if (rec == null) begin
-          if (!may_be_missing(p, at_ns)) begin
+          if (!excused(p, window, at_ns)) begin
             ok = 0;
             if (report)
               reporter::error($sformatf("window %0d readable without gate %0d", window, number));
@@ -704,7 +763,7 @@ package rdc_tb_pkg;
         end else if (rec.cut || rec.early) begin
           if (rec.train != null)
             abandoned += rec.partial_cells(scale, floor);
-        end else if (!may_be_missing(p, at_ns)) begin
+        end else if (!excused(p, window, at_ns)) begin
           ok = 0;
           if (report)
             reporter::error($sformatf("window %0d readable before gate %0d ended", window, number));
@@ -857,7 +916,7 @@ package rdc_tb_pkg;
         if (ended > 0.0) begin
           if (ended > last)
             last = ended;
-        end else if (!may_be_missing(p, at_ns)) begin
+        end else if (!excused(p, window, at_ns)) begin
           return 1.0e12;
         end
       end
@@ -867,19 +926,19 @@ package rdc_tb_pkg;
     function readable_e readable(request req, int rsp_edge, real rsp_ns,
                                  output int window);
       real reclaim;
+      real surely;
       window = full_window(req.window);
       if (window == NONE)
+        return RS_CLOSED;
+      reclaim = reclaim_ns(window, 1);
+      surely  = reclaim_ns(window, 0);
+      if (replaced(window, rsp_edge) || surely + band_ns < req.accept_ns)
         return RS_CLOSED;
       if (windows.exists(window)) begin
         if (req.accept_edge <= windows[window].last_edge)
           return (req.accept_ns < possible_ns(window, req.accept_ns)) ? RS_CLOSED : RS_EITHER;
-        if (!first_header_ns.exists(window + 2))
-          return RS_OPEN;
-        reclaim = first_header_ns[window + 2];
         if (reclaim >= rsp_ns)
           return RS_OPEN;
-        if (reclaim + band_ns < req.accept_ns)
-          return RS_CLOSED;
         return RS_EITHER;
       end
       if (req.accept_ns < possible_ns(window, req.accept_ns))
