@@ -595,9 +595,15 @@ module njombe_rdc_tb;
     return pkt;
   endfunction
 
-  function automatic void stream(int p, int first, int last, real start_ns);
-    for (int n = first; n <= last; n++)
-      plans[p].push_back(gate_packet(p, n, (n == first) ? start_ns : 0.0));
+  // Relabel adds to the header's gate number only, the samples stay those
+  // of the original gate
+  function automatic void stream(int p, int first, int last, real start_ns,
+                                 int relabel = 0);
+    for (int n = first; n <= last; n++) begin
+      packet pkt = gate_packet(p, n, (n == first) ? start_ns : 0.0);
+      pkt.header_gate = 24'(pkt.gate + relabel);
+      plans[p].push_back(pkt);
+    end
   endfunction
 
   function automatic packet config_packet(logic [15:0] scale, logic [21:0] floor,
@@ -1013,7 +1019,7 @@ module njombe_rdc_tb;
     int          first_gate [PARTS];
     int          last_round [PARTS];
     int          found;
-    int          first_cfg_window;
+    int          shift;
 
     dir = (case_dir != "") ? case_dir : {"tests/cases/", case_name};
     // Lines that the files leave unread keep a marker
@@ -1065,12 +1071,16 @@ module njombe_rdc_tb;
     if (gates_seen == 0)
       error("expected.hex has no gate");
 
-    // The configuration reaches the top before any header
+    // The configuration reaches the top before any header, so it is stamped
+    // E = 2. Headers carry the case's gate numbers two windows up, so that
+    // every gate of the case is detected with it, and the samples stay those
+    // of the case's own gate numbers.
+    shift = 2 * WINDOW_GATES;
     plans[0].push_back(config_packet(scale, floor, 1, t0));
     for (int p = 0; p < PARTS; p++)
       if (first_gate[p] >= 0)
         stream(p, first_gate[p] / PARTS, last_round[p],
-               (p == 0) ? 0.0 : t0 + (300.0 + 10.0 * p) * period_ns);
+               (p == 0) ? 0.0 : t0 + (300.0 + 10.0 * p) * period_ns, shift);
 
     for (int w = first_gate[0] / WINDOW_GATES; w <= last_gate / WINDOW_GATES; w++) begin
       bit whole = 1;
@@ -1080,41 +1090,55 @@ module njombe_rdc_tb;
                   && last_round[number % PARTS] >= number / PARTS);
       end
       if (whole)
-        windows.push_back(w);
+        windows.push_back(w + shift / WINDOW_GATES);
     end
     foreach (windows[i])
       wait_window(windows[i], 4.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
 
-    // Scoreboard against the model, line by line. The design uses the case
-    // configuration from its effective window, E = 2 when sent before any
-    // header, and the reset one before.
-    first_cfg_window = (score.configs.size() > 0) ? score.configs[0].e_hi : 0;
-    note($sformatf("case %s: design compared with the model from window %0d", dir, first_cfg_window));
+    if (score.configs.size() != 1)
+      error($sformatf("case %s: %0d configurations seen, one sent", dir, score.configs.size()));
+    else if (score.configs[0].e_hi > first_gate[0] / WINDOW_GATES + shift / WINDOW_GATES)
+      error($sformatf("case %s: configuration stamped E = %0d after the first case window",
+                      dir, score.configs[0].e_hi));
+
+    // Design records, scoreboard and model, gate by gate
     found = 0;
     for (int n = 0; n < gates_seen; n++) begin
       int           number = int'(case_expected[n][151:128]);
+      int           shown  = number + shift;
+      int           window = shown / WINDOW_GATES;
+      int           gate   = shown % WINDOW_GATES;
       logic [127:0] want   = case_expected[n][127:0];
       logic [127:0] mine;
-      if (!score.gates.exists(number)) begin
+      if (!score.gates.exists(shown)) begin
         error($sformatf("case gate %0d was not sent", number));
         continue;
       end
-      if (!score.gates[number].complete) begin
+      if (!score.gates[shown].complete) begin
         error($sformatf("case gate %0d was not sent whole", number));
         continue;
       end
-      mine = score.gates[number].keep(scale, floor);
+      mine = score.gates[shown].keep(scale, floor);
       if (mine != want)
         error($sformatf("case gate %0d: scoreboard keeps %032h, model %032h", number, mine, want));
-      if (score.keep_log.exists(number) && number / WINDOW_GATES >= first_cfg_window) begin
-        if (score.keep_log[number] != want)
-          error($sformatf("case gate %0d: window check used %032h, model %032h",
-                          number, score.keep_log[number], want));
+      if (!score.windows.exists(window)) begin
+        error($sformatf("case gate %0d: window %0d sent no records", number, window));
+      end else if (score.windows[window].stored[gate] != want
+                   || score.windows[window].dropped[gate] != 0) begin
+        error($sformatf("case gate %0d: design stored %032h dropped %0d, model %032h",
+                        number, score.windows[window].stored[gate],
+                        score.windows[window].dropped[gate], want));
       end
+      if (!score.keep_log.exists(shown))
+        error($sformatf("case gate %0d: not judged by the window check", number));
+      else if (score.keep_log[shown] != want)
+        error($sformatf("case gate %0d: window check used %032h, model %032h",
+                        number, score.keep_log[shown], want));
       found += $countones(want);
     end
-    note($sformatf("case %s: %0d gates, %0d kept cells", dir, gates_seen, found));
+    note($sformatf("case %s: %0d gates sent as gates %0d up, %0d kept cells, all compared",
+                   dir, gates_seen, shift, found));
   endtask
 
   task automatic test_ratio();
