@@ -257,12 +257,6 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc flop_location {inst} {
-  set dbu [[scan_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
 # Centre of a placed port, or empty
 proc port_location {block name} {
   set bterm [$block findBTerm $name]
