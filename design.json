@@ -101,7 +101,9 @@
       "+test=dense",
       "+test=late_reader",
       "+test=vectors",
-      "+test=ratio"
+      "+test=ratio",
+      "+test=handoff",
+      "+test=reclaim"
     ]
   },
   "spec": "doc/spec.rst",

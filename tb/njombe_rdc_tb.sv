@@ -313,6 +313,8 @@ module njombe_rdc_tb;
   real          rec_start_ns    = 0.0;
   bit           will_accept     = 0;
   int           rec_count       = 0;
+  int           sweep_open      = 0;
+  int           sweep_closed    = 0;
   int           rec_window      = 0;
   logic [127:0] rec_bitmap  [BITMAP_GATES];
   int           rec_dropped [BITMAP_GATES];
@@ -428,6 +430,12 @@ module njombe_rdc_tb;
             burst_rsp_first = out_edge;
           burst_rsp_last = out_edge;
           burst_rsp++;
+        end
+        if (req.group == 2) begin
+          if (gth_rsp_closed === 1'b1)
+            sweep_closed++;
+          else
+            sweep_open++;
         end
       end
     end else if (pending.size() > 0 && out_edge - pending[0].accept_edge > 12) begin
@@ -622,6 +630,21 @@ module njombe_rdc_tb;
       targets.add(gate, (first + 2 * n) % BINS, amplitudes[n % amplitudes.size()]);
   endfunction
 
+  // Gate packet that ends after its header, or after a few samples
+  function automatic packet short_packet(int p, int round, int samples,
+                                         real start_ns = 0.0);
+    packet pkt = gate_packet(p, round, start_ns);
+    pkt.samples = samples;
+    return pkt;
+  endfunction
+
+  // One request an output cycle for a cell, lanes and orientations in turn
+  function automatic void sweep(int window, int gate, int bin, int count,
+                                real not_before_ns);
+    for (int n = 0; n < count; n++)
+      ask(window, gate, bin, n % 2, (n / 2) % 4, 2, not_before_ns);
+  endfunction
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -707,6 +730,26 @@ module njombe_rdc_tb;
       @(posedge clk_core);
     if (!score.windows.exists(window))
       error($sformatf("window %0d never became readable", window));
+  endtask
+
+  task automatic wait_header(int gate, real limit_ns);
+    real limit_at = $realtime + limit_ns;
+    while (!score.gates.exists(gate) && $realtime < limit_at)
+      @(posedge clk_core);
+    if (!score.gates.exists(gate))
+      error($sformatf("header of gate %0d never accepted", gate));
+  endtask
+
+  task automatic wait_ended(int gate, real limit_ns);
+    real limit_at = $realtime + limit_ns;
+    wait_header(gate, limit_ns);
+    while (score.gates.exists(gate) && $realtime < limit_at)
+      if (score.gates[gate].end_ns > 0.0)
+        break;
+      else
+        @(posedge clk_core);
+    if (!score.gates.exists(gate) || score.gates[gate].end_ns == 0.0)
+      error($sformatf("gate %0d never ended", gate));
   endtask
 
   task automatic wait_reader(real limit_ns);
@@ -999,6 +1042,253 @@ module njombe_rdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [15:0] scale;
+    logic [21:0] floor;
+  } setting_t;
+
+  localparam setting_t RESET_SETTING = '{SCALE_RESET, FLOOR_RESET};
+
+  // The records of a gate show its keep with one setting and differ from
+  // its keep with each of the others
+  function automatic void expect_setting(int window, int gate, setting_t used,
+                                         setting_t others [$]);
+    int           number = window * WINDOW_GATES + gate;
+    logic [127:0] want;
+    if (!score.windows.exists(window) || !score.gates.exists(number)) begin
+      error($sformatf("gate %0d has no records to show its configuration", number));
+      return;
+    end
+    want = score.gates[number].keep(used.scale, used.floor);
+    if (score.windows[window].stored[gate] != want)
+      error($sformatf("gate %0d stored %032h, scale %04h floor %0d keeps %032h",
+                      number, score.windows[window].stored[gate], used.scale,
+                      used.floor, want));
+    foreach (others[i])
+      if (score.gates[number].keep(others[i].scale, others[i].floor) == want)
+        error($sformatf("bench: gate %0d keeps the same with scale %04h floor %0d",
+                        number, others[i].scale, others[i].floor));
+  endfunction
+
+  function automatic void expect_empty(int window, int gate);
+    if (!score.windows.exists(window))
+      error($sformatf("window %0d sent no records", window));
+    else if (score.windows[window].stored[gate] != '0 || score.windows[window].dropped[gate] != 0)
+      error($sformatf("window %0d gate %0d stored %032h dropped %0d, expected empty", window,
+                      gate, score.windows[window].stored[gate], score.windows[window].dropped[gate]));
+  endfunction
+
+  // Late open, open gates at reclaim and a repeated gate, moved up by two
+  // windows where a gate needs training first
+  task automatic test_handoff();
+    real start;
+    real ended;
+    real reset_at;
+    int  count;
+
+    // Late open. Partitions 0 and 3 are in reset, partitions 1 and 2 train
+    // in window 0. Partition 1 jumps to window 3 and partition 0 to window 5,
+    // then partition 2 sends gate 10, so set 0 is reclaimed for window 2
+    // while neither has a gate to send there.
+    start = t0 + gate_ns(0);
+    ing_reset(0, t0 - 100.0 * period_ns, gate_ns(0) + 200.0 * period_ns);
+    ing_reset(3, t0 - 100.0 * period_ns, 2.0 * gate_ns(0) + 1000.0 * period_ns);
+    plans[1].push_back(gate_packet(1, 0, t0));
+    plans[1].push_back(gate_packet(1, 3));
+    plans[1].push_back(gate_packet(1, 5));
+    plans[2].push_back(gate_packet(2, 0, t0 + 20.0 * period_ns));
+    plans[2].push_back(gate_packet(2, 2, start + 700.0 * period_ns));
+    plans[2].push_back(gate_packet(2, 5));
+
+    // Keep open. Gate 13 has kept cells all through when partition 0's
+    // header of gate 20 reclaims set 1, and they would overfill window 5 if
+    // any were stored after the reclaim.
+    plans[0].push_back(gate_packet(0, 5, start + 400.0 * period_ns));
+    plans[3].push_back(gate_packet(3, 5, start + gate_ns(0) + 1000.0 * period_ns));
+    targets.cluster(13, 0, 64, 4000, 2);
+    targets.cluster(10, 96, 8, 4000, 2);
+    targets.cluster(21, 64, 40, 16000);
+    targets.cluster(22, 0, 40, 4000);
+
+    wait_window(0, 2.0 * gate_ns(0));
+    cells_limit = 8;
+    wait_ended(10, 3.0 * gate_ns(0));
+    ended = score.gates.exists(10) ? score.gates[10].end_ns : $realtime;
+    wait_window(2, score.record_ns);
+    if (score.windows.exists(2)) begin
+      note($sformatf("window 2 readable %0.0f ns after the end of gate 10",
+                     score.windows[2].announced_ns - ended));
+      for (int g = 0; g < WINDOW_GATES; g++)
+        if (g != 2)
+          expect_empty(2, g);
+      if (score.windows[2].stored[2] == '0)
+        error("window 2 stored no cell of gate 10");
+    end
+    for (int n = 0; n < 4; n++) begin
+      ask(2, 1, 96 + 2 * n, n % 2, n);
+      ask(2, 2, 96 + 2 * n, n % 2, n);
+    end
+    wait_reader(2000.0 * period_ns);
+
+    cells_limit = SLOTS;
+    wait_window(5, 2.0 * gate_ns(0));
+    if (score.windows.exists(3))
+      error("window 3 became readable after its set was reclaimed");
+    for (int n = 0; n < 4; n++)
+      ask(3, 1, 2 * n, 0, n);
+    wait_reader(4000.0 * period_ns);
+    if (score.windows.exists(5) && score.windows[5].open_kept != 80 * 8)
+      error($sformatf("window 5 gave %0d open kept responses of %0d",
+                      score.windows[5].open_kept, 80 * 8));
+
+    // Repeated gate. Partition 1 alone sends the header of gate 29 and its
+    // first kept cells, and is reset, so window 7 becomes readable with the
+    // gate empty. It then sends gate 29 twice in full, the second time with
+    // kept cells, and both must be discarded.
+    cells_limit = 8;
+    start = $realtime + 200.0 * period_ns;
+    ing_reset(0, start - 100.0 * period_ns, 1.0e6);
+    ing_reset(2, start - 100.0 * period_ns, 1.0e6);
+    ing_reset(3, start - 100.0 * period_ns, 1.0e6);
+    targets.cluster(29, 0, 3, 6000, 2);
+    plans[1].push_back(short_packet(1, 7, 200, start));
+    plans[1].push_back(gate_packet(1, 7));
+    plans[1].push_back(gate_packet(1, 7));
+    wait_header(29, 1000.0 * period_ns);
+    reset_at = $realtime + 300.0 * period_ns;
+    ing_reset(1, reset_at, 100.0 * period_ns);
+    wait_window(7, 2000.0 * period_ns);
+    expect_empty(7, 1);
+    wait_reader(2000.0 * period_ns);
+
+    wait_until(reset_at + 2.0 * gate_ns(1) + 1000.0 * period_ns);
+    if (!score.gates.exists(29) || !score.gates[29].complete)
+      error("gate 29 was not repeated in full");
+    else if (score.gates[29].keep(SCALE_RESET, FLOOR_RESET) == '0)
+      error("bench: repeated gate 29 keeps no cell");
+    count = 0;
+    for (int b = 0; b < 6; b++)
+      for (int o = 0; o < 2; o++) begin
+        ask(7, 1, b, o, count % 4);
+        count++;
+      end
+    wait_reader(1000.0 * period_ns);
+  endtask
+
+  // Configuration before any header, a reclaim and two reclaims during a
+  // request's flight, then a held configuration after a core reset
+  task automatic test_reclaim();
+    setting_t a_setting = '{16'h0800, 22'd4096};
+    setting_t b_setting = '{16'h0C00, 22'd4096};
+    setting_t c_setting = '{16'h02AB, 22'd400000};
+    int       amplitudes [$] = '{3400, 11000};
+    int       levels [$] = '{3400, 6000, 11000, 16000};
+    real      trigger;
+    real      start;
+
+    // Configuration A before any header is stamped E = 2, so window 1 uses
+    // the reset configuration and window 2 uses A. Bin 5 of gates 4 and 8
+    // is the first cell of its window.
+    plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1, t0));
+    stream(0, 0, 2, 0.0);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, 2, t0 + 20.0 * p * period_ns);
+    targets.add(4, 5, 16000);
+    targets.add(8, 5, 16000);
+    mixed(4, 20, 12, amplitudes);
+    mixed(5, 20, 12, amplitudes);
+    mixed(8, 64, 12, amplitudes);
+    mixed(9, 64, 12, amplitudes);
+
+    cells_limit = 4;
+    wait_window(1, 3.0 * gate_ns(0));
+    wait_window(2, 2.0 * gate_ns(0));
+    expect_setting(1, 0, RESET_SETTING, '{a_setting});
+    expect_setting(1, 1, RESET_SETTING, '{a_setting});
+    expect_setting(2, 0, a_setting, '{RESET_SETTING});
+    expect_setting(2, 1, a_setting, '{RESET_SETTING});
+    if (score.windows.exists(1) && !score.windows[1].stored[0][5])
+      error("bin 5 of gate 4 not stored");
+    if (score.windows.exists(2) && !score.windows[2].stored[0][5])
+      error("bin 5 of gate 8 not stored");
+
+    // Reclaim. Requests for bin 5 of gate 4 run from 300 ns before to
+    // 300 ns after the header of gate 12, which keeps bin 5 again.
+    trigger = t0 + 3.0 * gate_ns(0) + 600.0 * period_ns;
+    targets.add(12, 5, 16000);
+    plans[0].push_back(short_packet(0, 3, 120, trigger));
+    for (int p = 1; p < PARTS; p++)
+      plans[p].push_back(short_packet(p, 3, 0, trigger + 100.0 * period_ns));
+    sweep_open   = 0;
+    sweep_closed = 0;
+    sweep(1, 0, 5, 300, trigger - 300.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+    note($sformatf("reclaim of window 1: %0d open and %0d closed responses", sweep_open, sweep_closed));
+    if (sweep_open == 0 || sweep_closed == 0)
+      error("requests for window 1 did not straddle its reclaim");
+
+    // Two reclaims. Set 0 goes from window 2 to window 4 and then window 6,
+    // which becomes readable, within the flight of some request.
+    trigger = $realtime + 600.0 * period_ns;
+    plans[0].push_back(short_packet(0, 4, 0, trigger));
+    plans[0].push_back(short_packet(0, 6, 0));
+    for (int p = 1; p < PARTS; p++)
+      plans[p].push_back(short_packet(p, 6, 0, trigger + ing_period[p]));
+    sweep_open   = 0;
+    sweep_closed = 0;
+    sweep(2, 0, 5, 300, trigger - 300.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+    note($sformatf("two reclaims of set 0: %0d open and %0d closed responses", sweep_open, sweep_closed));
+    if (sweep_open == 0 || sweep_closed == 0)
+      error("requests for window 2 did not straddle its reclaims");
+    if (!score.windows.exists(6))
+      error("window 6 did not become readable within the flight");
+
+    // Held configuration. Partitions 2 and 3 stay in reset. A follows the
+    // header of gate 5 and is stamped E = 3, B is held, C replaces B after
+    // gate 13 and is stamped E = 5 when gate 12 makes A active.
+    start = $realtime + 200.0 * period_ns;
+    ing_reset(2, start - 100.0 * period_ns, 1.0e6);
+    ing_reset(3, start - 100.0 * period_ns, 1.0e6);
+    core_reset(start, 30.0 * period_ns);
+    start = start + 300.0 * period_ns;
+    wait_until(start);
+    targets = new;
+    plans[1].push_back(gate_packet(1, 1, start));
+    for (int n = 2; n <= 5; n++)
+      plans[1].push_back(gate_packet(1, n));
+    plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1, start + 400.0 * period_ns));
+    plans[0].push_back(config_packet(b_setting.scale, b_setting.floor, 1));
+    plans[0].push_back(gate_packet(0, 2, start + gate_ns(1) + 100.0 * period_ns));
+    plans[0].push_back(config_packet(c_setting.scale, c_setting.floor, 1,
+                                     start + 2.0 * gate_ns(1) + 400.0 * period_ns));
+    plans[0].push_back(gate_packet(0, 3, start + 2.0 * gate_ns(1) + 700.0 * period_ns));
+    plans[0].push_back(gate_packet(0, 4));
+    plans[0].push_back(gate_packet(0, 5));
+    mixed(9, 0, 12, levels);
+    mixed(13, 64, 12, levels);
+    mixed(17, 0, 12, levels);
+    mixed(21, 64, 12, levels);
+    mixed(12, 0, 12, levels);
+    mixed(16, 64, 12, levels);
+    mixed(20, 0, 12, levels);
+
+    cells_limit = 4;
+    for (int w = 2; w <= 5; w++)
+      wait_window(w, 3.0 * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+    expect_setting(2, 1, RESET_SETTING, '{a_setting, b_setting, c_setting});
+    for (int w = 3; w <= 4; w++)
+      for (int g = 0; g < 2; g++)
+        expect_setting(w, g, a_setting, '{RESET_SETTING, b_setting, c_setting});
+    for (int g = 0; g < 2; g++)
+      expect_setting(5, g, c_setting, '{RESET_SETTING, a_setting, b_setting});
+  endtask
+
+  // --------------------------------------------------------------------------
   // Case files shared with the reference model
   // --------------------------------------------------------------------------
 
@@ -1206,6 +1496,8 @@ module njombe_rdc_tb;
       "late_reader": test_late_reader();
       "vectors":     test_vectors();
       "ratio":       test_ratio();
+      "handoff":     test_handoff();
+      "reclaim":     test_reclaim();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1249,7 +1541,7 @@ module njombe_rdc_tb;
   // Watchdog
   initial begin
     wait (started);
-    #(40000.0 * period_ns);
+    #(((test_name == "handoff" || test_name == "reclaim") ? 60000.0 : 40000.0) * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");
     $finish;
