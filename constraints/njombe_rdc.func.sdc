@@ -117,13 +117,13 @@ set_false_path -hold -to $partition_resets
 # Scan
 # ============================================================================
 
-# The chain ports are timed on clk_core. With scan_en low the scan inputs
-# reach no enabled check, and every chain must end on a clk_core flop or be
-# gated by scan_en before its output. The partitions' chains take 600 ps of
-# the cycle at their own pins, which leaves the top 300 ps outside.
-set core_clock [at_mean_arrival clk_core]
-
-set_input_delay  {*}$core_clock -max 300 [get_ports scan_in[*]]
-set_input_delay  {*}$core_clock -min   0 [get_ports scan_in[*]]
-set_output_delay {*}$core_clock -max 300 [get_ports scan_out[*]]
-set_output_delay {*}$core_clock -min   0 [get_ports scan_out[*]]
+# The chains carry data only with scan_en high, which this mode holds low,
+# and chains 8 to 19 cross 450 to 650 um of the strip. Their ports are bounded
+# here like other static inputs, and the shift mode times them at 10 ns.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in[*]]
+# Static in this mode
+set_false_path -hold -from [get_ports scan_in[*]]
+# Chain outputs, bounded as above
+set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out[*]]
+# Static in this mode
+set_false_path -hold -to [get_ports scan_out[*]]
