@@ -1,12 +1,18 @@
 # ============================================================================
-# views.tcl  Ingest partition abstract and slow timing view
+# views.tcl  Ingest partition abstract and timing view of one corner
 # ============================================================================
 
 set design rdc_ingest
 source flow/common/tech.tcl
+source flow/common/cts.tcl
 
-read_libraries
-read_db $build/place.odb
+# The placement writes a slow view on estimated wires. The final stage calls
+# this once for each corner, so that no view takes another corner's delays.
+set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+
+read_corner_libraries [list [string tolower $corner] $corner]
+read_db $build/$stage.odb
 source $platform_dir/setRC.tcl
 
 # A driving cell on the clock port would be counted into every arc of the
@@ -22,8 +28,20 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $copy
-read_sdc $views/view_constraints.sdc
 
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_SS $views/${design}_SS.lib
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+if {$stage eq "place"} {
+  read_sdc $views/view_constraints.sdc
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_spef $build/$stage.spef
+  read_sdc $views/view_constraints.sdc
+
+  # Loads set after the parasitics are timed only once these are read again
+  read_spef $build/$stage.spef
+}
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

@@ -1,0 +1,68 @@
+# ============================================================================
+# cts.tcl  Ingest partition clock trees and repair after them
+# ============================================================================
+
+set design rdc_ingest
+source flow/common/tech.tcl
+source flow/common/report.tcl
+source flow/common/cts.tcl
+
+read_corner_libraries $timing_corners
+read_db $build/place.odb
+setup_timing
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# The platform prices clock wires at 51 ohm/um, while the trees are routed on
+# M4 and M5 at about 19, which would make the tree deeper than it is
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffer BUFx12_ASAP7_75t_R
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_buffer $clock_buffer
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+stage_report $build/reports/cts_tree.rpt \
+  "Clock trees before repair, slow and fast corners, estimated wires" {}
+report_cts -out_file $build/reports/cts_buffers.rpt
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 30
+
+# Flat timing at the top reads hold inside a block some 5 ps worse than the
+# block alone, so hold is repaired to 10 ps
+set before_hold [instance_names]
+repair_timing -hold -hold_margin 10
+lassign [note_hold_buffers "" $build/cts_hold.txt [added_instances $before_hold]] \
+  hold_count hold_area
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_report $build/reports/cts_timing.rpt \
+  "Clock trees after repair, slow and fast corners, estimated wires" \
+  [hold_figures $hold_count $hold_area]
+
+write_db $build/cts.odb
