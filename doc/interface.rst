@@ -248,7 +248,8 @@ Header of gate G, set holds W+2 or newer, or    Gate discarded, its cells
 W is already readable                           dropped uncounted
 Header of gate G from partition p               Every earlier gate of p in a
                                                 filling window is delivered
-                                                empty if still open
+                                                empty, whether it is open or
+                                                was never opened
 Header of a gate already delivered in a         Gate discarded
 filling window
 Set reclaimed for W                             Gates of other windows still
@@ -263,7 +264,9 @@ Partition p not live (``stat_live`` low)        Every open or missing gate of
 All gates of W delivered                        W readable, records sent
 ==============================================  ==============================
 
-The top keeps the window of the last header that each partition delivered,
+Window numbers are compared modulo 2^22 at ``BITMAP_GATES`` = 8, in the set
+states and in the configuration stamps alike. The top keeps the window of the
+last header that each partition delivered,
 and clears it when that partition's ``stat_live`` falls. A discarded gate's
 cells are dropped without being counted, and its end record delivers nothing.
 A request carries the full window number of its set through the gather
@@ -291,8 +294,7 @@ A pending configuration is never replaced, because a partition may already
 have applied it before its header reaches the top. A configuration that
 arrives while another is pending is held in the top, and a later one replaces
 the held one. The held configuration is stamped H+2 and becomes pending when
-the pending one becomes active. Window numbers are compared modulo 2^22 at
-``BITMAP_GATES`` = 8. H is 0 after a core reset, so a configuration that
+the pending one becomes active. H is 0 after a core reset, so a configuration that
 arrives before any header is stamped E = 2. Headers that reach the top in the
 four core cycles before a stamp may be left out of H, which only delays the
 promotion.
@@ -322,19 +324,24 @@ Reset                Outcome
 rst_ingp_n alone     Partition p drops its packet in progress and its FIFO
                      contents. An open gate is delivered with an empty
                      bitmap. Its training data is lost, so its next gate keeps
-                     nothing. ``ingp_ready`` is low until the reset has ended
-                     in both domains and the configuration is loaded. Input up
+                     nothing. ``ingp_ready`` is low from the bound in the
+                     table below until the reset has ended in both domains
+                     and the configuration is loaded. Input up
                      to the next header beat is discarded. Other partitions,
                      the stored windows and the gather port are unaffected.
 rst_core_n alone     Both sets become empty and every request returns closed
                      until a window is readable again. Every partition drops
                      its packet in progress and FIFO contents, loses its
                      training data and discards input up to the next header.
-                     Every ``ingp_ready`` and ``gth_req_ready`` is low during
-                     the reset. ``clk_out`` keeps running and the output
+                     Every ``ingp_ready`` and ``gth_req_ready`` is low from
+                     the bound in the table below until the reset has
+                     ended. ``clk_out`` keeps running and the output
                      domain is held in reset for at least two of its edges.
-                     Once the reset has acted, no response or window
-                     record is sent for a request accepted before it.
+                     A request accepted before the pin fell is answered no
+                     later than the first output cycle in which
+                     ``gth_req_ready`` is low, and never after it. A window
+                     record that started before the pin may still be
+                     completed.
 ===================  =========================================================
 
 The partition follows the engine's packet boundaries through a reset of one
