@@ -177,7 +177,8 @@ module njombe_rdc_tb;
   // Each engine drives on its falling edge and sees the handshake on the
   // rising edge. It is stalled by a reset, never reset itself, and a packet
   // with gap_every set lowers valid for one cycle that often.
-  bit gapped [PARTS];
+  bit gapped  [PARTS];
+  bit gap_now [PARTS];
 
   for (genvar p = 0; p < PARTS; p++) begin : engine
     initial begin
@@ -190,13 +191,16 @@ module njombe_rdc_tb;
       wait (started);
       forever begin
         @(negedge clk_ing[p]);
-        if (current[p] == null && plans[p].size() > 0
-            && $realtime >= plans[p][0].start_ns) begin
-          current[p]    = plans[p].pop_front();
-          beat_index[p] = 0;
-        end
-        if (current[p] != null && current[p].gap_every > 0 && !gapped[p]
-            && beat_index[p] % current[p].gap_every == current[p].gap_every - 1) begin
+        if (current[p] == null && plans[p].size() > 0)
+          if ($realtime >= plans[p][0].start_ns) begin
+            current[p]    = plans[p].pop_front();
+            beat_index[p] = 0;
+          end
+        gap_now[p] = 0;
+        if (current[p] != null)
+          if (current[p].gap_every > 0 && !gapped[p])
+            gap_now[p] = (beat_index[p] % current[p].gap_every == current[p].gap_every - 1);
+        if (gap_now[p]) begin
           ing_valid[p] = 1'b0;
           ing_last[p]  = 1'b0;
           gapped[p]    = 1;

@@ -536,8 +536,9 @@ package rdc_tb_pkg;
         open_gate[p].cut    = 1;
         open_gate[p].end_ns = at_ns;
       end
-      if (last_done[p] != null && last_done[p].end_ns > at_ns - band_ns)
-        last_done[p].uncertain = 1;
+      if (last_done[p] != null)
+        if (last_done[p].end_ns > at_ns - band_ns)
+          last_done[p].uncertain = 1;
       if (state[p] == ST_CONFIG && config_pushed)
         configs.delete(configs.size() - 1);
       open_gate[p]    = null;
@@ -970,7 +971,10 @@ package rdc_tb_pkg;
       want      = '0;
       if (status != RS_CLOSED && req.gate < WINDOW_GATES) begin
         window_rec w = windows.exists(window) ? windows[window] : null;
-        if (w != null && w.stored[req.gate][req.bin]) begin
+        bit stored = 0;
+        if (w != null)
+          stored = w.stored[req.gate][req.bin];
+        if (stored) begin
           int number = window * WINDOW_GATES + req.gate;
           want_kept = 1;
           if (gates.exists(number))
