@@ -52,7 +52,7 @@ step model-selftest python3 model/rdc_model.py selftest
 
 # Function
 step function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
-  --only lock,design,bench,mutants --out build/ci_signoff/top_function
+  --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function
 step function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
   --only lock,design,bench --out build/ci_signoff/ingest_function
 
