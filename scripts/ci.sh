@@ -35,7 +35,7 @@ signoff_ok() {
   local verdict
   verdict=$(tail -1 "$1")
   echo "$verdict"
-  [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF OPEN" || $verdict == "SIGNOFF PARTIAL" ]]
+  [[ $verdict == "SIGNOFF PASS "* || $verdict == "SIGNOFF OPEN "* || $verdict == "SIGNOFF PARTIAL "* ]]
 }
 
 signoff_step() {

@@ -10,6 +10,12 @@ synth = "build/rdc_ingest/synth.v"
 def   = "build/rdc_ingest/final.def"
 gds   = "build/rdc_ingest/final.gds"
 
+# The partition holds no SRAM, but its testbench runs the whole top, whose
+# banks need their simulation model here.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 # ============================================================================
 # Modes
 # ============================================================================
