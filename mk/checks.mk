@@ -125,3 +125,228 @@ reset-sim-selftest:
 	@grep -q '^gth_win_valid  *[1-9]' $(CHECKS)/reset_selftest/sim.log \
 	    || { echo "reset-sim-selftest: gth_win_valid was not found unknown"; tail -20 $(CHECKS)/reset_selftest/sim.log; exit 1; }
 	@echo "reset-sim-selftest: the register without reset was caught"
+
+# ============================================================================
+# Layout checks that sign-off leaves out
+# ============================================================================
+
+.PHONY: flat-timing flat-timing-probe flat-timing-selftest hold-tt hold-tt-selftest \
+        clock-check clock-check-selftest hold-buffers hold-buffers-selftest \
+        vt-share vt-share-selftest flat-session probe-session tt-session clock-session buffer-session
+
+OWN          := build/own_checks
+JUDGE        := $(PYTHON) scripts/own_checks.py
+PARTITIONS   := u_ing0 u_ing1 u_ing2 u_ing3
+MODES        := func shift
+CORNERS      := SS TT FF
+
+# Limits
+CLOCK_SKEW_PS      := 80
+HIERARCHY_SKEW_PS  := 100
+INSERTION_TOP      := clk_core=350 clk_out_div=420
+INSERTION_BLOCK_PS := 600
+HOLD_AREA_BLOCK    := 8
+HOLD_AREA_TOP      := 10
+SLVT_SHARE         := 25
+
+# Repair names every buffer that it inserts for hold after this pattern
+HOLD_PATTERN       := ^hold[0-9]+$$
+
+# timing_session OUT,CORNER,SDC,NETLISTS,TOP,SPEFS[,EXTRA]
+define timing_session
+	@mkdir -p $(dir $(1))
+	BUILD=$(dir $(1)) CORNER=$(2) SDC=$(3) NETLISTS='$(4)' TOP=$(5) SPEFS='$(6)' OUT=$(1).txt $(7) \
+	    $(PNR) scripts/level_timing.tcl > $(1).log 2>&1 || { tail -20 $(1).log; rm -f $(1).txt; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+FLAT_NETLISTS := $(INGEST)/final.v $(TOP)/final.v
+FLAT_SPEFS    := $(TOP)/final.spef $(foreach part,$(PARTITIONS),$(part)=$(INGEST)/final.spef)
+FLAT_INPUTS   := $(FLAT_NETLISTS) $(INGEST)/final.spef $(TOP)/final.spef
+
+# Every mode at every corner, one session each, since a session with several
+# corners mixes their latencies on the divided clock. A session that fails
+# leaves no results, which the judge counts as a failure.
+flat-timing:
+	@rm -rf $(OWN)/flat && mkdir -p $(OWN)/flat
+	@if ls $(FLAT_INPUTS) > /dev/null 2>&1; then \
+	    for mode in $(MODES); do for corner in $(CORNERS); do \
+	        $(MAKE) --no-print-directory flat-session MODE=$$mode CORNER=$$corner || true; \
+	    done; done; \
+	fi
+	$(JUDGE) flat-timing --results $(OWN)/flat --require $(FLAT_INPUTS) --modes $(MODES) --corners $(CORNERS)
+
+flat-session:
+	$(call timing_session,$(OWN)/flat/$(MODE)_$(CORNER),$(CORNER),constraints/njombe_rdc.$(MODE).sdc,$(FLAT_NETLISTS),njombe_rdc,$(FLAT_SPEFS))
+
+# The partition alone, one level down in a wrapper, tests the sessions and the
+# instance paths before the top is routed. The wrapper's ports have no wires,
+# so the partition's 387 port nets stay unjoined.
+PROBE_LIMITS  := --unjoined-limit 387
+PROBE         := $(OWN)/probe
+PROBE_SESSION  = $(call timing_session,$(1),$(2),$(PROBE)/rdc_ingest.$(3).sdc,$(INGEST)/final.v $(PROBE)/rdc_probe.v,rdc_probe,$(4))
+
+$(PROBE)/rdc_probe.v: $(INGEST)/final.v scripts/flat_probe.py $(INGEST_SDC)
+	$(PYTHON) scripts/flat_probe.py $(INGEST)/final.v --sdc $(INGEST_SDC) --out $(PROBE)
+
+flat-timing-probe: $(PROBE)/rdc_probe.v
+	@rm -rf $(PROBE)/run
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	    $(MAKE) --no-print-directory probe-session MODE=$$mode CORNER=$$corner || true; \
+	done; done
+	$(JUDGE) flat-timing --results $(PROBE)/run --modes $(MODES) --corners $(CORNERS) $(PROBE_LIMITS)
+
+probe-session:
+	$(call PROBE_SESSION,$(PROBE)/run/$(MODE)_$(CORNER),$(CORNER),$(MODE),u_ing0=$(INGEST)/final.spef)
+
+# Without the partition's SPEF every driver is unannotated, which must fail
+flat-timing-selftest: $(PROBE)/rdc_probe.v
+	@rm -rf $(PROBE)/bare
+	$(call PROBE_SESSION,$(PROBE)/bare/func_SS,SS,func,)
+	@if $(JUDGE) flat-timing --results $(PROBE)/bare --modes func --corners SS $(PROBE_LIMITS) \
+	    > $(PROBE)/bare/judge.log; then cat $(PROBE)/bare/judge.log; \
+	    echo "flat-timing-selftest: the probe without parasitics passed"; exit 1; fi
+	@cat $(PROBE)/bare/judge.log
+	@grep -q '^FAIL  flat/func/SS/annotation' $(PROBE)/bare/judge.log \
+	    || { echo "flat-timing-selftest: the run failed for another reason"; exit 1; }
+	@echo "flat-timing-selftest: the missing parasitics were caught"
+
+# ----------------------------------------------------------------------------
+# Hold at TT
+# ----------------------------------------------------------------------------
+
+# Only the modes whose TT hold no sign-off run under build/ has timed on the
+# present layout get a session of their own
+SIGNOFF_RUNS  := build/signoff*
+TT_LEVELS     := rdc_ingest=$(INGEST)/final.def njombe_rdc=$(TOP)/final.def
+LEVEL_DB       = DB=build/$(1)/final.odb $(if $(filter njombe_rdc,$(1)),BLOCK_VIEWS=rdc_ingest)
+
+hold-tt:
+	@rm -rf $(OWN)/hold_tt
+	@for level in rdc_ingest njombe_rdc; do \
+	    [ -f build/$$level/final.odb ] || continue; \
+	    for mode in $$($(JUDGE) plan-tt --level $$level --layout build/$$level/final.def \
+	                   --signoff '$(SIGNOFF_RUNS)' --modes $(MODES)); do \
+	        $(MAKE) --no-print-directory tt-session LEVEL=$$level MODE=$$mode || true; \
+	    done; \
+	done
+	$(JUDGE) hold-tt --levels $(TT_LEVELS) --signoff '$(SIGNOFF_RUNS)' --modes $(MODES) --results $(OWN)/hold_tt
+
+tt-session:
+	$(call timing_session,$(OWN)/hold_tt/$(LEVEL)/$(MODE)_TT,TT,constraints/$(LEVEL).$(MODE).sdc,,,build/$(LEVEL)/final.spef,$(call LEVEL_DB,$(LEVEL)) SIDES=min)
+
+# With no sign-off run to lean on and a hold margin of 100 ps, the partition
+# must fail
+hold-tt-selftest:
+	@rm -rf $(OWN)/hold_tt_selftest
+	$(MAKE) --no-print-directory tt-session LEVEL=rdc_ingest MODE=func OWN=$(OWN)/hold_tt_selftest
+	@mv $(OWN)/hold_tt_selftest/hold_tt/rdc_ingest $(OWN)/hold_tt_selftest/rdc_ingest
+	@if $(JUDGE) hold-tt --levels rdc_ingest=$(INGEST)/final.def --signoff $(OWN)/hold_tt_selftest/none \
+	    --modes func --results $(OWN)/hold_tt_selftest --hold-least 100 > $(OWN)/hold_tt_selftest/judge.log; then \
+	    cat $(OWN)/hold_tt_selftest/judge.log; echo "hold-tt-selftest: a 100 ps margin passed"; exit 1; fi
+	@cat $(OWN)/hold_tt_selftest/judge.log
+	@grep -q '^FAIL  hold_tt/rdc_ingest/func ' $(OWN)/hold_tt_selftest/judge.log \
+	    || { echo "hold-tt-selftest: the run failed for another reason"; exit 1; }
+	@echo "hold-tt-selftest: the raised margin was caught"
+
+# ----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------------------
+
+# The partition is read from its database. The top is read flat, with the
+# partition's netlist in each instance, so that clk_core is seen across both.
+CLOCK_LEVELS  := rdc_ingest=$(OWN)/clocks/rdc_ingest.txt njombe_rdc=$(OWN)/clocks/njombe_rdc.txt
+CLOCK_LIMITS  := --skew $(CLOCK_SKEW_PS) --flat njombe_rdc --block-pattern 'u_ing[0-9]+/' \
+                 --block-insertion $(INSERTION_BLOCK_PS) --across-skew $(HIERARCHY_SKEW_PS) \
+                 --insertion rdc_ingest:clk_core=$(INSERTION_BLOCK_PS) rdc_ingest:clk_ing=$(INSERTION_BLOCK_PS) \
+                 $(addprefix njombe_rdc:,$(INSERTION_TOP))
+
+clock-check:
+	@rm -rf $(OWN)/clocks && mkdir -p $(OWN)/clocks
+	@if [ -f $(INGEST)/final.odb ]; then \
+	    $(MAKE) --no-print-directory clock-session LEVEL=rdc_ingest \
+	        SETTINGS="DB=$(INGEST)/final.odb SPEFS=$(INGEST)/final.spef" || true; \
+	fi
+	@if ls $(FLAT_INPUTS) > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory clock-session LEVEL=njombe_rdc \
+	        SETTINGS="NETLISTS='$(FLAT_NETLISTS)' TOP=njombe_rdc SPEFS='$(FLAT_SPEFS)'" || true; \
+	fi
+	$(JUDGE) clock-check --levels $(CLOCK_LEVELS) $(CLOCK_LIMITS)
+
+clock-session:
+	BUILD=$(OWN)/clocks CORNER=SS SDC=constraints/$(LEVEL).func.sdc OUT=$(OWN)/clocks/$(LEVEL).txt $(SETTINGS) \
+	    $(PNR) scripts/clock_latency.tcl > $(OWN)/clocks/$(LEVEL).log 2>&1 \
+	    || { tail -20 $(OWN)/clocks/$(LEVEL).log; rm -f $(OWN)/clocks/$(LEVEL).txt; exit 1; }
+
+# A skew limit of 10 ps must fail the partition
+clock-check-selftest:
+	@test -f $(OWN)/clocks/rdc_ingest.txt || { echo "clock-check-selftest: run clock-check first"; exit 1; }
+	@if $(JUDGE) clock-check --levels rdc_ingest=$(OWN)/clocks/rdc_ingest.txt \
+	    $(subst --skew $(CLOCK_SKEW_PS),--skew 10,$(CLOCK_LIMITS)) > $(OWN)/clocks/selftest.log; then \
+	    cat $(OWN)/clocks/selftest.log; echo "clock-check-selftest: a 10 ps skew limit passed"; exit 1; fi
+	@cat $(OWN)/clocks/selftest.log
+	@grep -q '^FAIL  skew/rdc_ingest/' $(OWN)/clocks/selftest.log \
+	    || { echo "clock-check-selftest: the run failed for another reason"; exit 1; }
+	@echo "clock-check-selftest: the lowered skew limit was caught"
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Each buffer's worst hold path is taken at FF, in both modes, so that the
+# scan paths that functional mode holds off are found too. The report of
+# each level, build/own_checks/hold_buffers/LEVEL/hold_buffers.rpt, lists
+# every buffer with its path.
+HOLD_LEVELS   := rdc_ingest=$(HOLD_AREA_BLOCK) njombe_rdc=$(HOLD_AREA_TOP)
+
+hold-buffers:
+	@rm -rf $(OWN)/hold_buffers
+	@for level in rdc_ingest njombe_rdc; do \
+	    [ -f build/$$level/final.odb ] || continue; \
+	    for mode in $(MODES); do \
+	        $(MAKE) --no-print-directory buffer-session LEVEL=$$level MODE=$$mode || true; \
+	    done; \
+	done
+	$(JUDGE) hold-buffers --levels $(HOLD_LEVELS) --results $(OWN)/hold_buffers --pattern '$(HOLD_PATTERN)'
+
+buffer-session:
+	@mkdir -p $(OWN)/hold_buffers/$(LEVEL)
+	BUILD=$(OWN)/hold_buffers/$(LEVEL) CORNER=FF SDC=constraints/$(LEVEL).$(MODE).sdc SPEFS=build/$(LEVEL)/final.spef \
+	    HOLD_PATTERN='$(HOLD_PATTERN)' OUT=$(OWN)/hold_buffers/$(LEVEL)/$(MODE).txt $(call LEVEL_DB,$(LEVEL)) \
+	    $(PNR) scripts/hold_buffers.tcl > $(OWN)/hold_buffers/$(LEVEL)/$(MODE).log 2>&1 \
+	    || { tail -20 $(OWN)/hold_buffers/$(LEVEL)/$(MODE).log; rm -f $(OWN)/hold_buffers/$(LEVEL)/$(MODE).txt; exit 1; }
+
+# A limit of 1% must fail the partition
+hold-buffers-selftest:
+	@test -f $(OWN)/hold_buffers/rdc_ingest/func.txt || { echo "hold-buffers-selftest: run hold-buffers first"; exit 1; }
+	@if $(JUDGE) hold-buffers --levels rdc_ingest=1 --results $(OWN)/hold_buffers --pattern '$(HOLD_PATTERN)' \
+	    > $(OWN)/hold_buffers/selftest.log; then \
+	    cat $(OWN)/hold_buffers/selftest.log; echo "hold-buffers-selftest: a 1% limit passed"; exit 1; fi
+	@cat $(OWN)/hold_buffers/selftest.log
+	@grep -q '^FAIL  hold_buffers/rdc_ingest/area' $(OWN)/hold_buffers/selftest.log \
+	    || { echo "hold-buffers-selftest: the run failed for another reason"; exit 1; }
+	@echo "hold-buffers-selftest: the lowered limit was caught"
+
+# ----------------------------------------------------------------------------
+# Threshold share
+# ----------------------------------------------------------------------------
+
+VT_LEVELS     := rdc_ingest=$(INGEST)/final.v njombe_rdc=$(TOP)/final.v
+
+vt-share:
+	$(JUDGE) vt-share --netlists $(VT_LEVELS) --limit $(SLVT_SHARE)
+
+# A copy of the partition's netlist with every RVT cell swapped to SLVT must fail
+vt-share-selftest:
+	@mkdir -p $(OWN)/vt_selftest
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INGEST)/final.v > $(OWN)/vt_selftest/final.v
+	@if $(JUDGE) vt-share --netlists rdc_ingest=$(OWN)/vt_selftest/final.v --limit $(SLVT_SHARE) \
+	    > $(OWN)/vt_selftest/judge.log; then \
+	    cat $(OWN)/vt_selftest/judge.log; echo "vt-share-selftest: the swapped netlist passed"; exit 1; fi
+	@cat $(OWN)/vt_selftest/judge.log
+	@grep -q '^FAIL  vt_share/rdc_ingest ' $(OWN)/vt_selftest/judge.log \
+	    || { echo "vt-share-selftest: the run failed for another reason"; exit 1; }
+	@echo "vt-share-selftest: the swapped netlist was caught"
