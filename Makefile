@@ -183,6 +183,22 @@ do-place-top:
 	$(call layout,njombe_rdc,place)
 
 # ----------------------------------------------------------------------------
+# Partition views from placement
+# ----------------------------------------------------------------------------
+
+# The placement writes the slow view. The top's constraint check before
+# routing also needs the typical and fast ones, each from a session of its own.
+views-ingest-place: place-ingest
+	$(call run_stage,views-ingest-place,$(INGEST)/place.odb flow/rdc_ingest/views.tcl $(INGEST_SDC) $(FLOW_COMMON),$(PNR_VERSION),$(INGEST)/views/rdc_ingest_TT.lib $(INGEST)/views/rdc_ingest_FF.lib)
+
+do-views-ingest-place:
+	for corner in TT FF; do \
+	    BUILD=$(INGEST) VIEW_STAGE=place VIEW_CORNER=$$corner SDC_FUNC=constraints/rdc_ingest.func.sdc \
+	    THREADS=$(THREADS) $(PNR) flow/rdc_ingest/views.tcl > $(INGEST)/views_place_$$corner.log 2>&1 \
+	        || { tail -20 $(INGEST)/views_place_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Model checks and continuous integration
 # ----------------------------------------------------------------------------
 

@@ -1007,15 +1007,48 @@ def layer_number(name):
     return int(match.group(1))
 
 
+def layer_procs(texts):
+    # A proc that passes its own arguments to set_routing_layers is judged at
+    # its call sites, where the layers are written out.
+    procs = {}
+    for text in texts.values():
+        name = None
+        params = []
+        for command in tcl_commands(text):
+            match = re.match(r"^proc\s+(\w+)\s+\{([^}]*)\}", command)
+            if match:
+                name = match.group(1)
+                params = match.group(2).split()
+                continue
+            if name and command.startswith("set_routing_layers"):
+                for option, word in re.findall(r"-(signal|clock)\s+\$(\w+)", command):
+                    if word in params:
+                        procs.setdefault(name, {})[option] = params.index(word)
+    return procs
+
+
 def check_routing_layers(level, texts):
     limit = TOP_ROUTING_LAYER[level]
     values = tcl_variables(texts)
+    procs = layer_procs(texts)
+    parameters = {f"${param}" for text in texts.values() for command in tcl_commands(text)
+                  for match in [re.match(r"^proc\s+\w+\s+\{([^}]*)\}", command)] if match
+                  for param in match.group(1).split()}
     signal_tops = []
     other_tops = []
     for path, text in texts.items():
         for command in tcl_commands(text):
+            words = command.split()
+            if words and words[0] in procs:
+                for option, index in procs[words[0]].items():
+                    if index + 1 >= len(words):
+                        raise ParseError(f"{path}: '{command}' lacks its {option} layers")
+                    top = substitute(words[index + 1], values).split("-")[-1]
+                    (signal_tops if option == "signal" else other_tops).append((path, top))
             if command.startswith("set_routing_layers"):
                 for option, word in re.findall(r"-(signal|clock)\s+(\S+)", command):
+                    if word in parameters:
+                        continue
                     top = substitute(word, values).split("-")[-1]
                     (signal_tops if option == "signal" else other_tops).append((path, top))
             for word in re.findall(r"-top_routing_layer\s+(\S+)", command):

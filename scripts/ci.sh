@@ -63,6 +63,7 @@ step equiv-ingest make equiv-ingest-place
 # Constraints before routing
 step early-ingest signoff_step "$out/early-ingest.txt" signoff/rdc_ingest.toml \
   --early build/rdc_ingest/place.def --out build/ci_signoff/ingest_early
+step views-ingest make views-ingest-place
 step synth-top make synth-top
 step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
   --early build/njombe_rdc/synth.v --out build/ci_signoff/top_early
@@ -70,6 +71,8 @@ step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
 # Floorplan and scan targets
 step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def
 step floorplan-selftest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def --self-test
+step scan-sim-ingest make scan-sim-ingest
+step reset-sim make reset-sim
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -67,16 +67,6 @@ output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.3]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.3]
-
-[[timing.port]]
-name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 
