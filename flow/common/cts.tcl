@@ -51,6 +51,43 @@ proc read_corner_libraries {corners} {
 set timing_corners {ss SS ff FF}
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every input but the clocks gets a buffer of its own where it still meets
+# logic, so the top sees one pin load whatever the repair put behind the port.
+# Ports that are already buffered are left alone.
+proc buffer_bare_inputs {cell} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name input_buffer
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Stage figures
 # ----------------------------------------------------------------------------
 

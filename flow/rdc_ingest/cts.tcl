@@ -17,6 +17,16 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# The placement buffers only the outputs, and sign-off wants a buffer at every
+# input that switches. Inputs that are buffered already are skipped, so this
+# does nothing once the placement buffers them too.
+set input_buffers [buffer_bare_inputs BUFx2_ASAP7_75t_R]
+puts "Input buffers: $input_buffers"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
