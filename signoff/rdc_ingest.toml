@@ -17,6 +17,15 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 # ============================================================================
+# Bench macros
+# ============================================================================
+
+# The partition is tested inside the top's bench, whose banks are SRAMs
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
