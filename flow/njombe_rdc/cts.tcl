@@ -1,0 +1,267 @@
+# ============================================================================
+# cts.tcl  Top clock trees, SRAM branches and repair
+# ============================================================================
+
+set design njombe_rdc
+set blocks {rdc_ingest}
+source flow/common/tech.tcl
+source flow/common/report.tcl
+source flow/common/cts.tcl
+source flow/njombe_rdc/libraries.tcl
+
+# ----------------------------------------------------------------------------
+# Partition insertion delays
+# ----------------------------------------------------------------------------
+
+# The partition's views carry zero clock-tree paths, so the tree builder would
+# clock its pins with the top's flops and its flops a whole partition tree
+# later. A run-time copy of each view carries the partition's own mean
+# latency, and the tree then reaches the pins that much earlier.
+proc block_latencies {report} {
+  set stream [open $report r]
+  set latencies [dict create]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(clk_\w+)\s+(ss|ff)\s+([0-9.]+)$} $line -> clock corner value]} {
+      dict set latencies $clock $corner $value
+    }
+  }
+  close $stream
+  return $latencies
+}
+
+proc view_with_latency {view copy latencies corner} {
+  set stream [open $view r]
+  set text [read $stream]
+  close $stream
+  foreach {pin clock} {clk_core clk_core clk_ing clk_ing} {
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set section [string range $text $start [expr {$end - 1}]]
+    set value [format %.3f [dict get $latencies $clock $corner]]
+    regsub -all {values\("0\.00000"\)} $section "values(\"$value\")" section
+    set text [string replace $text $start [expr {$end - 1}] $section]
+  }
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+set latencies [block_latencies [file dirname $build]/rdc_ingest/reports/final_timing.rpt]
+file mkdir $build/cts_views
+dict for {name corner} $timing_corners {
+  view_with_latency $block_views/rdc_ingest_$corner.lib $build/cts_views/rdc_ingest_$corner.lib \
+    $latencies $name
+}
+read_top_libraries $timing_corners $build/cts_views
+
+read_db $build/place.odb
+setup_timing
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform prices clock wires at 51 ohm/um, while the trees are routed on
+# M4 to M7 at about 19 or less
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The builder puts SRAMs and partitions on one macro tree, which clocks the
+# SRAMs well before the bank-pair registers. Their pins are cut loose here
+# and hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffer BUFx12_ASAP7_75t_R
+
+# The strip is some 1,000 um long, so the root and trunk get the larger
+# buffers, to keep the tree's depth and insertion down
+set trunk_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $trunk_buffers \
+  -sink_clustering_buffer $clock_buffer -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Trunk rule
+# The first two levels of every tree cross the strip, so they get double
+# width and spacing on the clock layers.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc buffer_input_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+
+set trunk_nets {}
+foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
+  set net [[$block findBTerm $port] getNet]
+  lappend trunk_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM branches
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own on the net two levels above the leaf
+# that clocks the nearest ungated register of its bank pair. The SRAM then
+# sees its edge about one tree level (some 60 ps at SS) ahead of the
+# registers, so its 50 ps input hold is met with few buffers. The SRAM's
+# 25 fF clock pin stays off the gated branches, whose clock gates are small.
+set sram_levels 2
+
+# A net is ungated when buffers alone lead from it to a clock port
+proc ungated {net} {
+  while {[$net getBTerms] eq ""} {
+    set driver [driver_inst $net]
+    if {![is_buffer $driver]} {
+      return 0
+    }
+    set net [buffer_input_net $driver]
+  }
+  return 1
+}
+
+proc nearest_leaf_net {sram bank} {
+  set block [ord::get_db_block]
+  lassign [[$sram findITerm clk] getAvgXY] found sram_x sram_y
+  set best ""
+  set best_distance 0
+  set checked [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank_pair\\." [$inst getName]]} {
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {![dict exists $checked [$net getName]]} {
+      dict set checked [$net getName] [ungated $net]
+    }
+    if {![dict get $checked [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set sram_report [open $build/reports/cts_sram_branches.rpt w]
+puts $sram_report [format "%-44s %-36s %s" SRAM "branch net" levels]
+foreach entry $srams {
+  lassign $entry sram old_net
+  regexp {g_bank\\?\[(\d+)} [$sram getName] -> bank
+  set net [nearest_leaf_net $sram $bank]
+  if {$net eq ""} {
+    error "SRAM [$sram getName] has no ungated register of its bank pair nearby"
+  }
+  set levels 0
+  while {$levels < $sram_levels && [$net getBTerms] eq ""} {
+    set net [buffer_input_net [driver_inst $net]]
+    incr levels
+  }
+
+  set name "sram_clkbuf_$bank[string index [lindex [split [$sram getName] .] end-1] end]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  [$sram findITerm clk] connect $branch
+  lassign [[$sram findITerm clk] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $sram_report [format "%-44s %-36s %d" [$sram getName] [$net getName] $levels]
+}
+close $sram_report
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+stage_report $build/reports/cts_tree.rpt \
+  "Clock trees before repair, slow and fast corners, estimated wires" {}
+report_cts -out_file $build/reports/cts_buffers.rpt
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 30
+
+# Hold is repaired to 10 ps, which the routed wires and the views' rounding
+# take back
+set before_hold [instance_names]
+repair_timing -hold -hold_margin 10
+lassign [note_hold_buffers "" $build/cts_hold.txt [added_instances $before_hold]] \
+  hold_count hold_area
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_report $build/reports/cts_timing.rpt \
+  "Clock trees after repair, slow and fast corners, estimated wires" \
+  [hold_figures $hold_count $hold_area]
+
+write_db $build/cts.odb
