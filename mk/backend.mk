@@ -40,3 +40,51 @@ final-ingest: route-ingest
 
 do-final-ingest:
 	$(call layout,rdc_ingest,final)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+.PHONY: views-top cts-top route-top final-top
+
+TOP_TECH  := flow/common/tech.tcl flow/common/report.tcl flow/common/cts.tcl \
+             flow/njombe_rdc/libraries.tcl
+TOP_VIEWS := $(TOP)/block/views/rdc_ingest.lef \
+             $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib)
+CTS_TOP   := flow/njombe_rdc/cts.tcl $(TOP_TECH) $(INGEST)/reports/final_timing.rpt
+ROUTE_TOP := flow/njombe_rdc/route.tcl flow/common/route.tcl $(TOP_TECH)
+FINAL_TOP := flow/njombe_rdc/final.tcl flow/common/final.tcl flow/common/gds_merge.py \
+             flow/common/picture.tcl $(TOP_TECH) $(INGEST)/final.gds
+
+# The partition's placement rewrites its slow view from estimated wires, so
+# the top writes its own views of the routed partition, one corner a session
+views-top:
+	$(call run_stage,views-top,$(INGEST)/final.odb $(INGEST)/final.spef flow/rdc_ingest/views.tcl constraints/rdc_ingest.func.sdc,$(PNR_VERSION),$(TOP_VIEWS))
+
+do-views-top:
+	@mkdir -p $(TOP)/block
+	ln -sf $(abspath $(INGEST))/final.odb $(TOP)/block/final.odb
+	ln -sf $(abspath $(INGEST))/final.spef $(TOP)/block/final.spef
+	for corner in SS TT FF; do \
+	    BUILD=$(TOP)/block VIEW_STAGE=final VIEW_CORNER=$$corner SDC_FUNC=constraints/rdc_ingest.func.sdc \
+	    THREADS=$(THREADS) $(PNR) flow/rdc_ingest/views.tcl > $(TOP)/block/views_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP)/block/views_$$corner.log; exit 1; }; \
+	done
+
+cts-top: place-top views-top
+	$(call run_stage,cts-top,$(TOP)/place.odb $(CTS_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION),$(TOP)/cts.odb)
+
+do-cts-top:
+	$(call layout,njombe_rdc,cts)
+
+route-top: cts-top
+	$(call run_stage,route-top,$(TOP)/cts.odb $(ROUTE_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION),$(TOP)/grt.odb $(TOP)/route.odb)
+
+do-route-top:
+	$(call layout,njombe_rdc,route)
+
+final-top: route-top
+	$(call run_stage,final-top,$(TOP)/route.odb $(FINAL_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION) $(PYTHON),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef)
+
+do-final-top:
+	$(call layout,njombe_rdc,final)
