@@ -52,3 +52,55 @@ CASES = {
         ],
     },
 }
+
+
+# ============================================================================
+# Threshold edges
+# ============================================================================
+
+# Edges are (gate, bin, kept). The model sets each edge bin's sum to its
+# threshold when kept is False and one above it when kept is True, so any
+# error in a sum, a training sum or the compare flips a decision. Round 0
+# only trains. In rounds 1 to 4 each partition keeps 32 bins of one parity
+# class, so no kept bin has a kept neighbour one address bit away, and over
+# the four rounds every bin is kept once in every partition. Every window
+# then fills the pool exactly. In round 5 partition 0 keeps all 128 bins and
+# the others keep none.
+
+def _parity(b):
+    return bin(b).count("1") % 2
+
+
+def _threshold_edge():
+    even = [b for b in range(128) if _parity(b) == 0]
+    odd = [b for b in range(128) if _parity(b) == 1]
+    kept_sets = [even[0::2], even[1::2], odd[0::2], odd[1::2]]
+    targets = []
+    edges = []
+
+    for p in range(4):
+        for b in range(p, 64, 3):
+            targets.append((p, b, 2500, False))
+
+    for r in range(1, 5):
+        for p in range(4):
+            gate = 4 * r + p
+            kept = kept_sets[(r - 1 + p) % 4]
+            other = odd if _parity(kept[0]) == 0 else even
+            edges += [(gate, b, True) for b in kept]
+            edges += [(gate, b, False) for b in other[(r + p) % 4::4]]
+
+    edges += [(20, b, True) for b in range(128)]
+    for p in range(1, 4):
+        edges += [(20 + p, b, False) for b in range(p, 128, 4)]
+
+    return {
+        "gates": range(24),
+        "scale": 0x0160,
+        "floor": 0x030000,
+        "targets": targets,
+        "edges": edges,
+    }
+
+
+CASES["threshold_edge"] = _threshold_edge()

@@ -3,6 +3,7 @@
 # rdc_model.py  Bit-exact reference model of Njombe-RDC
 # ============================================================================
 
+import functools
 import os
 import sys
 
@@ -61,6 +62,7 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+@functools.lru_cache(maxsize=1 << 16)
 def noise(gate, bin_, channel):
     h0 = (gate * 2654435761 + bin_ * 40503 + channel * 97 + 12345) & MASK32
     h1 = h0 ^ (h0 >> 15)
@@ -70,10 +72,12 @@ def noise(gate, bin_, channel):
 
 
 def sample(gate, bin_, channel, targets):
+    """A target is (amplitude, fine): fine spreads that many units over I."""
     i, q = noise(gate, bin_, channel)
-    amplitude = targets.get((gate, bin_))
-    if amplitude is not None:
-        i = sat16(i + amplitude)
+    target = targets.get((gate, bin_))
+    if target is not None:
+        amplitude, fine = target
+        i = sat16(i + amplitude + (fine + channel) // CHANNELS)
         q = sat16(q - (amplitude >> 1))
     return i, q
 
@@ -133,6 +137,66 @@ def keep_bitmap(sums, previous, scale, floor):
         if sums[b] > threshold(previous, b, scale, floor):
             bitmap |= 1 << b
     return bitmap
+
+
+# ============================================================================
+# Threshold edges
+# ============================================================================
+
+EDGE_AMPLITUDE_MIN = 1025
+EDGE_FINE_MAX      = 4 * CHANNELS
+
+
+def target_sum(gate, bin_, amplitude, fine):
+    return bin_sum(bin_samples(gate, bin_, {(gate, bin_): (amplitude, fine)}))
+
+
+def edge_target(gate, bin_, goal):
+    """Amplitude and fine offset that give the bin sum goal exactly.
+
+    Above EDGE_AMPLITUDE_MIN every I is positive, so one more unit of fine
+    raises the sum by 0 or 1 and every sum in the range can be reached.
+    """
+    low, high = EDGE_AMPLITUDE_MIN, 32767 - 1024 - EDGE_FINE_MAX
+    if target_sum(gate, bin_, low, 0) > goal:
+        raise ValueError(f"gate {gate} bin {bin_}: sum {goal} below the smallest edge target")
+    while high - low > 1:
+        middle = (low + high) // 2
+        if target_sum(gate, bin_, middle, 0) <= goal:
+            low = middle
+        else:
+            high = middle
+    fine_low, fine_high = 0, EDGE_FINE_MAX
+    while fine_low < fine_high:
+        middle = (fine_low + fine_high) // 2
+        if target_sum(gate, bin_, low, middle) < goal:
+            fine_low = middle + 1
+        else:
+            fine_high = middle
+    if target_sum(gate, bin_, low, fine_low) != goal:
+        raise ValueError(f"gate {gate} bin {bin_}: no target gives sum {goal}")
+    return low, fine_low
+
+
+def resolve_edges(gates, targets, edges, scale, floor):
+    """Targets for edge bins, whose sum is the threshold (kept False) or one above.
+
+    Gates are taken in order because each edge depends on the sums of the
+    partition's previous gate.
+    """
+    targets = dict(targets)
+    previous = {}
+    for gate in sorted(gates):
+        part = gate % PARTITIONS
+        for g, b, kept in edges:
+            if g != gate:
+                continue
+            if part not in previous:
+                raise ValueError(f"edge at gate {gate} bin {b} has no training gate")
+            goal = threshold(previous[part], b, scale, floor) + int(kept)
+            targets[(g, b)] = edge_target(g, b, goal)
+        previous[part] = gate_sums(gate, targets)
+    return targets
 
 
 def detect(gates, targets, scale=SCALE_RESET, floor=FLOOR_RESET):
@@ -362,19 +426,23 @@ def case_files(name):
     from cases import CASES
 
     case = CASES[name]
-    targets = {(g, b): a for g, b, a, _ in case["targets"]}
-    if len(targets) != len(case["targets"]):
+    edges = case.get("edges", [])
+    targets = {(g, b): (a, 0) for g, b, a, _ in case["targets"]}
+    cells = [(g, b) for g, b, _, _ in case["targets"]] + [(g, b) for g, b, _ in edges]
+    if len(set(cells)) != len(cells):
         raise ValueError("two targets on one cell")
-    for g, b, a, _ in case["targets"]:
-        if not (0 <= g < 1 << 24 and 0 <= b < BINS and 0 <= a < 1 << 16):
-            raise ValueError(f"target {g} {b} {a} out of range")
 
     if not (0 <= case["scale"] < 1 << SCALE_BITS and 0 <= case["floor"] < 1 << FLOOR_BITS):
         raise ValueError("scale or floor out of range")
+    targets = resolve_edges(case["gates"], targets, edges, case["scale"], case["floor"])
+    for (g, b), (a, fine) in targets.items():
+        if not (0 <= g < 1 << 24 and 0 <= b < BINS and 0 <= a < 1 << 16 and 0 <= fine < 1 << 16):
+            raise ValueError(f"target {g} {b} {a} {fine} out of range")
     result = detect(case["gates"], targets, case["scale"], case["floor"])
 
     # The case must still show what it was written for
-    for g, b, a, kept in case["targets"]:
+    wanted = [(g, b, kept) for g, b, _, kept in case["targets"]] + list(edges)
+    for g, b, kept in wanted:
         if bool(result[g]["bitmap"] >> b & 1) != kept:
             raise ValueError(f"{name}: gate {g} bin {b} kept should be {kept}")
     for g in result:
@@ -383,9 +451,9 @@ def case_files(name):
                 raise ValueError(f"{name}: gate {g} keeps noise at bin {b}")
 
     header = f"// generated by python3 model/rdc_model.py case {name}\n"
-    target_lines = [f"{g:06X}{b:02X}{a:04X}\n" for (g, b), a in sorted(targets.items())]
+    target_lines = [f"{g:06X}{b:02X}{a:04X}{fine:04X}\n" for (g, b), (a, fine) in sorted(targets.items())]
     files = {
-        "targets.hex": header + "".join(target_lines) + "FFFFFFFFFFFF\n",
+        "targets.hex": header + "".join(target_lines) + "FFFFFFFFFFFFFFFF\n",
         "config.hex": header + f"{case['scale']:04X}{case['floor']:06X}\n",
         "expected.hex": header + "".join(
             f"{g:06X}{result[g]['bitmap']:032X}\n" for g in sorted(result)
@@ -410,17 +478,17 @@ def write_case(name):
         kept = bits(result[g]["bitmap"])
         print(f"{g:5d} {g % PARTITIONS:5d} {len(kept):5d}  {kept}")
 
-    print(f"\n{'gate':>5} {'bin':>4} {'A':>6} {'sum':>9} {'threshold':>10} {'margin':>8}  kept")
-    for (g, b), a in sorted(targets.items()):
+    print(f"\n{'gate':>5} {'bin':>4} {'A':>6} {'fine':>5} {'sum':>9} {'threshold':>10} {'margin':>8}  kept")
+    for (g, b), (a, fine) in sorted(targets.items()):
         entry = result[g]
         if entry["thresholds"] is None:
-            print(f"{g:5d} {b:4d} {a:6d} {entry['sums'][b]:9d} {'-':>10} {'-':>8}  no")
+            print(f"{g:5d} {b:4d} {a:6d} {fine:5d} {entry['sums'][b]:9d} {'-':>10} {'-':>8}  no")
             continue
         t = entry["thresholds"][b]
         s = entry["sums"][b]
         kept = "yes" if entry["bitmap"] >> b & 1 else "no"
         source = "floor" if t == floor else ""
-        print(f"{g:5d} {b:4d} {a:6d} {s:9d} {t:10d} {s - t:8d}  {kept:4} {source}".rstrip())
+        print(f"{g:5d} {b:4d} {a:6d} {fine:5d} {s:9d} {t:10d} {s - t:8d}  {kept:4} {source}".rstrip())
 
 
 # ============================================================================
@@ -436,9 +504,24 @@ def check_noise_vector():
 
 
 def check_target_saturation():
-    i, q = sample(7, 3, 0, {(7, 3): 0xFFFF})
+    i, q = sample(7, 3, 0, {(7, 3): (0xFFFF, 0)})
     assert (i, q) == (32767, -32768)
     assert magnitude(i, q) == 49150
+
+
+def check_fine_offset():
+    # Fine units are spread one per channel, so the sum of I rises by fine
+    plain = {(3, 8): (2000, 0)}
+    for fine in (1, 63, 64, 200):
+        raised = {(3, 8): (2000, fine)}
+        gain = sum(sample(3, 8, c, raised)[0] - sample(3, 8, c, plain)[0] for c in range(CHANNELS))
+        assert gain == fine
+
+
+def check_edge_target():
+    for goal in (120000, 120001, 150000):
+        amplitude, fine = edge_target(5, 77, goal)
+        assert target_sum(5, 77, amplitude, fine) == goal and fine <= EDGE_FINE_MAX
 
 
 def check_magnitude():
@@ -475,7 +558,7 @@ def check_threshold():
 
 def check_detect_training():
     # A strong target in gate 0 masks a weaker one two bins away in gate 4
-    targets = {(0, 10): 20000, (4, 12): 3000, (4, 11): 3000}
+    targets = {(0, 10): (20000, 0), (4, 12): (3000, 0), (4, 11): (3000, 0)}
     result = detect([0, 4], targets, 0x0200, 0)
     assert result[0]["bitmap"] == 0
     assert result[4]["bitmap"] >> 11 & 1 and not result[4]["bitmap"] >> 12 & 1
@@ -543,7 +626,7 @@ def check_header_action():
 
 
 def check_gather():
-    targets = {(4, 9): 5000}
+    targets = {(4, 9): (5000, 0)}
     bitmaps = {0: 1 << 9, 1: 0, 2: 0, 3: 1 << 100}
     window = Window(1, bitmaps, targets)
     request = {"window": 1, "gate": 0, "bin": 9, "orient": 1, "index": 2}
@@ -594,6 +677,8 @@ def check_case_files():
 CHECKS = [
     check_noise_vector,
     check_target_saturation,
+    check_fine_offset,
+    check_edge_target,
     check_magnitude,
     check_bin_sum,
     check_training_window,

@@ -1296,14 +1296,61 @@ module njombe_rdc_tb;
   // Case files shared with the reference model
   // --------------------------------------------------------------------------
 
-  localparam logic [47:0] UNREAD = 48'hDEAD_0000_BEEF;
+  localparam logic [63:0] UNREAD = 64'hDEAD_0000_BEEF_0000;
 
-  logic [47:0]  case_targets  [4096];
+  logic [63:0]  case_targets  [4096];
   logic [39:0]  case_config   [4];
   logic [151:0] case_expected [4096];
 
+  // Packets that every port must discard between two gates without losing
+  // its training. Port 0 gets no configuration, which it would accept.
+  function automatic void filler(int p, int round, int shown);
+    packet pkt;
+    case ((round + p) % 4)
+      0: begin
+        pkt = new(PK_OTHER);
+        pkt.payload = 0;
+      end
+      1: begin
+        pkt = new(PK_GATE, shown + 1);
+        pkt.samples = 0;
+      end
+      2: begin
+        if (p == 0) begin
+          pkt = new(PK_GATE, shown + 2);
+          pkt.samples = 0;
+        end else begin
+          pkt = config_packet(16'h0010, 22'd100, 2);
+        end
+      end
+      default: begin
+        pkt = new(PK_GATE, shown + 3);
+        pkt.samples = 20;
+      end
+    endcase
+    plans[p].push_back(pkt);
+  endfunction
+
   task automatic test_vectors();
-    string       dir;
+    string names [$];
+    if (case_dir != "") begin
+      run_case(case_dir);
+    end else if ($test$plusargs("case=")) begin
+      run_case({"tests/cases/", case_name});
+    end else begin
+      names = '{"detect_basic", "threshold_edge"};
+      foreach (names[n]) begin
+        if (n > 0) begin
+          // Training, configuration and windows start afresh
+          core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+          wait_until($realtime + 200.0 * period_ns);
+        end
+        run_case({"tests/cases/", names[n]});
+      end
+    end
+  endtask
+
+  task automatic run_case(string dir);
     int          count;
     int          gates_seen;
     int          last_gate;
@@ -1314,8 +1361,8 @@ module njombe_rdc_tb;
     int          last_round [PARTS];
     int          found;
     int          shift;
+    real         start;
 
-    dir = (case_dir != "") ? case_dir : {"tests/cases/", case_name};
     // Lines that the files leave unread keep a marker
     foreach (case_targets[i])
       case_targets[i] = UNREAD;
@@ -1327,11 +1374,11 @@ module njombe_rdc_tb;
     $readmemh({dir, "/expected.hex"}, case_expected);
 
     // Targets end with a line of all ones
+    targets = new;
     count = 0;
-    while (count < 4096 && case_targets[count] != 48'hFFFF_FFFF_FFFF
-           && case_targets[count] != UNREAD) begin
-      targets.add(int'(case_targets[count][47:24]), int'(case_targets[count][23:16]),
-                  int'(case_targets[count][15:0]));
+    while (count < 4096 && case_targets[count] != '1 && case_targets[count] != UNREAD) begin
+      targets.add(int'(case_targets[count][63:40]), int'(case_targets[count][39:32]),
+                  int'(case_targets[count][31:16]), int'(case_targets[count][15:0]));
       count++;
     end
     if (count == 4096 || case_targets[count] == UNREAD)
@@ -1370,11 +1417,27 @@ module njombe_rdc_tb;
     // every gate of the case is detected with it, and the samples stay those
     // of the case's own gate numbers.
     shift = 2 * WINDOW_GATES;
-    plans[0].push_back(config_packet(scale, floor, 1, t0));
+    start = ($realtime + 20.0 * period_ns > t0) ? $realtime + 20.0 * period_ns : t0;
+    score.keep_log.delete();
+    // Each port first ends a gate of the window below early. The case's
+    // first gate has no training either way.
+    plans[0].push_back(config_packet(scale, floor, 1, start));
     for (int p = 0; p < PARTS; p++)
-      if (first_gate[p] >= 0)
-        stream(p, first_gate[p] / PARTS, last_round[p],
-               (p == 0) ? 0.0 : t0 + (300.0 + 10.0 * p) * period_ns, shift);
+      if (first_gate[p] >= 0) begin
+        packet early = short_packet(p, first_gate[p] / PARTS + shift / PARTS - 1, 100 + 37 * p);
+        if (p > 0)
+          early.start_ns = start + (300.0 + 10.0 * p) * period_ns;
+        plans[p].push_back(early);
+        for (int n = first_gate[p] / PARTS; n <= last_round[p]; n++) begin
+          packet pkt = gate_packet(p, n, 0.0);
+          pkt.header_gate = 24'(pkt.gate + shift);
+          if ((n + p) % 4 == 3)
+            pkt.extra = 3;
+          plans[p].push_back(pkt);
+          if (n < last_round[p])
+            filler(p, n, pkt.gate + shift);
+        end
+      end
 
     for (int w = first_gate[0] / WINDOW_GATES; w <= last_gate / WINDOW_GATES; w++) begin
       bit whole = 1;
@@ -1545,7 +1608,8 @@ module njombe_rdc_tb;
   // Watchdog
   initial begin
     wait (started);
-    #(((test_name == "handoff" || test_name == "reclaim") ? 60000.0 : 40000.0) * period_ns);
+    #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors")
+       ? 60000.0 : 40000.0) * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");
     $finish;

@@ -11,6 +11,7 @@ package rdc_tb_pkg;
   // ==========================================================================
 
   localparam int PARTS          = 4;
+  localparam int CHANNELS       = 64;
   localparam int SLOTS          = 128;
   localparam int GATE_BEATS     = BEATS_PER_GATE + 1;
   localparam int GATHER_LATENCY = 5;
@@ -66,9 +67,10 @@ package rdc_tb_pkg;
     return h;
   endfunction
 
-  // Sample of one channel, I low and Q high; amplitude below zero means none
+  // Sample of one channel, I low and Q high; amplitude below zero means
+  // none. The fine offset adds that many units to I over the 64 channels.
   function automatic logic [31:0] sample_word(int gate, int bin, int channel,
-                                              int amplitude);
+                                              int amplitude, int fine = 0);
     logic [31:0] h;
     int          i;
     int          q;
@@ -76,7 +78,7 @@ package rdc_tb_pkg;
     i = int'(h[10:0]) - 1024;
     q = int'(h[21:11]) - 1024;
     if (amplitude >= 0) begin
-      i = sat16(i + amplitude);
+      i = sat16(i + amplitude + (fine + channel) / CHANNELS);
       q = sat16(q - (amplitude >>> 1));
     end
     return {q[15:0], i[15:0]};
@@ -111,18 +113,25 @@ package rdc_tb_pkg;
 
   class target_table;
     int amplitude_of [longint];
+    int fine_of      [longint];
 
     function longint key(int gate, int bin);
       return longint'(gate) * 128 + longint'(bin);
     endfunction
 
-    function void add(int gate, int bin, int amplitude);
+    function void add(int gate, int bin, int amplitude, int fine = 0);
       amplitude_of[key(gate, bin)] = amplitude;
+      fine_of[key(gate, bin)]      = fine;
     endfunction
 
     function int get(int gate, int bin);
       longint k = key(gate, bin);
       return amplitude_of.exists(k) ? amplitude_of[k] : -1;
+    endfunction
+
+    function int get_fine(int gate, int bin);
+      longint k = key(gate, bin);
+      return fine_of.exists(k) ? fine_of[k] : 0;
     endfunction
 
     // Count bins from first, step apart, modulo 128
@@ -176,6 +185,7 @@ package rdc_tb_pkg;
       int    bin;
       int    quad;
       int    amplitude;
+      int    fine;
       data = '0;
       if (index == 0) begin
         case (kind)
@@ -204,8 +214,9 @@ package rdc_tb_pkg;
       bin       = (index - 1) / BEATS_PER_BIN;
       quad      = (index - 1) % BEATS_PER_BIN;
       amplitude = targets.get(gate, bin);
+      fine      = targets.get_fine(gate, bin);
       for (int lane = 0; lane < 4; lane++)
-        data[32*lane +: 32] = sample_word(gate, bin, 4 * quad + lane, amplitude);
+        data[32*lane +: 32] = sample_word(gate, bin, 4 * quad + lane, amplitude, fine);
       return data;
     endfunction
   endclass
