@@ -348,7 +348,8 @@ The partition follows the engine's packet boundaries through a reset of one
 domain alone, because the engine is stalled and not reset, so the beats up to
 the next header are discarded. After both domains have been in reset together,
 as at power-up, the first beat is taken as a header. ``ingp_ready`` rises
-about nine ingest cycles after the last of the two resets ends.
+within 16 ingest cycles after the last of the two resets ends (11 to 14 in
+the testbench runs).
 
 A reset acts when its synchronized copy reaches the logic behind a port.
 The resets are synchronized without an asynchronous clear, because no scan
