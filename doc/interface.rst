@@ -275,7 +275,9 @@ SRAM read.
 
 When a window becomes readable, the top sends ``WINDOW_GATES`` records on the
 ``gth_win_*`` outputs in consecutive output cycles, gate 0 first, with
-``gth_win_last`` on the final one. Every request accepted after the cycle of
+``gth_win_last`` on the final one. When both sets become readable close
+together, the older window's records go first and the newer window's follow
+them. Every request accepted after the cycle of
 the last record sees the window readable until its set is reclaimed by the
 first header of window W+2. A readable set is never written.
 
@@ -294,8 +296,10 @@ A pending configuration is never replaced, because a partition may already
 have applied it before its header reaches the top. A configuration that
 arrives while another is pending is held in the top, and a later one replaces
 the held one. The held configuration is stamped H+2 and becomes pending when
-the pending one becomes active. H is 0 after a core reset, so a configuration that
-arrives before any header is stamped E = 2. Headers that reach the top in the
+the pending one becomes active. A configuration that arrives after a core reset and before any
+header has reached the top becomes active at once, because there is no window
+to stamp against and the first gate of every partition after the reset keeps
+nothing. Headers that reach the top in the
 four core cycles before a stamp may be left out of H, which only delays the
 promotion.
 
@@ -315,8 +319,10 @@ top and in every partition.
 7 Resets
 ========
 
-Each reset can be asserted alone, at any time. The following table gives the
-outcome.
+Each reset can be asserted alone, at any time, for at least 6 ns (three
+cycles of the slowest clock that it reaches). A shorter pulse may be missed
+by a domain, because the resets are synchronized without an asynchronous
+clear. The following table gives the outcome.
 
 ===================  =========================================================
 Reset                Outcome
@@ -337,11 +343,13 @@ rst_core_n alone     Both sets become empty and every request returns closed
                      the bound in the table below until the reset has
                      ended. ``clk_out`` keeps running and the output
                      domain is held in reset for at least two of its edges.
-                     A request accepted before the pin fell is answered no
-                     later than the first output cycle in which
-                     ``gth_req_ready`` is low, and never after it. A window
-                     record that started before the pin may still be
-                     completed.
+                     A request is answered with its normal latency if the
+                     response falls due before the output domain's reset
+                     acts, and not at all otherwise, so a request accepted
+                     in the last five output cycles before
+                     ``gth_req_ready`` falls may or may not be answered. No
+                     response comes with another latency. A window record
+                     that started before the pin may still be completed.
 ===================  =========================================================
 
 The partition follows the engine's packet boundaries through a reset of one

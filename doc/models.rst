@@ -330,6 +330,11 @@ A core reset sets H to 0, so a configuration that arrives before any header
 is stamped E = 2. The first gate of every partition after the reset keeps
 nothing, so the configuration that it uses does not matter.
 
+The datasheet has since changed this case. A configuration that arrives
+after a core reset and before any header becomes active at once, because a
+stamp of E = 2 compared modulo 2^22 can lie far behind engines that were not
+reset. The model still stamps E = 2 and does not cover the direct activation.
+
 7 Testbench runs
 ================
 

@@ -340,10 +340,10 @@ A window must be detected with one configuration in all four partitions,
 although the engines start their gates up to ``SPREAD_MAX_NS`` apart. The top
 therefore stamps a new configuration with the effective window E = H + 2,
 where H is the highest window of any header delivered so far. A partition can
-already have started window H + 1 when the stamp is made, but no partition
-can reach window H + 2 before the configuration has reached it, because a
-window takes at least 4,098 ns of each engine while the configuration bus
-settles within tens of core cycles.
+already have started window H + 1 when the stamp is made. The stamp is safe
+while each header of a partition reaches the top, and the configuration bus
+has settled after it, before the same partition sees its next header. A full
+gate meets this with about 2,000 core cycles to spare.
 
 Each partition applies the pending configuration at its first header of
 window E or later. The pending configuration becomes the active one when
@@ -359,10 +359,15 @@ Partition 2 starts window 8            Partition 2 uses the new configuration
 Last live partition starts window 8    New configuration becomes active
 =====================================  ==========================================
 
-A second configuration that arrives while one is pending replaces it and is
-stamped with its own effective window. The ``cfg_*`` bus changes at most once
-in 16 core cycles, so a partition always sees a stable bus two ingest cycles
-after the toggle.
+A pending configuration is never replaced, because a partition may already
+have applied it before its header reaches the top. A second configuration
+that arrives while one is pending is held, a third replaces the held one, and
+the held one is stamped when the pending one becomes active. A configuration
+that arrives after a core reset and before any header becomes active at once,
+since no window is known to stamp against and the first gate of every
+partition after the reset keeps nothing. The ``cfg_*`` bus changes at most
+once in 16 core cycles, so a partition always sees a stable bus two ingest
+cycles after the toggle.
 
 6 Resets
 ========
@@ -396,9 +401,9 @@ outcome at the ports is fixed by the Njombe-RDC interface datasheet, section
      - Both sets become empty. Windows are taken again from the gate numbers
        in the headers, so partitions that resume in different windows are
        stored correctly.
-     - Every request is closed until a window is readable. No response is
-       sent for a request accepted before the reset. The configuration
-       returns to its reset values everywhere.
+     - Every request is closed until a window is readable. A request whose
+       response falls due after the output domain's reset has acted gets no
+       response. The configuration returns to its reset values everywhere.
 
 A partition that is not live (``stat_live`` low) is counted as having
 delivered every open or missing gate of a filling window, so a window never
@@ -475,6 +480,17 @@ End records and window state                        8 ns
 Four window records on ``gth_win_*``                8 ns
 Total D                                             100 ns
 ==================================================  ==========
+
+The line for the last cells assumes that the write crossbar drains the
+partitions' backlog at one word per nanosecond. Each of the eight banks takes
+one write per core cycle, and a partition delivers at most one word per two
+core cycles, so four partitions need 2.0 words per core cycle. A unit
+testbench of the crossbar measured 3.2 to 3.3 words per core cycle with four
+partitions at full rate and their normal bank collisions, and the partition
+FIFO peaked at 23 of its 32 entries with every bin kept. These are
+measurements, not a proof: no bound has been derived for four partitions
+whose word orders collide on the same banks for a long run, so D and the FIFO
+depth rest on the testbench runs (``ratio``, ``vectors``) that keep every bin.
 
 With D = 100 ns the spread may reach 1,940 ns. The design uses
 ``rdc_pkg::SPREAD_MAX_NS`` = 1,900 ns, which leaves the margin shown below.

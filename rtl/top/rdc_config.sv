@@ -169,8 +169,15 @@ module rdc_config #(
   logic        advance;
   logic        pending_valid;
 
-  assign hold_record = stamp & (pending_valid | held_valid);
-  assign arm_record  = stamp & ~pending_valid & ~held_valid;
+  // Until a header has reached the top after a core reset, there is no
+  // window to stamp against. Window numbers compared modulo their width could
+  // then leave a stamp far behind the engines, so the record becomes active
+  // at once. Every partition's first gate after the reset keeps nothing.
+  logic direct_record;
+
+  assign hold_record   = stamp & (pending_valid | held_valid);
+  assign arm_record    = stamp & highest_seen & ~pending_valid & ~held_valid;
+  assign direct_record = stamp & ~highest_seen & ~pending_valid & ~held_valid;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -253,7 +260,7 @@ module rdc_config #(
 
   rdc_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (promote | ~rst_n),
+    .enable      (promote | direct_record | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -262,6 +269,9 @@ module rdc_config #(
     if (!rst_n) begin
       active_scale <= rdc_pkg::SCALE_RESET;
       active_floor <= rdc_pkg::FLOOR_RESET;
+    end else if (direct_record) begin
+      active_scale <= record_scale_q;
+      active_floor <= record_floor_q;
     end else begin
       active_scale <= pending_scale;
       active_floor <= pending_floor;
