@@ -173,3 +173,69 @@ and each changed the design before its RTL was written.
        becomes ready, and after a core reset every partition loads the reset
        values.
      - ``reset_ing``, ``reset_core``
+
+3 Review of the changed design
+==============================
+
+The changes above, and those that the model checks brought (late open,
+discard at reclaim, the held configuration, the reset transfer bounds), were
+reviewed again by a reviewer who had only the requirements, the plan and the
+specification. The table lists the faults shown and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The specification still let a new configuration replace the pending
+       one, which the model check had shown to mix two configurations in a
+       window.
+     - serious
+     - Specification corrected to the hold rule of the interface datasheet.
+       The RTL already held the new configuration.
+     - ``config``, ``reclaim``; Murphi configuration model
+   * - C2
+     - After a core reset H is 0. With engines at window 3,000,000, a stamp of
+       E = 2 compared modulo 2^22 lies behind every header, so the
+       configuration never applies until the counter wraps (about 5 s).
+     - serious
+     - A configuration that arrives before any header since the core reset
+       becomes active at once. The first gate of every partition after the
+       reset keeps nothing.
+     - ``reset_core`` at high gate numbers
+   * - C3
+     - The delivery allowance assumed a drain rate of one word per
+       nanosecond that the specification did not guarantee. With every
+       partition keeping its last eight bins, a shared rate of that size would
+       leave 72 words of backlog per partition.
+     - serious
+     - No change of design. The crossbar writes up to eight banks per core
+       cycle, and 3.2 words per cycle were measured against 2.0 needed. The
+       specification now states the rate as a measurement, and the missing
+       proof of a bound is listed as a weakness.
+     - ``ratio``, ``vectors`` (every bin kept); crossbar unit testbench
+   * - C4
+     - The outcome of a request in flight at a core reset contradicted the
+       fixed latency.
+     - serious
+     - A request is answered with its normal latency if the response falls
+       due before the output reset acts, and not at all otherwise.
+     - ``reset_core``
+   * - C5
+     - A reset pulse shorter than a clock cycle can be missed by a domain,
+       because the resets have no asynchronous clear.
+     - minor
+     - Minimum pulse width of 6 ns stated in the interface datasheet.
+     - Every reset in the testbench lasts at least 6 ns
+   * - C6
+     - Two windows that become readable a few cycles apart would both send
+       their records at once.
+     - minor
+     - The RTL already queued them, older window first. The datasheet now
+       says so.
+     - ``handoff``
