@@ -148,6 +148,27 @@ module njombe_rdc_tb;
   localparam int CORE_RESET_CYCLES = 5;
   localparam int GTH_RESET_CYCLES  = 3;
 
+  // Shortest pulse on a reset pin, three cycles of the slowest clock
+  real min_reset_ns = 6.0;
+  real core_fell_ns = 0.0;
+  real ing_fell_ns [PARTS];
+
+  always @(rst_core_n)
+    if (!rst_core_n)
+      core_fell_ns = $realtime;
+    else if ($realtime - core_fell_ns < min_reset_ns - 0.001)
+      error($sformatf("bench: rst_core_n pulse of %0.3f ns", $realtime - core_fell_ns));
+
+  for (genvar p = 0; p < PARTS; p++) begin : ing_pulse
+    initial ing_fell_ns[p] = 0.0;
+
+    always @(rst_ing_n[p])
+      if (!rst_ing_n[p])
+        ing_fell_ns[p] = $realtime;
+      else if ($realtime - ing_fell_ns[p] < min_reset_ns - 0.001)
+        error($sformatf("bench: rst_ing%0d_n pulse of %0.3f ns", p, $realtime - ing_fell_ns[p]));
+  end
+
   // ==========================================================================
   // Shared state
   // ==========================================================================
@@ -320,6 +341,10 @@ module njombe_rdc_tb;
   int           sweep_open      = 0;
   int           sweep_closed    = 0;
   int           rec_window      = 0;
+  int           rec_prior       = -1;
+  int           rec_prior_edge  = -100;
+  bit           gave_up         = 0;
+  int           unanswered      = 0;
   logic [127:0] rec_bitmap  [BITMAP_GATES];
   int           rec_dropped [BITMAP_GATES];
 
@@ -391,7 +416,7 @@ module njombe_rdc_tb;
 
     // Request ready may stay high for the first output cycles after
     // rst_core_n falls. The first cycle with ready low marks the reset as
-    // acted, and requests accepted up to then are never answered after it.
+    // acted.
     if (!rst_core_n) begin
       ready_quiet = 0;
       if (out_edge - reset_edge >= GTH_RESET_CYCLES && gth_req_ready !== 1'b0)
@@ -405,24 +430,24 @@ module njombe_rdc_tb;
       if (ready_quiet > 16 && gth_req_ready !== 1'b1)
         error("gth_req_ready low out of reset");
     end
-    if (acted_edge >= reset_edge && out_edge > acted_edge)
-      while (pending.size() > 0 && pending[0].accept_edge <= acted_edge)
-        void'(pending.pop_front());
 
-    // Responses in request order, GATHER_LATENCY edges after acceptance
+    // Responses in request order, exactly GATHER_LATENCY edges after
+    // acceptance
     if (gth_rsp_valid === 1'b1) begin
-      if (pending.size() == 0 && acted_edge >= reset_edge && out_edge > acted_edge
-          && out_edge - reset_edge <= GATHER_LATENCY + GTH_RESET_CYCLES) begin
-        error("response sent after the core reset acted");
-      end else if (pending.size() == 0) begin
+      if (pending.size() == 0) begin
         error("response without a request");
-      end else begin
-        req  = pending.pop_front();
-        age = out_edge - req.accept_edge;
+      end else if (pending[0].accept_edge + GATHER_LATENCY != out_edge) begin
+        age = out_edge - pending[0].accept_edge;
         if (age > latency_max)
           latency_max = age;
-        if (age != GATHER_LATENCY)
-          error($sformatf("response after %0d output cycles", age));
+        error($sformatf("response %0d output cycles after the oldest open request", age));
+      end else begin
+        req = pending.pop_front();
+        if (latency_max < GATHER_LATENCY)
+          latency_max = GATHER_LATENCY;
+        if (optional(req) && gave_up)
+          error($sformatf("request of output edge %0d answered after an earlier one at the core reset was not",
+                          req.accept_edge));
         if (req.epoch != score.epoch)
           retired.response(req, out_edge, $realtime, gth_rsp_kept, gth_rsp_closed,
                            gth_rsp_window, gth_rsp_data);
@@ -442,11 +467,8 @@ module njombe_rdc_tb;
             sweep_open++;
         end
       end
-    end else if (pending.size() > 0 && out_edge - pending[0].accept_edge > 12) begin
-      error($sformatf("no response to request w%0d g%0d b%0d", pending[0].window,
-                      pending[0].gate, pending[0].bin));
-      void'(pending.pop_front());
     end
+    missing(out_edge);
 
     // Window records, consecutive, gate 0 first
     if (acted_edge >= reset_edge && out_edge > acted_edge && !rst_core_n)
@@ -457,6 +479,12 @@ module njombe_rdc_tb;
       if (rec_count == 0) begin
         rec_window   = int'(gth_win_window);
         rec_start_ns = $realtime;
+        // Records that follow a newer window's at once were waiting behind
+        // them, and the older window must go first
+        if (rec_prior >= 0 && out_edge == rec_prior_edge + 1
+            && rec_window == (rec_prior + 15) % 16)
+          error($sformatf("records of window %0d follow those of the newer window %0d",
+                          rec_window, rec_prior));
       end
       else if (int'(gth_win_window) != rec_window)
         error($sformatf("record of window %0d inside window %0d", gth_win_window, rec_window));
@@ -472,7 +500,9 @@ module njombe_rdc_tb;
           error($sformatf("window %0d sent %0d records", rec_window, rec_count));
         else
           window_done(rec_window);
-        rec_count = 0;
+        rec_count      = 0;
+        rec_prior      = rec_window;
+        rec_prior_edge = out_edge;
       end else if (rec_count >= WINDOW_GATES) begin
         error($sformatf("window %0d records without last", rec_window));
         rec_count = 0;
@@ -481,6 +511,28 @@ module njombe_rdc_tb;
       if (rec_count != 0)
         error($sformatf("window %0d records not consecutive", rec_window));
       rec_count = 0;
+    end
+  endfunction
+
+  // A request accepted in the last cycles up to the one in which ready fell
+  // at a core reset may go unanswered. Once one of them has, no later one
+  // may be answered.
+  function automatic bit optional(request req);
+    return acted_edge >= reset_edge && req.accept_edge <= acted_edge
+        && req.accept_edge > acted_edge - GATHER_LATENCY;
+  endfunction
+
+  function automatic void missing(int due_edge);
+    request req;
+    while (pending.size() > 0 && pending[0].accept_edge + GATHER_LATENCY <= due_edge) begin
+      req = pending.pop_front();
+      if (optional(req)) begin
+        gave_up = 1;
+        unanswered++;
+      end else begin
+        error($sformatf("no response to request w%0d g%0d b%0d of output edge %0d",
+                        req.window, req.gate, req.bin, req.accept_edge));
+      end
     end
   endfunction
 
@@ -654,6 +706,8 @@ module njombe_rdc_tb;
   // ==========================================================================
 
   task automatic assert_ing_reset(int p, real length_ns);
+    if (length_ns < min_reset_ns)
+      length_ns = min_reset_ns;
     rst_ing_n[p] = 1'b0;
     reporter::now_ns = $realtime;
     score.reset_partition(p, $realtime, !rst_core_n);
@@ -697,6 +751,8 @@ module njombe_rdc_tb;
       begin
         int edges_before;
         bit both [PARTS];
+        if (length_ns < min_reset_ns)
+          length_ns = min_reset_ns;
         #(align(at_ns) - $realtime);
         rst_core_n = 1'b0;
         reporter::now_ns = $realtime;
@@ -706,6 +762,8 @@ module njombe_rdc_tb;
         score.reset_core($realtime, both);
         reset_edge    = out_edge;
         rec_count     = 0;
+        rec_prior     = -1;
+        gave_up       = 0;
         core_reset_ns = $realtime;
         edges_before  = out_edges_in_reset;
         note($sformatf("rst_core_n asserted for %0.0f ns", length_ns));
@@ -765,6 +823,46 @@ module njombe_rdc_tb;
     repeat (4)
       @(posedge clk_core);
   endtask
+
+  // ==========================================================================
+  // Configuration checks
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [15:0] scale;
+    logic [21:0] floor;
+  } setting_t;
+
+  localparam setting_t RESET_SETTING = '{SCALE_RESET, FLOOR_RESET};
+
+  // The records of a gate show its keep with one setting and differ from
+  // its keep with each of the others
+  function automatic void expect_setting(int window, int gate, setting_t used,
+                                         setting_t others [$]);
+    int           number = window * WINDOW_GATES + gate;
+    logic [127:0] want;
+    if (!score.windows.exists(window) || !score.gates.exists(number)) begin
+      error($sformatf("gate %0d has no records to show its configuration", number));
+      return;
+    end
+    want = score.gates[number].keep(used.scale, used.floor);
+    if (score.windows[window].stored[gate] != want)
+      error($sformatf("gate %0d stored %032h, scale %04h floor %0d keeps %032h",
+                      number, score.windows[window].stored[gate], used.scale,
+                      used.floor, want));
+    foreach (others[i])
+      if (score.gates[number].keep(others[i].scale, others[i].floor) == want)
+        error($sformatf("bench: gate %0d keeps the same with scale %04h floor %0d",
+                        number, others[i].scale, others[i].floor));
+  endfunction
+
+  function automatic void expect_empty(int window, int gate);
+    if (!score.windows.exists(window))
+      error($sformatf("window %0d sent no records", window));
+    else if (score.windows[window].stored[gate] != '0 || score.windows[window].dropped[gate] != 0)
+      error($sformatf("window %0d gate %0d stored %032h dropped %0d, expected empty", window,
+                      gate, score.windows[window].stored[gate], score.windows[window].dropped[gate]));
+  endfunction
 
   // ==========================================================================
   // Tests
@@ -917,6 +1015,12 @@ module njombe_rdc_tb;
     real offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
     real reset_at;
     int  amplitudes [$] = '{3400, 5500};
+    int  levels [$] = '{3400, 6000, 11000, 16000};
+    setting_t a_setting = '{16'h0800, 22'd4096};
+    int  high;
+    int  base;
+    real start;
+    packet pkt;
 
     // Ports 1 to 3 pause after window 0 so that it becomes readable while
     // port 0 has already started window 1
@@ -947,7 +1051,89 @@ module njombe_rdc_tb;
     cells_limit = 16;
     wait_window(2, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
+
+    // High windows. Headers carry gate 12,000,000 and up, so window
+    // 3,000,000 lies in the upper half of the 22-bit window range. A first
+    // core reset clears the low windows, and the engines then keep running
+    // through a second one.
+    high = 12000000;
+    base = high / WINDOW_GATES;
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    start = $realtime + 300.0 * period_ns;
+    wait_until(start);
+    targets = new;
+    pkt = gate_packet(0, 0, start);
+    pkt.header_gate = 24'(high);
+    plans[0].push_back(pkt);
+    for (int p = 1; p < PARTS; p++) begin
+      stream(p, 0, 3, start + 800.0 * period_ns, high);
+      pkt = short_packet(p, 4, 4 + p);
+      pkt.header_gate = 24'(pkt.gate + high);
+      plans[p].push_back(pkt);
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      mixed(2 * PARTS + p, 0, 12, levels);
+      mixed(3 * PARTS + p, 64, 12, levels);
+    end
+
+    // Port 0 has ended its gate when the pin falls and sends A first, while
+    // ports 1 to 3 still discard the rest of theirs. A reaches the top
+    // before any header, so it holds from window base + 1, whose gates keep
+    // nothing, without waiting for the window number to wrap.
+    reset_at = start + gate_ns(0) + 100.0 * period_ns;
+    core_reset(reset_at, 30.0 * period_ns);
+    plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1,
+                                     reset_at + 50.0 * period_ns));
+    stream(0, 1, 2, 0.0, high);
+    cells_limit = 8;
+    wait_window(base + 1, 4.0 * gate_ns(0));
+    wait_window(base + 2, 2.0 * gate_ns(0));
+    for (int g = 0; g < WINDOW_GATES; g++)
+      expect_setting(base + 2, g, a_setting, '{RESET_SETTING});
+
+    // Port 0 skips window base + 3 and ends its gate of base + 4 at the
+    // header, after ports 1 to 3 have ended theirs early. Both windows then
+    // become readable within a few cycles, the older first.
+    wait_ended(high + 4 * PARTS + 3, 2.0 * gate_ns(0));
+    pkt = short_packet(0, 4, 0);
+    pkt.header_gate = 24'(pkt.gate + high);
+    plans[0].push_back(pkt);
+    wait_window(base + 4, 2000.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+    expect_empty(base + 3, 0);
+    for (int g = 1; g < WINDOW_GATES; g++)
+      expect_setting(base + 3, g, a_setting, '{RESET_SETTING});
+    expect_order(base + 3, base + 4);
+
+    // Ports 1 to 3 end their gates of base + 5 and base + 6 early while
+    // port 0 sends none. The ingest reset of port 0 then delivers its
+    // missing gates of both windows in the same cycle.
+    for (int p = 1; p < PARTS; p++)
+      for (int n = 5; n <= 6; n++) begin
+        pkt = short_packet(p, n, 3 * p);
+        pkt.header_gate = 24'(pkt.gate + high);
+        plans[p].push_back(pkt);
+      end
+    wait_ended(high + 6 * PARTS + 3, 1000.0 * period_ns);
+    ing_reset(0, $realtime + 100.0 * period_ns, 40.0 * period_ns);
+    wait_window(base + 6, 1000.0 * period_ns);
+    wait_reader(1000.0 * period_ns);
+    expect_order(base + 5, base + 6);
   endtask
+
+  // Both windows became readable close together, so the older one's
+  // records come first and the newer one's follow them
+  function automatic void expect_order(int older, int newer);
+    int apart;
+    if (!score.windows.exists(older) || !score.windows.exists(newer))
+      return;
+    apart = score.windows[newer].last_edge - score.windows[older].last_edge;
+    if (apart < WINDOW_GATES)
+      error($sformatf("records of window %0d ended %0d output cycles after those of window %0d",
+                      newer, apart, older));
+    else if (apart > 64)
+      error($sformatf("bench: windows %0d and %0d did not become readable together", older, newer));
+  endfunction
 
   task automatic test_config();
     real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
@@ -1048,42 +1234,6 @@ module njombe_rdc_tb;
   // --------------------------------------------------------------------------
   // Counterexamples of the protocol models
   // --------------------------------------------------------------------------
-
-  typedef struct packed {
-    logic [15:0] scale;
-    logic [21:0] floor;
-  } setting_t;
-
-  localparam setting_t RESET_SETTING = '{SCALE_RESET, FLOOR_RESET};
-
-  // The records of a gate show its keep with one setting and differ from
-  // its keep with each of the others
-  function automatic void expect_setting(int window, int gate, setting_t used,
-                                         setting_t others [$]);
-    int           number = window * WINDOW_GATES + gate;
-    logic [127:0] want;
-    if (!score.windows.exists(window) || !score.gates.exists(number)) begin
-      error($sformatf("gate %0d has no records to show its configuration", number));
-      return;
-    end
-    want = score.gates[number].keep(used.scale, used.floor);
-    if (score.windows[window].stored[gate] != want)
-      error($sformatf("gate %0d stored %032h, scale %04h floor %0d keeps %032h",
-                      number, score.windows[window].stored[gate], used.scale,
-                      used.floor, want));
-    foreach (others[i])
-      if (score.gates[number].keep(others[i].scale, others[i].floor) == want)
-        error($sformatf("bench: gate %0d keeps the same with scale %04h floor %0d",
-                        number, others[i].scale, others[i].floor));
-  endfunction
-
-  function automatic void expect_empty(int window, int gate);
-    if (!score.windows.exists(window))
-      error($sformatf("window %0d sent no records", window));
-    else if (score.windows[window].stored[gate] != '0 || score.windows[window].dropped[gate] != 0)
-      error($sformatf("window %0d gate %0d stored %032h dropped %0d, expected empty", window,
-                      gate, score.windows[window].stored[gate], score.windows[window].dropped[gate]));
-  endfunction
 
   // Late open, open gates at reclaim and a repeated gate, moved up by two
   // windows where a gate needs training first
@@ -1193,9 +1343,8 @@ module njombe_rdc_tb;
     real      trigger;
     real      start;
 
-    // Configuration A before any header is stamped E = 2, so window 1 uses
-    // the reset configuration and window 2 uses A. Bin 5 of gates 4 and 8
-    // is the first cell of its window.
+    // Configuration A before any header is active at once, so windows 1
+    // and 2 use it. Bin 5 of gates 4 and 8 is the first cell of its window.
     plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1, t0));
     stream(0, 0, 2, 0.0);
     for (int p = 1; p < PARTS; p++)
@@ -1210,8 +1359,8 @@ module njombe_rdc_tb;
     cells_limit = 4;
     wait_window(1, 3.0 * gate_ns(0));
     wait_window(2, 2.0 * gate_ns(0));
-    expect_setting(1, 0, RESET_SETTING, '{a_setting});
-    expect_setting(1, 1, RESET_SETTING, '{a_setting});
+    expect_setting(1, 0, a_setting, '{RESET_SETTING});
+    expect_setting(1, 1, a_setting, '{RESET_SETTING});
     expect_setting(2, 0, a_setting, '{RESET_SETTING});
     expect_setting(2, 1, a_setting, '{RESET_SETTING});
     if (score.windows.exists(1) && !score.windows[1].stored[0][5])
@@ -1412,10 +1561,9 @@ module njombe_rdc_tb;
     if (gates_seen == 0)
       error("expected.hex has no gate");
 
-    // The configuration reaches the top before any header, so it is stamped
-    // E = 2. Headers carry the case's gate numbers two windows up, so that
-    // every gate of the case is detected with it, and the samples stay those
-    // of the case's own gate numbers.
+    // The configuration reaches the top before any header, so it is active
+    // at once. Headers carry the case's gate numbers two windows up, and the
+    // samples stay those of the case's own gate numbers.
     shift = 2 * WINDOW_GATES;
     start = ($realtime + 20.0 * period_ns > t0) ? $realtime + 20.0 * period_ns : t0;
     score.keep_log.delete();
@@ -1455,6 +1603,8 @@ module njombe_rdc_tb;
 
     if (score.configs.size() != 1)
       error($sformatf("case %s: %0d configurations seen, one sent", dir, score.configs.size()));
+    else if (!score.configs[0].direct)
+      error($sformatf("bench: case %s: configuration did not reach the top before the headers", dir));
     else if (score.configs[0].e_hi > first_gate[0] / WINDOW_GATES + shift / WINDOW_GATES)
       error($sformatf("case %s: configuration stamped E = %0d after the first case window",
                       dir, score.configs[0].e_hi));
@@ -1540,6 +1690,11 @@ module njombe_rdc_tb;
       ing_phase  = '{0.13 * period_ns, 0.71 * period_ns, 1.37 * period_ns, 0.49 * period_ns};
     end
     $display("NOTE  test %s, core period %0.3f ns", test_name, period_ns);
+    for (int p = 0; p < PARTS; p++)
+      if (3.0 * ing_period[p] > min_reset_ns)
+        min_reset_ns = 3.0 * ing_period[p];
+    if (6.0 * period_ns > min_reset_ns)
+      min_reset_ns = 6.0 * period_ns;
 
     // Resets are held while every clock runs
     clocks_on = 1;
@@ -1596,6 +1751,8 @@ module njombe_rdc_tb;
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
              score.open_count, score.kept_count, score.closed_count, ready_rise_max);
+    if (unanswered > 0)
+      $display("NOTE  %0d requests accepted just before a core reset acted were not answered", unanswered);
     if (lost_beats > 0)
       $display("NOTE  %0d beats accepted after a reset pin fell were counted lost", lost_beats);
     if (reporter::errors == 0)
@@ -1608,7 +1765,8 @@ module njombe_rdc_tb;
   // Watchdog
   initial begin
     wait (started);
-    #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors")
+    #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors"
+        || test_name == "reset_core")
        ? 60000.0 : 40000.0) * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");

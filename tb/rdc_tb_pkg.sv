@@ -338,6 +338,7 @@ package rdc_tb_pkg;
     real         last_ns;
     bit          stamped;
     bit          dropped;
+    bit          direct;
     int          e_lo;
     int          e_hi;
 
@@ -348,6 +349,7 @@ package rdc_tb_pkg;
       this.floor    = FLOOR_RESET;
       this.stamped  = 0;
       this.dropped  = 0;
+      this.direct   = 0;
     endfunction
   endclass
 
@@ -574,12 +576,12 @@ package rdc_tb_pkg;
     // Configuration in force for a window
     // ------------------------------------------------------------------------
 
-    // Highest header window the top can hold at a time, with H = 0 before
-    // any header. Port 0 headers before a configuration are known to be in.
+    // Highest header window the top can hold at a time, NONE before any
+    // header. Port 0 headers before a configuration are known to be in.
     function void highest(real lo_ns, real hi_ns, real port0_ns,
                           output int h_lo, output int h_hi);
-      h_lo = 0;
-      h_hi = 0;
+      h_lo = NONE;
+      h_hi = NONE;
       foreach (headers[i]) begin
         header_rec h = headers[i];
         bit        in_lo;
@@ -601,14 +603,18 @@ package rdc_tb_pkg;
       end
     endfunction
 
+    // With no header at the top since the core reset the configuration is
+    // active at once and holds for every window. When a header may or may
+    // not have been in, the windows below E stay open to either.
     function void stamp(config_rec c, real lo_ns, real hi_ns, real port0_ns);
       int h_lo;
       int h_hi;
       if (c.stamped)
         return;
       highest(lo_ns, hi_ns, port0_ns, h_lo, h_hi);
-      c.e_lo    = h_lo + 2;
-      c.e_hi    = h_hi + 2;
+      c.e_lo    = (h_lo == NONE) ? NONE : h_lo + 2;
+      c.e_hi    = (h_hi == NONE) ? NONE : h_hi + 2;
+      c.direct  = (h_hi == NONE);
       c.stamped = 1;
     endfunction
 
@@ -624,6 +630,8 @@ package rdc_tb_pkg;
     // sent a header of its window or later
     function real activation(config_rec c);
       real all = 0.0;
+      if (c.direct)
+        return c.first_ns;
       for (int p = 0; p < PARTS; p++) begin
         real t;
         if (held[p])
@@ -660,7 +668,7 @@ package rdc_tb_pkg;
         end
         if (pend < 0) begin
           stamp(c, c.first_ns - band_ns, c.last_ns + band_ns, c.first_ns);
-          pend = k;
+          pend = c.direct ? -1 : k;
         end else begin
           if (held >= 0)
             configs[held].dropped = 1;
