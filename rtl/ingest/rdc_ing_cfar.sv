@@ -72,13 +72,17 @@ module rdc_ing_cfar
 
   // Pending or active configuration
   logic [WINDOW_BITS-1:0] hdr_window;
+  logic [WINDOW_BITS-1:0] window_ahead;
   logic        use_nxt;
   logic [15:0] g_scale_q;
   logic [21:0] g_floor_q;
   logic        gclk_g;
 
   assign hdr_window = WINDOW_BITS'(hdr_gate >> WSHIFT);
-  assign use_nxt    = nxt_valid && (hdr_window >= nxt_window);
+  // Window numbers wrap, so the header is at or past the effective window
+  // when their difference lies in the lower half of the range, as at the top.
+  assign window_ahead = hdr_window - nxt_window;
+  assign use_nxt      = nxt_valid && !window_ahead[WINDOW_BITS-1];
 
   rdc_clock_gate u_cg_g (.clk(clk), .enable(ev_hdr), .test_enable(test_en), .gated_clk(gclk_g));
 
