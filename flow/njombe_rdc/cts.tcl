@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
 
 set clock_buffer BUFx12_ASAP7_75t_R
 
-# The strip is some 1,000 um long, so the root and trunk get the larger
+# The strip is some 710 um long, so the root and trunk get the larger
 # buffers, to keep the tree's depth and insertion down
 set trunk_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
@@ -96,8 +96,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $trunk_buffers \
 set_propagated_clock [all_clocks]
 
 # Trunk rule
-# The first two levels of every tree cross the strip, so they get double
-# width and spacing on the clock layers.
+# The first two levels of clk_core cross the strip, so they get double width
+# and spacing on the clock layers.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
 proc driver_inst {net} {
@@ -118,14 +118,31 @@ proc buffer_input_net {inst} {
 }
 
 set trunk_nets {}
-foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
+set net [[$block findBTerm clk_core] getNet]
+lappend trunk_nets $net
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {[is_buffer $inst]} {
+    lappend trunk_nets [[$inst findITerm Y] getNet]
+  }
+}
+
+# Each ingest tree is a single line of buffers to its partition, up to
+# 890 um for P3, and takes the rule over its whole length
+foreach port {clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
   set net [[$block findBTerm $port] getNet]
-  lappend trunk_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend trunk_nets [[$inst findITerm Y] getNet]
+  while {1} {
+    lappend trunk_nets $net
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
   }
 }
 foreach net [lsort -unique $trunk_nets] {
@@ -232,6 +249,118 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Divider clock
+# ----------------------------------------------------------------------------
+
+# The tree builder clocks the divider flop with the other clk_core sinks, so
+# the output domain sees its own tree on top of clk_core's, some 400 ps (SS)
+# late, and every clk_core path into the gather registers would need that
+# much hold padding. The flop is moved up the clk_core tree by that gap.
+proc pin_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return [expr {($early + $late) / 2}]
+}
+
+proc net_arrival {net} {
+  set driver [driver_inst $net]
+  return [pin_arrival [get_pins [$driver getName]/Y] ss clk_core]
+}
+
+# The divider flop drives the clock mux through an inverter or a buffer
+set clock_mux [$block findInst u_clock_div.u_clock_mux.u_mux]
+set divider ""
+foreach iterm [$clock_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_inst [$iterm getNet]]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set driver [driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "NULL" && [[$driver getMaster] isSequential]} {
+    set divider $driver
+  }
+}
+if {$divider eq ""} {
+  error "no divider flop drives [$clock_mux getName]"
+}
+
+set divider_pin [$divider findITerm CLK]
+set gap [expr {[mean_clock_arrival clk_out_div ss] - [mean_clock_arrival clk_core ss]}]
+set net [$divider_pin getNet]
+set target [expr {[net_arrival $net] - $gap}]
+set levels 0
+while {[is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
+  set upper [buffer_input_net [driver_inst $net]]
+  if {[$upper getBTerms] ne "" || ![is_buffer [driver_inst $upper]]} {
+    break
+  }
+  set net $upper
+  incr levels
+}
+# A buffer of its own beside the flop keeps the long branch's slew off its
+# clock pin
+set divider_buffer [odb::dbInst_create $block $buffer_master divider_clkbuf]
+set divider_net [odb::dbNet_create $block divider_clkbuf_net]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm A] connect $net
+[$divider_buffer findITerm Y] connect $divider_net
+$divider_pin connect $divider_net
+lassign [$divider getLocation] x y
+$divider_buffer setLocation $x $y
+$divider_buffer setPlacementStatus PLACED
+puts [format "Divider flop %s moved %d levels up to %s (gap %.1f ps at SS)" \
+        [$divider getName] $levels [$net getName] $gap]
+
+# The flop's output also feeds the clock mux, so hold repair leaves that net
+# alone. The scan successor, clocked some 400 ps later, gets a net of its own
+# that the repair can pad.
+set divider_output [[$divider findITerm QN] getNet]
+foreach iterm [$divider_output getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins "[[$iterm getInst] getName]/SI"]] \
+      -buffer_name divider_scan -net_name divider_scan_net
+  }
+}
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Output clock port
+# ----------------------------------------------------------------------------
+
+# The clock mux drives the output tree and the clk_out port on one net. The
+# port gets a buffer of its own at the south edge, so that no port meets
+# logic unbuffered, and the tree keeps its latency.
+set port [$block findBTerm clk_out]
+set mux_net [$port getNet]
+$mux_net rename clk_out_mux
+set port_net [odb::dbNet_create $block clk_out]
+$port_net setSigType CLOCK
+set port_buffer [odb::dbInst_create $block $buffer_master clk_out_port_buffer]
+[$port_buffer findITerm A] connect $mux_net
+[$port_buffer findITerm Y] connect $port_net
+$port disconnect
+$port connect $port_net
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [$port_box xMin] [$core yMin]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+global_connect
+
+# The output domain's budgets follow the moved tree
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 stage_report $build/reports/cts_tree.rpt \
   "Clock trees before repair, slow and fast corners, estimated wires" {}
 report_cts -out_file $build/reports/cts_buffers.rpt
@@ -239,6 +368,12 @@ report_cts -out_file $build/reports/cts_buffers.rpt
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
+
+# The long ingest trees to P2 and P3 read some 130 ps later on estimated
+# wires than after extraction, and hold padding on the ingest inputs sized to
+# the estimate then missed setup by 80 ps. The flow keeps 150 ps more setup
+# uncertainty on those clocks, so the padding leaves room for it.
+set_clock_uncertainty -setup 200 [get_clocks clk_ing*]
 
 repair_design
 repair_timing -setup -setup_margin 30

@@ -16,6 +16,10 @@ set ::clock_tree_built 1
 setup_timing
 set_propagated_clock [all_clocks]
 
+# The ingest trees read later on estimated wires than after extraction, so
+# the flow keeps 150 ps more setup uncertainty on them while it pads hold
+set_clock_uncertainty -setup 200 [get_clocks clk_ing*]
+
 # M6 and M7 carry the wires over the partitions, whose own routing ends on M5
 set_partition_layers M2-M7 M4-M7
 
@@ -36,8 +40,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 
+# Hold is repaired to 15 ps. Scan shift, which this session does not time,
+# clocks the output domain through the mux bypass and read 4 ps short at 10.
 set before_hold [instance_names]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 lassign [note_hold_buffers $build/cts_hold.txt $build/grt_hold.txt \
            [added_instances $before_hold]] hold_count hold_area
 
