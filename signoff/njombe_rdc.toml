@@ -2,8 +2,12 @@
 # njombe_rdc.toml  Sign-off configuration of the Njombe-RDC top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/njombe_rdc.limits.toml"
-design  = "design.json"
+include  = "signoff/njombe_rdc.limits.toml"
+design   = "design.json"
+
+# The flat top with its four partitions is some 200,000 cells, so every tool
+# gets three times the usual time
+patience = 3
 
 [files]
 synth = "build/njombe_rdc/synth.v"
@@ -30,11 +34,43 @@ sdc  = ["constraints/njombe_rdc.shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The top writes its own views of the routed partition, since the partition's
+# placement rewrites the slow view in its own folder from estimated wires
 [[macro]]
 name = "rdc_ingest"
-lef  = "build/rdc_ingest/views/rdc_ingest.lef"
+lef  = "build/njombe_rdc/block/views/rdc_ingest.lef"
 gds  = "build/rdc_ingest/final.gds"
-lib  = { slow = "build/rdc_ingest/views/rdc_ingest_SS.lib", typical = "build/rdc_ingest/views/rdc_ingest_TT.lib", fast = "build/rdc_ingest/views/rdc_ingest_FF.lib" }
+lib  = { slow = "build/njombe_rdc/block/views/rdc_ingest_SS.lib", typical = "build/njombe_rdc/block/views/rdc_ingest_TT.lib", fast = "build/njombe_rdc/block/views/rdc_ingest_FF.lib" }
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Bumps on the M9 straps in two rows, at a quarter and three quarters of the
+# core height, each rail every 40 um along the strip
+[power]
+sources.VDD = [
+    ["M9",   31.36,  37.60], ["M9",   31.36, 108.47], ["M9",   71.36,  37.60], ["M9",   71.36, 108.47],
+    ["M9",  111.36,  37.60], ["M9",  111.36, 108.47], ["M9",  151.36,  37.60], ["M9",  151.36, 108.47],
+    ["M9",  191.36,  37.60], ["M9",  191.36, 108.47], ["M9",  231.36,  37.60], ["M9",  231.36, 108.47],
+    ["M9",  271.36,  37.60], ["M9",  271.36, 108.47], ["M9",  311.36,  37.60], ["M9",  311.36, 108.47],
+    ["M9",  351.36,  37.60], ["M9",  351.36, 108.47], ["M9",  391.36,  37.60], ["M9",  391.36, 108.47],
+    ["M9",  431.36,  37.60], ["M9",  431.36, 108.47], ["M9",  471.36,  37.60], ["M9",  471.36, 108.47],
+    ["M9",  511.36,  37.60], ["M9",  511.36, 108.47], ["M9",  551.36,  37.60], ["M9",  551.36, 108.47],
+    ["M9",  591.36,  37.60], ["M9",  591.36, 108.47], ["M9",  631.36,  37.60], ["M9",  631.36, 108.47],
+    ["M9",  671.36,  37.60], ["M9",  671.36, 108.47],
+]
+sources.VSS = [
+    ["M9",   11.36,  37.60], ["M9",   11.36, 108.47], ["M9",   51.36,  37.60], ["M9",   51.36, 108.47],
+    ["M9",   91.36,  37.60], ["M9",   91.36, 108.47], ["M9",  131.36,  37.60], ["M9",  131.36, 108.47],
+    ["M9",  171.36,  37.60], ["M9",  171.36, 108.47], ["M9",  211.36,  37.60], ["M9",  211.36, 108.47],
+    ["M9",  251.36,  37.60], ["M9",  251.36, 108.47], ["M9",  291.36,  37.60], ["M9",  291.36, 108.47],
+    ["M9",  331.36,  37.60], ["M9",  331.36, 108.47], ["M9",  371.36,  37.60], ["M9",  371.36, 108.47],
+    ["M9",  411.36,  37.60], ["M9",  411.36, 108.47], ["M9",  451.36,  37.60], ["M9",  451.36, 108.47],
+    ["M9",  491.36,  37.60], ["M9",  491.36, 108.47], ["M9",  531.36,  37.60], ["M9",  531.36, 108.47],
+    ["M9",  571.36,  37.60], ["M9",  571.36, 108.47], ["M9",  611.36,  37.60], ["M9",  611.36, 108.47],
+    ["M9",  651.36,  37.60], ["M9",  651.36, 108.47], ["M9",  691.36,  37.60], ["M9",  691.36, 108.47],
+]
 
 # ============================================================================
 # Port budgets
