@@ -352,11 +352,16 @@ module njombe_rdc_tb;
   // on the falling core edge before the rising edge of clk_out, because
   // clk_out edges coincide with core edges and core-domain outputs change
   // on them.
+  bit offer;
+
   initial begin
     wait (started);
     forever begin
       @(negedge clk_out);
-      if (req_queue.size() > 0 && $realtime >= req_queue[0].not_before_ns) begin
+      offer = 0;
+      if (req_queue.size() > 0)
+        offer = ($realtime >= req_queue[0].not_before_ns);
+      if (offer) begin
         gth_req_valid  = 1'b1;
         gth_req_window = 4'(req_queue[0].window);
         gth_req_gate   = 3'(req_queue[0].gate);
@@ -524,7 +529,9 @@ module njombe_rdc_tb;
 
   function automatic void missing(int due_edge);
     request req;
-    while (pending.size() > 0 && pending[0].accept_edge + GATHER_LATENCY <= due_edge) begin
+    while (pending.size() > 0) begin
+      if (pending[0].accept_edge + GATHER_LATENCY > due_edge)
+        break;
       req = pending.pop_front();
       if (optional(req)) begin
         gave_up = 1;
@@ -1017,6 +1024,8 @@ module njombe_rdc_tb;
     int  amplitudes [$] = '{3400, 5500};
     int  levels [$] = '{3400, 6000, 11000, 16000};
     setting_t a_setting = '{16'h0800, 22'd4096};
+    setting_t b_setting = '{16'h0C00, 22'd4096};
+    setting_t c_setting = '{16'h02AB, 22'd400000};
     int  high;
     int  base;
     real start;
@@ -1119,6 +1128,50 @@ module njombe_rdc_tb;
     wait_window(base + 6, 1000.0 * period_ns);
     wait_reader(1000.0 * period_ns);
     expect_order(base + 5, base + 6);
+
+    // Second and third configuration. B follows the gate of window base + 7
+    // on port 0 while ports 1 to 3 are still in theirs, so it is stamped
+    // E = base + 9. Ports 1 to 3 skip to base + 9, and port 0 follows with
+    // base + 8 and an empty gate of base + 9, which makes B active. C comes
+    // after that and is stamped E = base + 11.
+    start = $realtime + 200.0 * period_ns;
+    pkt = gate_packet(0, 7, start);
+    pkt.header_gate = 24'(pkt.gate + high);
+    plans[0].push_back(pkt);
+    plans[0].push_back(config_packet(b_setting.scale, b_setting.floor, 1));
+    stream(0, 8, 8, start + gate_ns(0) + 200.0 * period_ns, high);
+    pkt = short_packet(0, 9, 0);
+    pkt.header_gate = 24'(pkt.gate + high);
+    plans[0].push_back(pkt);
+    plans[0].push_back(config_packet(c_setting.scale, c_setting.floor, 1,
+                                     start + 2.0 * gate_ns(0) + 500.0 * period_ns));
+    pkt = short_packet(0, 11, 0, start + 2.0 * gate_ns(0) + 800.0 * period_ns);
+    pkt.header_gate = 24'(pkt.gate + high);
+    plans[0].push_back(pkt);
+    for (int p = 1; p < PARTS; p++) begin
+      stream(p, 7, 7, start + 400.0 * period_ns, high);
+      stream(p, 9, 9, 0.0, high);
+      stream(p, 11, 11, start + 2.0 * gate_ns(0) + 800.0 * period_ns, high);
+      mixed(9 * PARTS + p, 64, 12, levels);
+      mixed(11 * PARTS + p, 0, 12, levels);
+    end
+    mixed(8 * PARTS, 0, 12, levels);
+
+    wait_window(base + 8, 3.0 * gate_ns(0));
+    wait_window(base + 9, 1000.0 * period_ns);
+    wait_window(base + 11, 2.0 * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+    expect_setting(base + 8, 0, a_setting, '{RESET_SETTING, b_setting, c_setting});
+    for (int g = 1; g < WINDOW_GATES; g++) begin
+      expect_setting(base + 9, g, b_setting, '{RESET_SETTING, a_setting, c_setting});
+      expect_setting(base + 11, g, c_setting, '{RESET_SETTING, a_setting, b_setting});
+    end
+    if (score.configs.size() != 3)
+      error($sformatf("bench: %0d configurations seen since the core reset, three sent",
+                      score.configs.size()));
+    else if (score.configs[1].e_lo != base + 9 || score.configs[1].e_hi != base + 9
+             || score.configs[2].e_lo != base + 11 || score.configs[2].e_hi != base + 11)
+      error("bench: B and C were not stamped for windows base + 9 and base + 11 alone");
   endtask
 
   // Both windows became readable close together, so the older one's
@@ -1138,6 +1191,12 @@ module njombe_rdc_tb;
   task automatic test_config();
     real offset [PARTS] = '{0.0, 200.0, 400.0, 600.0};
     int  amplitudes [$] = '{3400, 6000, 11000};
+    int  levels [$] = '{3400, 6000, 11000, 16000};
+    setting_t d_setting = '{16'h0800, 22'd4096};
+    int  shift;
+    int  wrap;
+    real start;
+    packet pkt;
 
     // A is pending from window 2. B and C arrive while A is pending, C
     // replaces the held B and is stamped when A becomes active.
@@ -1159,7 +1218,81 @@ module njombe_rdc_tb;
     cells_limit = 12;
     wait_window(4, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
+
+    // Window number wrap. After a core reset the headers start at gate
+    // 2^24 - 16, which is window wrap - 4 with wrap = 2^22, and run on to
+    // window wrap + 1, sent as window 1. Rounds 0 and 1 are empty gates.
+    shift = (1 << GATE_BITS) - 4 * WINDOW_GATES;
+    wrap  = 1 << (GATE_BITS - $clog2(WINDOW_GATES));
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    start = $realtime + 300.0 * period_ns;
+    wait_until(start);
+    targets = new;
+    cells_limit = 8;
+    for (int p = 0; p < PARTS; p++)
+      for (int n = 0; n <= 1; n++) begin
+        pkt = short_packet(p, n, 7 * p + n, (n == 0) ? start + 10.0 * p * period_ns : 0.0);
+        pkt.header_gate = 24'(pkt.gate + shift);
+        plans[p].push_back(pkt);
+      end
+
+    // D follows the gate of window wrap - 2 on port 0, while ports 1 to 3
+    // are still in theirs, so it is stamped E = wrap, sent as window 0.
+    // Port 0 waits before its next header so that D is stamped without it.
+    start = start + 200.0 * period_ns;
+    pkt = gate_packet(0, 2, start);
+    pkt.header_gate = 24'(pkt.gate + shift);
+    plans[0].push_back(pkt);
+    plans[0].push_back(config_packet(d_setting.scale, d_setting.floor, 1));
+    stream(0, 3, 3, start + gate_ns(0) + 150.0 * period_ns, shift);
+    stream(0, 4, 4, 0.0, shift);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 2, 4, start + 400.0 * period_ns, shift);
+    for (int p = 0; p < PARTS; p++) begin
+      pkt = short_packet(p, 5, 0);
+      pkt.header_gate = 24'(pkt.gate + shift);
+      plans[p].push_back(pkt);
+      mixed(3 * PARTS + p, 64, 12, levels);
+      mixed(4 * PARTS + p, 0, 12, levels);
+    end
+
+    wait_window(wrap - 1, 3.0 * gate_ns(0));
+    wait_window(wrap, 2.0 * gate_ns(0));
+    wait_window(wrap + 1, 1000.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+    if (score.configs.size() != 1 || score.configs[0].e_lo != wrap || score.configs[0].e_hi != wrap)
+      error("bench: D was not stamped for window 0 after the wrap alone");
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      expect_setting(wrap - 1, g, RESET_SETTING, '{d_setting});
+      expect_setting(wrap, g, d_setting, '{RESET_SETTING});
+    end
+    expect_gathered(wrap - 1);
+    expect_gathered(wrap);
+
+    // Window wrap - 1 was reclaimed by window 1, window 0 stays readable
+    auto_read = 0;
+    for (int n = 0; n < 4; n++) begin
+      ask((wrap - 1) % 16, n, 64 + 2 * n, n % 2, n);
+      ask(wrap % 16, n, 2 * n, n % 2, 3 - n);
+    end
+    wait_reader(200.0 * period_ns);
   endtask
+
+  // Every stored cell up to the read limit was read in all eight subarrays
+  function automatic void expect_gathered(int window);
+    int cells = 0;
+    if (!score.windows.exists(window))
+      return;
+    for (int g = 0; g < WINDOW_GATES; g++)
+      cells += $countones(score.windows[window].stored[g]);
+    if (cells > cells_limit)
+      cells = cells_limit;
+    if (cells == 0)
+      error($sformatf("bench: window %0d stored no cell to read", window));
+    else if (score.windows[window].open_kept != 8 * cells)
+      error($sformatf("window %0d gave %0d open kept responses of %0d",
+                      window, score.windows[window].open_kept, 8 * cells));
+  endfunction
 
   task automatic test_dense();
     real offset [PARTS] = '{60.0, 40.0, 20.0, 0.0};
@@ -1766,7 +1899,7 @@ module njombe_rdc_tb;
   initial begin
     wait (started);
     #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors"
-        || test_name == "reset_core")
+        || test_name == "reset_core" || test_name == "config")
        ? 60000.0 : 40000.0) * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");

@@ -410,6 +410,9 @@ package rdc_tb_pkg;
     config_rec    open_config;
     bit           config_pushed;
 
+    int           last_number;
+    bit           numbered;
+
     gate_rec      gates [int];
     header_rec    headers [$];
     real          first_header_ns [int];
@@ -431,6 +434,7 @@ package rdc_tb_pkg;
       closed_count = 0;
       open_count   = 0;
       kept_count   = 0;
+      numbered     = 0;
       for (int p = 0; p < PARTS; p++) begin
         state[p]        = ST_HEADER;
         open_gate[p]    = null;
@@ -444,6 +448,22 @@ package rdc_tb_pkg;
     // Port traffic
     // ------------------------------------------------------------------------
 
+    // A header carries the gate number modulo 2^24. The bench counts on
+    // across the wrap and takes the number nearest the last header, so the
+    // windows it compares keep their order. The first header after a core
+    // reset is taken as it stands.
+    function int unwrap(logic [23:0] shown);
+      logic [23:0] step;
+      if (!numbered) begin
+        numbered    = 1;
+        last_number = int'(shown);
+        return last_number;
+      end
+      step        = shown - last_number[23:0];
+      last_number = last_number + int'($signed(step));
+      return last_number;
+    endfunction
+
     function void beat(int p, word_t data, bit last, real at_ns);
       gate_rec   g;
       header_rec header;
@@ -451,8 +471,8 @@ package rdc_tb_pkg;
       case (state[p])
         ST_HEADER: begin
           if (data[127:124] == TYPE_GATE) begin
-            number = int'(data[23:0]);
-            if (number % PARTS == p) begin
+            if (int'(data[23:0]) % PARTS == p) begin
+              number = unwrap(data[23:0]);
               g = new(number, p, at_ns, last_done[p]);
               open_gate[p] = g;
               gates[number] = g;
@@ -517,7 +537,7 @@ package rdc_tb_pkg;
       header_rec header;
       if (state[p] == ST_HEADER && data[127:124] == TYPE_GATE
           && int'(data[23:0]) % PARTS == p) begin
-        header = new(p, int'(data[23:0]) / WINDOW_GATES, at_ns, 1);
+        header = new(p, unwrap(data[23:0]) / WINDOW_GATES, at_ns, 1);
         headers.push_back(header);
       end
       if (joint)
@@ -564,6 +584,7 @@ package rdc_tb_pkg;
       for (int p = 0; p < PARTS; p++)
         reset_partition(p, at_ns, both[p]);
       open_config = null;
+      numbered    = 0;
       epoch++;
       gates.delete();
       headers.delete();
