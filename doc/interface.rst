@@ -265,7 +265,10 @@ All gates of W delivered                        W readable, records sent
 ==============================================  ==============================
 
 Window numbers are compared modulo 2^22 at ``BITMAP_GATES`` = 8, in the set
-states and in the configuration stamps alike. The top keeps the window of the
+states and in the configuration stamps alike: window A is at or after window
+B when A - B, taken modulo 2^22, is below 2^21. Two windows more than 2^21
+apart are therefore never compared correctly, which needs a stall of the
+engines of over 8 s. The top keeps the window of the
 last header that each partition delivered,
 and clears it when that partition's ``stat_live`` falls. A discarded gate's
 cells are dropped without being counted, and its end record delivers nothing.
