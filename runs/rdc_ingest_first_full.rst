@@ -124,6 +124,29 @@ run, which stops on a null handle in the bench, test=reclaim on the
 synthesized netlist (the routed netlist passes it), and the record, which is
 written once the partition passes.
 
+2.3 After the CFAR window change
+--------------------------------
+
+Commit 8b277c5 changed rtl/ingest/rdc_ing_cfar.sv after the second run, so
+the partition was built again from synthesis with the same scripts and judged
+with ``--only slack,electrical,clocks``. All three checks passed. The figures
+of the new layout are given below.
+
+===============================  ==============
+Figure                           Value
+===============================  ==============
+Setup slack, SS (ns)             0.079
+Hold slack, FF (ns)              0.007
+Hold buffers                     3,875 (299.0 um2, 5.07%)
+Global route overflow            0
+Router violations                0
+Latency clk_core, clk_ing, SS    223 ps, 299 ps
+Clock skew, port skew            56.9 ps, 29.0 ps
+===============================  ==============
+
+The port skew of 29.0 ps lies close to the limit of 30 ps. The whole run of
+section 2.2 was made on the layout before this change.
+
 3 Open items
 ============
 
