@@ -144,8 +144,9 @@ Latency clk_core, clk_ing, SS    223 ps, 299 ps
 Clock skew, port skew            56.9 ps, 29.0 ps
 ===============================  ==============
 
-The port skew of 29.0 ps lies close to the limit of 30 ps. The whole run of
-section 2.2 was made on the layout before this change.
+The port skew of 29.0 ps is that of clk_ing, whose limit is 100 ps (5% of
+its period). The whole run of section 2.2 was made on the layout before this
+change.
 
 3 Open items
 ============
