@@ -53,7 +53,7 @@ TOP_VIEWS := $(TOP)/block/views/rdc_ingest.lef \
              $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib)
 CTS_TOP   := flow/njombe_rdc/cts.tcl $(TOP_TECH) $(INGEST)/reports/final_timing.rpt
 ROUTE_TOP := flow/njombe_rdc/route.tcl flow/common/route.tcl $(TOP_TECH)
-FINAL_TOP := flow/njombe_rdc/final.tcl flow/common/final.tcl flow/common/gds_merge.py \
+FINAL_TOP := flow/njombe_rdc/final.tcl flow/njombe_rdc/gds_merge.py flow/common/final.tcl \
              flow/common/picture.tcl $(TOP_TECH) $(INGEST)/final.gds
 
 # The partition's placement rewrites its slow view from estimated wires, so

@@ -40,21 +40,23 @@ def main():
     if top is None:
         sys.exit(f"gds_merge: {arguments.def_file} has no cell {arguments.top}")
 
-    # Cell and partition layouts
-    library = db.Layout()
+    # Cell and partition layouts, one Layout each, so that a cell that two
+    # of them hold (the partition carries the standard cells it uses) can be
+    # taken from the first alone
+    sources = []
     for path in arguments.gds:
-        library.read(path)
-    library_names = {cell.name for cell in library.each_cell()}
+        source = db.Layout()
+        source.read(path)
+        sources.append(source)
+    library_names = {cell.name for source in sources for cell in source.each_cell()}
 
+    # The top's own via cells keep their geometry: any that share a name with
+    # a via of the partition are renamed before the partition is read
     used = {layout.cell(index).name for index in top.called_cells()}
-    vias = {name for name in used if name not in library_names
-            and not any(fnmatch.fnmatch(name, pattern) for pattern in arguments.empty)}
-
-    # The partition's GDS carries its own via cells. Any of the top's that
-    # share a name are renamed first, so that reading the partition cannot
-    # add shapes to them.
-    for name in vias & library_names:
-        layout.cell(name).name = f"{arguments.top}_{name}"
+    for name in used & library_names:
+        if name.startswith("VIA_"):
+            layout.cell(name).name = f"{arguments.top}_{name}"
+    used = {layout.cell(index).name for index in top.called_cells()}
 
     # Abstracts are emptied and filled again from the layouts, which keeps
     # every instance where the DEF placed it. Macros without a layout stay
@@ -67,12 +69,33 @@ def main():
     for path in arguments.gds:
         layout.read(path)
 
+    # Reading adds to a cell of the same name, so a cell from two layouts
+    # holds its shapes twice. Each is drawn again from its first layout.
+    owner = {}
+    for source in sources:
+        for cell in source.each_cell():
+            if not cell.is_empty():
+                owner.setdefault(cell.name, (source, cell))
+    twice = {name for name in owner
+             if sum(1 for source in sources if source.cell(name) is not None
+                    and not source.cell(name).is_empty()) > 1}
+    for name in sorted(twice):
+        source, source_cell = owner[name]
+        if source_cell.child_cells():
+            sys.exit(f"gds_merge: {name} is in two layouts and has subcells")
+        target = layout.cell(name)
+        target.clear()
+        for index in source.layer_indexes():
+            target.shapes(layout.layer(source.get_info(index))).insert(source_cell.shapes(index))
+    print(f"gds_merge: {len(twice)} cells drawn once from their first layout")
+
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    abstract = sorted(name for name in vias if not name.startswith("VIA")
-                      and not name.lower().startswith("via"))
+    abstract = sorted(name for name in used if name not in library_names
+                      and not name.startswith(("VIA_", f"{arguments.top}_VIA_"))
+                      and not any(fnmatch.fnmatch(name, pattern) for pattern in arguments.empty))
     if abstract:
         sys.exit(f"gds_merge: no layout for {len(abstract)} cells, such as {abstract[:5]}")
 
