@@ -66,7 +66,8 @@ step early-ingest signoff_step "$out/early-ingest.txt" signoff/rdc_ingest.toml \
 step views-ingest make views-ingest-place
 step synth-top make synth-top
 step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
-  --early build/njombe_rdc/synth.v --out build/ci_signoff/top_early
+  --early build/njombe_rdc/synth.v -D partition_views=build/rdc_ingest/views \
+  --out build/ci_signoff/top_early
 
 # Floorplan and scan targets
 step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def

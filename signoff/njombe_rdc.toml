@@ -9,6 +9,11 @@ design   = "design.json"
 # gets three times the usual time
 patience = 3
 
+# The partition's views for the top. A check before routing takes those of
+# the placed partition with -D partition_views=build/rdc_ingest/views.
+[vars]
+partition_views = "build/njombe_rdc/block/views"
+
 [files]
 synth = "build/njombe_rdc/synth.v"
 def   = "build/njombe_rdc/final.def"
@@ -38,9 +43,9 @@ model = ["tb/models/fakeram_256x128.v"]
 # placement rewrites the slow view in its own folder from estimated wires
 [[macro]]
 name = "rdc_ingest"
-lef  = "build/njombe_rdc/block/views/rdc_ingest.lef"
+lef  = "$partition_views/rdc_ingest.lef"
 gds  = "build/rdc_ingest/final.gds"
-lib  = { slow = "build/njombe_rdc/block/views/rdc_ingest_SS.lib", typical = "build/njombe_rdc/block/views/rdc_ingest_TT.lib", fast = "build/njombe_rdc/block/views/rdc_ingest_FF.lib" }
+lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_views/rdc_ingest_TT.lib", fast = "$partition_views/rdc_ingest_FF.lib" }
 
 # ============================================================================
 # Power
