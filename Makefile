@@ -88,7 +88,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth-ingest synth-top early equiv-ingest equiv-ingest-place ci \
+.PHONY: all synth-ingest synth-top early equiv-ingest equiv-ingest-place ci signoff \
         floorplan-ingest place-ingest floorplan-top place-top
 
 all: synth-ingest synth-top
@@ -208,3 +208,25 @@ include mk/checks.mk
 
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, the sign-off command on each, partition
+# first, and the own checks that it does not make. Every step runs even when
+# an earlier one fails, and the target fails if any of them did.
+OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
+              hold-buffers vt-share
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-ingest final-top || status=1; \
+	python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def || status=1; \
+	python3 scripts/check_floorplan.py njombe_rdc build/njombe_rdc/place.def || status=1; \
+	signoff run signoff/rdc_ingest.toml --out build/signoff_ingest_full || status=1; \
+	signoff run signoff/njombe_rdc.toml --out build/signoff_top_full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
