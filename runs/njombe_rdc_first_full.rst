@@ -13,8 +13,8 @@ The top level was taken from its placement through clock trees, global and
 detailed routing, fill and extraction to a merged GDS (``make final-top``).
 The partitions come in as the routed ``rdc_ingest`` (its GDS, and timing
 views that the top writes from the routed partition one corner a session).
-The layout was iterated three times. The third is the one committed and
-signed off, with the stage figures listed below. Slacks are at the slow
+The layout was iterated three times, and the third went through a whole
+sign-off run. Its stage figures are listed below. Slacks are at the slow
 corner for setup and at both corners for hold.
 
 ================  ========  ========  =========  =========  ==========  =======  ==========
@@ -59,8 +59,46 @@ read-address registers behind their read gates.
 2 Sign-off
 ==========
 
-``signoff run signoff/njombe_rdc.toml --out build/signoff_top_full`` on the
-third layout. Its verdict and failing items are listed below.
+``signoff run signoff/njombe_rdc.toml --out build/signoff_top_full`` ran on the
+third layout. Every check that finished passed, apart from those listed below
+and the pending rows that it asked to remove.
+
+==========  ==========================================================
+Check       Result
+==========  ==========================================================
+ir          2.40% on VDD and 4.45% on VSS (limit 2%), both at SRAMs of
+            banks 3 and 4 in the middle of the block
+lvs         5 cells differ: the partition did not match its own GDS,
+            so no connection was traced
+gatesim     12 of 24: every test on the final netlist ends with "kept
+            only 000...0" bitmaps, while the synthesized netlist passes
+drc         stopped after 27 of 216 windows (section 4)
+==========  ==========================================================
+
+Slack (setup +42.9 ps at SS and hold +0.6 ps at FF at worst, in both modes),
+electrical, clocks, corners, parasitics, routing, placement, macros, grid,
+equiv, rtl, crossings, sdc, constrained, exceptions, power and bench passed.
+The run's log lines for the failures are the following.
+
+.. code-block:: text
+
+   OPEN  ir    fail drop/VDD: 2.3971 % (at most 2), 16.8 mV at g_bank[4].u_bank_pair.u_bank_a.u_macro
+               fail drop/VSS: 4.4471 % (at most 2), 31.1 mV at g_bank[3].u_bank_pair.u_bank_b.u_macro
+   OPEN  lvs   fail gds/cells: 5 cells differ between the GDS and the database:
+               rdc_ingest is not drawn as in its library, u_ing2 (rdc_ingest) is not at its place
+   OPEN  gatesim  fail final/test=workload: BENCH FAIL 488 errors, after: ERROR 4373.000 ns:
+               window 0 gate 0 stored c3322112e10261332e8cea2a9391985c, kept only 0000...
+
+The merge read the partition's GDS after the cell library, and the partition
+carries the standard cells it uses, so those cells held their shapes twice.
+Each cell is now drawn once from the first layout that holds it, and the
+partition then matches its GDS shape for shape (9,442,119 shapes).
+
+The equivalence checks of the final netlist against the RTL passed, so the
+gate-level failure is not a logic fault of the layout. The partition's RTL
+(the CFAR window change) and the bench changed while the run went on, after
+the synthesized netlist had been simulated, and the final netlist was the
+one built from the older RTL.
 
 3 Causes and fixes
 ==================
@@ -96,22 +134,28 @@ Port buffer. The clock mux drove the clk_out port directly, which the
 electrical check failed. The port now has a buffer of its own at the south
 edge.
 
-The three layouts compare as follows (final figures after extraction).
+The layouts compare as follows (final figures after extraction).
 
-=========================  ============  ============  ============
-Quantity                   Layout 1      Layout 2      Layout 3
-=========================  ============  ============  ============
-Setup WNS SS (ps)          +55.7         -81.9         +50.6
-Failing setup ends         0             7             0
-Hold WNS SS (ps)           +26.9         -271.7        +21.5
-Hold WNS FF (ps)           +4.5          -161.2        +8.4
-clk_core insertion SS      645.3         636.9         633.8
-clk_out_div insertion SS   1,056.9       690.0         650.8
-Hold buffers               21,439        17,330        14,314
-Hold buffer area           18.9%         15.7%         13.4%
-Cell area (um2)            10,657.7      9,963.2       9,700.9
-Router violations          0             0             0
-=========================  ============  ============  ============
+=========================  ==========  ==========  ==========  ==========
+Quantity                   Layout 1    Layout 2    Layout 3    Layout 4
+=========================  ==========  ==========  ==========  ==========
+Setup WNS SS (ps)          +55.7       -81.9       +50.6       -103.1
+Failing setup ends         0           7           0           4
+Hold WNS SS (ps)           +26.9       -271.7      +21.5       +10.9
+Hold WNS FF (ps)           +4.5        -161.2      +8.4        +10.6
+clk_core insertion SS      645.3       636.9       633.8       656.5
+clk_out_div insertion SS   1,056.9     690.0       650.8       662.8
+Hold buffers               21,439      17,330      14,314      13,782
+Hold buffer area           18.9%       15.7%       13.4%       13.1%
+Cell area (um2)            10,657.7    9,963.2     9,700.9     9,633.4
+Router violations          0           0           0           0
+=========================  ==========  ==========  ==========  ==========
+
+Layout 4 is layout 3's flow rerun on the partition's changed RTL (the CFAR
+window change) and its new layout, which came in while the sign-off run went
+on. Its four failing ends are again ingest bits, now of P2: the hold padding
+grew to 1,590 ps at SS (ing2_data[28]), above what the 150 ps of setup room
+covers, against the partition view's setup of 142.5 ps.
 
 A slack and electrical run on layout 1 found one hold miss in shift mode
 (-3.5 ps at FF, u_gather.request_bin[5] to capture_bin[5], six ends) and the
