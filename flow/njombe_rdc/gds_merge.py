@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import klayout.db as db
@@ -20,6 +21,20 @@ def parse_arguments():
                         help="patterns of macros that have no layout")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+# Width and height of each CLASS BLOCK macro in the LEFs
+def block_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        with open(path) as stream:
+            text = stream.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body)
+            if size and re.search(r"CLASS\s+BLOCK", body):
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
 
 
 def main():
@@ -39,6 +54,14 @@ def main():
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"gds_merge: {arguments.def_file} has no cell {arguments.top}")
+
+    # The DEF reader does not take the partition's abstract and draws it as
+    # a dummy of no size, so its mirrored copies turn about their DEF origin
+    # and land one block width west. They are moved back below, once the
+    # block's size is known from its LEF.
+    sizes = block_sizes(arguments.lef)
+    dummies = {name for name in sizes
+               if layout.cell(name) is not None and layout.cell(name).dbbox().empty()}
 
     # Cell and partition layouts, one Layout each, so that a cell that two
     # of them hold (the partition carries the standard cells it uses) can be
@@ -92,6 +115,14 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
+
+    moved = [instance for instance in top.each_inst() if instance.cell.name in dummies
+             and instance.cell.name in library_names]
+    for instance in moved:
+        width, height = sizes[instance.cell.name]
+        transform = instance.dcplx_trans
+        placed = db.DBox(0, 0, width, height).transformed(transform)
+        instance.dcplx_trans = db.DCplxTrans(transform.disp - placed.p1) * transform
 
     abstract = sorted(name for name in used if name not in library_names
                       and not name.startswith(("VIA_", f"{arguments.top}_VIA_"))
