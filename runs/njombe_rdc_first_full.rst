@@ -89,16 +89,33 @@ The run's log lines for the failures are the following.
    OPEN  gatesim  fail final/test=workload: BENCH FAIL 488 errors, after: ERROR 4373.000 ns:
                window 0 gate 0 stored c3322112e10261332e8cea2a9391985c, kept only 0000...
 
-The merge read the partition's GDS after the cell library, and the partition
-carries the standard cells it uses, so those cells held their shapes twice.
-Each cell is now drawn once from the first layout that holds it, and the
-partition then matches its GDS shape for shape (9,442,119 shapes).
+Two faults of the merge lay behind lvs and the DRC markers. The merge read
+the partition's GDS after the cell library, and the partition carries the
+standard cells it uses, so those cells held their shapes twice. Each cell is
+now drawn once from the first layout that holds it, and the partition matches
+its GDS shape for shape (9,442,119 shapes). The DEF reader also took the
+partition as a dummy of no size, so the mirrored P2 and P3 turned about their
+DEF origins and lay one block width west (P2 from 482.1 um, over the SRAM
+block's edge). The 7,697 GATE.S.3 markers of the window at (544, 137) lie
+there. The merge now moves them back by the LEF's width.
 
-The equivalence checks of the final netlist against the RTL passed, so the
-gate-level failure is not a logic fault of the layout. The partition's RTL
-(the CFAR window change) and the bench changed while the run went on, after
-the synthesized netlist had been simulated, and the final netlist was the
-one built from the older RTL.
+A second run (``--only lvs,slack,electrical,clocks,gatesim``, in
+build/signoff_top_se2) on layout 4 (section 3) passed electrical and 22 of 24
+gate-level runs. The final netlist's bitmaps were right again, so the "kept
+only 000...0" failures came from the RTL and bench that changed during the
+whole run. test=reset_core fails on the synthesized netlist too. Slack failed
+on two ingest bits of P2.
+
+.. code-block:: text
+
+   FAIL  slack    fail setup/func/SS: -0.062422 ns (at least 0), ing2_data[28] to u_ing2/ing_data[28];
+                  2 of 20794 endpoints miss, by 0.1197 ns in all
+   OPEN  gatesim  fail final/test=reset_core: fails from seed1: BENCH FAIL 1 errors, after:
+                  ERROR 4902.000 ns: no response to request w0 g1 b45 of output edge 2425
+
+``--only lvs`` on the corrected GDS (build/signoff_top_lvs) then passed. The
+GDS's metal and vias were traced to every pin, the partition to its own pins
+and the SRAMs as black boxes.
 
 3 Causes and fixes
 ==================
@@ -181,5 +198,21 @@ strip. The divider was not moved to the tap point, but is clocked from the
 tree's fourth level. The 420 ps target through the divider was not aimed at,
 only the balance with clk_core.
 
-Not checked here: flat timing through the partitions, and shift-mode timing
-inside the flow, which times the functional mode alone.
+Ingest padding against setup. On layout 4 the padding of two P2 ingest bits
+overshot the setup window by 62 ps, although the flow keeps 150 ps of extra
+setup room on those clocks. The padding should be sized against the clock
+latency that extraction gives, or the budgets fixed as above.
+
+Drop. The static drop is 2.40% on VDD and 4.45% on VSS at the SRAMs in the
+middle of the block, against 2% for the top. Only the SRAM grid's M5 straps
+reach the SRAMs' M4 supply pins there. The grid (flow/njombe_rdc/pdn.tcl) was
+not changed in this session.
+
+DRC. A fifth of the die is 216 windows of 10 um, which take some 3.7 minutes
+each on one thread. The whole run was stopped with its DRC after 27 windows,
+once every other check had reported, so DRC on the corrected GDS is still to
+be run (patience or a larger -j).
+
+Not checked here: flat timing through the partitions, shift-mode timing
+inside the flow (which times the functional mode alone), and the checks that
+the whole run had not reached when it was stopped (see section 2).
