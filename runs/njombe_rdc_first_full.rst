@@ -72,7 +72,7 @@ lvs         5 cells differ: the partition did not match its own GDS,
             so no connection was traced
 gatesim     12 of 24: every test on the final netlist ends with "kept
             only 000...0" bitmaps, while the synthesized netlist passes
-drc         stopped after 27 of 216 windows (section 4)
+drc         stopped after 115 of 216 windows (section 4)
 ==========  ==========================================================
 
 Slack (setup +42.9 ps at SS and hold +0.6 ps at FF at worst, in both modes),
@@ -209,10 +209,10 @@ reach the SRAMs' M4 supply pins there. The grid (flow/njombe_rdc/pdn.tcl) was
 not changed in this session.
 
 DRC. A fifth of the die is 216 windows of 10 um, which take some 3.7 minutes
-each on one thread. The whole run was stopped with its DRC after 27 windows,
-once every other check had reported, so DRC on the corrected GDS is still to
-be run (patience or a larger -j).
+each on one thread. The whole run was stopped at the end of the session,
+after 115 windows and before mutants, levels, goals, faults and record had
+reported, so DRC on the corrected GDS is still to be run (with more patience
+or a larger -j).
 
-Not checked here: flat timing through the partitions, shift-mode timing
-inside the flow (which times the functional mode alone), and the checks that
-the whole run had not reached when it was stopped (see section 2).
+Not checked here: flat timing through the partitions, and shift-mode timing
+inside the flow, which times the functional mode alone.
