@@ -206,10 +206,10 @@ latency that extraction gives, or the budgets fixed as above.
 Drop. The static drop is 2.40% on VDD and 4.45% on VSS at the SRAMs in the
 middle of the block, against 2% for the top. Only the SRAM grid's M5 straps
 reach the SRAMs' M4 supply pins there. The grid (flow/njombe_rdc/pdn.tcl) was
-not changed in this session.
+not changed for these layouts.
 
 DRC. A fifth of the die is 216 windows of 10 um, which take some 3.7 minutes
-each on one thread. The whole run was stopped at the end of the session,
+each on one thread. The whole run was stopped for lack of time,
 after 115 windows and before mutants, levels, goals, faults and record had
 reported, so DRC on the corrected GDS is still to be run (with more patience
 or a larger -j).
