@@ -104,7 +104,8 @@ build/signoff_top_se2) on layout 4 (section 3) passed electrical and 22 of 24
 gate-level runs. The final netlist's bitmaps were right again, so the "kept
 only 000...0" failures came from the RTL and bench that changed during the
 whole run. test=reset_core fails on the synthesized netlist too. Slack failed
-on two ingest bits of P2.
+on two ingest bits of P2. Its clocks check had not reported after 35 minutes
+and was stopped, so clocks stand checked on layout 3 only.
 
 .. code-block:: text
 
