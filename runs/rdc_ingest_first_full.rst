@@ -148,6 +148,32 @@ The port skew of 29.0 ps is that of clk_ing, whose limit is 100 ps (5% of
 its period). The whole run of section 2.2 was made on the layout before this
 change.
 
+2.4 Third run
+-------------
+
+A whole run (``signoff run signoff/rdc_ingest.toml --out
+build/signoff_ingest_full2``) was made on the rebuilt layout of section 2.3,
+with the testbench of commit 2013f00. Every check passed but two.
+
+::
+
+    FAIL  coverage     3 of 4 items passed, 539 s
+            fail pending/*: nothing fails under the pending row rdc_ingest:coverage: remove the row
+    FAIL  gatesim      22 of 25 items passed, 920 s
+            fail synth/test=reset_core: fails from seed1: BENCH FAIL 1 errors, after: ERROR 4902.000 ns:
+            no response to request w0 g1 b45 of output edge 2425
+            fail final/test=reset_core: fails from seed1: (the same)
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rdc_ingest (not signed off): 25 passed; failed: coverage, gatesim; open: record
+
+Coverage now passes, so its row was removed. The bench's null handle and the
+reclaim failure of section 2.2 are gone with the testbench changes. The
+gate-level run of test=reset_core fails from one random start on both
+netlists while the RTL run passes, and its cause is not found yet. It stands
+in signoff/pending. DRC passed on 36 of the 112 windows, IR drop is 0.14%,
+and slack, clocks, electrical, LVS, equivalence, crossings and mutants
+passed.
+
 3 Open items
 ============
 

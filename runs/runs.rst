@@ -19,4 +19,12 @@ Commit      Level       Stage      WNS (ps)  TNS (ps)     Hold      Overflow  DR
 18675e0     rdc_ingest  placement  +126.9    0            -         0.099     -      5,413.7      trial_placement.rst
 18675e0     njombe_rdc  placement  -260.8    -1,510.6     -         0.098     -      7,800.6      trial_placement.rst
 e691558     njombe_rdc  placement  +157.0    0            -         0.098     -      7,826.2      trial_placement.rst
+a43366a     rdc_ingest  sign-off   +84.5     0            +7.3      0         0      5,946.4      rdc_ingest_first_full.rst
+451aaa9     rdc_ingest  sign-off   +79.3     0            +7.3      0         0      5,857        rdc_ingest_first_full.rst
+3190e2e     njombe_rdc  sign-off   +42.9     0            +0.6      0         0 (*)  9,700.9      njombe_rdc_first_full.rst
+0dd7888     njombe_rdc  route      -62.4     -            +10.6     0         0      9,633.4      njombe_rdc_first_full.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
+
+(*) The top's DRC covered 115 of its 216 windows before the run was stopped.
+The last top row is the layout rebuilt on the partition's CFAR change, judged
+by ``--only slack,electrical``.
