@@ -66,12 +66,19 @@ module rdc_gather #(
   logic       request_orient;
   logic [1:0] request_index;
 
+  // The port refuses from the core cycle in which the synchronized core reset
+  // falls. Waiting for the next clk_out edge let one more request in after
+  // the response pipeline had already been cleared.
+  logic request_ready;
+
+  assign gth_req_ready = request_ready & core_rst_n;
+
   always_ff @(posedge clk_out)
     if (!out_rst_n) begin
-      gth_req_ready <= 1'b0;
+      request_ready <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      gth_req_ready <= core_rst_n;
+      request_ready <= core_rst_n;
       request_valid <= gth_req_valid & gth_req_ready;
     end
 
