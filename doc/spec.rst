@@ -377,6 +377,12 @@ is asynchronous and each clock domain releases its own synchronized copy. The
 outcome at the ports is fixed by the Njombe-RDC interface datasheet, section
 7, and the effect on the stored data is given below.
 
+At the top, the core logic takes the synchronized core reset two core cycles
+after the gather port's ready register does. ``gth_req_ready`` therefore falls
+before the request pipeline is cleared, whatever the phase of ``clk_out``, and
+rises only after the pipeline has left reset. The ready register is a clk_out
+flop, so the port's output budget is met from its own clock.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28

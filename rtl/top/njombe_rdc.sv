@@ -65,15 +65,25 @@ module njombe_rdc #(
   // Clocks and resets
   // ==========================================================================
 
-  logic core_rst_n;
-  logic out_phase;
-  logic out_rst_n;
+  logic       core_rst_early_n;
+  logic [1:0] core_rst_delay;
+  logic       core_rst_n;
+  logic       out_phase;
+  logic       out_rst_n;
 
   rdc_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_rst_early_n)
   );
+
+  // The core logic takes the synchronized reset one output cycle after the
+  // gather port does. The port then closes before the logic behind it is in
+  // reset, whatever the phase of clk_out, and opens only after it is out.
+  always_ff @(posedge clk_core)
+    core_rst_delay <= {core_rst_delay[0], core_rst_early_n};
+
+  assign core_rst_n = core_rst_delay[1];
 
   rdc_clock_div u_clock_div (
     .clk_core  (clk_core),
@@ -421,46 +431,47 @@ module njombe_rdc #(
     .WINDOW_GATES   (WINDOW_GATES),
     .GATHER_LATENCY (GATHER_LATENCY)
   ) u_gather (
-    .clk_core        (clk_core),
-    .core_rst_n      (core_rst_n),
-    .out_phase       (out_phase),
-    .clk_out         (clk_out),
-    .out_rst_n       (out_rst_n),
-    .scan_en         (scan_en),
-    .gth_req_valid   (gth_req_valid),
-    .gth_req_ready   (gth_req_ready),
-    .gth_req_window  (gth_req_window),
-    .gth_req_gate    (gth_req_gate),
-    .gth_req_bin     (gth_req_bin),
-    .gth_req_orient  (gth_req_orient),
-    .gth_req_index   (gth_req_index),
-    .gth_rsp_valid   (gth_rsp_valid),
-    .gth_rsp_kept    (gth_rsp_kept),
-    .gth_rsp_closed  (gth_rsp_closed),
-    .gth_rsp_window  (gth_rsp_window),
-    .gth_rsp_data    (gth_rsp_data),
-    .gth_win_valid   (gth_win_valid),
-    .gth_win_last    (gth_win_last),
-    .gth_win_window  (gth_win_window),
-    .gth_win_gate    (gth_win_gate),
-    .gth_win_bitmap  (gth_win_bitmap),
-    .gth_win_dropped (gth_win_dropped),
-    .set_readable    (set_readable),
-    .set_window      (set_window),
-    .set_clear       (set_clear),
-    .read_set        (read_set),
-    .read_gate       (read_gate),
-    .read_request    (read_request),
-    .read_record     (read_record),
-    .record_bitmap   (record_bitmap),
-    .record_dropped  (record_dropped),
-    .index_valid     (index_valid),
-    .index_bin       (index_bin),
-    .index_orient    (index_orient),
-    .index_subarray  (index_subarray),
-    .index_kept      (index_kept),
-    .bank_read_set   (bank_read_set),
-    .bank_read_data  (bank_read_data)
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_n),
+    .core_rst_early_n (core_rst_early_n),
+    .out_phase        (out_phase),
+    .clk_out          (clk_out),
+    .out_rst_n        (out_rst_n),
+    .scan_en          (scan_en),
+    .gth_req_valid    (gth_req_valid),
+    .gth_req_ready    (gth_req_ready),
+    .gth_req_window   (gth_req_window),
+    .gth_req_gate     (gth_req_gate),
+    .gth_req_bin      (gth_req_bin),
+    .gth_req_orient   (gth_req_orient),
+    .gth_req_index    (gth_req_index),
+    .gth_rsp_valid    (gth_rsp_valid),
+    .gth_rsp_kept     (gth_rsp_kept),
+    .gth_rsp_closed   (gth_rsp_closed),
+    .gth_rsp_window   (gth_rsp_window),
+    .gth_rsp_data     (gth_rsp_data),
+    .gth_win_valid    (gth_win_valid),
+    .gth_win_last     (gth_win_last),
+    .gth_win_window   (gth_win_window),
+    .gth_win_gate     (gth_win_gate),
+    .gth_win_bitmap   (gth_win_bitmap),
+    .gth_win_dropped  (gth_win_dropped),
+    .set_readable     (set_readable),
+    .set_window       (set_window),
+    .set_clear        (set_clear),
+    .read_set         (read_set),
+    .read_gate        (read_gate),
+    .read_request     (read_request),
+    .read_record      (read_record),
+    .record_bitmap    (record_bitmap),
+    .record_dropped   (record_dropped),
+    .index_valid      (index_valid),
+    .index_bin        (index_bin),
+    .index_orient     (index_orient),
+    .index_subarray   (index_subarray),
+    .index_kept       (index_kept),
+    .bank_read_set    (bank_read_set),
+    .bank_read_data   (bank_read_data)
   );
 
   // ==========================================================================

@@ -10,6 +10,7 @@ module rdc_gather #(
 ) (
   input  logic                  clk_core,
   input  logic                  core_rst_n,
+  input  logic                  core_rst_early_n,
   input  logic                  out_phase,
   input  logic                  clk_out,
   input  logic                  out_rst_n,
@@ -66,19 +67,14 @@ module rdc_gather #(
   logic       request_orient;
   logic [1:0] request_index;
 
-  // The port refuses from the core cycle in which the synchronized core reset
-  // falls. Waiting for the next clk_out edge let one more request in after
-  // the response pipeline had already been cleared.
-  logic request_ready;
-
-  assign gth_req_ready = request_ready & core_rst_n;
-
+  // The early copy of the core reset closes the port at least one core cycle
+  // before the pipeline behind it is cleared.
   always_ff @(posedge clk_out)
     if (!out_rst_n) begin
-      request_ready <= 1'b0;
+      gth_req_ready <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      request_ready <= core_rst_n;
+      gth_req_ready <= core_rst_early_n & core_rst_n;
       request_valid <= gth_req_valid & gth_req_ready;
     end
 
