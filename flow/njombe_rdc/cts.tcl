@@ -329,6 +329,10 @@ foreach iterm [$divider_output getITerms] {
       -buffer_name divider_scan -net_name divider_scan_net
   }
 }
+
+# Setup repair would otherwise take the buffer out again and put the scan
+# successor back on the net that hold repair leaves alone
+set_dont_touch [get_cells divider_scan]
 detailed_placement
 global_connect
 
@@ -379,9 +383,14 @@ repair_design
 repair_timing -setup -setup_margin 30
 
 # Hold is repaired to 10 ps, which the routed wires and the views' rounding
-# take back
+# take back. The platform bars the HB delay cells with the other fractional
+# drives, but for their area they give about twice the delay of a BUFx2, so
+# they are freed for hold repair alone.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 lassign [note_hold_buffers "" $build/cts_hold.txt [added_instances $before_hold]] \
   hold_count hold_area
 
