@@ -275,8 +275,8 @@ M5     0.120         5.400       Stripes over the top's rows
 M5     0.120         2.700       SRAM grid, over each SRAM
 M6     0.288         5.400       Straps over the whole core
 M7     0.544         10.800      Straps
-M8     1.600         21.600      Straps
-M9     1.600         40.000      One VDD and one VSS strap per pitch,
+M8     2.000         10.800      Straps, at the layer's largest width
+M9     2.000         40.000      One VDD and one VSS strap per pitch,
                                  20 um apart, under the bump columns
 =====  ============  ==========  =====================================
 

@@ -37,7 +37,13 @@ stage_report $build/reports/grt_routed.rpt \
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# scan_en is a constant in this mode, so the repair would leave its buffer
+# tree alone. Shift mode switches it, so the case is lifted while slew and
+# load are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 
 # Hold is repaired to 15 ps, with the HB delay cells freed as at the clock
@@ -48,6 +54,7 @@ set before_hold [instance_names]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15
 set_dont_use $hold_cells
+
 lassign [note_hold_buffers $build/cts_hold.txt $build/grt_hold.txt \
            [added_instances $before_hold]] hold_count hold_area
 
