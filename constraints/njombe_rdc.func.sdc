@@ -60,9 +60,13 @@ source /opt/signoff/sdc.tcl
 # clk_ing0 to clk_ing3: ingest ports
 # ============================================================================
 
+# The top has no register on the ingest clocks, so their budgets count from
+# the clock edge at the port, which is what at_mean_arrival gives here. The
+# edge is named outright so that a flat run, which sees the partitions'
+# registers, times the ports with the same budgets.
 foreach part {0 1 2 3} {
     set ing_inputs [get_ports "ing${part}_valid ing${part}_data[*] ing${part}_last"]
-    set ing_clock  [at_mean_arrival clk_ing$part]
+    set ing_clock  [list -clock clk_ing$part]
 
     set_input_delay  {*}$ing_clock -max 900 $ing_inputs
     set_input_delay  {*}$ing_clock -min   0 $ing_inputs

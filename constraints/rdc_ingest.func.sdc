@@ -151,3 +151,11 @@ set_input_delay  {*}$core_clock -max 600 [get_ports scan_in[*]]
 set_input_delay  {*}$core_clock -min   0 [get_ports scan_in[*]]
 set_output_delay {*}$core_clock -max 600 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min   0 [get_ports scan_out[*]]
+
+# The lockup latches feed only scan inputs, which this mode never selects
+# because scan_en is held low. The chains are stitched in the layout, so the
+# netlist of synthesis has no latch yet.
+if {[llength [get_cells -quiet scan_lockup*]] > 0} {
+    # Scan-only paths, off in this mode
+    set_false_path -from [get_cells scan_lockup*]
+}
