@@ -179,8 +179,14 @@ flat-timing:
 	fi
 	$(JUDGE) flat-timing --results $(OWN)/flat --require $(FLAT_INPUTS) --modes $(MODES) --corners $(CORNERS)
 
+# The top's constraints, with each partition's exceptions under its instance
+# path, since the flat netlist shows the crossings inside the partitions
+FLAT_SDC       = $(OWN)/flat/constraints/njombe_rdc.$(MODE).sdc
+
 flat-session:
-	$(call timing_session,$(OWN)/flat/$(MODE)_$(CORNER),$(CORNER),constraints/njombe_rdc.$(MODE).sdc,$(FLAT_NETLISTS),njombe_rdc,$(FLAT_SPEFS))
+	$(PYTHON) scripts/flat_constraints.py --top constraints/njombe_rdc.$(MODE).sdc \
+	    --block constraints/rdc_ingest.$(MODE).sdc --instances $(PARTITIONS) --out $(FLAT_SDC)
+	$(call timing_session,$(OWN)/flat/$(MODE)_$(CORNER),$(CORNER),$(FLAT_SDC),$(FLAT_NETLISTS),njombe_rdc,$(FLAT_SPEFS))
 
 # The partition alone, one level down in a wrapper, tests the sessions and the
 # instance paths before the top is routed. The wrapper's ports have no wires,
