@@ -153,9 +153,11 @@ set_output_delay {*}$core_clock -max 600 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min   0 [get_ports scan_out[*]]
 
 # The lockup latches feed only scan inputs, which this mode never selects
-# because scan_en is held low. The chains are stitched in the layout, so the
-# netlist of synthesis has no latch yet.
+# because scan_en is held low. They cross from one tree to another, so they
+# keep a bound like the other static inputs of this mode. The chains are
+# stitched in the layout, so the netlist of synthesis has no latch yet.
 if {[llength [get_cells -quiet scan_lockup*]] > 0} {
+    set_max_delay 2000 -ignore_clock_latency -from [get_cells scan_lockup*]
     # Scan-only paths, off in this mode
-    set_false_path -from [get_cells scan_lockup*]
+    set_false_path -hold -from [get_cells scan_lockup*]
 }
