@@ -32,9 +32,11 @@ module rdc_clock_div (
     else
       divided <= 1'b0;
 
+  // The copy follows the divider rather than itself, so the two agree after
+  // the first edge even when power-up leaves the reset without a first cycle.
   always_ff @(posedge clk_core)
     if (run)
-      out_phase <= ~out_phase;
+      out_phase <= ~divided;
     else
       out_phase <= 1'b0;
 
