@@ -45,7 +45,7 @@ do-final-ingest:
 # Top level
 # ============================================================================
 
-.PHONY: views-top cts-top route-top final-top
+.PHONY: views-top cts-top route-top eco-top final-top
 
 TOP_TECH  := flow/common/tech.tcl flow/common/report.tcl flow/common/cts.tcl \
              flow/njombe_rdc/libraries.tcl
@@ -53,6 +53,7 @@ TOP_VIEWS := $(TOP)/block/views/rdc_ingest.lef \
              $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib)
 CTS_TOP   := flow/njombe_rdc/cts.tcl $(TOP_TECH) $(INGEST)/reports/final_timing.rpt
 ROUTE_TOP := flow/njombe_rdc/route.tcl flow/common/route.tcl $(TOP_TECH)
+ECO_TOP   := flow/njombe_rdc/eco.tcl flow/common/route.tcl $(TOP_TECH)
 FINAL_TOP := flow/njombe_rdc/final.tcl flow/njombe_rdc/gds_merge.py flow/common/final.tcl \
              flow/common/picture.tcl $(TOP_TECH) $(INGEST)/final.gds
 
@@ -83,8 +84,14 @@ route-top: cts-top
 do-route-top:
 	$(call layout,njombe_rdc,route)
 
-final-top: route-top
-	$(call run_stage,final-top,$(TOP)/route.odb $(FINAL_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION) $(PYTHON),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef)
+eco-top: route-top
+	$(call run_stage,eco-top,$(TOP)/route.odb $(ECO_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION),$(TOP)/eco.odb)
+
+do-eco-top:
+	$(call layout,njombe_rdc,eco)
+
+final-top: eco-top
+	$(call run_stage,final-top,$(TOP)/eco.odb $(FINAL_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION) $(PYTHON),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef)
 
 do-final-top:
 	$(call layout,njombe_rdc,final)

@@ -319,20 +319,54 @@ $divider_buffer setPlacementStatus PLACED
 puts [format "Divider flop %s moved %d levels up to %s (gap %.1f ps at SS)" \
         [$divider getName] $levels [$net getName] $gap]
 
-# The flop's output also feeds the clock mux, so hold repair leaves that net
-# alone. The scan successor, clocked some 400 ps later, gets a net of its own
-# that the repair can pad.
-set divider_output [[$divider findITerm QN] getNet]
-foreach iterm [$divider_output getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins "[[$iterm getInst] getName]/SI"]] \
-      -buffer_name divider_scan -net_name divider_scan_net
+# The flop's output reaches the clock mux, directly or through an inverter,
+# and hold repair leaves the nets on that way alone. Their data loads (the
+# divider's own toggle, the core-side phase copy and the scan successor),
+# clocked some 400 ps later, get a net of their own that the repair can pad.
+# The buffers, whose names get a number appended, are dont_touch, or setup
+# repair would take them out again.
+proc leads_to_mux {inst mux} {
+  if {$inst eq $mux} {
+    return 1
   }
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [leads_to_mux [$iterm getInst] $mux]} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# Setup repair would otherwise take the buffer out again and put the scan
-# successor back on the net that hold repair leaves alone
-set_dont_touch [get_cells divider_scan]
+set net [[$divider findITerm QN] getNet]
+set stage 0
+while {$net ne ""} {
+  set next ""
+  set data_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $clock_mux} {
+      continue
+    }
+    if {$next eq "" && $inst ne $divider && [leads_to_mux $inst $clock_mux]} {
+      set next [[$inst findITerm Y] getNet]
+      continue
+    }
+    lappend data_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $data_loads] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $data_loads \
+      -buffer_name divider_data$stage -net_name divider_data${stage}_net
+    set_dont_touch [get_cells divider_data${stage}*]
+    incr stage
+  }
+  set net $next
+}
 detailed_placement
 global_connect
 
@@ -384,9 +418,10 @@ repair_timing -setup -setup_margin 30
 
 # Hold is repaired to 10 ps, which the routed wires and the views' rounding
 # take back. The platform bars the HB delay cells with the other fractional
-# drives, but for their area they give about twice the delay of a BUFx2, so
-# they are freed for hold repair alone.
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# drives, but for their area they give up to twice the delay of a BUFx2, so
+# they are freed for hold repair alone. HB4xp67 stays barred: chains of it on
+# the ingest inputs, at 1 fF a stage, overshot setup once extracted.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10

@@ -11,7 +11,7 @@ source flow/common/final.tcl
 source flow/njombe_rdc/libraries.tcl
 
 read_top_libraries $timing_corners
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 setup_timing
 set_propagated_clock [all_clocks]
@@ -35,7 +35,7 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $build/final.spef
 }
 
-lassign [note_hold_buffers $build/grt_hold.txt $build/final_hold.txt {}] hold_count hold_area
+lassign [note_hold_buffers $build/eco_hold.txt $build/final_hold.txt {}] hold_count hold_area
 stage_report $build/reports/final_timing.rpt \
   "Routed layout, slow and fast corners, extracted parasitics" \
   [hold_figures $hold_count $hold_area]

@@ -49,7 +49,7 @@ repair_timing -setup -setup_margin 10
 # Hold is repaired to 15 ps, with the HB delay cells freed as at the clock
 # tree. Scan shift, which this session does not time, clocks the output
 # domain through the mux bypass and read 4 ps short at 10.
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15
