@@ -57,11 +57,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 
 # Hold with the same cells as at global route, and no padding beyond the
-# margin on ends that meet it
+# margin on ends that meet it. Sign-off reads the ingest trees to P2 and P3
+# about 30 ps later at FF than this extraction does (u_ing2/clk_ing at 293.2
+# against 261.7 ps), so the repair keeps that much more hold uncertainty on
+# the ingest clocks.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
 unset_dont_use $hold_cells
+set_clock_uncertainty -hold 40 [get_clocks clk_ing*]
 repair_timing -hold -hold_margin 5 -hold_missed_only
+set_clock_uncertainty -hold 8 [get_clocks clk_ing*]
 set_dont_use $hold_cells
 lassign [note_hold_buffers $build/grt_hold.txt $build/eco_hold.txt \
            [added_instances $before_hold]] hold_count hold_area
