@@ -424,7 +424,12 @@ repair_timing -setup -setup_margin 30
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
 unset_dont_use $hold_cells
+# Sign-off reads the ingest trees to P2 and P3 some 30 ps later at FF than
+# the flow's extraction, so the ingest ports are padded against 42 ps more
+# hold uncertainty
+set_clock_uncertainty -hold 50 [get_clocks clk_ing*]
 repair_timing -hold -hold_margin 10
+set_clock_uncertainty -hold 8 [get_clocks clk_ing*]
 set_dont_use $hold_cells
 lassign [note_hold_buffers "" $build/cts_hold.txt [added_instances $before_hold]] \
   hold_count hold_area

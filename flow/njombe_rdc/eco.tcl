@@ -58,13 +58,13 @@ repair_timing -setup -setup_margin 5
 
 # Hold with the same cells as at global route, and no padding beyond the
 # margin on ends that meet it. Sign-off reads the ingest trees to P2 and P3
-# about 30 ps later at FF than this extraction does (u_ing2/clk_ing at 293.2
-# against 261.7 ps), so the repair keeps that much more hold uncertainty on
-# the ingest clocks.
+# about 30 ps later at FF than this extraction does (u_ing2/clk_ing at 293.7
+# against 262.2 ps), and P2's ingest bits up to 42 ps worse in all, so the
+# repair keeps 42 ps more hold uncertainty on the ingest clocks.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 set before_hold [instance_names]
 unset_dont_use $hold_cells
-set_clock_uncertainty -hold 40 [get_clocks clk_ing*]
+set_clock_uncertainty -hold 50 [get_clocks clk_ing*]
 repair_timing -hold -hold_margin 5 -hold_missed_only
 set_clock_uncertainty -hold 8 [get_clocks clk_ing*]
 set_dont_use $hold_cells
@@ -119,6 +119,14 @@ file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1
 set violations [router_violations $drc_report]
+
+# A further call goes on from the wires of the last one
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+  set violations [router_violations $drc_report]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
