@@ -23,8 +23,24 @@ a43366a     rdc_ingest  sign-off   +84.5     0            +7.3      0         0 
 451aaa9     rdc_ingest  sign-off   +79.3     0            +7.3      0         0      5,857        rdc_ingest_first_full.rst
 3190e2e     njombe_rdc  sign-off   +42.9     0            +0.6      0         0 (*)  9,700.9      njombe_rdc_first_full.rst
 0dd7888     njombe_rdc  route      -62.4     -            +10.6     0         0      9,633.4      njombe_rdc_first_full.rst
+8f6c252     njombe_rdc  final      -300.4    -342.8       -154.1    -         0      10,140.1     njombe_rdc_second_full.rst
+049a164     njombe_rdc  final      +20.9     0            +5.0      -         0      9,140.1      njombe_rdc_second_full.rst
+a314494     njombe_rdc  final      +0.5      0            +8.9      -         0      9,167.9      njombe_rdc_second_full.rst
+a2b8505     njombe_rdc  final      +21.6     0            +8.5      -         0      8,997.4      njombe_rdc_second_full.rst
+c6d164b     rdc_ingest  sign-off   +82.0     0            +7.3      0         0      5,858.8      njombe_rdc_second_full.rst
+c6d164b     njombe_rdc  final      +34.4     0            +9.1      -         0      9,276.5      njombe_rdc_second_full.rst
+c6d164b     njombe_rdc  sign-off   +35.1     0            +8.3      -         0      8,969.0      njombe_rdc_second_full.rst
+ffb7454     rdc_ingest  sign-off   +82.0     0            +7.0      0         0      5,858.8      njombe_rdc_second_full.rst
+aea2ce7     njombe_rdc  sign-off   +23.8     0            -6.8      0 (**)    0      8,993.0      njombe_rdc_second_full.rst
+5b76ca0     njombe_rdc  final      +36.1     0            +8.9      -         0      9,288.9      njombe_rdc_second_full.rst
+5b76ca0     njombe_rdc  sign-off   +24.8     0            +8.1      -         0      8,981.5      njombe_rdc_second_full.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
-The last top row is the layout rebuilt on the partition's CFAR change, judged
-by ``--only slack,electrical``.
+The row of 0dd7888 is the layout rebuilt on the partition's CFAR change, judged
+by ``--only slack,electrical``. Rows marked final are the flow's own figures
+after extraction, with hold at FF, and their overflow was not kept.
+
+(**) Global route ended 578 tracks over the capacity less its 0.25 margin, on
+563 gcell edges that all had free tracks, and the detailed route had no
+violation.

@@ -1,4 +1,22 @@
 name,figure,value
+njombe_rdc,bench_cycles,12725
+njombe_rdc,bench_gather_latency_cycles,5
+njombe_rdc,bench_gather_rate_pct,100
+njombe_rdc,bench_ingest_accept_pct,100
+njombe_rdc,bench_window_read_pct,50
+njombe_rdc,cell_area_um2,8981.48
+njombe_rdc,core_area_um2,100427
+njombe_rdc,die_area_um2,104119
+njombe_rdc,excepted_endpoints,1720
+njombe_rdc,exceptions,20
+njombe_rdc,hold_slack_ns,0.008095
+njombe_rdc,max_delays_ns,3
+njombe_rdc,period_ns,1
+njombe_rdc,power_mw,107.409
+njombe_rdc,setup_slack_ns,0.024823
+njombe_rdc,synth_cells,32342
+njombe_rdc,timed_endpoints,42974
+njombe_rdc,wire_length_um,851918
 rdc_ingest,bench_cycles,12725
 rdc_ingest,bench_gather_latency_cycles,5
 rdc_ingest,bench_gather_rate_pct,100
