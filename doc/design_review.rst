@@ -96,7 +96,8 @@ covers it. Testbench runs are named by their ``+test`` plusarg.
      - serious
      - SRAM clock pins are fed from a branch about 60 ps ahead of the bank
        pair registers.
-     - First routed top: hold-buffer report and FF slack at SRAM pins
+     - Hold-buffer report of the second routed top (6.80% of the top's
+       cell area in all) and FF slack at SRAM pins
    * - R11
      - The sign-off command's utilisation figure counts each partition's
        whole outline and reads about 69% at the top.
@@ -115,8 +116,11 @@ covers it. Testbench runs are named by their ``+test`` plusarg.
      - The east-west clock trunk was planned on M7, which is vertical in
        ASAP7.
      - minor
-     - The trunk runs on M6 with double width and spacing.
-     - First routed top: clock report
+     - The trunk runs on M6 with double width and spacing. The layout keeps
+       the tree builder's own tree, whose first two clk_core levels and the
+       ingest lines carry that rule, because a trunk was no faster
+       (physical specification, section 3.1).
+     - Clock check of the second routed top
 
 2 Second review
 ===============

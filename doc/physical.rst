@@ -101,7 +101,9 @@ Flat utilization              At the basis                     51.9%
 
 A_t is the placed cell area of the first placement of the complete top RTL
 (7,943 um2, commit c8255c3), rounded up to 8,000 um2 for the spread between
-runs, and the outline is fixed at RTL freeze. The command's own
+runs. The outline above is fixed at RTL freeze. The frozen RTL places
+7,934.2 um2 at the top and 5,409.3 um2 in a partition, which gives a flat
+utilization of 51.8% on this outline. The command's own
 utilisation_pct counts each partition's whole outline, so it reads higher than
 the flat figure and is not the basis.
 
@@ -240,6 +242,45 @@ P2 and P3, which face the plain channel and the east margin.
 
 Skew is held to 80 ps within a domain at each level and to 100 ps for clk_core
 across the hierarchy.
+
+3.1 Trees as built
+------------------
+
+The layout builds clk_core with the tree builder from the port, with BUFx12,
+BUFx16f and BUFx24 and a double-width rule on its first two levels. The
+partitions' views carry their own clock latency, so the builder reaches their
+clk_core pins about 225 ps (SS) ahead of the top's flops. The SRAM branches
+and the divider are then moved as planned, and the ingest trees are lines of
+buffers with the double rule over their whole length.
+
+The measured insertion at SS is listed below for the layout of the second
+whole sign-off run. Skew meets its limits, but no insertion target at the
+top or in P2 and P3 is met.
+
+=================================  ==========  ==========
+Flops                              Target      Latest
+=================================  ==========  ==========
+Top, clk_core                      350 ps      735.9 ps
+Top, clk_out                       420 ps      721.6 ps
+Partitions, clk_core               600 ps      704.1 ps
+Partitions, clk_ing0 and clk_ing1  600 ps      385.1 and 468.4 ps
+Partitions, clk_ing2 and clk_ing3  600 ps      750.8 and 769.5 ps
+=================================  ==========  ==========
+
+The far partitions' pins lie some 650 um from the clock ports, which takes
+seven or eight buffer stages of 60 to 70 ps each on M4 to M7 at SS. Top flops
+at 350 ps would need the partitions' clk_core pins within about 125 ps, since
+the flops of both levels must stay within 100 ps of each other. An M6 trunk to
+the centre of the block is no faster than the builder's own tree, whose
+stages are set by the same wire.
+
+The top has no register on clk_ing0 to clk_ing3, so the budgets of the
+ingest ports count from the clock edge at the port, and the constraints name
+that edge. Every ingest bit is therefore padded for hold by the top's tree
+and the partition's own (200 to 450 ps at FF), with the HB delay cells that
+the flow frees for hold repair. The sign-off's extraction reads the ingest
+trees to P2 and P3 about 30 ps later at FF than the flow's own, so every hold
+repair of the flow keeps 50 ps of hold uncertainty on the ingest clocks.
 
 4 Power grid
 ============
