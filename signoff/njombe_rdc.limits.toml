@@ -81,3 +81,12 @@ max    = 6
 [[goal]]
 figure = "bench_window_read_pct"
 max    = 50
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Fixed at RTL freeze: 712.800 x 146.070 um from 52% flat utilization at 5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 104120

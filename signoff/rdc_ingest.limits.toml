@@ -44,3 +44,12 @@ uncertainty_ns = [0.008, 0.050]
 [[goal]]
 figure = "bench_ingest_accept_pct"
 min    = 100
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Fixed at RTL freeze: 72.576 x 137.430 um from 57% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 9975
