@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  Top clock trees, SRAM branches and repair
+# cts.tcl  Top clock trunks, trees, SRAM branches and repair
 # ============================================================================
 
 set design njombe_rdc
@@ -9,50 +9,7 @@ source flow/common/report.tcl
 source flow/common/cts.tcl
 source flow/njombe_rdc/libraries.tcl
 
-# ----------------------------------------------------------------------------
-# Partition insertion delays
-# ----------------------------------------------------------------------------
-
-# The partition's views carry zero clock-tree paths, so the tree builder would
-# clock its pins with the top's flops and its flops a whole partition tree
-# later. A run-time copy of each view carries the partition's own mean
-# latency, and the tree then reaches the pins that much earlier.
-proc block_latencies {report} {
-  set stream [open $report r]
-  set latencies [dict create]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^(clk_\w+)\s+(ss|ff)\s+([0-9.]+)$} $line -> clock corner value]} {
-      dict set latencies $clock $corner $value
-    }
-  }
-  close $stream
-  return $latencies
-}
-
-proc view_with_latency {view copy latencies corner} {
-  set stream [open $view r]
-  set text [read $stream]
-  close $stream
-  foreach {pin clock} {clk_core clk_core clk_ing clk_ing} {
-    set start [string first "pin(\"$pin\")" $text]
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set section [string range $text $start [expr {$end - 1}]]
-    set value [format %.3f [dict get $latencies $clock $corner]]
-    regsub -all {values\("0\.00000"\)} $section "values(\"$value\")" section
-    set text [string replace $text $start [expr {$end - 1}] $section]
-  }
-  set stream [open $copy w]
-  puts -nonewline $stream $text
-  close $stream
-}
-
-set latencies [block_latencies [file dirname $build]/rdc_ingest/reports/final_timing.rpt]
-file mkdir $build/cts_views
-dict for {name corner} $timing_corners {
-  view_with_latency $block_views/rdc_ingest_$corner.lib $build/cts_views/rdc_ingest_$corner.lib \
-    $latencies $name
-}
-read_top_libraries $timing_corners $build/cts_views
+read_top_libraries $timing_corners
 
 read_db $build/place.odb
 setup_timing
@@ -63,6 +20,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -81,23 +39,192 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Floorplan landmarks
 # ----------------------------------------------------------------------------
 
-set clock_buffer BUFx12_ASAP7_75t_R
+# Partitions west to east, the SRAM block's edges and its bank-pair channels
+set partitions {}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {$master eq "rdc_ingest"} {
+    lappend partitions [list [$box xMin] $inst]
+  } elseif {$master eq $sram_master} {
+    lappend sram_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}]
+set sram_boxes [lsort -integer -index 0 $sram_boxes]
+if {[llength $partitions] != 4 || [llength $sram_boxes] != 16} {
+  error "expected 4 partitions and 16 SRAMs, found [llength $partitions] and [llength $sram_boxes]"
+}
+lassign $partitions p0 p1 p2 p3
 
-# The strip is some 710 um long, so the root and trunk get the larger
-# buffers, to keep the tree's depth and insertion down
-set trunk_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set core [$block getCoreArea]
+set entry_x     [expr {([um [$core xMin]] + [um [[$p0 getBBox] xMin]]) / 2}]
+set block_west  [um [lindex $sram_boxes 0 0]]
+set block_east  [um [lindex $sram_boxes end 1]]
+set west_gap_x  [expr {([um [[$p1 getBBox] xMax]] + $block_west) / 2}]
+set east_gap_x  [expr {($block_east + [um [[$p2 getBBox] xMin]]) / 2}]
+
+# A bank-pair channel lies between the two SRAMs of each column
+set channels {}
+for {set index 0} {$index < 16} {incr index 2} {
+  set west_edge [um [lindex $sram_boxes $index 1]]
+  set east_edge [um [lindex $sram_boxes [expr {$index + 1}] 0]]
+  lappend channels [expr {($west_edge + $east_edge) / 2}]
+}
+set block_centre [expr {($block_west + $block_east) / 2}]
+# Of two channels equally near the centre the western one is taken, since
+# the trunk comes from the west
+set tap_channel 0
+foreach centre $channels {
+  set distance [expr {round(10 * abs($centre - $block_centre))}]
+  set best [expr {round(10 * abs([lindex $channels $tap_channel] - $block_centre))}]
+  if {$distance < $best} {
+    set tap_channel [lsearch $channels $centre]
+  }
+}
+set tap_x [lindex $channels $tap_channel]
+set ingest_x [lindex $channels [expr {$tap_channel + 1}]]
+
+# The partitions' clock pins sit at mid height on their edges
+lassign [[$p0 findITerm clk_core] getAvgXY] found pin_x pin_y
+set mid_y [um $pin_y]
+set row_h [expr {[um [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+
+puts [format "Clock landmarks (um): entry %.1f, west gap %.1f, tap %.1f, ingest repeaters %.1f, east gap %.1f, mid height %.1f" \
+        $entry_x $west_gap_x $tap_x $ingest_x $east_gap_x $mid_y]
+
+# ----------------------------------------------------------------------------
+# Trunks and partition branches
+# ----------------------------------------------------------------------------
+
+# clk_core runs at mid height from the west port to a tap in the bank-pair
+# channel nearest the SRAM block's centre. There the trunk drives two
+# buffers side by side. The local one is the root of the tree builder's tree
+# of the top's registers. The other feeds the partitions' pins, P1 and P0
+# from the gap west of the SRAM block and P2 and P3 from the gap east of it,
+# and keeps the 390 um of their wires off the local root. The branches to P0
+# and P3 cross P1 and P2 on M6 and drop in the plain channels. Repeaters
+# stand only where rows are free of partitions and SRAMs, some 160 to 220 um
+# apart.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set trunk_cells {}
+
+proc clock_buffer {name x y input} {
+  global block trunk_master trunk_cells dbu
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $name
+  return $net
+}
+
+# Loads of the clk_core port, sorted into partition pins and the rest
+set port_net [[$block findBTerm clk_core] getNet]
+set partition_pins {}
+set register_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "rdc_ingest"} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+  $iterm disconnect
+}
+
+set net [clock_buffer clk_core_port   $entry_x    $mid_y $port_net]
+set net [clock_buffer clk_core_trunk  $west_gap_x $mid_y $net]
+set local_net [clock_buffer clk_core_local $tap_x $mid_y $net]
+set branch_net [clock_buffer clk_core_branch $tap_x [expr {$mid_y + 2 * $row_h}] $net]
+set west_net  [clock_buffer clk_core_west $west_gap_x [expr {$mid_y + 2 * $row_h}] $branch_net]
+set east_net  [clock_buffer clk_core_east $east_gap_x [expr {$mid_y + 2 * $row_h}] $branch_net]
+set tap_net $local_net
+
+foreach iterm $register_pins {
+  $iterm connect $local_net
+}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  $iterm connect [expr {$inst eq $p0 || $inst eq $p1 ? $west_net : $east_net}]
+}
+
+# The ingest clocks have no sink at the top but their partition's pin. P0's
+# pin lies beside the port and P1's just across P0, so each gets one buffer
+# at the entry. The lines to P2 and P3 are repeated at the gaps beside the
+# SRAM block and in the channel east of the tap, and cross P2 (and P3) on M6.
+set stops [list \
+  clk_ing0 [list $entry_x] \
+  clk_ing1 [list $entry_x] \
+  clk_ing2 [list $entry_x $west_gap_x $ingest_x $east_gap_x] \
+  clk_ing3 [list $entry_x $west_gap_x $ingest_x $east_gap_x]]
+set offset 4
+dict for {port positions} $stops {
+  set net [[$block findBTerm $port] getNet]
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  set index 0
+  foreach x $positions {
+    set net [clock_buffer ${port}_repeater$index $x [expr {$mid_y + $offset * $row_h}] $net]
+    incr index
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set offset [expr {$offset > 0 ? -$offset : 2 - $offset}]
+}
+
+detailed_placement
+foreach name $trunk_cells {
+  set_dont_touch [get_cells $name]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The tree builder builds from the local root at the tap only, so its clock
+# is moved there for this run. The output clock is generated from it
+# as in the constraints.
+delete_generated_clock [get_clocks {clk_out_div clk_out}]
+delete_clock [all_clocks]
+create_clock -name clk_core -period 1000 [get_pins clk_core_local/Y]
+create_generated_clock -name clk_out_div -source [get_pins clk_core_local/Y] -divide_by 2 \
+  [get_pins u_clock_div.u_clock_mux.u_mux/Y]
+
+set clock_buffer BUFx12_ASAP7_75t_R
+set tree_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $trunk_buffers \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $tree_buffers \
   -sink_clustering_buffer $clock_buffer -apply_ndr none
+
+delete_generated_clock [get_clocks clk_out_div]
+delete_clock [all_clocks]
+read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# Trunk rule
-# The first two levels of clk_core cross the strip, so they get double width
-# and spacing on the clock layers.
+# ----------------------------------------------------------------------------
+# Wire rules
+# ----------------------------------------------------------------------------
+
+# The trunks and branches take 0.16 um on M6 and M7, the smallest wide width
+# of the layers' width table, which cuts their resistance fivefold. The
+# builder's first two levels below the tap keep double width and spacing.
+create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
 proc driver_inst {net} {
@@ -117,35 +244,27 @@ proc buffer_input_net {inst} {
   return [[$inst findITerm A] getNet]
 }
 
-set trunk_nets {}
-set net [[$block findBTerm clk_core] getNet]
-lappend trunk_nets $net
-foreach iterm [$net getITerms] {
-  set inst [$iterm getInst]
-  if {[is_buffer $inst]} {
-    lappend trunk_nets [[$inst findITerm Y] getNet]
+set wide_nets {}
+foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
+  lappend wide_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach name $trunk_cells {
+  if {$name ne "clk_core_local"} {
+    lappend wide_nets ${name}_net
   }
+}
+foreach name $wide_nets {
+  assign_ndr -ndr clock_trunk_wide -net $name
 }
 
-# Each ingest tree is a single line of buffers to its partition, up to
-# 890 um for P3, and takes the rule over its whole length
-foreach port {clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
-  set net [[$block findBTerm $port] getNet]
-  while {1} {
-    lappend trunk_nets $net
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set net $next
+set upper_nets [list $local_net]
+foreach iterm [$local_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_buffer $inst]} {
+    lappend upper_nets [[$inst findITerm Y] getNet]
   }
 }
-foreach net [lsort -unique $trunk_nets] {
+foreach net $upper_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -217,7 +336,7 @@ foreach entry $srams {
     error "SRAM [$sram getName] has no ungated register of its bank pair nearby"
   }
   set levels 0
-  while {$levels < $sram_levels && [$net getBTerms] eq ""} {
+  while {$levels < $sram_levels && [$net getBTerms] eq "" && $net ne $local_net} {
     set net [buffer_input_net [driver_inst $net]]
     incr levels
   }
@@ -297,7 +416,7 @@ set gap [expr {[mean_clock_arrival clk_out_div ss] - [mean_clock_arrival clk_cor
 set net [$divider_pin getNet]
 set target [expr {[net_arrival $net] - $gap}]
 set levels 0
-while {[is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
+while {$net ne $tap_net && [is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
   set upper [buffer_input_net [driver_inst $net]]
   if {[$upper getBTerms] ne "" || ![is_buffer [driver_inst $upper]]} {
     break
