@@ -205,6 +205,7 @@ do-views-ingest-place:
 include model/model.mk
 include mk/backend.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 ci:
 	bash scripts/ci.sh

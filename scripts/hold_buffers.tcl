@@ -98,11 +98,65 @@ proc chain_kind {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin kinds for the report
+# ----------------------------------------------------------------------------
+
+# scan for a scan port, a scan input or a lockup latch, sram or partition for
+# a macro pin, port for another port and cell for any other pin
+proc pin_kind {inst_name pin_name} {
+  global block sram_master
+  if {$inst_name eq ""} {
+    return [expr {[regexp {^scan_(in|out)} $pin_name] ? "scan" : "port"}]
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name in the database"
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq $sram_master ? "sram" : "partition"}]
+  }
+  if {$pin_name eq "SI" || [string match "scan_lockup_*" $inst_name]} {
+    return scan
+  }
+  return cell
+}
+
+proc term_kind {term} {
+  if {[string match "*dbBTerm*" $term]} {
+    return [pin_kind "" [$term getName]]
+  }
+  return [pin_kind [[$term getInst] getName] [[$term getMTerm] getName]]
+}
+
+proc timing_pin_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return [pin_kind "" [get_full_name $pin]]
+  }
+  return [pin_kind [get_full_name [$pin instance]] [$pin port_name]]
+}
+
+# Kinds met at the chain's driver and loads, other than plain cells
+proc chain_end_kinds {inst} {
+  set kinds {}
+  foreach term [list [chain_driver $inst] {*}[chain_loads $inst]] {
+    if {$term ne "NULL"} {
+      lappend kinds [term_kind $term]
+    }
+  }
+  set kinds [lsort -unique [lsearch -all -inline -not $kinds cell]]
+  return [expr {$kinds eq {} ? "-" : [join $kinds ,]}]
+}
+
+# ----------------------------------------------------------------------------
 # Buffers and their worst hold path
 # ----------------------------------------------------------------------------
 
+# PATHS, where given, gets the kinds of each buffer's chain ends and of its
+# worst path's ends, and the path's slack, for the report
 set cell_area 0.0
 set stream [open $::env(OUT) w]
+set paths_stream [expr {[info exists ::env(PATHS)] ? [open $::env(PATHS) w] : ""}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -128,6 +182,20 @@ foreach inst [$block getInsts] {
     }
   }
   puts $stream [format "buffer %s %s %.4f %s %s" $name [$master getName] [master_area $master] [chain_kind $inst] [join $ends " "]]
+
+  if {$paths_stream ne ""} {
+    if {$path eq ""} {
+      set path_ends {- - -}
+    } else {
+      set path_ends [list [timing_pin_kind [get_property $path startpoint]] \
+                          [timing_pin_kind [get_property $path endpoint]] \
+                          [format %.1f [get_property $path slack]]]
+    }
+    puts $paths_stream [format "path %s %s %s" $name [chain_end_kinds $inst] [join $path_ends " "]]
+  }
 }
 puts $stream [format "cell_area %.4f" $cell_area]
 close $stream
+if {$paths_stream ne ""} {
+  close $paths_stream
+}
