@@ -8,8 +8,12 @@ set blocks [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : {}}]
 source flow/common/tech.tcl
 source flow/common/cts.tcl
 
-# The flow finds views beside its own build folder, which BUILD is not here
+# The flow finds views beside its own build folder, which BUILD is not here.
+# BLOCK_VIEW_ROOT, where given, holds each block's views in a folder of its name.
 proc block_view {block suffix} {
+  if {[info exists ::env(BLOCK_VIEW_ROOT)]} {
+    return $::env(BLOCK_VIEW_ROOT)/$block/${block}$suffix
+  }
   return build/$block/views/${block}$suffix
 }
 
@@ -40,7 +44,16 @@ proc read_parasitics {} {
 
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The messages of the constraints are kept for a caller that counts them.
+# The capture would swallow an error, so one is raised again after it.
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $::env(SDC)} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_failed} {
+  error $sdc_error
+}
 set_propagated_clock [all_clocks]
 
 # Loads set by the constraints are timed only once the parasitics are read again
