@@ -413,3 +413,50 @@ Top        M8, M9              Supply only
 The write crossbar buses run east and west on M6 in the north band, and the
 gather lanes in the south band, to the response register at the centre of the
 south edge.
+
+7 Hold buffers
+==============
+
+The hold repairs name every buffer that they insert hold followed by a
+number. The share of hold buffers in the standard-cell area, fill and decap
+left out, must stay under 8% in a partition and under 10% at the top. Each
+buffer is sorted into the first class of the following table whose rule
+applies. The chain is the run of hold buffers that holds the buffer, and its
+ends are the chain's driver and loads. The worst path is the buffer's worst
+hold path at FF in functional mode, or in shift mode for a buffer on no
+functional path.
+
+==================  ==========================================================
+Class               Rule
+==================  ==========================================================
+Scan                A chain end, or the worst path's start or end, is a scan
+                    port, a scan input (SI) or a lockup latch
+SRAM pins           A chain end, or the worst path's start or end, is an SRAM
+                    pin
+Partition pins      A chain end, or the worst path's start or end, is a pin of
+                    a partition instance (top only)
+Cross-domain        The worst path is launched and captured by different
+                    clocks
+Other               Any other buffer on a timed path
+==================  ==========================================================
+
+``make hold-buffer-report`` writes the report of each level from its final
+database. The layouts of commit 5b76ca0 gave the following figures.
+
+==================  ==========  ==========  ==========  ==========
+Class               Partition   Partition   Top         Top
+                    buffers     share (%)   buffers     share (%)
+==================  ==========  ==========  ==========  ==========
+Cross-domain        0           0.00        184         0.13
+SRAM pins           0           0.00        374         0.28
+Partition pins      -           -           6,722       6.06
+Scan                3,611       4.65        2,301       1.53
+Other               331         0.50        155         0.10
+All                 3,942       5.15        9,736       8.10
+Limit                           under 8                 under 10
+==================  ==========  ==========  ==========  ==========
+
+At the top most of the area pads the ingest ports into the partitions' pins,
+because the top has no register on the ingest clocks (section 3.1). In the
+partition most of it pads scan hops from one clk_ing flop to the next, which
+have no logic between them.
