@@ -1,0 +1,617 @@
+.. ===========================================================================
+.. integration.rst  What the SoC and the store expect of each other
+.. ===========================================================================
+
+============================
+Njombe-RDC integration notes
+============================
+
+1 Block
+=======
+
+1.1 Outline
+-----------
+
+Njombe-RDC is delivered as the hard block ``njombe_rdc``, a strip of 712.800
+x 146.070 um on ASAP7. It contains the four hardened ingest partitions
+``rdc_ingest`` and sixteen fakeram_256x128 SRAMs. The Doppler FFT engines
+connect on the north edge, the angle FFT engine on the south edge, and the
+clocks, resets and test pins enter at the west end. The top routes signals on
+M2 to M7 and keeps M8 and M9 for its supply.
+
+The figures in this document come from the layouts of commit 5b76ca0, the
+final layouts of both levels, and from the runs made on them. They will be
+taken again from newer layouts, so each figure stands in one table only.
+
+1.2 Pins
+--------
+
+The pin groups of the layouts of commit 5b76ca0 are listed below with the
+span of their pin centres. The pin-order view (section 8) gives every bit.
+
+=======================  =====  =====  ======================  ==================
+Pins                     Edge   Layer  x (um)                  y (um)
+=======================  =====  =====  ======================  ==================
+clk_core, clk_ing0..3    West   M4     0.042                   83.004 down to
+                                                               81.084, 0.48 apart
+rst_core_n, rst_ing*_n   West   M4     0.042                   93.036 down to
+                                                               92.268
+scan_en, test_mode       West   M4     0.042                   69.036, 68.940
+scan_in[0] to [19]       West   M4     0.042                   68.844 down to
+                                                               67.020
+scan_out[0] to [19]      West   M4     0.042                   66.924 down to
+                                                               65.100
+ing0_*                   North  M5     36.684 to 61.644        146.028
+ing1_*                   North  M5     115.740 to 140.700      146.028
+ing2_*                   North  M5     578.604 to 603.564      146.028
+ing3_*                   North  M5     657.660 to 682.620      146.028
+gth_*, clk_out           South  M5     326.748 to 392.316      0.042
+=======================  =====  =====  ======================  ==================
+
+Each ingest group runs valid, ready, last and data[0] to data[127] toward the
+middle of the strip, so the groups of P2 and P3 are mirrored. clk_out sits
+among the gather pins at x = 378.396 um, beside the ports that it times.
+
+2 Clocks
+========
+
+2.1 Clock pins
+--------------
+
+The SoC drives five clock pins, and the block returns one. In shift mode
+every input clock pin carries the same 100 MHz tester clock.
+
+===========  ====  ========  ======================================  ==============
+Pin          Dir   Period    Relation                                Shift mode
+===========  ====  ========  ======================================  ==============
+clk_core     in    1.0 ns    From the SoC PLL                        10 ns
+clk_ing0..3  in    2.0 ns    One per Doppler engine, asynchronous    10 ns, same
+                             to clk_core and to each other           as clk_core
+clk_out      out   2.0 ns    clk_core divided by two in the block,   clk_core
+                             forwarded to the angle FFT engine       passed through
+===========  ====  ========  ======================================  ==============
+
+Every clock is constrained with its rising edge at 0 and a 50% duty cycle.
+clk_out rises after every second rising edge of clk_core and falls after the
+edges between, so its duty cycle does not follow that of clk_core. Which of
+the two core edges it follows is set when the core reset releases the divider,
+and no port depends on it.
+
+The constraints set aside 30 ps of setup uncertainty on clk_core, 50 ps on the
+500 MHz clocks and 8 ps of hold uncertainty on every clock. The SoC's jitter
+and the skew between its clock pins must fit within these. Cell and wire
+delays carry a derate of 5% early and late, and the SRAM one of 10% (section
+8.4).
+
+2.2 Insertion delay
+-------------------
+
+The table gives the clock arrival at the flops behind each pin in the layouts
+of commit 5b76ca0, timed flat across both levels with extracted wires, in one
+session for each corner. A flop's arrival is its late arrival with the 5%
+derate, and each entry runs from the earliest to the latest flop. The clk_out
+row gives the early and the late arrival of its rising edge at the clk_out
+pin. Every figure counts from the rising edge at the clock's input pin. The
+clock check measures SS, and TT and FF were measured with its script
+(scripts/clock_latency.tcl) in the same way. The targets are the
+specification's, at SS.
+
+=================  ====================  ======  ==============  ==============  ==============
+Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
+                                         (ps)
+=================  ====================  ======  ==============  ==============  ==============
+clk_core           Top, 8,103            350     664.8 to 735.9  492.6 to 540.8  389.8 to 431.0
+clk_core           Partitions, 2,504     600     652.6 to 704.1  486.1 to 517.5  386.0 to 413.9
+clk_core, divided  Top clk_out_div, 685  420     684.0 to 721.6  502.0 to 527.7  394.1 to 414.0
+clk_ing0           P0, 10,711            600     330.4 to 385.1  236.0 to 272.8  181.2 to 208.2
+clk_ing1           P1, 10,711            600     413.7 to 468.4  304.1 to 340.9  239.1 to 266.1
+clk_ing2           P2, 10,711            600     696.1 to 750.8  531.0 to 567.7  429.3 to 456.3
+clk_ing3           P3, 10,711            600     714.8 to 769.5  545.3 to 582.1  441.2 to 468.2
+clk_core, divided  clk_out pin           -       498.6 to 569.9  368.0 to 420.6  290.3 to 331.8
+=================  ====================  ======  ==============  ==============  ==============
+
+The partition's own views count from its pins. Measured in the same way on the
+partition's layout alone, its insertion is as follows.
+
+=========  ======  ===============  ==============  ==============
+Pin        Flops   SS (ps)          TT (ps)         FF (ps)
+=========  ======  ===============  ==============  ==============
+clk_core   626     237.9 to 246.5   168.7 to 174.6  127.7 to 133.1
+clk_ing    10,711  293.2 to 347.9   209.1 to 245.9  160.2 to 187.2
+=========  ======  ===============  ==============  ==============
+
+The budgets of the data ports (section 3) count from the clock edge at the
+block's pins, so they hold for any latency of the SoC's tree, provided that
+each engine's clock is balanced to the pin that times its port. The SoC's tree
+builder must take the insertion above for the block's clock pins wherever it
+balances its own flops against the block's, for example on a shared clk_core
+root or in a flat timing run. It is larger than the specification's targets,
+which the SoC may have planned for (section 10.1).
+
+2.3 Forwarded clock
+-------------------
+
+clk_out is the output of the divider's test bypass mux, buffered at the south
+edge. With ``test_mode`` low it is clk_core divided by two, and with
+``test_mode`` high it is clk_core itself. Its rising edge leaves the pin later
+than the clk_core edge that caused it by the clk_out row of section 2.2, about
+half a core period at SS. The gather ports are timed against clk_out at its
+pin, so the angle FFT engine must be clocked by clk_out or by a clock of the
+same phase at the block's boundary.
+
+3 Port budgets
+==============
+
+The constraints give the ports of the top the following budgets in functional
+mode. An input budget of 0.9 ns means that the input is valid at the pin no
+later than 0.9 ns after the reference edge, and the minimum of 0 that it
+changes no earlier than that edge. An output budget of 1.0 ns means that the
+receiver samples the output with 1.0 ns of setup before the next reference
+edge and no hold time after it.
+
+=====================  ================================  ===================  ============  ==========
+Interface              Ports                             Reference edge       Input max,    Output
+                                                                              min (ns)      max, min
+                                                                                            (ns)
+=====================  ================================  ===================  ============  ==========
+Ingest p               ingp_valid, ingp_data, ingp_last  clk_ingp at its pin  0.9, 0        -
+Ingest p, ready        ingp_ready                        clk_ingp at its pin  -             0.9, 0
+Configuration          Configuration packets on ing0_*   clk_ing0 at its pin  0.9, 0        0.9, 0
+(in-band)
+Gather request         gth_req_valid, gth_req_window,    clk_out at its pin   1.0, 0        -
+                       gth_req_gate, gth_req_bin,
+                       gth_req_orient, gth_req_index
+Gather request, ready  gth_req_ready                     clk_out at its pin   -             1.0, 0
+Gather response        gth_rsp_*                         clk_out at its pin   -             1.0, 0
+Window records         gth_win_*                         clk_out at its pin   -             1.0, 0
+(status)
+Resets                 rst_core_n, rst_ing*_n            Asynchronous         1.0 to the    -
+                                                                              first stage,
+                                                                              no hold
+Test                   scan_en, test_mode                Constant in each     Not timed     -
+                                                         mode
+Scan                   scan_in, scan_out                 None, idle           2.0, no hold  2.0, no
+                                                                                            hold
+=====================  ================================  ===================  ============  ==========
+
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
+see 10 fF (about 40 um of wire and a receiver). Shift mode keeps the data
+ports' budgets, and section 7.3 gives those of the scan ports.
+
+The ingest ready outputs hold the top's worst setup slack, +24.8 ps at SS from
+``u_ing3/ing_ready`` to ``ing3_ready`` in the layout of commit 5b76ca0, because
+the ready flop in P3 sees its clock late (section 2.2). The 0.9 ns output
+budget of these pins has nothing to spare.
+
+4 Operating rules
+=================
+
+Besides the port budgets, the SoC must keep the rules below. Each is given in
+full in the document named in the last column.
+
+==================================================  ==============================
+Rule                                                Given in
+==================================================  ==============================
+The four engines start their gates of a window      Functional specification,
+within ``SPREAD_MAX_NS`` (1,900 ns) of each other   section 7.3
+Engine p sends the gates G with G mod 4 = p         Interface datasheet, section
+                                                    3.2
+Configuration packets are sent on ingest port 0     Interface datasheet, section
+                                                    3.3
+A full read of a window ends before the first       Functional specification,
+header of the window two later                      section 7.3
+No engine stalls for 8 s or longer, beyond which    Interface datasheet, section
+window numbers are no longer compared correctly     6.1
+A reset lasts at least 6 ns, with the clocks        Interface datasheet, section 7
+running
+==================================================  ==============================
+
+5 Resets
+========
+
+5.1 Each reset alone
+--------------------
+
+The five resets are active low and asynchronous at the pins. Each domain
+releases its own synchronized copy, and no synchronizer has an asynchronous
+clear, because no scan flop of the kit has one. A reset therefore acts only
+while the clocks of its domains run, and the SoC must keep them running for
+the whole pulse. The outcome of each reset alone, as the SoC sees it, is
+summarized below. The transfer bounds after a pin falls are given in the
+interface datasheet, section 7.
+
+==============  ==============================================================
+Reset           Outcome at the ports
+==============  ==============================================================
+rst_ingp_n      ingp_ready falls, the packet in progress is lost and the open
+                gate of partition p is delivered empty. Input up to the next
+                header beat is discarded. The next gate of p keeps nothing,
+                because its training data is lost. Partition p loads the
+                configuration again before ingp_ready rises. The other
+                partitions, the stored windows and the gather port go on
+                unchanged.
+rst_core_n      Every ingp_ready and gth_req_ready falls, both SRAM sets become
+                empty and the configuration returns to its reset values
+                (scale 16'h02AB, floor 4,096). clk_out keeps running. A
+                request accepted in the last five output cycles before
+                gth_req_ready falls may go unanswered, and no response comes
+                with another latency. Until a window is readable again, every
+                request is answered closed.
+Both together   The outcome is that of the core reset, and the first beat
+                after the release is taken as a header.
+==============  ==============================================================
+
+5.2 Reset sequence
+------------------
+
+At power-up, and whenever the SoC resets the whole store, the following
+sequence applies.
+
+1. Start clk_core and clk_ing0 to clk_ing3, and hold ``scan_en`` and
+   ``test_mode`` low.
+2. Pull rst_core_n and rst_ing0_n to rst_ing3_n low together for at least
+   6 ns. The output domain is then held in reset for at least two edges of
+   clk_out.
+3. Release the resets in any order. gth_req_ready rises only after the
+   request pipeline behind it has left reset. Each ingp_ready rises within 16
+   ingest cycles after the later of rst_ingp_n and rst_core_n ends, once the
+   partition has loaded its configuration.
+4. Send a configuration packet on ingest port 0 before the first gate header
+   if the reset values are not wanted. A configuration that arrives before any
+   header becomes active at once.
+5. Start the gate packets. The first gate of every partition keeps nothing,
+   because it has no training data. A window becomes readable once every live
+   partition has delivered its gates, and its records then appear on the
+   ``gth_win_*`` outputs.
+
+A beat offered in the first cycle in which ingp_ready is high is accepted, and
+a request offered in the first cycle in which gth_req_ready is high is
+accepted and answered.
+
+6 Supply
+========
+
+6.1 Bumps
+---------
+
+The grid is fed from bumps on the M9 straps, one VDD and one VSS strap in each
+40 um of the strip, 20 um apart, in two rows at a quarter and three quarters
+of the core height. Each rail thus has a bump every 40 um along the strip, and
+the two rails alternate every 20 um. These positions are the sources of the
+static drop analysis, and the SoC's bumps must land on them. The table gives
+them (k counts from 0).
+
+=====  ==========================  ======================  ==================
+Net    x (um)                      y (um)                  Bumps
+=====  ==========================  ======================  ==================
+VSS    11.36 + 40 k, k = 0 to 17   37.60 and 108.47        36
+VDD    31.36 + 40 k, k = 0 to 16   37.60 and 108.47        34
+=====  ==========================  ======================  ==================
+
+6.2 Static drop and power
+-------------------------
+
+The specification's limit of 3% static drop on each rail is shared between
+the levels, because their drops add: 2% for the top and 1% for a partition.
+The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
+each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
+SRAM's Liberty view gives at the workload's activity. The drop and power of
+the layouts of commit 5b76ca0 at that activity, at TT, are listed below. The
+drop is a share of 0.70 V.
+
+==========================  =======  =============================================
+Figure                      Limit    Measured
+==========================  =======  =============================================
+Drop, top                   2%       1.64% on VDD (11.5 mV), 1.42% on VSS (10.0 mV)
+Drop, partition             1%       0.10% on VDD (0.7 mV), 0.12% on VSS (0.8 mV)
+Drop, sum of both levels    3%       1.74% on VDD, 1.54% on VSS
+Power, top with partitions  -        107.4 mW, of which 85.1 mW in the SRAMs
+Power, one partition        -        3.92 mW
+==========================  =======  =============================================
+
+The top's worst drop on both rails lies near the middle of the SRAM block.
+The drop and the power rest on the SRAMs' assumed power and are estimates
+(section 8.4).
+
+7 Scan
+======
+
+7.1 Test pins
+-------------
+
+Two static pins select the mode, as the table gives.
+
+==========  =========  ==========  ===========================================
+Mode        scan_en    test_mode   Effect
+==========  =========  ==========  ===========================================
+Functional  0          0           clk_out from the divider, clock gates
+                                   follow their enables
+Shift       1          1           clk_out from clk_core, every clock gate
+                                   open, every flop shifts
+==========  =========  ==========  ===========================================
+
+The constraints of each mode hold both pins constant, so a change of either
+is not timed. The test controller should change them with the clocks stopped.
+scan_en reaches every flop through a buffer tree that the placement builds.
+
+7.2 Chains
+----------
+
+Every flop is a scan flop, and the chains are stitched by location. The top's
+scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
+chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below come
+from the layout reports of commit 5b76ca0.
+
+=========  ============  ============  =======  ========  ==================
+Level      Chains        Flops         Lockup   Inverted  Clock trees, in
+                                       latches            chain order
+=========  ============  ============  =======  ========  ==================
+Top        0             2,198         1        no        clk_out, clk_core
+Top        1, 2, 3       2,197 each    1 each   yes       clk_out, clk_core
+Partition  0, 1, 3       2,834 each    1 each   no        clk_ing, clk_core
+           (top 4+4p,
+           5+4p, 7+4p)
+Partition  2             2,835         1        yes       clk_ing, clk_core
+           (top 6+4p)
+=========  ============  ============  =======  ========  ==================
+
+The top holds 8,789 flops in its own chains and each partition 11,337. A
+complete load takes 2,835 shift cycles, 28.35 us at 100 MHz. The layout writes
+the length, the latches, the inversion and the order of every chain of a
+level to reports/scan_chains.rpt and reports/scan_chains.order in its build
+folder.
+
+7.3 Shift
+---------
+
+The chains shift at 100 MHz through the functional clock pins, with every
+input clock pin driven by the same tester clock. The shift constraints time
+the crossings between clock trees as synchronous from edges aligned at the
+pins, so the tester clock must reach the five pins together. scan_in must be
+valid at most 2.0 ns after the reference edge and scan_out is taken 2.0 ns
+before the next one, both counted from the clk_core edge at the top's flop of
+mean arrival rather than at the pin.
+
+The ASAP7 scan flop (SDFHx1 and its larger drives) has only a QN output, so
+every flop inverts the bit that it shifts. A chain of odd length returns the
+complement of what entered it, and the test program must expect the polarity
+given in section 7.2. Where a chain passes from one clock tree to the next, a
+lockup latch (DLLx1_ASAP7_75t_R, named ``scan_lockup_*``) clocked by the
+earlier tree and transparent while its clock is low holds the bit for half a
+cycle. Every chain ends on clk_core flops, the tree that times the scan ports.
+
+No capture mode is constrained and no test patterns were generated. Only the
+shift was checked (section 9).
+
+8 Views
+=======
+
+8.1 Hand-off
+------------
+
+The views below are delivered for each level, ``rdc_ingest`` and
+``njombe_rdc``. ``make handoff`` produces them from the routed databases that
+``make signoff`` leaves in the build folder, with the scripts in
+mk/handoff.mk.
+
+======================  ===================================================
+View                    Content and source
+======================  ===================================================
+GDS                     Merged layout of the final stage. The top holds the
+                        partitions' layouts and the standard cells. The
+                        SRAMs are references only, because the kit's
+                        fakeram_256x128 has no layout.
+LEF                     Abstract of the routed level, with its pins and
+                        blockages
+Liberty SS, TT, FF      Timing model of the routed level with its
+                        extracted wires, each corner written in a session
+                        of its own
+Verilog netlist         Routed netlist with the scan chains, lockup latches
+                        and hold buffers
+SPEF                    Parasitics extracted from the routed level
+SDC, func and shift     The level's constraints of both modes
+Pin order               Every pin of the level with its edge, layer and
+                        position, in the order of the physical
+                        specification, section 2
+Hold-buffer report      Every hold buffer with its area and worst hold path,
+                        split into cross-domain, macro, scan and other paths
+                        (``make hold-buffers``)
+======================  ===================================================
+
+The views of a level are written to one folder, as follows.
+
+======================  ===================================================
+View                    File
+======================  ===================================================
+GDS                     build/handoff/<level>/<level>.gds
+LEF                     build/handoff/<level>/<level>.lef
+Liberty                 build/handoff/<level>/<level>_<corner>.lib
+Verilog netlist         build/handoff/<level>/<level>.v
+SPEF                    build/handoff/<level>/<level>.spef
+SDC                     build/handoff/<level>/<level>.<mode>.sdc
+Pin order               build/handoff/<level>/<level>.pins
+Hold-buffer report      build/handoff/<level>/hold_buffers.rpt
+======================  ===================================================
+
+8.2 Design state
+----------------
+
+The design is not signed off, because the row of section 10.1 stands. The
+views are taken from the best routed databases, those of commit 5b76ca0.
+
+8.3 Using the constraints
+-------------------------
+
+The constraints name the reference flop of a port budget through
+``at_mean_arrival``, a procedure of the sign-off installation
+(/opt/signoff/sdc.tcl). A tool that reads the SDC needs that procedure, or a
+copy of the SDC with the reference pins written out. The top's functional
+budgets count from the clock edges at the pins, where the procedure finds no
+flop or is not called, so only the scan budgets of the shift mode and the
+partition's budgets depend on it.
+
+8.4 Estimates
+-------------
+
+fakeram_256x128 has a typical timing view only, which serves every corner
+with a derate of 10% early and late. Every figure that rests on it is an
+estimate: the slack of paths to and from the SRAM pins, the 50 ps of hold at
+the SRAM inputs, the timing of the gather's SRAM read, the power of the SRAMs
+and the static drop.
+
+9 Checks
+========
+
+9.1 Sign-off command
+--------------------
+
+The sign-off command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS
+at both levels on the layouts of commit 5b76ca0, in both modes at SS, TT and
+FF. Its checks and their results are listed below.
+
+==============================  ==================================  ==================================
+Checks                          Partition                           Top
+==============================  ==================================  ==================================
+lock, design, bench             Pass, testbench run through the     Pass, 12 tests
+                                top
+coverage                        99.5% of lines, 98.9% of branches   99.7% of lines, 98.9% of branches
+mutants                         90% caught, 85% of control mutants  90% caught, 100% of control
+                                                                    mutants
+gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
+                                on both netlists                    on both netlists
+equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 31 of
+                                                                    30,234 points rest on 20,000
+                                                                    random cycles.
+crossings, structure            Pass, structure only                Pass, structure only
+sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 20 exceptions
+placement, macros, grid,        Pass                                Pass
+routing
+slack                           Setup +82.0 ps (SS), hold +7.0 ps   Setup +24.8 ps (SS), hold +8.1 ps
+                                (FF) and +17.6 ps (TT)              (FF) and +18.0 ps (TT)
+clocks, electrical              Pass                                Pass
+power, ir                       Pass (section 6.2)                  Pass (section 6.2)
+drc                             No marker on 36 of 112 windows      No marker on 216 of 1,080 windows
+lvs                             Pass, traced to the cells' pins     Pass, traced to the cells' pins
+                                                                    and the partitions' pins
+levels, goals                   Pass                                Pass
+antenna, frozen, rebuilt,       Not applicable                      Not applicable
+faults, record
+==============================  ==================================  ==================================
+
+9.2 Own checks
+--------------
+
+The project's own scripts check what the command does not. Their results on
+the layouts of commit 5b76ca0 are listed below.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
+                           +36.1 ps (func, SS), worst hold +7.7 ps (FF).
+make hold-tt               Not run on these layouts. The sign-off command
+                           timed hold at TT at both levels (section 9.1).
+make clock-check           Skew passes, 71.2 ps within the top and 83.3 ps
+                           for clk_core across both levels. Insertion fails
+                           (section 10.1).
+make hold-buffers          Pass. 8.10% of the top's cell area (5.62% into
+                           macro and partition pins, 1.52% scan, 0.13%
+                           cross-domain, 0.83% other) and 5.15% of the
+                           partition's (4.65% scan, 0.50% other).
+make vt-share              Pass. SLVT 7.6% of the top's cells and 0.1% of
+                           the partition's.
+make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
+scan-sim-top               delays, on the placed netlists.
+make reset-sim             Pass. 11 control outputs known after reset from
+                           an unknown state.
+Floorplan and scan check   No result kept for these layouts.
+=========================  ===================================================
+
+9.3 Not checked
+---------------
+
+The following were not checked, or only in part.
+
+* DRC ran on a sample of windows at each level (section 9.1), and markers of
+  the rules that stock blocks break too were not judged.
+* The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
+  the cells' pins and extracted no device, and the SRAMs were taken as their
+  LEF pins.
+* Equivalence was proved with scan_en low and without the scan outputs. The
+  chains are covered by the shift simulation alone, which ran without delays.
+* No capture cycle was timed or simulated, and no test patterns exist.
+* The crossing check judges structure only. Gray coding, pulse widths and the
+  stability of the configuration bus rest on the testbench.
+* The drop is static, from one ideal source point on each bump. Dynamic drop
+  and electromigration were not judged.
+* Power takes its activity from a run without cell delays, so glitch power is
+  left out.
+* One set of RC rules serves every corner.
+* ``make signoff`` was not run as one command from a clean checkout. Its steps
+  were run one by one. ``make handoff`` has not been run on these layouts,
+  and no run checks the delivered views themselves.
+
+10 Known limitations
+====================
+
+10.1 Pending
+------------
+
+Every miss stands in signoff/pending until the design is signed off. The rows
+at commit 5b76ca0 are listed below.
+
+=============  ====================================  ==========================
+Row            Figure                                Reason
+=============  ====================================  ==========================
+clock_check    Insertion at SS above the target for  The clocks enter at the
+               the top's clk_core and clk_out_div    west end of the 713 um
+               flops and for the partitions'         strip and reach the far
+               clk_core, clk_ing2 and clk_ing3       partitions' pins through
+               flops (section 2.2). Skew passes.     seven or eight buffer
+                                                     stages of 60 to 70 ps.
+                                                     The top's flops are
+                                                     balanced to the
+                                                     partitions' flops, which
+                                                     lie a further 225 ps
+                                                     inside. Three settings
+                                                     of the tree builder gave
+                                                     the same mean.
+=============  ====================================  ==========================
+
+The SoC's tree and its timing of the block must therefore use the insertion of
+section 2.2 and not the targets.
+
+10.2 Configuration after a gate that ends early
+-----------------------------------------------
+
+A new configuration is stamped with the window E = H + 2, where H is the
+highest window whose header has reached the top, and each partition applies it
+from its first header of window E or later. This keeps every window on one
+configuration in all partitions only while each header of a partition reaches
+the top, and the configuration bus has settled after it, before that partition
+sees its next header. A full gate meets this with about 2,000 core cycles to
+spare.
+
+A gate that ends early (ingp_last before the 2,048th sample beat), followed at
+once by the next gate on the same port, can break that order. If a
+configuration packet reaches the top in that time, the window after the short
+gate may be detected with two configurations, the old one in that partition
+and the new one in the others. The configuration holds only the threshold
+scale and floor, so only the choice of kept bins is affected. The SoC can
+avoid this in either of two ways:
+
+* send no configuration packet while an engine may end gates early, or
+* start the gate after a short one no sooner than 2,049 ingest cycles after
+  the short gate's header, the spacing that full gates give.
+
+Neither way was simulated, and the model check of the configuration stamp
+leaves out gates that end early (protocol models, section 4.2).
+
+10.3 Drain rate of the write crossbar
+-------------------------------------
+
+The bound of 1,900 ns on the spread of the engines' gate starts rests on a
+delivery allowance that assumes the write crossbar drains four partitions at
+one word per nanosecond. That rate was measured (3.2 words per core cycle
+against 2.0 needed) but not proved for word orders that collide on the same
+banks over a long run (functional specification, section 7.3).
