@@ -306,9 +306,9 @@ def level_buffers(items, level, limit, folder, pattern):
               f"{100.0 * area[kind] / cell_area:5.2f}% of cell area")
     items.add(count["untimed"] == 0, f"hold_buffers/{level}/paths",
               f"{count['untimed']} buffers on no timed path in either mode")
-    items.add(share <= limit, f"hold_buffers/{level}/area",
+    items.add(share < limit, f"hold_buffers/{level}/area",
               f"{total:.1f} um2 in {len(functional)} buffers, {share:.2f}% of {cell_area:.1f} um2 "
-              f"(at most {limit:g}%), report {report}")
+              f"(under {limit:g}%), report {report}")
 
 
 # ----------------------------------------------------------------------------
