@@ -112,8 +112,10 @@ puts [format "Clock landmarks (um): entry %.1f, west gap %.1f, tap %.1f, ingest 
 # from the gap west of the SRAM block and P2 and P3 from the gap east of it,
 # and keeps the 390 um of their wires off the local root. The branches to P0
 # and P3 cross P1 and P2 on M6 and drop in the plain channels. Repeaters
-# stand only where rows are free of partitions and SRAMs, some 160 to 220 um
-# apart.
+# stand only where rows are free of partitions and SRAMs. On the 0.16 um rule
+# one BUFx24 drives the 330 um from the entry to the tap faster (about 80 ps
+# at SS) than two stages of 160 um (about 120 ps), so the trunk has no
+# repeater between.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set trunk_cells {}
 
@@ -143,8 +145,7 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
 
-set net [clock_buffer clk_core_port   $entry_x    $mid_y $port_net]
-set net [clock_buffer clk_core_trunk  $west_gap_x $mid_y $net]
+set net [clock_buffer clk_core_port $entry_x $mid_y $port_net]
 set local_net [clock_buffer clk_core_local $tap_x $mid_y $net]
 set branch_net [clock_buffer clk_core_branch $tap_x [expr {$mid_y + 2 * $row_h}] $net]
 set west_net  [clock_buffer clk_core_west $west_gap_x [expr {$mid_y + 2 * $row_h}] $branch_net]
@@ -161,13 +162,13 @@ foreach iterm $partition_pins {
 
 # The ingest clocks have no sink at the top but their partition's pin. P0's
 # pin lies beside the port and P1's just across P0, so each gets one buffer
-# at the entry. The lines to P2 and P3 are repeated at the gaps beside the
-# SRAM block and in the channel east of the tap, and cross P2 (and P3) on M6.
+# at the entry. The lines to P2 and P3 are repeated in the channel east of
+# the tap and in the gap east of the SRAM block, and cross P2 (and P3) on M6.
 set stops [list \
   clk_ing0 [list $entry_x] \
   clk_ing1 [list $entry_x] \
-  clk_ing2 [list $entry_x $west_gap_x $ingest_x $east_gap_x] \
-  clk_ing3 [list $entry_x $west_gap_x $ingest_x $east_gap_x]]
+  clk_ing2 [list $entry_x $ingest_x $east_gap_x] \
+  clk_ing3 [list $entry_x $ingest_x $east_gap_x]]
 set offset 4
 dict for {port positions} $stops {
   set net [[$block findBTerm $port] getNet]
@@ -193,6 +194,70 @@ foreach name $trunk_cells {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# Some gates clock registers spread over up to 240 um of the SRAM block (the
+# bitmap file's request register, the index's count stages), and the builder
+# then balances the whole tree to their deep branches. A gate whose registers
+# span more than 60 um, or number more than 64, gets a copy for each group of
+# registers along x, placed at the group's centre, with the same clock,
+# enable and test enable.
+set gate_span 60.0
+set gate_group 64
+set gate_copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set span [um [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
+  set groups [expr {max(int(ceil($span / $gate_span)), int(ceil([llength $sinks] / double($gate_group))))}]
+  if {$groups < 2} {
+    continue
+  }
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$members eq ""} {
+      break
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$group"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_copy${group}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "Clock gate copies: $gate_copies"
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
@@ -208,9 +273,12 @@ create_generated_clock -name clk_out_div -source [get_pins clk_core_local/Y] -di
 set clock_buffer BUFx12_ASAP7_75t_R
 set tree_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
+# The builder's skew on purpose (55 ps in the tree, 90 ps once routed) took
+# the top's registers past their 80 ps limit, so the tree is balanced
+# without looking at the data paths
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $tree_buffers \
-  -sink_clustering_buffer $clock_buffer -apply_ndr none
+  -sink_clustering_buffer $clock_buffer -apply_ndr none -no_timing
 
 delete_generated_clock [get_clocks clk_out_div]
 delete_clock [all_clocks]
