@@ -3,7 +3,9 @@
 # rdc_model.py  Bit-exact reference model of Njombe-RDC
 # ============================================================================
 
+import bisect
 import functools
+import itertools
 import os
 import sys
 
@@ -380,6 +382,155 @@ def gather(readable, request):
 
 
 # ============================================================================
+# Write crossbar
+# ============================================================================
+
+# Cycle model of the write crossbar's arbitration: slot allocation takes two
+# core cycles before the first word of a cell, each bank takes one word per
+# core cycle by round robin, and header and end records take one control
+# grant per core cycle by round robin and leave a cycle later. Every cell is
+# stored. Times are core cycles, and a partition offers a record at most
+# every two cycles.
+XBAR_HEAD          = 0
+XBAR_END           = 1
+XBAR_WORD          = 2
+XBAR_SPACING       = 2
+
+# Bounds of the specification at that rate
+XBAR_WAIT_GATE     = 5
+XBAR_WAIT_EDGE     = 8
+XBAR_HELD          = 5
+XBAR_CELL_CYCLES   = 20
+
+# FIFO residence at full rate: the keep decision and the visible pointer,
+# then the synchronizer and the read (3 core cycles)
+FIFO_DEPTH         = 32
+FIFO_COMMIT_CYCLES = 22
+FIFO_BASE          = FIFO_COMMIT_CYCLES + 2
+
+
+def crossbar_stream(start, cells_before, cells_after, spacing=XBAR_SPACING):
+    """Records of one partition with every bin kept: the last cells of a
+    gate, its end record, the next header and the first cells after it.
+
+    The end record is the second record of the last word's FIFO entry, so it
+    follows that word by one core cycle."""
+    records = []
+    at = start
+    for _ in range(cells_before):
+        for word in range(WORDS_PER_CELL):
+            records.append((at, XBAR_WORD, word))
+            at += spacing
+    if cells_before:
+        records.append((at - spacing + 1, XBAR_END, 0))
+    records.append((at, XBAR_HEAD, 0))
+    at += spacing
+    for _ in range(cells_after):
+        for word in range(WORDS_PER_CELL):
+            records.append((at, XBAR_WORD, word))
+            at += spacing
+    return records
+
+
+def crossbar_run(streams, pointers=(0,) * BANKS_PER_SET):
+    """Returns the longest wait of a record from its arrival to the cycle
+    it leaves, the most records held at the crossbar by one partition, and
+    the cycle after the last record left."""
+    parts = len(streams)
+    arrivals = [[record[0] for record in stream] for stream in streams]
+    taken = [0] * parts
+    ready_at = [stream[0][0] for stream in streams]
+    state = [0] * parts
+    issued = [False] * parts
+    bank_pointer = list(pointers)
+    control_pointer = 0
+    wait = held = 0
+    left = sum(len(stream) for stream in streams)
+    cycle = 0
+    while left:
+        requests = {}
+        control = []
+        leaving = []
+        for p in range(parts):
+            n = taken[p]
+            if n == len(streams[p]):
+                continue
+            held = max(held, bisect.bisect_right(arrivals[p], cycle) - n)
+            at, kind, word = streams[p][n]
+            if cycle < at or cycle < ready_at[p]:
+                continue
+            if kind != XBAR_WORD:
+                if issued[p]:
+                    leaving.append(p)
+                else:
+                    control.append(p)
+            elif state[p] < 2:
+                state[p] += 1
+            else:
+                requests.setdefault(bank_of(word), []).append(p)
+
+        issued = [False] * parts
+        if control:
+            winner = min(control, key=lambda q: (q - control_pointer) % parts)
+            issued[winner] = True
+            control_pointer = (winner + 1) % parts
+        for bank, asking in requests.items():
+            winner = min(asking, key=lambda q: (q - bank_pointer[bank]) % parts)
+            bank_pointer[bank] = (winner + 1) % parts
+            leaving.append(winner)
+            if streams[winner][taken[winner]][2] == WORDS_PER_CELL - 1:
+                state[winner] = 0
+
+        for p in leaving:
+            wait = max(wait, cycle - streams[p][taken[p]][0])
+            taken[p] += 1
+            ready_at[p] = cycle + 1
+            left -= 1
+        cycle += 1
+    return wait, held, cycle
+
+
+def crossbar_bound(spacing=XBAR_SPACING):
+    """Worst case over every start of partitions 1 to 3 within a cell time
+    of partition 0, and over every bank pointer state when all four start
+    together."""
+    cell = WORDS_PER_CELL * XBAR_SPACING
+    result = {"gate": (0, 0, None), "edge": (0, 0, None)}
+    for starts in itertools.product(range(cell), repeat=PARTITIONS - 1):
+        starts = (0,) + starts
+        for name, before in (("gate", 0), ("edge", 2)):
+            wait, held, _ = crossbar_run([crossbar_stream(s, before, 2, spacing) for s in starts])
+            if (wait, held) > result[name][:2]:
+                result[name] = (wait, held, starts)
+    aligned = [crossbar_stream(0, 1, 1, spacing)] * PARTITIONS
+    result["pointers"] = max(crossbar_run(aligned, pointers)[:2]
+                             for pointers in itertools.product(range(PARTITIONS), repeat=BANKS_PER_SET))
+    long_run = crossbar_run([crossbar_stream(0, 0, 64, 1)] * PARTITIONS)[2]
+    short_run = crossbar_run([crossbar_stream(0, 0, 32, 1)] * PARTITIONS)[2]
+    result["cell_cycles"] = (long_run - short_run) / 32
+    return result
+
+
+def print_crossbar(spacing=XBAR_SPACING):
+    result = crossbar_bound(spacing)
+    gate_wait, gate_held, gate_starts = result["gate"]
+    edge_wait, edge_held, edge_starts = result["edge"]
+    fifo = FIFO_BASE + (max(gate_wait, edge_wait) + 1) // 2
+    print(f"record every {spacing} core cycles per partition")
+    print(f"wait inside a gate   {gate_wait:4d} cycles  held {gate_held}  starts {gate_starts}")
+    print(f"wait at a gate edge  {edge_wait:4d} cycles  held {edge_held}  starts {edge_starts}")
+    print(f"any pointer state    {result['pointers'][0]:4d} cycles  held {result['pointers'][1]}")
+    print(f"backlogged, aligned  {result['cell_cycles']:7.1f} cycles per cell")
+    print(f"FIFO occupancy       {fifo:4d} of {FIFO_DEPTH}")
+    within = (gate_wait <= XBAR_WAIT_GATE and edge_wait <= XBAR_WAIT_EDGE
+              and max(gate_held, edge_held) <= XBAR_HELD
+              and result["pointers"][0] <= XBAR_WAIT_EDGE and result["pointers"][1] <= XBAR_HELD
+              and result["cell_cycles"] <= XBAR_CELL_CYCLES and fifo <= FIFO_DEPTH)
+    print("within the specification's bound" if within else "BOUND EXCEEDED")
+    return 0 if within else 1
+
+
+# ============================================================================
 # Figures
 # ============================================================================
 
@@ -579,6 +730,15 @@ def check_bank_mapping():
     assert len(seen) == BANKS_PER_SET * BANK_ROWS
 
 
+def check_crossbar():
+    aligned = crossbar_run([crossbar_stream(0, 2, 2)] * PARTITIONS)
+    assert aligned[:2] == (XBAR_WAIT_EDGE, XBAR_HELD)
+    assert crossbar_run([crossbar_stream(0, 0, 2)] * PARTITIONS)[0] == XBAR_WAIT_GATE
+    alone = crossbar_run([crossbar_stream(0, 0, 2)])
+    assert alone[0] == 2
+    assert FIFO_BASE + (XBAR_WAIT_EDGE + 1) // 2 <= FIFO_DEPTH
+
+
 def check_pool():
     # Four gates of 33, 29, 29 and 29 cells share the pool with no loss
     sizes = [33, 29, 29, 29]
@@ -685,6 +845,7 @@ CHECKS = [
     check_threshold,
     check_detect_training,
     check_bank_mapping,
+    check_crossbar,
     check_pool,
     check_slot_lookup,
     check_header_action,
@@ -733,7 +894,9 @@ def main(argv):
     if len(argv) == 2 and argv[1] == "figures":
         print_figures()
         return 0
-    print("usage: rdc_model.py case NAME | selftest | figures", file=sys.stderr)
+    if len(argv) in (2, 3) and argv[1] == "crossbar":
+        return print_crossbar(int(argv[2]) if len(argv) == 3 else XBAR_SPACING)
+    print("usage: rdc_model.py case NAME | selftest | figures | crossbar [SPACING]", file=sys.stderr)
     return 2
 
 
