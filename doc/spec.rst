@@ -462,7 +462,98 @@ BITMAP_GATES      Spread s      Span        window_read_pct
 16                0 ns          8,196 ns    24.99
 ================  ============  ==========  ================
 
-7.3 Bound on the spread of gate starts
+7.3 Write crossbar under bank collisions
+----------------------------------------
+
+Each partition delivers at most one word per ingest cycle, which is one word
+every two core cycles, and every word of a stored cell needs one write on its
+bank. A bank pair takes one write per core cycle. When several partitions
+need the same bank in a cycle, the bank grants them in round robin, so a
+waiting partition is granted within four cycles. Slot allocation holds the
+first word of a cell for two core cycles. Header and end records take one
+control grant per core cycle, also in round robin, and leave the crossbar a
+cycle after their grant.
+
+Every bank takes two words of each cell, as the following table shows.
+Words one or two apart never share a bank, also across a cell boundary.
+
+=======  ============  ==============
+Bank     Words         Words apart
+=======  ============  ==============
+0        0 and 7       7
+1        1 and 4       3
+2        2 and 5       3
+3        3 and 6       3
+4        10 and 13     3
+5        11 and 14     3
+6        8 and 15      7
+7        9 and 12      3
+=======  ============  ==============
+
+Two partitions can meet on a bank only when the word indices that they offer
+in a core cycle differ by 0, 3, 7, 9 or 13, modulo 16. Equal indices meet on
+all 16 words of a cell, the other differences on 6 or 2 of them. The worst
+alignment is therefore four partitions that start their gates in the same
+ingest cycle, with their ingest clocks in phase and the same bins kept. The
+crossbar then sees four equal word streams, and every word meets the other
+three on one bank. This lasts while the window's pool has free slots, which
+is 32 cells of each partition when all four are aligned, but the bound below
+holds for a stretch of any length.
+
+In that case the four first words of a cell are allocated together and then
+take their bank one after another, so the last of them is written 5 core
+cycles after it reached the crossbar. The partitions then go on one core
+cycle apart, and each next word arrives two cycles after the one before, so
+no later word of the cell waits longer. At a gate boundary where both gates
+keep their edge bins, the four end records and then the four headers wait
+for their control grants before the first words are allocated, and the last
+of these words is written 8 core cycles after it arrived. A partition that
+has fallen behind is served at up to one word per core cycle. When all four
+are behind and aligned, each one passes a cell in 20 core cycles (0.8 word
+per core cycle, 3.2 words in all) against the 0.5 word per core cycle that it
+is offered. A backlog therefore drains, and the waits do not add up over a
+long stretch.
+
+These figures come from a cycle model of the arbitration (``python3
+model/rdc_model.py crossbar``). It tries every start of three partitions
+within one cell time (32 core cycles) of the fourth, both inside a gate and
+at a gate boundary, and every state of the bank pointers with all four
+aligned, and finds no alignment worse than the one above. The model takes
+exactly two core cycles per word. Ingest clocks that drift against the core
+clock are covered by the ``ratio`` run instead.
+
+A word entry of the partition FIFO becomes visible to the core 22 ingest
+cycles after it is written. The keep decision of a bin comes 6 ingest cycles
+after its sixteenth word, and the visible pointer then moves one entry per
+ingest cycle over the bin's 16 entries. The two-stage synchronizer and the
+read take 3 more core cycles. A wait of w core cycles at the crossbar delays
+the FIFO's reads by at most w core cycles, in which at most w/2 more entries
+are written (rounded up). The occupancy is built up in the following table,
+whose measured column is the high-water mark of the FIFO's simulation check.
+
+==============================================  ==========  ==========
+Item                                            Derived     Measured
+==============================================  ==========  ==========
+Keep decision and visible pointer               22
+Synchronizer and read, 3 core cycles            2
+Occupancy without bank collisions               24          23
+Wait at a gate boundary, 8 core cycles          4
+Occupancy with aligned collisions               28          25
+FIFO depth                                      32
+Margin                                          4           7
+==============================================  ==========  ==========
+
+Because the ingest side never stalls, a FIFO that overflowed would lose words
+silently, so the margin must stay positive. The ``dense`` run drives the
+aligned case at full rate. After a core reset and one gate that trains, the
+four ports start two gates in the same ingest cycle with valid held high.
+Window 1 stores bins 96 to 127 of every gate, so the end records follow
+words that wait for their banks, and window 2 keeps every bin, so the gate
+boundary meets collisions on both sides. The run checks that every port took
+a beat in every ingest cycle and that no ``ingp_ready`` fell, and reads every
+stored cell back in all eight subarrays.
+
+7.4 Bound on the spread of gate starts
 --------------------------------------
 
 A full read must end before its window is reclaimed. Let the earliest engine
@@ -481,22 +572,19 @@ Step after the last beat of the window              Allowance
 ==================================================  ==========
 Sum and decision of bin 127                         10 ns
 Cell FIFO crossing into the core domain             10 ns
-Last cells of four partitions, one word per ns      64 ns
+Last cells of four partitions                       64 ns
 End records and window state                        8 ns
 Four window records on ``gth_win_*``                8 ns
 Total D                                             100 ns
 ==================================================  ==========
 
-The line for the last cells assumes that the write crossbar drains the
-partitions' backlog at one word per nanosecond. Each of the eight banks takes
-one write per core cycle, and a partition delivers at most one word per two
-core cycles, so four partitions need 2.0 words per core cycle. A unit
-testbench of the crossbar measured 3.2 to 3.3 words per core cycle with four
-partitions at full rate and their normal bank collisions, and the partition
-FIFO peaked at 23 of its 32 entries with every bin kept. These are
-measurements, not a proof: no bound has been derived for four partitions
-whose word orders collide on the same banks for a long run, so D and the FIFO
-depth rest on the testbench runs (``ratio``, ``vectors``) that keep every bin.
+The first three lines are an allowance, and the derivation of section 7.3
+bounds them. The FIFO entry of the last beat of a gate is written one ingest
+cycle after the beat and shown to the core 22 ingest cycles later (46 ns in
+all). The synchronizer and the read add 3 core cycles, and no word waits more
+than 8 core cycles at the write crossbar, whatever the alignment of the
+partitions. The last word of a window is therefore written within 57 ns of
+its beat, inside the 84 ns of those lines.
 
 With D = 100 ns the spread may reach 1,940 ns. The design uses
 ``rdc_pkg::SPREAD_MAX_NS`` = 1,900 ns, which leaves the margin shown below.
