@@ -250,6 +250,7 @@ module njombe_rdc_tb;
 
 
   bit  measure_ingest = 0;
+  bit  full_rate      = 0;
   int  offered    [PARTS];
   int  accepted   [PARTS];
   int  quiet      [PARTS];
@@ -290,6 +291,11 @@ module njombe_rdc_tb;
         if (ing_ready[p])
           accepted[p]++;
       end
+
+      // The ingest side never stalls, so ready holds at full rate whatever
+      // the write crossbar does
+      if (full_rate && ing_valid[p] && ing_ready[p] !== 1'b1)
+        error($sformatf("ing%0d_ready low at full rate", p));
 
       // Ready is low from the bound after a reset pin falls until the reset
       // ends, and high soon after both resets end
@@ -1308,6 +1314,61 @@ module njombe_rdc_tb;
     for (int w = 0; w <= 2; w++)
       wait_window(w, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
+    collisions();
+  endtask
+
+  // Bank collisions. After a core reset the configuration (scale 0, floor
+  // 150,000) keeps exactly the bins with a target once a partition has
+  // trained. The four ports start in the same ingest cycle and hold valid
+  // high for three gates, so the write crossbar sees four equal word
+  // streams that meet on one bank at every word. Window 1 stores bins 96 to
+  // 127 of each gate, so the end records follow words that wait for their
+  // banks. Window 2 keeps every bin and fills its pool at bin 31, so the
+  // gate boundary meets collisions on both sides.
+  task automatic collisions();
+    real start;
+    real span;
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    start = $realtime + 300.0 * period_ns;
+    wait_until(start);
+    targets = new;
+    cells_limit = SLOTS;
+    plans[0].push_back(config_packet(16'h0000, 22'd150000, 1, start));
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 2, start + 300.0 * period_ns);
+      targets.cluster(PARTS + p, 96, 32, 4000);
+      targets.cluster(2 * PARTS + p, 0, BINS, 4000);
+    end
+
+    for (int p = 0; p < PARTS; p++)
+      wait_header(p, 600.0 * period_ns);
+    full_rate = 1;
+    wait_window(1, 3.0 * gate_ns(0));
+    wait_window(2, 2.0 * gate_ns(0));
+    full_rate = 0;
+    wait_reader(4000.0 * period_ns);
+
+    // Every port took a beat in every ingest cycle of the three gates, and
+    // the ports took their headers together
+    for (int p = 0; p < PARTS; p++) begin
+      bit sent = 1;
+      for (int r = 0; r <= 2; r++)
+        sent &= score.gates.exists(r * PARTS + p) && score.gates.exists(r * PARTS);
+      if (!sent) begin
+        error($sformatf("ing%0d did not send its three gates", p));
+        continue;
+      end
+      span = score.gates[2 * PARTS + p].end_ns - score.gates[p].head_ns;
+      if (span > (3.0 * GATE_BEATS - 1.0) * ing_period[p] + 0.001)
+        error($sformatf("ing%0d took %0.0f ns for three gates at full rate", p, span));
+      for (int r = 0; r <= 2; r++)
+        if (score.gates[r * PARTS + p].head_ns != score.gates[r * PARTS].head_ns)
+          error($sformatf("bench: header of gate %0d not aligned with port 0", r * PARTS + p));
+    end
+    if (score.configs.size() != 1 || !score.configs[0].direct)
+      error("bench: collision configuration did not reach the top before the headers");
+    expect_gathered(1);
+    expect_gathered(2);
   endtask
 
   task automatic test_late_reader();
@@ -1899,7 +1960,7 @@ module njombe_rdc_tb;
   initial begin
     wait (started);
     #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors"
-        || test_name == "reset_core" || test_name == "config")
+        || test_name == "reset_core" || test_name == "config" || test_name == "dense")
        ? 60000.0 : 40000.0) * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");
