@@ -222,7 +222,8 @@ specification. The table lists the faults shown and what was done.
        cycle, and 3.2 words per cycle were measured against 2.0 needed. The
        specification now states the rate as a measurement, and the missing
        proof of a bound is listed as a weakness.
-     - ``ratio``, ``vectors`` (every bin kept); crossbar unit testbench
+     - ``ratio``, ``vectors`` (every bin kept); crossbar unit testbench;
+       bound derived later (K2)
    * - C4
      - The outcome of a request in flight at a core reset contradicted the
        fixed latency.
@@ -243,3 +244,107 @@ specification. The table lists the faults shown and what was done.
      - The RTL already queued them, older window first. The datasheet now
        says so.
      - ``handoff``
+
+4 Verification findings
+=======================
+
+The cases below come from the verification of the frozen RTL: the bound on
+the write crossbar that C3 left open, and the mutants of the partition that
+survived the sign-off command's mutant check. Neither changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K2
+     - The FIFO depth and the delivery allowance rested on measured runs. No
+       bound had been derived for four partitions whose words meet on the
+       same banks for a long run.
+     - minor
+     - No change of design. The specification (section 7.3) derives the
+       worst alignment (equal word indices in the same core cycle), a wait
+       of at most 5 core cycles inside a gate and 8 at a gate boundary, and
+       a FIFO occupancy of at most 28 of 32 entries.
+     - ``dense`` (four aligned ports at full rate, 25 entries measured);
+       crossbar cycle model of the reference model
+   * - K3
+     - Six mutants of the partition survived every run of the testbench
+       (section 4.1).
+     - minor
+     - The collision phase of ``dense`` catches mutant 16. The other five
+       change nothing that the top's ports can show in a mode that the
+       specification defines, for the reasons in section 4.1.
+     - ``dense`` (16); none possible for 6, 11, 90, 102 and 103
+
+4.1 Surviving mutants
+---------------------
+
+The mutants are numbered as in the mutant check's draw with its default
+seed. The table gives for each one what it changes and the test that now
+catches it, or the reason why no test at the top's ports can. With the
+collision phase the check catches 28 of the 30 mutants drawn over all
+modules and 17 of the 20 in control logic. On four threads its bench check
+took 130 s and its mutant check 344 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Test or reason
+   * - 6
+     - rdc_clock_gate.sv:12, pin SE of ``u_cfar.g_sum[51].u_cg1`` stuck at
+       0
+     - None possible. SE only acts while ``scan_en`` or ``test_mode`` is
+       high. Functional mode holds both low, and in shift mode the flops
+       behind the gate shift through chains that only the layout builds, so
+       the RTL has no chain to observe. The fault belongs to the scan shift
+       simulation of the stitched netlist, which was not run with it.
+   * - 11
+     - rdc_ing_fifo.sv:132, ``wr_en`` stuck at 1 in the clear of
+       ``ent_keep_q``
+     - None possible. The keep flag of the entry under the write pointer is
+       also cleared in cycles without a write. That entry is still unread
+       only when the FIFO holds all 32 entries, and the specification
+       (section 7.3) bounds the occupancy at 28 entries at full rate.
+   * - 16
+     - rdc_ing_out.sv:246, ``q1_kind_q[1]`` stuck at 0
+     - ``dense``. An end record that waits in the second entry of the
+       partition's output queue turns into a header. In window 1 of the
+       collision phase, partition 3 is the last of four aligned partitions
+       on every bank, so its end record waits behind words of bin 127. The
+       mutant leaves gate 3 of window 1 with an empty stored bitmap.
+   * - 90
+     - rdc_ing_out.sv:211, ``bm_set_q`` inverted in the enable of
+       ``u_cg_bm``
+     - None possible. The bitmap register then loads in nearly every cycle
+       and sets the bit of every bin that the word count passes, so the end
+       record carries a superset of the keep bitmap. The top stores the AND
+       of the end record's bitmap and the cells that it stored (interface
+       datasheet, section 8), so no port of the top shows the extra bits.
+       The end record at the partition's own port breaks the datasheet, but
+       the partition is tested only where it stands.
+   * - 102
+     - rdc_ing_cfar.sv:170, the reset and header clear of ``g1_v_q`` stuck
+       off
+     - None possible. A header that follows the first beat of a bin within
+       four ingest cycles adds one stale sum to the training sum of the new
+       gate. Only a gate that ended early can be followed that closely, and
+       the gate after it keeps nothing whatever its threshold
+       (specification, section 2.4). The next header reloads the training
+       sum.
+   * - 103
+     - rdc_ing_cfar.sv:107, ``s_v`` stuck at 1 in the write of sum store
+       entry 58
+     - None possible. The entry then also takes the partial sums of bin 58
+       and the sum held while the magnitude pipeline is idle. These land in
+       the bank of the gate being summed, which that gate does not read, and
+       the completed sum of bin 58 is the last value written before the
+       bank is read. A gate that ends early does not swap the banks, and
+       the gate after it keeps nothing.
