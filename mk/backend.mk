@@ -11,7 +11,7 @@
 # Each stage hashes its own script and what that script sources, so an edit
 # restarts the flow from the stage that changed
 INGEST_TECH  := flow/common/tech.tcl flow/common/report.tcl flow/common/cts.tcl
-CTS_INGEST   := flow/rdc_ingest/cts.tcl $(INGEST_TECH)
+CTS_INGEST   := flow/rdc_ingest/cts.tcl flow/common/clock_tree.tcl tools/layout.tcl $(INGEST_TECH)
 GRT_INGEST   := flow/rdc_ingest/grt.tcl flow/common/route.tcl $(INGEST_TECH)
 ROUTE_INGEST := flow/rdc_ingest/route.tcl flow/common/route.tcl $(INGEST_TECH)
 FINAL_INGEST := flow/rdc_ingest/final.tcl flow/rdc_ingest/views.tcl flow/common/final.tcl \

@@ -6,6 +6,8 @@ set design rdc_ingest
 source flow/common/tech.tcl
 source flow/common/report.tcl
 source flow/common/cts.tcl
+source flow/common/clock_tree.tcl
+source tools/layout.tcl
 
 read_corner_libraries $timing_corners
 read_db $build/place.odb
@@ -30,11 +32,31 @@ puts "Input buffers: $input_buffers"
 # Clock trees
 # ----------------------------------------------------------------------------
 
-set clock_buffer BUFx12_ASAP7_75t_R
-
+# Large buffers above the leaves, and leaves that may reach 60 ps of slew at
+# SS, which takes clk_ing from eight cells between pin and flop to six
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_buffer $clock_buffer
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
+  -buf_list {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_R {*}[tree_slew_options 60]
+
+# The builder puts the four clk_core gates two and three buffers below its
+# root and repeats that depth under each gate. Its tree is replaced by one in
+# which the root at the pin drives the gates themselves.
+set core_tree [dict create \
+  root        BUFx24_ASAP7_75t_R \
+  branch      BUFx24_ASAP7_75t_R \
+  gate        BUFx24_ASAP7_75t_R \
+  leaf        BUFx12_ASAP7_75t_R \
+  leaf_load   24.0 \
+  branch_load 50.0 \
+  root_load   60.0 \
+  gate_reach  20.0]
+remove_buffers {*}[clock_buffers clk_core]
+build_gated_tree clk_core $core_tree
+global_connect
+detailed_placement
+estimate_parasitics -placement
+keep_clock_trees
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival at the registers, so the
@@ -45,7 +67,7 @@ estimate_parasitics -placement
 
 stage_report $build/reports/cts_tree.rpt \
   "Clock trees before repair, slow and fast corners, estimated wires" {}
-report_cts -out_file $build/reports/cts_buffers.rpt
+report_clock_levels $build/reports/cts_levels.rpt ss
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
