@@ -34,6 +34,7 @@ ffb7454     rdc_ingest  sign-off   +82.0     0            +7.0      0         0 
 aea2ce7     njombe_rdc  sign-off   +23.8     0            -6.8      0 (**)    0      8,993.0      njombe_rdc_second_full.rst
 5b76ca0     njombe_rdc  final      +36.1     0            +8.9      -         0      9,288.9      njombe_rdc_second_full.rst
 5b76ca0     njombe_rdc  sign-off   +24.8     0            +8.1      -         0      8,981.5      njombe_rdc_second_full.rst
+cd59221     rdc_ingest  final      +50.6     0            +7.3      -         0      6,053.6      rdc_ingest_clock_trees.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
