@@ -51,7 +51,7 @@ TOP_TECH  := flow/common/tech.tcl flow/common/report.tcl flow/common/cts.tcl \
              flow/njombe_rdc/libraries.tcl
 TOP_VIEWS := $(TOP)/block/views/rdc_ingest.lef \
              $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib)
-CTS_TOP   := flow/njombe_rdc/cts.tcl $(TOP_TECH)
+CTS_TOP   := flow/njombe_rdc/cts.tcl tools/layout.tcl $(TOP_TECH)
 ROUTE_TOP := flow/njombe_rdc/route.tcl flow/common/route.tcl $(TOP_TECH)
 ECO_TOP   := flow/njombe_rdc/eco.tcl flow/common/route.tcl $(TOP_TECH)
 FINAL_TOP := flow/njombe_rdc/final.tcl flow/njombe_rdc/gds_merge.py flow/common/final.tcl \

@@ -8,6 +8,7 @@ source flow/common/tech.tcl
 source flow/common/report.tcl
 source flow/common/cts.tcl
 source flow/njombe_rdc/libraries.tcl
+source tools/layout.tcl
 
 read_top_libraries $timing_corners
 
@@ -106,17 +107,19 @@ puts [format "Clock landmarks (um): entry %.1f, west gap %.1f, tap %.1f, ingest 
 # ----------------------------------------------------------------------------
 
 # clk_core runs at mid height from the west port to a tap in the bank-pair
-# channel nearest the SRAM block's centre. There the trunk drives two
-# buffers side by side. The local one is the root of the tree builder's tree
-# of the top's registers. The other feeds the partitions' pins, P1 and P0
-# from the gap west of the SRAM block and P2 and P3 from the gap east of it,
-# and keeps the 390 um of their wires off the local root. The branches to P0
+# channel nearest the SRAM block's centre. There the trunk drives the local
+# root, the root of the tree builder's tree of the top's registers. A branch
+# buffer beside it feeds the partitions' pins, P1 and P0 from the gap west of
+# the SRAM block and P2 and P3 from the gap east of it, and keeps the 390 um
+# of their wires off the local root. The branches to P0
 # and P3 cross P1 and P2 on M6 and drop in the plain channels. Repeaters
 # stand only where rows are free of partitions and SRAMs. On the 0.16 um rule
 # one BUFx24 drives the 330 um from the entry to the tap faster (about 80 ps
 # at SS) than two stages of 160 um (about 120 ps), so the trunk has no
 # repeater between.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+# Clock cells are LVT, some 15% faster at SS than RVT, since the insertion
+# is nearly all cell delay
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set trunk_cells {}
 
 proc clock_buffer {name x y input} {
@@ -162,13 +165,17 @@ foreach iterm $partition_pins {
 
 # The ingest clocks have no sink at the top but their partition's pin. P0's
 # pin lies beside the port and P1's just across P0, so each gets one buffer
-# at the entry. The lines to P2 and P3 are repeated in the channel east of
-# the tap and in the gap east of the SRAM block, and cross P2 (and P3) on M6.
+# at the entry. The lines to P2 and P3 are repeated at the gaps beside the
+# SRAM block and in the channel east of the tap, and cross P2 (and P3) on M6.
+# One stage from the entry to that channel would be some 25 ps faster, but
+# sign-off's extraction prices the rule's wires at minimum width, and over
+# 376 um it read the lines 87 ps later at FF than the flow, which the ingest
+# ports' hold padding did not cover.
 set stops [list \
   clk_ing0 [list $entry_x] \
   clk_ing1 [list $entry_x] \
-  clk_ing2 [list $entry_x $ingest_x $east_gap_x] \
-  clk_ing3 [list $entry_x $ingest_x $east_gap_x]]
+  clk_ing2 [list $entry_x $west_gap_x $ingest_x $east_gap_x] \
+  clk_ing3 [list $entry_x $west_gap_x $ingest_x $east_gap_x]]
 set offset 4
 dict for {port positions} $stops {
   set net [[$block findBTerm $port] getNet]
@@ -270,20 +277,30 @@ create_clock -name clk_core -period 1000 [get_pins clk_core_local/Y]
 create_generated_clock -name clk_out_div -source [get_pins clk_core_local/Y] -divide_by 2 \
   [get_pins u_clock_div.u_clock_mux.u_mux/Y]
 
-set clock_buffer BUFx12_ASAP7_75t_R
-set tree_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_buffer BUFx12_ASAP7_75t_L
+set tree_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # The builder's skew on purpose (55 ps in the tree, 90 ps once routed) took
 # the top's registers past their 80 ps limit, so the tree is balanced
 # without looking at the data paths
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $tree_buffers \
-  -sink_clustering_buffer $clock_buffer -apply_ndr none -no_timing
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers \
+  -sink_clustering_buffer $clock_buffer -apply_ndr none {*}[tree_balance_options]
 
 delete_generated_clock [get_clocks clk_out_div]
 delete_clock [all_clocks]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+
+# With LVT cells the builder's tree puts the top's flops about 45 ps after
+# the partitions', close to the 100 ps allowed across the hierarchy. The
+# partitions' branch is therefore moved from the trunk to the local root's
+# output, one stage later, once the builder is done with that net.
+unset_dont_touch [get_cells clk_core_branch]
+set branch_input [[$block findInst clk_core_branch] findITerm A]
+$branch_input disconnect
+$branch_input connect $local_net
+set_dont_touch [get_cells clk_core_branch]
 
 # ----------------------------------------------------------------------------
 # Wire rules
@@ -556,6 +573,94 @@ while {$net ne ""} {
 }
 detailed_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# Test bypass of the clock mux
+# ----------------------------------------------------------------------------
+
+# In shift the mux passes clk_core to the output tree. The builder hangs that
+# input near its root, so the gather registers saw their edge some 150 ps
+# (SS) before the core flops that they feed, and shift missed hold. The
+# input is moved to the nearby clock net whose arrival is the latest before
+# the divided clock's at the mux's other input, behind a line of small
+# buffers that makes up the rest, so that both modes clock the output tree
+# alike.
+proc leads_to_divider {net divider} {
+  set driver [driver_inst $net]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set driver [driver_inst [[$driver findITerm A] getNet]]
+  }
+  return [expr {$driver eq $divider}]
+}
+
+set bypass_pin ""
+set divided_pin ""
+foreach iterm [$clock_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[leads_to_divider $net $divider]} {
+    set divided_pin $iterm
+  } elseif {[is_buffer [driver_inst $net]] && [ungated $net]} {
+    set bypass_pin $iterm
+  }
+}
+if {$bypass_pin eq "" || $divided_pin eq ""} {
+  error "the clock mux's bypass or divided input was not found"
+}
+
+set mux_name [$clock_mux getName]
+set target [pin_arrival [get_pins $mux_name/[[$divided_pin getMTerm] getName]] ss clk_core]
+lassign [$clock_mux getLocation] mux_x mux_y
+set reach [expr {80 * $dbu}]
+set best ""
+set best_arrival 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_inst $net]
+  if {![is_buffer $driver]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  if {abs($x - $mux_x) + abs($y - $mux_y) > $reach || ![ungated $net]} {
+    continue
+  }
+  set arrival [net_arrival $net]
+  if {$arrival ne "" && $arrival <= $target - 25 && ($best eq "" || $arrival > $best_arrival)} {
+    set best $net
+    set best_arrival $arrival
+  }
+}
+if {$best eq ""} {
+  error "no clock net near $mux_name arrives before [format %.1f $target] ps"
+}
+# A BUFx12 first (some 25 ps at SS with its wire), then BUFx2 cells of
+# some 17 ps each
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set stages [expr {1 + round(($target - $best_arrival - 25) / 17.0)}]
+set net $best
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set master [expr {$stage == 0 ? $buffer_master : $delay_master}]
+  set buffer [odb::dbInst_create $block $master bypass_clkbuf$stage]
+  set output [odb::dbNet_create $block bypass_clkbuf${stage}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells bypass_clkbuf$stage]
+  set net $output
+}
+$bypass_pin disconnect
+$bypass_pin connect $net
+detailed_placement
+global_connect
+set bypass_arrival [pin_arrival [get_pins $mux_name/[[$bypass_pin getMTerm] getName]] ss clk_core]
+puts [format "Clock mux bypass moved to %s (%.1f ps at SS) through %d buffers, %.1f ps at the mux against %.1f ps divided" \
+        [$best getName] $best_arrival $stages $bypass_arrival $target]
 
 # ----------------------------------------------------------------------------
 # Output clock port

@@ -33,20 +33,22 @@ puts "Input buffers: $input_buffers"
 # ----------------------------------------------------------------------------
 
 # Large buffers above the leaves, and leaves that may reach 60 ps of slew at
-# SS, which takes clk_ing from eight cells between pin and flop to six
+# SS, which takes clk_ing from eight cells between pin and flop to six. The
+# tree cells are LVT, some 15% faster at SS than RVT, since the insertion is
+# nearly all cell delay.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
-  -buf_list {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
-  -sink_clustering_buffer BUFx12_ASAP7_75t_R {*}[tree_slew_options 60]
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L {*}[tree_slew_options 60]
 
 # The builder puts the four clk_core gates two and three buffers below its
 # root and repeats that depth under each gate. Its tree is replaced by one in
 # which the root at the pin drives the gates themselves.
 set core_tree [dict create \
-  root        BUFx24_ASAP7_75t_R \
-  branch      BUFx24_ASAP7_75t_R \
-  gate        BUFx24_ASAP7_75t_R \
-  leaf        BUFx12_ASAP7_75t_R \
+  root        BUFx24_ASAP7_75t_L \
+  branch      BUFx24_ASAP7_75t_L \
+  gate        BUFx24_ASAP7_75t_L \
+  leaf        BUFx12_ASAP7_75t_L \
   leaf_load   24.0 \
   branch_load 50.0 \
   root_load   60.0 \
