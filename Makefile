@@ -220,13 +220,17 @@ ci:
 OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
               hold-buffers vt-share
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_JOBS  := 12
+SIGNOFF_FLAGS :=
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-ingest final-top || status=1; \
 	python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def || status=1; \
 	python3 scripts/check_floorplan.py njombe_rdc build/njombe_rdc/place.def || status=1; \
-	signoff run signoff/rdc_ingest.toml --out build/signoff_ingest_full || status=1; \
-	signoff run signoff/njombe_rdc.toml --out build/signoff_top_full || status=1; \
+	signoff run signoff/rdc_ingest.toml --out build/signoff_ingest_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/njombe_rdc.toml --out build/signoff_top_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -245,12 +245,14 @@ specification. The table lists the faults shown and what was done.
        says so.
      - ``handoff``
 
-4 Verification findings
-=======================
+4 Closure findings
+==================
 
-The cases below come from the verification of the frozen RTL: the bound on
-the write crossbar that C3 left open, and the mutants of the partition that
-survived the sign-off command's mutant check. Neither changed the design.
+The cases below come from the closure of the frozen design: the clock
+insertion targets, the bound on the write crossbar that C3 left open, the
+mutants of the partition that survived the sign-off command's mutant check,
+the whole sign-off run as one command, and the configuration race after a
+gate that ends early. None of them changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +263,17 @@ survived the sign-off command's mutant check. Neither changed the design.
      - Severity
      - Fix
      - Covered by
+   * - K1
+     - The builder's trees from the ports reached the top's flops at 735.9
+       ps (SS) against 350 ps, the divider's at 721.6 ps against 420 ps,
+       and the far partitions' at up to 769.5 ps against 600 ps.
+     - serious
+     - Trunk on a 0.16 um M6 rule to a tap at the SRAM block's centre,
+       partitions' branches by hand, ingest lines repeated on the same
+       rule, copies of wide clock gates, LVT clock cells at both levels.
+       The partitions now meet 600 ps. The top's two targets stay open at
+       450.4 and 459.8 ps (physical specification, section 3.1).
+     - ``make clock-check``; runs/njombe_rdc_clock_structure.rst
    * - K2
      - The FIFO depth and the delivery allowance rested on measured runs. No
        bound had been derived for four partitions whose words meet on the
@@ -280,6 +293,25 @@ survived the sign-off command's mutant check. Neither changed the design.
        change nothing that the top's ports can show in a mode that the
        specification defines, for the reasons in section 4.1.
      - ``dense`` (16); none possible for 6, 11, 90, 102 and 103
+   * - K4
+     - ``make signoff`` had never run as one command from a clean checkout,
+       so nothing showed that it rebuilds both levels and runs every check.
+     - minor
+     - Run from a clean checkout with an empty build folder on the closing
+       commit, with its verdicts and time recorded.
+     - runs/njombe_rdc_release.rst
+   * - K5
+     - A gate that ends early, followed at once by the next gate, can let
+       that partition's next header reach the top before the configuration
+       bus has settled after the previous one, so the window after it may
+       mix two configurations in that partition.
+     - minor
+     - No change of design. The rule (each header reaches the top, and the
+       bus settles, before the partition sees its next header) stays in the
+       interface datasheet and the integration notes, and the README lists
+       it among the open items.
+     - Protocol model (model results, configuration handoff); not driven by
+       the testbench
 
 4.1 Surviving mutants
 ---------------------

@@ -223,64 +223,129 @@ clk_ing0..3     Ports, west edge    2.0 ns        600 ps at partition flops
 clk_out         rdc_clock_div       2.0 ns        420 ps through the divider
 ==============  ==================  ============  ============================
 
-clk_core enters at the west edge and runs east at mid height on an M6 trunk
-with a rule of double width and double spacing, to a tap point at the centre
-of the SRAM block. From there it branches symmetrically to the banks, the
-bands and the four partitions, whose clk_core pins are at mid height on their
-core-side edge. The branch to P0 crosses P1 on M6 and drops in the plain
-channel. The divider sits at the tap point, and the clk_out tree serves only
-the gather port registers in the south band.
+clk_core enters at the west edge. A BUFx24 in the entry region drives an M6
+trunk at mid height, over P0 and P1, to a tap in the bank-pair channel
+nearest the centre of the SRAM block (column 3). There it drives the local
+root, a BUFx24 at the root of the top's register tree, which the tree
+builder builds below it. A branch buffer beside the root, driven by it,
+feeds a BUFx24 in each gap beside the SRAM block, which drives the clk_core
+pins of P1 and P0 (west) or P2 and P3 (east). The branches to P0 and P3
+cross P1 and P2 on M6 and drop in the plain channels. The divider is clocked
+from the register tree near the tap, and the clk_out tree serves only the
+gather port registers in the south band.
+
+Trunks and branches take a rule of 0.16 um width and 0.064 um spacing on M6
+and M7. That is the smallest wide width in the layers' width table and cuts
+the wire's resistance about fivefold. The router keeps the rule on the long
+M6 runs and tapers it to minimum width at the pins. Every clock cell of both
+levels is LVT.
 
 The SRAMs need 50 ps of hold at every corner. Their clock pins are therefore
 taken off the macro tree and hung on an early branch of the register tree,
 about 60 ps (SS) ahead of the bank-pair registers.
 
-Each ingest clock runs from the west edge to its own partition. clk_ing0 and
-clk_ing1 reach the west pins of P0 and P1 directly or through the plain
-channel. clk_ing2 and clk_ing3 cross the strip on M6 to the ingest-side pins of
-P2 and P3, which face the plain channel and the east margin.
+Clock gates whose registers span more than 60 um along the strip, or number
+more than 64, get one copy for each group of registers, placed at the
+group's centre and driven by the gate's own clock, enable and test enable.
+The 77 gates of the top become 177.
+
+Each ingest clock runs from the west edge to its own partition on the same
+rule. clk_ing0 and clk_ing1 get one BUFx24 in the entry region, beside P0's
+west pin and across P0 from P1's pin in the plain channel. clk_ing2 and
+clk_ing3 are repeated in the gap west of the SRAM block, in the channel east
+of the tap and in the gap east of the SRAM block, and cross P2 (and P3) on
+M6 to the ingest-side pins, which face the plain channel and the east
+margin.
 
 Skew is held to 80 ps within a domain at each level and to 100 ps for clk_core
 across the hierarchy.
 
-3.1 Trees as built
+3.1 Insertion budget
+--------------------
+
+Repeaters can stand only where rows are free of partitions and SRAMs: the
+entry region, the gaps beside the SRAM block, the bank-pair channels and the
+bands north and south of the SRAMs. The stage is a BUFx24 in LVT, whose SS
+table gives 39 to 57 ps at 20 to 40 ps of input slew and 46 to 92 fF of
+load (49 to 71 ps in RVT). M6 has 11.9 ohm/um and 0.176 fF/um at minimum
+width, so 330 um of the 0.16 um rule has about 0.8 kohm and 65 fF, whose own
+delay (about 26 ps) is small beside the buffer's. One stage over the 330 um
+from the entry to the tap is therefore faster than two stages of 160 um,
+and a wider rule would gain little. The budget below takes each stage's
+delay from the routed, extracted layout of commit 2803b10 at SS (latest of
+rise, with the 5% OCV derate).
+
+=====================================  ==========  ==========  ==========
+Segment                                Length      Stages      Arrival
+                                       (um)                    at end (ps)
+=====================================  ==========  ==========  ==========
+Port to entry buffer output            8           1           48
+Entry to tap, local root output        330         1           122
+Branch buffer output                   0           1           157
+Tap to gap buffers' outputs            170, 217    1           227, 241
+Gap buffers to partition pins          2 to 80     0           229 to 245
+Partition's own clk_core tree          -           4           187 (1)
+Top register tree below the root      -           3 to 9      329 (2)
+clk_ing2, clk_ing3 to their pins       705, 784    4           199, 215
+clk_ing0, clk_ing1 to their pins       13, 92      1           40, 49
+Partition's own clk_ing tree           -           6           244 (1)
+=====================================  ==========  ==========  ==========
+
+(1) Latest flop, measured from the partition's pin.
+(2) From the local root's output to the latest top flop, gates included.
+
+The sums give the following. A partition's clk_core flops are reached by
+245 + 187 = 432 ps and its clk_ing flops by at most 215 + 244 = 459 ps,
+within 600 ps. The top's flops lie 122 ps plus the register tree from the
+port. That tree must reach 177 gates spread over 390 um of the block (three
+levels of some 38 ps), pass the gate (about 40 ps) and two levels behind it
+(about 75 ps), so even an ideal tree puts the latest top flop near 350 ps,
+with no margin for the spread of the gates' loads. The builder's tree takes
+329 ps and reaches 450 ps, so the target of 350 ps at top flops is missed by
+100 ps. The output clock is taken from the divider at the tap and stays
+balanced against clk_core, because the paths between the core and the
+gather registers would otherwise take the difference as hold exposure, so
+the target of 420 ps through the divider is missed by about as much. Skew
+across the hierarchy is met, because the partitions' branch leaves the local
+root and the partitions' pins and own trees together take about as long as
+the top's register tree.
+
+3.2 Trees as built
 ------------------
 
-The layout builds clk_core with the tree builder from the port, with BUFx12,
-BUFx16f and BUFx24 and a double-width rule on its first two levels. The
-partitions' views carry their own clock latency, so the builder reaches their
-clk_core pins about 225 ps (SS) ahead of the top's flops. The SRAM branches
-and the divider are then moved as planned, and the ingest trees are lines of
-buffers with the double rule over their whole length.
+The latest flop of each clock reads as follows at SS, for the layouts of
+commit 5b76ca0, where the builder built every tree from the ports, and for
+the layouts of commit 2803b10 with the trunk, the tap, the gate copies and
+LVT clock cells. The runs between them are in
+runs/njombe_rdc_clock_structure.rst.
 
-The measured insertion at SS is listed below for the layout of the second
-whole sign-off run. Skew meets its limits, but no insertion target at the
-top or in P2 and P3 is met.
-
-=================================  ==========  ==========
-Flops                              Target      Latest
-=================================  ==========  ==========
-Top, clk_core                      350 ps      735.9 ps
-Top, clk_out                       420 ps      721.6 ps
-Partitions, clk_core               600 ps      704.1 ps
-Partitions, clk_ing0 and clk_ing1  600 ps      385.1 and 468.4 ps
-Partitions, clk_ing2 and clk_ing3  600 ps      750.8 and 769.5 ps
-=================================  ==========  ==========
-
-The far partitions' pins lie some 650 um from the clock ports, which takes
-seven or eight buffer stages of 60 to 70 ps each on M4 to M7 at SS. Top flops
-at 350 ps would need the partitions' clk_core pins within about 125 ps, since
-the flops of both levels must stay within 100 ps of each other. An M6 trunk to
-the centre of the block is no faster than the builder's own tree, whose
-stages are set by the same wire.
+=================================  ==========  ==========  ==========
+Flops                              Target      5b76ca0     2803b10
+                                   (ps)        (ps)        (ps)
+=================================  ==========  ==========  ==========
+Top, clk_core                      350         735.9       450.4
+Top, clk_out                       420         721.6       459.8
+Partitions, clk_core               600         704.1       429.2
+Partitions, clk_ing0 and clk_ing1  600         385.1       271.8
+                                               468.4       284.8
+Partitions, clk_ing2 and clk_ing3  600         750.8       434.7
+                                               769.5       456.0
+Skew, top clk_core                 80          71.2        50.9
+Skew, clk_core across levels       100         83.3        64.1
+=================================  ==========  ==========  ==========
 
 The top has no register on clk_ing0 to clk_ing3, so the budgets of the
 ingest ports count from the clock edge at the port, and the constraints name
-that edge. Every ingest bit is therefore padded for hold by the top's tree
-and the partition's own (200 to 450 ps at FF), with the HB delay cells that
-the flow frees for hold repair. The sign-off's extraction reads the ingest
-trees to P2 and P3 about 30 ps later at FF than the flow's own, so every hold
-repair of the flow keeps 50 ps of hold uncertainty on the ingest clocks.
+that edge. Every ingest bit is therefore padded for hold by the top's line
+and the partition's own tree, with the HB delay cells that the flow frees for
+hold repair.
+
+Sign-off's extraction prices the wires of the 0.16 um rule at minimum width,
+so it reads the trunks later than the flow does. When the lines to P2 and P3
+had a 376 um segment, it read the clk_ing2 pin of P2 87 ps later at FF than
+the flow. The lines therefore keep segments of at most 217 um, and every
+hold repair of the flow keeps 50 ps of extra hold uncertainty on the ingest
+clocks, which covers the rest.
 
 4 Power grid
 ============

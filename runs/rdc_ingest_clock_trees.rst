@@ -152,7 +152,12 @@ through a clock gate can be shorter than four cells of 40 to 60 ps. Attempt
 17 shows that LVT buffers take 32 to 51 ps off the latest flops and need
 fewer hold buffers. LVT, or a stronger clock gate than ICGx1 that could drive
 its flops without a buffer, would change the cells that the trees may use,
-and neither was taken. Nothing else was tried to shorten the FIFO's branch.
+and neither was taken in this record. LVT clock cells were taken afterwards
+for the trees of both levels (runs/njombe_rdc_clock_structure.rst, run 5),
+and the routed partition then read 187.1 ps for clk_core and 244.1 ps for
+clk_ing at the latest flop, with skews of 25.4 and 28.3 ps and hold buffers
+of 4.36% in the flow's report. Nothing else was tried to shorten the FIFO's
+branch.
 
 clk_core's skew rose from 8.6 to 25.9 ps, because the branch of u_out.u_cg_f,
 whose flops span the FIFO, is 28 ps later than the other three gates' at the
