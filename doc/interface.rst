@@ -2,9 +2,9 @@
 .. interface.rst  Ports, packets, registers and ordering rules
 .. ===========================================================================
 
-=============================
+==============================
 Njombe-RDC interface datasheet
-=============================
+==============================
 
 1 Overview
 ==========
@@ -47,8 +47,8 @@ scan_out           out    20       Scan chain outputs
 =================  =====  =======  ===========================================
 
 Chains 0 to 3 are the top level's own. Chains 4+4p to 7+4p pass through
-partition p. Until the chains are stitched in the layout, ``scan_out`` is
-driven low.
+partition p. The RTL drives ``scan_out`` low, and the layout stitches the
+chains.
 
 2.2 Ingest ports
 ----------------

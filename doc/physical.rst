@@ -285,7 +285,7 @@ Branch buffer output                   0           1           157
 Tap to gap buffers' outputs            170, 217    1           227, 241
 Gap buffers to partition pins          2 to 80     0           229 to 245
 Partition's own clk_core tree          -           4           187 (1)
-Top register tree below the root      -           3 to 9      329 (2)
+Top register tree below the root       -           3 to 9      329 (2)
 clk_ing2, clk_ing3 to their pins       705, 784    4           199, 215
 clk_ing0, clk_ing1 to their pins       13, 92      1           40, 49
 Partition's own clk_ing tree           -           6           244 (1)

@@ -2,9 +2,9 @@
 .. njombe_rdc_clock_structure.rst  Clock trunks, tap and insertion delay
 .. ===========================================================================
 
-================================================
+==================================================
 Run record: clock structure of the top, 2026-12-20
-================================================
+==================================================
 
 1 Result
 ========

@@ -2,9 +2,9 @@
 .. runs.rst  Table of layout runs
 .. ===========================================================================
 
-==============
+===============
 Njombe-RDC runs
-==============
+===============
 
 Each row is one run that decided something. Slacks are at the slow corner,
 hold at the fast corner, and area is standard-cell area without fill. The
@@ -35,6 +35,10 @@ aea2ce7     njombe_rdc  sign-off   +23.8     0            -6.8      0 (**)    0 
 5b76ca0     njombe_rdc  final      +36.1     0            +8.9      -         0      9,288.9      njombe_rdc_second_full.rst
 5b76ca0     njombe_rdc  sign-off   +24.8     0            +8.1      -         0      8,981.5      njombe_rdc_second_full.rst
 cd59221     rdc_ingest  final      +50.6     0            +7.3      -         0      6,053.6      rdc_ingest_clock_trees.rst
+3447a1f     njombe_rdc  final      +9.5      0            +9.3      -         0      9,382.1      njombe_rdc_clock_structure.rst
+2803b10     rdc_ingest  final      +47.0     0            +7.1      -         0      5,894.2      njombe_rdc_clock_structure.rst
+2803b10     njombe_rdc  final      +34.8     0            +6.9      -         0      9,587.0      njombe_rdc_clock_structure.rst
+2803b10     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_clock_structure.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.

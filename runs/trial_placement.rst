@@ -2,9 +2,9 @@
 .. trial_placement.rst  First placement of both levels on the floorplan
 .. ===========================================================================
 
-=====================================
+=======================================
 Run record: trial placement, 2026-12-20
-=====================================
+=======================================
 
 1 Result
 ========

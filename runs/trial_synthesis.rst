@@ -2,9 +2,9 @@
 .. trial_synthesis.rst  First synthesis of both levels and the bitmap depth
 .. ===========================================================================
 
-=====================================
+=======================================
 Run record: trial synthesis, 2026-12-20
-=====================================
+=======================================
 
 1 Result
 ========
@@ -52,14 +52,14 @@ side.
 The estimates below are those of synthesis (ideal clocks, wires by fan-out),
 with an extra 5% late derate that the synthesis script adds.
 
-==================  ===========  ==============================================
-Clock               Worst slack  Path
-==================  ===========  ==============================================
-rdc_ingest clk_ing  +34.6 ps     u_frame.k0_q to u_cfar.m_a_q[25] (30 levels)
-rdc_ingest clk_core +70.8 ps     rd_rst_q to u_fifo.rsel_q[1]
-njombe_rdc clk_core -105.7 ps    u_bitmap_rf write count to the owner table,
-                                 unbuffered fan-out of 89
-==================  ===========  ==============================================
+====================  ===========  ==============================================
+Clock                 Worst slack  Path
+====================  ===========  ==============================================
+rdc_ingest clk_ing    +34.6 ps     u_frame.k0_q to u_cfar.m_a_q[25] (30 levels)
+rdc_ingest clk_core   +70.8 ps     rd_rst_q to u_fifo.rsel_q[1]
+njombe_rdc clk_core   -105.7 ps    u_bitmap_rf write count to the owner table,
+                                   unbuffered fan-out of 89
+====================  ===========  ==============================================
 
 The top's miss is an unbuffered decode, which placement repairs (see the
 placement record).
