@@ -99,6 +99,31 @@ and to the partitions::
     clk_core_west, clk_core_east (gaps)   226.6, 240.5
     u_ing0 to u_ing3 clk_core pins        228.9 to 245.0
 
+The trunk and branches of run 6 read as follows on the routed layout, late
+arrival with the 5% derate, from the clock ports.
+
+==============================  ==========  ==========
+Point                           SS (ps)     FF (ps)
+==============================  ==========  ==========
+clk_core entry buffer output    47.6        25.3
+Local root output (tap)         121.6       79.4
+Branch buffer output            157.2       100.1
+West and east gap buffers       226.6       150.7
+                                240.5       162.8
+clk_core pins of P0 to P3       228.9       153.1
+                                to 245.0    to 167.4
+clk_ing0 and clk_ing1 pins      39.8, 48.6  22.9, 28.8
+clk_ing2 and clk_ing3 pins      199.3       127.7
+                                215.2       138.3
+==============================  ==========  ==========
+
+Hold buffers. The shorter ingest lines cut the padding on the ingest ports.
+The own check (``make hold-buffers``) reads 5.98% of the top's cell area in
+hold buffers on the layout of run 6, against 8.10% on the layouts of commit
+5b76ca0, and the share on paths into SRAM and partition pins, nearly all of
+it on the ingest ports, from 5.62% to 4.09%. The partition reads 4.41%
+(5.15% before).
+
 3 Sign-off's extraction of the wide rule
 ========================================
 
