@@ -506,22 +506,22 @@ Other               Any other buffer on a timed path
 ==================  ==========================================================
 
 ``make hold-buffer-report`` writes the report of each level from its final
-database. The layouts of commit 5b76ca0 gave the following figures.
+database. The layouts of commit 6b112f0 gave the following figures.
 
 ==================  ==========  ==========  ==========  ==========
 Class               Partition   Partition   Top         Top
                     buffers     share (%)   buffers     share (%)
 ==================  ==========  ==========  ==========  ==========
-Cross-domain        0           0.00        184         0.13
-SRAM pins           0           0.00        374         0.28
-Partition pins      -           -           6,722       6.06
-Scan                3,611       4.65        2,301       1.53
-Other               331         0.50        155         0.10
-All                 3,942       5.15        9,736       8.10
+Cross-domain        0           0.00        75          0.06
+SRAM pins           0           0.00        261         0.18
+Partition pins      -           -           5,021       4.35
+Scan                3,157       3.97        2,026       1.27
+Other               276         0.44        199         0.12
+All                 3,433       4.41        7,582       5.98
 Limit                           under 8                 under 10
 ==================  ==========  ==========  ==========  ==========
 
 At the top most of the area pads the ingest ports into the partitions' pins,
-because the top has no register on the ingest clocks (section 3.1). In the
+because the top has no register on the ingest clocks (section 3.2). In the
 partition most of it pads scan hops from one clk_ing flop to the next, which
 have no logic between them.
