@@ -19,14 +19,14 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The figures in this document come from the layouts of commit 5b76ca0, the
+The figures in this document come from the layouts of commit 6b112f0, the
 final layouts of both levels, and from the runs made on them. They will be
 taken again from newer layouts, so each figure stands in one table only.
 
 1.2 Pins
 --------
 
-The pin groups of the layouts of commit 5b76ca0 are listed below with the
+The pin groups of the layouts of commit 6b112f0 are listed below with the
 span of their pin centres. The pin-order view (section 8) gives every bit.
 
 =======================  =====  =====  ======================  ==================
@@ -87,27 +87,27 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 -------------------
 
 The table gives the clock arrival at the flops behind each pin in the layouts
-of commit 5b76ca0, timed flat across both levels with extracted wires, in one
-session for each corner. A flop's arrival is its late arrival with the 5%
-derate, and each entry runs from the earliest to the latest flop. The clk_out
-row gives the early and the late arrival of its rising edge at the clk_out
-pin. Every figure counts from the rising edge at the clock's input pin. The
-clock check measures SS, and TT and FF were measured with its script
-(scripts/clock_latency.tcl) in the same way. The targets are the
-specification's, at SS.
+of commit 6b112f0, timed flat across both levels with the layout's own
+extracted wires (section 10.3), in one session for each corner. A flop's
+arrival is its late arrival with the 5% derate, and each entry runs from the
+earliest to the latest flop. The clk_out row gives the early and the late
+arrival of its rising edge at the clk_out pin. Every figure counts from the
+rising edge at the clock's input pin. The clock check measures SS, and TT and
+FF were measured with its script (scripts/clock_latency.tcl) in the same way.
+The targets are the specification's, at SS.
 
 =================  ====================  ======  ==============  ==============  ==============
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,103            350     664.8 to 735.9  492.6 to 540.8  389.8 to 431.0
-clk_core           Partitions, 2,504     600     652.6 to 704.1  486.1 to 517.5  386.0 to 413.9
-clk_core, divided  Top clk_out_div, 685  420     684.0 to 721.6  502.0 to 527.7  394.1 to 414.0
-clk_ing0           P0, 10,711            600     330.4 to 385.1  236.0 to 272.8  181.2 to 208.2
-clk_ing1           P1, 10,711            600     413.7 to 468.4  304.1 to 340.9  239.1 to 266.1
-clk_ing2           P2, 10,711            600     696.1 to 750.8  531.0 to 567.7  429.3 to 456.3
-clk_ing3           P3, 10,711            600     714.8 to 769.5  545.3 to 582.1  441.2 to 468.2
-clk_core, divided  clk_out pin           -       498.6 to 569.9  368.0 to 420.6  290.3 to 331.8
+clk_core           Top, 8,103            350     399.5 to 450.4  302.3 to 345.5  247.7 to 286.0
+clk_core           Partitions, 2,504     600     386.4 to 429.2  302.3 to 335.8  251.8 to 282.1
+clk_core, divided  Top clk_out_div, 685  420     425.8 to 459.8  310.6 to 333.0  245.4 to 262.0
+clk_ing0           P0, 10,711            600     243.5 to 271.8  179.2 to 200.0  143.2 to 161.2
+clk_ing1           P1, 10,711            600     256.5 to 284.8  189.4 to 210.2  151.6 to 169.7
+clk_ing2           P2, 10,711            600     406.4 to 434.7  307.2 to 328.0  250.1 to 268.2
+clk_ing3           P3, 10,711            600     427.7 to 456.0  323.8 to 344.6  263.8 to 281.9
+clk_core, divided  clk_out pin           -       297.0 to 340.6  217.2 to 248.3  172.2 to 196.2
 =================  ====================  ======  ==============  ==============  ==============
 
 The partition's own views count from its pins. Measured in the same way on the
@@ -116,8 +116,8 @@ partition's layout alone, its insertion is as follows.
 =========  ======  ===============  ==============  ==============
 Pin        Flops   SS (ps)          TT (ps)         FF (ps)
 =========  ======  ===============  ==============  ==============
-clk_core   626     237.9 to 246.5   168.7 to 174.6  127.7 to 133.1
-clk_ing    10,711  293.2 to 347.9   209.1 to 245.9  160.2 to 187.2
+clk_core   626     161.7 to 187.1   123.6 to 140.9  100.0 to 115.1
+clk_ing    10,711  215.8 to 244.1   157.7 to 178.5  125.2 to 143.3
 =========  ======  ===============  ==============  ==============
 
 The budgets of the data ports (section 3) count from the clock edge at the
@@ -125,8 +125,9 @@ block's pins, so they hold for any latency of the SoC's tree, provided that
 each engine's clock is balanced to the pin that times its port. The SoC's tree
 builder must take the insertion above for the block's clock pins wherever it
 balances its own flops against the block's, for example on a shared clk_core
-root or in a flat timing run. It is larger than the specification's targets,
-which the SoC may have planned for (section 10.1).
+root or in a flat timing run. At the top's clk_core and clk_out_div flops it
+is larger than the specification's targets, which the SoC may have planned
+for (section 10.1). The partitions' flops are within theirs.
 
 2.3 Forwarded clock
 -------------------
@@ -135,9 +136,9 @@ clk_out is the output of the divider's test bypass mux, buffered at the south
 edge. With ``test_mode`` low it is clk_core divided by two, and with
 ``test_mode`` high it is clk_core itself. Its rising edge leaves the pin later
 than the clk_core edge that caused it by the clk_out row of section 2.2, about
-half a core period at SS. The gather ports are timed against clk_out at its
-pin, so the angle FFT engine must be clocked by clk_out or by a clock of the
-same phase at the block's boundary.
+a third of a core period at SS. The gather ports are timed against clk_out at
+its pin, so the angle FFT engine must be clocked by clk_out or by a clock of
+the same phase at the block's boundary.
 
 3 Port budgets
 ==============
@@ -178,10 +179,31 @@ Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
 see 10 fF (about 40 um of wire and a receiver). Shift mode keeps the data
 ports' budgets, and section 7.3 gives those of the scan ports.
 
-The ingest ready outputs hold the top's worst setup slack, +24.8 ps at SS from
-``u_ing3/ing_ready`` to ``ing3_ready`` in the layout of commit 5b76ca0, because
-the ready flop in P3 sees its clock late (section 2.2). The 0.9 ns output
-budget of these pins has nothing to spare.
+The worst slack of each interface against these budgets in the layouts of
+commit 6b112f0 is listed below as the sign-off command timed it (section
+9.1), with setup at SS and hold at FF. The scan ports are timed in shift mode
+and the others in functional mode. An ingest input ends at the partition's
+pin, where the partition's timing view takes over, and the resets are
+bounded for setup only.
+
+=====================  =========  ==================  =========  ==================
+Interface              Setup, SS  Worst port          Hold, FF   Worst port
+                       (ps)                           (ps)
+=====================  =========  ==================  =========  ==================
+Ingest p, inputs       +123.8     ing2_data[111]      +52.8      ing1_data[71]
+Ingest p, ready        +298.7     ing2_ready          +231.7     ing0_ready
+Gather request         +764.3     gth_req_valid       +15.3      gth_req_gate[2]
+Gather request, ready  +658.0     gth_req_ready       +111.7     gth_req_ready
+Gather response        +602.1     gth_rsp_data[423]   +93.1      gth_rsp_window[2]
+Window records         +638.7     gth_win_dropped[5]  +90.6      gth_win_bitmap[39]
+Resets                 +105.2     rst_ing2_n          -          -
+Scan in, shift mode    +6,194.1   scan_in[13]         +198.4     scan_in[3]
+Scan out, shift mode   +6,451.2   scan_out[15]        +70.3      scan_out[5]
+=====================  =========  ==================  =========  ==================
+
+The gather request inputs have the least hold slack, because their port
+registers are clocked later than the clk_out pin (section 2.2) and the
+minimum input delay of 0 leaves the difference to hold buffers.
 
 4 Operating rules
 =================
@@ -296,22 +318,24 @@ the levels, because their drops add: 2% for the top and 1% for a partition.
 The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
 SRAM's Liberty view gives at the workload's activity. The drop and power of
-the layouts of commit 5b76ca0 at that activity, at TT, are listed below. The
+the layouts of commit 6b112f0 at that activity, at TT, are listed below as
+the sign-off command's power and ir checks measured them (section 9.1). The
 drop is a share of 0.70 V.
 
 ==========================  =======  =============================================
 Figure                      Limit    Measured
 ==========================  =======  =============================================
-Drop, top                   2%       1.64% on VDD (11.5 mV), 1.42% on VSS (10.0 mV)
-Drop, partition             1%       0.10% on VDD (0.7 mV), 0.12% on VSS (0.8 mV)
-Drop, sum of both levels    3%       1.74% on VDD, 1.54% on VSS
-Power, top with partitions  -        107.4 mW, of which 85.1 mW in the SRAMs
-Power, one partition        -        3.92 mW
+Drop, top                   2%       1.75% on VDD (12.3 mV), 1.55% on VSS (10.8 mV)
+Drop, partition             1%       0.13% on VDD (0.9 mV), 0.12% on VSS (0.9 mV)
+Drop, sum of both levels    3%       1.88% on VDD, 1.67% on VSS
+Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs
+Power, one partition        -        3.95 mW
 ==========================  =======  =============================================
 
-The top's worst drop on both rails lies near the middle of the SRAM block.
-The drop and the power rest on the SRAMs' assumed power and are estimates
-(section 8.4).
+The top's worst drop on both rails lies at the root buffer of the top's
+register tree, at the clock tap (x = 340.8 um) near the middle of the SRAM
+block. The drop and the power rest on the SRAMs' assumed power and are
+estimates (section 8.4).
 
 7 Scan
 ======
@@ -340,7 +364,7 @@ scan_en reaches every flop through a buffer tree that the placement builds.
 Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
 chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below come
-from the layout reports of commit 5b76ca0.
+from the layout reports of commit 6b112f0.
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
@@ -414,8 +438,8 @@ Pin order               Every pin of the level with its edge, layer and
                         position, in the order of the physical
                         specification, section 2
 Hold-buffer report      Every hold buffer with its area and worst hold path,
-                        split into cross-domain, macro, scan and other paths
-                        (``make hold-buffers``)
+                        split into cross-domain, SRAM pin, partition pin,
+                        scan and other paths (``make hold-buffer-report``)
 ======================  ===================================================
 
 The views of a level are written to one folder, as follows.
@@ -430,14 +454,15 @@ Verilog netlist         build/handoff/<level>/<level>.v
 SPEF                    build/handoff/<level>/<level>.spef
 SDC                     build/handoff/<level>/<level>.<mode>.sdc
 Pin order               build/handoff/<level>/<level>.pins
-Hold-buffer report      build/handoff/<level>/hold_buffers.rpt
+Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 ======================  ===================================================
 
 8.2 Design state
 ----------------
 
-The design is not signed off, because the row of section 10.1 stands. The
-views are taken from the best routed databases, those of commit 5b76ca0.
+The design is not signed off, because the clock check fails (section 10.1)
+and the floorplan check fails on the top's utilization (section 9.2). The
+views are taken from the best routed databases, those of commit 6b112f0.
 
 8.3 Using the constraints
 -------------------------
@@ -465,9 +490,14 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-The sign-off command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS
-at both levels on the layouts of commit 5b76ca0, in both modes at SS, TT and
-FF. Its checks and their results are listed below.
+``make signoff`` was run from a clean checkout of commit 6b112f0 with an
+empty build folder. It rebuilt both levels to the layouts that these notes
+describe, with the same DEF, SPEF and netlist of each level, and the
+sign-off command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at
+both levels, in both modes at SS, TT and FF. The run wrote its figures to
+the run table of its checkout, so the record check compared none. The target
+itself failed on two of the project's own checks (section 9.2). The checks and their
+results are listed below.
 
 ==============================  ==================================  ==================================
 Checks                          Partition                           Top
@@ -475,25 +505,25 @@ Checks                          Partition                           Top
 lock, design, bench             Pass, testbench run through the     Pass, 12 tests
                                 top
 coverage                        99.5% of lines, 98.9% of branches   99.7% of lines, 98.9% of branches
-mutants                         90% caught, 85% of control mutants  90% caught, 100% of control
+mutants                         93% caught, 85% of control mutants  90% caught, 100% of control
                                                                     mutants
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
-equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 31 of
-                                                                    30,234 points rest on 20,000
+equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 53 of
+                                                                    30,267 points rest on 20,000
                                                                     random cycles.
 crossings, structure            Pass, structure only                Pass, structure only
 sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 20 exceptions
-placement, macros, grid,        Pass                                Pass
+placement, macros, grid,        Pass, macros not applicable         Pass
 routing
-slack                           Setup +82.0 ps (SS), hold +7.0 ps   Setup +24.8 ps (SS), hold +8.1 ps
-                                (FF) and +17.6 ps (TT)              (FF) and +18.0 ps (TT)
+slack                           Setup +59.6 ps (SS), hold +6.7 ps   Setup +43.1 ps (SS), hold +5.0 ps
+                                (FF) and +18.0 ps (TT)              (FF) and +13.3 ps (TT)
 clocks, electrical              Pass                                Pass
 power, ir                       Pass (section 6.2)                  Pass (section 6.2)
 drc                             No marker on 36 of 112 windows      No marker on 216 of 1,080 windows
 lvs                             Pass, traced to the cells' pins     Pass, traced to the cells' pins
                                                                     and the partitions' pins
-levels, goals                   Pass                                Pass
+levels, goals                   Pass, levels not applicable         Pass
 antenna, frozen, rebuilt,       Not applicable                      Not applicable
 faults, record
 ==============================  ==================================  ==================================
@@ -502,29 +532,39 @@ faults, record
 --------------
 
 The project's own scripts check what the command does not. Their results on
-the layouts of commit 5b76ca0 are listed below.
+the layouts of commit 6b112f0 are listed below. ``make signoff`` ran all of
+them but the hold-buffer report, which ``make handoff`` made after it.
 
 =========================  ===================================================
 Check                      Result
 =========================  ===================================================
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
-                           +36.1 ps (func, SS), worst hold +7.7 ps (FF).
-make hold-tt               Not run on these layouts. The sign-off command
-                           timed hold at TT at both levels (section 9.1).
-make clock-check           Skew passes, 71.2 ps within the top and 83.3 ps
-                           for clk_core across both levels. Insertion fails
-                           (section 10.1).
-make hold-buffers          Pass. 8.10% of the top's cell area (5.62% into
-                           macro and partition pins, 1.52% scan, 0.13%
-                           cross-domain, 0.83% other) and 5.15% of the
-                           partition's (4.65% scan, 0.50% other).
-make vt-share              Pass. SLVT 7.6% of the top's cells and 0.1% of
+                           +34.9 ps (func, SS), worst hold +4.7 ps (shift,
+                           FF).
+make hold-tt               Pass. Hold at TT was taken from the sign-off
+                           command's runs, in both modes at both levels
+                           (section 9.1).
+make clock-check           Fail. Skew passes, 50.9 ps within the top and 64.1
+                           ps for clk_core across both levels, and so does
+                           insertion at the partitions' flops. Insertion at
+                           the top's flops fails (section 10.1).
+make hold-buffers          Pass. 5.98% of the top's cell area (4.09% into
+                           macro and partition pins, 1.27% scan, 0.06%
+                           cross-domain, 0.57% other) and 4.41% of the
+                           partition's (3.97% scan, 0.44% other).
+make hold-buffer-report    Within the limits, with the same totals. The top
+                           splits into 4.35% partition pins, 1.27% scan,
+                           0.18% SRAM pins, 0.12% other and 0.06%
+                           cross-domain, and the partition as above.
+make vt-share              Pass. SLVT 8.7% of the top's cells and 0.2% of
                            the partition's.
 make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
 make reset-sim             Pass. 11 control outputs known after reset from
                            an unknown state.
-Floorplan and scan check   No result kept for these layouts.
+Floorplan and scan check   Fail. Every item passes in the partition, and at
+                           the top every item but the utilization, 52.14% of
+                           the core after placement against 52%.
 =========================  ===================================================
 
 9.3 Not checked
@@ -547,9 +587,12 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* ``make signoff`` was not run as one command from a clean checkout. Its steps
-  were run one by one. ``make handoff`` has not been run on these layouts,
-  and no run checks the delivered views themselves.
+* ``make handoff`` made the views of these layouts and passed its own checks
+  of them, but no run uses the delivered views in a timing or layout check
+  of the SoC.
+* The clock figures of section 2.2, the hold-buffer report and the own
+  timing checks use the layout's own extraction, and the sign-off command
+  its own (section 10.3).
 
 10 Known limitations
 ====================
@@ -557,29 +600,30 @@ The following were not checked, or only in part.
 10.1 Pending
 ------------
 
-Every miss stands in signoff/pending until the design is signed off. The rows
-at commit 5b76ca0 are listed below.
+Every miss stands in signoff/pending until the design is signed off. The row
+at commit 6b112f0 is listed below.
 
 =============  ====================================  ==========================
 Row            Figure                                Reason
 =============  ====================================  ==========================
-clock_check    Insertion at SS above the target for  The clocks enter at the
-               the top's clk_core and clk_out_div    west end of the 713 um
-               flops and for the partitions'         strip and reach the far
-               clk_core, clk_ing2 and clk_ing3       partitions' pins through
-               flops (section 2.2). Skew passes.     seven or eight buffer
-                                                     stages of 60 to 70 ps.
-                                                     The top's flops are
-                                                     balanced to the
-                                                     partitions' flops, which
-                                                     lie a further 225 ps
-                                                     inside. Three settings
-                                                     of the tree builder gave
-                                                     the same mean.
+clock_check    Insertion at SS, latest flop, above   The trunk reaches the
+               the target for the top's clk_core     local root at the tap,
+               flops (450.4 ps against 350 ps) and   near the middle of the
+               clk_out_div flops (459.8 ps against   strip, in 122 ps. A tree
+               420 ps). The partitions' flops and    from there to the top's
+               every skew pass (section 2.2).        177 clock gates and two
+                                                     levels behind them needs
+                                                     some 230 ps even when
+                                                     ideal, and the tree
+                                                     builder's takes 329 ps.
+                                                     clk_out_div is balanced
+                                                     against clk_core, so it
+                                                     misses by about as much.
 =============  ====================================  ==========================
 
 The SoC's tree and its timing of the block must therefore use the insertion of
-section 2.2 and not the targets.
+section 2.2 and not the targets. The floorplan check's miss on the top's
+utilization (section 9.2) is not yet listed in signoff/pending.
 
 10.2 Configuration after a gate that ends early
 -----------------------------------------------
@@ -607,11 +651,20 @@ avoid this in either of two ways:
 Neither way was simulated, and the model check of the configuration stamp
 leaves out gates that end early (protocol models, section 4.2).
 
-10.3 Drain rate of the write crossbar
--------------------------------------
+10.3 Clock arrival under the sign-off command's extraction
+----------------------------------------------------------
 
-The bound of 1,900 ns on the spread of the engines' gate starts rests on a
-delivery allowance that assumes the write crossbar drains four partitions at
-one word per nanosecond. That rate was measured (3.2 words per core cycle
-against 2.0 needed) but not proved for word orders that collide on the same
-banks over a long run (functional specification, section 7.3).
+The clk_core trunk and the lines of the ingest clocks are drawn on M6 and M7
+with a rule of 0.16 um width, and the GDS holds them at that width. The
+layout's own extraction, which gives the figures of section 2.2 and the SPEF
+of the hand-off views, prices these wires at their drawn width. The sign-off
+command's extraction prices them at minimum width, with about five times
+the resistance, so its clock arrivals on the trunks read later than the
+layout's own (physical specification, section 3.2). The clock pins of P2
+and P3, at the end of the longest lines, are affected most.
+
+A timing run of the SoC that extracts the block as the sign-off command does
+will therefore see later insertion than section 2.2 gives and less hold
+slack at the ingest ports than the layout's own extraction shows. The hold
+repair of the ingest ports keeps extra margin for this difference, and the
+sign-off command's own timing of both levels passes (section 9.1).
