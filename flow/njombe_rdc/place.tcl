@@ -36,11 +36,8 @@ repair_design
 
 # The crossbar and gather wires span the strip, and repeaters sized for slew
 # alone leave them far short, so setup is repaired before legalization, to
-# 30 ps of slack that the clock tree and the routed wires will take back.
-# With 50 ps the placed cells of all levels came to 52.14% of the top core,
-# over the specification's 52%, once the partitions' LVT trees had tightened
-# the setup of the partition inputs in their views.
-repair_timing -setup -setup_margin 30
+# 50 ps of slack that the clock tree and the routed wires will take back.
+repair_timing -setup -setup_margin 50
 
 detailed_placement
 optimize_mirroring
