@@ -20,8 +20,8 @@ clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
 The figures in this document come from the layouts of commit 6b112f0, the
-final layouts of both levels, and from the runs made on them. They will be
-taken again from newer layouts, so each figure stands in one table only.
+final layouts of both levels, which the closing run of release 1.0 (commit
+f70c1da) rebuilt unchanged, and from the runs made on them.
 
 1.2 Pins
 --------
@@ -460,9 +460,9 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-The design is not signed off, because the clock check fails (section 10.1)
-and the floorplan check fails on the top's utilization (section 9.2). The
-views are taken from the best routed databases, those of commit 6b112f0.
+The design is not signed off, because the clock check fails on the top's
+insertion and the floorplan check on the top's utilization (section 10.1).
+The views are taken from the final databases, those of commit 6b112f0.
 
 8.3 Using the constraints
 -------------------------
@@ -490,14 +490,14 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-``make signoff`` was run from a clean checkout of commit 6b112f0 with an
-empty build folder. It rebuilt both levels to the layouts that these notes
-describe, with the same DEF, SPEF and netlist of each level, and the
+``make signoff`` was run from clean checkouts of commits 6b112f0 and f70c1da
+with empty build folders. Both rebuilt both levels to the layouts that these
+notes describe, with the same DEF, SPEF and netlist of each level, and the
 sign-off command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at
-both levels, in both modes at SS, TT and FF. The run wrote its figures to
-the run table of its checkout, so the record check compared none. The target
-itself failed on two of the project's own checks (section 9.2). The checks and their
-results are listed below.
+both levels, in both modes at SS, TT and FF. The closing run wrote its
+figures to runs/signoff.csv. The target itself failed on two of the
+project's own checks (section 9.2). The checks and their results are listed
+below.
 
 ==============================  ==================================  ==================================
 Checks                          Partition                           Top
@@ -600,30 +600,38 @@ The following were not checked, or only in part.
 10.1 Pending
 ------------
 
-Every miss stands in signoff/pending until the design is signed off. The row
-at commit 6b112f0 is listed below.
+Every miss stands in signoff/pending until the design is signed off. The rows
+at release 1.0 are listed below.
 
-=============  ====================================  ==========================
-Row            Figure                                Reason
-=============  ====================================  ==========================
-clock_check    Insertion at SS, latest flop, above   The trunk reaches the
-               the target for the top's clk_core     local root at the tap,
-               flops (450.4 ps against 350 ps) and   near the middle of the
-               clk_out_div flops (459.8 ps against   strip, in 122 ps. A tree
-               420 ps). The partitions' flops and    from there to the top's
-               every skew pass (section 2.2).        177 clock gates and two
-                                                     levels behind them needs
+=================  ================================  ==========================
+Row                Figure                            Reason
+=================  ================================  ==========================
+clock_check        Insertion at SS, latest flop,     The trunk reaches the
+                   above the target for the top's    local root at the tap,
+                   clk_core flops (450.4 ps against  near the middle of the
+                   350 ps) and clk_out_div flops     strip, in 122 ps. A tree
+                   (459.8 ps against 420 ps). The    from there to the top's
+                   partitions' flops and every skew  177 clock gates and two
+                   pass (section 2.2).               levels behind them needs
                                                      some 230 ps even when
                                                      ideal, and the tree
                                                      builder's takes 329 ps.
                                                      clk_out_div is balanced
                                                      against clk_core, so it
                                                      misses by about as much.
-=============  ====================================  ==========================
+floorplan_check    Flat utilization of the top,      The partitions' LVT clock
+                   52.14% of the core against 52%    trees changed their
+                   (section 9.2).                    timing views, and the
+                                                     top's placement repair
+                                                     sized its cells 256 um2
+                                                     larger. A placement with
+                                                     less repair met 52% but
+                                                     missed the top's skew.
+=================  ================================  ==========================
 
 The SoC's tree and its timing of the block must therefore use the insertion of
-section 2.2 and not the targets. The floorplan check's miss on the top's
-utilization (section 9.2) is not yet listed in signoff/pending.
+section 2.2 and not the targets. The outline is that of the limits, so the
+utilization miss changes nothing that the SoC sees.
 
 10.2 Configuration after a gate that ends early
 -----------------------------------------------

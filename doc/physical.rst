@@ -103,7 +103,10 @@ A_t is the placed cell area of the first placement of the complete top RTL
 (7,943 um2, commit c8255c3), rounded up to 8,000 um2 for the spread between
 runs. The outline above is fixed at RTL freeze. The frozen RTL places
 7,934.2 um2 at the top and 5,409.3 um2 in a partition, which gives a flat
-utilization of 51.8% on this outline. The command's own
+utilization of 51.8% on this outline. Once the partitions' clock trees were
+rebuilt in LVT cells, their timing views asked more of the top's placement
+repair, and the layouts of commit 6b112f0 place 8,257.4 um2 at the top, or
+52.14%, which is over the target and listed as open. The command's own
 utilisation_pct counts each partition's whole outline, so it reads higher than
 the flat figure and is not the basis.
 

@@ -39,6 +39,8 @@ cd59221     rdc_ingest  final      +50.6     0            +7.3      -         0 
 2803b10     rdc_ingest  final      +47.0     0            +7.1      -         0      5,894.2      njombe_rdc_clock_structure.rst
 2803b10     njombe_rdc  final      +34.8     0            +6.9      -         0      9,587.0      njombe_rdc_clock_structure.rst
 2803b10     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_clock_structure.rst
+f70c1da     rdc_ingest  sign-off   +59.6     0            +6.7      -         0      5,850.3      njombe_rdc_release.rst
+f70c1da     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_release.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
