@@ -150,10 +150,10 @@ foreach iterm [$port_net getITerms] {
 
 set net [clock_buffer clk_core_port $entry_x $mid_y $port_net]
 set local_net [clock_buffer clk_core_local $tap_x $mid_y $net]
+set local_east_net [clock_buffer clk_core_local_east $tap_x [expr {$mid_y - 2 * $row_h}] $net]
 set branch_net [clock_buffer clk_core_branch $tap_x [expr {$mid_y + 2 * $row_h}] $net]
 set west_net  [clock_buffer clk_core_west $west_gap_x [expr {$mid_y + 2 * $row_h}] $branch_net]
 set east_net  [clock_buffer clk_core_east $east_gap_x [expr {$mid_y + 2 * $row_h}] $branch_net]
-set tap_net $local_net
 
 foreach iterm $register_pins {
   $iterm connect $local_net
@@ -205,13 +205,14 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Some gates clock registers spread over up to 240 um of the SRAM block (the
-# bitmap file's request register, the index's count stages), and the builder
-# then balances the whole tree to their deep branches. A gate whose registers
-# span more than 60 um, or number more than 64, gets a copy for each group of
-# registers along x, placed at the group's centre, with the same clock,
-# enable and test enable.
-set gate_span 60.0
-set gate_group 64
+# bitmap file's request register, the index's count stages) or over both
+# bands. Each gate's registers are cut into groups, across the longer side
+# of their box, until a group's pins and wire fit the 50 fF that the largest
+# gate drives in about 52 ps at SS. The gate serves the first group and a
+# copy with the same clock, enable and test enable each other one, placed at
+# the group's centre.
+source flow/common/clock_tree.tcl
+set gate_load 50.0
 set gate_copies 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -220,43 +221,26 @@ foreach inst [$block getInsts] {
   }
 }
 foreach gate $gates {
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $x $y $iterm]
-    }
-  }
-  set sinks [lsort -integer -index 0 $sinks]
-  set span [um [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
-  set groups [expr {max(int(ceil($span / $gate_span)), int(ceil([llength $sinks] / double($gate_group))))}]
-  if {$groups < 2} {
-    continue
-  }
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {$members eq ""} {
-      break
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$group"]
+  set groups [split_loads [input_loads [[$gate findITerm GCLK] getNet]] $gate_load]
+  lassign [group_centre [lindex $groups 0]] x y
+  place_centred $gate $x $y
+  set index 0
+  foreach members [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$gate getName]_copy${group}_gclk"]
+    set net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $members {
-      lassign $member x y iterm
-      incr sum_x $x
-      incr sum_y $y
+      set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $copy setPlacementStatus PLACED
+    lassign [group_centre $members] x y
+    place_centred $copy $x $y
     incr gate_copies
   }
 }
@@ -265,42 +249,178 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
-# Register trees
+# Register tree below the tap
 # ----------------------------------------------------------------------------
 
-# The tree builder builds from the local root at the tap only, so its clock
-# is moved there for this run. The output clock is generated from it
-# as in the constraints.
-delete_generated_clock [get_clocks {clk_out_div clk_out}]
-delete_clock [all_clocks]
-create_clock -name clk_core -period 1000 [get_pins clk_core_local/Y]
-create_generated_clock -name clk_out_div -source [get_pins clk_core_local/Y] -divide_by 2 \
-  [get_pins u_clock_div.u_clock_mux.u_mux/Y]
+# The tree below the local root is built here in three levels: spine
+# buffers, branch buffers beside groups of gates, then the gates themselves,
+# which drive their registers directly. Ungated registers get a leaf buffer
+# at the gates' level. Each level groups its loads by position until a group
+# fits the load that the level's cell drives in about 50 ps at SS.
 
-set clock_buffer BUFx12_ASAP7_75t_L
-set tree_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Clock gate sizes by load (fF). ICG cells stay barred for synthesis and
+# repair, so the tree sets them here: the smallest gate that drives its
+# registers within about 52 ps at SS, the delay of an ICGx8DC at 50 fF.
+set gate_sizes {
+  ICGx2_ASAP7_75t_L     6.0
+  ICGx3_ASAP7_75t_L    12.0
+  ICGx5_ASAP7_75t_L    22.0
+  ICGx8DC_ASAP7_75t_L   Inf
+}
+set register_tree [dict create \
+  leaf        BUFx12_ASAP7_75t_L \
+  leaf_load   40.0 \
+  branch      BUFx24_ASAP7_75t_L \
+  branch_load 70.0 \
+  spine       BUFx24_ASAP7_75t_L \
+  spine_load  45.0]
 
-# The builder's skew on purpose (55 ps in the tree, 90 ps once routed) took
-# the top's registers past their 80 ps limit, so the tree is balanced
-# without looking at the data paths
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers \
-  -sink_clustering_buffer $clock_buffer -apply_ndr none {*}[tree_balance_options]
+# Builds the levels below the loads of a root net and returns their counts.
+# With a centre given, the branches are served by spines in each quadrant
+# around it. With a second root net, that root drives the spines east of
+# the centre. Without a centre, the root drives the branches.
+proc build_register_tree {root_net prefix settings gate_sizes centre} {
+  set gate_pins {}
+  set flop_loads {}
+  foreach load [input_loads [lindex $root_net 0]] {
+    set iterm [lindex $load 0]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend flop_loads $load
+    }
+  }
 
-delete_generated_clock [get_clocks clk_out_div]
-delete_clock [all_clocks]
-read_sdc $::env(SDC_FUNC)
+  # Gate sizes
+  foreach clock_pin $gate_pins {
+    set gate [$clock_pin getInst]
+    set load [group_load [input_loads [[$gate findITerm GCLK] getNet]]]
+    foreach {master limit} $gate_sizes {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+
+  # Leaves of the ungated registers
+  set level_loads [lmap iterm $gate_pins {pin_load $iterm}]
+  foreach group [split_loads $flop_loads [dict get $settings leaf_load]] {
+    lassign [group_centre $group] x y
+    lappend level_loads [add_driver ${prefix}_leaf_[incr ::tree_cells] \
+                           [dict get $settings leaf] $x $y $group]
+  }
+  set leaf_count [expr {[llength $level_loads] - [llength $gate_pins]}]
+
+  # Branches beside the gates
+  set branch_loads {}
+  foreach group [split_loads $level_loads [dict get $settings branch_load]] {
+    lassign [group_centre $group] x y
+    lappend branch_loads [add_driver ${prefix}_branch_[incr ::tree_cells] \
+                            [dict get $settings branch] $x $y $group]
+  }
+
+  # Spines, one for each quadrant
+  set top_loads $branch_loads
+  if {$centre ne ""} {
+    lassign $centre centre_x centre_y
+    set quadrants [dict create]
+    foreach load $branch_loads {
+      lassign $load iterm x y
+      dict lappend quadrants [list [expr {$x < $centre_x}] [expr {$y < $centre_y}]] $load
+    }
+    set top_loads {}
+    foreach quadrant [lsort [dict keys $quadrants]] {
+      foreach group [split_loads [dict get $quadrants $quadrant] [dict get $settings spine_load]] {
+        lassign [group_centre $group] x y
+        lappend top_loads [add_driver ${prefix}_spine_[incr ::tree_cells] \
+                             [dict get $settings spine] $x $y $group]
+      }
+    }
+  }
+  foreach load $top_loads {
+    lassign $load iterm x
+    if {[llength $root_net] > 1 && $x >= [lindex $centre 0]} {
+      $iterm connect [lindex $root_net 1]
+    } else {
+      $iterm connect [lindex $root_net 0]
+    }
+  }
+  return [list [expr {$centre eq "" ? 0 : [llength $top_loads]}] [llength $branch_loads] \
+            [llength $gate_pins] $leaf_count [llength $flop_loads]]
+}
+
+proc report_register_tree {name counts} {
+  lassign $counts spines branches gates leaves registers
+  puts "Register tree $name: $spines spines, $branches branches, $gates gates,\
+        $leaves leaves of $registers registers without a gate"
+}
+
+report_register_tree clk_core [build_register_tree [list $local_net $local_east_net] clk_core \
+                                  $register_tree $gate_sizes [list $tap_x $mid_y]]
+
+# The output clock's tree hangs from the clock mux, which drives one or two
+# branch buffers beside it
+set clock_mux [$block findInst u_clock_div.u_clock_mux.u_mux]
+set mux_net [[$clock_mux findITerm Y] getNet]
+set output_tree [dict replace $register_tree branch_load 90.0]
+report_register_tree clk_out [build_register_tree $mux_net clk_out $output_tree $gate_sizes {}]
+
+detailed_placement
+global_connect
+
+# Gates whose registers are few switch sooner than those of a full group. Each
+# gate therefore takes the size whose delay, on estimated wires at SS, comes
+# nearest to that of the slowest gate at its largest size.
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 2 $pin]
+  if {[regexp {\(\S+ \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+    return $late
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
+set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
 set_propagated_clock [all_clocks]
-
-# With LVT cells the builder's tree puts the top's flops about 45 ps after
-# the partitions', close to the 100 ps allowed across the hierarchy. The
-# partitions' branch is therefore moved from the trunk to the local root's
-# output, one stage later, once the builder is done with that net.
-unset_dont_touch [get_cells clk_core_branch]
-set branch_input [[$block findInst clk_core_branch] findITerm A]
-$branch_input disconnect
-$branch_input connect $local_net
-set_dont_touch [get_cells clk_core_branch]
+set gate_delays [dict create]
+foreach master $gate_masters {
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  foreach gate $gates {
+    set name [$gate getName]
+    dict set gate_delays $name $master \
+      [expr {[rise_arrival [get_pins $name/GCLK]] - [rise_arrival [get_pins $name/CLK]]}]
+  }
+}
+set gate_target 0.0
+dict for {name delays} $gate_delays {
+  set gate_target [expr {max($gate_target, [tcl::mathfunc::min {*}[dict values $delays]])}]
+}
+set gate_counts [dict create]
+foreach gate $gates {
+  set best ""
+  dict for {master delay} [dict get $gate_delays [$gate getName]] {
+    if {$best eq "" || abs($delay - $gate_target) < abs($best_delay - $gate_target)} {
+      set best $master
+      set best_delay $delay
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $best]
+  dict incr gate_counts $best
+}
+puts [format "Clock gate sizes for %.1f ps at SS: %s" $gate_target $gate_counts]
+detailed_placement
+global_connect
+keep_clock_trees
 
 # ----------------------------------------------------------------------------
 # Wire rules
@@ -334,35 +454,32 @@ foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
   lappend wide_nets [[[$block findBTerm $port] getNet] getName]
 }
 foreach name $trunk_cells {
-  if {$name ne "clk_core_local"} {
-    lappend wide_nets ${name}_net
-  }
+  lappend wide_nets ${name}_net
 }
 foreach name $wide_nets {
   assign_ndr -ndr clock_trunk_wide -net $name
 }
 
-set upper_nets [list $local_net]
-foreach iterm [$local_net getITerms] {
+set upper_nets {}
+foreach iterm [concat [$local_net getITerms] [$local_east_net getITerms]] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [is_buffer $inst]} {
     lappend upper_nets [[$inst findITerm Y] getNet]
   }
 }
 foreach net $upper_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr clock_trunk_wide -net [$net getName]
 }
 
 # ----------------------------------------------------------------------------
 # SRAM branches
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own on the net two levels above the leaf
-# that clocks the nearest ungated register of its bank pair. The SRAM then
-# sees its edge about one tree level (some 60 ps at SS) ahead of the
-# registers, so its 50 ps input hold is met with few buffers. The SRAM's
-# 25 fF clock pin stays off the gated branches, whose clock gates are small.
-set sram_levels 2
+# Each SRAM gets a buffer of its own on the spine net above the nearest
+# register of its bank pair. The SRAM then sees its edge about one tree
+# level (some 50 ps at SS) ahead of the registers, so its 50 ps input hold is
+# met with few buffers. The SRAM's 25 fF clock pin stays off the gated
+# branches.
 
 # A net is ungated when buffers alone lead from it to a clock port
 proc ungated {net} {
@@ -376,12 +493,29 @@ proc ungated {net} {
   return 1
 }
 
-proc nearest_leaf_net {sram bank} {
+# Net of the spine above a register's clock net, through leaves, gates and
+# branches
+proc spine_net {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set upper [[$driver findITerm $pin] getNet]
+    if {[string match clk_core_local* [[driver_inst $upper] getName]]} {
+      return $net
+    }
+    set net $upper
+  }
+  return ""
+}
+
+proc nearest_register_net {sram bank} {
   set block [ord::get_db_block]
   lassign [[$sram findITerm clk] getAvgXY] found sram_x sram_y
   set best ""
   set best_distance 0
-  set checked [dict create]
   foreach inst [$block getInsts] {
     if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank_pair\\." [$inst getName]]} {
       continue
@@ -393,37 +527,26 @@ proc nearest_leaf_net {sram bank} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    set net [$clock_pin getNet]
-    if {![dict exists $checked [$net getName]]} {
-      dict set checked [$net getName] [ungated $net]
-    }
-    if {![dict get $checked [$net getName]]} {
-      continue
-    }
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best [$clock_pin getNet]
       set best_distance $distance
     }
   }
   return $best
 }
 
+set clock_buffer BUFx12_ASAP7_75t_L
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set sram_report [open $build/reports/cts_sram_branches.rpt w]
-puts $sram_report [format "%-44s %-36s %s" SRAM "branch net" levels]
+puts $sram_report [format "%-44s %s" SRAM "spine net"]
 foreach entry $srams {
   lassign $entry sram old_net
   regexp {g_bank\\?\[(\d+)} [$sram getName] -> bank
-  set net [nearest_leaf_net $sram $bank]
+  set net [spine_net [nearest_register_net $sram $bank]]
   if {$net eq ""} {
-    error "SRAM [$sram getName] has no ungated register of its bank pair nearby"
-  }
-  set levels 0
-  while {$levels < $sram_levels && [$net getBTerms] eq "" && $net ne $local_net} {
-    set net [buffer_input_net [driver_inst $net]]
-    incr levels
+    error "SRAM [$sram getName] has no register of its bank pair below a spine"
   }
 
   set name "sram_clkbuf_$bank[string index [lindex [split [$sram getName] .] end-1] end]"
@@ -436,7 +559,7 @@ foreach entry $srams {
   lassign [[$sram findITerm clk] getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts $sram_report [format "%-44s %-36s %d" [$sram getName] [$net getName] $levels]
+  puts $sram_report [format "%-44s %s" [$sram getName] [$net getName]]
 }
 close $sram_report
 detailed_placement
@@ -501,7 +624,7 @@ set gap [expr {[mean_clock_arrival clk_out_div ss] - [mean_clock_arrival clk_cor
 set net [$divider_pin getNet]
 set target [expr {[net_arrival $net] - $gap}]
 set levels 0
-while {$net ne $tap_net && [is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
+while {[is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
   set upper [buffer_input_net [driver_inst $net]]
   if {[$upper getBTerms] ne "" || ![is_buffer [driver_inst $upper]]} {
     break
