@@ -91,6 +91,43 @@ proc split_loads {loads limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Cell sizes
+# ----------------------------------------------------------------------------
+
+proc cell_drive {cell pin} {
+  return [get_property [lindex [get_lib_pins */$cell/$pin] 0] drive_resistance]
+}
+
+# Cells of the given patterns, smallest area first and the stronger first
+# among equal areas
+proc cells_by_size {patterns pin} {
+  set names {}
+  foreach pattern $patterns {
+    foreach cell [get_lib_cells */$pattern] {
+      lappend names [get_name $cell]
+    }
+  }
+  set rows {}
+  foreach name [lsort -unique $names] {
+    lappend rows [list $name [get_property [lindex [get_lib_cells */$name] 0] area] \
+                    [cell_drive $name $pin]]
+  }
+  set rows [lsort -real -index 1 [lsort -real -index 2 $rows]]
+  return [lmap row $rows {lindex $row 0}]
+}
+
+# The first cell whose drive resistance times the load keeps within the slew
+# budget (ps), or none
+proc sized_cell {cells pin load budget} {
+  foreach cell $cells {
+    if {[cell_drive $cell $pin] * $load <= $budget} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 
@@ -122,13 +159,18 @@ proc add_driver {name cell x y loads} {
   return [list $input $x $y [pin_capacitance $input]]
 }
 
-# One leaf for each group of flop pins that fits the leaf load
+# One leaf for each group of flop pins that fits the leaf load, each the
+# smallest leaf cell that drives its group within the leaf slew
 proc add_leaves {prefix flops settings} {
+  set cells [cells_by_size [dict get $settings leaves] Y]
   set inputs {}
   foreach group [split_loads $flops [dict get $settings leaf_load]] {
+    set cell [sized_cell $cells Y [group_load $group] [dict get $settings leaf_slew]]
+    if {$cell eq ""} {
+      set cell [lindex $cells end]
+    }
     lassign [group_centre $group] x y
-    lappend inputs [add_driver ${prefix}_leaf_[incr ::tree_cells] [dict get $settings leaf] \
-                      $x $y $group]
+    lappend inputs [add_driver ${prefix}_leaf_[incr ::tree_cells] $cell $x $y $group]
   }
   return $inputs
 }
@@ -154,6 +196,20 @@ proc clock_buffers {port} {
     }
   }
   return $found
+}
+
+# Copy of a clock gate on the same clock, enable and test enable, with an
+# output net of its own
+proc copy_gate {gate index} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
 }
 
 # ----------------------------------------------------------------------------
@@ -194,10 +250,11 @@ proc root_load {entries depth settings} {
 # Gated tree
 # ----------------------------------------------------------------------------
 
-# Each gate of the port's net drives one buffer beside it, which drives the
-# gate's flops or a leaf for each group of them. A gate far from its loads is
-# moved beside them, since it can only drive a buffer next to it. The depth
-# is the least at which the root, at the pin, can drive its first level.
+# Each gate of the port's net is sized to drive its flops, or a leaf for each
+# group of them, directly. Only a gate that no size lets drive its loads
+# keeps a buffer beside it. A gate far from its loads is moved to their
+# centre. The depth is the least at which the root, at the pin, can drive
+# its first level.
 proc build_gated_tree {port settings} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -215,35 +272,62 @@ proc build_gated_tree {port settings} {
     }
   }
 
-  # Gates and their buffers
+  # Gates. A gate whose leaves outgrow the gate load gets a copy for each
+  # group of them, driven by the gate's own clock, enable and test enable.
+  set gate_cells [cells_by_size [dict get $settings gates] GCLK]
+  set gate_slew  [dict get $settings gate_slew]
   set entries {}
   set moved 0
+  set buffered 0
+  set copies 0
   foreach clock_pin $gates {
-    set gate [$clock_pin getInst]
-    set gate_net [[$gate findITerm GCLK] getNet]
-    set sinks [input_loads $gate_net]
-    if {[group_load $sinks] <= [dict get $settings leaf_load]} {
-      set loads $sinks
-      set cell [dict get $settings leaf]
-      set stages 2
+    set original [$clock_pin getInst]
+    set sinks [input_loads [[$original findITerm GCLK] getNet]]
+    if {[sized_cell $gate_cells GCLK [group_load $sinks] $gate_slew] ne ""} {
+      set parts [list $sinks]
+      set stages 0
     } else {
-      set loads [add_leaves $port $sinks $settings]
-      set cell [dict get $settings gate]
-      set stages 3
+      set parts [split_loads [add_leaves $port $sinks $settings] [dict get $settings gate_load]]
+      set stages 1
     }
 
-    lassign [group_centre $loads] x y
-    lassign [inst_centre $gate] gate_x gate_y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > [dict get $settings gate_reach]} {
-      set gate_x [expr {$x - 0.6}]
-      set gate_y $y
+    set part_count 0
+    foreach loads $parts {
+      if {[incr part_count] == 1} {
+        set gate $original
+      } else {
+        set gate [copy_gate $original $part_count]
+        incr copies
+      }
+      set gate_net [[$gate findITerm GCLK] getNet]
+      foreach load $loads {
+        [lindex $load 0] connect $gate_net
+      }
+
+      lassign [group_centre $loads] x y
+      lassign [inst_centre $gate] gate_x gate_y
+      if {$gate ne $original || abs($x - $gate_x) + abs($y - $gate_y) > [dict get $settings gate_reach]} {
+        set gate_x $x
+        set gate_y $y
+        incr moved
+      }
+
+      set load [group_load [concat $loads [list [list {} $gate_x $gate_y 0.0]]]]
+      set cell [sized_cell $gate_cells GCLK $load $gate_slew]
+      set gate_stages $stages
+      if {$cell eq ""} {
+        set buffer [add_driver ${port}_gate_[incr ::tree_cells] [dict get $settings gate] \
+                      [expr {$gate_x + 1.2}] $gate_y $loads]
+        [lindex $buffer 0] connect $gate_net
+        set cell [sized_cell $gate_cells GCLK [lindex $buffer 3] $gate_slew]
+        incr gate_stages
+        incr buffered
+      }
+      $gate swapMaster [[ord::get_db] findMaster $cell]
       place_centred $gate $gate_x $gate_y
-      incr moved
+      puts [format "Gate %s: %s, %d loads of %.1f fF" [$gate getName] $cell [llength $loads] $load]
+      lappend entries [list [pin_load [$gate findITerm CLK]] [expr {$gate_stages + 1}]]
     }
-    set buffer [add_driver ${port}_gate_[incr ::tree_cells] $cell \
-                  [expr {$gate_x + 1.2}] $gate_y $loads]
-    [lindex $buffer 0] connect $gate_net
-    lappend entries [list [pin_load $clock_pin] $stages]
   }
 
   # Flops without a gate
@@ -253,7 +337,8 @@ proc build_gated_tree {port settings} {
 
   # Depth
   set depth [expr {[tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] + 1}]
-  while {[root_load $entries $depth $settings] > [dict get $settings root_load]} {
+  set roots [dict get $settings roots]
+  while {[root_load $entries $depth $settings] > $roots * [dict get $settings root_load]} {
     incr depth
   }
 
@@ -270,17 +355,23 @@ proc build_gated_tree {port settings} {
     }
   }
 
-  # Root at the pin
+  # Roots at the pin, one for each group of the first level that fits the
+  # root load. Side by side they share out the long wires to the first level,
+  # and the pin sees one more buffer input for each.
   set core [$block getCoreArea]
   set box  [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set x [expr {max([$core xMin] / double($dbu) + 1.0, min($x, [$core xMax] / double($dbu) - 1.0))}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set root [add_driver ${port}_root [dict get $settings root] $x $y [dict get $levels 1]]
-  [lindex $root 0] connect $net
+  set groups [split_loads [dict get $levels 1] [dict get $settings root_load]]
+  foreach group $groups {
+    set root [add_driver ${port}_root_[incr ::tree_cells] [dict get $settings root] $x $y $group]
+    [lindex $root 0] connect $net
+  }
 
-  puts "Clock tree $port: [llength $gates] gates ($moved moved), [llength $flops] flops\
-        without a gate, $depth cells from pin to flop"
+  puts "Clock tree $port: [llength $groups] roots, [llength $gates] gates and $copies copies\
+        ($moved placed at their loads, $buffered buffered), [llength $flops] flops without a\
+        gate, $depth cells from pin to flop"
 }
 
 # ----------------------------------------------------------------------------

@@ -43,15 +43,24 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 # The builder puts the four clk_core gates two and three buffers below its
 # root and repeats that depth under each gate. Its tree is replaced by one in
-# which the root at the pin drives the gates themselves.
+# which the root at the pin drives the gates, and each gate, sized to its
+# load, drives its leaves. The gates are LVT, as are the other clock cells.
+# ICG cells stay barred for synthesis and repair, so that neither adds nor
+# resizes a gate off the tree. The tree alone picks a gate's size, since only
+# it knows the load below.
 set core_tree [dict create \
   root        BUFx24_ASAP7_75t_L \
   branch      BUFx24_ASAP7_75t_L \
   gate        BUFx24_ASAP7_75t_L \
-  leaf        BUFx12_ASAP7_75t_L \
-  leaf_load   24.0 \
-  branch_load 50.0 \
-  root_load   60.0 \
+  gates       {ICG*_ASAP7_75t_L} \
+  leaves      {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  leaf_load   40.0 \
+  leaf_slew   20.0 \
+  gate_slew   45.0 \
+  gate_load   25.0 \
+  branch_load 30.0 \
+  root_load   30.0 \
+  roots       2 \
   gate_reach  20.0]
 remove_buffers {*}[clock_buffers clk_core]
 build_gated_tree clk_core $core_tree
