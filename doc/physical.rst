@@ -287,7 +287,7 @@ Entry to tap, local root output        330         1           122
 Branch buffer output                   0           1           157
 Tap to gap buffers' outputs            170, 217    1           227, 241
 Gap buffers to partition pins          2 to 80     0           229 to 245
-Partition's own clk_core tree          -           4           187 (1)
+Partition's own clk_core tree          -           3           144 (3)
 Top register tree below the root       -           3 to 9      329 (2)
 clk_ing2, clk_ing3 to their pins       705, 784    4           199, 215
 clk_ing0, clk_ing1 to their pins       13, 92      1           40, 49
@@ -296,9 +296,19 @@ Partition's own clk_ing tree           -           6           244 (1)
 
 (1) Latest flop, measured from the partition's pin.
 (2) From the local root's output to the latest top flop, gates included.
+(3) Latest flop from the partition's pin, routed layout of commit 3811db2.
+
+The partition's clk_core tree is three cells from its pin to every flop. Two
+BUFx24 roots at the pin drive the clock gates and a branch buffer for the
+ungated flops, and each gate drives its leaves directly. A gate is the
+smallest LVT clock gate whose drive resistance times its load stays within
+45 ps (ICGx3 to ICGx8DC). The FIFO gate, whose flops span the block, has a
+copy for each group of leaves up to 25 fF. The tree reaches its gates and
+branch buffers at 53 to 65 ps, its leaves at 93 to 104 ps and its flops at
+133 to 144 ps, 43 ps earlier than the tree with a buffer beside each gate.
 
 The sums give the following. A partition's clk_core flops are reached by
-245 + 187 = 432 ps and its clk_ing flops by at most 215 + 244 = 459 ps,
+245 + 144 = 389 ps and its clk_ing flops by at most 215 + 244 = 459 ps,
 within 600 ps. The top's flops lie 122 ps plus the register tree from the
 port. That tree must reach 177 gates spread over 390 um of the block (three
 levels of some 38 ps), pass the gate (about 40 ps) and two levels behind it
@@ -311,7 +321,10 @@ gather registers would otherwise take the difference as hold exposure, so
 the target of 420 ps through the divider is missed by about as much. Skew
 across the hierarchy is met, because the partitions' branch leaves the local
 root and the partitions' pins and own trees together take about as long as
-the top's register tree.
+the top's register tree. With the partition of commit 3811db2 inside the top
+of commit 6b112f0, the clock check reads 97.1 ps of clk_core skew across
+both levels against the 100 ps limit, so the top's register tree must come
+earlier by about the 43 ps that the partition's tree gained.
 
 3.2 Trees as built
 ------------------

@@ -195,3 +195,204 @@ Sign-off reads a mean clock arrival at SS of 184.4 ps for clk_core and
 255.1 ps for clk_ing, a clock skew of 23.6 ps, a port skew of 13.3 ps and a
 clock slew of 34.6 ps. The other groups of checks were not run on this
 layout.
+
+6 Gates sized to their loads
+============================
+
+6.1 Result
+----------
+
+The clk_core tree of commit 3811db2 is three cells from the pin to every
+flop: two BUFx24 roots side by side at the pin, the clock gates (or a branch
+buffer for the 93 ungated flops), and the leaves. Each gate is an LVT clock
+gate sized to the load that it drives, and the buffer that stood beside each
+gate is gone. The FIFO gate u_out.u_cg_f, whose 131 flops span 65 by 63 um,
+gets a second copy, so that neither copy drives more than 25 fF. Leaves are
+BUFx12 to BUFx24, sized to their clusters of at most 40 fF. The routed
+partition's latest clk_core flop moves from 187.1 to 143.8 ps at SS, and
+clk_ing is unchanged.
+
+6.2 Derivation
+--------------
+
+The old tree passed each gate in two cells: the ICGx1 (RVT) into the BUFx24
+beside it takes 46 ps at SS with 40 ps of input slew, and the buffer another
+40 ps into its leaves. A gate that drives its leaves directly saves one of
+these cells, if it can drive some 10 to 25 fF. The SS tables of the SEQ
+libraries give the following for the gates at 40 ps of input slew and 16 fF
+of load.
+
+==================  ============  ============  ===========  ===========
+Gate                Clock input   Drive         Delay        Output
+                    (fF)          (kohm)        (ps)         slew (ps)
+==================  ============  ============  ===========  ===========
+ICGx1, RVT          2.1           14.1          126          230
+ICGx1, LVT          2.1           11.6          98           188
+ICGx3, LVT          2.1           3.9           51           67
+ICGx4, LVT          2.1           2.9           47           52
+ICGx5, LVT          2.1           2.4           46           45
+ICGx8DC, LVT        5.7           1.5           30           28
+==================  ============  ============  ===========  ===========
+
+No gate can drive its flops directly. The 128 to 137 flops of each gate
+bring 57 to 63 fF of clock pins, and their wire takes the load to 94 to
+174 fF, beyond the 92 fF that any gate may drive. The root cannot go either,
+because its wire would then load the top's driver. Three cells is therefore
+the least for a gated flop, and the ungated flops take a branch buffer in
+the gate's place.
+
+The tree picks each size from the drive resistance R of the cell's output
+and the estimated load C of its net (pins and wire, with the clock wires
+at 0.18 fF/um): the smallest cell with R times C within a budget. The budget
+is 45 ps for gates and 20 ps for leaves, which makes most leaves BUFx24. A gate that no size
+keeps within its budget would keep a buffer beside it, and a whole level
+would be added for every flop, so the FIFO gate's leaves are split into
+groups of at most 25 fF, each with its own copy of the gate.
+
+The wires are priced with the platform's M4 and M5 values (20.3 and
+19.3 ohm/um, 0.189 and 0.172 fF/um). The table below gives the hand estimate
+of each level at SS, from the tables with the 5% derate and the Elmore delay
+of the wire, against the routed layout (arrival at the end of each level).
+
+==================================  ====================  ==========  ==========
+Level                               Cells and load        Estimate    Routed
+                                                          (ps)        (ps)
+==================================  ====================  ==========  ==========
+Pin to roots' inputs                2 BUFx24              11          11.5
+Roots to gates and branches         14 and 27 fF, 54 to   53 to 66    53.3 to
+                                    70 um of wire                     64.9
+Gates and branches to leaves        ICGx4 at 11 fF,       94 to 103   93.4 to
+                                    ICGx8DC at 16 fF                  104.2
+Leaves to flops                     BUFx24 at 20 to       138 to 143  133.3 to
+                                    31 fF                             143.8
+==================================  ====================  ==========  ==========
+
+The latest flops are those of the FIFO gate (143.8 ps), at the far end of
+the west root's 70 um wire, and the ungated flops (143.0 ps), whose branch
+the same root drives. The flops of the q0, q1 and bm gates lie between 133
+and 140 ps, so all clk_core flops fall within 11 ps. The pin's driving cell
+in the constraints takes 6 ps into one root and 11 ps into two. The second
+root nevertheless pays, because with one root the latest flop came 12 ps
+later (attempt 29).
+
+6.3 Attempts
+------------
+
+Each attempt was judged at the tree stage. Mean, latest and skew were read
+on cts.odb at SS with wires estimated from the placement, clock wires at the
+resistance of M5, as the tree stage sets them. Attempt 18 rebuilt the tree
+stage of commit d3262e9 from the same placement. Attempts 19 to 21 keep one
+root, branches of 50 fF and leaves within 30 ps.
+
+===  ===================================================  ==========  ==========  ==========
+No.  Setting                                              Mean        Latest      Skew
+                                                          (ps)        (ps)        (ps)
+===  ===================================================  ==========  ==========  ==========
+18   Tree of commit d3262e9 (before)                      179.3       196.7       24.6
+19   Gates within 45 ps, leaves of 40 fF, one root        -           -           -
+20   Gates within 90 ps                                   161.0       185.4       39.4
+21   Gates within 60 ps                                   154.3       166.4       18.3
+22   21 with two roots                                    148.3       165.3       30.8
+23   22 with leaves of 24 fF                              171.2       176.8       16.8
+24   22 with branches of 30 fF                            148.1       167.4       31.7
+25   24 with leaves within 20 ps                          150.2       166.2       27.2
+26   25 with a gate copy for each 20 fF of leaves         153.8       163.9       30.7
+27   26 with gates within 30 ps and one root              161.5       179.9       27.6
+28   26 with gates within 45 ps, copies for 25 fF (kept)  144.2       153.9       14.9
+29   28 with one root                                     157.6       166.2       22.8
+30   28 with three roots                                  145.7       156.0       24.5
+31   28 with leaves of 32 fF                              149.4       156.1       25.2
+32   28 with gates within 35 ps                           163.1       170.5       18.0
+33   28 with gates within 30 ps, copies for 20 fF         147.5       164.5       31.1
+34   33 with four roots                                   146.0       156.7       18.7
+===  ===================================================  ==========  ==========  ==========
+
+Notes on the attempts:
+
+- 19, 23 and 32 left the FIFO gate with its buffer, since no gate drove its
+  leaves within the budget, so every flop was four cells from the pin. 19
+  was not read beyond the level report, whose leaves started at 122 to
+  131 ps.
+- 20 and 21 show the trade between the gates' slew and their speed. In 20
+  the FIFO gate's ICGx5 passed 78 ps of slew to its leaves, which then took
+  51 ps.
+- In 21 to 25 the root that drove the FIFO gate, 70 um away, reached it at
+  65 to 70 ps with 70 to 85 ps of slew, which set the latest flop.
+- 26 split the FIFO gate into three copies by count, one of them with a
+  single leaf. 28 splits it into two, of 25.3 and 9.0 fF.
+- 27, 33 and 34 put ICGx8DC on two or three gates. Their 5.7 fF clock
+  inputs load the roots. One root reached the FIFO gate at 80 ps with
+  135 ps of slew (27), and three or four roots cost some 5 ps each at the
+  pin (33, 34).
+
+Two changes to clk_ing were tried and not kept:
+
+- Its 300 gates resized to LVT by load after the builder's tree (297
+  ICGx1, 3 ICGx2): latest 246.9 ps against 255.1 ps, but skew 40.7 ps
+  against 23.8 ps, because the builder had balanced the tree on the RVT
+  gates.
+- Its gates made ICGx1 in LVT before the builder ran: the builder built a
+  deeper tree, with its latest flop at 255.5 ps.
+
+6.4 Routed layout
+-----------------
+
+``make final-ingest`` took the partition from the tree stage of commit
+3811db2 to its final layout, and the own checks ran on it. Latest and skew
+come from ``make clock-check`` and the hold-buffer share from ``make
+hold-buffers``. Setup and hold at SS and FF come from ``signoff run
+signoff/rdc_ingest.toml --only slack,electrical``, whose two groups passed,
+and hold at TT from ``make hold-tt``. The figures before are those of the
+release layouts (flow of commit 6b112f0), and the clock tree and cell areas
+before come from attempt 18, after the tree stage's repair. The table below compares the two.
+
+==============================================  ===============  ===============
+Figure                                          Before           After
+==============================================  ===============  ===============
+clk_core latest flop, SS (ps)                   187.1            143.8
+clk_ing latest flop, SS (ps)                    244.1            244.3
+clk_core skew (ps)                              25.4             10.5
+clk_ing skew (ps)                               28.3             27.3
+clk_core mean, SS / FF (ps)                     -                125.3 / 78.7
+Setup WNS, SS (ps)                              +59.6            +123.8
+Hold WNS, FF (ps)                               +6.7             +6.8
+Hold WNS, TT (ps)                               +18.0            +18.3
+Hold buffers                                    4.41%            4.32%
+clk_core tree cells                             39 buffers,      22 buffers,
+                                                4 gates          5 gates
+clk_core tree cell area (um2)                   11.58            11.33
+Standard-cell area, tree stage (um2)            5,837.8          5,828.9
+==============================================  ===============  ===============
+
+Setup gained 64 ps. The gating check into u_out.u_cg_q1, the worst setup
+path in section 1, now reads +127.2 ps, because the flops that launch its
+enable come earlier while the gate is clocked at about the same time. The
+worst path now runs from scan_in[0] into a clk_ing flop. The routed layout has no router violation and no
+antenna net, and sign-off's electrical group passed. The sign-off run read
+hold at TT at +17.7 ps.
+
+The levels of the tree stage, from cts_levels.rpt, read::
+
+    clk_core  1 buffer   2    3..4    11.3..11.3    BUFx24.L 2
+    clk_core  2 buffer   2    2..2    65.2..66.5    BUFx24.L 2
+    clk_core  2 gate     5    2..3    55.8..68.5    ICGx8DC.L 1, ICGx3.L 1, ICGx4.L 3
+    clk_core  3 buffer  18   17..46   97.5..110.1   BUFx12.L 1, BUFx24.L 17
+    clk_core  4 flops  626
+
+6.5 Across the hierarchy
+------------------------
+
+The top was not rebuilt. The clock check and flat timing read the new
+partition inside the top of commit 6b112f0. The clk_core skew across both
+levels rises from 64.1 to 97.1 ps, within the 100 ps limit by 2.9 ps,
+because the partition's flops now come 43 ps earlier while the top's stay
+where they were. The latest partition flop, counted from the top's port,
+moves from 429.2 to 381.9 ps. ``make flat-timing`` passed in both modes at
+every corner, with setup at +34.9 ps and hold at +4.7 ps (shift, FF), as
+before.
+
+The partition's timing views were not written again for the top, so the top
+still balances against the old insertion. The top's own tree must come
+earlier by about as much before the skew across the hierarchy has margin
+again. The skew check, the top's hold repair and the integration notes'
+figures were not run on such a top.

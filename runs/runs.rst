@@ -41,12 +41,16 @@ cd59221     rdc_ingest  final      +50.6     0            +7.3      -         0 
 2803b10     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_clock_structure.rst
 f70c1da     rdc_ingest  sign-off   +59.6     0            +6.7      -         0      5,850.3      njombe_rdc_release.rst
 f70c1da     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_release.rst
+3811db2     rdc_ingest  final      +122.8    0            +7.4      -         0      5,883.9      rdc_ingest_clock_trees.rst
+3811db2     rdc_ingest  sign-off   +123.8    0            +6.8      -         -      -            rdc_ingest_clock_trees.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
 The row of 0dd7888 is the layout rebuilt on the partition's CFAR change, judged
-by ``--only slack,electrical``. Rows marked final are the flow's own figures
-after extraction, with hold at FF, and their overflow was not kept.
+by ``--only slack,electrical``, and the sign-off row of 3811db2 (clk_core gates
+sized to their loads) was judged the same way. Rows marked final are the
+flow's own figures after extraction, with hold at FF, and their overflow was
+not kept.
 
 (**) Global route ended 578 tracks over the capacity less its 0.25 margin, on
 563 gcell edges that all had free tracks, and the detailed route had no
