@@ -253,7 +253,7 @@ proc root_load {entries depth settings} {
 # Each gate of the port's net is sized to drive its flops, or a leaf for each
 # group of them, directly. Only a gate that no size lets drive its loads
 # keeps a buffer beside it. A gate far from its loads is moved to their
-# centre. The depth is the least at which the root, at the pin, can drive
+# centre. The depth is the least at which the roots, at the pin, can drive
 # its first level.
 proc build_gated_tree {port settings} {
   set block [ord::get_db_block]

@@ -43,11 +43,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 # The builder puts the four clk_core gates two and three buffers below its
 # root and repeats that depth under each gate. Its tree is replaced by one in
-# which the root at the pin drives the gates, and each gate, sized to its
-# load, drives its leaves. The gates are LVT, as are the other clock cells.
-# ICG cells stay barred for synthesis and repair, so that neither adds nor
-# resizes a gate off the tree. The tree alone picks a gate's size, since only
-# it knows the load below.
+# which two roots at the pin drive the gates, and each gate, sized to its
+# load, drives its leaves. The FIFO gate's flops span the block, so it gets a
+# copy for each 25 fF of leaves. The gates are LVT, as are the other clock
+# cells. ICG cells stay barred for synthesis and repair, so that neither adds
+# nor resizes a gate off the tree. Only the tree knows a gate's load, so it
+# picks the size here.
 set core_tree [dict create \
   root        BUFx24_ASAP7_75t_L \
   branch      BUFx24_ASAP7_75t_L \
