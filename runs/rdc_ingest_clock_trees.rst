@@ -305,6 +305,8 @@ No.  Setting                                              Mean        Latest    
 32   28 with gates within 35 ps                           163.1       170.5       18.0
 33   28 with gates within 30 ps, copies for 20 fF         147.5       164.5       31.1
 34   33 with four roots                                   146.0       156.7       18.7
+35   28 with leaves of 48 fF                              146.8       157.9       23.7
+36   28 with branches of 50 fF                            143.3       157.8       23.7
 ===  ===================================================  ==========  ==========  ==========
 
 Notes on the attempts:
