@@ -66,6 +66,23 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc buffer_input_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+
 set core [$block getCoreArea]
 set entry_x     [expr {([um [$core xMin]] + [um [[$p0 getBBox] xMin]]) / 2}]
 set block_west  [um [lindex $sram_boxes 0 0]]
@@ -273,12 +290,39 @@ set register_tree [dict create \
   branch      BUFx24_ASAP7_75t_L \
   branch_load 70.0 \
   spine       BUFx24_ASAP7_75t_L \
-  spine_load  45.0]
+  spines_per_side 4]
+
+# Cuts loads into a number of groups of equal load, pins and estimated wire,
+# halving across the longer side of their box
+proc split_even {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  lassign [group_box $loads] x0 y0 x1 y1
+  set axis   [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set first  [expr {$count / 2}]
+  set share  [expr {double($first) / $count}]
+  set best   1
+  set best_error Inf
+  for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+    set low  [group_load [lrange $sorted 0 [expr {$cut - 1}]]]
+    set high [group_load [lrange $sorted $cut end]]
+    set error [expr {abs($low / ($low + $high) - $share)}]
+    if {$error < $best_error} {
+      set best $cut
+      set best_error $error
+    }
+  }
+  return [concat [split_even [lrange $sorted 0 [expr {$best - 1}]] $first] \
+                 [split_even [lrange $sorted $best end] [expr {$count - $first}]]]
+}
 
 # Builds the levels below the loads of a root net and returns their counts.
-# With a centre given, the branches are served by spines in each quadrant
-# around it. With a second root net, that root drives the spines east of
-# the centre. Without a centre, the root drives the branches.
+# With a centre given, the branches on each side of it are served by spines,
+# each over an equal share of that side's load. With a second root net, that
+# root drives the spines east of the centre. Without a centre, the root
+# drives the branches.
 proc build_register_tree {root_net prefix settings gate_sizes centre} {
   set gate_pins {}
   set flop_loads {}
@@ -320,21 +364,20 @@ proc build_register_tree {root_net prefix settings gate_sizes centre} {
                             [dict get $settings branch] $x $y $group]
   }
 
-  # Spines, one for each quadrant
+  # Spines, west and east of the centre, each over an equal share of its
+  # side's load
   set top_loads $branch_loads
   if {$centre ne ""} {
-    lassign $centre centre_x centre_y
-    set quadrants [dict create]
+    set sides [dict create 0 {} 1 {}]
     foreach load $branch_loads {
-      lassign $load iterm x y
-      dict lappend quadrants [list [expr {$x < $centre_x}] [expr {$y < $centre_y}]] $load
+      dict lappend sides [expr {[lindex $load 1] >= [lindex $centre 0]}] $load
     }
     set top_loads {}
-    foreach quadrant [lsort [dict keys $quadrants]] {
-      foreach group [split_loads [dict get $quadrants $quadrant] [dict get $settings spine_load]] {
-        lassign [group_centre $group] x y
+    dict for {side group} $sides {
+      foreach part [split_even $group [dict get $settings spines_per_side]] {
+        lassign [group_centre $part] x y
         lappend top_loads [add_driver ${prefix}_spine_[incr ::tree_cells] \
-                             [dict get $settings spine] $x $y $group]
+                             [dict get $settings spine] $x $y $part]
       }
     }
   }
@@ -369,9 +412,11 @@ report_register_tree clk_out [build_register_tree $mux_net clk_out $output_tree 
 detailed_placement
 global_connect
 
-# Gates whose registers are few switch sooner than those of a full group. Each
-# gate therefore takes the size whose delay, on estimated wires at SS, comes
-# nearest to that of the slowest gate at its largest size.
+# Branches, gates and leaves with light loads switch sooner than the rest.
+# Each branch therefore takes the size whose delay, on estimated wires at SS,
+# comes nearest to that of nine in ten branches at their largest size, and
+# each gate and leaf the same against the gates. The wires below the spines
+# are of minimum width, so the estimate holds for them.
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene ss -digits 2 $pin]
   if {[regexp {\(\S+ \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
@@ -380,44 +425,65 @@ proc rise_arrival {pin} {
   error "no rising clock arrival at [get_full_name $pin]"
 }
 
-set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-                  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set gates {}
+proc balance_sizes {insts masters input output {target ""}} {
+  set delays [dict create]
+  foreach master $masters {
+    foreach inst $insts {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    foreach inst $insts {
+      set name [$inst getName]
+      dict set delays $name $master \
+        [expr {[rise_arrival [get_pins $name/$output]] - [rise_arrival [get_pins $name/$input]]}]
+    }
+  }
+  if {$target eq ""} {
+    set fastest [lsort -real [lmap {name choices} $delays {tcl::mathfunc::min {*}[dict values $choices]}]]
+    set target [lindex $fastest [expr {int(0.9 * ([llength $fastest] - 1))}]]
+  }
+  set counts [dict create]
+  foreach inst $insts {
+    set best ""
+    dict for {master delay} [dict get $delays [$inst getName]] {
+      if {$best eq "" || abs($delay - $target) < abs($best_delay - $target)} {
+        set best $master
+        set best_delay $delay
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    dict incr counts $best
+  }
+  return [list $target $counts]
+}
+
+set gates [dict create]
+set branches {}
+set leaves {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    set driver [[driver_inst [[$inst findITerm CLK] getNet]] getName]
+    dict lappend gates [expr {[string match clk_out_* $driver] ? "clk_out" : "clk_core"}] $inst
+  } elseif {[regexp {^clk_core_branch_\d+_buffer$} $name]} {
+    lappend branches $inst
+  } elseif {[regexp {^clk_core_leaf_\d+_buffer$} $name]} {
+    lappend leaves $inst
   }
 }
 set_propagated_clock [all_clocks]
-set gate_delays [dict create]
-foreach master $gate_masters {
-  foreach gate $gates {
-    $gate swapMaster [[ord::get_db] findMaster $master]
-  }
-  estimate_parasitics -placement
-  foreach gate $gates {
-    set name [$gate getName]
-    dict set gate_delays $name $master \
-      [expr {[rise_arrival [get_pins $name/GCLK]] - [rise_arrival [get_pins $name/CLK]]}]
-  }
-}
-set gate_target 0.0
-dict for {name delays} $gate_delays {
-  set gate_target [expr {max($gate_target, [tcl::mathfunc::min {*}[dict values $delays]])}]
-}
-set gate_counts [dict create]
-foreach gate $gates {
-  set best ""
-  dict for {master delay} [dict get $gate_delays [$gate getName]] {
-    if {$best eq "" || abs($delay - $gate_target) < abs($best_delay - $gate_target)} {
-      set best $master
-      set best_delay $delay
-    }
-  }
-  $gate swapMaster [[ord::get_db] findMaster $best]
-  dict incr gate_counts $best
-}
-puts [format "Clock gate sizes for %.1f ps at SS: %s" $gate_target $gate_counts]
+set buffer_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+lassign [balance_sizes $branches $buffer_masters A Y] target counts
+puts [format "Branch sizes for %.1f ps at SS: %s" $target $counts]
+set gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+lassign [balance_sizes [dict get $gates clk_core] $gate_masters CLK GCLK] target counts
+puts [format "Clock gate sizes for %.1f ps at SS: %s" $target $counts]
+lassign [balance_sizes $leaves $buffer_masters A Y $target] target counts
+puts [format "Leaf sizes for %.1f ps at SS: %s" $target $counts]
+lassign [balance_sizes [dict get $gates clk_out] $gate_masters CLK GCLK] target counts
+puts [format "Output clock gate sizes for %.1f ps at SS: %s" $target $counts]
+
 detailed_placement
 global_connect
 keep_clock_trees
@@ -432,23 +498,6 @@ keep_clock_trees
 create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
-}
-
-proc buffer_input_net {inst} {
-  return [[$inst findITerm A] getNet]
-}
-
 set wide_nets {}
 foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
   lappend wide_nets [[[$block findBTerm $port] getNet] getName]
@@ -460,14 +509,14 @@ foreach name $wide_nets {
   assign_ndr -ndr clock_trunk_wide -net $name
 }
 
-set upper_nets {}
+set spine_nets {}
 foreach iterm [concat [$local_net getITerms] [$local_east_net getITerms]] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [is_buffer $inst]} {
-    lappend upper_nets [[$inst findITerm Y] getNet]
+    lappend spine_nets [[$inst findITerm Y] getNet]
   }
 }
-foreach net $upper_nets {
+foreach net $spine_nets {
   assign_ndr -ndr clock_trunk_wide -net [$net getName]
 }
 
@@ -617,6 +666,34 @@ foreach iterm [$clock_mux getITerms] {
 }
 if {$divider eq ""} {
   error "no divider flop drives [$clock_mux getName]"
+}
+
+# The divider flop, the cells between it and the mux, and the mux are the
+# output clock's first stages, so they take LVT cells as the tree does
+proc lvt_twin {inst} {
+  set name [regsub {_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] _ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+}
+lvt_twin $divider
+lvt_twin $clock_mux
+foreach iterm [$clock_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set driver [driver_inst [$iterm getNet]]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    lappend chain $driver
+    set driver [driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq $divider} {
+    foreach inst $chain {
+      lvt_twin $inst
+    }
+  }
 }
 
 set divider_pin [$divider findITerm CLK]
