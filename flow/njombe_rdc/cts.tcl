@@ -224,12 +224,12 @@ global_connect
 # Some gates clock registers spread over up to 240 um of the SRAM block (the
 # bitmap file's request register, the index's count stages) or over both
 # bands. Each gate's registers are cut into groups, across the longer side
-# of their box, until a group's pins and wire fit the 50 fF that the largest
-# gate drives in about 52 ps at SS. The gate serves the first group and a
+# of their box, until a group's pins and wire fit the 40 fF that the largest
+# gate drives in about 46 ps at SS. The gate serves the first group and a
 # copy with the same clock, enable and test enable each other one, placed at
 # the group's centre.
 source flow/common/clock_tree.tcl
-set gate_load 50.0
+set gate_load 40.0
 set gate_copies 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -290,7 +290,7 @@ set register_tree [dict create \
   branch      BUFx24_ASAP7_75t_L \
   branch_load 70.0 \
   spine       BUFx24_ASAP7_75t_L \
-  spines_per_side 4]
+  spines_per_side 5]
 
 # Cuts loads into a number of groups of equal load, pins and estimated wire,
 # halving across the longer side of their box
@@ -414,7 +414,7 @@ global_connect
 
 # Branches, gates and leaves with light loads switch sooner than the rest.
 # Each branch therefore takes the size whose delay, on estimated wires at SS,
-# comes nearest to that of nine in ten branches at their largest size, and
+# comes nearest to that of three in four branches at their largest size, and
 # each gate and leaf the same against the gates. The wires below the spines
 # are of minimum width, so the estimate holds for them.
 proc rise_arrival {pin} {
@@ -425,6 +425,7 @@ proc rise_arrival {pin} {
   error "no rising clock arrival at [get_full_name $pin]"
 }
 
+set balance_share 0.75
 proc balance_sizes {insts masters input output {target ""}} {
   set delays [dict create]
   foreach master $masters {
@@ -440,7 +441,7 @@ proc balance_sizes {insts masters input output {target ""}} {
   }
   if {$target eq ""} {
     set fastest [lsort -real [lmap {name choices} $delays {tcl::mathfunc::min {*}[dict values $choices]}]]
-    set target [lindex $fastest [expr {int(0.9 * ([llength $fastest] - 1))}]]
+    set target [lindex $fastest [expr {int($::balance_share * ([llength $fastest] - 1))}]]
   }
   set counts [dict create]
   foreach inst $insts {
@@ -709,15 +710,28 @@ while {[is_buffer [driver_inst $net]] && [net_arrival $net] > $target} {
   set net $upper
   incr levels
 }
-# A buffer of its own beside the flop keeps the long branch's slew off its
-# clock pin
+# A buffer of its own beside the load of that net nearest to the flop keeps
+# the flop's wire off the net, which may be the trunk
 set divider_buffer [odb::dbInst_create $block $buffer_master divider_clkbuf]
 set divider_net [odb::dbNet_create $block divider_clkbuf_net]
 $divider_net setSigType CLOCK
 [$divider_buffer findITerm A] connect $net
 [$divider_buffer findITerm Y] connect $divider_net
 $divider_pin connect $divider_net
-lassign [$divider getLocation] x y
+lassign [$divider getLocation] divider_x divider_y
+set best ""
+foreach iterm [$net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $divider_buffer} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+  if {$best eq "" || $distance < $best} {
+    set best $distance
+    set best_location [list $x $y]
+  }
+}
+lassign $best_location x y
 $divider_buffer setLocation $x $y
 $divider_buffer setPlacementStatus PLACED
 puts [format "Divider flop %s moved %d levels up to %s (gap %.1f ps at SS)" \
