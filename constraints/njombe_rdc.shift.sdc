@@ -105,14 +105,19 @@ set_false_path -hold -to $partition_cfg
 # ============================================================================
 
 set core_reset_sync [get_cells u_core_reset_sync.stages_q*]
-set partition_resets [get_pins {u_ing*/rst_core_n u_ing*/rst_ing_n}]
+set partition_core_resets [get_pins u_ing*/rst_core_n]
+set partition_ing_resets  [get_pins u_ing*/rst_ing_n]
 
 # Raw core reset into the top's own synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
 # Asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
 
-# Raw resets of the partitions, bounded as in functional mode
-set_max_delay 1000 -ignore_clock_latency -to $partition_resets
+# Raw resets of the partitions, the top's part as in functional mode
+set_max_delay 800 -ignore_clock_latency -to $partition_core_resets
 # Asynchronous reset inputs
-set_false_path -hold -to $partition_resets
+set_false_path -hold -to $partition_core_resets
+# Raw ingest resets, as above
+set_max_delay 1800 -ignore_clock_latency -to $partition_ing_resets
+# Asynchronous reset inputs
+set_false_path -hold -to $partition_ing_resets

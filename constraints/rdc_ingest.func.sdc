@@ -82,12 +82,14 @@ set_false_path -hold -from [get_ports cfg_part_id[*]]
 # Resets
 # ============================================================================
 
-# Raw resets reach only the first synchronizers of their own domain
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_ing_n]
+# Raw resets reach only the synchronizers of their own domain. The partition
+# keeps 200 ps of each reset's budget, and the top the rest of one period of
+# the clock that samples it (specification, section 6.1).
+set_max_delay 200 -ignore_clock_latency -from [get_ports rst_ing_n]
 # Asynchronous reset input
 set_false_path -hold -from [get_ports rst_ing_n]
-# Raw core reset, as above
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+# Raw core reset, the partition's share as above
+set_max_delay 200 -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -41,6 +41,11 @@ if {$stage eq "place"} {
   read_spef $build/$stage.spef
 }
 
+# The raw resets are cut from the view. The model would check them against
+# this partition's clock pin, net of its own tree, so the top's part of their
+# budget would move with that tree. Each level bounds its own part instead.
+set_false_path -from [get_ports {rst_ing_n rst_core_n}]
+
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
