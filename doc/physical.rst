@@ -105,10 +105,12 @@ runs. The outline above is fixed at RTL freeze. The frozen RTL places
 7,934.2 um2 at the top and 5,409.3 um2 in a partition, which gives a flat
 utilization of 51.8% on this outline. Once the partitions' clock trees were
 rebuilt in LVT cells, their timing views asked more of the top's placement
-repair, and the layouts of commit 6b112f0 place 8,257.4 um2 at the top, or
-52.14%, which is over the target and listed as open. The command's own
-utilisation_pct counts each partition's whole outline, so it reads higher than
-the flat figure and is not the basis.
+repair on the raw ingest reset, and the layouts of commit 6b112f0 place
+8,257.4 um2 at the top, or 52.14%. With one budget for each raw reset across
+the levels (specification, section 6.1), the layouts of commit 6b93e29 place
+7,796.3 um2 at the top and 5,421.2 um2 in a partition, or 51.73%. The
+command's own utilisation_pct counts each partition's whole outline, so it
+reads higher than the flat figure and is not the basis.
 
 1.4 SRAM block
 --------------

@@ -416,6 +416,43 @@ delivered every open or missing gate of a filling window, so a window never
 waits for a partition held in reset. When the core reset and an ingest reset
 overlap, the outcome is that of the core reset.
 
+6.1 Delay budget of the raw resets
+----------------------------------
+
+A raw reset is read only by the synchronizer of its own domain, whose stages
+it clears synchronously, because the kit's scan flops have no asynchronous
+clear. Its arrival against the clock does not matter, so only its delay from
+the top's pin to the D pins of the synchronizer is bounded. That delay is
+held within one period of the clock that samples the reset. The reset is
+then sampled at the latest on the second edge after the pin changes, and a
+pulse of the minimum width (Njombe-RDC interface datasheet, section 7) still
+spans at least two periods at every stage.
+
+The budget is split between the levels as in the following table.
+
+==========================  ==========  ==========  ================  ==============
+Reset and synchronizer      Sampling    Total (ps)  Top, pin to       Partition, pin
+                            clock                   partition (ps)    to stages (ps)
+==========================  ==========  ==========  ================  ==============
+rst_ingp_n, u_rs_ing        clk_ingp    2,000       1,800             200
+rst_core_n, u_rs_core       clk_core    1,000       800               200
+rst_core_n, top's own       clk_core    1,000       1,000             -
+==========================  ==========  ==========  ================  ==============
+
+The partition's 200 ps covers its input buffer and the gate ahead of each
+stage, which took 112 ps (rst_ing_n) and 118 ps (rst_core_n) with setup at
+SS in the routed partition of commit 6b112f0. The top's part carries the reset
+along the strip from the west edge to the partition's pin, up to some 650 um
+for P3.
+
+Each level bounds its own part with ``set_max_delay -ignore_clock_latency``
+and cuts the hold check. The partition's timing views carry no check on the
+raw resets. The view writer would turn the partition's part into a setup arc
+against the partition's clock pin, net of its own clock tree, so the top's
+part would change whenever that tree does. The top therefore times its part
+alone against its own bound, and the flat timing across the hierarchy times
+the whole path against the sum of the two.
+
 7 Throughput and the window read budget
 =======================================
 

@@ -41,6 +41,9 @@ cd59221     rdc_ingest  final      +50.6     0            +7.3      -         0 
 2803b10     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_clock_structure.rst
 f70c1da     rdc_ingest  sign-off   +59.6     0            +6.7      -         0      5,850.3      njombe_rdc_release.rst
 f70c1da     njombe_rdc  sign-off   +43.1     0            +5.0      -         0      9,279.5      njombe_rdc_release.rst
+6b93e29     rdc_ingest  final      +46.7     0            +8.1      -         0      5,948.1      njombe_rdc_reset_budget.rst
+6b93e29     njombe_rdc  placement  +120.7    0            -         -         -      7,796.3      njombe_rdc_reset_budget.rst
+6b93e29     njombe_rdc  final      +77.4     0            +10.5     -         0      9,169.3      njombe_rdc_reset_budget.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
