@@ -117,15 +117,25 @@ Top routed cell area (um2)         9,587.0          9,169.3
 Top hold buffers                   5.98%            5.88%
 =================================  ===============  ===============
 
+``signoff run signoff/njombe_rdc.toml --only slack,electrical`` on the routed
+top passed both groups (36 and 13 items) in about 7 minutes::
+
+    figures: period_ns=1 setup_slack_ns=0.090584 hold_slack_ns=0.001992
+
+Setup at sign-off is +90.6 ps against +43.1 ps in the release, and hold
++2.0 ps against +5.0 ps, so the hold margin of the top is thinner.
 ``signoff run --early`` passed lock, placement, constrained, exceptions and
-sdc on the placed partition.
+sdc on the placed partition, and on the placed top with the partition's new
+views.
 
 5 Not run
 =========
 
-A whole sign-off was not run, nor ``make flat-timing``, the clock check,
-the scan and reset simulations or ``make handoff``. The hand-off Liberty of
-the partition is written by its own script and still carries the reset arcs.
+A whole sign-off was not run, and signoff/pending and the README still
+list the top's utilization as open. Nor were run ``make flat-timing``, the
+clock check, the scan and reset simulations or ``make handoff``. The
+hand-off Liberty of the partition is written by its own script and still
+carries the reset arcs.
 
 The other paths that failed at the release's placement (u_index, u_window and
 u_bitmap_rf) no longer fail in this build, but were not mended at their
