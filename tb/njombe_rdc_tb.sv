@@ -258,6 +258,7 @@ module njombe_rdc_tb;
   int  core_edges [PARTS];
   int  lost_beats = 0;
   int  ready_rise_max = 0;
+  bit  core_last  [PARTS];
 
   for (genvar p = 0; p < PARTS; p++) begin : port_monitor
     initial begin
@@ -301,7 +302,8 @@ module njombe_rdc_tb;
       // ends, and high soon after both resets end
       if (judge) begin
         if (!rst_ing_n[p] || !rst_core_n) begin
-          quiet[p] = 0;
+          quiet[p]     = 0;
+          core_last[p] = !rst_core_n;
           if (stopped && ing_ready[p] !== 1'b0)
             error($sformatf("ing%0d_ready high %0d ingest cycles after rst_ing%0d_n and %0d after rst_core_n fell",
                             p, ing_edges[p], p, core_edges[p]));
@@ -309,6 +311,8 @@ module njombe_rdc_tb;
           quiet[p]++;
           if (ing_ready[p] === 1'b1 && quiet[p] > ready_rise_max && quiet[p] < 1000)
             ready_rise_max = quiet[p];
+          if (ing_ready[p] === 1'b1 && quiet[p] < 1000)
+            ready_edge(p, quiet[p]);
           if (quiet[p] > 64 && ing_ready[p] !== 1'b1)
             error($sformatf("ing%0d_ready low %0d cycles after reset", p, quiet[p]));
           if (ing_ready[p] === 1'b1)
@@ -317,6 +321,19 @@ module njombe_rdc_tb;
       end
     end
   end
+
+  // First edge that can transfer a beat after the last reset pin rose. The
+  // ingest path takes the bus on its sixth edge and once more three edges
+  // later when the synchronized cfg_toggle is high. The core path adds its
+  // own synchronizer and a phase of clk_ingp against clk_core.
+  function automatic void ready_edge(int p, int edge_count);
+    if (core_last[p] && edge_count != 14 && edge_count != 15)
+      error($sformatf("ing%0d_ready first high on ingest edge %0d after rst_core_n rose, expected 14 or 15",
+                      p, edge_count));
+    if (!core_last[p] && edge_count != 11 && edge_count != 14)
+      error($sformatf("ing%0d_ready first high on ingest edge %0d after rst_ing%0d_n rose, expected 11 or 14",
+                      p, edge_count, p));
+  endfunction
 
   // ==========================================================================
   // Gather port
