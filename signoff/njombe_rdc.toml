@@ -48,6 +48,38 @@ gds  = "build/rdc_ingest/final.gds"
 lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_views/rdc_ingest_TT.lib", fast = "$partition_views/rdc_ingest_FF.lib" }
 
 # ============================================================================
+# Bound checks
+# ============================================================================
+
+# The same testbench with checks bound into every partition (the end record's
+# bitmap against the cells sent) and every clock gate (the clock passes while
+# scan_en is high), and the scan_en phase. The design's own bench may not
+# reach inside the design, so the checks run as a second bench, which counts
+# for coverage and mutants but not at a release.
+[[extra_bench]]
+top      = "njombe_rdc_tb"
+files    = [
+    "tb/rdc_tb_pkg.sv",
+    "tb/rdc_port_checks.sv",
+    "tb/njombe_rdc_tb.sv"
+]
+plusargs = [
+    "+test=workload",
+    "+test=skew",
+    "+test=spread",
+    "+test=reset_ing",
+    "+test=reset_core",
+    "+test=config",
+    "+test=dense",
+    "+test=late_reader",
+    "+test=vectors",
+    "+test=ratio",
+    "+test=handoff",
+    "+test=reclaim",
+    "+test=scan"
+]
+
+# ============================================================================
 # Power
 # ============================================================================
 

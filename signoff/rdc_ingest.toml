@@ -26,6 +26,50 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 # ============================================================================
+# Bound checks
+# ============================================================================
+
+# The same testbench with checks bound into every partition (the end record's
+# bitmap against the cells sent) and every clock gate (the clock passes while
+# scan_en is high), and the scan_en phase. The design's own bench may not
+# reach inside the design, so the checks run as a second bench, which counts
+# for coverage and mutants but not at a release.
+[[extra_bench]]
+top      = "njombe_rdc_tb"
+inc      = ["rtl/common"]
+files    = [
+    "rtl/common/rdc_clock_mux.sv",
+    "rtl/common/rdc_sram_256x128.sv",
+    "rtl/top/rdc_clock_div.sv",
+    "rtl/top/rdc_config.sv",
+    "rtl/top/rdc_window.sv",
+    "rtl/top/rdc_wr_xbar.sv",
+    "rtl/top/rdc_bitmap_rf.sv",
+    "rtl/top/rdc_index.sv",
+    "rtl/top/rdc_bank_pair.sv",
+    "rtl/top/rdc_gather.sv",
+    "rtl/top/njombe_rdc.sv",
+    "tb/rdc_tb_pkg.sv",
+    "tb/rdc_port_checks.sv",
+    "tb/njombe_rdc_tb.sv"
+]
+plusargs = [
+    "+test=workload",
+    "+test=skew",
+    "+test=spread",
+    "+test=reset_ing",
+    "+test=reset_core",
+    "+test=config",
+    "+test=dense",
+    "+test=late_reader",
+    "+test=vectors",
+    "+test=ratio",
+    "+test=handoff",
+    "+test=reclaim",
+    "+test=scan"
+]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -1877,6 +1877,55 @@ module njombe_rdc_tb;
     wait_reader(4000.0 * period_ns);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan enable
+  // --------------------------------------------------------------------------
+
+  // With scan_en high every clock gate passes its clock, whatever its
+  // enable, and the flops behind the gates take whatever their inputs hold.
+  // The ports carry no meaning then, so the phase is left unjudged and ends
+  // with a reset of every domain, after which two gates must be stored.
+  task automatic test_scan();
+    real start;
+    wait_until(t0);
+    judge          = 0;
+    records_judged = 0;
+    scan_en        = 1'b1;
+    repeat (4)
+      @(posedge clk_core);
+    if (gates_bound == 0)
+      error("bench: no clock gate to judge, the gate checks are not bound");
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk_core);
+      #(0.25 * period_ns);
+      -> gates_sampled;
+    end
+    #(0.1 * period_ns);
+    note($sformatf("%0d clock gates sampled %0d times in all with scan_en high", gates_bound, gates_judged));
+    @(negedge clk_core);
+    scan_en = 1'b0;
+
+    start = $realtime + 20.0 * period_ns;
+    for (int p = 0; p < PARTS; p++)
+      ing_reset(p, start, 30.0 * period_ns);
+    core_reset(start, 30.0 * period_ns);
+    wait_until(align(start) + 0.5 * period_ns);
+    hold_known     = 0;
+    judge          = 1;
+    records_judged = 1;
+
+    start = start + 300.0 * period_ns;
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 1, start + 4.0 * p * period_ns);
+      targets.cluster(PARTS + p, 0, 16, 4000);
+    end
+    cells_limit = 8;
+    wait_window(1, 4.0 * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+    if (!score.windows.exists(1) || score.windows[1].stored[0] == '0)
+      error("window 1 stored no cell after the scan phase");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1910,7 +1959,8 @@ module njombe_rdc_tb;
     // Resets are held while every clock runs
     clocks_on = 1;
     #(20.0 * period_ns);
-    judge = 1;
+    judge          = 1;
+    records_judged = 1;
     #(align(40.0 * period_ns) - $realtime);
     rst_core_n = 1'b1;
     for (int p = 0; p < PARTS; p++)
@@ -1931,6 +1981,7 @@ module njombe_rdc_tb;
       "ratio":       test_ratio();
       "handoff":     test_handoff();
       "reclaim":     test_reclaim();
+      "scan":        test_scan();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1962,6 +2013,8 @@ module njombe_rdc_tb;
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
              score.open_count, score.kept_count, score.closed_count, ready_rise_max);
+    if (ends_judged > 0)
+      $display("NOTE  %0d end records with kept cells matched the cells sent", ends_judged);
     if (unanswered > 0)
       $display("NOTE  %0d requests accepted just before a core reset acted were not answered", unanswered);
     if (lost_beats > 0)

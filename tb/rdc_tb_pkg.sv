@@ -20,6 +20,13 @@ package rdc_tb_pkg;
   typedef logic [127:0] word_t;
   typedef logic [511:0] lanes_t;
 
+  // Checks bound into the design
+  bit   records_judged = 0;
+  int   ends_judged    = 0;
+  event gates_sampled;
+  int   gates_bound    = 0;
+  int   gates_judged   = 0;
+
   // ==========================================================================
   // Error reporting
   // ==========================================================================
