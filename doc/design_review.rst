@@ -250,7 +250,7 @@ specification. The table lists the faults shown and what was done.
 
 The cases below come from the closure of the frozen design: the clock
 insertion targets, the bound on the write crossbar that C3 left open, the
-mutants of the partition that survived the sign-off command's mutant check,
+mutants of both levels that survived the sign-off command's mutant check,
 the whole sign-off run as one command, and the configuration race after a
 gate that ends early. None of them changed the RTL.
 
@@ -286,13 +286,18 @@ gate that ends early. None of them changed the RTL.
      - ``dense`` (four aligned ports at full rate, 25 entries measured);
        crossbar cycle model of the reference model
    * - K3
-     - Six mutants of the partition survived every run of the testbench
-       (section 4.1).
+     - Six mutants of the partition's draw and three of the top's draw
+       survived every run of the testbench (section 4.1).
      - minor
-     - The collision phase of ``dense`` catches mutant 16. The other five
-       change nothing that the top's ports can show in a mode that the
-       specification defines, for the reasons in section 4.1.
-     - ``dense`` (16); none possible for 6, 11, 90, 102 and 103
+     - The collision phase of ``dense`` catches partition mutant 16. A
+       second bench binds checks into every partition's kept stream and
+       every clock gate and adds the ``scan`` run, which catch partition
+       mutants 90 and 6. The exact ready edge after a reset catches top
+       mutant 16. The other five change nothing that a port shows in a
+       mode that the specification defines.
+     - ``dense`` (partition 16), second bench (partition 90 and 6),
+       ``reset_ing`` and ``handoff`` (top 16); none possible for partition
+       11, 102 and 103 and top 24 and 25
    * - K4
      - ``make signoff`` had never run as one command from a clean checkout,
        so nothing showed that it rebuilds both levels and runs every check.
@@ -316,28 +321,51 @@ gate that ends early. None of them changed the RTL.
 4.1 Surviving mutants
 ---------------------
 
-The mutants are numbered as in the mutant check's draw with its default
-seed. The table gives for each one what it changes and the test that now
-catches it, or the reason why no test at the top's ports can. With the
-collision phase the check catches 28 of the 30 mutants drawn over all
-modules and 17 of the 20 in control logic. On four threads its bench check
-took 130 s and its mutant check 344 s.
+The mutants are numbered as in the mutant check's draw of each level with
+its default seed. The partition's check runs the whole top with the
+partition as ``dut.u_ing0`` and mutates all four copies. The top's check
+mutates the flat top, partitions included, so its mutants inside a
+partition are drawn for one copy only.
+
+The design's own testbench may not reach inside the design, so the checks
+at the partition's port and at the clock gates stand in a second bench
+(``[[extra_bench]]`` of both sign-off configurations). It is the same
+testbench with ``tb/rdc_port_checks.sv`` bound in, and runs the twelve
+tests and ``scan``. Its checks are listed in the following table.
+
+=======================  =====================================================
+Check                    Rule (interface datasheet)
+=======================  =====================================================
+Kept stream              At each partition's port, headers, cells in
+                         ascending bin order and end records alternate, and a
+                         non-zero end record names exactly the cells sent in
+                         its gate (section 8)
+Clock gates              In the ``scan`` run, every gated clock of both levels
+                         is high whenever its clock is high, with
+                         ``scan_en`` high for 40 core cycles (section 2.1)
+=======================  =====================================================
+
+The sign-off command counts a second bench for coverage and mutants, but
+not at a release. At a release the catches of the design's own bench
+alone apply, which the last column of the tables below gives.
+
+The table below lists the survivors of the partition's draw.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 8 30 48 14
 
    * - Mutant
      - Change
      - Test or reason
+     - Own bench
    * - 6
      - rdc_clock_gate.sv:12, pin SE of ``u_cfar.g_sum[51].u_cg1`` stuck at
        0
-     - None possible. SE only acts while ``scan_en`` or ``test_mode`` is
-       high. Functional mode holds both low, and in shift mode the flops
-       behind the gate shift through chains that only the layout builds, so
-       the RTL has no chain to observe. The fault belongs to the scan shift
-       simulation of the stitched netlist, which was not run with it.
+     - ``scan`` in the second bench. With ``scan_en`` high and no traffic
+       the gate's enable is low, so its gated clock stays low and the
+       clock-gate check fails in all four partitions.
+     - survives
    * - 11
      - rdc_ing_fifo.sv:132, ``wr_en`` stuck at 1 in the clear of
        ``ent_keep_q``
@@ -345,6 +373,7 @@ took 130 s and its mutant check 344 s.
        also cleared in cycles without a write. That entry is still unread
        only when the FIFO holds all 32 entries, and the specification
        (section 7.3) bounds the occupancy at 28 entries at full rate.
+     - survives
    * - 16
      - rdc_ing_out.sv:246, ``q1_kind_q[1]`` stuck at 0
      - ``dense``. An end record that waits in the second entry of the
@@ -352,16 +381,17 @@ took 130 s and its mutant check 344 s.
        collision phase, partition 3 is the last of four aligned partitions
        on every bank, so its end record waits behind words of bin 127. The
        mutant leaves gate 3 of window 1 with an empty stored bitmap.
+     - caught
    * - 90
      - rdc_ing_out.sv:211, ``bm_set_q`` inverted in the enable of
        ``u_cg_bm``
-     - None possible. The bitmap register then loads in nearly every cycle
-       and sets the bit of every bin that the word count passes, so the end
-       record carries a superset of the keep bitmap. The top stores the AND
-       of the end record's bitmap and the cells that it stored (interface
-       datasheet, section 8), so no port of the top shows the extra bits.
-       The end record at the partition's own port breaks the datasheet, but
-       the partition is tested only where it stands.
+     - Every run of the second bench, and the check reports it from
+       ``scan``, the shortest. The bitmap register then loads in nearly
+       every cycle, so the end record carries a superset of the cells
+       sent, which the kept-stream check reports at the partition's port. The top stores the AND of the end
+       record's bitmap and the cells that it stored, so no port of the top
+       shows the extra bits.
+     - survives
    * - 102
      - rdc_ing_cfar.sv:170, the reset and header clear of ``g1_v_q`` stuck
        off
@@ -371,6 +401,7 @@ took 130 s and its mutant check 344 s.
        the gate after it keeps nothing whatever its threshold
        (specification, section 2.4). The next header reloads the training
        sum.
+     - survives
    * - 103
      - rdc_ing_cfar.sv:107, ``s_v`` stuck at 1 in the write of sum store
        entry 58
@@ -380,3 +411,77 @@ took 130 s and its mutant check 344 s.
        the completed sum of bin 58 is the last value written before the
        bank is read. A gate that ends early does not swap the banks, and
        the gate after it keeps nothing.
+     - survives
+
+The table below lists the survivors of the top's draw. All three lie in
+partition 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 48 14
+
+   * - Mutant
+     - Change
+     - Test or reason
+     - Own bench
+   * - 16
+     - rdc_reset_sync.sv:18, ``u_ing1.u_rs_ing.stages_q[1]`` stuck at 1
+     - ``reset_ing`` and ``handoff``. The synchronized ingest reset of
+       partition 1 ends two edges early, so after ``rst_ing1_n`` alone
+       ``ing1_ready`` first transfers a beat on edge 9 or 12 instead of 11
+       or 14 (interface datasheet, section 7).
+     - caught
+   * - 24
+     - rdc_ing_out.sv:98, ``u_ing1.u_out.g_open_q`` stuck at 1 in the
+       logic of ``rec_bin``
+     - None possible. The mutant changes ``rec_bin`` only for a fetched
+       word entry of a kept bin while no gate is open. The FIFO holds word
+       entries only between a header and the gate's last sample or early
+       end, and every reset clears the fetch register, so no such entry is
+       fetched. A temporary watch on that condition, bound into all four
+       partitions at commit f1f8bd6, saw it in none of the 13 runs of the
+       second bench, and the coverage check finds the other arm of
+       line 97 never taken. It would change only
+       ``kept_bin`` while ``kept_valid`` is low, which the top does not
+       take.
+     - survives
+   * - 25
+     - rdc_ing_frame.sv:131, ``u_ing1.u_frame.st_q[0]`` stuck at 1 in the
+       logic of ``ev_cfg``
+     - None possible. Partition 1 has ``cfg_part_id`` tied to 1 and takes
+       no configuration header (interface datasheet, section 3.3), so its
+       framing never enters the configuration state and ``ev_cfg`` is low
+       in every cycle, with or without the mutant. No port of the partition
+       or the top can show it.
+     - survives
+
+The checks of both levels ran on commit f1f8bd6 as ``signoff run
+signoff/rdc_ingest.toml --only lock,design,bench,mutants`` and ``signoff
+run signoff/njombe_rdc.toml --only lock,design,bench,coverage,mutants``,
+with four threads each. Both passed every check run. The table below
+compares them with the same checks on commit d3262e9, before the second
+bench and the exact ready edge. In both columns the two levels ran at the
+same time, and the times are those that the sign-off command reports. The
+rows marked own bench give the catches of all drawn and control mutants by
+the design's own bench alone.
+
+=========================  ==================  ==================
+Figure                     Commit d3262e9      Commit f1f8bd6
+=========================  ==================  ==================
+Partition, all drawn       28 of 30            29 of 30
+Partition, control         17 of 20            18 of 20
+Partition, own bench       28 and 17           28 and 17
+Top, all drawn             27 of 30            28 of 30
+Top, control               20 of 20            20 of 20
+Top, own bench             27 and 20           28 and 20
+Top, lines and branches    not run             99.7% and 98.9%
+Partition bench check      86 s                158 s
+Partition mutant check     311 s               458 s
+Top bench check            65 s                298 s
+Top coverage check         not run             321 s
+Top mutant check           595 s               796 s
+=========================  ==================  ==================
+
+Simulation alone took 28.2 s (partition) and 30.7 s (top) for the twelve
+runs of the design's own bench, against the 40 s that the sign-off
+command aims at.

@@ -50,6 +50,11 @@ Chains 0 to 3 are the top level's own. Chains 4+4p to 7+4p pass through
 partition p. The RTL drives ``scan_out`` low, and the layout stitches the
 chains.
 
+While ``scan_en`` is high, every clock gate of both levels passes its clock
+whatever its enable, so every flop takes every edge of its clock. The flops
+behind the gates then load whatever their inputs hold, so the ports carry no
+meaning, and every domain must be reset before the block is used again.
+
 2.2 Ingest ports
 ----------------
 
@@ -358,9 +363,29 @@ rst_core_n alone     Both sets become empty and every request returns closed
 The partition follows the engine's packet boundaries through a reset of one
 domain alone, because the engine is stalled and not reset, so the beats up to
 the next header are discarded. After both domains have been in reset together,
-as at power-up, the first beat is taken as a header. ``ingp_ready`` rises
-within 16 ingest cycles after the last of the two resets ends (11 to 14 in
-the testbench runs).
+as at power-up, the first beat is taken as a header.
+
+``ingp_ready`` rises a fixed number of ingest cycles after the last reset pin
+of partition p rises. The following table gives the first rising edge of
+``clk_ingp`` that can transfer a beat, counting the first edge after the pin
+as edge 1.
+
+==============================  ==============================================
+Last pin to rise                First edge that transfers a beat
+==============================  ==============================================
+rst_ingp_n alone                11 while the partition's ``cfg_toggle`` input
+                                is low, 14 while it is high
+rst_core_n, or both together    14 or 15, by the phase of ``clk_ingp``
+                                against ``clk_core``
+==============================  ==============================================
+
+The partition's ingest side leaves reset on edge 4 and takes the
+configuration bus on edge 6. A high ``cfg_toggle`` reaches the partition's
+synchronizer as a change from its reset value, so the bus is taken again
+three edges later. A core reset passes three core cycles and a two-stage
+synchronizer into ``clk_ingp`` first, and the top toggles ``cfg_toggle``
+once after it. A change of ``cfg_toggle`` within these edges delays the
+rise further.
 
 A reset acts when its synchronized copy reaches the logic behind a port.
 The resets are synchronized without an asynchronous clear, because no scan
@@ -421,11 +446,15 @@ scan_out            out    4      Scan chain outputs
 
 For each gate the stream carries one header record (``kept_data[23:0]`` = G),
 then 16 consecutive word records for each kept cell (word 0 first, with its
-bin on ``kept_bin``), then one end record whose data is the partition's keep
-bitmap. A configuration record carries the first payload beat of a
-configuration packet and only leaves partition 0, between gates. An end
-record may come in the middle of a cell after an ingest reset, and the top
-then abandons that cell.
+bin on ``kept_bin``), in ascending bin order, then one end record whose data
+is the partition's keep bitmap. A configuration record carries the first
+payload beat of a configuration packet and only leaves partition 0, between
+gates. An end record may come in the middle of a cell after an ingest reset,
+and the top then abandons that cell.
+
+The end record's bitmap is zero for a gate that ended early or was cut by an
+ingest reset. Otherwise it has bit b set exactly for the bins b whose 16 word
+records the stream carried in that gate.
 
 The top stores as a gate's bitmap the AND of the end record's bitmap and the
 cells that it stored, so an end record with a zero bitmap delivers the gate
