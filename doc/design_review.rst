@@ -331,7 +331,9 @@ The design's own testbench may not reach inside the design, so the checks
 at the partition's port and at the clock gates stand in a second bench
 (``[[extra_bench]]`` of both sign-off configurations). It is the same
 testbench with ``tb/rdc_port_checks.sv`` bound in, and runs the twelve
-tests and ``scan``. Its checks are listed in the following table.
+tests and ``scan``. The ``scan`` run stands only in the second bench,
+because the design's own bench already has the twelve runs that the
+sign-off command allows. Its checks are listed in the following table.
 
 =======================  =====================================================
 Check                    Rule (interface datasheet)

@@ -275,9 +275,10 @@ sequence applies.
    6 ns. The output domain is then held in reset for at least two edges of
    clk_out.
 3. Release the resets in any order. gth_req_ready rises only after the
-   request pipeline behind it has left reset. Each ingp_ready rises within 16
-   ingest cycles after the later of rst_ingp_n and rst_core_n ends, once the
-   partition has loaded its configuration.
+   request pipeline behind it has left reset. Each ingp_ready rises once the
+   partition has loaded its configuration, so that the first beat is taken
+   on ingest edge 14 or 15 after rst_core_n ends, or on edge 11 or 14 after
+   rst_ingp_n ends when it ends last (interface datasheet, section 7).
 4. Send a configuration packet on ingest port 0 before the first gate header
    if the reset values are not wanted. A configuration that arrives before any
    header becomes active at once.
