@@ -333,7 +333,8 @@ at the partition's port and at the clock gates stand in a second bench
 testbench with ``tb/rdc_port_checks.sv`` bound in, and runs the twelve
 tests and ``scan``. The ``scan`` run stands only in the second bench,
 because the design's own bench already has the twelve runs that the
-sign-off command allows. Its checks are listed in the following table.
+sign-off command allows. The checks of the second bench are listed in the
+following table.
 
 =======================  =====================================================
 Check                    Rule (interface datasheet)
