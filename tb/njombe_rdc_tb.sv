@@ -258,6 +258,7 @@ module njombe_rdc_tb;
   int  core_edges [PARTS];
   int  lost_beats = 0;
   int  ready_rise_max = 0;
+  bit  core_last  [PARTS];
 
   for (genvar p = 0; p < PARTS; p++) begin : port_monitor
     initial begin
@@ -301,7 +302,8 @@ module njombe_rdc_tb;
       // ends, and high soon after both resets end
       if (judge) begin
         if (!rst_ing_n[p] || !rst_core_n) begin
-          quiet[p] = 0;
+          quiet[p]     = 0;
+          core_last[p] = !rst_core_n;
           if (stopped && ing_ready[p] !== 1'b0)
             error($sformatf("ing%0d_ready high %0d ingest cycles after rst_ing%0d_n and %0d after rst_core_n fell",
                             p, ing_edges[p], p, core_edges[p]));
@@ -309,6 +311,8 @@ module njombe_rdc_tb;
           quiet[p]++;
           if (ing_ready[p] === 1'b1 && quiet[p] > ready_rise_max && quiet[p] < 1000)
             ready_rise_max = quiet[p];
+          if (ing_ready[p] === 1'b1 && quiet[p] < 1000)
+            ready_edge(p, quiet[p]);
           if (quiet[p] > 64 && ing_ready[p] !== 1'b1)
             error($sformatf("ing%0d_ready low %0d cycles after reset", p, quiet[p]));
           if (ing_ready[p] === 1'b1)
@@ -317,6 +321,19 @@ module njombe_rdc_tb;
       end
     end
   end
+
+  // First edge that can transfer a beat after the last reset pin rose. The
+  // ingest path takes the bus on its sixth edge and once more three edges
+  // later when the synchronized cfg_toggle is high. The core path adds its
+  // own synchronizer and a phase of clk_ingp against clk_core.
+  function automatic void ready_edge(int p, int edge_count);
+    if (core_last[p] && edge_count != 14 && edge_count != 15)
+      error($sformatf("ing%0d_ready first high on ingest edge %0d after rst_core_n rose, expected 14 or 15",
+                      p, edge_count));
+    if (!core_last[p] && edge_count != 11 && edge_count != 14)
+      error($sformatf("ing%0d_ready first high on ingest edge %0d after rst_ing%0d_n rose, expected 11 or 14",
+                      p, edge_count, p));
+  endfunction
 
   // ==========================================================================
   // Gather port
@@ -1860,6 +1877,55 @@ module njombe_rdc_tb;
     wait_reader(4000.0 * period_ns);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan enable
+  // --------------------------------------------------------------------------
+
+  // With scan_en high every clock gate passes its clock, whatever its
+  // enable, and the flops behind the gates take whatever their inputs hold.
+  // The ports carry no meaning then, so the phase is left unjudged and ends
+  // with a reset of every domain, after which two gates must be stored.
+  task automatic test_scan();
+    real start;
+    wait_until(t0);
+    judge          = 0;
+    records_judged = 0;
+    scan_en        = 1'b1;
+    repeat (4)
+      @(posedge clk_core);
+    if (gates_bound == 0)
+      error("bench: no clock gate to judge, the gate checks are not bound");
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk_core);
+      #(0.25 * period_ns);
+      -> gates_sampled;
+    end
+    #(0.1 * period_ns);
+    note($sformatf("%0d clock gates sampled %0d times in all with scan_en high", gates_bound, gates_judged));
+    @(negedge clk_core);
+    scan_en = 1'b0;
+
+    start = $realtime + 20.0 * period_ns;
+    for (int p = 0; p < PARTS; p++)
+      ing_reset(p, start, 30.0 * period_ns);
+    core_reset(start, 30.0 * period_ns);
+    wait_until(align(start) + 0.5 * period_ns);
+    hold_known     = 0;
+    judge          = 1;
+    records_judged = 1;
+
+    start = start + 300.0 * period_ns;
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 1, start + 4.0 * p * period_ns);
+      targets.cluster(PARTS + p, 0, 16, 4000);
+    end
+    cells_limit = 8;
+    wait_window(1, 4.0 * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+    if (!score.windows.exists(1) || score.windows[1].stored[0] == '0)
+      error("window 1 stored no cell after the scan phase");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1893,7 +1959,8 @@ module njombe_rdc_tb;
     // Resets are held while every clock runs
     clocks_on = 1;
     #(20.0 * period_ns);
-    judge = 1;
+    judge          = 1;
+    records_judged = 1;
     #(align(40.0 * period_ns) - $realtime);
     rst_core_n = 1'b1;
     for (int p = 0; p < PARTS; p++)
@@ -1914,6 +1981,7 @@ module njombe_rdc_tb;
       "ratio":       test_ratio();
       "handoff":     test_handoff();
       "reclaim":     test_reclaim();
+      "scan":        test_scan();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1945,6 +2013,8 @@ module njombe_rdc_tb;
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     $display("NOTE  %0d open responses (%0d kept), %0d closed, ready rose after %0d ingest cycles at most",
              score.open_count, score.kept_count, score.closed_count, ready_rise_max);
+    if (ends_judged > 0)
+      $display("NOTE  %0d end records with kept cells matched the cells sent", ends_judged);
     if (unanswered > 0)
       $display("NOTE  %0d requests accepted just before a core reset acted were not answered", unanswered);
     if (lost_beats > 0)
