@@ -290,7 +290,7 @@ set register_tree [dict create \
   branch      BUFx24_ASAP7_75t_L \
   branch_load 70.0 \
   spine       BUFx24_ASAP7_75t_L \
-  spines_per_side 5]
+  spines      10]
 
 # Cuts loads into a number of groups of equal load, pins and estimated wire,
 # halving across the longer side of their box
@@ -319,10 +319,9 @@ proc split_even {loads count} {
 }
 
 # Builds the levels below the loads of a root net and returns their counts.
-# With a centre given, the branches on each side of it are served by spines,
-# each over an equal share of that side's load. With a second root net, that
-# root drives the spines east of the centre. Without a centre, the root
-# drives the branches.
+# With a centre given, the branches are served by spines, each over an equal
+# share of their load, from two roots. Without a centre, the root drives the
+# branches.
 proc build_register_tree {root_net prefix settings gate_sizes centre} {
   set gate_pins {}
   set flop_loads {}
@@ -364,30 +363,29 @@ proc build_register_tree {root_net prefix settings gate_sizes centre} {
                             [dict get $settings branch] $x $y $group]
   }
 
-  # Spines, west and east of the centre, each over an equal share of its
-  # side's load
+  # Spines, each over an equal share of the branches' load. The first half of
+  # them, west of the load's median, hang from the first root and the rest
+  # from the second, so that both roots carry equal loads.
   set top_loads $branch_loads
+  set root_nets [lrange [concat $root_net $root_net] 0 1]
+  set spine_roots {}
   if {$centre ne ""} {
-    set sides [dict create 0 {} 1 {}]
-    foreach load $branch_loads {
-      dict lappend sides [expr {[lindex $load 1] >= [lindex $centre 0]}] $load
-    }
     set top_loads {}
-    dict for {side group} $sides {
-      foreach part [split_even $group [dict get $settings spines_per_side]] {
-        lassign [group_centre $part] x y
-        lappend top_loads [add_driver ${prefix}_spine_[incr ::tree_cells] \
-                             [dict get $settings spine] $x $y $part]
-      }
+    set count [dict get $settings spines]
+    set index 0
+    foreach part [split_even $branch_loads $count] {
+      lassign [group_centre $part] x y
+      lappend top_loads [add_driver ${prefix}_spine_[incr ::tree_cells] \
+                           [dict get $settings spine] $x $y $part]
+      lappend spine_roots [lindex $root_nets [expr {$index < $count / 2 ? 0 : 1}]]
+      incr index
     }
   }
-  foreach load $top_loads {
-    lassign $load iterm x
-    if {[llength $root_net] > 1 && $x >= [lindex $centre 0]} {
-      $iterm connect [lindex $root_net 1]
-    } else {
-      $iterm connect [lindex $root_net 0]
+  foreach load $top_loads net $spine_roots {
+    if {$net eq ""} {
+      set net [lindex $root_net 0]
     }
+    [lindex $load 0] connect $net
   }
   return [list [expr {$centre eq "" ? 0 : [llength $top_loads]}] [llength $branch_loads] \
             [llength $gate_pins] $leaf_count [llength $flop_loads]]
