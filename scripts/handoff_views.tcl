@@ -44,6 +44,14 @@ set_propagated_clock [all_clocks]
 # Loads set after the parasitics are timed only once these are read again
 read_spef $::env(SPEF)
 
+# The partition's raw resets are cut from its model, as in the top's own views
+# of it. Each level bounds its own part of their budget (specification,
+# section 6.1), and the model would check them against the clock pin, net of
+# the partition's tree.
+if {$design eq "rdc_ingest"} {
+  set_false_path -from [get_ports {rst_ing_n rst_core_n}]
+}
+
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------

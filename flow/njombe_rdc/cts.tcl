@@ -790,13 +790,11 @@ global_connect
 # Test bypass of the clock mux
 # ----------------------------------------------------------------------------
 
-# In shift the mux passes clk_core to the output tree. The builder hangs that
-# input near its root, so the gather registers saw their edge some 150 ps
-# (SS) before the core flops that they feed, and shift missed hold. The
-# input is moved to the nearby clock net whose arrival is the latest before
-# the divided clock's at the mux's other input, behind a line of small
-# buffers that makes up the rest, so that both modes clock the output tree
-# alike.
+# In shift the mux passes clk_core to the output tree. Hung near the root of
+# the tree, that input gave the gather registers their edge some 150 ps (SS)
+# before the core flops that they feed, and shift missed hold. The input is
+# therefore taken through a line of buffers that makes up the divider's
+# delay, so that both modes clock the output tree alike.
 proc leads_to_divider {net divider} {
   set driver [driver_inst $net]
   while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
@@ -825,49 +823,51 @@ if {$bypass_pin eq "" || $divided_pin eq ""} {
 set mux_name [$clock_mux getName]
 set target [pin_arrival [get_pins $mux_name/[[$divided_pin getMTerm] getName]] ss clk_core]
 lassign [$clock_mux getLocation] mux_x mux_y
-set reach [expr {80 * $dbu}]
-set best ""
-set best_arrival 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [driver_inst $net]
-  if {![is_buffer $driver]} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  if {abs($x - $mux_x) + abs($y - $mux_y) > $reach || ![ungated $net]} {
-    continue
-  }
-  set arrival [net_arrival $net]
-  if {$arrival ne "" && $arrival <= $target - 25 && ($best eq "" || $arrival > $best_arrival)} {
-    set best $net
-    set best_arrival $arrival
-  }
-}
-if {$best eq ""} {
-  error "no clock net near $mux_name arrives before [format %.1f $target] ps"
-}
-# A BUFx12 first (some 25 ps at SS with its wire), then BUFx2 cells of
-# some 17 ps each
+
+# The line starts beside the divider's own buffer, on the net that clocks
+# the divider, so that both inputs of the mux share the way up to there.
+# Sign-off prices the wide rules of the trunk and spines at minimum width,
+# and a line taken from a spine read some 30 ps later at FF in shift mode
+# than the flow did.
+set best [[$divider_buffer findITerm A] getNet]
+set best_arrival [net_arrival $best]
+lassign [$divider_buffer getLocation] line_x line_y
+# A BUFx12 first, then BUFx2 cells beside the mux, added one at a time while
+# the edge still reaches the mux 15 ps or more before the divided one on
+# estimated wires. Shift mode, which the flow's repair does not time, then
+# holds into the gather registers as functional mode does.
+set bypass_margin 15.0
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set stages [expr {1 + round(($target - $best_arrival - 25) / 17.0)}]
+set bypass_pin_name $mux_name/[[$bypass_pin getMTerm] getName]
 set net $best
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set master [expr {$stage == 0 ? $buffer_master : $delay_master}]
-  set buffer [odb::dbInst_create $block $master bypass_clkbuf$stage]
-  set output [odb::dbNet_create $block bypass_clkbuf${stage}_net]
+set stages 0
+while {1} {
+  set master [expr {$stages == 0 ? $buffer_master : $delay_master}]
+  set buffer [odb::dbInst_create $block $master bypass_clkbuf$stages]
+  set output [odb::dbNet_create $block bypass_clkbuf${stages}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $buffer setLocation $mux_x $mux_y
+  if {$stages == 0} {
+    $buffer setLocation $line_x $line_y
+  } else {
+    $buffer setLocation $mux_x $mux_y
+  }
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells bypass_clkbuf$stage]
+  $bypass_pin disconnect
+  $bypass_pin connect $output
+  estimate_parasitics -placement
+  if {$stages > 0 && [pin_arrival [get_pins $bypass_pin_name] ss clk_core] > $target - $bypass_margin} {
+    $bypass_pin disconnect
+    $bypass_pin connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    break
+  }
+  set_dont_touch [get_cells bypass_clkbuf$stages]
   set net $output
+  incr stages
 }
-$bypass_pin disconnect
-$bypass_pin connect $net
 detailed_placement
 global_connect
 set bypass_arrival [pin_arrival [get_pins $mux_name/[[$bypass_pin getMTerm] getName]] ss clk_core]
