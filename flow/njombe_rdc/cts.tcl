@@ -27,9 +27,8 @@ set dbu [$block getDbUnitsPerMicron]
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The builder puts SRAMs and partitions on one macro tree, which clocks the
-# SRAMs well before the bank-pair registers. Their pins are cut loose here
-# and hung on the register tree once it stands.
+# The SRAMs' clock pins are cut loose here and hung on the register tree
+# once it stands, one level ahead of the bank-pair registers.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -124,12 +123,11 @@ puts [format "Clock landmarks (um): entry %.1f, west gap %.1f, tap %.1f, ingest 
 # ----------------------------------------------------------------------------
 
 # clk_core runs at mid height from the west port to a tap in the bank-pair
-# channel nearest the SRAM block's centre. There the trunk drives the local
-# root, the root of the tree builder's tree of the top's registers. A branch
-# buffer beside it feeds the partitions' pins, P1 and P0 from the gap west of
-# the SRAM block and P2 and P3 from the gap east of it, and keeps the 390 um
-# of their wires off the local root. The branches to P0
-# and P3 cross P1 and P2 on M6 and drop in the plain channels. Repeaters
+# channel nearest the SRAM block's centre. There the trunk drives two local
+# roots, the roots of the top's register tree, and a branch buffer that
+# feeds the partitions' pins, P1 and P0 from the gap west of the SRAM block
+# and P2 and P3 from the gap east of it. The branches to P0 and P3 cross P1
+# and P2 on M6 and drop in the plain channels. Repeaters
 # stand only where rows are free of partitions and SRAMs. On the 0.16 um rule
 # one BUFx24 drives the 330 um from the entry to the tap faster (about 80 ps
 # at SS) than two stages of 160 um (about 120 ps), so the trunk has no
@@ -269,15 +267,15 @@ global_connect
 # Register tree below the tap
 # ----------------------------------------------------------------------------
 
-# The tree below the local root is built here in three levels: spine
-# buffers, branch buffers beside groups of gates, then the gates themselves,
-# which drive their registers directly. Ungated registers get a leaf buffer
-# at the gates' level. Each level groups its loads by position until a group
-# fits the load that the level's cell drives in about 50 ps at SS.
+# The tree below the local roots is built here in three levels: spines,
+# branch buffers beside groups of gates, then the gates themselves, which
+# drive their registers directly. Ungated registers get a leaf buffer at the
+# gates' level. Branches and leaves group their loads by position until a
+# group fits the load that a BUFx24 drives in about 45 ps at SS. The ten
+# spines each take an equal share of the branches' load.
 
-# Clock gate sizes by load (fF). ICG cells stay barred for synthesis and
-# repair, so the tree sets them here: the smallest gate that drives its
-# registers within about 52 ps at SS, the delay of an ICGx8DC at 50 fF.
+# First clock gate sizes by load (fF), balanced once the tree stands. ICG
+# cells stay barred for synthesis and repair, so the tree sets them here.
 set gate_sizes {
   ICGx2_ASAP7_75t_L     6.0
   ICGx3_ASAP7_75t_L    12.0
@@ -319,13 +317,13 @@ proc split_even {loads count} {
 }
 
 # Builds the levels below the loads of a root net and returns their counts.
-# With a centre given, the branches are served by spines, each over an equal
-# share of their load, from two roots. Without a centre, the root drives the
-# branches.
-proc build_register_tree {root_net prefix settings gate_sizes centre} {
+# With spines set, the branches are served by that many spines, each over an
+# equal share of their load, half of them from each root net. Without, the
+# first root drives the branches.
+proc build_register_tree {root_nets prefix settings gate_sizes} {
   set gate_pins {}
   set flop_loads {}
-  foreach load [input_loads [lindex $root_net 0]] {
+  foreach load [input_loads [lindex $root_nets 0]] {
     set iterm [lindex $load 0]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend gate_pins $iterm
@@ -367,11 +365,11 @@ proc build_register_tree {root_net prefix settings gate_sizes centre} {
   # them, west of the load's median, hang from the first root and the rest
   # from the second, so that both roots carry equal loads.
   set top_loads $branch_loads
-  set root_nets [lrange [concat $root_net $root_net] 0 1]
+  set root_nets [lrange [concat $root_nets $root_nets] 0 1]
   set spine_roots {}
-  if {$centre ne ""} {
+  set count [dict get $settings spines]
+  if {$count > 0} {
     set top_loads {}
-    set count [dict get $settings spines]
     set index 0
     foreach part [split_even $branch_loads $count] {
       lassign [group_centre $part] x y
@@ -383,11 +381,11 @@ proc build_register_tree {root_net prefix settings gate_sizes centre} {
   }
   foreach load $top_loads net $spine_roots {
     if {$net eq ""} {
-      set net [lindex $root_net 0]
+      set net [lindex $root_nets 0]
     }
     [lindex $load 0] connect $net
   }
-  return [list [expr {$centre eq "" ? 0 : [llength $top_loads]}] [llength $branch_loads] \
+  return [list [expr {$count > 0 ? [llength $top_loads] : 0}] [llength $branch_loads] \
             [llength $gate_pins] $leaf_count [llength $flop_loads]]
 }
 
@@ -398,14 +396,14 @@ proc report_register_tree {name counts} {
 }
 
 report_register_tree clk_core [build_register_tree [list $local_net $local_east_net] clk_core \
-                                  $register_tree $gate_sizes [list $tap_x $mid_y]]
+                                  $register_tree $gate_sizes]
 
 # The output clock's tree hangs from the clock mux, which drives one or two
 # branch buffers beside it
 set clock_mux [$block findInst u_clock_div.u_clock_mux.u_mux]
 set mux_net [[$clock_mux findITerm Y] getNet]
-set output_tree [dict replace $register_tree branch_load 90.0]
-report_register_tree clk_out [build_register_tree $mux_net clk_out $output_tree $gate_sizes {}]
+set output_tree [dict replace $register_tree branch_load 90.0 spines 0]
+report_register_tree clk_out [build_register_tree $mux_net clk_out $output_tree $gate_sizes]
 
 detailed_placement
 global_connect
@@ -491,11 +489,11 @@ keep_clock_trees
 # Wire rules
 # ----------------------------------------------------------------------------
 
-# The trunks and branches take 0.16 um on M6 and M7, the smallest wide width
-# of the layers' width table, which cuts their resistance fivefold. The
-# builder's first two levels below the tap keep double width and spacing.
+# The trunks, the partitions' branches, the local roots' nets and the
+# spines' nets take 0.16 um on M6 and M7, the smallest wide width of the
+# layers' width table, which cuts their resistance fivefold. The nets below
+# the spines are short and keep the default rule.
 create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
 set wide_nets {}
 foreach port {clk_core clk_ing0 clk_ing1 clk_ing2 clk_ing3} {
@@ -523,8 +521,8 @@ foreach net $spine_nets {
 # SRAM branches
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own on the spine net above the nearest
-# register of its bank pair. The SRAM then sees its edge about one tree
+# Each SRAM gets a buffer of its own on the spine net above most registers
+# of its bank pair. The SRAM then sees its edge about one tree
 # level (some 50 ps at SS) ahead of the registers, so its 50 ps input hold is
 # met with few buffers. The SRAM's 25 fF clock pin stays off the gated
 # branches.
@@ -559,11 +557,13 @@ proc spine_net {net} {
   return ""
 }
 
-proc nearest_register_net {sram bank} {
+# The spine that clocks most registers of a bank pair. Sign-off prices the
+# spines' wide rule at minimum width and reads the spines up to 50 ps apart
+# at FF, so an SRAM hung from another spine than its bank pair's registers
+# missed hold there.
+proc bank_spine_net {bank} {
   set block [ord::get_db_block]
-  lassign [[$sram findITerm clk] getAvgXY] found sram_x sram_y
-  set best ""
-  set best_distance 0
+  set votes [dict create]
   foreach inst [$block getInsts] {
     if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank_pair\\." [$inst getName]]} {
       continue
@@ -575,14 +575,18 @@ proc nearest_register_net {sram bank} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [$clock_pin getNet]
-      set best_distance $distance
+    set net [spine_net [$clock_pin getNet]]
+    if {$net ne ""} {
+      dict incr votes [$net getName]
     }
   }
-  return $best
+  set best ""
+  dict for {name count} $votes {
+    if {$best eq "" || $count > [dict get $votes $best]} {
+      set best $name
+    }
+  }
+  return [expr {$best eq "" ? "" : [$block findNet $best]}]
 }
 
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -592,7 +596,7 @@ puts $sram_report [format "%-44s %s" SRAM "spine net"]
 foreach entry $srams {
   lassign $entry sram old_net
   regexp {g_bank\\?\[(\d+)} [$sram getName] -> bank
-  set net [spine_net [nearest_register_net $sram $bank]]
+  set net [bank_spine_net $bank]
   if {$net eq ""} {
     error "SRAM [$sram getName] has no register of its bank pair below a spine"
   }
@@ -628,10 +632,11 @@ estimate_parasitics -placement
 # Divider clock
 # ----------------------------------------------------------------------------
 
-# The tree builder clocks the divider flop with the other clk_core sinks, so
-# the output domain sees its own tree on top of clk_core's, some 400 ps (SS)
-# late, and every clk_core path into the gather registers would need that
-# much hold padding. The flop is moved up the clk_core tree by that gap.
+# Clocked with the other clk_core sinks, the divider flop would give the
+# output domain its own tree on top of clk_core's, some 250 ps (SS) late,
+# and every clk_core path into the gather registers would need that much
+# hold padding. The flop is moved up the clk_core tree by that gap, as far
+# as the trunk.
 proc pin_arrival {pin scene clock} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set head "($clock ^) r "
