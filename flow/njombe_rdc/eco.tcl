@@ -65,7 +65,10 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 set before_hold [instance_names]
 unset_dont_use $hold_cells
 set_clock_uncertainty -hold 50 [get_clocks clk_ing*]
-repair_timing -hold -hold_margin 5 -hold_missed_only
+# Sign-off also prices the wide rule of the local roots' and spines' nets at
+# minimum width, and reads paths between two spines up to 12 ps worse at FF
+# than this extraction, so hold is repaired to 15 ps
+repair_timing -hold -hold_margin 15 -hold_missed_only
 set_clock_uncertainty -hold 8 [get_clocks clk_ing*]
 set_dont_use $hold_cells
 lassign [note_hold_buffers $build/grt_hold.txt $build/eco_hold.txt \
