@@ -12,9 +12,3 @@ proc tree_slew_options {slew} {
 proc keep_clock_trees {} {
   clock_tree_synthesis -keep_tree
 }
-
-# Options of the tree builder that balance the tree alone, with no skew
-# spent on the data paths
-proc tree_balance_options {} {
-  return [list -no_timing]
-}
