@@ -66,9 +66,20 @@ set before_hold [instance_names]
 unset_dont_use $hold_cells
 set_clock_uncertainty -hold 50 [get_clocks clk_ing*]
 # Sign-off also prices the wide rule of the local roots' and spines' nets at
-# minimum width, and reads paths between two spines up to 12 ps worse at FF
-# than this extraction, so hold is repaired to 15 ps
+# minimum width, and reads the spines further apart than this extraction
+# does. Its worst path between two spines was 24 ps worse at FF. With the
+# late wire delays of those nets taken twice, the ends that sign-off read
+# within 6 ps read 5 to 10 ps above it, so hold is repaired to 15 ps that way.
+set spine_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"
+      && [regexp {^clk_core_(local|spine)} [$net getName]]} {
+    lappend spine_nets [get_nets [$net getName]]
+  }
+}
+set_timing_derate -late -clock -net_delay 2.0 $spine_nets
 repair_timing -hold -hold_margin 15 -hold_missed_only
+set_timing_derate -late -clock -net_delay 1.05 $spine_nets
 set_clock_uncertainty -hold 8 [get_clocks clk_ing*]
 set_dont_use $hold_cells
 lassign [note_hold_buffers $build/grt_hold.txt $build/eco_hold.txt \
