@@ -19,14 +19,17 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The figures in this document come from the layouts of commit 6b112f0, the
-final layouts of both levels, which the closing run of release 1.0 (commit
-f70c1da) rebuilt unchanged, and from the runs made on them.
+The figures in this document come from the layouts of commit 9f92354, the
+final layouts of both levels, and from the runs made on them. The static
+drop, the power and the whole sign-off run have not been made on these
+layouts. Their figures come from the layouts of commit 6b112f0 of release
+1.0, which its closing run (commit f70c1da) rebuilt unchanged, and each
+table that gives them says so.
 
 1.2 Pins
 --------
 
-The pin groups of the layouts of commit 6b112f0 are listed below with the
+The pin groups of the layouts of commit 9f92354 are listed below with the
 span of their pin centres. The pin-order view (section 8) gives every bit.
 
 =======================  =====  =====  ======================  ==================
@@ -87,7 +90,7 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 -------------------
 
 The table gives the clock arrival at the flops behind each pin in the layouts
-of commit 6b112f0, timed flat across both levels with the layout's own
+of commit 9f92354, timed flat across both levels with the layout's own
 extracted wires (section 10.3), in one session for each corner. A flop's
 arrival is its late arrival with the 5% derate, and each entry runs from the
 earliest to the latest flop. The clk_out row gives the early and the late
@@ -100,14 +103,14 @@ The targets are the specification's, at SS.
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,103            350     399.5 to 450.4  302.3 to 345.5  247.7 to 286.0
-clk_core           Partitions, 2,504     600     386.4 to 429.2  302.3 to 335.8  251.8 to 282.1
-clk_core, divided  Top clk_out_div, 685  420     425.8 to 459.8  310.6 to 333.0  245.4 to 262.0
-clk_ing0           P0, 10,711            600     243.5 to 271.8  179.2 to 200.0  143.2 to 161.2
-clk_ing1           P1, 10,711            600     256.5 to 284.8  189.4 to 210.2  151.6 to 169.7
-clk_ing2           P2, 10,711            600     406.4 to 434.7  307.2 to 328.0  250.1 to 268.2
-clk_ing3           P3, 10,711            600     427.7 to 456.0  323.8 to 344.6  263.8 to 281.9
-clk_core, divided  clk_out pin           -       297.0 to 340.6  217.2 to 248.3  172.2 to 196.2
+clk_core           Top, 8,103            350     283.4 to 331.4  217.2 to 256.4  180.2 to 215.0
+clk_core           Partitions, 2,504     600     317.8 to 348.3  247.4 to 277.0  208.0 to 236.6
+clk_core, divided  Top clk_out_div, 685  420     372.7 to 390.1  273.6 to 288.7  217.4 to 231.4
+clk_ing0           P0, 10,711            600     268.5 to 293.0  202.0 to 218.1  162.5 to 178.1
+clk_ing1           P1, 10,711            600     280.3 to 304.8  211.4 to 227.5  170.3 to 185.9
+clk_ing2           P2, 10,711            600     432.2 to 456.7  330.2 to 346.4  269.4 to 284.9
+clk_ing3           P3, 10,711            600     453.0 to 477.5  346.2 to 362.4  282.7 to 298.2
+clk_core, divided  clk_out pin           -       278.8 to 324.9  206.4 to 239.5  165.2 to 190.4
 =================  ====================  ======  ==============  ==============  ==============
 
 The partition's own views count from its pins. Measured in the same way on the
@@ -116,8 +119,8 @@ partition's layout alone, its insertion is as follows.
 =========  ======  ===============  ==============  ==============
 Pin        Flops   SS (ps)          TT (ps)         FF (ps)
 =========  ======  ===============  ==============  ==============
-clk_core   626     161.7 to 187.1   123.6 to 140.9  100.0 to 115.1
-clk_ing    10,711  215.8 to 244.1   157.7 to 178.5  125.2 to 143.3
+clk_core   626     125.6 to 147.7   95.4 to 117.4   79.1 to 100.5
+clk_ing    10,711  238.9 to 263.4   179.6 to 195.7  144.1 to 159.6
 =========  ======  ===============  ==============  ==============
 
 The budgets of the data ports (section 3) count from the clock edge at the
@@ -125,9 +128,8 @@ block's pins, so they hold for any latency of the SoC's tree, provided that
 each engine's clock is balanced to the pin that times its port. The SoC's tree
 builder must take the insertion above for the block's clock pins wherever it
 balances its own flops against the block's, for example on a shared clk_core
-root or in a flat timing run. At the top's clk_core and clk_out_div flops it
-is larger than the specification's targets, which the SoC may have planned
-for (section 10.1). The partitions' flops are within theirs.
+root or in a flat timing run. Every group of flops is within the
+specification's target at SS.
 
 2.3 Forwarded clock
 -------------------
@@ -166,9 +168,17 @@ Gather request, ready  gth_req_ready                     clk_out at its pin   - 
 Gather response        gth_rsp_*                         clk_out at its pin   -             1.0, 0
 Window records         gth_win_*                         clk_out at its pin   -             1.0, 0
 (status)
-Resets                 rst_core_n, rst_ing*_n            Asynchronous         1.0 to the    -
-                                                                              first stage,
-                                                                              no hold
+Ingest resets          rst_ing*_n                        Asynchronous         1.8 to the    -
+                                                                              partition's
+                                                                              pin, no hold
+Core reset, P0 to P3   rst_core_n                        Asynchronous         0.8 to the    -
+                                                                              partitions'
+                                                                              pins, no
+                                                                              hold
+Core reset, top        rst_core_n                        Asynchronous         1.0 to the    -
+                                                                              top's own
+                                                                              stages, no
+                                                                              hold
 Test                   scan_en, test_mode                Constant in each     Not timed     -
                                                          mode
 Scan                   scan_in, scan_out                 None, idle           2.0, no hold  2.0, no
@@ -179,26 +189,37 @@ Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
 see 10 fF (about 40 um of wire and a receiver). Shift mode keeps the data
 ports' budgets, and section 7.3 gives those of the scan ports.
 
+Each raw reset has one budget, one period of the clock that samples it, which
+is split between the levels (functional specification, section 6.1). The
+table gives the top's part. The partition keeps the other 200 ps of each
+reset, from its pin to the stages of its synchronizer. The partition's
+timing views, the delivered Liberty views included, carry no check on the
+raw resets. A timing run of the SoC that reads those views therefore times
+the top's part alone. The partition's 200 ps is bounded by its own
+constraints, in which the sign-off command's timing of the partition at SS
+leaves +128.2 ps on rst_ing_n and +123.9 ps on rst_core_n, and the flat
+timing check (section 9.2) bounds the whole path by the sum of both parts.
+
 The worst slack of each interface against these budgets in the layouts of
-commit 6b112f0 is listed below as the sign-off command timed it (section
+commit 9f92354 is listed below as the sign-off command timed it (section
 9.1), with setup at SS and hold at FF. The scan ports are timed in shift mode
 and the others in functional mode. An ingest input ends at the partition's
 pin, where the partition's timing view takes over, and the resets are
-bounded for setup only.
+bounded for setup only, against the top's part of their budgets.
 
 =====================  =========  ==================  =========  ==================
 Interface              Setup, SS  Worst port          Hold, FF   Worst port
                        (ps)                           (ps)
 =====================  =========  ==================  =========  ==================
-Ingest p, inputs       +123.8     ing2_data[111]      +52.8      ing1_data[71]
-Ingest p, ready        +298.7     ing2_ready          +231.7     ing0_ready
-Gather request         +764.3     gth_req_valid       +15.3      gth_req_gate[2]
-Gather request, ready  +658.0     gth_req_ready       +111.7     gth_req_ready
-Gather response        +602.1     gth_rsp_data[423]   +93.1      gth_rsp_window[2]
-Window records         +638.7     gth_win_dropped[5]  +90.6      gth_win_bitmap[39]
-Resets                 +105.2     rst_ing2_n          -          -
-Scan in, shift mode    +6,194.1   scan_in[13]         +198.4     scan_in[3]
-Scan out, shift mode   +6,451.2   scan_out[15]        +70.3      scan_out[5]
+Ingest p, inputs       +115.3     ing2_data[114]      +52.6      ing1_data[95]
+Ingest p, ready        +309.6     ing3_ready          +239.3     ing0_ready
+Gather request         +776.1     gth_req_bin[0]      +17.2      gth_req_bin[4]
+Gather request, ready  +713.4     gth_req_ready       +81.7      gth_req_ready
+Gather response        +608.7     gth_rsp_data[402]   +75.1      gth_rsp_closed
+Window records         +689.6     gth_win_bitmap[37]  +68.9      gth_win_bitmap[84]
+Resets                 +201.9     rst_core_n          -          -
+Scan in, shift mode    +6,210.0   scan_in[14]         +132.1     scan_in[2]
+Scan out, shift mode   +6,356.6   scan_out[14]        +93.9      scan_out[4]
 =====================  =========  ==================  =========  ==================
 
 The gather request inputs have the least hold slack, because their port
@@ -318,10 +339,13 @@ The specification's limit of 3% static drop on each rail is shared between
 the levels, because their drops add: 2% for the top and 1% for a partition.
 The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
-SRAM's Liberty view gives at the workload's activity. The drop and power of
-the layouts of commit 6b112f0 at that activity, at TT, are listed below as
-the sign-off command's power and ir checks measured them (section 9.1). The
-drop is a share of 0.70 V.
+SRAM's Liberty view gives at the workload's activity. The drop and power at
+that activity, at TT, are listed below as the sign-off command's power and ir
+checks measured them in the closing run of release 1.0 (commit f70c1da), on
+the layouts of commit 6b112f0 (section 9.1). These checks have not been run
+on the layouts of commit 9f92354, whose top has a new register tree and more
+hold buffers, so the figures are those of release 1.0 until a whole sign-off
+run replaces them. The drop is a share of 0.70 V.
 
 ==========================  =======  =============================================
 Figure                      Limit    Measured
@@ -333,9 +357,9 @@ Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs
 Power, one partition        -        3.95 mW
 ==========================  =======  =============================================
 
-The top's worst drop on both rails lies at the root buffer of the top's
-register tree, at the clock tap (x = 340.8 um) near the middle of the SRAM
-block. The drop and the power rest on the SRAMs' assumed power and are
+In that run the top's worst drop on both rails lay at the root buffer of the
+top's register tree, at the clock tap (x = 340.8 um) near the middle of the
+SRAM block. The drop and the power rest on the SRAMs' assumed power and are
 estimates (section 8.4).
 
 7 Scan
@@ -365,7 +389,7 @@ scan_en reaches every flop through a buffer tree that the placement builds.
 Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
 chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below come
-from the layout reports of commit 6b112f0.
+from the layout reports of commit 9f92354.
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
@@ -430,7 +454,8 @@ LEF                     Abstract of the routed level, with its pins and
                         blockages
 Liberty SS, TT, FF      Timing model of the routed level with its
                         extracted wires, each corner written in a session
-                        of its own
+                        of its own. The partition's model carries no check
+                        on the raw resets (section 3).
 Verilog netlist         Routed netlist with the scan chains, lockup latches
                         and hold buffers
 SPEF                    Parasitics extracted from the routed level
@@ -461,9 +486,13 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-The design is not signed off, because the clock check fails on the top's
-insertion and the floorplan check on the top's utilization (section 10.1).
-The views are taken from the final databases, those of commit 6b112f0.
+No row stands in signoff/pending, and every own check passes on the layouts
+of commit 9f92354 (section 9.2). The sign-off command has timed these layouts
+at both levels, but a whole ``make signoff`` has not been run on them, so the
+design is not signed off at commit 9f92354 (section 9.1). ``make handoff``
+has not been run on them either. Of the views, only the hold-buffer reports
+were written from these layouts, and the others must be made from them
+before use.
 
 8.3 Using the constraints
 -------------------------
@@ -491,14 +520,30 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-``make signoff`` was run from clean checkouts of commits 6b112f0 and f70c1da
-with empty build folders. Both rebuilt both levels to the layouts that these
-notes describe, with the same DEF, SPEF and netlist of each level, and the
-sign-off command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at
-both levels, in both modes at SS, TT and FF. The closing run wrote its
-figures to runs/signoff.csv. The target itself failed on two of the
-project's own checks (section 9.2). The checks and their results are listed
-below.
+The sign-off command timed the layouts of commit 9f92354 at both levels with
+its slack and electrical groups alone (``signoff run signoff/<level>.toml
+--only slack,electrical``), in both modes at SS, TT and FF. Both groups
+passed at both levels. The worst slack of each level in either mode is
+listed below.
+
+=========  ==========  ==========  ==========  ==========
+Level      Setup, SS   Hold, FF    Hold, TT    Electrical
+           (ps)        (ps)        (ps)
+=========  ==========  ==========  ==========  ==========
+Partition  +99.1       +8.2        +18.8       Pass
+Top        +45.7       +6.6        +23.0       Pass
+=========  ==========  ==========  ==========  ==========
+
+A whole ``make signoff`` has not been run on these layouts. It was last run
+for release 1.0, from clean checkouts of commits 6b112f0 and f70c1da with
+empty build folders. Both rebuilt both levels to the layouts of commit
+6b112f0, with the same DEF, SPEF and netlist of each level, and the sign-off
+command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at both
+levels, in both modes at SS, TT and FF. The closing run wrote its figures to
+runs/signoff.csv. The target itself failed on the clock check and the
+floorplan check, which pass on the layouts of commit 9f92354 (section 9.2).
+The checks of that run and their results on the layouts of commit 6b112f0
+are listed below.
 
 ==============================  ==================================  ==================================
 Checks                          Partition                           Top
@@ -533,39 +578,40 @@ faults, record
 --------------
 
 The project's own scripts check what the command does not. Their results on
-the layouts of commit 6b112f0 are listed below. ``make signoff`` ran all of
-them but the hold-buffer report, which ``make handoff`` made after it.
+the layouts of commit 9f92354 are listed below. Each check was run on these
+layouts by itself, with the scripts and limits of its make target, and the
+hold-buffer report as ``make handoff`` runs it.
 
 =========================  ===================================================
 Check                      Result
 =========================  ===================================================
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
-                           +34.9 ps (func, SS), worst hold +4.7 ps (shift,
-                           FF).
+                           +41.3 ps (func, SS), worst hold +8.7 ps (FF, both
+                           modes).
 make hold-tt               Pass. Hold at TT was taken from the sign-off
-                           command's runs, in both modes at both levels
-                           (section 9.1).
-make clock-check           Fail. Skew passes, 50.9 ps within the top and 64.1
-                           ps for clk_core across both levels, and so does
-                           insertion at the partitions' flops. Insertion at
-                           the top's flops fails (section 10.1).
-make hold-buffers          Pass. 5.98% of the top's cell area (4.09% into
-                           macro and partition pins, 1.27% scan, 0.06%
-                           cross-domain, 0.57% other) and 4.41% of the
-                           partition's (3.97% scan, 0.44% other).
+                           command's timing of these layouts, in both modes
+                           at both levels (section 9.1).
+make clock-check           Pass. Skew at SS is 48.1 ps within the top's
+                           clk_core, 17.4 ps within clk_out_div and 64.9 ps
+                           for clk_core across both levels, and every
+                           insertion is within its target (section 2.2).
+make hold-buffers          Pass. 7.83% of the top's cell area (4.55% into
+                           macro and partition pins, 1.30% scan, 0.82%
+                           cross-domain, 1.15% other) and 4.59% of the
+                           partition's (4.08% scan, 0.51% other).
 make hold-buffer-report    Within the limits, with the same totals. The top
-                           splits into 4.35% partition pins, 1.27% scan,
-                           0.18% SRAM pins, 0.12% other and 0.06%
-                           cross-domain, and the partition as above.
-make vt-share              Pass. SLVT 8.7% of the top's cells and 0.2% of
-                           the partition's.
+                           splits into 4.63% partition pins, 1.45% scan,
+                           0.82% cross-domain, 0.59% SRAM pins and 0.33%
+                           other, and the partition as above.
+make vt-share              Pass. SLVT 5.3% of the top's cells and 9 of the
+                           partition's 26,278.
 make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
 make reset-sim             Pass. 11 control outputs known after reset from
                            an unknown state.
-Floorplan and scan check   Fail. Every item passes in the partition, and at
-                           the top every item but the utilization, 52.14% of
-                           the core after placement against 52%.
+Floorplan and scan check   Pass. Every item passes at both levels. The top's
+                           flat utilization is 51.79% of the core after
+                           placement, against 52%.
 =========================  ===================================================
 
 9.3 Not checked
@@ -573,6 +619,10 @@ Floorplan and scan check   Fail. Every item passes in the partition, and at
 
 The following were not checked, or only in part.
 
+* Of the sign-off command's checks, only slack and electrical have been run
+  on the layouts of commit 9f92354. Equivalence, gate-level simulation, DRC,
+  LVS, power and drop, among the others, were last run on the layouts of
+  commit 6b112f0 (section 9.1).
 * DRC ran on a sample of windows at each level (section 9.1), and markers of
   the rules that stock blocks break too were not judged.
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
@@ -588,9 +638,8 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* ``make handoff`` made the views of these layouts and passed its own checks
-  of them, but no run uses the delivered views in a timing or layout check
-  of the SoC.
+* ``make handoff`` has not been run on the layouts of commit 9f92354, and no
+  run uses the delivered views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
   its own (section 10.3).
@@ -601,38 +650,40 @@ The following were not checked, or only in part.
 10.1 Pending
 ------------
 
-Every miss stands in signoff/pending until the design is signed off. The rows
-at release 1.0 are listed below.
+Every miss stands in signoff/pending until the design is signed off. The two
+rows of release 1.0 were cleared at commit 9f92354, where the own checks pass
+(section 9.2), and no row stands now. The rows are listed below with their
+figures at both layouts.
 
-=================  ================================  ==========================
-Row                Figure                            Reason
-=================  ================================  ==========================
-clock_check        Insertion at SS, latest flop,     The trunk reaches the
-                   above the target for the top's    local root at the tap,
-                   clk_core flops (450.4 ps against  near the middle of the
-                   350 ps) and clk_out_div flops     strip, in 122 ps. A tree
-                   (459.8 ps against 420 ps). The    from there to the top's
-                   partitions' flops and every skew  177 clock gates and two
-                   pass (section 2.2).               levels behind them needs
-                                                     some 230 ps even when
-                                                     ideal, and the tree
-                                                     builder's takes 329 ps.
-                                                     clk_out_div is balanced
-                                                     against clk_core, so it
-                                                     misses by about as much.
-floorplan_check    Flat utilization of the top,      The partitions' LVT clock
-                   52.14% of the core against 52%    trees changed their
-                   (section 9.2).                    timing views, and the
-                                                     top's placement repair
-                                                     sized its cells 256 um2
-                                                     larger. A placement with
-                                                     less repair met 52% but
-                                                     missed the top's skew.
-=================  ================================  ==========================
+=================  ======================  =============  ============================
+Row                Release 1.0 (layouts    Commit         Change
+                   of commit 6b112f0)      9f92354
+=================  ======================  =============  ============================
+clock_check        Latest flop at SS,      331.4 ps,      The top's register tree
+                   450.4 ps at the top's   390.1 ps       below the tap is built by
+                   clk_core flops against                 script, with ten spines,
+                   350 ps and 459.8 ps at                 half from each of two local
+                   its clk_out_div flops                  roots, branches beside the
+                   against 420 ps                         gates and clock gates sized
+                                                          to drive their registers.
+                                                          The partition's clk_core
+                                                          gates are sized to their
+                                                          loads.
+floorplan_check    Flat utilization of     51.79%         Each raw reset has one
+                   the top, 52.14% of the                 budget across both levels,
+                   core against 52%                       and the partition's views
+                                                          carry no reset check, so
+                                                          the top's bound at the
+                                                          partitions' pins no longer
+                                                          moves with their clock
+                                                          trees (section 3). The
+                                                          top's placed cells take
+                                                          7,855.1 um2, against
+                                                          8,257.4 um2 at release 1.0.
+=================  ======================  =============  ============================
 
-The SoC's tree and its timing of the block must therefore use the insertion of
-section 2.2 and not the targets. The outline is that of the limits, so the
-utilization miss changes nothing that the SoC sees.
+The SoC's tree and its timing of the block should use the insertion of
+section 2.2 rather than the targets.
 
 10.2 Configuration after a gate that ends early
 -----------------------------------------------
@@ -663,8 +714,9 @@ leaves out gates that end early (protocol models, section 4.2).
 10.3 Clock arrival under the sign-off command's extraction
 ----------------------------------------------------------
 
-The clk_core trunk and the lines of the ingest clocks are drawn on M6 and M7
-with a rule of 0.16 um width, and the GDS holds them at that width. The
+The clk_core trunk, the nets of the two local roots and ten spines of the
+top's register tree, and the lines of the ingest clocks are drawn on M6 and
+M7 with a rule of 0.16 um width, and the GDS holds them at that width. The
 layout's own extraction, which gives the figures of section 2.2 and the SPEF
 of the hand-off views, prices these wires at their drawn width. The sign-off
 command's extraction prices them at minimum width, with about five times
@@ -675,5 +727,9 @@ and P3, at the end of the longest lines, are affected most.
 A timing run of the SoC that extracts the block as the sign-off command does
 will therefore see later insertion than section 2.2 gives and less hold
 slack at the ingest ports than the layout's own extraction shows. The hold
-repair of the ingest ports keeps extra margin for this difference, and the
-sign-off command's own timing of both levels passes (section 9.1).
+repair of the ingest ports keeps extra margin for this difference. The top's
+last hold repair takes the late wire delays of the local roots' and spines'
+nets twice, because the sign-off command reads paths between two spines
+further apart than the layout's own extraction does. The sign-off command's
+own timing of both levels passes on the layouts of commit 9f92354 (section
+9.1).
