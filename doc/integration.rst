@@ -489,10 +489,9 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 No row stands in signoff/pending, and every own check passes on the layouts
 of commit 9f92354 (section 9.2). The sign-off command has timed these layouts
 at both levels, but a whole ``make signoff`` has not been run on them, so the
-design is not signed off at commit 9f92354 (section 9.1). ``make handoff``
-has not been run on them either. Of the views, only the hold-buffer reports
-were written from these layouts, and the others must be made from them
-before use.
+design is not signed off at commit 9f92354 (section 9.1). The views were
+made from these layouts with the steps of ``make handoff``, run one at a
+time, and passed its checks of them.
 
 8.3 Using the constraints
 -------------------------
@@ -638,8 +637,9 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* ``make handoff`` has not been run on the layouts of commit 9f92354, and no
-  run uses the delivered views in a timing or layout check of the SoC.
+* The steps of ``make handoff`` made the views of the layouts of commit
+  9f92354 and passed its own checks of them, but no run uses the delivered
+  views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
   its own (section 10.3).
