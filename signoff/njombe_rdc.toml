@@ -160,12 +160,6 @@ reason = "raw core reset, cleared synchronously into every stage of its synchron
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_ing*_n"]
-to     = ["u_ing*.rst_core_n", "u_ing*.rst_ing_n"]
-reason = "raw resets of the partitions, synchronized inside each partition, whose own run checks those synchronizers"
-
-[[crossing]]
-scheme = "other"
 from   = ["u_config.cfg_*"]
 to     = ["u_ing*.cfg_*"]
 reason = "configuration bus, taken into each partition's ingest domain behind its synchronized cfg_toggle, which the partition's own run checks"
