@@ -251,8 +251,9 @@ specification. The table lists the faults shown and what was done.
 The cases below come from the closure of the frozen design: the clock
 insertion targets, the bound on the write crossbar that C3 left open, the
 mutants of both levels that survived the sign-off command's mutant check,
-the whole sign-off run as one command, and the configuration race after a
-gate that ends early. None of them changed the RTL.
+the whole sign-off run as one command, the configuration race after a gate
+that ends early, the raw resets' budget and sign-off's reading of the wide
+clock rule. None of them changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +272,11 @@ gate that ends early. None of them changed the RTL.
      - Trunk on a 0.16 um M6 rule to a tap at the SRAM block's centre,
        partitions' branches by hand, ingest lines repeated on the same
        rule, copies of wide clock gates, LVT clock cells at both levels.
-       The partitions now meet 600 ps. The top's two targets stay open at
-       450.4 and 459.8 ps (physical specification, section 3.1).
+       Below the tap the top's tree is built by script: ten spines on the
+       rule, branch buffers and clock gates sized to drive their registers
+       directly. Top flops 331.4 ps, clk_out 390.0 ps, partitions' clk_core
+       flops 348.3 ps, skew 48.1 ps at the top and 64.9 ps across the
+       hierarchy (physical specification, section 3).
      - ``make clock-check``; runs/njombe_rdc_clock_structure.rst
    * - K2
      - The FIFO depth and the delivery allowance rested on measured runs. No
@@ -317,6 +321,31 @@ gate that ends early. None of them changed the RTL.
        it among the open items.
      - Protocol model (model results, configuration handoff); not driven by
        the testbench
+   * - K6
+     - The partition bounded its raw resets from its pin and the top bounded
+       the way to that pin, while the partition's timing view checked the
+       reset against its clock pin net of its own tree. When that tree
+       became faster the top's placement started 356 ps short on rst_ing_n
+       of P2 and resized 16,764 cells, which took the top over 52% flat
+       utilization.
+     - serious
+     - One budget per raw reset across the hierarchy (specification,
+       section 6.1): one period of the sampling clock, 200 ps of it in the
+       partition and the rest at the top. The partition's views carry no
+       reset check. Flat utilization 51.79%.
+     - ``check_floorplan.py``; runs/njombe_rdc_reset_budget.rst
+   * - K7
+     - Sign-off's extraction prices the 0.16 um rule at minimum width. With
+       the hand-built tree it read the spines up to 27 ps apart at FF where
+       the flow read 13 ps, and failed hold in shift by 31.7 ps (mux bypass
+       hung from a spine), then on SRAM B4 by 4.3 ps and on one scan path
+       by 0.5 ps.
+     - serious
+     - The bypass line starts beside the divider's buffer on the trunk, each
+       SRAM hangs from its bank pair's spine, and the top's last hold
+       repair takes the late wire delays of the spines' and local roots'
+       nets twice. Sign-off hold at FF +6.6 ps.
+     - ``make flat-timing``; sign-off slack; runs/njombe_rdc_clock_structure.rst
 
 4.1 Surviving mutants
 ---------------------

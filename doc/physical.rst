@@ -230,29 +230,50 @@ clk_out         rdc_clock_div       2.0 ns        420 ps through the divider
 
 clk_core enters at the west edge. A BUFx24 in the entry region drives an M6
 trunk at mid height, over P0 and P1, to a tap in the bank-pair channel
-nearest the centre of the SRAM block (column 3). There it drives the local
-root, a BUFx24 at the root of the top's register tree, which the tree
-builder builds below it. A branch buffer beside the root, driven by it,
-feeds a BUFx24 in each gap beside the SRAM block, which drives the clk_core
-pins of P1 and P0 (west) or P2 and P3 (east). The branches to P0 and P3
-cross P1 and P2 on M6 and drop in the plain channels. The divider is clocked
-from the register tree near the tap, and the clk_out tree serves only the
-gather port registers in the south band.
+nearest the centre of the SRAM block (column 3). There the trunk drives two
+local roots, the divider's clock buffer and a branch buffer. The branch
+buffer feeds a BUFx24 in each gap beside the SRAM block, which drives the
+clk_core pins of P1 and P0 (west) or P2 and P3 (east). The branches to P0
+and P3 cross P1 and P2 on M6 and drop in the plain channels.
 
-Trunks and branches take a rule of 0.16 um width and 0.064 um spacing on M6
-and M7. That is the smallest wide width in the layers' width table and cuts
-the wire's resistance about fivefold. The router keeps the rule on the long
-M6 runs and tapers it to minimum width at the pins. Every clock cell of both
-levels is LVT.
+Below the local roots the top's register tree is built by the flow's own
+script in three levels, with no tree builder:
 
-The SRAMs need 50 ps of hold at every corner. Their clock pins are therefore
-taken off the macro tree and hung on an early branch of the register tree,
-about 60 ps (SS) ahead of the bank-pair registers.
+* Ten spines (BUFx24), each over an equal share of the branches' load, pins
+  and estimated wire. The five west of the load's median hang from one
+  local root and the five east of it from the other.
+* Branch buffers beside groups of gates, each group cut until it fits about
+  70 fF.
+* The clock gates, which drive their registers directly, and a leaf buffer
+  for each group of ungated registers at the same level.
 
-Clock gates whose registers span more than 60 um along the strip, or number
-more than 64, get one copy for each group of registers, placed at the
-group's centre and driven by the gate's own clock, enable and test enable.
-The 77 gates of the top become 177.
+Every gate's registers are cut into groups of at most 40 fF of pins and
+estimated wire, and each group beyond the first gets a copy of the gate
+with the same clock, enable and test enable, at the group's centre. The 77
+gates of the top become 291. Once the tree stands, each branch buffer, gate
+and leaf takes the size (BUFx12 to BUFx24, ICGx1 to ICGx8DC) whose delay on
+estimated wires comes nearest to that of three in four of its level at
+their largest size, so that lightly loaded gates do not run ahead.
+
+Trunks, branches, the local roots' nets and the spines' nets take a rule
+of 0.16 um width and 0.064 um spacing on M6 and M7. That is the smallest
+wide width in the layers' width table and cuts the wire's resistance about
+fivefold. The router keeps the rule on the long M6 runs and tapers it to
+minimum width at the pins. The nets below the spines are short and keep the
+default rule. Every clock cell of both levels is LVT.
+
+The SRAMs need 50 ps of hold at every corner. Each SRAM's clock pin is
+therefore taken off the register tree and hung, through a BUFx12 of its
+own, on the spine that clocks most registers of its bank pair, one level
+(some 50 ps at SS) ahead of those registers.
+
+The divider flop hangs from the trunk at the tap through its own buffer,
+and its flop, inverter and the clock mux are LVT, since they are the first
+stages of clk_out. The mux drives two branch buffers, which drive the 15
+gates of the gather registers. In shift mode the mux passes clk_core
+through a line of buffers from the divider's own tap, measured to reach the
+mux 15 ps before the divided clock, so that both modes clock the gather
+registers alike.
 
 Each ingest clock runs from the west edge to its own partition on the same
 rule. clk_ing0 and clk_ing1 get one BUFx24 in the entry region, beside P0's
@@ -270,87 +291,100 @@ across the hierarchy.
 
 Repeaters can stand only where rows are free of partitions and SRAMs: the
 entry region, the gaps beside the SRAM block, the bank-pair channels and the
-bands north and south of the SRAMs. The stage is a BUFx24 in LVT, whose SS
-table gives 39 to 57 ps at 20 to 40 ps of input slew and 46 to 92 fF of
-load (49 to 71 ps in RVT). M6 has 11.9 ohm/um and 0.176 fF/um at minimum
-width, so 330 um of the 0.16 um rule has about 0.8 kohm and 65 fF, whose own
-delay (about 26 ps) is small beside the buffer's. One stage over the 330 um
-from the entry to the tap is therefore faster than two stages of 160 um,
-and a wider rule would gain little. The budget below takes each stage's
-delay from the routed, extracted layout of commit 2803b10 at SS (latest of
-rise, with the 5% OCV derate).
+bands north and south of the SRAMs. Every stage is an LVT cell. At SS and 20
+to 40 ps of input slew the tables give a BUFx24 38 to 48 ps at 30 to 60 fF,
+a BUFx12 46 to 51 ps at 30 to 40 fF, and an ICGx8DC 39 to 46 ps at 30 to
+40 fF. M6 has 11.9 ohm/um and 0.176 fF/um at minimum width. On the 0.16 um
+rule the flow's extraction gives about 2.9 ohm/um, so 330 um of trunk has
+about 1 kohm and 58 fF, and its own delay (some 25 ps) is small beside a
+buffer's. On minimum width the same wire would take some 100 ps, so every
+net that spans more than about 60 um is on the rule.
+
+The top's registers lie between x = 190 and 480 um, over 140 um of height,
+and the tap stands at x = 336 um. The gates' 5.8 fF clock pins (ICGx8DC)
+allow some eight gates on a BUFx24 at about 45 ps, so the 291 gates and 24
+leaves need some 36 branch buffers, and these in turn ten spines of three to
+eleven branches each. Two local roots of five spines each keep the roots'
+loads near 70 fF. Each level below the trunk therefore costs one cell of 40
+to 55 ps and the wire to the next level.
+
+The budget below gives each stage as derived and as built, at SS, latest of
+rise with the 5% OCV derate, measured on the routed, extracted layout of
+the release (section 3.2).
 
 =====================================  ==========  ==========  ==========
-Segment                                Length      Stages      Arrival
-                                       (um)                    at end (ps)
+Stage                                  Cell        Derived     As built
+                                                   (ps)        (ps)
 =====================================  ==========  ==========  ==========
-Port to entry buffer output            8           1           48
-Entry to tap, local root output        330         1           122
-Branch buffer output                   0           1           157
-Tap to gap buffers' outputs            170, 217    1           227, 241
-Gap buffers to partition pins          2 to 80     0           229 to 245
-Partition's own clk_core tree          -           3           144 (3)
-Top register tree below the root       -           3 to 9      329 (2)
-clk_ing2, clk_ing3 to their pins       705, 784    4           199, 215
-clk_ing0, clk_ing1 to their pins       13, 92      1           40, 49
-Partition's own clk_ing tree           -           6           244 (1)
+Port to the trunk's end at the tap     BUFx24      85          80
+Local roots' outputs                   BUFx24      135         141
+Spines' inputs                         -           145         152 to 164
+Spines' outputs, branches' inputs      BUFx24      190         201 to 230
+Gates' and leaves' inputs              BUFx12-24   240         248 to 286
+Top flops                              ICG, leaf   285         283 to 331
+Divider's clock pin                    BUFx12      120         130
+Clock mux output                       flop, mux   225         277
+clk_out flops                          branch,     320         373 to 390
+                                       gate
+Branch buffer output                   BUFx24      135         143
+Partitions' clk_core pins              BUFx24      200         203 to 210
+Partitions' clk_core flops             3 cells     345         348 at most
 =====================================  ==========  ==========  ==========
 
-(1) Latest flop, measured from the partition's pin.
-(2) From the local root's output to the latest top flop, gates included.
-(3) Latest flop from the partition's pin, routed layout of commit 3811db2.
+The derived figures take each cell at its table delay for its load and add
+the wire on the rule. The built tree is some 10 to 30 ps later at each level
+than derived, because the loads are not equal: a spine drives two to eleven
+branches, and the spine east of the tap with eleven is the latest. The
+divider's path to the mux came 50 ps later than derived and was left as it
+is, since clk_out meets its target. The latest top flop comes 19 ps inside
+the target of 350 ps, clk_out 30 ps inside 420 ps, and the skew of the
+top's registers (48 ps) and across both levels (65 ps) stays inside 80 and
+100 ps. The stage that could not be made shorter is the trunk with the
+local roots, 141 ps before the first spine. A single stage from the entry
+to the spines would put ten loads and the spines' wires on the port buffer.
 
 The partition's clk_core tree is three cells from its pin to every flop. Two
 BUFx24 roots at the pin drive the clock gates and a branch buffer for the
 ungated flops, and each gate drives its leaves directly. A gate is the
 smallest LVT clock gate whose drive resistance times its load stays within
 45 ps (ICGx3 to ICGx8DC). The FIFO gate, whose flops span the block, has a
-copy for each group of leaves up to 25 fF. The tree reaches its gates and
-branch buffers at 53 to 65 ps, its leaves at 93 to 104 ps and its flops at
-133 to 144 ps, 43 ps earlier than the tree with a buffer beside each gate.
+copy for each group of leaves up to 25 fF. The tree reaches its flops 148
+ps after its pin, 43 ps earlier than the tree with a buffer beside each
+gate, and the partitions' latest clk_core flop follows the top's by 17 ps.
 
-The sums give the following. A partition's clk_core flops are reached by
-245 + 144 = 389 ps and its clk_ing flops by at most 215 + 244 = 459 ps,
-within 600 ps. The top's flops lie 122 ps plus the register tree from the
-port. That tree must reach 177 gates spread over 390 um of the block (three
-levels of some 38 ps), pass the gate (about 40 ps) and two levels behind it
-(about 75 ps), so even an ideal tree puts the latest top flop near 350 ps,
-with no margin for the spread of the gates' loads. The builder's tree takes
-329 ps and reaches 450 ps, so the target of 350 ps at top flops is missed by
-100 ps. The output clock is taken from the divider at the tap and stays
-balanced against clk_core, because the paths between the core and the
-gather registers would otherwise take the difference as hold exposure, so
-the target of 420 ps through the divider is missed by about as much. Skew
-across the hierarchy is met, because the partitions' branch leaves the local
-root and the partitions' pins and own trees together take about as long as
-the top's register tree. With the partition of commit 3811db2 inside the top
-of commit 6b112f0, the clock check reads 97.1 ps of clk_core skew across
-both levels against the 100 ps limit, so the top's register tree must come
-earlier by about the 43 ps that the partition's tree gained.
+Sign-off's extraction prices the 0.16 um rule at minimum width. On the
+release it read the east local root 17 ps later at FF than the west one and
+the spines up to 27 ps apart, where the flow read 7 and 13 ps. Paths
+between two spines therefore read up to 24 ps less hold in sign-off than in
+the flow. The top's last hold repair on the extracted layout takes the late
+wire delays of the local roots' and spines' nets twice and repairs to 15 ps,
+which covers that spread (runs/njombe_rdc_clock_structure.rst, runs 17 to
+21).
 
 3.2 Trees as built
 ------------------
 
 The latest flop of each clock reads as follows at SS, for the layouts of
-commit 5b76ca0, where the builder built every tree from the ports, and for
-the layouts of commit 2803b10 with the trunk, the tap, the gate copies and
-LVT clock cells. The runs between them are in
+commit 5b76ca0, where the builder built every tree from the ports, for the
+layouts of commit 2803b10 with the trunk, the tap, the gate copies and LVT
+clock cells (release 1.0), and for the layouts of commit 9f92354 with the
+register tree built by hand (release 1.1). The runs between them are in
 runs/njombe_rdc_clock_structure.rst.
 
-=================================  ==========  ==========  ==========
-Flops                              Target      5b76ca0     2803b10
-                                   (ps)        (ps)        (ps)
-=================================  ==========  ==========  ==========
-Top, clk_core                      350         735.9       450.4
-Top, clk_out                       420         721.6       459.8
-Partitions, clk_core               600         704.1       429.2
-Partitions, clk_ing0 and clk_ing1  600         385.1       271.8
-                                               468.4       284.8
-Partitions, clk_ing2 and clk_ing3  600         750.8       434.7
-                                               769.5       456.0
-Skew, top clk_core                 80          71.2        50.9
-Skew, clk_core across levels       100         83.3        64.1
-=================================  ==========  ==========  ==========
+=================================  ======  =======  =======  =======
+Flops                              Target  5b76ca0  2803b10  9f92354
+                                   (ps)    (ps)     (ps)     (ps)
+=================================  ======  =======  =======  =======
+Top, clk_core                      350     735.9    450.4    331.4
+Top, clk_out                       420     721.6    459.8    390.0
+Partitions, clk_core               600     704.1    429.2    348.3
+Partitions, clk_ing0 and clk_ing1  600     385.1    271.8    293.0
+                                           468.4    284.8    304.8
+Partitions, clk_ing2 and clk_ing3  600     750.8    434.7    456.7
+                                           769.5    456.0    477.5
+Skew, top clk_core                 80      71.2     50.9     48.1
+Skew, clk_core across levels       100     83.3     64.1     64.9
+=================================  ======  =======  =======  =======
 
 The top has no register on clk_ing0 to clk_ing3, so the budgets of the
 ingest ports count from the clock edge at the port, and the constraints name

@@ -15,10 +15,13 @@ ports, and three of its settings gave the same result, which counts here as
 the first attempt. Five more layouts of the top were built on the planned
 structure: a BUFx24 trunk on M6 from the west port to a tap at the SRAM
 block's centre, hand-built branches to the partitions' clk_core pins,
-repeated M6 lines for the ingest clocks, and the builder below the tap only.
-Each row below is a routed top, with insertion measured by the clock check
-(``make clock-check``) at SS on extracted wires, latest flop, counted from
-the top's clock ports.
+repeated M6 lines for the ingest clocks, and the builder below the tap only
+(runs 2 to 6, release 1.0). Runs 7 to 22 replace the builder's tree below
+the tap by one that the flow's script builds: spines, branches and clock
+gates sized to their loads (section 4). Run 22, the layout of release 1.1,
+meets every insertion and skew target. Each row below is a routed top, with
+insertion measured by the clock check (``make clock-check``) at SS on
+extracted wires, latest flop, counted from the top's clock ports.
 
 ====  ========  ========  ========  ========  ========  ========  ========
 Run   Top       Top       Part.     Part.     Part.     Skew      Skew
@@ -31,15 +34,17 @@ Run   Top       Top       Part.     Part.     Part.     Skew      Skew
 4     552.3     576.8     502.1     575.7     602.1     68.3      68.3
 5     451.6     461.8     389.6     435.2     456.6     51.0      95.4
 6     450.4     459.8     429.2     434.7     456.0     50.9      64.1
+22    331.4     390.0     348.3     456.7     477.5     48.1      64.9
 ====  ========  ========  ========  ========  ========  ========  ========
 
 The targets are 350 ps at top flops, 420 ps through the divider and 600 ps
 at partition flops, with skew of 80 ps within a level and 100 ps across the
 hierarchy. Runs 1 to 4 used the partition of commit 5b76ca0 (clk_core 246.5
-ps and clk_ing 347.9 ps from its pins), runs 5 and 6 the partition with the
+ps and clk_ing 347.9 ps from its pins), runs 5 to 14 the partition with the
 trees of runs/rdc_ingest_clock_trees.rst in LVT cells (187.1 ps and 244.1
-ps). The last run meets every target but the top's two, which stay in
-signoff/pending with their figures.
+ps), and runs 15 to 22 the partition with its clock gates sized to their
+loads and the reset budget of runs/njombe_rdc_reset_budget.rst (147.7 ps
+and 263.4 ps).
 
 2 Runs, causes and fixes
 ========================
@@ -148,24 +153,158 @@ ps before the core flops. The bypass input is now moved to the nearby clock
 net that arrives just before the divided clock at the mux's other input,
 behind a BUFx12 and as many BUFx2 as make up the rest.
 
-4 Lower bound
-=============
+4 Tree below the tap
+====================
 
-With LVT cells the local root is reached in 122 ps at SS. Below it a tree
-must reach 177 clock gates spread over 390 um of the SRAM block (three
-levels of some 38 ps), pass the gate (about 40 ps) and two levels behind it
-(about 75 ps), so even an ideal tree puts the latest top flop near 350 ps,
-with nothing left for the spread of the gates' loads. The builder's tree
-takes 329 ps, so the top's target is missed by 100 ps. The output clock is
-balanced against clk_core, because the paths between the core and the
-gather registers would otherwise take the difference as hold exposure, so
-it misses its 420 ps by about as much (459.8 ps).
+Section 3.1 of the physical specification took 350 ps as out of reach,
+because it counted three levels of buffers to the gates, ICGx1 gates and
+two levels behind them. Runs 7 to 22 build the tree below the tap by script
+instead: spines, branch buffers beside groups of gates, and gates sized to
+drive their registers directly. The figures are those of the clock check
+and of the flow's final report (setup at SS, hold at FF, extracted wires).
+Runs 7 to 14 used the top's constraints and partition of release 1.0.
 
-5 Not done
+====  ========  ========  ========  ======  ======  ======  ======
+Run   Top       Top       Part.     Skew    Skew    Setup   Hold
+      clk_core  clk_out   clk_core  top     across  SS      FF
+      (ps)      (ps)      (ps)      (ps)    (ps)    (ps)    (ps)
+====  ========  ========  ========  ======  ======  ======  ======
+7     363.1     523.0     386.7     90.9    114.5   -       -
+8     357.3     444.3     407.3     86.1    136.0   +56.3   +5.7
+9     362.1     441.9     408.9     86.7    133.5   +64.8   +6.1
+10    379.4     442.5     408.0     98.7    127.3   +7.1    +7.7
+11    442.4     466.0     412.3     166.5   166.5   +74.8   +7.2
+12    354.1     394.0     410.6     57.5    114.0   +43.0   +8.5
+13    375.7     487.3     390.5     100.8   115.6   +52.4   +5.2
+14    343.6     391.5     390.6     67.5    114.4   +7.8    +8.6
+15    344.3     390.9     345.9     78.2    79.7    +45.8   +6.1
+16    328.8     392.4     348.5     56.4    76.1    +59.9   +6.1
+17    332.0     391.3     349.0     59.1    76.1    +47.6   +6.1
+18    333.7     390.3     347.3     57.5    71.1    +35.9   +7.7
+19    331.4     390.1     348.3     48.1    64.9    +40.5   +7.1
+20    331.4     390.0     348.3     48.1    64.9    +40.6   +15.1
+21    331.4     390.0     348.3     48.1    64.9    +39.0   +15.3
+22    331.4     390.0     348.3     48.1    64.9    +41.3   +14.9
+====  ========  ========  ========  ======  ======  ======  ======
+
+Run 7. One local root at the tap drives eight spines on the 0.16 um rule,
+each at the centre of half a quadrant's branches. Branch buffers (BUFx24)
+take groups of gates up to 70 fF, and each gate drives its registers, sized
+by its load from ICGx2 to ICGx8DC. The local root stage took 99 ps with 132
+fF on it, and the divider, moved up the tree no further than the local
+root, put clk_out at 523 ps.
+
+Run 8. Two local roots at the tap share the spines, and the divider may move
+up to the trunk. The root stage fell to about 65 ps and clk_out to 444 ps.
+The spread grew level by level: spines' inputs 168 to 178 ps, branches'
+inputs 208 to 248 ps, gates' inputs 242 to 305 ps, flops 271 to 357 ps.
+The spines carried one to eleven branches, and gates of one or two
+registers switched in 30 ps against 50 ps for full ones.
+
+Runs 9 and 10. Gates, then branches and leaves, took the size whose delay
+came nearest to the slowest of their level at its largest size. One slow
+outlier set the target, most branches went down to BUFx12, and the latest
+flop moved later (379 ps).
+
+Run 11. Four spines stood at equal distances from the tap, in the bank-pair
+channels two columns west and east of it, on minimum-width nets, so that
+sign-off's extraction and the flow's would read them alike. The spines'
+nets reach branches up to 100 um away, and on minimum width the branches'
+inputs spread over 65 ps. This structure was dropped.
+
+Runs 12 to 14. Spines at the centres of equal shares of each side's load,
+on the rule, and each level balanced against three or nine in ten of its
+members rather than the slowest. The divider path (flop, inverter, mux)
+takes LVT cells. Run 12 met the top's skew (57.5 ps) and clk_out (394 ps).
+In run 13 the divider's buffer stood beside the trunk's driver, at the
+entry, and clk_out fell back to 487 ps; run 14 puts it beside the tap and
+met the top's insertion (343.6 ps). Skew across the hierarchy stayed over
+100 ps until the partition's faster tree came in (run 15).
+
+Run 16. The tap lies west of the top's load median, so five spines a side
+left the east ones with up to eleven branches. The ten spines now each take
+an equal share of the whole load, the five west of the median on one root
+and the rest on the other. Latest top flop 328.8 ps, skew 56.4 ps. The
+flat timing check then failed hold in shift at FF by 4.3 ps on five core to
+gather paths, and sign-off (``--only slack,electrical``) failed it by 31.7
+ps on 496 ends: the mux bypass hung from a spine ran some 10 ps later
+against the divided clock than the flow had estimated, and sign-off reads
+the spines' wide rule at minimum width.
+
+Runs 17 and 18. The bypass line is built one buffer at a time until it
+reaches the mux 15 ps before the divided clock on estimated wires, and it
+starts beside the divider's own buffer on the trunk, so that both inputs of
+the mux share the way up to there. Flat timing then passed in both modes at
+all three corners, and sign-off's shift failures were gone. Sign-off still
+failed hold at FF by 4.3 ps on ten inputs of SRAM B4, whose clock hung from
+another spine than its bank pair's registers::
+
+    fail hold/func/FF: -0.004314 ns, g_bank[4].u_bank_pair.write_data_q[109]
+         to g_bank[4].u_bank_pair.u_bank_b.u_macro/wd_in[109]
+
+Run 19. Each SRAM hangs from the spine that clocks most registers of its
+bank pair. Sign-off then failed one end, by 0.5 ps, a scan path between two
+spines that the flow read at +23.9 ps. In sign-off's extraction the east
+local root read 17 ps later than the west one and the spines up to 27 ps
+apart at FF, where the flow read 7 and 13 ps.
+
+Runs 20 to 22. The last hold repair on the extracted layout was raised from
+5 to 15 ps (run 20), which left that end as it was. Taking the late wire
+delay of every clock net on the wide rule three times over found 7,565
+ends and added 9,263 hold buffers (run 21), and was dropped. Taking it
+twice on the local roots' and spines' nets alone put the ends that
+sign-off read within 6 ps at 4 to 14 ps in the flow, and the repair to 15
+ps that way added 1,267 buffers (run 22). Sign-off then passed setup
+(+45.7 ps) and hold (+6.6 ps at FF) in both modes.
+
+The latest path of run 22, from the port, at SS::
+
+    clk_core_port (BUFx24, entry)            trunk's end 80.3 ps
+    clk_core_local_east (BUFx24, tap)        140.7
+    clk_core_spine_69 (BUFx24, 11 branches)  221.5
+    branch buffer (BUFx24)                   about 270
+    clock gate (ICGx8DC)                     331.4 at the flop
+
+The whole structure, at SS and FF, on the routed layout of run 22 (late
+arrival with the 5% derate, from the clock ports):
+
+===================================  ==============  ==============
+Point                                SS (ps)         FF (ps)
+===================================  ==============  ==============
+Trunk's end at the tap               80.1 to 80.3    58.0 to 58.2
+Spines' inputs                       152.1 to 163.8  95.1 to 114.2
+Branches' inputs                     174.3 to 231.3  113.7 to 156.5
+Gates' and leaves' inputs            248.0 to 285.9  161.5 to 190.4
+Top flops                            283.4 to 331.4  180.2 to 215.0
+Clock mux output                     277.8 to 280.7  165.5 to 168.6
+clk_out flops                        372.7 to 390.0  217.4 to 231.4
+===================================  ==============  ==============
+
+Hold buffers and cell area. The own check (``make hold-buffers``) reads
+XX_HOLD_TOP of the top's cell area in hold buffers on run 22 (5.98% on run 6)
+and XX_HOLD_PART in the partition. Hold at TT (``make hold-tt``) reads
+XX_TT. The top's clock network, every cell that drives a clock net, is 401
+cells and 217.2 um2 on run 22 against 787 cells and 228.6 um2 on run 6:
+fewer buffers, and larger and more numerous gates (291 against 176).
+
+5 Judging before routing
+========================
+
+Each structure was to be judged on the placed database before routing. The
+estimates there price the 0.16 um rule at minimum width, as sign-off does:
+on the placed database the trunk's end read 211 ps at SS and on global
+routes 123 ps, against 80 ps on the routed, extracted layout, and the
+spread below the spines read two to three times the extracted one. With a
+whole top routed in about five minutes, runs 7 to 22 were judged on
+routed layouts instead. The balancing of branch, gate and leaf sizes uses
+the estimates, which hold for the minimum-width nets below the spines.
+
+6 Not done
 ==========
 
-The structures of runs 2, 4 and 5 (trunk and tap, gate copies with one
-trunk stage, LVT clock cells) are the three attempts after the builder's
-own trees of run 1, and each is recorded above with its figures and cause.
-A hand-built tree below the tap in place of the builder's, and clock gate
-cells stronger than ICGx1 on the top's gates, were not tried.
+The stage from the trunk's end through the local roots (61 ps) was not
+shortened; a single stage to the spines would load the port buffer with
+ten spines and their wires. The divider's path came 50 ps later than
+derived and was left, since clk_out meets its target by 30 ps. Sign-off's
+pricing of the wide rule stays a difference between the two extractions,
+covered by the derated hold repair of run 22, not removed.

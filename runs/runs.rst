@@ -46,12 +46,23 @@ f70c1da     njombe_rdc  sign-off   +43.1     0            +5.0      -         0 
 6b93e29     rdc_ingest  final      +46.7     0            +8.1      -         0      5,948.1      njombe_rdc_reset_budget.rst
 6b93e29     njombe_rdc  placement  +120.7    0            -         -         -      7,796.3      njombe_rdc_reset_budget.rst
 6b93e29     njombe_rdc  final      +77.4     0            +10.5     -         0      9,169.3      njombe_rdc_reset_budget.rst
+60296be     njombe_rdc  final      +43.0     0            +8.5      -         0      9,181.4      njombe_rdc_clock_structure.rst
+9be15d6     njombe_rdc  final      +7.8      0            +8.6      -         0      -            njombe_rdc_clock_structure.rst
+a9bd77b     njombe_rdc  final      +59.9     0            +6.1      -         0      -            njombe_rdc_clock_structure.rst
+a9bd77b     njombe_rdc  sign-off   +52.0     0            -31.7     -         -      -            njombe_rdc_clock_structure.rst
+7fa8d37     njombe_rdc  final      +35.9     0            +7.7      -         0      -            njombe_rdc_clock_structure.rst
+7fa8d37     njombe_rdc  sign-off   +45.3     0            -4.3      -         -      -            njombe_rdc_clock_structure.rst
+db6da41     njombe_rdc  final      +40.5     0            +7.1      -         0      -            njombe_rdc_clock_structure.rst
+db6da41     njombe_rdc  sign-off   +44.7     0            -0.5      -         -      -            njombe_rdc_clock_structure.rst
+fbad955     njombe_rdc  final      +41.3     0            +14.9     -         0      -            njombe_rdc_clock_structure.rst
+fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         -      -            njombe_rdc_clock_structure.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
 The row of 0dd7888 is the layout rebuilt on the partition's CFAR change, judged
-by ``--only slack,electrical``, and the sign-off row of 3811db2 (clk_core gates
-sized to their loads) was judged the same way. Rows marked final are the
+by ``--only slack,electrical``, and the sign-off rows of 3811db2 (clk_core gates
+sized to their loads) and of a9bd77b to fbad955 (runs 16 to 22 of the clock
+structure record) were judged the same way. Rows marked final are the
 flow's own figures after extraction, with hold at FF, and their overflow was
 not kept.
 
