@@ -480,7 +480,43 @@ lassign [balance_sizes $leaves $buffer_masters A Y $target] target counts
 puts [format "Leaf sizes for %.1f ps at SS: %s" $target $counts]
 lassign [balance_sizes [dict get $gates clk_out] $gate_masters CLK GCLK] target counts
 puts [format "Output clock gate sizes for %.1f ps at SS: %s" $target $counts]
+detailed_placement
 
+# Groups whose centres fall on the SRAMs get their buffers legalized into the
+# same bank-pair channel, and sign-off's static drop read 2.11% at four
+# BUFx24 within 10 um of each other in channel 4. A tree buffer closer than
+# 10 um in both directions to one already kept moves along y, away from mid
+# height, in steps of 10 um until it stands clear.
+set spread 10.0
+set kept {}
+set spread_moves 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![regexp {^clk_(core|out)_(spine|branch|leaf)_\d+_buffer$} [$inst getName]]} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  set step [expr {$y >= $mid_y ? $spread : -$spread}]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set clear 1
+    foreach other $kept {
+      lassign $other other_x other_y
+      if {abs($x - $other_x) < $spread && abs($y - $other_y) < $spread} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+    set y [expr {$y + $step}]
+  }
+  if {$tries > 0} {
+    place_centred $inst $x $y
+    incr spread_moves
+  }
+  lappend kept [list $x $y]
+}
+puts "Tree buffers moved apart: $spread_moves"
 detailed_placement
 global_connect
 keep_clock_trees
