@@ -19,17 +19,18 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The figures in this document come from the layouts of commit 9f92354, the
-final layouts of both levels, and from the runs made on them. The static
-drop, the power and the whole sign-off run have not been made on these
-layouts. Their figures come from the layouts of commit 6b112f0 of release
-1.0, which its closing run (commit f70c1da) rebuilt unchanged, and each
-table that gives them says so.
+The figures in this document come from the layouts of commit 6266ff3, the
+final layouts of both levels, and from the runs made on them. The
+partition's layout is the same as at commit 9f92354. A whole sign-off run
+has not been made on these layouts. The figures that only such a run gives
+come from the layouts of commit 6b112f0 of release 1.0, which its closing
+run (commit f70c1da) rebuilt unchanged, and each table that gives them says
+so.
 
 1.2 Pins
 --------
 
-The pin groups of the layouts of commit 9f92354 are listed below with the
+The pin groups of the layouts of commit 6266ff3 are listed below with the
 span of their pin centres. The pin-order view (section 8) gives every bit.
 
 =======================  =====  =====  ======================  ==================
@@ -90,7 +91,7 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 -------------------
 
 The table gives the clock arrival at the flops behind each pin in the layouts
-of commit 9f92354, timed flat across both levels with the layout's own
+of commit 6266ff3, timed flat across both levels with the layout's own
 extracted wires (section 10.3), in one session for each corner. A flop's
 arrival is its late arrival with the 5% derate, and each entry runs from the
 earliest to the latest flop. The clk_out row gives the early and the late
@@ -103,14 +104,14 @@ The targets are the specification's, at SS.
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,103            350     283.4 to 331.4  217.2 to 256.4  180.2 to 215.0
-clk_core           Partitions, 2,504     600     317.8 to 348.3  247.4 to 277.0  208.0 to 236.6
-clk_core, divided  Top clk_out_div, 685  420     372.7 to 390.1  273.6 to 288.7  217.4 to 231.4
+clk_core           Top, 8,103            350     286.0 to 334.5  218.9 to 259.4  181.4 to 221.8
+clk_core           Partitions, 2,504     600     316.4 to 346.7  246.0 to 275.5  206.6 to 235.2
+clk_core, divided  Top clk_out_div, 685  420     371.6 to 390.4  272.4 to 288.4  216.1 to 230.8
 clk_ing0           P0, 10,711            600     268.5 to 293.0  202.0 to 218.1  162.5 to 178.1
-clk_ing1           P1, 10,711            600     280.3 to 304.8  211.4 to 227.5  170.3 to 185.9
-clk_ing2           P2, 10,711            600     432.2 to 456.7  330.2 to 346.4  269.4 to 284.9
-clk_ing3           P3, 10,711            600     453.0 to 477.5  346.2 to 362.4  282.7 to 298.2
-clk_core, divided  clk_out pin           -       278.8 to 324.9  206.4 to 239.5  165.2 to 190.4
+clk_ing1           P1, 10,711            600     280.6 to 305.1  211.6 to 227.8  170.5 to 186.0
+clk_ing2           P2, 10,711            600     431.7 to 456.2  329.9 to 346.0  269.2 to 284.7
+clk_ing3           P3, 10,711            600     453.1 to 477.6  346.4 to 362.5  282.9 to 298.4
+clk_core, divided  clk_out pin           -       280.4 to 326.6  207.2 to 240.4  165.8 to 191.0
 =================  ====================  ======  ==============  ==============  ==============
 
 The partition's own views count from its pins. Measured in the same way on the
@@ -201,7 +202,7 @@ leaves +128.2 ps on rst_ing_n and +123.9 ps on rst_core_n, and the flat
 timing check (section 9.2) bounds the whole path by the sum of both parts.
 
 The worst slack of each interface against these budgets in the layouts of
-commit 9f92354 is listed below as the sign-off command timed it (section
+commit 6266ff3 is listed below as the sign-off command timed it (section
 9.1), with setup at SS and hold at FF. The scan ports are timed in shift mode
 and the others in functional mode. An ingest input ends at the partition's
 pin, where the partition's timing view takes over, and the resets are
@@ -211,15 +212,15 @@ bounded for setup only, against the top's part of their budgets.
 Interface              Setup, SS  Worst port          Hold, FF   Worst port
                        (ps)                           (ps)
 =====================  =========  ==================  =========  ==================
-Ingest p, inputs       +115.3     ing2_data[114]      +52.6      ing1_data[95]
-Ingest p, ready        +309.6     ing3_ready          +239.3     ing0_ready
-Gather request         +776.1     gth_req_bin[0]      +17.2      gth_req_bin[4]
-Gather request, ready  +713.4     gth_req_ready       +81.7      gth_req_ready
-Gather response        +608.7     gth_rsp_data[402]   +75.1      gth_rsp_closed
-Window records         +689.6     gth_win_bitmap[37]  +68.9      gth_win_bitmap[84]
-Resets                 +201.9     rst_core_n          -          -
-Scan in, shift mode    +6,210.0   scan_in[14]         +132.1     scan_in[2]
-Scan out, shift mode   +6,356.6   scan_out[14]        +93.9      scan_out[4]
+Ingest p, inputs       +138.0     ing2_data[120]      +54.1      ing1_data[8]
+Ingest p, ready        +300.1     ing2_ready          +239.0     ing0_ready
+Gather request         +762.4     gth_req_gate[1]     +15.1      gth_req_index[0]
+Gather request, ready  +723.9     gth_req_ready       +77.5      gth_req_ready
+Gather response        +608.0     gth_rsp_data[408]   +71.6      gth_rsp_closed
+Window records         +684.8     gth_win_bitmap[69]  +67.6      gth_win_last
+Resets                 +215.2     rst_core_n          -          -
+Scan in, shift mode    +6,139.2   scan_in[14]         +139.1     scan_in[2]
+Scan out, shift mode   +6,431.8   scan_out[14]        +88.5      scan_out[4]
 =====================  =========  ==================  =========  ==================
 
 The gather request inputs have the least hold slack, because their port
@@ -341,26 +342,33 @@ The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
 SRAM's Liberty view gives at the workload's activity. The drop and power at
 that activity, at TT, are listed below as the sign-off command's power and ir
-checks measured them in the closing run of release 1.0 (commit f70c1da), on
-the layouts of commit 6b112f0 (section 9.1). These checks have not been run
-on the layouts of commit 9f92354, whose top has a new register tree and more
-hold buffers, so the figures are those of release 1.0 until a whole sign-off
-run replaces them. The drop is a share of 0.70 V.
+checks measured them. The top's drop was measured on the layouts of commit
+6266ff3, in a run of these two checks with the slack and electrical groups
+(section 9.1). That run counted no power in the partitions' instances, so
+its drop leaves out their current, and its total of 92.3 mW is not given as
+the block's power. The partition's drop and the power are those of the
+closing run of release 1.0 (commit f70c1da), on the layouts of commit
+6b112f0, until a whole sign-off run replaces them. The drop is a share of
+0.70 V.
 
-==========================  =======  =============================================
-Figure                      Limit    Measured
-==========================  =======  =============================================
-Drop, top                   2%       1.75% on VDD (12.3 mV), 1.55% on VSS (10.8 mV)
-Drop, partition             1%       0.13% on VDD (0.9 mV), 0.12% on VSS (0.9 mV)
-Drop, sum of both levels    3%       1.88% on VDD, 1.67% on VSS
-Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs
-Power, one partition        -        3.95 mW
-==========================  =======  =============================================
+==========================  =======  ==============================================  ===========
+Figure                      Limit    Measured                                        Layouts of
+                                                                                     commit
+==========================  =======  ==============================================  ===========
+Drop, top                   2%       1.86% on VDD (13.0 mV), 1.87% on VSS (13.1 mV)  6266ff3
+Drop, partition             1%       0.13% on VDD (0.9 mV), 0.12% on VSS (0.9 mV)    6b112f0
+Drop, sum of both levels    3%       1.99% on VDD, 1.99% on VSS                      -
+Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs         6b112f0
+Power, one partition        -        3.95 mW                                         6b112f0
+==========================  =======  ==============================================  ===========
 
-In that run the top's worst drop on both rails lay at the root buffer of the
-top's register tree, at the clock tap (x = 340.8 um) near the middle of the
-SRAM block. The drop and the power rest on the SRAMs' assumed power and are
-estimates (section 8.4).
+The top's worst drop lies at two buffers of its register tree in the
+bank-pair channels of the SRAM block, clk_core_branch_37_buffer (x = 378.3
+um, y = 96.4 um) on VDD and clk_core_branch_48_buffer (x = 426.0 um, y =
+39.4 um) on VSS. The tree's buffers are moved apart in steps of 10 um where
+they crowd, because four of its largest buffers within 10 um of each other
+in one channel read 2.11% at commit 9f92354. The drop and the power rest on
+the SRAMs' assumed power and are estimates (section 8.4).
 
 7 Scan
 ======
@@ -389,7 +397,7 @@ scan_en reaches every flop through a buffer tree that the placement builds.
 Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
 chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below come
-from the layout reports of commit 9f92354.
+from the layout reports of commit 6266ff3.
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
@@ -487,9 +495,9 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 ----------------
 
 No row stands in signoff/pending, and every own check passes on the layouts
-of commit 9f92354 (section 9.2). The sign-off command has timed these layouts
+of commit 6266ff3 (section 9.2). The sign-off command has timed these layouts
 at both levels, but a whole ``make signoff`` has not been run on them, so the
-design is not signed off at commit 9f92354 (section 9.1). The views were
+design is not signed off at commit 6266ff3 (section 9.1). The views were
 made from these layouts with the steps of ``make handoff``, run one at a
 time, and passed its checks of them.
 
@@ -519,18 +527,20 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-The sign-off command timed the layouts of commit 9f92354 at both levels with
-its slack and electrical groups alone (``signoff run signoff/<level>.toml
---only slack,electrical``), in both modes at SS, TT and FF. Both groups
-passed at both levels. The worst slack of each level in either mode is
-listed below.
+The sign-off command timed the layouts of commit 6266ff3 at both levels, in
+both modes at SS, TT and FF. The partition was run with its slack and
+electrical groups alone (``signoff run signoff/rdc_ingest.toml --only
+slack,electrical``) on the layouts of commit 9f92354, whose partition is the
+same. The top was run with its power and ir groups as well (``--only
+slack,electrical,power,ir``). Every group passed at both levels. The worst
+slack of each level in either mode is listed below.
 
 =========  ==========  ==========  ==========  ==========
 Level      Setup, SS   Hold, FF    Hold, TT    Electrical
            (ps)        (ps)        (ps)
 =========  ==========  ==========  ==========  ==========
 Partition  +99.1       +8.2        +18.8       Pass
-Top        +45.7       +6.6        +23.0       Pass
+Top        +34.0       +10.2       +23.2       Pass
 =========  ==========  ==========  ==========  ==========
 
 A whole ``make signoff`` has not been run on these layouts. It was last run
@@ -540,7 +550,7 @@ empty build folders. Both rebuilt both levels to the layouts of commit
 command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at both
 levels, in both modes at SS, TT and FF. The closing run wrote its figures to
 runs/signoff.csv. The target itself failed on the clock check and the
-floorplan check, which pass on the layouts of commit 9f92354 (section 9.2).
+floorplan check, which pass on the layouts of commit 6266ff3 (section 9.2).
 The checks of that run and their results on the layouts of commit 6b112f0
 are listed below.
 
@@ -577,7 +587,7 @@ faults, record
 --------------
 
 The project's own scripts check what the command does not. Their results on
-the layouts of commit 9f92354 are listed below. Each check was run on these
+the layouts of commit 6266ff3 are listed below. Each check was run on these
 layouts by itself, with the scripts and limits of its make target, and the
 hold-buffer report as ``make handoff`` runs it.
 
@@ -585,24 +595,24 @@ hold-buffer report as ``make handoff`` runs it.
 Check                      Result
 =========================  ===================================================
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
-                           +41.3 ps (func, SS), worst hold +8.7 ps (FF, both
+                           +25.2 ps (func, SS), worst hold +8.7 ps (FF, both
                            modes).
 make hold-tt               Pass. Hold at TT was taken from the sign-off
                            command's timing of these layouts, in both modes
                            at both levels (section 9.1).
-make clock-check           Pass. Skew at SS is 48.1 ps within the top's
-                           clk_core, 17.4 ps within clk_out_div and 64.9 ps
+make clock-check           Pass. Skew at SS is 48.6 ps within the top's
+                           clk_core, 18.8 ps within clk_out_div and 60.8 ps
                            for clk_core across both levels, and every
                            insertion is within its target (section 2.2).
-make hold-buffers          Pass. 7.83% of the top's cell area (4.55% into
-                           macro and partition pins, 1.30% scan, 0.82%
-                           cross-domain, 1.15% other) and 4.59% of the
+make hold-buffers          Pass. 8.10% of the top's cell area (4.58% into
+                           macro and partition pins, 1.48% scan, 0.82%
+                           cross-domain, 1.22% other) and 4.59% of the
                            partition's (4.08% scan, 0.51% other).
 make hold-buffer-report    Within the limits, with the same totals. The top
-                           splits into 4.63% partition pins, 1.45% scan,
-                           0.82% cross-domain, 0.59% SRAM pins and 0.33%
+                           splits into 4.62% partition pins, 1.64% scan,
+                           0.82% cross-domain, 0.64% SRAM pins and 0.39%
                            other, and the partition as above.
-make vt-share              Pass. SLVT 5.3% of the top's cells and 9 of the
+make vt-share              Pass. SLVT 5.7% of the top's cells and 9 of the
                            partition's 26,278.
 make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
@@ -618,10 +628,12 @@ Floorplan and scan check   Pass. Every item passes at both levels. The top's
 
 The following were not checked, or only in part.
 
-* Of the sign-off command's checks, only slack and electrical have been run
-  on the layouts of commit 9f92354. Equivalence, gate-level simulation, DRC,
-  LVS, power and drop, among the others, were last run on the layouts of
-  commit 6b112f0 (section 9.1).
+* Of the sign-off command's checks, only slack and electrical, and at the
+  top power and drop, have been run on the layouts of commit 6266ff3.
+  Equivalence, gate-level simulation, DRC, LVS and the partition's power and
+  drop, among the others, were last run on the layouts of commit 6b112f0
+  (section 9.1). The top's drop on these layouts leaves out the partitions'
+  current (section 6.2).
 * DRC ran on a sample of windows at each level (section 9.1), and markers of
   the rules that stock blocks break too were not judged.
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
@@ -638,7 +650,7 @@ The following were not checked, or only in part.
   left out.
 * One set of RC rules serves every corner.
 * The steps of ``make handoff`` made the views of the layouts of commit
-  9f92354 and passed its own checks of them, but no run uses the delivered
+  6266ff3 and passed its own checks of them, but no run uses the delivered
   views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
@@ -651,16 +663,16 @@ The following were not checked, or only in part.
 ------------
 
 Every miss stands in signoff/pending until the design is signed off. The two
-rows of release 1.0 were cleared at commit 9f92354, where the own checks pass
-(section 9.2), and no row stands now. The rows are listed below with their
-figures at both layouts.
+rows of release 1.0 were cleared at commit 9f92354, where the own checks
+passed, and no row stands now. The rows are listed below with their figures
+on the layouts of release 1.0 and of commit 6266ff3 (section 9.2).
 
 =================  ======================  =============  ============================
 Row                Release 1.0 (layouts    Commit         Change
-                   of commit 6b112f0)      9f92354
+                   of commit 6b112f0)      6266ff3
 =================  ======================  =============  ============================
-clock_check        Latest flop at SS,      331.4 ps,      The top's register tree
-                   450.4 ps at the top's   390.1 ps       below the tap is built by
+clock_check        Latest flop at SS,      334.5 ps,      The top's register tree
+                   450.4 ps at the top's   390.4 ps       below the tap is built by
                    clk_core flops against                 script, with ten spines,
                    350 ps and 459.8 ps at                 half from each of two local
                    its clk_out_div flops                  roots, branches beside the
@@ -731,5 +743,5 @@ repair of the ingest ports keeps extra margin for this difference. The top's
 last hold repair takes the late wire delays of the local roots' and spines'
 nets twice, because the sign-off command reads paths between two spines
 further apart than the layout's own extraction does. The sign-off command's
-own timing of both levels passes on the layouts of commit 9f92354 (section
+own timing of both levels passes on the layouts of commit 6266ff3 (section
 9.1).
