@@ -22,11 +22,8 @@ M2 to M7 and keeps M8 and M9 for its supply.
 The figures in this document come from the layouts of commit 6266ff3, the
 final layouts of both levels, and from the runs made on them. The
 partition's layout is the same as at commit 9f92354. A whole sign-off run
-of commit 6266ff3 rebuilt both levels to these layouts. The top's part of
-that run had not finished when these notes were written, so the figures
-that only it gives come from the layouts of commit 6b112f0 of release 1.0,
-which its closing run (commit f70c1da) rebuilt unchanged, and each table
-that gives them says so.
+of commit 6266ff3 rebuilt both levels to these layouts and passed at both
+(section 9.1).
 
 1.2 Pins
 --------
@@ -343,25 +340,19 @@ The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
 SRAM's Liberty view gives at the workload's activity. The drop and power at
 that activity, at TT, are listed below as the sign-off command's power and ir
-checks measured them on the layouts of commit 6266ff3. The partition's
-figures come from the whole sign-off run of that commit (section 9.1). The
-top's drop comes from a run of these two checks with the slack and
-electrical groups, which counted no power in the partitions' instances, so
-its drop leaves out their current and its total of 92.3 mW is not the
-block's power. The block's power is therefore that of the closing run of
-release 1.0 (commit f70c1da), on the layouts of commit 6b112f0. The drop is
-a share of 0.70 V.
+checks measured them in the whole sign-off run of commit 6266ff3 (section
+9.1). The top's analyses count each partition at the power of the
+partition's own run. The drop is a share of 0.70 V.
 
-==========================  =======  ==============================================  ===========
-Figure                      Limit    Measured                                        Layouts of
-                                                                                     commit
-==========================  =======  ==============================================  ===========
-Drop, top                   2%       1.86% on VDD (13.0 mV), 1.87% on VSS (13.1 mV)  6266ff3
-Drop, partition             1%       0.20% on VDD (1.4 mV), 0.20% on VSS (1.4 mV)    6266ff3
-Drop, sum of both levels    3%       2.06% on VDD, 2.07% on VSS                      6266ff3
-Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs         6b112f0
-Power, one partition        -        3.94 mW                                         6266ff3
-==========================  =======  ==============================================  ===========
+==========================  =======  ==============================================
+Figure                      Limit    Measured
+==========================  =======  ==============================================
+Drop, top                   2%       1.86% on VDD (13.0 mV), 1.89% on VSS (13.2 mV)
+Drop, partition             1%       0.20% on VDD (1.4 mV), 0.20% on VSS (1.4 mV)
+Drop, sum of both levels    3%       2.06% on VDD, 2.08% on VSS
+Power, top with partitions  -        108.1 mW, of which 85.1 mW in the SRAMs
+Power, one partition        -        3.94 mW
+==========================  =======  ==============================================
 
 The top's worst drop lies at two buffers of its register tree in the
 bank-pair channels of the SRAM block, clk_core_branch_37_buffer (x = 378.3
@@ -497,8 +488,7 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 
 No row stands in signoff/pending, and every own check passes on the layouts
 of commit 6266ff3 (section 9.2). The whole ``make signoff`` of that commit
-gave SIGNOFF PASS for the partition, but the top's sign-off had not
-finished, so the design is not signed off at commit 6266ff3 (section 9.1). The views were
+gave SIGNOFF PASS at both levels (section 9.1). The views were
 made from these layouts with the steps of ``make handoff``, run one at a
 time, and passed its checks of them.
 
@@ -530,15 +520,10 @@ and the static drop.
 
 A whole ``make signoff`` of commit 6266ff3 was run from a clean checkout
 with an empty build folder. It rebuilt both levels to the same DEF, SPEF
-and netlist as the layouts that this document measures. The sign-off command
-(``signoff run signoff/rdc_ingest.toml``) gave SIGNOFF PASS for the
-partition, in both modes at SS, TT and FF. The top's part of that run had
-not finished when these notes were written. The top was also run on these
-layouts with the slack, electrical, power and ir groups alone (``signoff run
-signoff/njombe_rdc.toml --only slack,electrical,power,ir``), in both modes
-at SS, TT and FF, and every group passed. The worst slack of each level in
-either mode is listed below, the partition's from the whole run and the
-top's from the run of four groups.
+and netlist as the layouts that this document measures, and the sign-off
+command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at both
+levels, in both modes at SS, TT and FF. The worst slack of each level in
+either mode is listed below.
 
 =========  ==========  ==========  ==========  ==========
 Level      Setup, SS   Hold, FF    Hold, TT    Electrical
@@ -548,32 +533,27 @@ Partition  +99.1       +8.2        +18.8       Pass
 Top        +34.0       +10.2       +23.2       Pass
 =========  ==========  ==========  ==========  ==========
 
-The checks of the whole run are listed below with their results. The top's
-column gives the closing run of release 1.0 (commit f70c1da), made from a
-clean checkout on the layouts of commit 6b112f0, where the sign-off command
-gave SIGNOFF PASS at both levels and wrote its figures to runs/signoff.csv.
-That target failed on the clock check and the floorplan check, which pass on
-the layouts of commit 6266ff3 (section 9.2).
+The checks of that run and their results are listed below.
 
 ==============================  ==================================  ==================================
-Checks                          Partition, commit 6266ff3           Top, release 1.0 (commit 6b112f0)
+Checks                          Partition                           Top
 ==============================  ==================================  ==================================
 lock, design, bench             Pass, testbench run through the     Pass, 12 tests
                                 top
 coverage                        99.5% of lines, 98.9% of branches   99.7% of lines, 98.9% of branches
-mutants                         93% caught, 85% of control mutants  90% caught, 100% of control
+mutants                         93% caught, 85% of control mutants  93% caught, 100% of control
                                                                     mutants
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
-equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 53 of
-                                                                    30,267 points rest on 20,000
+equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 33 of
+                                                                    30,233 points rest on 20,000
                                                                     random cycles.
 crossings, structure            Pass, structure only                Pass, structure only
-sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 20 exceptions
+sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 24 exceptions
 placement, macros, grid,        Pass, macros not applicable         Pass
 routing
-slack                           Setup +99.1 ps (SS), hold +8.2 ps   Setup +43.1 ps (SS), hold +5.0 ps
-                                (FF) and +18.8 ps (TT)              (FF) and +13.3 ps (TT)
+slack                           Setup +99.1 ps (SS), hold +8.2 ps   Setup +34.0 ps (SS), hold +10.2 ps
+                                (FF) and +18.8 ps (TT)              (FF) and +23.2 ps (TT)
 clocks, electrical              Pass                                Pass
 power, ir                       Pass (section 6.2)                  Pass (section 6.2)
 drc                             No marker on 36 of 112 windows      No marker on 216 of 1,080 windows
@@ -629,11 +609,6 @@ Floorplan and scan check   Pass. Every item passes at both levels. The top's
 
 The following were not checked, or only in part.
 
-* Of the sign-off command's checks, only slack, electrical, power and drop
-  have been run on the top's layout of commit 6266ff3. Equivalence,
-  gate-level simulation, DRC, LVS and the others were last run on the top's
-  layout of commit 6b112f0 (section 9.1). The top's drop on these layouts
-  leaves out the partitions' current (section 6.2).
 * DRC ran on a sample of windows at each level (section 9.1), and markers of
   the rules that stock blocks break too were not judged.
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
