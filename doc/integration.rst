@@ -568,9 +568,12 @@ faults, record
 --------------
 
 The project's own scripts check what the command does not. Their results on
-the layouts of commit 6266ff3 are listed below. Each check was run on these
-layouts by itself, with the scripts and limits of its make target, and the
-hold-buffer report as ``make handoff`` runs it.
+the layouts of commit 6266ff3 are listed below. The whole sign-off run of
+that commit (section 9.1) made the checks of its target on its own build,
+and the results that it left, judged with the same limits, give the same
+figures. Each check was also run on these layouts by itself, with the
+scripts and limits of its make target, and the hold-buffer report as ``make
+handoff`` runs it.
 
 =========================  ===================================================
 Check                      Result
@@ -578,9 +581,9 @@ Check                      Result
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
                            +25.2 ps (func, SS), worst hold +8.7 ps (FF, both
                            modes).
-make hold-tt               Pass. Hold at TT was taken from the sign-off
-                           command's timing of these layouts, in both modes
-                           at both levels (section 9.1).
+make hold-tt               Pass. Hold at TT was taken from the whole sign-off
+                           run's timing of these layouts, in both modes at
+                           both levels (section 9.1).
 make clock-check           Pass. Skew at SS is 48.6 ps within the top's
                            clk_core, 18.8 ps within clk_out_div and 60.8 ps
                            for clk_core across both levels, and every
