@@ -487,10 +487,10 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 ----------------
 
 No row stands in signoff/pending, and every own check passes on the layouts
-of commit 6266ff3 (section 9.2). The whole ``make signoff`` of that commit
-gave SIGNOFF PASS at both levels (section 9.1). The views were
-made from these layouts with the steps of ``make handoff``, run one at a
-time, and passed its checks of them.
+of commit 6266ff3 (section 9.2). In the whole ``make signoff`` of that
+commit, the sign-off command gave SIGNOFF PASS at both levels (section 9.1).
+The views were made from these layouts with the steps of ``make handoff``,
+run one at a time, and passed its checks of them.
 
 8.3 Using the constraints
 -------------------------
