@@ -274,8 +274,8 @@ clock rule. None of them changed the RTL.
        rule, copies of wide clock gates, LVT clock cells at both levels.
        Below the tap the top's tree is built by script: ten spines on the
        rule, branch buffers and clock gates sized to drive their registers
-       directly. Top flops 331.4 ps, clk_out 390.0 ps, partitions' clk_core
-       flops 348.3 ps, skew 48.1 ps at the top and 64.9 ps across the
+       directly. Top flops 334.5 ps, clk_out 390.4 ps, partitions' clk_core
+       flops 346.7 ps, skew 48.6 ps at the top and 60.8 ps across the
        hierarchy (physical specification, section 3).
      - ``make clock-check``; runs/njombe_rdc_clock_structure.rst
    * - K2
@@ -344,7 +344,7 @@ clock rule. None of them changed the RTL.
      - The bypass line starts beside the divider's buffer on the trunk, each
        SRAM hangs from its bank pair's spine, and the top's last hold
        repair takes the late wire delays of the spines' and local roots'
-       nets twice. Sign-off hold at FF +6.6 ps.
+       nets twice. Sign-off hold at FF +10.2 ps.
      - ``make flat-timing``; sign-off slack; runs/njombe_rdc_clock_structure.rst
 
 4.1 Surviving mutants

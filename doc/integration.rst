@@ -542,7 +542,8 @@ lock, design, bench             Pass, testbench run through the     Pass, 12 tes
                                 top
 coverage                        99.5% of lines, 98.9% of branches   99.7% of lines, 98.9% of branches
 mutants                         93% caught, 85% of control mutants  93% caught, 100% of control
-                                                                    mutants
+                                by the project's bench (97% and     mutants
+                                90% with the second bench)
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
 equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 33 of

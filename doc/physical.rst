@@ -316,19 +316,19 @@ the release (section 3.2).
 Stage                                  Cell        Derived     As built
                                                    (ps)        (ps)
 =====================================  ==========  ==========  ==========
-Port to the trunk's end at the tap     BUFx24      85          80
-Local roots' outputs                   BUFx24      135         141
-Spines' inputs                         -           145         152 to 164
-Spines' outputs, branches' inputs      BUFx24      190         201 to 230
-Gates' and leaves' inputs              BUFx12-24   240         248 to 286
-Top flops                              ICG, leaf   285         283 to 331
-Divider's clock pin                    BUFx12      120         130
-Clock mux output                       flop, mux   225         277
-clk_out flops                          branch,     320         373 to 390
+Port to the trunk's end at the tap     BUFx24      85          79
+Local roots' outputs                   BUFx24      135         140
+Spines' inputs                         -           145         151 to 164
+Spines' outputs, branches' inputs      BUFx24      190         201 to 232
+Gates' and leaves' inputs              BUFx12-24   240         250 to 286
+Top flops                              ICG, leaf   285         286 to 335
+Divider's clock pin                    BUFx12      120         138
+Clock mux output                       flop, mux   225         278
+clk_out flops                          branch,     320         372 to 390
                                        gate
-Branch buffer output                   BUFx24      135         143
-Partitions' clk_core pins              BUFx24      200         203 to 210
-Partitions' clk_core flops             3 cells     345         348 at most
+Branch buffer output                   BUFx24      135         141
+Partitions' clk_core pins              BUFx24      200         201 to 209
+Partitions' clk_core flops             3 cells     345         347 at most
 =====================================  ==========  ==========  ==========
 
 The derived figures take each cell at its table delay for its load and add
@@ -336,9 +336,9 @@ the wire on the rule. The built tree is some 10 to 30 ps later at each level
 than derived, because the loads are not equal: a spine drives two to eleven
 branches, and the spine east of the tap with eleven is the latest. The
 divider's path to the mux came 50 ps later than derived and was left as it
-is, since clk_out meets its target. The latest top flop comes 19 ps inside
+is, since clk_out meets its target. The latest top flop comes 16 ps inside
 the target of 350 ps, clk_out 30 ps inside 420 ps, and the skew of the
-top's registers (48 ps) and across both levels (65 ps) stays inside 80 and
+top's registers (49 ps) and across both levels (61 ps) stays inside 80 and
 100 ps. The stage that could not be made shorter is the trunk with the
 local roots, 141 ps before the first spine. A single stage from the entry
 to the spines would put ten loads and the spines' wires on the port buffer.
@@ -350,16 +350,21 @@ smallest LVT clock gate whose drive resistance times its load stays within
 45 ps (ICGx3 to ICGx8DC). The FIFO gate, whose flops span the block, has a
 copy for each group of leaves up to 25 fF. The tree reaches its flops 148
 ps after its pin, 43 ps earlier than the tree with a buffer beside each
-gate, and the partitions' latest clk_core flop follows the top's by 17 ps.
+gate, and the partitions' latest clk_core flop follows the top's by 12 ps.
 
 Sign-off's extraction prices the 0.16 um rule at minimum width. On the
-release it read the east local root 17 ps later at FF than the west one and
-the spines up to 27 ps apart, where the flow read 7 and 13 ps. Paths
-between two spines therefore read up to 24 ps less hold in sign-off than in
-the flow. The top's last hold repair on the extracted layout takes the late
-wire delays of the local roots' and spines' nets twice and repairs to 15 ps,
-which covers that spread (runs/njombe_rdc_clock_structure.rst, runs 17 to
-21).
+layout of run 19 of runs/njombe_rdc_clock_structure.rst it read the east
+local root 17 ps later at FF than the west one and the spines up to 27 ps
+apart, where the flow read 7 and 13 ps. Paths between two spines therefore
+read up to 24 ps less hold in sign-off than in the flow. The top's last
+hold repair on the extracted layout takes the late wire delays of the local
+roots' and spines' nets twice and repairs to 15 ps, which covers that
+spread.
+
+Groups whose centres fall on the SRAMs get their buffers legalized into the
+nearest bank-pair channel. Four BUFx24 within 10 um of each other in
+channel 4 took the top's static drop to 2.11% against 2%, so tree buffers
+are kept 10 um apart, moved along the channel away from mid height.
 
 3.2 Trees as built
 ------------------
@@ -367,23 +372,23 @@ which covers that spread (runs/njombe_rdc_clock_structure.rst, runs 17 to
 The latest flop of each clock reads as follows at SS, for the layouts of
 commit 5b76ca0, where the builder built every tree from the ports, for the
 layouts of commit 2803b10 with the trunk, the tap, the gate copies and LVT
-clock cells (release 1.0), and for the layouts of commit 9f92354 with the
+clock cells (release 1.0), and for the layouts of commit 6266ff3 with the
 register tree built by hand (release 1.1). The runs between them are in
 runs/njombe_rdc_clock_structure.rst.
 
 =================================  ======  =======  =======  =======
-Flops                              Target  5b76ca0  2803b10  9f92354
+Flops                              Target  5b76ca0  2803b10  6266ff3
                                    (ps)    (ps)     (ps)     (ps)
 =================================  ======  =======  =======  =======
-Top, clk_core                      350     735.9    450.4    331.4
-Top, clk_out                       420     721.6    459.8    390.0
-Partitions, clk_core               600     704.1    429.2    348.3
+Top, clk_core                      350     735.9    450.4    334.5
+Top, clk_out                       420     721.6    459.8    390.4
+Partitions, clk_core               600     704.1    429.2    346.7
 Partitions, clk_ing0 and clk_ing1  600     385.1    271.8    293.0
-                                           468.4    284.8    304.8
-Partitions, clk_ing2 and clk_ing3  600     750.8    434.7    456.7
-                                           769.5    456.0    477.5
-Skew, top clk_core                 80      71.2     50.9     48.1
-Skew, clk_core across levels       100     83.3     64.1     64.9
+                                           468.4    284.8    305.1
+Partitions, clk_ing2 and clk_ing3  600     750.8    434.7    456.2
+                                           769.5    456.0    477.6
+Skew, top clk_core                 80      71.2     50.9     48.6
+Skew, clk_core across levels       100     83.3     64.1     60.8
 =================================  ======  =======  =======  =======
 
 The top has no register on clk_ing0 to clk_ing3, so the budgets of the

@@ -16,9 +16,9 @@ the first attempt. Five more layouts of the top were built on the planned
 structure: a BUFx24 trunk on M6 from the west port to a tap at the SRAM
 block's centre, hand-built branches to the partitions' clk_core pins,
 repeated M6 lines for the ingest clocks, and the builder below the tap only
-(runs 2 to 6, release 1.0). Runs 7 to 22 replace the builder's tree below
+(runs 2 to 6, release 1.0). Runs 7 to 23 replace the builder's tree below
 the tap by one that the flow's script builds: spines, branches and clock
-gates sized to their loads (section 4). Run 22, the layout of release 1.1,
+gates sized to their loads (section 4). Run 23, the layout of release 1.1,
 meets every insertion and skew target. Each row below is a routed top, with
 insertion measured by the clock check (``make clock-check``) at SS on
 extracted wires, latest flop, counted from the top's clock ports.
@@ -34,7 +34,7 @@ Run   Top       Top       Part.     Part.     Part.     Skew      Skew
 4     552.3     576.8     502.1     575.7     602.1     68.3      68.3
 5     451.6     461.8     389.6     435.2     456.6     51.0      95.4
 6     450.4     459.8     429.2     434.7     456.0     50.9      64.1
-22    331.4     390.0     348.3     456.7     477.5     48.1      64.9
+23    334.5     390.4     346.7     456.2     477.6     48.6      60.8
 ====  ========  ========  ========  ========  ========  ========  ========
 
 The targets are 350 ps at top flops, 420 ps through the divider and 600 ps
@@ -42,7 +42,7 @@ at partition flops, with skew of 80 ps within a level and 100 ps across the
 hierarchy. Runs 1 to 4 used the partition of commit 5b76ca0 (clk_core 246.5
 ps and clk_ing 347.9 ps from its pins), runs 5 to 14 the partition with the
 trees of runs/rdc_ingest_clock_trees.rst in LVT cells (187.1 ps and 244.1
-ps), and runs 15 to 22 the partition with its clock gates sized to their
+ps), and runs 15 to 23 the partition with its clock gates sized to their
 loads and the reset budget of runs/njombe_rdc_reset_budget.rst (147.7 ps
 and 263.4 ps).
 
@@ -158,7 +158,7 @@ behind a BUFx12 and as many BUFx2 as make up the rest.
 
 Section 3.1 of the physical specification took 350 ps as out of reach,
 because it counted three levels of buffers to the gates, ICGx1 gates and
-two levels behind them. Runs 7 to 22 build the tree below the tap by script
+two levels behind them. Runs 7 to 23 build the tree below the tap by script
 instead: spines, branch buffers beside groups of gates, and gates sized to
 drive their registers directly. The figures are those of the clock check
 and of the flow's final report (setup at SS, hold at FF, extracted wires).
@@ -185,6 +185,7 @@ Run   Top       Top       Part.     Skew    Skew    Setup   Hold
 20    331.4     390.0     348.3     48.1    64.9    +40.6   +15.1
 21    331.4     390.0     348.3     48.1    64.9    +39.0   +15.3
 22    331.4     390.0     348.3     48.1    64.9    +41.3   +14.9
+23    334.5     390.4     346.7     48.6    60.8    +25.2   +15.1
 ====  ========  ========  ========  ======  ======  ======  ======
 
 Run 7. One local root at the tap drives eight spines on the 0.16 um rule,
@@ -257,35 +258,51 @@ sign-off read within 6 ps at 4 to 14 ps in the flow, and the repair to 15
 ps that way added 1,267 buffers (run 22). Sign-off then passed setup
 (+45.7 ps) and hold (+6.6 ps at FF) in both modes.
 
-The latest path of run 22, from the port, at SS::
+Run 23. The whole sign-off of run 22 passed every check but two. The static
+drop read 2.11% against 2% on VDD, at four BUFx24 of the tree within 10 um
+of each other in bank-pair channel 4, where the legalizer had put the
+buffers of groups whose centres fall on the SRAMs::
 
-    clk_core_port (BUFx24, entry)            trunk's end 80.3 ps
-    clk_core_local_east (BUFx24, tap)        140.7
-    clk_core_spine_69 (BUFx24, 11 branches)  221.5
-    branch buffer (BUFx24)                   about 270
-    clock gate (ICGx8DC)                     331.4 at the flop
+    fail drop/VDD: 2.1117 % (at most 2), 14.8 mV at _36186_ (378.351, 96.39)
 
-The whole structure, at SS and FF, on the routed layout of run 22 (late
+The next worst spot read 1.80%. Tree buffers are now kept 10 um apart,
+moved along the channel away from mid height (24 moved), and sign-off read
+1.86% on VDD and 1.87% on VSS. The other failure, a crossing entry for the
+partitions' raw resets that matched nothing once the partition's views no
+longer time them (runs/njombe_rdc_reset_budget.rst), was a configuration
+entry and was removed.
+
+The latest path of run 23, from the port, at SS::
+
+    clk_core_port (BUFx24, entry)            trunk's end 79.2 ps
+    clk_core_local_east (BUFx24, tap)        140.5
+    clk_core_spine_69 (BUFx24, 11 branches)  223.3
+    branch buffer (BUFx16f), clock gate      334.5 at the flop
+    (ICGx8DC)
+
+The whole structure, at SS and FF, on the routed layout of run 23 (late
 arrival with the 5% derate, from the clock ports):
 
 ===================================  ==============  ==============
 Point                                SS (ps)         FF (ps)
 ===================================  ==============  ==============
-Trunk's end at the tap               80.1 to 80.3    58.0 to 58.2
-Spines' inputs                       152.1 to 163.8  95.1 to 114.2
-Branches' inputs                     174.3 to 231.3  113.7 to 156.5
-Gates' and leaves' inputs            248.0 to 285.9  161.5 to 190.4
-Top flops                            283.4 to 331.4  180.2 to 215.0
-Clock mux output                     277.8 to 280.7  165.5 to 168.6
-clk_out flops                        372.7 to 390.0  217.4 to 231.4
+Trunk's end at the tap               79.0 to 79.2    56.8 to 57.0
+Spines' inputs                       150.9 to 164.4  93.4 to 114.0
+Branches' inputs                     172.1 to 231.8  111.9 to 155.7
+Gates' and leaves' inputs            250.1 to 285.9  162.2 to 194.6
+Top flops                            286.0 to 334.5  181.4 to 221.8
+Clock mux output                     279.5 to 281.2  166.3 to 168.0
+clk_out flops                        371.6 to 390.4  216.1 to 230.8
 ===================================  ==============  ==============
 
 Hold buffers and cell area. The own check (``make hold-buffers``) reads
-XX_HOLD_TOP of the top's cell area in hold buffers on run 22 (5.98% on run 6)
-and XX_HOLD_PART in the partition. Hold at TT (``make hold-tt``) reads
-XX_TT. The top's clock network, every cell that drives a clock net, is 401
-cells and 217.2 um2 on run 22 against 787 cells and 228.6 um2 on run 6:
-fewer buffers, and larger and more numerous gates (291 against 176).
+8.10% of the top's cell area in hold buffers on run 23 (5.98% on run 6),
+4.58% of it on paths into SRAM and partition pins, and 4.59% in the
+partition (4.41% on run 6). Hold at TT (``make hold-tt``) reads +23.4 ps at
+the top and +18.8 ps in the partition. The top's clock network, every cell
+that drives a clock net, is 401 cells and 217.2 um2 on run 23 against 787
+cells and 228.6 um2 on run 6: fewer buffers, and larger and more numerous
+gates (291 against 176).
 
 5 Judging before routing
 ========================
@@ -295,7 +312,7 @@ estimates there price the 0.16 um rule at minimum width, as sign-off does:
 on the placed database the trunk's end read 211 ps at SS and on global
 routes 123 ps, against 80 ps on the routed, extracted layout, and the
 spread below the spines read two to three times the extracted one. With a
-whole top routed in about five minutes, runs 7 to 22 were judged on
+whole top routed in about five minutes, runs 7 to 23 were judged on
 routed layouts instead. The balancing of branch, gate and leaf sizes uses
 the estimates, which hold for the minimum-width nets below the spines.
 

@@ -128,17 +128,37 @@ Setup at sign-off is +90.6 ps against +43.1 ps in the release, and hold
 sdc on the placed partition, and on the placed top with the partition's new
 views.
 
-5 Not run
+5 With the hand-built clock tree (release 1.1)
+==============================================
+
+The top's utilization is measured on the placed design, before the clock
+tree, so the hand-built register tree (runs/njombe_rdc_clock_structure.rst,
+runs 7 to 23) does not change it. The partition rebuilt with its sized clock
+gates and this budget reads 5,421.2 um2 placed (56.91% of its core) and the
+top 7,855.1 um2, a flat 51.79% on the layouts of commit 6266ff3. The top's
+final cell area is 9,110.9 um2 (sign-off's figure) against 9,279.5 um2 in
+release 1.0: the tree has 401 cells and 217.2 um2 that drive clock nets
+against 787 and 228.6 um2, and the hold repair that takes the spines' wire
+delays twice added 1,267 hold buffers.
+
+The core reset into P3 still misses its 800 ps at the top's placement, by
+about 100 ps on estimated wires, and so the placement repair still sizes
+cells of every class. It is met after the tree and routing (sign-off's
+worst reset slack at the top +215.2 ps on the layouts of commit 6266ff3).
+
+6 Not run
 =========
 
-A whole sign-off was not run, and signoff/pending and the README still
-list the top's utilization as open. Nor were run ``make flat-timing``, the
-clock check, the scan and reset simulations or ``make handoff``. The
-hand-off Liberty of the partition is written by its own script and still
-carries the reset arcs.
+Before release 1.1, ``make flat-timing``, the clock check, the scan and
+reset simulations and ``make handoff`` were not run on the layouts of this
+record; release 1.1 runs them all (runs/njombe_rdc_release_1_1.rst). The
+hand-off Liberty of the partition now leaves the raw resets out as its
+timing views do.
 
 The other paths that failed at the release's placement (u_index, u_window and
 u_bitmap_rf) no longer fail in this build, but were not mended at their
 cause. A trial placement of the release's top netlist with the new budget
 and views left 197 ends under the margin, down to -190 ps on u_bitmap_rf,
-and read 51.96%, so the margin under 52% depends on the placement.
+and read 51.96%, so the margin under 52% depends on the placement. The core
+reset's route to P3 through the placement's own buffering was not mended
+either.

@@ -56,6 +56,11 @@ db6da41     njombe_rdc  final      +40.5     0            +7.1      -         0 
 db6da41     njombe_rdc  sign-off   +44.7     0            -0.5      -         -      -            njombe_rdc_clock_structure.rst
 fbad955     njombe_rdc  final      +41.3     0            +14.9     -         0      -            njombe_rdc_clock_structure.rst
 fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         -      -            njombe_rdc_clock_structure.rst
+9f92354     rdc_ingest  sign-off   +99.1     0            +8.2      0         0      5,903.1      njombe_rdc_release_1_1.rst
+9f92354     njombe_rdc  sign-off   -         -            -         -         -      -            njombe_rdc_release_1_1.rst
+6266ff3     njombe_rdc  final      +25.2     0            +15.1     -         0      -            njombe_rdc_clock_structure.rst
+6266ff3     rdc_ingest  sign-off   +99.1     0            +8.2      0         0      5,903.1      njombe_rdc_release_1_1.rst
+6266ff3     njombe_rdc  sign-off   +34.0     0            +10.2     0         0      9,110.9      njombe_rdc_release_1_1.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
@@ -69,3 +74,25 @@ not kept.
 (**) Global route ended 578 tracks over the capacity less its 0.25 margin, on
 563 gcell edges that all had free tracks, and the detailed route had no
 violation.
+
+The top's sign-off row of 9f92354 failed the crossing check and the static
+drop (2.11%) and gives no figures here (runs/njombe_rdc_release_1_1.rst,
+run 1).
+
+Releases
+========
+
+Each release names the commit whose clean checkout gave its figures and the
+commit that holds its documents.
+
+=======  ==========  ==========  ==============================================
+Release  Figures     Documents   Record
+=======  ==========  ==========  ==============================================
+1.0      f70c1da     d3262e9     njombe_rdc_release.rst, run 3
+1.1      6266ff3     (below)    njombe_rdc_release_1_1.rst, run 2
+=======  ==========  ==========  ==============================================
+
+The tag v1.0 did not reach the repository that others check out, so
+releases are named by their commits. The documents of release 1.1 are those
+of the commit that adds this table, and the commit after it writes that
+commit's name here and in the README and changes nothing else.
