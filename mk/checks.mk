@@ -9,21 +9,42 @@ STDCELL_DIR  := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS  := $(CHECKS)/cells/cells.f
 
 # ----------------------------------------------------------------------------
+# Layouts under check
+# ----------------------------------------------------------------------------
+
+# The released layouts unless others are given, as for an ECO:
+#   make hold-tt INGEST_LAYOUT=build/rdc_ingest_eco TOP_LAYOUT=build/njombe_rdc_eco
+# The top's folder holds, in block/views, the views of the partition that its
+# layout was made against, and those stand in for the partition at the top.
+INGEST_LAYOUT   ?= build/rdc_ingest
+TOP_LAYOUT      ?= build/njombe_rdc
+TOP_BLOCK_VIEWS  = $(TOP_LAYOUT)/block/views
+LAYOUTS          = rdc_ingest=$(INGEST_LAYOUT) njombe_rdc=$(TOP_LAYOUT)
+layout_of        = $(if $(filter njombe_rdc,$(1)),$(TOP_LAYOUT),$(INGEST_LAYOUT))
+block_views_of   = $(if $(filter njombe_rdc,$(1)),BLOCK_VIEWS=rdc_ingest BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEWS))
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# The checks read the placed databases as they are and never start a layout
-# stage. A missing database or chain report stops make here.
-INGEST_SCAN  := $(INGEST)/place.odb $(INGEST)/reports/scan_chains.rpt $(INGEST)/reports/scan_chains.order
-TOP_SCAN     := $(TOP)/place.odb $(TOP)/reports/scan_chains.rpt
+# The checks read the databases as they are and never start a layout stage.
+# A released folder holds the placed database, beside which the chain
+# reports were written. An ECO's folder holds only the routed one.
+scan_db       = $(firstword $(wildcard $(1)/place.odb) $(1)/final.odb)
+
+# A missing database or chain report stops make here
+INGEST_SCAN  := $(call scan_db,$(INGEST_LAYOUT)) $(INGEST_LAYOUT)/reports/scan_chains.rpt \
+                $(INGEST_LAYOUT)/reports/scan_chains.order
+TOP_SCAN     := $(call scan_db,$(TOP_LAYOUT)) $(TOP_LAYOUT)/reports/scan_chains.rpt \
+                $(TOP_BLOCK_VIEWS)/rdc_ingest_SS.lib
 
 $(CELL_MODELS): scripts/sim_cells.sh $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*.v)
 	bash scripts/sim_cells.sh $(STDCELL_DIR) $(dir $@)
 
 # write_scan_netlist LEVEL,NETLIST
 define write_scan_netlist
-	LEVEL=$(1) BUILD=build/$(1) OUT=$(2) THREADS=$(THREADS) \
-	    $(PNR) flow/common/write_scan_netlist.tcl > $(basename $(2)).log 2>&1 \
+	BUILD=$(dir $(2)) DB=$(call scan_db,$(call layout_of,$(1))) $(call block_views_of,$(1)) OUT=$(2) THREADS=$(THREADS) \
+	    $(PNR) scripts/write_scan_netlist.tcl > $(basename $(2)).log 2>&1 \
 	    || { tail -20 $(basename $(2)).log; exit 1; }
 endef
 
@@ -45,7 +66,7 @@ endef
 scan-sim-ingest: $(CELL_MODELS) $(INGEST_SCAN)
 	@rm -rf $(CHECKS)/scan_ingest && mkdir -p $(CHECKS)/scan_ingest
 	$(call write_scan_netlist,rdc_ingest,$(CHECKS)/scan_ingest/rdc_ingest.v)
-	$(PYTHON) scripts/scan_chain_table.py $(INGEST)/reports/scan_chains.rpt \
+	$(PYTHON) scripts/scan_chain_table.py $(INGEST_LAYOUT)/reports/scan_chains.rpt \
 	    --out $(CHECKS)/scan_ingest/scan_chains_pkg.sv
 	$(call scan_files,$(CHECKS)/scan_ingest,scan_shift_ingest_tb,$(CHECKS)/scan_ingest/rdc_ingest.v)
 	$(call scan_sim,$(CHECKS)/scan_ingest,scan_shift_ingest_tb)
@@ -56,8 +77,8 @@ scan-sim-top: $(CELL_MODELS) $(INGEST_SCAN) $(TOP_SCAN)
 	@rm -rf $(CHECKS)/scan_top && mkdir -p $(CHECKS)/scan_top
 	$(call write_scan_netlist,rdc_ingest,$(CHECKS)/scan_top/rdc_ingest.v)
 	$(call write_scan_netlist,njombe_rdc,$(CHECKS)/scan_top/njombe_rdc.v)
-	$(PYTHON) scripts/scan_chain_table.py $(TOP)/reports/scan_chains.rpt \
-	    --partition $(INGEST)/reports/scan_chains.rpt --partitions 4 \
+	$(PYTHON) scripts/scan_chain_table.py $(TOP_LAYOUT)/reports/scan_chains.rpt \
+	    --partition $(INGEST_LAYOUT)/reports/scan_chains.rpt --partitions 4 \
 	    --out $(CHECKS)/scan_top/scan_chains_pkg.sv
 	$(call scan_files,$(CHECKS)/scan_top,scan_shift_top_tb,tb/models/fakeram_256x128.v \
 	    $(CHECKS)/scan_top/rdc_ingest.v $(CHECKS)/scan_top/njombe_rdc.v)
@@ -72,9 +93,9 @@ scan-sim-selftest: $(CELL_MODELS) $(INGEST_SCAN)
 	@rm -rf $(CHECKS)/scan_selftest && mkdir -p $(CHECKS)/scan_selftest
 	$(call write_scan_netlist,rdc_ingest,$(CHECKS)/scan_selftest/rdc_ingest.v)
 	$(PYTHON) scripts/scan_break_chain.py $(CHECKS)/scan_selftest/rdc_ingest.v \
-	    $(INGEST)/reports/scan_chains.order --chain $(SELFTEST_CHAIN) --position $(SELFTEST_POSITION) \
+	    $(INGEST_LAYOUT)/reports/scan_chains.order --chain $(SELFTEST_CHAIN) --position $(SELFTEST_POSITION) \
 	    --out $(CHECKS)/scan_selftest/rdc_ingest_broken.v
-	$(PYTHON) scripts/scan_chain_table.py $(INGEST)/reports/scan_chains.rpt \
+	$(PYTHON) scripts/scan_chain_table.py $(INGEST_LAYOUT)/reports/scan_chains.rpt \
 	    --out $(CHECKS)/scan_selftest/scan_chains_pkg.sv
 	$(call scan_files,$(CHECKS)/scan_selftest,scan_shift_ingest_tb,$(CHECKS)/scan_selftest/rdc_ingest_broken.v)
 	@if $(call sim_run,$(CHECKS)/scan_selftest/files.f,scan_shift_ingest_tb,$(CHECKS)/scan_selftest/sim.log,netlist); then \
@@ -93,15 +114,19 @@ scan-sim-selftest: $(CELL_MODELS) $(INGEST_SCAN)
 
 RESET_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
 
+# The released RTL unless another list is given, such as the patched copy's
+RESET_RTL    ?= $(TOP_RTL)
+RESET_INC    ?= $(TOP_INC)
+
 # reset_files FOLDER,RTL
 define reset_files
-	printf '%s\n' $(addprefix +incdir+,$(TOP_INC)) $(2) $(RESET_MODELS) \
+	printf '%s\n' $(addprefix +incdir+,$(RESET_INC)) $(2) $(RESET_MODELS) \
 	    tests/reset/reset_xcheck_tb.sv > $(1)/files.f
 endef
 
 reset-sim:
 	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
-	$(call reset_files,$(CHECKS)/reset,$(TOP_RTL))
+	$(call reset_files,$(CHECKS)/reset,$(RESET_RTL))
 	$(call sim_run,$(CHECKS)/reset/files.f,reset_xcheck_tb,$(CHECKS)/reset/sim.log) \
 	    || { tail -30 $(CHECKS)/reset/sim.log; exit 1; }
 	@sed -n '/^Sampled /,$$p' $(CHECKS)/reset/sim.log
@@ -111,14 +136,15 @@ reset-sim:
 # The flag holds its value, so it stays unknown after the release. A register
 # that loads on every cycle would not do, because a four-state if takes the
 # load branch while its reset is still unknown.
-BROKEN_RTL   := rtl/top/rdc_gather.sv
+BROKEN_RTL    = $(filter %/rdc_gather.sv,$(RESET_RTL))
 
 reset-sim-selftest:
 	@rm -rf $(CHECKS)/reset_selftest && mkdir -p $(CHECKS)/reset_selftest
+	@test -n "$(BROKEN_RTL)" || { echo "reset-sim-selftest: no rdc_gather.sv in the RTL list"; exit 1; }
 	sed "0,/record_busy *<= 1'b0;/{//d}" $(BROKEN_RTL) > $(CHECKS)/reset_selftest/$(notdir $(BROKEN_RTL))
 	@! cmp -s $(BROKEN_RTL) $(CHECKS)/reset_selftest/$(notdir $(BROKEN_RTL)) \
 	    || { echo "reset-sim-selftest: the edit changed nothing"; exit 1; }
-	$(call reset_files,$(CHECKS)/reset_selftest,$(subst $(BROKEN_RTL),$(CHECKS)/reset_selftest/$(notdir $(BROKEN_RTL)),$(TOP_RTL)))
+	$(call reset_files,$(CHECKS)/reset_selftest,$(subst $(BROKEN_RTL),$(CHECKS)/reset_selftest/$(notdir $(BROKEN_RTL)),$(RESET_RTL)))
 	@if $(call sim_run,$(CHECKS)/reset_selftest/files.f,reset_xcheck_tb,$(CHECKS)/reset_selftest/sim.log); then \
 	    echo "reset-sim-selftest: the register without reset passed"; exit 1; fi
 	@sed -n '/^Sampled /,/RESET X CHECK/p' $(CHECKS)/reset_selftest/sim.log
@@ -163,9 +189,9 @@ endef
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------------
 
-FLAT_NETLISTS := $(INGEST)/final.v $(TOP)/final.v
-FLAT_SPEFS    := $(TOP)/final.spef $(foreach part,$(PARTITIONS),$(part)=$(INGEST)/final.spef)
-FLAT_INPUTS   := $(FLAT_NETLISTS) $(INGEST)/final.spef $(TOP)/final.spef
+FLAT_NETLISTS := $(INGEST_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+FLAT_SPEFS    := $(TOP_LAYOUT)/final.spef $(foreach part,$(PARTITIONS),$(part)=$(INGEST_LAYOUT)/final.spef)
+FLAT_INPUTS   := $(FLAT_NETLISTS) $(INGEST_LAYOUT)/final.spef $(TOP_LAYOUT)/final.spef
 
 # Every mode at every corner, one session each, since a session with several
 # corners mixes their latencies on the divided clock. A session that fails
@@ -193,10 +219,13 @@ flat-session:
 # so the partition's 387 port nets stay unjoined.
 PROBE_LIMITS  := --unjoined-limit 387
 PROBE         := $(OWN)/probe
-PROBE_SESSION  = $(call timing_session,$(1),$(2),$(PROBE)/rdc_ingest.$(3).sdc,$(INGEST)/final.v $(PROBE)/rdc_probe.v,rdc_probe,$(4))
+PROBE_SESSION  = $(call timing_session,$(1),$(2),$(PROBE)/rdc_ingest.$(3).sdc,$(INGEST_LAYOUT)/final.v $(PROBE)/rdc_probe.v,rdc_probe,$(4))
 
-$(PROBE)/rdc_probe.v: $(INGEST)/final.v scripts/flat_probe.py $(INGEST_SDC)
-	$(PYTHON) scripts/flat_probe.py $(INGEST)/final.v --sdc $(INGEST_SDC) --out $(PROBE)
+# The wrapper is written on every call, since a date would not tell a change
+# of the partition's folder
+.PHONY: $(PROBE)/rdc_probe.v
+$(PROBE)/rdc_probe.v: $(INGEST_LAYOUT)/final.v scripts/flat_probe.py $(INGEST_SDC)
+	$(PYTHON) scripts/flat_probe.py $(INGEST_LAYOUT)/final.v --sdc $(INGEST_SDC) --out $(PROBE)
 
 flat-timing-probe: $(PROBE)/rdc_probe.v
 	@rm -rf $(PROBE)/run
@@ -206,7 +235,7 @@ flat-timing-probe: $(PROBE)/rdc_probe.v
 	$(JUDGE) flat-timing --results $(PROBE)/run --modes $(MODES) --corners $(CORNERS) $(PROBE_LIMITS)
 
 probe-session:
-	$(call PROBE_SESSION,$(PROBE)/run/$(MODE)_$(CORNER),$(CORNER),$(MODE),u_ing0=$(INGEST)/final.spef)
+	$(call PROBE_SESSION,$(PROBE)/run/$(MODE)_$(CORNER),$(CORNER),$(MODE),u_ing0=$(INGEST_LAYOUT)/final.spef)
 
 # Without the partition's SPEF every driver is unannotated, which must fail
 flat-timing-selftest: $(PROBE)/rdc_probe.v
@@ -225,16 +254,18 @@ flat-timing-selftest: $(PROBE)/rdc_probe.v
 # ----------------------------------------------------------------------------
 
 # Only the modes whose TT hold no sign-off run under build/ has timed on the
-# present layout get a session of their own
+# present layout get a session of their own. A run counts only for the
+# layout folder that it read.
 SIGNOFF_RUNS  := build/signoff*
-TT_LEVELS     := rdc_ingest=$(INGEST)/final.def njombe_rdc=$(TOP)/final.def
-LEVEL_DB       = DB=build/$(1)/final.odb $(if $(filter njombe_rdc,$(1)),BLOCK_VIEWS=rdc_ingest)
+TT_LEVELS      = rdc_ingest=$(INGEST_LAYOUT)/final.def njombe_rdc=$(TOP_LAYOUT)/final.def
+LEVEL_DB       = DB=$(call layout_of,$(1))/final.odb $(call block_views_of,$(1))
 
 hold-tt:
 	@rm -rf $(OWN)/hold_tt
-	@for level in rdc_ingest njombe_rdc; do \
-	    [ -f build/$$level/final.odb ] || continue; \
-	    for mode in $$($(JUDGE) plan-tt --level $$level --layout build/$$level/final.def \
+	@for item in $(LAYOUTS); do \
+	    level=$${item%%=*}; layout=$${item#*=}; \
+	    [ -f $$layout/final.odb ] || continue; \
+	    for mode in $$($(JUDGE) plan-tt --level $$level --layout $$layout/final.def \
 	                   --signoff '$(SIGNOFF_RUNS)' --modes $(MODES)); do \
 	        $(MAKE) --no-print-directory tt-session LEVEL=$$level MODE=$$mode || true; \
 	    done; \
@@ -242,7 +273,7 @@ hold-tt:
 	$(JUDGE) hold-tt --levels $(TT_LEVELS) --signoff '$(SIGNOFF_RUNS)' --modes $(MODES) --results $(OWN)/hold_tt
 
 tt-session:
-	$(call timing_session,$(OWN)/hold_tt/$(LEVEL)/$(MODE)_TT,TT,constraints/$(LEVEL).$(MODE).sdc,,,build/$(LEVEL)/final.spef,$(call LEVEL_DB,$(LEVEL)) SIDES=min)
+	$(call timing_session,$(OWN)/hold_tt/$(LEVEL)/$(MODE)_TT,TT,constraints/$(LEVEL).$(MODE).sdc,,,$(call layout_of,$(LEVEL))/final.spef,$(call LEVEL_DB,$(LEVEL)) SIDES=min)
 
 # With no sign-off run to lean on and a hold margin of 100 ps, the partition
 # must fail
@@ -250,7 +281,7 @@ hold-tt-selftest:
 	@rm -rf $(OWN)/hold_tt_selftest
 	$(MAKE) --no-print-directory tt-session LEVEL=rdc_ingest MODE=func OWN=$(OWN)/hold_tt_selftest
 	@mv $(OWN)/hold_tt_selftest/hold_tt/rdc_ingest $(OWN)/hold_tt_selftest/rdc_ingest
-	@if $(JUDGE) hold-tt --levels rdc_ingest=$(INGEST)/final.def --signoff $(OWN)/hold_tt_selftest/none \
+	@if $(JUDGE) hold-tt --levels rdc_ingest=$(INGEST_LAYOUT)/final.def --signoff $(OWN)/hold_tt_selftest/none \
 	    --modes func --results $(OWN)/hold_tt_selftest --hold-least 100 > $(OWN)/hold_tt_selftest/judge.log; then \
 	    cat $(OWN)/hold_tt_selftest/judge.log; echo "hold-tt-selftest: a 100 ps margin passed"; exit 1; fi
 	@cat $(OWN)/hold_tt_selftest/judge.log
@@ -272,9 +303,9 @@ CLOCK_LIMITS  := --skew $(CLOCK_SKEW_PS) --flat njombe_rdc --block-pattern 'u_in
 
 clock-check:
 	@rm -rf $(OWN)/clocks && mkdir -p $(OWN)/clocks
-	@if [ -f $(INGEST)/final.odb ]; then \
+	@if [ -f $(INGEST_LAYOUT)/final.odb ]; then \
 	    $(MAKE) --no-print-directory clock-session LEVEL=rdc_ingest \
-	        SETTINGS="DB=$(INGEST)/final.odb SPEFS=$(INGEST)/final.spef" || true; \
+	        SETTINGS="DB=$(INGEST_LAYOUT)/final.odb SPEFS=$(INGEST_LAYOUT)/final.spef" || true; \
 	fi
 	@if ls $(FLAT_INPUTS) > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory clock-session LEVEL=njombe_rdc \
@@ -310,8 +341,9 @@ HOLD_LEVELS   := rdc_ingest=$(HOLD_AREA_BLOCK) njombe_rdc=$(HOLD_AREA_TOP)
 
 hold-buffers:
 	@rm -rf $(OWN)/hold_buffers
-	@for level in rdc_ingest njombe_rdc; do \
-	    [ -f build/$$level/final.odb ] || continue; \
+	@for item in $(LAYOUTS); do \
+	    level=$${item%%=*}; layout=$${item#*=}; \
+	    [ -f $$layout/final.odb ] || continue; \
 	    for mode in $(MODES); do \
 	        $(MAKE) --no-print-directory buffer-session LEVEL=$$level MODE=$$mode || true; \
 	    done; \
@@ -320,7 +352,7 @@ hold-buffers:
 
 buffer-session:
 	@mkdir -p $(OWN)/hold_buffers/$(LEVEL)
-	BUILD=$(OWN)/hold_buffers/$(LEVEL) CORNER=FF SDC=constraints/$(LEVEL).$(MODE).sdc SPEFS=build/$(LEVEL)/final.spef \
+	BUILD=$(OWN)/hold_buffers/$(LEVEL) CORNER=FF SDC=constraints/$(LEVEL).$(MODE).sdc SPEFS=$(call layout_of,$(LEVEL))/final.spef \
 	    HOLD_PATTERN='$(HOLD_PATTERN)' OUT=$(OWN)/hold_buffers/$(LEVEL)/$(MODE).txt $(call LEVEL_DB,$(LEVEL)) \
 	    $(PNR) scripts/hold_buffers.tcl > $(OWN)/hold_buffers/$(LEVEL)/$(MODE).log 2>&1 \
 	    || { tail -20 $(OWN)/hold_buffers/$(LEVEL)/$(MODE).log; rm -f $(OWN)/hold_buffers/$(LEVEL)/$(MODE).txt; exit 1; }
@@ -340,7 +372,7 @@ hold-buffers-selftest:
 # Threshold share
 # ----------------------------------------------------------------------------
 
-VT_LEVELS     := rdc_ingest=$(INGEST)/final.v njombe_rdc=$(TOP)/final.v
+VT_LEVELS      = rdc_ingest=$(INGEST_LAYOUT)/final.v njombe_rdc=$(TOP_LAYOUT)/final.v
 
 vt-share:
 	$(JUDGE) vt-share --netlists $(VT_LEVELS) --limit $(SLVT_SHARE)
@@ -348,7 +380,7 @@ vt-share:
 # A copy of the partition's netlist with every RVT cell swapped to SLVT must fail
 vt-share-selftest:
 	@mkdir -p $(OWN)/vt_selftest
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INGEST)/final.v > $(OWN)/vt_selftest/final.v
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INGEST_LAYOUT)/final.v > $(OWN)/vt_selftest/final.v
 	@if $(JUDGE) vt-share --netlists rdc_ingest=$(OWN)/vt_selftest/final.v --limit $(SLVT_SHARE) \
 	    > $(OWN)/vt_selftest/judge.log; then \
 	    cat $(OWN)/vt_selftest/judge.log; echo "vt-share-selftest: the swapped netlist passed"; exit 1; fi

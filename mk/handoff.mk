@@ -14,7 +14,7 @@ SRAM_MASTER    := fakeram_256x128
 # The views are made from the routed databases as they stand. A missing one
 # stops make here, so no layout stage is started.
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach suffix,odb def gds spef, \
-                    build/$(level)/final.$(suffix)))
+                    $(call layout_of,$(level))/final.$(suffix)))
 
 # Each level's folder holds these files
 level_views    = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _SS.lib _TT.lib _FF.lib .spef \
@@ -65,29 +65,34 @@ handoff-extraction:
 # the partition's hand-off views
 LEVEL_WORK     = $(HANDOFF_WORK)/$(LEVEL)
 LEVEL_VIEWS    = $(HANDOFF)/$(LEVEL)/$(LEVEL)
-VIEW_SOURCES   = build/$(LEVEL)/final.odb $(LEVEL_VIEWS).spef constraints/$(LEVEL).func.sdc \
+LEVEL_LAYOUT   = $(call layout_of,$(LEVEL))
+
+# The stage that wrote the layout's parasitics, named in the SPEF's header.
+# An ECO's layouts give their own (SPEF_SCRIPT='flow/eco/$(LEVEL).tcl').
+SPEF_SCRIPT   ?= flow/$(LEVEL)/final.tcl
+VIEW_SOURCES   = $(LEVEL_LAYOUT)/final.odb $(LEVEL_VIEWS).spef constraints/$(LEVEL).func.sdc \
                  $(if $(filter njombe_rdc,$(LEVEL)),$(HANDOFF)/rdc_ingest/rdc_ingest_$$corner.lib)
 MACRO_LEFS     = $(LEF_DIR)/$(SRAM_MASTER).lef $(if $(filter njombe_rdc,$(LEVEL)),$(HANDOFF)/rdc_ingest/rdc_ingest.lef)
 
 handoff-level:
 	@mkdir -p $(LEVEL_WORK) $(HANDOFF)/$(LEVEL)
 	@echo "handoff: $(LEVEL) parasitics"
-	@$(call stamp,flow/$(LEVEL)/final.tcl,build/$(LEVEL)/final.odb,build/$(LEVEL)/final.spef,$(LEVEL_VIEWS).spef)
+	@$(call stamp,$(SPEF_SCRIPT),$(LEVEL_LAYOUT)/final.odb,$(LEVEL_LAYOUT)/final.spef,$(LEVEL_VIEWS).spef)
 	@for corner in $(CORNERS); do \
 	    echo "handoff: $(LEVEL) views at $$corner"; \
 	    LEVEL=$(LEVEL) CORNER=$$corner OUT=$(LEVEL_WORK) BUILD=$(LEVEL_WORK) BLOCK_VIEW_ROOT=$(HANDOFF) THREADS=$(THREADS) \
-	    DB=build/$(LEVEL)/final.odb SPEF=$(LEVEL_VIEWS).spef SDC=constraints/$(LEVEL).func.sdc \
+	    DB=$(LEVEL_LAYOUT)/final.odb SPEF=$(LEVEL_VIEWS).spef SDC=constraints/$(LEVEL).func.sdc \
 	    $(PNR) scripts/handoff_views.tcl > $(LEVEL_WORK)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LEVEL_WORK)/views_$$corner.log; exit 1; }; \
 	    $(call stamp,scripts/handoff_views.tcl,$(VIEW_SOURCES),$(LEVEL_WORK)/$(LEVEL)_$$corner.lib,$(LEVEL_VIEWS)_$$corner.lib) \
 	        || exit 1; \
 	done
 	@for suffix in .lef .v .pins; do \
-	    $(call stamp,scripts/handoff_views.tcl,build/$(LEVEL)/final.odb,$(LEVEL_WORK)/$(LEVEL)$$suffix,$(LEVEL_VIEWS)$$suffix) \
+	    $(call stamp,scripts/handoff_views.tcl,$(LEVEL_LAYOUT)/final.odb,$(LEVEL_WORK)/$(LEVEL)$$suffix,$(LEVEL_VIEWS)$$suffix) \
 	        || exit 1; \
 	done
 	@echo "handoff: $(LEVEL) GDS"
-	@$(PYTHON) scripts/handoff_gds.py --gds build/$(LEVEL)/final.gds --top $(LEVEL) --def build/$(LEVEL)/final.def \
+	@$(PYTHON) scripts/handoff_gds.py --gds $(LEVEL_LAYOUT)/final.gds --top $(LEVEL) --def $(LEVEL_LAYOUT)/final.def \
 	    --lef $(MACRO_LEFS) --placeholder $(SRAM_MASTER) --out $(LEVEL_VIEWS).gds
 
 # ----------------------------------------------------------------------------
@@ -102,12 +107,12 @@ SDC_WORK       := $(HANDOFF_WORK)/sdc
 
 handoff-constraints:
 	@mkdir -p $(SDC_WORK)
-	@for level in $(HANDOFF_LEVELS); do for mode in $(MODES); do \
+	@for item in $(LAYOUTS); do level=$${item%%=*}; layout=$${item#*=}; for mode in $(MODES); do \
 	    for corner in $(CORNERS); do \
 	        $(MAKE) --no-print-directory handoff-session LEVEL=$$level MODE=$$mode CORNER=$$corner \
 	            SDC=constraints/$$level.$$mode.sdc KIND=project || exit 1; \
 	    done; \
-	    $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$level.$$mode.sdc --database build/$$level/final.odb \
+	    $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$level.$$mode.sdc --database $$layout/final.odb \
 	        --arrivals $(foreach corner,$(CORNERS),$(corner)=$(SDC_WORK)/project_$${level}_$${mode}_$(corner).txt) \
 	        --out $(HANDOFF)/$$level/$$level.$$mode.sdc || exit 1; \
 	    for corner in $(CORNERS); do \
@@ -120,7 +125,7 @@ handoff-constraints:
 
 handoff-session:
 	@echo "handoff: $(LEVEL) $(MODE) at $(CORNER), $(KIND) constraints"
-	@BUILD=$(SDC_WORK) CORNER=$(CORNER) SDC=$(SDC) SPEFS=$(HANDOFF)/$(LEVEL)/$(LEVEL).spef DB=build/$(LEVEL)/final.odb THREADS=$(THREADS) \
+	@BUILD=$(SDC_WORK) CORNER=$(CORNER) SDC=$(SDC) SPEFS=$(HANDOFF)/$(LEVEL)/$(LEVEL).spef DB=$(LEVEL_LAYOUT)/final.odb THREADS=$(THREADS) \
 	    $(call block_settings,$(LEVEL)) BLOCK_VIEW_ROOT=$(HANDOFF) OUT=$(SDC_WORK)/$(KIND)_$(LEVEL)_$(MODE)_$(CORNER).txt \
 	    $(PNR) scripts/handoff_timing.tcl > $(SDC_WORK)/$(KIND)_$(LEVEL)_$(MODE)_$(CORNER).log 2>&1 \
 	    || { tail -20 $(SDC_WORK)/$(KIND)_$(LEVEL)_$(MODE)_$(CORNER).log; \
@@ -188,11 +193,12 @@ handoff-selftest:
 # at the ends of each buffer's chain and path
 REPORT_WORK    := $(HANDOFF_WORK)/hold_buffers
 HOLD_LIMITS    := rdc_ingest=$(HOLD_AREA_BLOCK) njombe_rdc=$(HOLD_AREA_TOP)
-REPORT_INPUTS  := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.odb build/$(level)/final.spef) \
-                  $(INGEST)/views/rdc_ingest_FF.lib
+REPORT_INPUTS  := $(foreach level,$(HANDOFF_LEVELS),$(call layout_of,$(level))/final.odb $(call layout_of,$(level))/final.spef) \
+                  $(TOP_BLOCK_VIEWS)/rdc_ingest_FF.lib
+hold_limit     = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HOLD_LIMITS)))
 # report LEVEL,LIMIT,RESULTS,OUT
 hold_report    = $(PYTHON) scripts/hold_buffer_report.py --level $(1) --limit $(2) --results $(3) \
-                 --database build/$(1)/final.odb --out $(4)
+                 --database $(call layout_of,$(1))/final.odb --out $(4)
 
 hold-buffer-report: $(REPORT_INPUTS)
 	@rm -rf $(REPORT_WORK)
@@ -200,16 +206,14 @@ hold-buffer-report: $(REPORT_INPUTS)
 	    $(MAKE) --no-print-directory hold-report-session LEVEL=$$level MODE=$$mode || exit 1; \
 	done; done
 	@status=0; \
-	for item in $(HOLD_LIMITS); do \
-	    level=$${item%%=*}; mkdir -p $(HANDOFF)/$$level; \
-	    $(call hold_report,$$level,$${item##*=},$(REPORT_WORK)/$$level,$(HANDOFF)/$$level/$$level.hold_buffers.rpt) \
-	        || status=1; \
-	done; \
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(level); \
+	    $(call hold_report,$(level),$(call hold_limit,$(level)),$(REPORT_WORK)/$(level),$(HANDOFF)/$(level)/$(level).hold_buffers.rpt) \
+	        || status=1;) \
 	exit $$status
 
 hold-report-session:
 	@mkdir -p $(REPORT_WORK)/$(LEVEL)
-	BUILD=$(REPORT_WORK)/$(LEVEL) CORNER=FF SDC=constraints/$(LEVEL).$(MODE).sdc SPEFS=build/$(LEVEL)/final.spef \
+	BUILD=$(REPORT_WORK)/$(LEVEL) CORNER=FF SDC=constraints/$(LEVEL).$(MODE).sdc SPEFS=$(LEVEL_LAYOUT)/final.spef \
 	    HOLD_PATTERN='$(HOLD_PATTERN)' OUT=$(REPORT_WORK)/$(LEVEL)/$(MODE).txt PATHS=$(REPORT_WORK)/$(LEVEL)/$(MODE).paths \
 	    $(call LEVEL_DB,$(LEVEL)) $(PNR) scripts/hold_buffers.tcl > $(REPORT_WORK)/$(LEVEL)/$(MODE).log 2>&1 \
 	    || { tail -20 $(REPORT_WORK)/$(LEVEL)/$(MODE).log; rm -f $(REPORT_WORK)/$(LEVEL)/$(MODE).txt; exit 1; }

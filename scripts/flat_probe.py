@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;")
-CELLS = re.compile(r"get_cells\s+(\{[^}]*\}|[^\s\]]+)")
+CELLS = re.compile(r"get_cells\s+((?:-\w+\s+)*)(\{[^}]*\}|[^\s\]]+)")
 
 
 def module_ports(netlist, module):
@@ -40,11 +40,12 @@ def write_wrapper(ports, module, instance, top, path):
 
 
 # Cell patterns of the partition's constraints get the instance path, so the
-# same exceptions apply one level down. Ports keep their names.
+# same exceptions apply one level down. Options such as -quiet and ports keep
+# their names.
 def write_constraints(source, instance, path):
     def prefix(found):
-        words = found.group(1).strip("{}").split()
-        return "get_cells {" + " ".join(f"{instance}/{word}" for word in words) + "}"
+        words = found.group(2).strip("{}").split()
+        return f"get_cells {found.group(1)}{{" + " ".join(f"{instance}/{word}" for word in words) + "}"
 
     text = Path(source).read_text()
     rewritten, count = CELLS.subn(prefix, text)

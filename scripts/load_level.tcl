@@ -9,12 +9,13 @@ source flow/common/tech.tcl
 source flow/common/cts.tcl
 
 # The flow finds views beside its own build folder, which BUILD is not here.
-# BLOCK_VIEW_ROOT, where given, holds each block's views in a folder of its name.
+# BLOCK_VIEW_ROOT holds each block's views in a folder of its name, and
+# BLOCK_VIEW_DIR holds them side by side, as a top's block/views folder does.
 proc block_view {block suffix} {
   if {[info exists ::env(BLOCK_VIEW_ROOT)]} {
     return $::env(BLOCK_VIEW_ROOT)/$block/${block}$suffix
   }
-  return build/$block/views/${block}$suffix
+  return $::env(BLOCK_VIEW_DIR)/${block}$suffix
 }
 
 foreach file [corner_libraries $::env(CORNER)] {

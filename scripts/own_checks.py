@@ -107,7 +107,28 @@ def flat_timing(args):
 # Hold at TT
 # ----------------------------------------------------------------------------
 
-# A sign-off run covers a mode at TT when it timed the routed layout of this
+# Folder of the layout that a sign-off run read, from its export script, and
+# the project root that the run was made in. The released and the ECO layouts
+# of a level share their constraints, so only this tells their runs apart.
+def judged_folder(folder, text):
+    script = Path(folder) / "layout" / "export.tcl"
+    if not script.is_file():
+        return None, None
+    paths = re.findall(r'^set ::so::(?:def|odb) "([^"]+)"', script.read_text(), re.M)
+    root = re.search(r'^set ::so::root "([^"]+)"', text, re.M)
+    return (os.path.dirname(paths[0]) if paths else None), (root.group(1) if root else None)
+
+
+# The run may have been made in another copy of the project, so below its root
+# the folder must name the same one as here
+def same_folder(judged, root, layout):
+    here = os.path.dirname(os.path.abspath(layout))
+    if os.path.realpath(judged) == os.path.realpath(here):
+        return True
+    return root is not None and os.path.relpath(judged, root) == os.path.relpath(here)
+
+
+# A sign-off run covers a mode at TT when it timed this routed layout of the
 # level in that mode after the layout was last written
 def signoff_tt_report(folders, level, mode, layout):
     written = os.path.getmtime(layout)
@@ -119,6 +140,9 @@ def signoff_tt_report(folders, level, mode, layout):
             continue
         text = script.read_text()
         if f"constraints/{level}.{mode}.sdc" not in text or re.search(r'::so::spef ""', text):
+            continue
+        judged, root = judged_folder(folder, text)
+        if judged is None or not same_folder(judged, root, layout):
             continue
         if "SCRIPT FINISHED" not in log.read_text() or report.stat().st_size == 0:
             continue

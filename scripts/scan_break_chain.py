@@ -8,6 +8,8 @@ import re
 import sys
 
 PIN = r"\.{pin}\(([^()]*)\)"
+INSTANCE = re.compile(r"^\s*(\w+)\s+(?:\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_")
 
 
 def netlist_name(order_name):
@@ -33,6 +35,28 @@ def pin_net(text, start, end, pin):
     return match.group(1).strip()
 
 
+# Input net of each buffer by its output net. A routed netlist can hold hold
+# buffers between two elements of a chain.
+def buffer_inputs(text):
+    inputs = {}
+    for found in INSTANCE.finditer(text):
+        if not BUFFER.match(found.group(1)):
+            continue
+        source = re.search(PIN.format(pin="A"), found.group(2))
+        target = re.search(PIN.format(pin="Y"), found.group(2))
+        if source and target:
+            inputs[target.group(1).strip()] = source.group(1).strip()
+    return inputs
+
+
+# The net behind any buffers ahead of NET
+def buffered_source(text, net, stop):
+    inputs = buffer_inputs(text)
+    while net != stop and net in inputs:
+        net = inputs[net]
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -55,7 +79,7 @@ def main():
         text = stream.read()
 
     # The next element takes the skipped one's SI net, and the skipped flop's
-    # QN keeps only its functional loads.
+    # QN keeps only its functional loads and any buffers of the old link.
     skipped = netlist_name(members[args.position])
     start, end = cell_text(text, skipped)
     skipped_si = pin_net(text, start, end, "SI")
@@ -64,6 +88,8 @@ def main():
     following = netlist_name(members[args.position + 1])
     start, end = cell_text(text, following)
     following_si = pin_net(text, start, end, "SI")
+    if following_si != skipped_qn:
+        following_si = buffered_source(text, following_si, skipped_qn)
     if following_si != skipped_qn:
         sys.exit(f"{following.strip()} takes SI from {following_si}, not from {skipped_qn}: pick another position")
     cell = re.sub(PIN.format(pin="SI"), f".SI({skipped_si})", text[start:end], count=1)
