@@ -1,0 +1,3 @@
+tests.patch
+r16_early_end.patch
+r17_window_width.patch

@@ -1,0 +1,106 @@
+# ============================================================================
+# eco.mk  Patched sources of the functional change
+# ============================================================================
+
+.PHONY: eco-src
+
+# The released RTL and testbench stay as they are. Each copy below holds
+# rtl/, tb/ and tests/ with a prefix of the patch list applied, in order:
+# the tests alone on the released RTL, the window compare alone, and all.
+ECO          := build/eco
+ECO_SERIES   := $(shell cat eco/series)
+ECO_PATCHES  := $(addprefix eco/,$(ECO_SERIES))
+ECO_TESTS    := tests.patch
+ECO_R17      := r17_window_width.patch
+ECO_TREES    := rtl tb tests
+
+# A copy is made anew in a scratch folder on every call, and only the files
+# whose content differs are written into the copy, so that runs reading it
+# meanwhile never see a file missing. Later stages compare content, not
+# dates.
+# eco_copy FOLDER,PATCHES
+define eco_copy
+	@rm -rf $(1).new && mkdir -p $(1).new $(1)
+	@cp -r $(ECO_TREES) $(1).new/
+	@for file in $(2); do \
+	    patch -s -p1 -d $(1).new --no-backup-if-mismatch < eco/$$file || { echo "eco: $$file does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+endef
+
+eco-src:
+	$(call eco_copy,$(ECO)/src,$(ECO_SERIES))
+	$(call eco_copy,$(ECO)/tests_only,$(filter $(ECO_TESTS),$(ECO_SERIES)))
+	$(call eco_copy,$(ECO)/r17_only,$(ECO_R17))
+
+# ----------------------------------------------------------------------------
+# Testbench runs of the change
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-shown eco-wide eco-equiv-r17
+
+# The runs take the top's sources and the testbench from a copy. A copy
+# named on the command line, such as ECO_WIDE_ON=build/eco/tests_only,
+# shows that a check fails on a wrong input.
+ECO_RUNS     := $(ECO)/runs
+ECO_BENCH    := tb/rdc_tb_pkg.sv tb/njombe_rdc_tb.sv
+ECO_MODELS   := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
+ECO_SHOWN_ON := $(ECO)/tests_only
+ECO_WIDE_ON  := $(ECO)/src
+
+# eco_run COPY,BITMAP_GATES,TEST,OUTCOME,ERROR
+# OUTCOME pass needs the line BENCH PASS. OUTCOME fail needs BENCH FAIL with
+# an error line that matches ERROR, so a run that fails for another reason,
+# or does not run, fails the check.
+define eco_run
+	@mkdir -p $(ECO_RUNS)
+	@run=$(ECO_RUNS)/$(notdir $(1))_$(2)_$(3); \
+	printf '%s\n' +define+RDC_BITMAP_GATES=$(2) $(addprefix +incdir+$(1)/,$(TOP_INC)) $(addprefix $(1)/,$(TOP_RTL)) \
+	    $(ECO_MODELS) $(addprefix $(1)/,$(ECO_BENCH)) +test=$(3) > $$run.f; \
+	$(call sim_run,$$run.f,njombe_rdc_tb,$$run.log); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$run.log | tail -1); \
+	echo "$(3) at BITMAP_GATES = $(2) on $(1): $${verdict:-no verdict}, expected $(4)"; \
+	grep -E '^ERROR' $$run.log | head -3; \
+	if [ '$(4)' = pass ]; then \
+	    [ "$$verdict" = 'BENCH PASS' ]; \
+	else \
+	    grep -m1 -E '^ERROR .*$(5)' $$run.log && [[ "$$verdict" == 'BENCH FAIL '*' errors' ]]; \
+	fi || { echo "eco: $(3) at BITMAP_GATES = $(2) did not $(4) as expected, see $$run.log"; exit 1; }
+endef
+
+# New runs on the released RTL. The early end loses a kept bin 127, the
+# window compare fails after the wrap at BITMAP_GATES = 16, and the race
+# passes at both sizes.
+eco-shown: eco-src
+	$(call eco_run,$(ECO_SHOWN_ON),8,early_end,fail,kept bin 127 before an early end)
+	$(call eco_run,$(ECO_SHOWN_ON),8,race,pass)
+	$(call eco_run,$(ECO_SHOWN_ON),16,race,pass)
+	$(call eco_run,$(ECO_SHOWN_ON),16,wrap,fail,stored [0-9a-f]+$(comma) scale 02ab)
+
+# The sign-off bench runs at BITMAP_GATES = 8 alone, so the patched copy
+# runs the new sequences here at 16.
+eco-wide: eco-src
+	$(call eco_run,$(ECO_WIDE_ON),16,race,pass)
+	$(call eco_run,$(ECO_WIDE_ON),16,wrap,pass)
+	$(call eco_run,$(ECO_WIDE_ON),16,early_end,pass)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the window compare at the released size
+# ----------------------------------------------------------------------------
+
+# The checker compares RTL with a netlist, so the copy with the window
+# compare alone is synthesized first. The released RTL is proved against
+# that netlist, and the netlist against the copy's own RTL.
+ECO_EQUIV    := $(ECO)/equiv_r17
+ECO_EQUIV_ON := $(ECO)/r17_only
+ECO_EQUIV_RTL = $(addprefix $(ECO_EQUIV_ON)/,$(INGEST_RTL))
+
+eco-equiv-r17: DEFINES := RDC_BITMAP_GATES=8
+eco-equiv-r17: eco-src
+	@rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)
+	$(call synth,rdc_ingest,$(ECO_EQUIV)/synth,$(ECO_EQUIV_RTL),constraints/rdc_ingest.func.sdc,,$(addprefix $(ECO_EQUIV_ON)/,$(INGEST_INC)))
+	@echo "released RTL against the netlist of $(ECO_EQUIV_ON)"
+	$(call lec_run,$(ECO_EQUIV)/released,rdc_ingest,$(INGEST_RTL),$(ECO_EQUIV)/synth/synth.v,$(ECO_EQUIV)/synth/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(INGEST_INC))
+	@echo "$(ECO_EQUIV_ON) against its own netlist"
+	$(call lec_run,$(ECO_EQUIV)/own,rdc_ingest,$(ECO_EQUIV_RTL),$(ECO_EQUIV)/synth/synth.v,$(ECO_EQUIV)/synth/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(addprefix $(ECO_EQUIV_ON)/,$(INGEST_INC)))
