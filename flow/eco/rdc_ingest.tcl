@@ -240,10 +240,14 @@ check_placement -verbose
 # A new register takes the leaf clock net of the nearest register on its
 # clock, and joins a scan chain between the two neighbours of that clock
 # whose link it lengthens least. The chain keeps its order otherwise.
+# Names are kept as the release's report writes them, escapes and all
 set stream [open $release/reports/scan_chains.order r]
 set order {}
 foreach line [split [string trim [read $stream]] "\n"] {
-  lappend order [list [lindex $line 0] [lindex $line 1]]
+  if {![regexp {^(\d+)\s+(\S+)$} $line -> chain name]} {
+    error "unreadable chain order line: $line"
+  }
+  lappend order [list $chain $name]
 }
 close $stream
 
@@ -362,6 +366,8 @@ foreach line $lines {
     set flops [dict get $counts $chain]
     set line [format "%-6s %-12s %-13s %7d %8d %-9s %s" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
                 $flops [string trim $latches] [expr {$flops % 2 ? "yes" : "no"}] [string trim $trees]]
+  } elseif {[regexp {^Scan chains, } $line]} {
+    set line "Scan chains of the release, with the ECO's registers spliced in"
   } elseif {[regexp {^Flops (\d+)(,.*)$} $line -> flops rest]} {
     set line "Flops [llength $order]$rest"
   }
