@@ -253,7 +253,8 @@ insertion targets, the bound on the write crossbar that C3 left open, the
 mutants of both levels that survived the sign-off command's mutant check,
 the whole sign-off run as one command, the configuration race after a gate
 that ends early, the raw resets' budget and sign-off's reading of the wide
-clock rule. None of them changed the RTL.
+clock rule. K8 came to light in the runs of the late change (section 5).
+None of them changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +316,17 @@ clock rule. None of them changed the RTL.
        bus has settled after the previous one, so the window after it may
        mix two configurations in that partition.
      - minor
-     - No change of design. The rule (each header reaches the top, and the
-       bus settles, before the partition sees its next header) stays in the
-       interface datasheet and the integration notes, and the README lists
-       it among the open items.
-     - Protocol model (model results, configuration handoff); not driven by
-       the testbench
+     - Closed by argument, with no change of design. The choice can race a
+       stamp only when the partition's previous gate ended early, and the
+       gate after an early end keeps nothing under either configuration
+       (specification, section 2.4). A gate that keeps cells follows a full
+       gate, whose header reached the top at least 4,038 core cycles before
+       the full gate's last beat (specification, section 5.3). The rule on
+       the engines' traffic is withdrawn (R14).
+     - ``race`` at ``BITMAP_GATES`` = 8 in the sign-off bench, where the
+       gate after the short one follows after 25 ingest cycles, and at 16
+       by ``make eco-wide``, where it follows at once. The run at once at
+       8 is the known miss K8.
    * - K6
      - The partition bounded its raw resets from its pin and the top bounded
        the way to that pin, while the partition's timing view checked the
@@ -346,6 +352,27 @@ clock rule. None of them changed the RTL.
        repair takes the late wire delays of the spines' and local roots'
        nets twice. Sign-off hold at FF +10.2 ps.
      - ``make flat-timing``; sign-off slack; runs/njombe_rdc_clock_structure.rst
+   * - K8
+     - At ``BITMAP_GATES`` = 8 a window holds one gate of each partition. A
+       gate of window W+1 that ends early, followed at once by the next
+       gate, brings that partition's header of W+2 to the top a few ns
+       after W becomes readable, and the header reclaims W's set. Window
+       records of W sent after it carry cleared bitmaps, gates of W still
+       open in other partitions are discarded, and every read of W is
+       answered closed. In the planned K5 run the header arrived 6 ns after
+       W's last end record, and the window records of gates 2 and 3 were
+       all zero. The derivation of the spread bound (specification, section
+       7.4) assumed full gates in W+1.
+     - serious
+     - None in this release, because the change lies outside the ECO. The
+       specification now states the condition that the first header of W+2
+       follows the last beat of W by at least 2,158 ns, and shows that at
+       16 the spread bound still keeps it after one short gate. The
+       configuration choice of K5 is not affected.
+     - ``race_at_once`` by ``make eco-race-at-once``, the planned K5 run
+       with the next gate at once, at both sizes on the released and the
+       patched RTL. It passes only when 8 fails with the errors of W's
+       records and 16 passes.
 
 4.1 Surviving mutants
 ---------------------
@@ -517,3 +544,148 @@ Top mutant check           595 s               796 s
 Simulation alone took 28.2 s (partition) and 30.7 s (top) for the twelve
 runs of the design's own bench, against the 40 s that the sign-off
 command aims at.
+
+5 Review of the late change
+===========================
+
+The first functional change after RTL freeze was planned to close K5 with a
+stall of ``ingp_ready`` after each gate's last beat. That plan was reviewed
+once by a reviewer who had the requirements, the plan, the documents and the
+RTL, and the table lists the cases shown and what was done. The released RTL
+and testbench stay locked, so each RTL or test change is a patch applied to
+a copy. ``make eco-shown`` runs the new tests on the released RTL,
+``make eco-wide`` runs them on the changed RTL at ``BITMAP_GATES`` = 16, and
+``make eco-equiv-r17`` proves the window compare of R17 equivalent at 8.
+``make eco-race-at-once`` runs the known miss K8 on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The stall breaks the accept rate of one beat per ingest cycle. A full
+       gate, then a gate of a header and one payload beat, then the next
+       header at once hold ``ingp_ready`` low for some 45 to 50 ingest
+       cycles. It protects no stored result, because the gate after an
+       early end keeps nothing under either configuration.
+     - serious
+     - No stall. K5 is closed by argument, and the rule on the engines'
+       traffic is withdrawn from the interface datasheet and the
+       integration notes.
+     - ``race`` (full gates, a gate that ends on its first payload beat,
+       the next gate, and a configuration whose stamp races the short
+       gate's header). At ``BITMAP_GATES`` = 8 the sign-off bench sends the
+       next gate 25 ingest cycles after the short one, and at 16 ``make
+       eco-wide`` sends it at once. The run at once at 8 is the known miss
+       K8. ``race`` passes on the released RTL at both sizes (section
+       5.1).
+   * - R15
+     - ``stat_live`` is the ingest port's ready flop synchronized into the
+       core domain. A stall lowers it, and the top then closes the
+       partition's open full gate with an empty bitmap and can promote a
+       pending configuration without that partition.
+     - serious
+     - Moot without the stall. A later change that lowers ``ingp_ready``
+       for any reason must keep ``stat_live`` on its own flop (interface
+       datasheet, section 8).
+     - ``race``, which checks that the full gate before the short one is
+       stored whole, at both sizes and with the same spacing as for R14
+   * - R16
+     - In the frozen RTL an early end clears the cell FIFO's pending bin
+       (``rdc_ing_fifo``), which can still be bin 127 of the full gate
+       before it, decided some five ingest cycles after its last word. A
+       gate that ends on its first to third payload beat right after a full
+       gate loses a kept bin 127 of that full gate, uncounted.
+     - serious
+     - An early end drops only the bins of its own gate (flag
+       ``pend_own_q``). The partition's netlist changes, so the change is
+       made as an ECO on the released routed partition, and both levels are
+       signed off again (runs/rdc_ingest_eco.rst).
+     - ``early_end`` (a full gate with bin 127 kept, then gates that end on
+       payload beats 1, 2 and 3 at once), failing on the released RTL in
+       ``make eco-shown`` (section 5.1) and passing on the changed RTL
+   * - R17
+     - In the frozen RTL at ``BITMAP_GATES`` = 16 only, the partition
+       compares window numbers in a fixed 22 bits (``rdc_ing_cfar``) while
+       the top counts them modulo 2^21. After the gate number wraps (2^24
+       gates, about 17 s), a configuration stamped in the last window
+       before the wrap is used early by some gates of that window, which
+       then mixes two configurations.
+     - serious
+     - The partition compares in the top's width, ``GATE_BITS`` -
+       log2(``WINDOW_GATES``) bits. At ``BITMAP_GATES`` = 8 both widths are
+       22 bits.
+     - ``wrap`` at ``BITMAP_GATES`` = 16 (gate numbers crossing 2^24, a
+       configuration stamped in the last window), failing on the released
+       RTL in ``make eco-shown`` and passing in ``make eco-wide``.
+       The lines of ``make eco-shown`` are in section 5.1. Equivalence of
+       the released RTL and the R17 change at 8 by ``make eco-equiv-r17``.
+   * - R18
+     - The documents' handoff figures had no derivation and were wrong. A
+       header was said to wait behind at most 2,048 words, in a cell FIFO
+       of 32 entries, and full gates were said to meet the rule with about
+       2,000 core cycles to spare.
+     - minor
+     - Derived again stage by stage (specification, section 5.3). A header
+       waits behind at most 27 entries and reaches the top within 58 ns of
+       its acceptance, at least 4,038 core cycles before its full gate's
+       last beat, and the stamp and bus settle within 30 core cycles after
+       it.
+     - The derivation; ``race``
+   * - R19
+     - Without the traffic rule, a running partition that skips a window (a
+       discarded wrong-numbered gate followed at once by the next) keeps
+       cells in the next window, trained on the gate before the skip, and
+       only the engines' spread bound keeps its choice from racing a stamp.
+       The models leave gaps out.
+     - minor
+     - The specification (section 5.4) states the argument, which holds
+       for a spread below 4,010 ns against ``SPREAD_MAX_NS`` = 1,900 ns.
+       Two partitions that skip the same window while no partition delivers
+       a full gate of it are not covered.
+     - The argument only. No model can express a skipped window with a
+       configuration change (protocol models, section 8), so there is no
+       model run.
+
+5.1 Runs on the released RTL
+----------------------------
+
+``make eco-src && make eco-shown`` runs the new sequences on the released
+RTL with the test change alone (build/eco/tests_only). Each run is the
+simulator on a file list that holds ``+define+RDC_BITMAP_GATES``, the
+copy's sources and ``+test``, and the target prints the verdict against the
+expected one and the first error lines of the log. In ``early_end`` the
+gates that end on payload beats 1, 2 and 3 lose the kept bin 127 of the
+full gate before them, and the header-only packet of port 3 loses nothing.
+
+::
+
+   early_end at BITMAP_GATES = 8 on build/eco/tests_only: BENCH FAIL 9 errors, expected fail
+   ERROR 8490.000 ns: window 1 gate 0 bitmap 40000000000000000000010000000000 dropped 0, expected c0000000000000000000010000000000 dropped 0
+   ERROR 8670.500 ns: gate 4 kept bin 127 before an early end, and it was not stored
+
+``race`` passes at both sizes, and its log notes the windows of the stamp.
+
+::
+
+   race at BITMAP_GATES = 8 on build/eco/tests_only: BENCH PASS, expected pass
+   NOTE  17540.500 ns: configuration stamped for window 3 to 4, short gates in window 2
+   race at BITMAP_GATES = 16 on build/eco/tests_only: BENCH PASS, expected pass
+   NOTE  22026.500 ns: configuration stamped for window 2 to 2, short gates in window 1
+
+In ``wrap`` the gates of the last window before the wrap use the new
+configuration early and keep fewer bins than the reset configuration gives.
+
+::
+
+   wrap at BITMAP_GATES = 16 on build/eco/tests_only: BENCH FAIL 8 errors, expected fail
+   ERROR 8898.000 ns: window 2097151 gate 4 bitmap 00000000005050500000000000000000 dropped 0, expected 00000000005555550000000000000000 dropped 0
+   ERROR 26080.500 ns: gate 16777212 stored 00000000005050500000000000000000, scale 02ab floor 4096 keeps 00000000005555550000000000000000
+
+On the patched copy (build/eco/src) ``early_end``, ``race`` and ``wrap``
+each pass at both sizes, and ``make eco-wide`` passes.

@@ -90,7 +90,7 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 
 The table gives the clock arrival at the flops behind each pin in the layouts
 of commit 6266ff3, timed flat across both levels with the layout's own
-extracted wires (section 10.3), in one session for each corner. A flop's
+extracted wires (section 10.4), in one session for each corner. A flop's
 arrival is its late arrival with the 5% derate, and each entry runs from the
 earliest to the latest flop. The clk_out row gives the early and the late
 arrival of its rising edge at the clk_out pin. Every figure counts from the
@@ -235,13 +235,13 @@ full in the document named in the last column.
 Rule                                                Given in
 ==================================================  ==============================
 The four engines start their gates of a window      Functional specification,
-within ``SPREAD_MAX_NS`` (1,900 ns) of each other   section 7.3
+within ``SPREAD_MAX_NS`` (1,900 ns) of each other   sections 5.4 and 7.4
 Engine p sends the gates G with G mod 4 = p         Interface datasheet, section
                                                     3.2
 Configuration packets are sent on ingest port 0     Interface datasheet, section
                                                     3.3
 A full read of a window ends before the first       Functional specification,
-header of the window two later                      section 7.3
+header of the window two later                      section 7.4
 No engine stalls for 8 s or longer, beyond which    Interface datasheet, section
 window numbers are no longer compared correctly     6.1
 A reset lasts at least 6 ns, with the clocks        Interface datasheet, section 7
@@ -633,7 +633,7 @@ The following were not checked, or only in part.
   views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
-  its own (section 10.3).
+  its own (section 10.4).
 
 10 Known limitations
 ====================
@@ -680,29 +680,54 @@ section 2.2 rather than the targets.
 -----------------------------------------------
 
 A new configuration is stamped with the window E = H + 2, where H is the
-highest window whose header has reached the top, and each partition applies it
-from its first header of window E or later. This keeps every window on one
-configuration in all partitions only while each header of a partition reaches
-the top, and the configuration bus has settled after it, before that partition
-sees its next header. A full gate meets this with about 2,000 core cycles to
-spare.
+highest window whose header has reached the top, and each partition applies
+it from its first header of window E or later. A partition's choice can race
+the stamp only when its previous gate ended early (ingp_last before the
+2,048th sample beat), and the gate after an early end keeps nothing under
+either configuration. A gate that keeps cells follows a full gate, whose
+header reached the top, with every stamp that left it out on the
+partition's bus, at least 4,010 core cycles before the next header
+(functional specification, section 5.3). For the configuration, the SoC
+therefore needs no rule on the spacing of gates or on the timing of
+configuration packets.
 
-A gate that ends early (ingp_last before the 2,048th sample beat), followed at
-once by the next gate on the same port, can break that order. If a
-configuration packet reaches the top in that time, the window after the short
-gate may be detected with two configurations, the old one in that partition
-and the new one in the others. The configuration holds only the threshold
-scale and floor, so only the choice of kept bins is affected. The SoC can
-avoid this in either of two ways:
+An engine that sends a gate with another partition's number in place of its
+own makes that partition skip a window. Such a partition stays on one
+configuration with the others through the spread bound of section 4
+(functional specification, section 5.4), but two engines that do this in
+the same window, while no engine delivers a full gate of it, can leave the
+next window with two configurations.
 
-* send no configuration packet while an engine may end gates early, or
-* start the gate after a short one no sooner than 2,049 ingest cycles after
-  the short gate's header, the spacing that full gates give.
+In the layouts of commit 6266ff3, a gate that ends on its first to third
+payload beat right after a full gate can lose a kept bin 127 of that full
+gate, uncounted. The partition of release 1.2 corrects this, so that an
+early end drops only the bins of its own gate (interface datasheet, section
+3.2).
 
-Neither way was simulated, and the model check of the configuration stamp
-leaves out gates that end early (protocol models, section 4.2).
+10.3 Window reclaim after a gate that ends early
+------------------------------------------------
 
-10.3 Clock arrival under the sign-off command's extraction
+The spread bound of section 4 leaves time for a full read of window W only
+while the gates of window W+1 are full. Put without that condition, the
+first header of W+2 must follow the last beat of W by at least 2,158 ns
+(functional specification, section 7.4). At ``BITMAP_GATES`` = 8 a window
+holds one gate of each partition, so a gate of W+1 that ends early and is
+followed at once by the next gate brings that partition's header of W+2 to
+the top a few ns after W becomes readable. The header reclaims W's set. The
+window records of W sent after it carry cleared bitmaps, a gate of W still
+open in another partition is discarded, and every read of W is answered
+closed, so the detections of W are lost. The spread bound does not exclude
+this when every engine ends its gate of W+1 early, and the rule of section 4
+on the full read then cannot be kept by the reader.
+
+Neither the released design nor the one with the early-end correction
+guards against it. An SoC whose engines end gates early keeps W readable by
+holding back the gate after a short one until 2,158 ns after the last beat
+of W. At ``BITMAP_GATES`` = 16 the partition's other gate of W+1 keeps that
+time under the spread bound, unless both of its gates of W+1 end early. The
+configuration of each window is not affected (section 10.2).
+
+10.4 Clock arrival under the sign-off command's extraction
 ----------------------------------------------------------
 
 The clk_core trunk, the nets of the two local roots and ten spines of the

@@ -139,8 +139,10 @@ signed 16-bit value. ``ingp_last`` must be high on the 2,048th sample beat.
 Partition p takes only gate numbers with G mod 4 = p. A header with another
 gate number is discarded with its packet. A packet whose ``ingp_last`` comes
 before the 2,048th sample beat ends the gate early, and that gate is delivered
-with an empty bitmap. Beats after the 2,048th sample beat are discarded up to
-the next ``ingp_last``.
+with an empty bitmap. An early end drops only the bins of its own gate, so a
+kept bin 127 of the gate before it is stored however soon the early end
+follows. Beats after the 2,048th sample beat are discarded up to the next
+``ingp_last``.
 
 The window of gate G is W = G div ``WINDOW_GATES``, the gate within the window
 is G mod ``WINDOW_GATES``, and the window is stored in SRAM set W mod 2.
@@ -269,11 +271,13 @@ Partition p not live (``stat_live`` low)        Every open or missing gate of
 All gates of W delivered                        W readable, records sent
 ==============================================  ==============================
 
-Window numbers are compared modulo 2^22 at ``BITMAP_GATES`` = 8, in the set
-states and in the configuration stamps alike: window A is at or after window
-B when A - B, taken modulo 2^22, is below 2^21. Two windows more than 2^21
-apart are therefore never compared correctly, which needs a stall of the
-engines of over 8 s. The top keeps the window of the
+Window numbers are 22 bits wide at ``BITMAP_GATES`` = 8 and 21 bits at 16.
+They are compared modulo their range in the set states, in the top's
+configuration stamps and in each partition's choice of configuration alike.
+Window A is at or after window B when A - B, taken modulo 2^22 (2^21 at 16),
+is below half that range. Two windows more than half the range apart are
+therefore never compared correctly, which needs a stall of the engines of
+over 8 s at either size. The top keeps the window of the
 last header that each partition delivered,
 and clears it when that partition's ``stat_live`` falls. A discarded gate's
 cells are dropped without being counted, and its end record delivers nothing.
@@ -311,13 +315,28 @@ nothing. Headers that reach the top in the
 four core cycles before a stamp may be left out of H, which only delays the
 promotion.
 
-The rule holds while each header of a partition reaches the top, and the
-configuration bus has settled after it, before the same partition sees its
-next header. A full gate meets this with about 2,000 core cycles to spare,
-because its header waits behind at most 2,048 words and the stamp and bus
-take under 40 core cycles. A gate that ends early, followed at once by the
-next gate, can break that order, and the window after it may then mix two
-configurations in that partition.
+The engines' traffic needs no rule for this beyond the spread bound
+(functional specification, section 7.4). A partition chooses a gate's
+configuration at its header, and that choice can race a stamp only when the
+partition's previous gate ended early. The gate after an early end keeps
+nothing under either configuration, and a gate that keeps cells follows a
+full gate whose header reached the top at least 4,038 core cycles before
+the full gate's last beat. The handoff timing and the case of a partition that
+skips a window are derived in the functional specification, sections 5.3
+and 5.4.
+
+The spread bound keeps a window readable for a full read only while the
+gates of the window after it are full. A full read of window W needs the
+first header of W+2 to follow the last beat of W by at least 2,158 ns
+(functional specification, section 7.4). At ``BITMAP_GATES`` = 8, a gate of
+W+1 that ends early and is followed at once by the next gate brings its
+partition's header of W+2, and with it the reclaim of W's set, a few ns
+after W becomes readable. The ``gth_win_*`` records of W sent after that
+header carry cleared bitmaps, a gate of W still open in another partition
+is discarded, and every request for W is answered closed. At 16 the
+partition's other gate of W+1 keeps the time that the spread bound gives,
+unless both of its gates of W+1 end early. The configuration of each window
+stays the same in all partitions in either case.
 
 After a reset of ingest domain p alone, partition p loads the active and
 pending configuration from the top before it raises ``ingp_ready``. After a
@@ -460,6 +479,17 @@ The top stores as a gate's bitmap the AND of the end record's bitmap and the
 cells that it stored, so an end record with a zero bitmap delivers the gate
 empty.
 
+``stat_live`` is the partition's ``ing_ready`` flop synchronized into the
+core domain, and the top takes it low as the partition not being live
+(section 6.1). It then delivers the partition's open gate empty and can
+promote a pending configuration without that partition. ``ing_ready``
+is therefore not lowered after a gate's last beat, which would also break
+the accept rate of one beat per ingest cycle. A change that lowers
+``ing_ready`` for any other reason must first give ``stat_live`` a flop of
+its own, so that a stall is not taken for a partition out of service.
+
+The partition compares ``cfg_next_window`` in the width of the top's window
+numbers (section 6.1), so at ``BITMAP_GATES`` = 16 its bit 21 is not used.
 The ``cfg_*`` bus changes at most once in any 16 core cycles, and
 ``cfg_toggle`` changes in the same cycle as the rest of the bus. The partition
 takes the bus into the ingest domain two ingest cycles after it sees the

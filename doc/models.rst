@@ -169,6 +169,12 @@ change of the bus reaches a partition before it sees a second header. The
 first gate after an ingest or core reset keeps nothing, because its training
 data is lost, so its header may be of any window.
 
+The first ordering is what a full gate gives. Its header reaches the top, and
+the bus has settled, at least 4,010 core cycles before the partition's next
+header (functional specification, section 5.3). Only the gate after an early
+end can see its header sooner, and that gate keeps nothing under either
+configuration, so the ordering holds for every gate that keeps cells.
+
 4.2 Sizes and omissions
 -----------------------
 
@@ -182,8 +188,11 @@ The model leaves out the following.
 * Cells and the end record's bitmap, because the configuration changes only
   which bins are kept. A window is taken as readable once every live
   partition has passed it or ended its gate.
-* Gates that end early, and gaps in the windows of a running partition. Both
-  can break the orderings of section 4.1.
+* Gates that end early. The gate after one can break the orderings of
+  section 4.1, but it keeps nothing.
+* Gaps in the windows of a running partition. The next header of a running
+  partition is always of the window after its last, so the model cannot
+  express a skipped window (section 8).
 * The four core cycles from a configuration record to its stamp and the two
   from a promotion to the stamp of the held configuration. The margin of
   section 6.6 covers them.
@@ -305,11 +314,14 @@ arrives and is stamped E = 2, so partition 1 uses the active configuration
 for window 2, and partition 0, which sees window 2 later, uses the new one.
 Rule: a partition's header must reach the top, and the bus must have settled
 after that, before the partition sees its next header. The model also fails
-if the bus need not have settled. A full gate lasts 4,096 core cycles and its
-header reaches the top behind at most 2,048 words of the previous gate, while
-the stamp and the bus settle in less than 40 core cycles, so full gates meet
-the rule with about 2,000 core cycles to spare. A gate that ends early can
-break it.
+if the bus need not have settled. A full gate lasts 4,098 ns from its header
+to the next one. Its header waits in the cell FIFO behind at most 27 entries
+and reaches the top within 58 ns, and the stamp and the bus settle within 30
+ns after that, so full gates meet the rule with at least 4,010 core cycles
+to spare (functional specification, section 5.3). A gate that ends early can
+break it, and the gate after it then keeps nothing under either
+configuration (functional specification, section 2.4). The configuration
+therefore puts no constraint on the engines' traffic.
 
 6.7 Replacing a pending configuration
 -------------------------------------
@@ -384,3 +396,52 @@ cfg-hold      After a core reset, partition 1 sends   A is stamped E = 3 and B i
               then sends gates 8 and 12.              once gate 12 has reached the
                                                       top, and B is never used.
 ============  ======================================  ==============================
+
+8 Early ends, wrap and skipped windows
+======================================
+
+Three cases of the partition lie outside the models above. An early end drops
+only the bins of its own gate, so a kept bin 127 of the full gate before it is
+still stored. The partition compares window numbers in the width of the top's,
+which matters at ``BITMAP_GATES`` = 16 once the gate number wraps. A running
+partition that skips a window stays on one configuration with the others only
+through the engines' spread bound (functional specification, sections 2.4,
+5.2 and 5.4). The following table gives what each model does with them.
+
+==============  ================================  ================================
+Case            Reference model                   Murphi models
+==============  ================================  ================================
+Early end       Takes complete gates only, each   The handoff model leaves out the
+                training on its partition's last  cell FIFO, where the pending bin
+                complete gate. A full gate's      is held, and the configuration
+                bitmap never depends on the gate  model leaves out early ends.
+                that follows it, which is the
+                corrected behaviour. An early
+                end cannot be written in a case.
+Window wrap     Fixes ``BITMAP_GATES`` at 8 and   The handoff and configuration
+                takes the window as G div         models hold a few windows
+                ``WINDOW_GATES`` without wrap. A  without wrap.
+                case holds one configuration.
+Skipped window  A case may leave out a gate of a  The handoff model lets a stream
+                partition, and the next gate      skip windows but holds no
+                then trains on the one before     configuration. The configuration
+                the gap, as the design does. A    model's next header is always of
+                case holds one configuration, so  the window after the last.
+                no stamp can race the gap. The
+                testbench refuses a case whose
+                gates leave a gap.
+==============  ================================  ================================
+
+No model can express a skipped window together with a configuration change,
+so the safety of a skipped window rests on the argument of the functional
+specification (section 5.4) and has no model run. The early end is covered by
+the testbench run ``early_end`` and the wrap by ``wrap`` at ``BITMAP_GATES``
+= 16, with an equivalence proof that the compare in the top's width leaves
+the partition's function at the released size unchanged.
+
+At ``BITMAP_GATES`` = 8 a gate that ends early, followed at once by the next
+gate, can bring the header that reclaims window W a few ns after W becomes
+readable (functional specification, section 7.4). The handoff model has no
+time and leaves out the ``gth_win_*`` records, so it allows that order, and
+its properties hold in it as in any other. The loss of W's records and reads
+is shown by the testbench run ``race_at_once``.

@@ -167,6 +167,17 @@ case for the first gate after a reset of the ingest domain or the core
 domain, and for the first gate after a gate that ended early. The gate still
 opens in its window and is delivered with an empty bitmap.
 
+An early end drops only the bins of its own gate. The keep decision of bin
+127 of a full gate comes 6 ingest cycles after the bin's last beat, so a
+gate that ends on its first to third payload beat right after a full gate
+ends before that decision. Bin 127 is still kept or released by its own
+decision and, when kept, is stored and named by the full gate's bitmap.
+
+A packet that the partition discards, such as a gate header with the number
+of another partition, leaves the training sums as they were. The next gate
+of the partition then trains on the last gate that it completed before the
+discarded packet.
+
 3 Windows, sets and the shared cell pool
 ========================================
 
@@ -340,15 +351,30 @@ A window must be detected with one configuration in all four partitions,
 although the engines start their gates up to ``SPREAD_MAX_NS`` apart. The top
 therefore stamps a new configuration with the effective window E = H + 2,
 where H is the highest window of any header delivered so far. A partition can
-already have started window H + 1 when the stamp is made. The stamp is safe
-while each header of a partition reaches the top, and the configuration bus
-has settled after it, before the same partition sees its next header. A full
-gate meets this with about 2,000 core cycles to spare.
+already have started window H + 1 when the stamp is made, which E leaves
+out.
+
+A partition chooses the configuration of a gate when its ingest side sees
+the gate's header, from its own copy of the configuration bus. The choice
+can race a stamp only when the partition's previous gate ended early,
+because a full gate's header reaches the top, and every stamp that left it
+out reaches the partition, long before the next header (section 5.3). The
+gate after an early end has no training data and keeps nothing under either
+configuration (section 2.4), so no stored result depends on its choice. A
+gate that keeps cells follows a full gate of its partition. The
+configuration therefore needs no rule on the engines' traffic beyond the
+spread bound of section 7.4, which also covers a partition that skips a
+window (section 5.4).
 
 Each partition applies the pending configuration at its first header of
 window E or later. The pending configuration becomes the active one when
-every live partition has delivered such a header. The following example
-shows the sequence.
+every live partition has delivered such a header. Window numbers are
+``GATE_BITS`` - log2(``WINDOW_GATES``) bits wide (22 bits for
+``BITMAP_GATES`` = 8, 21 bits for 16) and are compared modulo their range,
+in the top and in the partitions alike. A partition compares the window of
+its header with E in that width, from the low bits of ``cfg_next_window``,
+so a stamp whose E has wrapped past zero is not taken as due early. The
+following example shows the sequence.
 
 =====================================  ==========================================
 Event                                  Result
@@ -368,6 +394,97 @@ since no window is known to stamp against and the first gate of every
 partition after the reset keeps nothing. The ``cfg_*`` bus changes at most
 once in 16 core cycles, so a partition always sees a stable bus two ingest
 cycles after the toggle.
+
+5.3 Handoff timing
+------------------
+
+The latest that a header reaches the top is right after a full gate, behind
+the entries of that gate's bin 127, whose keep decision is still in flight.
+The following table builds up that path from the ingest edge that accepts
+the header, at the nominal periods of 2 ns for ``clk_ingp`` and 1 ns for
+``clk_core``. The header reaches the top in the cycle in which the write
+crossbar passes it to the window state and the configuration (``head_valid``).
+
+==================================================  ==========  ==========
+Step after the header is accepted                   Cycles      Time (ns)
+==================================================  ==========  ==========
+Header written into the cell FIFO                   1 ingest    2
+Keep decision of bin 127 of the full gate           4 ingest    8
+Visible pointer over the 16 entries of bin 127      16 ingest   32
+Visible pointer over the header                     1 ingest    2
+First core edge after the visible pointer           1 core      1
+Second synchronizer stage                           1 core      1
+Fetch, output queue, top's buffer, control grant    4 core      4
+Waits at the write crossbar (section 7.3)           8 core      8
+Total, header at the top                                        58
+==================================================  ==========  ==========
+
+The header waits in the cell FIFO behind at most 27 entries, because the
+occupancy of the FIFO, the header included, stays at or below 28 of its 32
+entries (section 7.3). Without waits at the crossbar the header reaches the
+top within 50 ns of its acceptance.
+
+The highest window H takes a header four core cycles after it reaches the
+top, so the last stamp that leaves the header out writes the pending
+configuration in the fourth cycle. The bus copies it in the next cycle, or
+up to 15 cycles later when the bus changed just before, since the bus
+changes at most once in 16 core cycles. The partition samples
+``cfg_toggle`` on its next ingest edge, passes it through the second
+synchronizer stage, sees the change and raises its capture strobe, and
+takes the bus on the fourth ingest edge after the first sample. The next
+table adds these steps from the header's cycle at the top.
+
+==================================================  ==========  ==========
+Step after the header reaches the top               Cycles      Time (ns)
+==================================================  ==========  ==========
+Highest window updated, last stamp written          4 core      4
+Bus copy, with the 16-cycle spacing                 16 core     16
+First ingest edge that samples ``cfg_toggle``       1 ingest    2
+Synchronizer, toggle change, strobe, capture        4 ingest    8
+Total, stamp and bus settled                                    30
+==================================================  ==========  ==========
+
+A header accepted on the capture edge or later sees the new bus. Counted
+from the cycle in which the top takes the header's record from the
+partition, the control grant adds 1 core cycle, and up to 7 more behind the
+end records and headers of the other partitions, which gives at most 38 ns.
+
+A partition therefore holds every stamp that left out a header at most 88 ns
+(44 ingest cycles) after it accepted that header. A full gate's last beat is
+accepted 2,048 ingest cycles (4,096 ns) after its header, so the header
+reached the top at least 4,038 core cycles before the last beat, and the
+next header finds the bus settled with at least 4,010 core cycles to spare.
+A header can see the bus unsettled only when the partition's previous gate
+ended within its first 42 payload beats.
+
+5.4 Partition that skips a window
+---------------------------------
+
+A running partition skips window W - 1 when it discards a gate packet with
+another partition's number in place of its own gate of W - 1 and then starts
+its gate of W at once. Its gate of W keeps cells trained on its gate of
+W - 2 (section 2.4), while its last header at the top is of window W - 2.
+A stamp made before any header of window W - 1 has reached the top gives
+E = W and can race the partition's header of W.
+
+The spread bound of the engines prevents this while another partition q
+delivers a full gate of window W - 1 and starts its gate of W within the
+spread s. The header of q's gate of W - 1 is accepted at least 4,098 ns
+before q's gate of W, and so at least 4,098 - s ns before the skipping
+partition's header of W. That header reaches the top within 58 ns, every
+later stamp has E >= W + 1, and an earlier stamp reaches the skipping
+partition's bus within 30 ns after it (section 5.3). Both partitions then
+see the same configuration for W when
+
+   s + 58 + 30 <= 4,098, so s <= 4,010 ns.
+
+The design's bound ``rdc_pkg::SPREAD_MAX_NS`` = 1,900 ns meets this with
+2,110 ns to spare. At ``BITMAP_GATES`` = 16 a partition skips a window only
+by discarding both of its gates of it, and q's gate of W - 1 is the second
+of its two, so the same bound holds. Two partitions that skip the same
+window while no partition delivers a full gate of it are not covered. Both
+keep cells in window W, and a stamp that falls between their headers of W
+gives them different configurations.
 
 6 Resets
 ========
@@ -642,3 +759,34 @@ Margin                                       40 ns
 
 With ``BITMAP_GATES`` = 16 the same derivation gives s <= 2 x 4,098 - 2,058 -
 100 = 6,038 ns, so the 1,900 ns bound holds for both depths.
+
+The derivation places the reclaim one full gate time after the earliest
+engine's start of window W+1, so it assumes full gates in W+1. Without that
+assumption, a full read of W needs the first header of W+2 to follow the
+last beat of W by at least D + 2,058 = 2,158 ns. Full gates in W+1 give
+this for every spread up to 1,940 ns.
+
+At ``BITMAP_GATES`` = 8 a partition has one gate in each window, so its gate
+after the one of W+1 belongs to W+2. When the gate of W+1 ends early and the
+next gate follows at once, the header of W+2 reaches the top a few ns after
+W becomes readable, or even before. A header of W+2 that arrives while W's
+window records go out clears the bitmaps that the later records carry
+(section 3.5), and one that arrives while another partition is still in W
+reclaims the set as it fills and discards that partition's gate of W. Every
+read of W is then answered closed. Within the spread bound an engine can
+start W+2 this soon only when the other engines also end their gates of W+1
+early, which the bound does not exclude. The design does not guard against
+it, so W is read in full only when the engines keep the 2,158 ns themselves.
+
+At ``BITMAP_GATES`` = 16 a window holds ``WINDOW_GATES``/4 = 2 gates of every
+partition. A gate that ends early as the first of its partition in W+1 is
+followed by the second, which stays in W+1, and a short second gate follows
+the first. Either way the partition's gates of W+1 last at least one full
+gate time, and the derivation with 4,098 ns from the start of W+1 to the
+header of W+2 gives s <= 4,098 - 2,058 - 100 = 1,940 ns, which the 1,900 ns
+bound meets. Only a partition whose two gates of W+1 both end early brings
+the header of W+2 as soon as at 8.
+
+The configuration choice of section 5.2 stays safe in this case, because the
+gate after an early end keeps nothing under either configuration. The short
+reclaim is a separate effect of the set swap.
