@@ -236,7 +236,9 @@ ci:
 # Both levels from the RTL to GDS as released, the ECO on each, the sign-off
 # command on each ECO configuration, partition first, and the own checks that
 # it does not make, on the ECO's layouts. Every step runs even when an earlier
-# one fails, and the target fails if any of them did.
+# one fails, and the target fails if any of them did. The layouts are built in
+# one make call, since the top's stages list the partition's views as they
+# stand when make starts.
 OWN_CHECKS := eco-top-unchanged scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
               hold-buffers vt-share
 
@@ -246,8 +248,7 @@ SIGNOFF_FLAGS :=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final-ingest final-top || status=1; \
-	$(MAKE) --no-print-directory eco-top-eco || status=1; \
+	$(MAKE) --no-print-directory final-ingest final-top eco-top-eco || status=1; \
 	python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def || status=1; \
 	python3 scripts/check_floorplan.py njombe_rdc build/njombe_rdc/place.def || status=1; \
 	signoff run signoff/rdc_ingest_eco.toml --out build/signoff_ingest_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
