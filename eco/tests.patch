@@ -19,7 +19,7 @@
      ask((low + 1) % 16, 1, 17, 0, 0);
      ask((low + 15) % 16, 2, 90, 1, 1);
    endfunction
-@@ -967,6 +971,12 @@
+@@ -967,6 +971,18 @@
      cells_limit = 12;
      wait_window(2, 2.0 * gate_ns(0));
      wait_reader(4000.0 * period_ns);
@@ -29,10 +29,16 @@
 +    wait_until($realtime + 300.0 * period_ns);
 +    targets = new;
 +    early_ends($realtime);
++
++    // Early end with its own kept bin undecided, at a full pool
++    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
++    wait_until($realtime + 300.0 * period_ns);
++    targets = new;
++    early_pool($realtime);
    endtask
  
    task automatic test_spread();
-@@ -1299,6 +1309,12 @@
+@@ -1299,6 +1315,12 @@
        ask(wrap % 16, n, 2 * n, n % 2, 3 - n);
      end
      wait_reader(200.0 * period_ns);
@@ -45,7 +51,7 @@
    endtask
  
    // Every stored cell up to the read limit was read in all eight subarrays
-@@ -1878,6 +1894,184 @@
+@@ -1878,6 +1900,246 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -97,8 +103,64 @@
 +    end
 +  endtask
 +
++  // After a gate that trains, ports 0 to 2 keep 42 cells each of their next
++  // gate. Port 3 keeps bins 8, 10 and 12 of its gate and ends it three beats
++  // after bin 12, whose decision is then still in flight. Bins 8 and 10 were
++  // decided before the end and take two slots, bin 12 is dropped with its
++  // gate and takes none, so the 128 slots of the window hold every cell of
++  // ports 0 to 2. Those cells come after bin 12, and a slot taken by bin 12
++  // would cost the last of them.
++  task automatic early_pool(real start);
++    int short_gate = 2 * PARTS - 1;
++    int others     = (SLOTS - 2) / (PARTS - 1);
++    int window     = PARTS / WINDOW_GATES;
++
++    for (int p = 0; p < PARTS; p++)
++      stream(p, 0, (p < PARTS - 1) ? 1 : 0, start + 10.0 * p * period_ns);
++    plans[PARTS - 1].push_back(short_packet(PARTS - 1, 1, 13 * BEATS_PER_BIN + 3));
++    for (int p = 0; p < PARTS - 1; p++)
++      targets.cluster(PARTS + p, 64, others, 4000);
++    targets.cluster(short_gate, 8, 3, 4000, 2);
++    auto_read   = 1;
++    cells_limit = 8;
++
++    wait_window(window, 3.0 * gate_ns(0));
++    wait_reader(2000.0 * period_ns);
++
++    if (!score.gates.exists(short_gate) || !score.windows.exists(window)) begin
++      error($sformatf("gate %0d ended early has no records", short_gate));
++      return;
++    end
++    if (score.gates[short_gate].keep(SCALE_RESET, FLOOR_RESET) != (128'h1 << 8 | 128'h1 << 10 | 128'h1 << 12))
++      error($sformatf("bench: gate %0d keeps %032h before its end, not bins 8, 10 and 12",
++                      short_gate, score.gates[short_gate].keep(SCALE_RESET, FLOOR_RESET)));
++    expect_empty(window, short_gate % WINDOW_GATES);
++    for (int p = 0; p < PARTS - 1; p++) begin
++      int           number = PARTS + p;
++      int           gate   = number % WINDOW_GATES;
++      logic [127:0] want;
++      if (!score.gates.exists(number)) begin
++        error($sformatf("gate %0d beside an early end has no records", number));
++        continue;
++      end
++      want = score.gates[number].keep(SCALE_RESET, FLOOR_RESET);
++      if ($countones(want) != others)
++        error($sformatf("bench: gate %0d keeps %0d cells, not %0d", number, $countones(want), others));
++      if (score.windows[window].stored[gate] != want || score.windows[window].dropped[gate] != 0)
++        error($sformatf("gate %0d beside an early end stored %032h dropped %0d, kept %032h",
++                        number, score.windows[window].stored[gate],
++                        score.windows[window].dropped[gate], want));
++    end
++  endtask
++
 +  task automatic test_early_end();
 +    early_ends(t0);
++
++    // Early end with its own kept bin undecided, at a full pool
++    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
++    wait_until($realtime + 300.0 * period_ns);
++    targets = new;
++    early_pool($realtime);
 +  endtask
 +
 +  // --------------------------------------------------------------------------
@@ -120,12 +182,14 @@
 +  // reclaims that window's set, and would discard any gate still open in it.
 +  // Sent at once, that header reaches the top while the window's records go
 +  // out, and the later records then carry the cleared bitmaps. Port 1
-+  // therefore waits 25 ingest cycles there at BITMAP_GATES = 8.
-+  task automatic race(real start);
++  // therefore waits 25 ingest cycles there at BITMAP_GATES = 8. With at_once
++  // set it sends the next gate at once at both sizes, which is the run as
++  // first planned and fails at BITMAP_GATES = 8.
++  task automatic race(real start, bit at_once = 0);
 +    setting_t  new_setting = '{16'h0800, 22'd4096};
 +    int        levels [$] = '{3400, 6000, 11000, 16000};
 +    int        last = (4 * PARTS / WINDOW_GATES + 1) * WINDOW_GATES / PARTS - 1;
-+    int        wait_cycles = (WINDOW_GATES == PARTS) ? 25 : 0;
++    int        wait_cycles = (WINDOW_GATES == PARTS && !at_once) ? 25 : 0;
 +    real       lag [PARTS];
 +    real       pause [PARTS];
 +    real       resume;
@@ -179,6 +243,10 @@
 +    race(t0);
 +  endtask
 +
++  task automatic test_race_at_once();
++    race(t0, 1);
++  endtask
++
 +  // --------------------------------------------------------------------------
 +  // Window number wrap
 +  // --------------------------------------------------------------------------
@@ -230,13 +298,42 @@
    // Scan enable
    // --------------------------------------------------------------------------
  
-@@ -1982,6 +2176,9 @@
-       "handoff":     test_handoff();
-       "reclaim":     test_reclaim();
-       "scan":        test_scan();
-+      "early_end":   test_early_end();
-+      "race":        test_race();
-+      "wrap":        test_wrap();
-       default:       error($sformatf("unknown test %s", test_name));
+@@ -1969,20 +2231,24 @@
+     started = 1;
+ 
+     case (test_name)
+-      "workload":    test_workload();
+-      "skew":        test_skew();
+-      "spread":      test_spread();
+-      "reset_ing":   test_reset_ing();
+-      "reset_core":  test_reset_core();
+-      "config":      test_config();
+-      "dense":       test_dense();
+-      "late_reader": test_late_reader();
+-      "vectors":     test_vectors();
+-      "ratio":       test_ratio();
+-      "handoff":     test_handoff();
+-      "reclaim":     test_reclaim();
+-      "scan":        test_scan();
+-      default:       error($sformatf("unknown test %s", test_name));
++      "workload":     test_workload();
++      "skew":         test_skew();
++      "spread":       test_spread();
++      "reset_ing":    test_reset_ing();
++      "reset_core":   test_reset_core();
++      "config":       test_config();
++      "dense":        test_dense();
++      "late_reader":  test_late_reader();
++      "vectors":      test_vectors();
++      "ratio":        test_ratio();
++      "handoff":      test_handoff();
++      "reclaim":      test_reclaim();
++      "scan":         test_scan();
++      "early_end":    test_early_end();
++      "race":         test_race();
++      "race_at_once": test_race_at_once();
++      "wrap":         test_wrap();
++      default:        error($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+   end

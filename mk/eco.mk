@@ -38,7 +38,7 @@ eco-src:
 # Testbench runs of the change
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-shown eco-wide eco-equiv-r17
+.PHONY: eco-shown eco-wide eco-race-at-once eco-equiv-r17
 
 # The runs take the top's sources and the testbench from a copy. A copy
 # named on the command line, such as ECO_WIDE_ON=build/eco/tests_only,
@@ -49,10 +49,11 @@ ECO_MODELS   := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/mod
 ECO_SHOWN_ON := $(ECO)/tests_only
 ECO_WIDE_ON  := $(ECO)/src
 
-# eco_run COPY,BITMAP_GATES,TEST,OUTCOME,ERROR
+# eco_run COPY,BITMAP_GATES,TEST,OUTCOME,ERROR,ONLY
 # OUTCOME pass needs the line BENCH PASS. OUTCOME fail needs BENCH FAIL with
-# an error line that matches ERROR, so a run that fails for another reason,
-# or does not run, fails the check.
+# an error line that matches ERROR, and with ONLY given every error line must
+# match ONLY, so a run that fails for another reason, or does not run, fails
+# the check.
 define eco_run
 	@mkdir -p $(ECO_RUNS)
 	@run=$(ECO_RUNS)/$(notdir $(1))_$(2)_$(3); \
@@ -61,11 +62,12 @@ define eco_run
 	$(call sim_run,$$run.f,njombe_rdc_tb,$$run.log); \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$run.log | tail -1); \
 	echo "$(3) at BITMAP_GATES = $(2) on $(1): $${verdict:-no verdict}, expected $(4)"; \
-	grep -E '^ERROR' $$run.log | head -3; \
+	grep -E '^ERROR' $$run.log | head -$(if $(6),40,3); \
 	if [ '$(4)' = pass ]; then \
 	    [ "$$verdict" = 'BENCH PASS' ]; \
 	else \
-	    grep -m1 -E '^ERROR .*$(5)' $$run.log && [[ "$$verdict" == 'BENCH FAIL '*' errors' ]]; \
+	    grep $(if $(6),-q) -m1 -E '^ERROR .*$(5)' $$run.log && [[ "$$verdict" == 'BENCH FAIL '*' errors' ]] \
+	    && { [ -z '$(6)' ] || ! grep -E '^ERROR' $$run.log | grep -q -v -E '^ERROR [0-9.]+ ns: ($(6))$$'; }; \
 	fi || { echo "eco: $(3) at BITMAP_GATES = $(2) did not $(4) as expected, see $$run.log"; exit 1; }
 endef
 
@@ -84,6 +86,23 @@ eco-wide: eco-src
 	$(call eco_run,$(ECO_WIDE_ON),16,race,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,wrap,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,early_end,pass)
+
+# The configuration race as first planned, with the gate after the short
+# one sent at once. At BITMAP_GATES = 8 its header is of window 3 and
+# reclaims the set of window 1, the full gates' window, while that window's
+# records go out, so the later records carry cleared bitmaps. The run fails
+# so on the released RTL as on the patched one, and passes at 16, where the
+# header is of the full gates' window plus one. ECO_AT_ONCE_TEST=race, the
+# run that waits, shows that the check fails on a wrong input.
+ECO_AT_ONCE_TEST := race_at_once
+ECO_RECLAIMED    := window 1 gate [0-3] bitmap 0{32} dropped 0$(comma) expected [0-9a-f]{32} dropped 0
+ECO_RECLAIM_ONLY := $(ECO_RECLAIMED)|gate [4-7] stored 0{32}$(comma) scale 02ab floor 4096 keeps [0-9a-f]{32}
+
+eco-race-at-once: eco-src
+	$(call eco_run,$(ECO)/src,8,$(ECO_AT_ONCE_TEST),fail,$(ECO_RECLAIMED),$(ECO_RECLAIM_ONLY))
+	$(call eco_run,$(ECO)/tests_only,8,$(ECO_AT_ONCE_TEST),fail,$(ECO_RECLAIMED),$(ECO_RECLAIM_ONLY))
+	$(call eco_run,$(ECO)/src,16,$(ECO_AT_ONCE_TEST),pass)
+	$(call eco_run,$(ECO)/tests_only,16,$(ECO_AT_ONCE_TEST),pass)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the window compare at the released size
