@@ -13,21 +13,51 @@ passed=0
 failed=0
 failures=()
 
+# report NAME STATUS SECONDS
+report() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $1 ($3 s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "FAIL  $1 ($3 s)"
+    tail -25 "$out/$1.log"
+  fi
+}
+
 # step NAME COMMAND...
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s)"
-    tail -25 "$out/$name.log"
-  fi
+  "$@" > "$out/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# begin NAME COMMAND... starts a step in the background, and finish NAME...
+# waits for all of them and reports each. A step that left no status failed.
+begin() {
+  local name=$1
+  shift
+  echo "=== $name (in the background)"
+  (
+    start=$(date +%s)
+    "$@" > "$out/$name.log" 2>&1
+    echo "$? $(($(date +%s) - start))" > "$out/$name.status"
+  ) &
+}
+
+finish() {
+  local name status seconds
+  wait
+  for name in "$@"; do
+    status=1
+    seconds=0
+    [ -f "$out/$name.status" ] && read -r status seconds < "$out/$name.status"
+    report "$name" "$status" "$seconds"
+  done
 }
 
 # signoff_ok LOG: the run ended on a verdict other than FAIL or ERROR
@@ -50,11 +80,25 @@ signoff_step() {
 # Reference model
 step model-selftest python3 model/rdc_model.py selftest
 
-# Function
-step function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function
+# Function of the released and the changed top, side by side
+step eco-src make eco-src
+begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function -j 4
+begin function-top-eco signoff_step "$out/function-top-eco.txt" signoff/njombe_rdc_eco.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function_eco -j 4
+finish function-top function-top-eco
+
+# Function of the partition
 step function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
-  --only lock,design,bench --out build/ci_signoff/ingest_function
+  --only lock,design,bench --out build/ci_signoff/ingest_function -j 4
+step function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc_ingest_eco.toml \
+  --only lock,design,bench --out build/ci_signoff/ingest_function_eco -j 4
+
+# Runs of the change
+step eco-shown make eco-shown
+step eco-wide make eco-wide
+step eco-race-at-once make eco-race-at-once
+step eco-equiv-r17 make eco-equiv-r17
 
 # Partition through placement, and its netlist against the RTL
 step place-ingest make place-ingest
@@ -62,17 +106,18 @@ step equiv-ingest make equiv-ingest-place
 
 # Constraints before routing
 step early-ingest signoff_step "$out/early-ingest.txt" signoff/rdc_ingest.toml \
-  --early build/rdc_ingest/place.def --out build/ci_signoff/ingest_early
+  --early build/rdc_ingest/place.def --out build/ci_signoff/ingest_early -j 4
 step views-ingest make views-ingest-place
 step synth-top make synth-top
 step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
   --early build/njombe_rdc/synth.v -D partition_views=build/rdc_ingest/views \
-  --out build/ci_signoff/top_early
+  --out build/ci_signoff/top_early -j 4
 
-# Floorplan and scan targets
+# Floorplan and scan targets. The own checks read the ECO's layouts unless
+# told otherwise, and CI builds only the released partition through placement.
 step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def
 step floorplan-selftest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def --self-test
-step scan-sim-ingest make scan-sim-ingest
+step scan-sim-ingest make scan-sim-ingest INGEST_LAYOUT=build/rdc_ingest
 step reset-sim make reset-sim
 
 if [ $failed -gt 0 ]; then
