@@ -472,6 +472,18 @@ The table below lists the survivors of the partition's draw.
        the gate after it keeps nothing.
      - survives
 
+On the patched RTL of release 1.2 the partition's draw moves by one line
+in ``rdc_ing_cfar.sv``, so the released survivors 11, 102 and 103 are drawn
+as 11, 103 and 104, with the reasons above. The draw adds mutant 13, the
+flag ``u_fifo.pend_own_q`` of the early-end fix stuck at 0, which lets an
+early end keep the bin whose decision is still in flight. The ``early_pool``
+sequence of the ``skew`` run catches it: a port ends its gate three beats
+after a kept bin in a window that needs exactly its 128 slots, so the
+mutant's extra cells cost another gate one detection (specification,
+section 2.4). The partition's check of the ECO configuration catches 29 of
+30 and 18 of 20 (28 and 17 by the design's own bench alone), and the top's
+28 of 30 and 20 of 20.
+
 The table below lists the survivors of the top's draw. All three lie in
 partition 1.
 

@@ -173,6 +173,11 @@ gate that ends on its first to third payload beat right after a full gate
 ends before that decision. Bin 127 is still kept or released by its own
 decision and, when kept, is stored and named by the full gate's bitmap.
 
+A gate that ends early forwards the kept bins whose keep decision came
+before its end, and these take slots of the window although the gate's
+bitmap names none of them. A bin of that gate whose decision comes after the
+end, and the bin in progress, take no slot.
+
 A packet that the partition discards, such as a gate header with the number
 of another partition, leaves the training sums as they were. The next gate
 of the partition then trains on the last gate that it completed before the
