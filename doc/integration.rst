@@ -19,11 +19,14 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The figures in this document come from the layouts of commit 6266ff3, the
-final layouts of both levels, and from the runs made on them. The
-partition's layout is the same as at commit 9f92354. A whole sign-off run
-of commit 6266ff3 rebuilt both levels to these layouts and passed at both
-(section 9.1).
+The layouts of release 1.2 are those of commit 6266ff3 after the
+functional ECO of commit 5f7166f, which added six cells to the partition and
+removed one, and changed nothing at the top (runs/rdc_ingest_eco.rst). The
+figures in this document come from the layouts of commit 6266ff3 and from
+the runs made on them. The whole sign-off run of commit 5f7166f rebuilt
+both levels, applied the ECO and gave the same figures on the ECO'd layouts,
+but for the partition's cell area, which rose by 0.67 um2 (section 9.1).
+The hand-off views are written from the ECO'd layouts.
 
 1.2 Pins
 --------
@@ -486,11 +489,15 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-No row stands in signoff/pending, and every own check passes on the layouts
-of commit 6266ff3 (section 9.2). In the whole ``make signoff`` of that
-commit, the sign-off command gave SIGNOFF PASS at both levels (section 9.1).
-The views were made from these layouts with the steps of ``make handoff``,
-run one at a time, and passed its checks of them.
+One row stands in signoff/pending. The sign-off command's frozen check
+refuses a final layout equal to its start, and the top's ECO left the
+top's layout as released, so the check stays open with a reason that starts
+with 'tool:', and ``make eco-top-unchanged`` shows the two DEFs equal. In the
+whole ``make signoff`` of commit 5f7166f, the sign-off command gave SIGNOFF
+PASS for the partition (rdc_ingest-eco) and SIGNOFF OPEN for the top
+(njombe_rdc-eco) on that check alone, and every own check passed on the
+ECO'd layouts (section 9). The views were made from the ECO'd layouts by
+``make handoff`` and passed its checks of them.
 
 8.3 Using the constraints
 -------------------------
@@ -517,6 +524,12 @@ and the static drop.
 
 9.1 Sign-off command
 --------------------
+
+A whole ``make signoff`` of commit 5f7166f (release 1.2) was run from a
+clean checkout with an empty build folder. It rebuilt the layouts below,
+applied the ECO, and ran the sign-off command on the ECO configurations.
+Every figure of this section came out the same as in release 1.1, and the
+top's frozen check stayed open as section 8.2 says.
 
 A whole ``make signoff`` of commit 6266ff3 was run from a clean checkout
 with an empty build folder. It rebuilt both levels to the same DEF, SPEF
