@@ -1,3 +1,4 @@
 tests.patch
 r16_early_end.patch
 r17_window_width.patch
+k8_untrained_header.patch

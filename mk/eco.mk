@@ -5,14 +5,16 @@
 .PHONY: eco-src
 
 # The released RTL and testbench stay as they are. Each copy below holds
-# rtl/, tb/ and tests/ with a prefix of the patch list applied, in order:
-# the tests alone on the released RTL, the window compare alone, and all.
+# rtl/, tb/, tests/ and model/ with part of the patch list applied, in
+# order: the tests alone on the released RTL, the window compare alone, the
+# RTL of release 1.2 with the tests, and all.
 ECO          := build/eco
 ECO_SERIES   := $(shell cat eco/series)
 ECO_PATCHES  := $(addprefix eco/,$(ECO_SERIES))
 ECO_TESTS    := tests.patch
 ECO_R17      := r17_window_width.patch
-ECO_TREES    := rtl tb tests
+ECO_K8       := k8_untrained_header.patch
+ECO_TREES    := rtl tb tests model
 
 # A copy is made anew in a scratch folder on every call, and only the files
 # whose content differs are written into the copy, so that runs reading it
@@ -33,6 +35,7 @@ eco-src:
 	$(call eco_copy,$(ECO)/src,$(ECO_SERIES))
 	$(call eco_copy,$(ECO)/tests_only,$(filter $(ECO_TESTS),$(ECO_SERIES)))
 	$(call eco_copy,$(ECO)/r17_only,$(ECO_R17))
+	$(call eco_copy,$(ECO)/release_1_2,$(filter-out $(ECO_K8),$(ECO_SERIES)))
 
 # ----------------------------------------------------------------------------
 # Testbench runs of the change
