@@ -13,7 +13,7 @@ ECO_SERIES   := $(shell cat eco/series)
 ECO_PATCHES  := $(addprefix eco/,$(ECO_SERIES))
 ECO_TESTS    := tests.patch
 ECO_R17      := r17_window_width.patch
-ECO_K8       := k8_untrained_header.patch
+ECO_K8       := k8_untrained_header.patch k8_handoff_model.patch
 ECO_TREES    := rtl tb tests model
 
 # A copy is made anew in a scratch folder on every call, and only the files
@@ -126,3 +126,26 @@ eco-equiv-r17: eco-src
 	$(call lec_run,$(ECO_EQUIV)/released,rdc_ingest,$(INGEST_RTL),$(ECO_EQUIV)/synth/synth.v,$(ECO_EQUIV)/synth/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(INGEST_INC))
 	@echo "$(ECO_EQUIV_ON) against its own netlist"
 	$(call lec_run,$(ECO_EQUIV)/own,rdc_ingest,$(ECO_EQUIV_RTL),$(ECO_EQUIV)/synth/synth.v,$(ECO_EQUIV)/synth/hints,clk_ing$(comma) clk_core,scan_en: 0,,$(addprefix $(ECO_EQUIV_ON)/,$(INGEST_INC)))
+
+# ----------------------------------------------------------------------------
+# Handoff model of the change
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-model
+
+# The first gate after a reset has no training data, so at three windows no
+# set that can be reclaimed ever holds a cell. A third run therefore takes
+# four windows at two partitions. Three partitions at four windows pass in
+# about 240 s, too close to the limit.
+ECO_MODEL_RUNS   := $(filter handoff%,$(MODEL_RUNS)) \
+                    handoff_reclaim:handoff:PARTS=2,WINDOWS=4,SLOTS=2
+ECO_MODEL_BROKEN := $(filter handoff%,$(MODEL_BROKEN)) \
+                    handoff_untrained_reclaim:handoff:BUG_UNTRAINED_RECLAIM=1 \
+                    handoff_no_passed:handoff:BUG_NO_PASSED=1
+
+eco-model: MODEL_SRC   := $(ECO)/src/model/murphi
+eco-model: MODEL_BUILD := $(ECO)/model
+eco-model: eco-src
+	@mkdir -p $(MODEL_BUILD)
+	$(foreach run,$(ECO_MODEL_RUNS),$(call model_run,$(run),pass))
+	$(foreach run,$(ECO_MODEL_BROKEN),$(call model_run,$(run),fail))
