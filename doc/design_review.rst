@@ -323,10 +323,8 @@ None of them changed the RTL.
        gate, whose header reached the top at least 4,038 core cycles before
        the full gate's last beat (specification, section 5.3). The rule on
        the engines' traffic is withdrawn (R14).
-     - ``race`` at ``BITMAP_GATES`` = 8 in the sign-off bench, where the
-       gate after the short one follows after 25 ingest cycles, and at 16
-       by ``make eco-wide``, where it follows at once. The run at once at
-       8 is the known miss K8.
+     - ``race`` and ``race_at_once``, at ``BITMAP_GATES`` = 8 in the
+       sign-off bench (``config``) and at 16 by ``make eco-wide``
    * - K6
      - The partition bounded its raw resets from its pin and the top bounded
        the way to that pin, while the partition's timing view checked the
@@ -364,15 +362,15 @@ None of them changed the RTL.
        all zero. The derivation of the spread bound (specification, section
        7.4) assumed full gates in W+1.
      - serious
-     - None in this release, because the change lies outside the ECO. The
-       specification now states the condition that the first header of W+2
-       follows the last beat of W by at least 2,158 ns, and shows that at
-       16 the spread bound still keeps it after one short gate. The
-       configuration choice of K5 is not affected.
-     - ``race_at_once`` by ``make eco-race-at-once``, the planned K5 run
-       with the next gate at once, at both sizes on the released and the
-       patched RTL. It passes only when 8 fails with the errors of W's
-       records and 16 passes.
+     - Closed in release 1.3 (section 6). Each partition marks its headers
+       with the gate's training state, and the header of a gate without
+       training data takes only an empty set. A gate after an early end
+       keeps nothing, so W stays readable until the first header of W+2
+       with training data, which the spread bound places at least 2,198 ns
+       after W's last beat.
+     - ``race_at_once``, ``short_pause`` and ``all_short`` (section 6.1),
+       failing on the RTL of release 1.2 at 8 and passing on the patched
+       RTL at both sizes
 
 4.1 Surviving mutants
 ---------------------
@@ -591,11 +589,10 @@ a copy. ``make eco-shown`` runs the new tests on the released RTL,
        integration notes.
      - ``race`` (full gates, a gate that ends on its first payload beat,
        the next gate, and a configuration whose stamp races the short
-       gate's header). At ``BITMAP_GATES`` = 8 the sign-off bench sends the
-       next gate 25 ingest cycles after the short one, and at 16 ``make
-       eco-wide`` sends it at once. The run at once at 8 is the known miss
-       K8. ``race`` passes on the released RTL at both sizes (section
-       5.1).
+       gate's header), which sends the next gate 25 ingest cycles after the
+       short one at 8, and ``race_at_once``, which sends it at once. In
+       release 1.3 the sign-off bench runs ``race_at_once`` in ``config``,
+       and ``make eco-wide`` runs both at 16.
    * - R15
      - ``stat_live`` is the ingest port's ready flop synchronized into the
        core domain. A stall lowers it, and the top then closes the
@@ -701,3 +698,152 @@ configuration early and keep fewer bins than the reset configuration gives.
 
 On the patched copy (build/eco/src) ``early_end``, ``race`` and ``wrap``
 each pass at both sizes, and ``make eco-wide`` passes.
+
+Under the rule of release 1.3 the bench expects window 1 of ``race`` to stay
+readable after the header that follows the short gate, so ``race`` at 8 now
+fails on the released RTL, with the requests for window 1 answered closed
+(section 6.1).
+
+6 Review of the second late change
+==================================
+
+The second functional change after RTL freeze closes K8. Its first plan held
+every header of a later window back until the window in its set had been
+readable for a full read, and discarded a sooner header with its gate. One
+reviewer, with the requirements, the plan, the documents and the RTL, looked
+at ordinary operation, at limits, errors and resets, and at the budgets. The
+table lists the cases shown and what was done. The change is the patch
+``eco/k8_untrained_header.patch`` after those of release 1.2, with the runs
+in ``eco/tests.patch`` and the handoff model in
+``eco/k8_handoff_model.patch`` (protocol models, section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A partition that skips a window (specification, section 5.4) after
+       a short foreign gate packet starts its next gate with training from
+       two gates back, within the spread bound (partition 3 at 1,900 ns, a
+       foreign packet of 149 beats). Under the hold of the first plan its
+       header was discarded: a gate that keeps cells was lost, uncounted,
+       and its record read bitmap 0, dropped 0.
+     - serious
+     - Only the header of a gate without training data is held back, and
+       the partition marks its header records with the training state
+       (interface datasheet, section 8). A header with training data
+       reclaims as in release 1.2.
+     - ``skip_short`` at 8 in ``skew`` and at 16 by ``make eco-wide``: a
+       foreign packet of 249 beats at the spread bound, and the skipping
+       partition's gate stored as the model stores it. It passes on the
+       RTL of release 1.2 as on the patched RTL.
+   * - R21
+     - An ingest reset of one partition (100 ns in mid-gate, spread 1,900
+       ns) stalls its engine some 125 ns, so the other partitions' full
+       gates' headers came within the hold and were discarded with their
+       cells, window after window.
+     - serious
+     - As R20: a header with training data reclaims as in release 1.2.
+     - ``ingest_resets`` at 8 in ``reset_ing`` and at 16: each ingest reset
+       alone in mid-gate with the spread at the bound, every other
+       partition's gates stored as the model stores them, and a beat in the
+       first cycle after each reset. It fails on the RTL of release 1.2,
+       where the header after a reset closes window 0 early.
+   * - R22
+     - A discarded header leaves its gate undelivered. The top's last
+       header window of that partition equals the window that a later
+       header takes, so the take does not deliver it, and with every engine
+       pausing after that gate, W+2 never becomes readable.
+     - serious at 8
+     - A reclaim for W delivers empty the gates of every partition whose
+       header of W was discarded, up to that gate (at 16, the partition's
+       second gate only when that one was discarded).
+     - ``short_pause`` at 8 in ``dense`` and at 16: the K8 sequence, then
+       every engine pauses after W+2, which becomes readable and is read in
+       full. The handoff model's ``no stuck window`` and the broken run
+       ``handoff_no_passed``.
+   * - R23
+     - The hold could not start at the last record from inside
+       ``rdc_window``, and a counter started at readable ends 10 to 35 ns
+       early and closes the last requests of a back-to-back read.
+     - moderate
+     - No hold timer. A gate without training data never displaces a
+       window, and a window's records are never sent with contents that it
+       did not store: records read after a reclaim are sent as lost
+       (interface datasheet, section 6.1).
+     - ``race_at_once``: a reader that starts at W's last record and reads
+       every stored cell in both orientations gets every answer from W.
+       ``lost_records``: a header with training data times its arrival into
+       W's records, and every record is W's or lost.
+
+The reviewer also noted that the first plan did not behave as release 1.2
+for a partition stuck in mid-gate, since it discarded every later header
+until ``stat_live`` fell. The revised change does.
+
+6.1 Runs on the RTL of release 1.2
+----------------------------------
+
+``make eco-shown`` runs the new sequences on the RTL of release 1.2 with
+the new tests (build/eco/release_1_2, the patch list without the two K8
+patches) and the sequences of release 1.2 on the released RTL
+(build/eco/tests_only). The first error lines of each run that fails are
+below.
+
+::
+
+   race_at_once at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 1097 errors, expected fail
+   ERROR 8760.000 ns: window 1 gate 2 bitmap 00000000000000000000000000000000 dropped 0, expected 00000000005555550000000000000000 dropped 0
+   ERROR 8774.000 ns: request w1 g0 b64 o0 i0 closed, window 1 readable
+   race_at_once at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
+   all_short at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 8 errors, expected fail
+   ERROR 8872.500 ns: window 1 not announced after its gates ended
+   ERROR 12598.000 ns: records of window 3, whose headers had no training data and found its set in use
+   all_short at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 2 errors, expected fail
+   short_pause at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 890 errors, expected fail
+   ERROR 10650.000 ns: request w1 g0 b17 o0 i2 closed, window 1 readable
+   short_pause at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
+   skip_short at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH PASS, expected pass
+   skip_short at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
+   ingest_resets at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 4 errors, expected fail
+   ERROR 9370.000 ns: request w0 g0 b0 o0 i0 closed, window 0 readable
+   ingest_resets at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 4 errors, expected fail
+   lost_records at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 9 errors, expected fail
+   ERROR 4406.000 ns: request w0 g0 b0 o1 i2 closed, window 0 readable
+   lost_records at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 12 errors, expected fail
+   race at BITMAP_GATES = 8 on build/eco/tests_only: BENCH FAIL 395 errors, expected fail
+   ERROR 8774.000 ns: request w1 g0 b64 o0 i0 closed, window 1 readable
+
+At 16 a partition has two gates in each window, so one short gate leaves
+the next window's header with training data only after a full gate, and
+``race_at_once`` and ``short_pause`` pass on the RTL of release 1.2 there.
+``all_short``, ``ingest_resets`` and ``lost_records`` fail at both sizes.
+
+Each run has a variant with a core reset at the point that matters in it
+(``make eco-resets``), with a request and a beat in the first cycle after
+the reset. The block has no reset of the output domain alone, because
+``rst_core_n`` resets the core and output domains together (interface
+datasheet, section 7). On the RTL of release 1.2 the variants of
+``all_short`` and ``lost_records`` fail before their reset and the others
+pass.
+
+On the patched copy (build/eco/src) every new run and every variant passes
+at both sizes, and so do ``early_end``, ``race`` and ``wrap``.
+``make eco-race-at-once`` passes only when ``race_at_once`` fails on the RTL
+of release 1.2 at 8 and passes on the patched RTL at 8 and 16.
+
+The change makes four runs of the frozen bench expect other outcomes, and
+the test patch changes them. In ``race`` at 8 window 3 now takes no set and
+sends no records. In ``reset_core`` windows base+5 and base+6, whose every
+gate follows a short one, take no set, so the step in which an ingest reset
+of port 0 delivered both windows in one cycle now checks that they send no
+records. That coverage of the ingest reset is lost. In the wrap step of
+``config`` the header-only gates of round 5 no longer reclaim, so the last
+window before the wrap stays readable. In the two-reclaim step of
+``reclaim`` ports 1 and 2 now skip window 3 and send packets with one
+payload beat, which keep their training, so that the double reclaim in
+flight is still driven.

@@ -244,7 +244,7 @@ Engine p sends the gates G with G mod 4 = p         Interface datasheet, section
 Configuration packets are sent on ingest port 0     Interface datasheet, section
                                                     3.3
 A full read of a window ends before the first       Functional specification,
-header of the window two later                      section 7.4
+header with training data of the window two later   section 7.4
 No engine stalls for 8 s or longer, beyond which    Interface datasheet, section
 window numbers are no longer compared correctly     6.1
 A reset lasts at least 6 ns, with the clocks        Interface datasheet, section 7
@@ -720,25 +720,36 @@ early end drops only the bins of its own gate (interface datasheet, section
 10.3 Window reclaim after a gate that ends early
 ------------------------------------------------
 
-The spread bound of section 4 leaves time for a full read of window W only
-while the gates of window W+1 are full. Put without that condition, the
-first header of W+2 must follow the last beat of W by at least 2,158 ns
-(functional specification, section 7.4). At ``BITMAP_GATES`` = 8 a window
-holds one gate of each partition, so a gate of W+1 that ends early and is
-followed at once by the next gate brings that partition's header of W+2 to
-the top a few ns after W becomes readable. The header reclaims W's set. The
-window records of W sent after it carry cleared bitmaps, a gate of W still
-open in another partition is discarded, and every read of W is answered
-closed, so the detections of W are lost. The spread bound does not exclude
-this when every engine ends its gate of W+1 early, and the rule of section 4
-on the full read then cannot be kept by the reader.
+The spread bound of section 4 leaves time for a full read of window W while
+every gate of W is full. In releases 1.1 and 1.2 it also needed full gates
+in W+1, because at ``BITMAP_GATES`` = 8 a gate of W+1 that ended early,
+followed at once by the next gate, brought that partition's header of W+2
+to the top a few ns after W became readable, and the header reclaimed W's
+set. The window records of W sent after it carried cleared bitmaps and
+every read of W was answered closed.
 
-Neither the released design nor the one with the early-end correction
-guards against it. An SoC whose engines end gates early keeps W readable by
-holding back the gate after a short one until 2,158 ns after the last beat
-of W. At ``BITMAP_GATES`` = 16 the partition's other gate of W+1 keeps that
-time under the spread bound, unless both of its gates of W+1 end early. The
-configuration of each window is not affected (section 10.2).
+From release 1.3 each partition marks its headers with the gate's training
+state, and the header of a gate without training data takes only an empty
+set (interface datasheet, section 6.1). The gate after an early end keeps
+nothing, so it loses nothing when its header is discarded, and W stays
+readable until the first header of W+2 with training data. A window whose
+every partition ended its previous gate early takes no set and sends no
+records. The reader then sees no records of that window and should not wait
+for them.
+
+Within the spread bound every window is now read in full, whichever gates
+end early, unless an engine sends a gate packet with another partition's
+number in place of its own gate of W+1. That partition keeps its training,
+and its header of W+2 can reclaim W's set as soon as 298 ns after the last
+beat of W (functional specification, section 7.4). A record of W that the
+top reads after such a reclaim is sent as lost, with a zero bitmap and
+``gth_win_dropped`` = 255, and every later record of W too. The reader
+should treat a lost record as the end of W and request nothing more of it.
+
+A gate packet that ends on its header has no training data either, so an
+engine can no longer close a window's set with such packets. Only a header
+with training data reclaims a set that holds an older window. A header
+without it takes only an empty set, as after a core reset.
 
 10.4 Clock arrival under the sign-off command's extraction
 ----------------------------------------------------------

@@ -101,7 +101,8 @@ gth_win_last        out    1        Last record of the window
 gth_win_window      out    4        Window number, low four bits
 gth_win_gate        out    3        Gate within the window
 gth_win_bitmap      out    128      Stored bitmap of the gate, bit b for bin b
-gth_win_dropped     out    8        Kept cells of the gate that were not stored
+gth_win_dropped     out    8        Kept cells of the gate that were not stored,
+                                     255 for a lost record (section 6.1)
 ==================  =====  =======  ==========================================
 
 ``gth_req_ready`` is high whenever the core and output domains are out of
@@ -249,8 +250,12 @@ level takes the following actions on each event of a partition's stream.
 Event                                           Action
 ==============================================  ==============================
 Header of gate G, set holds W                   Gate opens in W
-Header of gate G, set empty or holds W-2 or     Set reclaimed for W: slots,
-older                                           bitmaps and counts cleared
+Header of gate G, set empty                     Set reclaimed for W: slots,
+                                                bitmaps and counts cleared
+Header of gate G with training data, set        Set reclaimed for W
+holds W-2 or older
+Header of gate G without training data, set     Gate discarded
+holds W-2 or older
 Header of gate G, set holds W+2 or newer, or    Gate discarded, its cells
 W is already readable                           dropped uncounted
 Header of gate G from partition p               Every earlier gate of p in a
@@ -263,13 +268,27 @@ Set reclaimed for W                             Gates of other windows still
                                                 open in the set are switched
                                                 to discard. The gate of every
                                                 partition whose last header
-                                                is above W is delivered empty
+                                                is above W is delivered
+                                                empty, and so is the gate of
+                                                every partition whose header
+                                                of W was discarded
 End of gate G                                   Gate delivered with its bitmap
 Partition p not live (``stat_live`` low)        Every open or missing gate of
                                                 p counts as delivered while
                                                 ``stat_live`` stays low
 All gates of W delivered                        W readable, records sent
+Set reclaimed while its records go out          Later records sent as lost
 ==============================================  ==============================
+
+Each header record carries a training mark (section 8). A gate without
+training data keeps nothing (section 4.2), so its header never displaces an
+older window from the set. A discarded header still counts for the
+configuration's stamp (section 6.2) and still delivers its partition's
+earlier gates empty. A window whose every header is discarded so takes no
+set and sends no records, and the reader then sees the records of W+1 and
+W+3 with none of W+2 between. That window kept nothing. A header of a gate
+without training data that finds its set empty, as after a core reset,
+takes the set as any header does.
 
 Window numbers are 22 bits wide at ``BITMAP_GATES`` = 8 and 21 bits at 16.
 They are compared modulo their range in the set states, in the top's
@@ -291,7 +310,19 @@ When a window becomes readable, the top sends ``WINDOW_GATES`` records on the
 together, the older window's records go first and the newer window's follow
 them. Every request accepted after the cycle of
 the last record sees the window readable until its set is reclaimed by the
-first header of window W+2. A readable set is never written.
+first header of window W+2 that has training data. A readable set is never
+written.
+
+A header with training data can reclaim a set while its window's records go
+out. Within the spread bound this needs a partition that skipped the window
+after it (functional specification, section 7.4). Every record of the window whose bitmap is read after the
+reclaim is sent as lost, with ``gth_win_bitmap`` zero and
+``gth_win_dropped`` = 255, and every later record of the window is lost too.
+``gth_win_valid``, ``gth_win_last``, ``gth_win_window`` and ``gth_win_gate``
+are sent as for any record, so the window's records still end on
+``gth_win_last``. A record that is not lost carries exactly what its window
+stored. A window whose set is reclaimed before its first record is sent
+sends no records.
 
 6.2 Configuration
 -----------------
@@ -325,18 +356,19 @@ the full gate's last beat. The handoff timing and the case of a partition that
 skips a window are derived in the functional specification, sections 5.3
 and 5.4.
 
-The spread bound keeps a window readable for a full read only while the
-gates of the window after it are full. A full read of window W needs the
-first header of W+2 to follow the last beat of W by at least 2,158 ns
-(functional specification, section 7.4). At ``BITMAP_GATES`` = 8, a gate of
-W+1 that ends early and is followed at once by the next gate brings its
-partition's header of W+2, and with it the reclaim of W's set, a few ns
-after W becomes readable. The ``gth_win_*`` records of W sent after that
-header carry cleared bitmaps, a gate of W still open in another partition
-is discarded, and every request for W is answered closed. At 16 the
-partition's other gate of W+1 keeps the time that the spread bound gives,
-unless both of its gates of W+1 end early. The configuration of each window
-stays the same in all partitions in either case.
+The spread bound keeps every window readable for a full read, whichever
+gates end early, because the header after a short gate has no training data
+and does not reclaim a set. A partition that skips window W+1 (section 3.2,
+a gate packet with another partition's number in place of its own) keeps
+its training, and its header of W+2 can reclaim W's set as soon as 298 ns
+after the last beat of W within the bound. A full read of W then needs that
+header to follow the last beat of W by at least 2,158 ns (functional
+specification, section 7.4). A sooner header sends W's later records as
+lost and answers every later request for W closed. The configuration of
+each window stays the same in all partitions in either case.
+
+A header that is discarded for want of a set still counts for H and for the
+promotion of a pending configuration, as every header does.
 
 After a reset of ingest domain p alone, partition p loads the active and
 pending configuration from the top before it raises ``ingp_ready``. After a
@@ -463,13 +495,29 @@ scan_in             in     4      Scan chain inputs
 scan_out            out    4      Scan chain outputs
 ==================  =====  =====  ============================================
 
-For each gate the stream carries one header record (``kept_data[23:0]`` = G),
-then 16 consecutive word records for each kept cell (word 0 first, with its
+For each gate the stream carries one header record, then 16 consecutive word
+records for each kept cell (word 0 first, with its
 bin on ``kept_bin``), in ascending bin order, then one end record whose data
 is the partition's keep bitmap. A configuration record carries the first
 payload beat of a configuration packet and only leaves partition 0, between
 gates. An end record may come in the middle of a cell after an ingest reset,
 and the top then abandons that cell.
+
+The header record holds the fields below.
+
+==========  ===========  =====================================================
+Bits        Field        Meaning
+==========  ===========  =====================================================
+[23:0]      gate         Range gate number G
+[24]        trained      1 when the gate has training data: the partition's
+                         previous gate took all 2,048 sample beats since the
+                         last reset of either domain, and the packet has
+                         payload beats
+[127:25]    reserved     Zero
+==========  ===========  =====================================================
+
+A gate whose header has ``trained`` low keeps nothing (section 4.2), and the
+top never lets its header displace an older window (section 6.1).
 
 The end record's bitmap is zero for a gate that ended early or was cut by an
 ingest reset. Otherwise it has bit b set exactly for the bins b whose 16 word

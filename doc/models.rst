@@ -440,8 +440,66 @@ the testbench run ``early_end`` and the wrap by ``wrap`` at ``BITMAP_GATES``
 the partition's function at the released size unchanged.
 
 At ``BITMAP_GATES`` = 8 a gate that ends early, followed at once by the next
-gate, can bring the header that reclaims window W a few ns after W becomes
-readable (functional specification, section 7.4). The handoff model has no
-time and leaves out the ``gth_win_*`` records, so it allows that order, and
-its properties hold in it as in any other. The loss of W's records and reads
-is shown by the testbench run ``race_at_once``.
+gate, could bring the header that reclaims window W a few ns after W became
+readable (functional specification, section 7.4). The handoff model of the
+frozen design has no time and leaves out the ``gth_win_*`` records, so it
+allows that order, and its properties hold in it as in any other. Release
+1.3 removes the cause (section 9).
+
+9 Headers without training data
+===============================
+
+Release 1.3 lets the header of a gate without training data take only an
+empty set (functional specification, section 3.1). The handoff model takes
+the same change in the patch list of the change (``eco/``), and ``make
+eco-model`` checks the patched copy. The frozen model stays as section 2
+gives it.
+
+Each partition stream now has a training flag. A full end of gate sets it,
+and a new rule, an early end with a zero end record between cells, clears
+it, as do both resets. Each header carries the flag as its mark, and a gate
+without training data sends no cells. At the top such a header takes its
+set only when the set is empty and is discarded otherwise, still counting as
+its partition's last header. A reclaim for W delivers empty the gate of
+every other partition whose last header is of W. A history flag records
+whether a header without training data ever cleared a filling or readable
+set, and the invariant "untrained header displaces no window" holds it
+false. The four properties of section 2.1 are kept.
+
+The first gate after a reset has no training data, so at three windows no
+set that a header can reclaim ever holds a cell. A third run therefore takes
+four windows at two partitions. The following table gives the runs of
+``make eco-model`` on four threads. Three partitions at four windows passed
+once in 252 s with every cover hit, too close to the five-minute limit to be
+part of the target.
+
+==========================  ========  ===========  ======  ==================================
+Run                         Result    States       Time    Broken rule
+==========================  ========  ===========  ======  ==================================
+handoff                     no error  3,490,296    57 s
+handoff_pool                no error  233,654      2 s
+handoff_reclaim (2 parts,   no error  750,003      7 s
+4 windows, 2 slots)
+handoff_keep_open           fails     184          < 1 s   As in section 5
+handoff_no_guard            fails     56           < 1 s   As in section 5
+handoff_late_open           fails     108          < 1 s   As in section 5
+handoff_untrained_reclaim   fails     23           < 1 s   The rule of release 1.2: a header
+                                                           without training data reclaims an
+                                                           older set
+handoff_no_passed           fails     3,837        < 1 s   A reclaim does not deliver the gate
+                                                           of a discarded header
+==========================  ========  ===========  ======  ==================================
+
+In ``handoff_untrained_reclaim`` partition 1 ends its gate of window 0 early,
+window 0 becomes readable, and the header of window 2 without training data
+clears set 0. In ``handoff_no_passed`` partition 2's header of window 2 is
+discarded while set 0 holds window 0, partition 1's header of window 2 then
+takes the set, and set 0 stays filling window 2 for ever, because partition
+2's gate is never delivered. That is the failing case of R22 in the review
+table.
+
+The model leaves out the second gate of a partition in a window at
+``BITMAP_GATES`` = 16, the window records and their lost form, the way the
+partition forms the mark (the threshold unit's training flag and
+header-only packets) and early ends that cut a cell in progress, which the
+ingest reset covers at the top.

@@ -165,7 +165,13 @@ reset floor of 4,096 the threshold is 4,096.
 A gate keeps nothing when its partition has no training data. This is the
 case for the first gate after a reset of the ingest domain or the core
 domain, and for the first gate after a gate that ended early. The gate still
-opens in its window and is delivered with an empty bitmap.
+opens in its window and is delivered with an empty bitmap, provided that its
+window holds the set (section 3.1).
+
+The partition marks the header record of every gate with its training state
+(interface datasheet, section 8). The mark is the training flag of the
+threshold unit at the header beat, cleared for a packet that ends on its
+header, and travels with the header through the cell FIFO.
 
 An early end drops only the bins of its own gate. The keep decision of bin
 127 of a full gate comes 6 ingest cycles after the bin's last beat, so a
@@ -206,9 +212,29 @@ partition, and partition p supplies gates p and p + 4 of the window.
 
 A set is filled with window W while the other set can be read with window W-1.
 The window becomes readable when every gate of it has been delivered, and
-stays readable until the first header of window W+2 reclaims the set. The
-events that move a set between the empty, filling and readable states are
-listed in the Njombe-RDC interface datasheet, section 6.1.
+stays readable until the first header of window W+2 with training data
+reclaims the set. The events that move a set between the empty, filling and
+readable states are listed in the Njombe-RDC interface datasheet, section
+6.1.
+
+A gate without training data keeps nothing, so it has no claim on a set. Its
+header takes a set only when the set is empty. When the set holds an older
+window, filling or readable, the header is discarded with its gate, as a
+header whose set holds a newer window already is. Such a header still counts
+for the configuration's stamp window (section 5.2), and still delivers its
+partition's earlier gates empty. The top keeps its window as that
+partition's last header, so a later header that takes the set for the
+window delivers the discarded gate empty, and the window does not wait for
+that partition's next header. At ``BITMAP_GATES`` = 16 this covers the
+partition's gates of the window up to the discarded one.
+
+A window whose every header is discarded in this way takes no set and sends
+no records. Every partition's previous gate ended early, so the window kept
+nothing, and the reader sees the records of W+1 and W+3 with none of W+2
+between them. A header with training data reclaims as before, so a stuck
+partition, a late engine and a partition that skips a window (section 5.4)
+are handled as in release 1.2, and no gate that keeps cells is discarded
+where release 1.2 kept it.
 
 3.2 Slot allocation
 -------------------
@@ -264,6 +290,16 @@ When a window becomes readable, the top sends one record for each gate with
 the stored bitmap and the dropped count (8 bits, at most 128). The angle FFT
 engine learns from these records which cells to read, so no request is spent
 on a bin that was not stored.
+
+The records read the bitmap store one output cycle apart, so a header with
+training data that reclaims the set while they go out would leave the later
+records with cleared bitmaps. Within the spread bound that header can come
+so soon only from a partition that skipped the window after it (section
+7.4). A flag set by the reclaim marks
+every record read after it as lost. A lost record carries a zero bitmap and
+the dropped count 255, which no gate reaches, and every later record of the
+window is lost too. A record is therefore never sent with contents that its
+window did not store.
 
 4 Bank mapping and gather
 =========================
@@ -766,32 +802,30 @@ With ``BITMAP_GATES`` = 16 the same derivation gives s <= 2 x 4,098 - 2,058 -
 100 = 6,038 ns, so the 1,900 ns bound holds for both depths.
 
 The derivation places the reclaim one full gate time after the earliest
-engine's start of window W+1, so it assumes full gates in W+1. Without that
-assumption, a full read of W needs the first header of W+2 to follow the
-last beat of W by at least D + 2,058 = 2,158 ns. Full gates in W+1 give
-this for every spread up to 1,940 ns.
+engine's start of W+1. Only a header with training data reclaims a set that
+holds an older window (section 3.1), and this keeps the derivation true
+whichever gates end early. Let L be the last beat of W, from the latest
+engine. The first header of W+2 with training data comes from a partition
+whose gate of W+1 before it was full (at ``BITMAP_GATES`` = 16, its second
+gate of W+1). That partition started W+1 within s of every other engine,
+and each engine starts W+1 after its last beat of W, so the partition
+started W+1 no sooner than L - s and its header of W+2 follows L by at least
+4,098 - s ns. A full read needs D + 2,058 = 2,158 ns after L, which again
+gives s <= 1,940 ns. A gate of W or W+1 that ends early therefore shortens
+no read within the bound. The header after a short gate of W+1 has no
+training data and does not reclaim the set.
 
-At ``BITMAP_GATES`` = 8 a partition has one gate in each window, so its gate
-after the one of W+1 belongs to W+2. When the gate of W+1 ends early and the
-next gate follows at once, the header of W+2 reaches the top a few ns after
-W becomes readable, or even before. A header of W+2 that arrives while W's
-window records go out clears the bitmaps that the later records carry
-(section 3.5), and one that arrives while another partition is still in W
-reclaims the set as it fills and discards that partition's gate of W. Every
-read of W is then answered closed. Within the spread bound an engine can
-start W+2 this soon only when the other engines also end their gates of W+1
-early, which the bound does not exclude. The design does not guard against
-it, so W is read in full only when the engines keep the 2,158 ns themselves.
+A partition that skips W+1 (section 5.4) has training data in W+2 from its
+gate of W, and its header of W+2 is held only by the spread of the starts of
+W+2. The other engines start W+2 no sooner than L - s + 4,098 when their
+gates of W+1 are full, so the skipping partition's header of W+2 follows L
+by at least 4,098 - 2s ns, 298 ns at the bound, and sooner still when the
+other engines' gates of W+1 end early. A full read of W then needs the
+engines to keep the 2,158 ns themselves. A sooner header reclaims the set as
+in release 1.2. It sends W's later records as lost (section 3.5), answers
+every later request for W closed and, beyond the spread bound, can discard a
+gate of W still open in another partition.
 
-At ``BITMAP_GATES`` = 16 a window holds ``WINDOW_GATES``/4 = 2 gates of every
-partition. A gate that ends early as the first of its partition in W+1 is
-followed by the second, which stays in W+1, and a short second gate follows
-the first. Either way the partition's gates of W+1 last at least one full
-gate time, and the derivation with 4,098 ns from the start of W+1 to the
-header of W+2 gives s <= 4,098 - 2,058 - 100 = 1,940 ns, which the 1,900 ns
-bound meets. Only a partition whose two gates of W+1 both end early brings
-the header of W+2 as soon as at 8.
-
-The configuration choice of section 5.2 stays safe in this case, because the
-gate after an early end keeps nothing under either configuration. The short
-reclaim is a separate effect of the set swap.
+The configuration choice of section 5.2 does not depend on any of this,
+because the gate after an early end keeps nothing under either
+configuration.

@@ -82,6 +82,7 @@ step model-selftest python3 model/rdc_model.py selftest
 
 # Function of the released and the changed top, side by side
 step eco-src make eco-src
+step model-selftest-eco python3 build/eco/src/model/rdc_model.py selftest
 begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function -j 4
 begin function-top-eco signoff_step "$out/function-top-eco.txt" signoff/njombe_rdc_eco.toml \
@@ -98,6 +99,7 @@ step function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc
 step eco-shown make eco-shown
 step eco-wide make eco-wide
 step eco-race-at-once make eco-race-at-once
+step eco-resets make eco-resets
 step eco-equiv-r17 make eco-equiv-r17
 
 # Partition through placement, and its netlist against the RTL
