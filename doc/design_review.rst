@@ -765,7 +765,9 @@ in ``eco/tests.patch`` and the handoff model in
        second gate only when that one was discarded).
      - ``short_pause`` at 8 in ``dense`` and at 16: the K8 sequence, then
        every engine pauses after W+2, which becomes readable and is read in
-       full. The handoff model's ``no stuck window`` and the broken run
+       full. ``short_pause_wide`` at 16 by ``make eco-wide``, where both of
+       the short partition's gates of W+2 are discarded. The handoff
+       model's ``no stuck window`` and the broken run
        ``handoff_no_passed``.
    * - R23
      - The hold could not start at the last record from inside
@@ -833,6 +835,19 @@ pass.
 
 On the patched copy (build/eco/src) every new run and every variant passes
 at both sizes, and so do ``early_end``, ``race`` and ``wrap``.
+``short_pause_wide`` passes on the RTL of release 1.2 at 16, where the first
+discarded header takes the set itself after window 1 has been read.
+
+Two copies of the patched RTL, each with one part of the change taken out
+by hand, show that the runs see it. With the delivery of a discarded gate at
+a reclaim removed (R22), ``short_pause`` fails at 8 ("window 3 not
+announced after its gates ended") and ``short_pause_wide`` at 16 ("window 3
+never became readable"), while ``short_pause`` at 16 and ``ingest_resets``
+at 8 pass, since a later header delivers the gate there. With the second-gate
+flag of ``rdc_window`` held at 0, ``short_pause_wide`` fails at 16 in the
+same way. With the lost flag of the records held at 0, ``lost_records``
+fails at both sizes ("record shows 0..., not what the window stored"). These
+copies were made once and are not kept.
 ``make eco-race-at-once`` passes only when ``race_at_once`` fails on the RTL
 of release 1.2 at 8 and passes on the patched RTL at 8 and 16.
 

@@ -97,7 +97,8 @@ ECO_LOST_ONLY    := $(ECO_RECLAIMED)|$(ECO_EARLY_CLOSED)|window 1 gate [0-7] rec
 # with a short gate before the next window fails at 8, and at 16 where both
 # gates of a port end early before it. The ingest resets fail at both sizes,
 # the skip passes, and so do the core resets but where a failure comes
-# before them.
+# before them. The pause after two headers without training data passes at
+# 16, because under the rule of release 1.2 the first of them takes the set.
 eco-shown: eco-src
 	$(call eco_run,$(ECO_SHOWN_ON),8,early_end,fail,kept bin 127 before an early end)
 	$(call eco_run,$(ECO_SHOWN_ON),8,race,fail,$(ECO_CLOSED),$(ECO_CLOSED))
@@ -109,6 +110,7 @@ eco-shown: eco-src
 	$(call eco_run,$(ECO_R12_ON),16,all_short,fail,$(ECO_DISCARDED),$(ECO_DISCARD_ONLY))
 	$(call eco_run,$(ECO_R12_ON),8,short_pause,fail,$(ECO_CLOSED),$(ECO_CLOSED))
 	$(call eco_run,$(ECO_R12_ON),16,short_pause,pass)
+	$(call eco_run,$(ECO_R12_ON),16,short_pause_wide,pass)
 	$(call eco_run,$(ECO_R12_ON),8,skip_short,pass)
 	$(call eco_run,$(ECO_R12_ON),16,skip_short,pass)
 	$(call eco_run,$(ECO_R12_ON),8,ingest_resets,fail,$(ECO_EARLY_CLOSED),$(ECO_EARLY_CLOSED))
@@ -132,6 +134,7 @@ eco-shown: eco-src
 # runs the new sequences here at 16. At 8 the sign-off bench carries every
 # one of them inside an existing run, all_short as the configuration race
 # at once in config, so all_short also runs here at 8 as its own sequence.
+# short_pause_wide runs at 16 alone, since at 8 it is short_pause.
 eco-wide: eco-src
 	$(call eco_run,$(ECO_WIDE_ON),16,race,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,wrap,pass)
@@ -139,6 +142,7 @@ eco-wide: eco-src
 	$(call eco_run,$(ECO_WIDE_ON),16,race_at_once,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,all_short,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,short_pause,pass)
+	$(call eco_run,$(ECO_WIDE_ON),16,short_pause_wide,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,skip_short,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,ingest_resets,pass)
 	$(call eco_run,$(ECO_WIDE_ON),16,lost_records,pass)
