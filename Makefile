@@ -239,7 +239,7 @@ ci:
 # one fails, and the target fails if any of them did. The layouts are built in
 # one make call, since the top's stages list the partition's views as they
 # stand when make starts.
-OWN_CHECKS := eco-top-unchanged scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
+OWN_CHECKS := eco-top-except scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
               hold-buffers vt-share
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv

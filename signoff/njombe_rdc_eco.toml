@@ -2,7 +2,8 @@
 # njombe_rdc_eco.toml  Sign-off configuration of the top after the ECO
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/njombe_rdc.limits.toml", "signoff/njombe_rdc.common.toml"]
+include  = ["signoff/njombe_rdc.limits.toml", "signoff/njombe_rdc.common.toml",
+            "signoff/njombe_rdc_eco.frozen.toml"]
 name     = "njombe_rdc-eco"
 design   = "designs/njombe_rdc_eco.json"
 
@@ -12,7 +13,7 @@ design   = "designs/njombe_rdc_eco.json"
 partition_views = "build/njombe_rdc_eco/block/views"
 
 [files]
-synth = "build/njombe_rdc/synth.v"
+synth = "build/njombe_rdc_eco/synth.v"
 def   = "build/njombe_rdc_eco/final.def"
 gds   = "build/njombe_rdc_eco/final.gds"
 
@@ -20,15 +21,44 @@ gds   = "build/njombe_rdc_eco/final.gds"
 # Frozen layout
 # ============================================================================
 
+# The patch of the K8 change removes 177 gates of the window logic and the
+# record path, 136 of them for new gates that drive their nets, and adds two
+# registers on clk_core. One repair buffer of the release is left without
+# loads and goes. The removed cells and the new registers are listed in
+# njombe_rdc_eco.frozen.toml, which scripts/frozen_except.py writes from the
+# ECO's change report.
 [frozen]
 start  = "build/njombe_rdc/final.def"
-keep   = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "the top takes the partition after its ECO and repairs only what the partition's new views move"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the patch of the K8 change removes gates of u_window and u_gather, and adds the registers u_gather.record_lost and u_gather.entry_lost with their clock leaves"
 
-# The ECO's targets at the top are no cell added, removed, resized or moved
-# and no net routed again. The frozen check refuses a layout equal to its
-# start, which this one is, so make eco-top-unchanged holds the top's DEF to
-# the release's (signoff/pending).
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+# What the patch needs: its 210 cells and the buffers and hold cells that the
+# repair of its nets adds, its 177 gates and one unloaded buffer out, nothing
+# resized or moved, and the nets with a changed pin, those that the router
+# moved and those removed with their cells
+[[goal]]
+figure = "cells_added"
+max    = 238
+
+[[goal]]
+figure = "cells_removed"
+max    = 178
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 583
 
 # ============================================================================
 # Hardened partition

@@ -16,25 +16,27 @@ gds   = "build/rdc_ingest_eco/final.gds"
 # Frozen layout
 # ============================================================================
 
-# The patch replaces one gate (_28227_) by a new register and five gates. The
-# new register takes a leaf of the ingest clock's tree and a place in a scan
-# chain.
+# The patch of the early-end fix and the training mark replaces one gate
+# (_28227_) by a new register and seven gates, and moves the D pins of the
+# FIFO's 32 data_q[24] registers to a new multiplexer. The new register takes
+# a leaf of the ingest clock's tree and a place in a scan chain.
 [frozen]
 start  = "build/rdc_ingest/final.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["_28227_", "u_fifo.pend_own_q*"]
-reason = "the patch of the early-end fix removes _28227_ and adds the register u_fifo.pend_own_q on the ingest clock"
+reason = "the patch of the early-end fix and the training mark removes _28227_ and adds the register u_fifo.pend_own_q on the ingest clock"
 
 # ============================================================================
 # ECO targets
 # ============================================================================
 
-# What the patch needs: six cells in and one out, nothing moved or resized,
-# and the 19 nets that the patch, the clock leaf and the scan splice touch,
-# with one neighbour that the router moved while it cleared a spacing fault
+# What the patch needs: its eight cells and one buffer for the 32 loads of
+# the new multiplexer in, one gate out, nothing moved or resized, and the 27
+# nets that the patch, the buffer, the clock leaf and the scan splice touch,
+# with one neighbour that the router moved
 [[goal]]
 figure = "cells_added"
-max    = 6
+max    = 9
 
 [[goal]]
 figure = "cells_removed"
@@ -50,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 28
 
 # ============================================================================
 # Bound checks

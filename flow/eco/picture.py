@@ -43,15 +43,23 @@ props.dither_pattern = 1
 props.width = 3
 view.insert_layer(view.end_layers(), props)
 
-# A tight frame round each marked cell for the close-up
+# A tight frame round each marked cell. The close-up shows the half of the
+# marks nearest their median, since a large patch spreads over the layout.
 mark = layout.layer(*MARK_LAYER)
 region = db.DBox()
 for box in boxes:
     region += box
     top.shapes(mark).insert(box.enlarged(0.05, 0.05))
+xs = sorted(box.center().x for box in boxes)
+ys = sorted(box.center().y for box in boxes)
+middle = db.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
+nearest = sorted(boxes, key=lambda box: box.center().distance(middle))
+cluster = db.DBox()
+for box in nearest[: max(1, (len(nearest) + 1) // 2)]:
+    cluster += box
 view.add_missing_layers()
 view.max_hier()
-view.zoom_box(region.enlarged(8.0, 5.0))
+view.zoom_box(cluster.enlarged(8.0, 5.0))
 view.save_image(args.detail, 1200, 800)
 
 # A wider frame for the whole layout, where a cell is a few pixels across
