@@ -49,8 +49,9 @@ do-patch-ingest-eco:
 	    > $(INGEST_ECO)/patch.log 2>&1 || { tail -30 $(INGEST_ECO)/patch.log; exit 1; }
 	@tail -1 $(INGEST_ECO)/patch.log
 
-# The same for the top, whose netlist reads the partition as a cell
-patch-top-eco: synth-top-eco synth-top
+# The same for the top, whose netlist reads the partition as a cell with
+# the views that the partition's flow writes
+patch-top-eco: synth-top-eco synth-top final-ingest
 	$(call run_stage,patch-top-eco,$(TOP)/synth.v $(TOP_ECO)/synth.v flow/eco/patch.tcl flow/njombe_rdc/libraries.tcl tools/eco.tcl $(INGEST_SLOW),$(PNR_VERSION),$(TOP_ECO)/patch.txt)
 
 do-patch-top-eco:
