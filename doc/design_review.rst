@@ -254,7 +254,8 @@ mutants of both levels that survived the sign-off command's mutant check,
 the whole sign-off run as one command, the configuration race after a gate
 that ends early, the raw resets' budget and sign-off's reading of the wide
 clock rule. K8 came to light in the runs of the late change (section 5).
-None of them changed the RTL.
+None of them changed the RTL but K8, which the second late change closes
+(section 6).
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +483,16 @@ section 2.4). The partition's check of the ECO configuration catches 29 of
 30 and 18 of 20 (28 and 17 by the design's own bench alone), and the top's
 28 of 30 and 20 of 20.
 
+On the patched RTL of release 1.3 the draws are the same mutants with the
+line numbers of ``rdc_ing_cfar.sv`` moved by the training mark, and no
+drawn mutant lies in a line of the K8 change. The partition's check catches
+29 of 30 and 18 of 20 (28 and 17 by the design's own bench alone), with
+survivors 11, 103 and 104, and the top's catches 28 of 30 and 20 of 20,
+with survivors 24 and 25, each for the reasons above. Coverage on the
+patched RTL is 99.5% of lines and 98.9% of branches at the partition, and
+99.7% and 98.9% at the top. Copies of the RTL with parts of the change
+taken out by hand stand in for mutants of its lines (section 6.1).
+
 The table below lists the survivors of the top's draw. All three lie in
 partition 1.
 
@@ -566,7 +577,7 @@ and testbench stay locked, so each RTL or test change is a patch applied to
 a copy. ``make eco-shown`` runs the new tests on the released RTL,
 ``make eco-wide`` runs them on the changed RTL at ``BITMAP_GATES`` = 16, and
 ``make eco-equiv-r17`` proves the window compare of R17 equivalent at 8.
-``make eco-race-at-once`` runs the known miss K8 on both.
+``make eco-race-at-once`` runs K8, which release 1.3 closes (section 6).
 
 .. list-table::
    :header-rows: 1

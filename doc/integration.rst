@@ -19,14 +19,15 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The layouts of release 1.2 are those of commit 6266ff3 after the
-functional ECO of commit 5f7166f, which added six cells to the partition and
-removed one, and changed nothing at the top (runs/rdc_ingest_eco.rst). The
-figures in this document come from the layouts of commit 6266ff3 and from
-the runs made on them. The whole sign-off run of commit 5f7166f rebuilt
-both levels, applied the ECO and gave the same figures on the ECO'd layouts,
-but for the partition's cell area, which rose by 0.67 um2 (section 9.1).
-The hand-off views are written from the ECO'd layouts.
+The layouts of release 1.3 are those of commit 6266ff3 after the
+functional ECO of commit 194ddfa, which added nine cells to each partition
+and removed one, and added 238 cells to the top and removed 178, with no
+cell moved or resized at either level (runs/eco_release_1_3.rst). The ECO
+changed no port path and no clock net but the leaves of two new registers,
+so the figures of sections 2 and 3 come from the layouts of commit 6266ff3
+and the runs made on them. Section 9 gives the figures of the ECO'd layouts
+from the whole sign-off run of commit 194ddfa, and section 9.1 says which
+of them moved. The hand-off views are written from the ECO'd layouts.
 
 1.2 Pins
 --------
@@ -391,23 +392,25 @@ scan_en reaches every flop through a buffer tree that the placement builds.
 
 Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
-chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below come
-from the layout reports of commit 6266ff3.
+chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below are
+those of the ECO'd layouts of release 1.3, whose new registers joined the
+top's chains 2 and 3 and the partition's chain 1 (runs/eco_release_1_3.rst).
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
                                        latches            chain order
 =========  ============  ============  =======  ========  ==================
-Top        0             2,198         1        no        clk_out, clk_core
-Top        1, 2, 3       2,197 each    1 each   yes       clk_out, clk_core
-Partition  0, 1, 3       2,834 each    1 each   no        clk_ing, clk_core
+Top        0, 2, 3       2,198 each    1 each   no        clk_out, clk_core
+Top        1             2,197         1        yes       clk_out, clk_core
+Partition  0, 3          2,834 each    1 each   no        clk_ing, clk_core
            (top 4+4p,
-           5+4p, 7+4p)
-Partition  2             2,835         1        yes       clk_ing, clk_core
-           (top 6+4p)
+           7+4p)
+Partition  1, 2          2,835 each    1 each   yes       clk_ing, clk_core
+           (top 5+4p,
+           6+4p)
 =========  ============  ============  =======  ========  ==================
 
-The top holds 8,789 flops in its own chains and each partition 11,337. A
+The top holds 8,791 flops in its own chains and each partition 11,338. A
 complete load takes 2,835 shift cycles, 28.35 us at 100 MHz. The layout writes
 the length, the latches, the inversion and the order of every chain of a
 level to reports/scan_chains.rpt and reports/scan_chains.order in its build
@@ -489,15 +492,11 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-One row stands in signoff/pending. The sign-off command's frozen check
-refuses a final layout equal to its start, and the top's ECO left the
-top's layout as released, so the check stays open with a reason that starts
-with 'tool:', and ``make eco-top-unchanged`` shows the two DEFs equal. In the
-whole ``make signoff`` of commit 5f7166f, the sign-off command gave SIGNOFF
-PASS for the partition (rdc_ingest-eco) and SIGNOFF OPEN for the top
-(njombe_rdc-eco) on that check alone, and every own check passed on the
-ECO'd layouts (section 9). The views were made from the ECO'd layouts by
-``make handoff`` and passed its checks of them.
+No row stands in signoff/pending. In the whole ``make signoff`` of commit
+194ddfa, the sign-off command gave SIGNOFF PASS for the partition
+(rdc_ingest-eco) and for the top (njombe_rdc-eco), and every own check
+passed on the ECO'd layouts (section 9). The views were made from the
+ECO'd layouts by ``make handoff`` and passed its checks of them.
 
 8.3 Using the constraints
 -------------------------
@@ -525,11 +524,31 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-A whole ``make signoff`` of commit 5f7166f (release 1.2) was run from a
+A whole ``make signoff`` of commit 194ddfa (release 1.3) was run from a
 clean checkout with an empty build folder. It rebuilt the layouts below,
-applied the ECO, and ran the sign-off command on the ECO configurations.
-Every figure of this section came out the same as in release 1.1, and the
-top's frozen check stayed open as section 8.2 says.
+applied the ECO of both levels, and ran the sign-off command on the ECO
+configurations, which gave SIGNOFF PASS at both levels in both modes at SS,
+TT and FF. The frozen check held placement, clock tree, pins, pin order and
+outline of each level to the release's, but for the cells that the ECO
+removed and its new registers. The partition's figures came out as in
+release 1.1 but for its cell area (5,904.0 um2). The top's moved as the
+following table shows, and its other checks gave the results of the table
+further below.
+
+=====================  ==================  ==================
+Top, worst of modes    Release 1.1 and     Release 1.3
+                       1.2
+=====================  ==================  ==================
+Setup at SS            +34.0 ps            +32.1 ps
+Setup at TT            +324.0 ps           +280.6 ps
+Setup at FF            +427.4 ps           +413.8 ps
+Hold at SS             +34.7 ps            +34.9 ps
+Hold at TT             +23.2 ps            +23.0 ps
+Hold at FF             +10.2 ps            +6.1 ps
+Cell area              9,110.9 um2         9,122.0 um2
+Static drop            1.89%               1.89%
+Power                  108.05 mW           108.06 mW
+=====================  ==================  ==================
 
 A whole ``make signoff`` of commit 6266ff3 was run from a clean checkout
 with an empty build folder. It rebuilt both levels to the same DEF, SPEF
@@ -578,11 +597,21 @@ antenna, frozen, rebuilt,       Not applicable                      Not applicab
 faults, record
 ==============================  ==================================  ==================================
 
+In the run of commit 194ddfa every check of the table gave the same result
+on the ECO'd layouts, with the bench's new runs in the sign-off runs, and
+the frozen check and the goals of the ECO's own targets passed at both
+levels (runs/eco_release_1_3.rst).
+
 9.2 Own checks
 --------------
 
 The project's own scripts check what the command does not. Their results on
-the layouts of commit 6266ff3 are listed below. The whole sign-off run of
+the layouts of commit 6266ff3 are listed below. In the whole run of commit
+194ddfa they ran on the ECO'd layouts of both levels and passed with the
+same figures, but for flat setup (+25.1 ps), the top's SLVT share (5.8%),
+the insertion through the divider (390.3 ps), and the top's scan chains 2
+and 3, each one flop longer with a register of the ECO
+(runs/eco_release_1_3.rst). The whole sign-off run of
 that commit (section 9.1) made the checks of its target on its own build,
 and the results that it left, judged with the same limits, give the same
 figures. Each check was also run on these layouts by itself, with the
@@ -641,9 +670,9 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* The steps of ``make handoff`` made the views of the layouts of commit
-  6266ff3 and passed its own checks of them, but no run uses the delivered
-  views in a timing or layout check of the SoC.
+* The steps of ``make handoff`` made the views of the ECO'd layouts of
+  commit 194ddfa and passed its own checks of them, but no run uses the
+  delivered views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
   its own (section 10.4).
@@ -656,7 +685,9 @@ The following were not checked, or only in part.
 
 Every miss stands in signoff/pending until the design is signed off. The two
 rows of release 1.0 were cleared at commit 9f92354, where the own checks
-passed, and no row stands now. The rows are listed below with their figures
+passed. The row of release 1.2 for the top's frozen check, which refused to
+judge a top left as released, went at release 1.3, whose top ECO the check
+judged and passed. No row stands now. The rows are listed below with their figures
 on the layouts of release 1.0 and of commit 6266ff3 (section 9.2).
 
 =================  ======================  =============  ============================

@@ -453,7 +453,11 @@ Release 1.3 lets the header of a gate without training data take only an
 empty set (functional specification, section 3.1). The handoff model takes
 the same change in the patch list of the change (``eco/``), and ``make
 eco-model`` checks the patched copy. The frozen model stays as section 2
-gives it.
+gives it. The reference model takes it in the test patch: its header action
+takes the training state, which a new function derives from whether the
+partition's previous gate completed and whether the packet has payload, and
+its self-test holds eight more cases. CI runs the self-test of both copies
+of the reference model.
 
 Each partition stream now has a training flag. A full end of gate sets it,
 and a new rule, an early end with a zero end record between cells, clears

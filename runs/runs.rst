@@ -63,6 +63,8 @@ fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         - 
 6266ff3     njombe_rdc  sign-off   +34.0     0            +10.2     0         0      9,110.9      njombe_rdc_release_1_1.rst
 5f7166f     rdc_ingest  ECO        +99.1     0            +8.2      0         0      5,903.8      rdc_ingest_eco.rst
 5f7166f     njombe_rdc  ECO        +34.0     0            +10.2     0         0      9,110.9      rdc_ingest_eco.rst
+194ddfa     rdc_ingest  ECO        +99.1     0            +8.2      0         0      5,904.0      eco_release_1_3.rst
+194ddfa     njombe_rdc  ECO        +32.1     0            +6.1      0         0      9,122.0      eco_release_1_3.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
@@ -93,11 +95,13 @@ Release  Figures     Documents   Record
 1.0      f70c1da     d3262e9     njombe_rdc_release.rst, run 3
 1.1      6266ff3     c247bc1     njombe_rdc_release_1_1.rst, run 2
 1.2      5f7166f     75af7e9     rdc_ingest_eco.rst, section 4
+1.3      194ddfa     DOCS        eco_release_1_3.rst, section 4
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
 releases are named by their commits. The documents of a release are those
 of the commit that adds its row to this table, and the commit after it
 writes that commit's name here and in the README and changes nothing else.
-The ECO rows of release 1.2 are the sign-off runs of the ECO configurations
-on the release 1.1 layouts after the ECO (rdc_ingest_eco.rst).
+The ECO rows of releases 1.2 and 1.3 are the sign-off runs of the ECO
+configurations on the release 1.1 layouts after each release's ECO
+(rdc_ingest_eco.rst and eco_release_1_3.rst).
