@@ -80,20 +80,21 @@ signoff_step() {
 # Reference model
 step model-selftest python3 model/rdc_model.py selftest
 
-# Function of the released and the changed top, side by side
+# Function of the released and the changed top, and of the changed
+# partition, side by side
 step eco-src make eco-src
 step model-selftest-eco python3 build/eco/src/model/rdc_model.py selftest
 begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function -j 4
 begin function-top-eco signoff_step "$out/function-top-eco.txt" signoff/njombe_rdc_eco.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function_eco -j 4
-finish function-top function-top-eco
+begin function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc_ingest_eco.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function_eco -j 4
+finish function-top function-top-eco function-ingest-eco
 
-# Function of the partition
+# Function of the released partition
 step function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
   --only lock,design,bench --out build/ci_signoff/ingest_function -j 4
-step function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc_ingest_eco.toml \
-  --only lock,design,bench --out build/ci_signoff/ingest_function_eco -j 4
 
 # Runs of the change
 step eco-shown make eco-shown
