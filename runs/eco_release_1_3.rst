@@ -239,3 +239,10 @@ change, so copies of the RTL with parts of the change taken out by hand
 stand in (review table, section 6.1). The first top ECO with its 537 cells
 in and 500 out was judged by the sign-off command's slack, electrical and
 frozen checks only, and not kept.
+
+At global route the top's script read -128.5 ps of setup at SS on the
+patched paths (reports/eco_grt.rpt), against +25.1 ps on the extracted
+wires after detailed routing, and the repair there warned that it could not
+meet every end. The gap between the two readings was not traced. The repair
+that runs again on the extracted wires when a patched path still misses was
+not needed in the final runs.
