@@ -81,7 +81,7 @@ signoff_step() {
 step model-selftest python3 model/rdc_model.py selftest
 
 # Function of the released and the changed top, and of the changed
-# partition, side by side
+# partition, in the background while the steps below run
 step eco-src make eco-src
 step model-selftest-eco python3 build/eco/src/model/rdc_model.py selftest
 begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
@@ -90,7 +90,6 @@ begin function-top-eco signoff_step "$out/function-top-eco.txt" signoff/njombe_r
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function_eco -j 4
 begin function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc_ingest_eco.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function_eco -j 4
-finish function-top function-top-eco function-ingest-eco
 
 # Function of the released partition
 step function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
@@ -122,6 +121,8 @@ step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_in
 step floorplan-selftest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def --self-test
 step scan-sim-ingest make scan-sim-ingest INGEST_LAYOUT=build/rdc_ingest
 step reset-sim make reset-sim
+
+finish function-top function-top-eco function-ingest-eco
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
