@@ -237,13 +237,25 @@ def set_of(window):
     return window % 2
 
 
-def header_action(set_state, set_window, window):
-    """Action on a gate header of window W, given the state of set W mod 2."""
-    if set_state == "empty" or set_window <= window - 2:
+def header_action(set_state, set_window, window, trained=True):
+    """Action on a gate header of window W, given the state of set W mod 2.
+
+    A header without training data takes only an empty set, and is
+    discarded where the set holds an older window.
+    """
+    if set_state == "empty":
         return "reclaim"
+    if set_window <= window - 2:
+        return "reclaim" if trained else "discard"
     if set_window >= window + 2 or set_state == "readable":
         return "discard"
     return "open"
+
+
+def header_trained(previous_complete, header_only):
+    """Training data of a gate: the partition's previous gate completed all
+    its sample beats since the last reset, and the packet has payload."""
+    return previous_complete and not header_only
 
 
 # ============================================================================
@@ -783,6 +795,17 @@ def check_header_action():
     assert header_action("readable", 5, 5) == "discard"
     assert header_action("readable", 3, 5) == "reclaim"
     assert header_action("filling", 7, 5) == "discard"
+    assert header_action("empty", 0, 5, trained=False) == "reclaim"
+    assert header_action("filling", 3, 5, trained=False) == "discard"
+    assert header_action("readable", 3, 5, trained=False) == "discard"
+    assert header_action("readable", 1, 5, trained=False) == "discard"
+    assert header_action("readable", 1, 5, trained=True) == "reclaim"
+    assert header_action("filling", 5, 5, trained=False) == "open"
+    assert header_action("readable", 5, 5, trained=False) == "discard"
+    assert header_action("filling", 7, 5, trained=False) == "discard"
+    assert header_trained(True, False)
+    assert not header_trained(True, True)
+    assert not header_trained(False, False)
 
 
 def check_gather():

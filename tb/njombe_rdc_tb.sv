@@ -259,6 +259,7 @@ module njombe_rdc_tb;
   int  lost_beats = 0;
   int  ready_rise_max = 0;
   bit  core_last  [PARTS];
+  int  first_beats    = 0;
 
   for (genvar p = 0; p < PARTS; p++) begin : port_monitor
     initial begin
@@ -311,8 +312,11 @@ module njombe_rdc_tb;
           quiet[p]++;
           if (ing_ready[p] === 1'b1 && quiet[p] > ready_rise_max && quiet[p] < 1000)
             ready_rise_max = quiet[p];
-          if (ing_ready[p] === 1'b1 && quiet[p] < 1000)
+          if (ing_ready[p] === 1'b1 && quiet[p] < 1000) begin
             ready_edge(p, quiet[p]);
+            if (ing_valid[p])
+              first_beats++;
+          end
           if (quiet[p] > 64 && ing_ready[p] !== 1'b1)
             error($sformatf("ing%0d_ready low %0d cycles after reset", p, quiet[p]));
           if (ing_ready[p] === 1'b1)
@@ -368,6 +372,8 @@ module njombe_rdc_tb;
   int           rec_prior_edge  = -100;
   bit           gave_up         = 0;
   int           unanswered      = 0;
+  int           first_requests  = 0;
+  bit           ready_seen      = 1;
   logic [127:0] rec_bitmap  [BITMAP_GATES];
   int           rec_dropped [BITMAP_GATES];
 
@@ -447,6 +453,7 @@ module njombe_rdc_tb;
     // acted.
     if (!rst_core_n) begin
       ready_quiet = 0;
+      ready_seen  = 0;
       if (out_edge - reset_edge >= GTH_RESET_CYCLES && gth_req_ready !== 1'b0)
         error($sformatf("gth_req_ready high %0d output cycles after rst_core_n fell",
                         out_edge - reset_edge));
@@ -455,6 +462,11 @@ module njombe_rdc_tb;
         acted_edge = out_edge;
     end else begin
       ready_quiet++;
+      if (!ready_seen && gth_req_ready === 1'b1) begin
+        if (gth_req_valid)
+          first_requests++;
+        ready_seen = 1;
+      end
       if (ready_quiet > 16 && gth_req_ready !== 1'b1)
         error("gth_req_ready low out of reset");
     end
@@ -644,8 +656,12 @@ module njombe_rdc_tb;
         free_bin = b;
     if (free_bin >= 0)
       ask(low, 0, free_bin, 1, 2);
-    ask(low, WINDOW_GATES, 3, 0, 1);
-    ask(low, BITMAP_GATES - 1, 127, 1, 3);
+    // The gate field has three bits, so only BITMAP_GATES = 8 can ask for a
+    // gate not below WINDOW_GATES
+    if (WINDOW_GATES < 8) begin
+      ask(low, WINDOW_GATES, 3, 0, 1);
+      ask(low, BITMAP_GATES - 1, 127, 1, 3);
+    end
     ask((low + 1) % 16, 1, 17, 0, 0);
     ask((low + 15) % 16, 2, 90, 1, 1);
   endfunction
@@ -791,7 +807,6 @@ module njombe_rdc_tb;
         retired = new score;
         score.reset_core($realtime, both);
         reset_edge    = out_edge;
-        rec_count     = 0;
         rec_prior     = -1;
         gave_up       = 0;
         core_reset_ns = $realtime;
@@ -852,6 +867,16 @@ module njombe_rdc_tb;
       error($sformatf("reader still has %0d requests", req_queue.size() + pending.size()));
     repeat (4)
       @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle();
+    bit busy = 1;
+    while (busy) begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int p = 0; p < PARTS; p++)
+        busy |= current[p] != null || plans[p].size() > 0;
+    end
   endtask
 
   // ==========================================================================
@@ -967,6 +992,24 @@ module njombe_rdc_tb;
     cells_limit = 12;
     wait_window(2, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
+
+    // Early ends right after a full gate, from a core reset
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    early_ends($realtime);
+
+    // Early end with its own kept bin undecided, at a full pool
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    early_pool($realtime);
+
+    // Window skipped with a short foreign packet at the spread bound
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    skip_short($realtime);
   endtask
 
   task automatic test_spread();
@@ -1039,6 +1082,20 @@ module njombe_rdc_tb;
     cells_limit = 16;
     wait_window(2, 2.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
+
+    // Each ingest reset alone at the spread bound, from a core reset
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    ingest_resets($realtime);
+
+    // Records of window 1 against a reclaim, from a core reset once port 1
+    // has sent the rest of its gate
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    lost_records($realtime);
   endtask
 
   task automatic test_reset_core();
@@ -1138,8 +1195,10 @@ module njombe_rdc_tb;
     expect_order(base + 3, base + 4);
 
     // Ports 1 to 3 end their gates of base + 5 and base + 6 early while
-    // port 0 sends none. The ingest reset of port 0 then delivers its
-    // missing gates of both windows in the same cycle.
+    // port 0 sends none. Each of their headers follows a short gate, so it
+    // has no training data and finds the set holding base + 3 or base + 4.
+    // Neither window takes a set, and the ingest reset of port 0 then
+    // delivers no window.
     for (int p = 1; p < PARTS; p++)
       for (int n = 5; n <= 6; n++) begin
         pkt = short_packet(p, n, 3 * p);
@@ -1148,9 +1207,11 @@ module njombe_rdc_tb;
       end
     wait_ended(high + 6 * PARTS + 3, 1000.0 * period_ns);
     ing_reset(0, $realtime + 100.0 * period_ns, 40.0 * period_ns);
-    wait_window(base + 6, 1000.0 * period_ns);
+    wait_until($realtime + 140.0 * period_ns + score.record_ns);
     wait_reader(1000.0 * period_ns);
-    expect_order(base + 5, base + 6);
+    for (int w = base + 5; w <= base + 6; w++)
+      if (score.windows.exists(w))
+        error($sformatf("window %0d sent records, and none of its headers had training data", w));
 
     // Second and third configuration. B follows the gate of window base + 7
     // on port 0 while ports 1 to 3 are still in theirs, so it is stamped
@@ -1244,7 +1305,10 @@ module njombe_rdc_tb;
 
     // Window number wrap. After a core reset the headers start at gate
     // 2^24 - 16, which is window wrap - 4 with wrap = 2^22, and run on to
-    // window wrap + 1, sent as window 1. Rounds 0 and 1 are empty gates.
+    // window wrap + 1, sent as window 1. Rounds 0 and 1 are empty gates, so
+    // window wrap - 2 takes no set. Round 5 is header-only gates, which
+    // have no training data either, so window 1 takes no set and leaves
+    // window wrap - 1 readable.
     shift = (1 << GATE_BITS) - 4 * WINDOW_GATES;
     wrap  = 1 << (GATE_BITS - $clog2(WINDOW_GATES));
     core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
@@ -1281,7 +1345,10 @@ module njombe_rdc_tb;
 
     wait_window(wrap - 1, 3.0 * gate_ns(0));
     wait_window(wrap, 2.0 * gate_ns(0));
-    wait_window(wrap + 1, 1000.0 * period_ns);
+    wait_header(shift + 5 * PARTS + PARTS - 1, 1000.0 * period_ns);
+    wait_until($realtime + score.record_ns);
+    if (score.windows.exists(wrap + 1))
+      error("window 1 after the wrap sent records, and its gates were header-only");
     wait_reader(2000.0 * period_ns);
     if (score.configs.size() != 1 || score.configs[0].e_lo != wrap || score.configs[0].e_hi != wrap)
       error("bench: D was not stamped for window 0 after the wrap alone");
@@ -1292,13 +1359,20 @@ module njombe_rdc_tb;
     expect_gathered(wrap - 1);
     expect_gathered(wrap);
 
-    // Window wrap - 1 was reclaimed by window 1, window 0 stays readable
+    // Windows wrap - 1 and 0 stay readable
     auto_read = 0;
     for (int n = 0; n < 4; n++) begin
       ask((wrap - 1) % 16, n, 64 + 2 * n, n % 2, n);
       ask(wrap % 16, n, 2 * n, n % 2, 3 - n);
     end
     wait_reader(200.0 * period_ns);
+
+    // Configuration stamp against an early end, with the next gates at
+    // once, from a core reset
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    race($realtime, 1);
   endtask
 
   // Every stored cell up to the read limit was read in all eight subarrays
@@ -1332,6 +1406,13 @@ module njombe_rdc_tb;
       wait_window(w, 3.0 * gate_ns(0));
     wait_reader(4000.0 * period_ns);
     collisions();
+
+    // Short gate before the next window at the spread bound, then a pause,
+    // from a core reset
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    short_at_once($realtime, 1);
   endtask
 
   // Bank collisions. After a core reset the configuration (scale 0, floor
@@ -1580,12 +1661,13 @@ module njombe_rdc_tb;
       error("bin 5 of gate 8 not stored");
 
     // Reclaim. Requests for bin 5 of gate 4 run from 300 ns before to
-    // 300 ns after the header of gate 12, which keeps bin 5 again.
+    // 300 ns after the header of gate 12, which keeps bin 5 again. Ports 1
+    // and 2 send no gate of window 3, so that they keep their training for
+    // the next step.
     trigger = t0 + 3.0 * gate_ns(0) + 600.0 * period_ns;
     targets.add(12, 5, 16000);
     plans[0].push_back(short_packet(0, 3, 120, trigger));
-    for (int p = 1; p < PARTS; p++)
-      plans[p].push_back(short_packet(p, 3, 0, trigger + 100.0 * period_ns));
+    plans[3].push_back(short_packet(3, 3, 0, trigger + 100.0 * period_ns));
     sweep_open   = 0;
     sweep_closed = 0;
     sweep(1, 0, 5, 300, trigger - 300.0 * period_ns);
@@ -1595,12 +1677,18 @@ module njombe_rdc_tb;
       error("requests for window 1 did not straddle its reclaim");
 
     // Two reclaims. Set 0 goes from window 2 to window 4 and then window 6,
-    // which becomes readable, within the flight of some request.
+    // which becomes readable, within the flight of some request. A reclaim
+    // needs a header with training data, which ports 1 and 2 still have,
+    // and a payload beat. The header-only gates of window 6 from ports 0
+    // and 3 may reach the top before the reclaim for window 6, and are then
+    // discarded and delivered empty by it. Their headers and those of ports
+    // 1 and 2 also deliver the gates of window 3.
     trigger = $realtime + 600.0 * period_ns;
-    plans[0].push_back(short_packet(0, 4, 0, trigger));
-    plans[0].push_back(short_packet(0, 6, 0));
-    for (int p = 1; p < PARTS; p++)
-      plans[p].push_back(short_packet(p, 6, 0, trigger + ing_period[p]));
+    plans[1].push_back(short_packet(1, 4, 1, trigger));
+    plans[1].push_back(short_packet(1, 6, 0));
+    for (int p = 0; p < PARTS; p++)
+      if (p != 1)
+        plans[p].push_back(short_packet(p, 6, (p == 2) ? 1 : 0, trigger + ing_period[p]));
     sweep_open   = 0;
     sweep_closed = 0;
     sweep(2, 0, 5, 300, trigger - 300.0 * period_ns);
@@ -1878,6 +1966,677 @@ module njombe_rdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Early ends after a full gate
+  // --------------------------------------------------------------------------
+
+  // Every port sends a gate that trains, a full gate that keeps bins 126 and
+  // 127, and at once a gate that ends on payload beat 1, 2 or 3 (port 3:
+  // after its header). The decision of bin 127 comes some five ingest cycles
+  // after its last word, so the early end meets it in flight.
+  task automatic early_ends(real start);
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 1, start + 10.0 * p * period_ns);
+      plans[p].push_back(short_packet(p, 2, (p < PARTS - 1) ? p + 1 : 0));
+      targets.add(PARTS + p, 40 + 8 * p, 4000);
+      targets.add(PARTS + p, 126, 4000);
+      targets.add(PARTS + p, 127, 4000);
+    end
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    wait_window(PARTS / WINDOW_GATES, 3.0 * gate_ns(0));
+    if (WINDOW_GATES == PARTS)
+      wait_window(2, 1000.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+
+    for (int p = 0; p < PARTS; p++) begin
+      int           number = PARTS + p;
+      int           window = number / WINDOW_GATES;
+      int           gate   = number % WINDOW_GATES;
+      logic [127:0] want;
+      logic [127:0] stored;
+      if (!score.gates.exists(number) || !score.windows.exists(window)) begin
+        error($sformatf("gate %0d before an early end has no records", number));
+        continue;
+      end
+      want   = score.gates[number].keep(SCALE_RESET, FLOOR_RESET);
+      stored = score.windows[window].stored[gate];
+      if (!want[126] || !want[127])
+        error($sformatf("bench: gate %0d keeps %032h, not bins 126 and 127", number, want));
+      for (int b = 126; b < BINS; b++)
+        if (want[b] && !stored[b])
+          error($sformatf("gate %0d kept bin %0d before an early end, and it was not stored", number, b));
+      if (stored != want || score.windows[window].dropped[gate] != 0)
+        error($sformatf("gate %0d before an early end stored %032h dropped %0d, kept %032h",
+                        number, stored, score.windows[window].dropped[gate], want));
+      if (WINDOW_GATES == PARTS)
+        expect_empty(2, p);
+    end
+  endtask
+
+  // After a gate that trains, ports 0 to 2 keep 42 cells each of their next
+  // gate. Port 3 keeps bins 8, 10 and 12 of its gate and ends it three beats
+  // after bin 12, whose decision is then still in flight. Bins 8 and 10 were
+  // decided before the end and take two slots, bin 12 is dropped with its
+  // gate and takes none, so the 128 slots of the window hold every cell of
+  // ports 0 to 2. Those cells come after bin 12, and a slot taken by bin 12
+  // would cost the last of them.
+  task automatic early_pool(real start);
+    int short_gate = 2 * PARTS - 1;
+    int others     = (SLOTS - 2) / (PARTS - 1);
+    int window     = PARTS / WINDOW_GATES;
+
+    for (int p = 0; p < PARTS; p++)
+      stream(p, 0, (p < PARTS - 1) ? 1 : 0, start + 10.0 * p * period_ns);
+    plans[PARTS - 1].push_back(short_packet(PARTS - 1, 1, 13 * BEATS_PER_BIN + 3));
+    for (int p = 0; p < PARTS - 1; p++)
+      targets.cluster(PARTS + p, 64, others, 4000);
+    targets.cluster(short_gate, 8, 3, 4000, 2);
+    auto_read   = 1;
+    cells_limit = 8;
+
+    wait_window(window, 3.0 * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+
+    if (!score.gates.exists(short_gate) || !score.windows.exists(window)) begin
+      error($sformatf("gate %0d ended early has no records", short_gate));
+      return;
+    end
+    if (score.gates[short_gate].keep(SCALE_RESET, FLOOR_RESET) != (128'h1 << 8 | 128'h1 << 10 | 128'h1 << 12))
+      error($sformatf("bench: gate %0d keeps %032h before its end, not bins 8, 10 and 12",
+                      short_gate, score.gates[short_gate].keep(SCALE_RESET, FLOOR_RESET)));
+    expect_empty(window, short_gate % WINDOW_GATES);
+    for (int p = 0; p < PARTS - 1; p++) begin
+      int           number = PARTS + p;
+      int           gate   = number % WINDOW_GATES;
+      logic [127:0] want;
+      if (!score.gates.exists(number)) begin
+        error($sformatf("gate %0d beside an early end has no records", number));
+        continue;
+      end
+      want = score.gates[number].keep(SCALE_RESET, FLOOR_RESET);
+      if ($countones(want) != others)
+        error($sformatf("bench: gate %0d keeps %0d cells, not %0d", number, $countones(want), others));
+      if (score.windows[window].stored[gate] != want || score.windows[window].dropped[gate] != 0)
+        error($sformatf("gate %0d beside an early end stored %032h dropped %0d, kept %032h",
+                        number, score.windows[window].stored[gate],
+                        score.windows[window].dropped[gate], want));
+    end
+  endtask
+
+  task automatic test_early_end();
+    early_ends(t0);
+
+    // Early end with its own kept bin undecided, at a full pool
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    early_pool($realtime);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration stamp against an early end
+  // --------------------------------------------------------------------------
+
+  // Every port sends two full gates and a gate that ends on its first payload
+  // beat, followed by the next gates. Port 0 sends a configuration after its
+  // second gate. Port 1 starts with port 0, so the header of its short gate
+  // reaches the top in the same core cycle as the configuration and is left
+  // out of the stamp. Its next header reaches the partition before the new
+  // pending configuration does. Ports 0, 2 and 3 start their short gates
+  // after the stamp. Either choice is correct, because the gate after an
+  // early end has no training and keeps nothing under both configurations.
+  //
+  // A port that ended a gate early alone would start its next window a gate
+  // ahead of the others, so all of them do. Port 1 ends the full gates'
+  // window last and waits 25 ingest cycles before its next gate at
+  // BITMAP_GATES = 8, as the run of release 1.2 did. With at_once set it
+  // sends the next gate at once at both sizes, and its header then reaches
+  // the top while window 1's records go out. At BITMAP_GATES = 8 every
+  // header of window 3 follows a short gate, so none has training data and
+  // each finds set 1 holding window 1. Window 3 takes no set and sends no
+  // records, window 1 stays readable and is read whole, and window 4 is
+  // stored and read whole.
+  task automatic race(real start, bit at_once = 0);
+    setting_t  new_setting = '{16'h0800, 22'd4096};
+    int        levels [$] = '{3400, 6000, 11000, 16000};
+    int        last = (4 * PARTS / WINDOW_GATES + 1) * WINDOW_GATES / PARTS - 1;
+    int        wait_cycles = (WINDOW_GATES == PARTS && !at_once) ? 25 : 0;
+    real       lag [PARTS];
+    real       pause [PARTS];
+    real       resume;
+    config_rec c;
+
+    lag    = '{300.0, 300.0, 0.0, 20.0};
+    pause  = '{100.0, 0.0, 150.0, 170.0};
+    resume = start + lag[1] * period_ns + 2.0 * gate_ns(1) + (2 + wait_cycles) * ing_period[1];
+    for (int p = 0; p < PARTS; p++) begin
+      real short_ns = start + (lag[0] + pause[p]) * period_ns + 2.0 * gate_ns(0);
+      stream(p, 0, 1, start + lag[p] * period_ns);
+      if (p == 0)
+        plans[0].push_back(config_packet(new_setting.scale, new_setting.floor));
+      plans[p].push_back(short_packet(p, 2, 1, (pause[p] > 0.0) ? short_ns : 0.0));
+      stream(p, 3, last, (p == 1 && wait_cycles > 0) ? resume : 0.0);
+      mixed(PARTS + p, (p == 1) ? 104 : 64, 12, levels);
+      for (int r = 3; r <= last; r++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+    end
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    for (int w = PARTS / WINDOW_GATES; w <= last * PARTS / WINDOW_GATES; w++)
+      if (WINDOW_GATES > PARTS || w != 3)
+        wait_window(w, 3.0 * gate_ns(0) * WINDOW_GATES / PARTS);
+    wait_reader(4000.0 * period_ns);
+    for (int w = PARTS / WINDOW_GATES; w <= last * PARTS / WINDOW_GATES; w++)
+      if (w != 2 * PARTS / WINDOW_GATES && (WINDOW_GATES > PARTS || w != 3))
+        expect_gathered(w);
+    if (WINDOW_GATES == PARTS && score.windows.exists(3))
+      error("window 3 sent records, and none of its headers had training data");
+
+    if (score.configs.size() != 1) begin
+      error($sformatf("bench: %0d configurations seen, one sent", score.configs.size()));
+      return;
+    end
+    c = score.configs[0];
+    note($sformatf("configuration stamped for window %0d to %0d, short gates in window %0d",
+                   c.e_lo, c.e_hi, 2 * PARTS / WINDOW_GATES));
+    for (int r = 1; r <= last; r++)
+      for (int p = 0; p < PARTS; p++) begin
+        int number = r * PARTS + p;
+        int window = number / WINDOW_GATES;
+        int gate   = number % WINDOW_GATES;
+        if (WINDOW_GATES == PARTS && r == 3)
+          continue;
+        else if (r == 2 || r == 3)
+          expect_empty(window, gate);
+        else if (window < c.e_lo)
+          expect_setting(window, gate, RESET_SETTING, '{new_setting});
+        else if (window >= c.e_hi)
+          expect_setting(window, gate, new_setting, '{RESET_SETTING});
+        else
+          error($sformatf("window %0d fits either configuration", window));
+      end
+  endtask
+
+  task automatic test_race();
+    race(t0);
+  endtask
+
+  // The planned run at once, then the short gate at the spread bound
+  task automatic test_race_at_once();
+    race(t0, 1);
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    short_at_once($realtime, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Headers without training data
+  // --------------------------------------------------------------------------
+
+  // Core reset with requests queued for the first cycle after it. The
+  // engines that are inside a packet wait with their next beat. rst_core_n
+  // resets the output domain together with the core domain, and the block
+  // has no reset of the output domain alone.
+  task automatic core_reset_access(real at_ns, int window);
+    core_reset(at_ns, 30.0 * period_ns);
+    for (int n = 0; n < 8; n++)
+      ask(window, n % WINDOW_GATES, n, n % 2, n % 4, 0, align(at_ns));
+  endtask
+
+  function automatic void expect_access(int requests, int beats);
+    if (first_requests == requests)
+      error("bench: no request was offered in the first cycle after the core reset");
+    if (first_beats == beats)
+      error("bench: no beat was offered in the first cycle after the core reset");
+  endfunction
+
+  // Every gate of the window stored as the setting keeps it, nothing dropped
+  function automatic void expect_whole(int window, setting_t used);
+    if (!score.windows.exists(window)) begin
+      error($sformatf("window %0d sent no records", window));
+      return;
+    end
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      int           number = window * WINDOW_GATES + g;
+      logic [127:0] want;
+      want = '0;
+      if (score.gates.exists(number))
+        if (score.gates[number].complete)
+          want = score.gates[number].keep(used.scale, used.floor);
+      if (score.windows[window].stored[g] != want || score.windows[window].dropped[g] != 0)
+        error($sformatf("window %0d gate %0d stored %032h dropped %0d, kept %032h", window, g,
+                        score.windows[window].stored[g], score.windows[window].dropped[g], want));
+    end
+  endfunction
+
+  // Port 1 starts each gate SPREAD_MAX_NS after ports 0, 2 and 3. Its last
+  // gate of window 2 ends after 149 beats, and its next gate follows at
+  // once, SPREAD_MAX_NS before theirs. That header of window 3 reaches the
+  // top some 300 ns after window 1 has become readable. It has no training
+  // data, so window 1, which holds 128 cells, stays readable for a full read
+  // from its last record until a header of window 3 from another port takes
+  // the set. That header delivers port 1's gate of window 3 empty. With
+  // pause set every engine stops after window 3, which must still become
+  // readable and is read in full. A core reset (core 1) acts during port
+  // 1's short gate, so that its header of window 3 takes the empty set, or
+  // (core 2) acts as that header reaches the top.
+  //
+  // With untrained set at BITMAP_GATES = 16, port 1 also ends its first gate
+  // of window 3 early, so both of its headers of window 3 lack training data
+  // and are discarded while window 1 holds the set. Port 1 then pauses, and
+  // the header that takes the set must deliver both of its gates empty for
+  // window 3 to become readable. At 8 the flag changes nothing.
+  task automatic short_at_once(real start, bit pause, int core = 0, bit untrained = 0);
+    int  rounds      = WINDOW_GATES / PARTS;
+    int  short_port  = 1;
+    int  short_round = 3 * rounds - 1;
+    int  short_last  = untrained ? 4 * rounds - 2 : short_round;
+    int  short_gate  = short_round * PARTS + short_port;
+    int  last        = (pause ? 4 : 5) * rounds - 1;
+    int  final_gate  = (4 * rounds - 1) * PARTS + short_port;
+    int  levels [$] = '{3400, 6000, 11000, 16000};
+    int  requests   = first_requests;
+    int  beats      = first_beats;
+    real header_ns;
+    real lag;
+
+    for (int p = 0; p < PARTS; p++) begin
+      lag = (p == short_port) ? real'(SPREAD_MAX_NS) : 0.0;
+      stream(p, 0, short_round - 1, start + lag * period_ns);
+      if (p == short_port)
+        for (int r = short_round; r <= short_last; r++)
+          plans[p].push_back(short_packet(p, r, 148));
+      else
+        stream(p, short_round, short_last, 0.0);
+      stream(p, short_last + 1, last, 0.0);
+
+      // Window 1 keeps its cells clear of bin 90, which the reads of
+      // window 2 ask for in window 1
+      for (int r = rounds; r < 2 * rounds; r++)
+        targets.cluster(r * PARTS + p, 64 - half(r), SLOTS / WINDOW_GATES, 4000);
+      for (int r = 3 * rounds; r <= last; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+    end
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    if (core > 0) begin
+      wait_header(core == 1 ? short_gate : short_gate + PARTS, 5.0 * rounds * gate_ns(0));
+      core_reset_access($realtime + (core == 1 ? 150.0 : 30.0) * period_ns, 1);
+      wait_window(3, 2.0 * rounds * gate_ns(0));
+      if (!pause)
+        wait_window(4, 2.0 * rounds * gate_ns(0));
+      wait_reader(4000.0 * period_ns);
+      expect_access(requests, beats);
+      expect_whole(3, RESET_SETTING);
+      if (!pause)
+        expect_whole(4, RESET_SETTING);
+      return;
+    end
+
+    wait_window(1, 4.0 * rounds * gate_ns(0));
+    wait_window(3, 3.0 * rounds * gate_ns(0));
+    if (!pause)
+      wait_window(4, 2.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+    if (!score.windows.exists(1) || !score.gates.exists(short_gate + PARTS))
+      return;
+
+    header_ns = score.gates[short_gate + PARTS].head_ns;
+    note($sformatf("window 1 readable at %0.1f ns, header of gate %0d at %0.1f ns, first header of window 3 with training data at %0.1f ns",
+                   score.windows[1].announced_ns, short_gate + PARTS, header_ns, score.reclaim_ns(1, 0)));
+    if (WINDOW_GATES == PARTS && header_ns > score.windows[1].announced_ns + 2048.0 * period_ns)
+      error("bench: the short port's header of window 3 came after a full read of window 1");
+    for (int p = 0; p < PARTS; p++)
+      if (score.gates.exists(short_gate + PARTS - short_port + p))
+        if (score.gates[short_gate + PARTS - short_port + p].head_ns - header_ns
+            > real'(SPREAD_MAX_NS) + 2.0 * ing_period[p])
+          error($sformatf("bench: port %0d starts window 3 beyond the spread bound", p));
+    if (untrained && score.gates.exists(final_gate))
+      if (score.gates[final_gate].head_ns + score.band_ns > score.reclaim_ns(1, 0))
+        error($sformatf("bench: header of gate %0d came after window 3 took the set", final_gate));
+
+    expect_whole(1, RESET_SETTING);
+    expect_gathered(1);
+    expect_empty(3, short_port);
+    if (untrained)
+      expect_empty(3, short_port + PARTS * (rounds - 1));
+    expect_whole(3, RESET_SETTING);
+    expect_gathered(3);
+    if (!pause) begin
+      expect_whole(4, RESET_SETTING);
+      expect_gathered(4);
+    end
+  endtask
+
+  // Every port ends its gates of window 2 early and sends the next gate at
+  // once. At BITMAP_GATES = 8 no header of window 3 has training data, so
+  // window 3 takes no set and sends no records, and window 1 stays
+  // readable. At 16 the second gates of window 3 have trained on the first
+  // ones and take the set, and the first ones are delivered empty. Window 4
+  // is stored and read whole. With core set a core reset acts 1,000 ns into
+  // window 3, and window 4 then takes the empty set.
+  task automatic all_short(real start, bit core = 0);
+    int rounds     = WINDOW_GATES / PARTS;
+    int levels [$] = '{3400, 6000, 11000, 16000};
+    int requests   = first_requests;
+    int beats      = first_beats;
+
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 2 * rounds - 1, start + 10.0 * p * period_ns);
+      for (int r = 2 * rounds; r < 3 * rounds; r++)
+        plans[p].push_back(short_packet(p, r, 1 + p));
+      stream(p, 3 * rounds, 5 * rounds - 1, 0.0);
+
+      // Clear of bin 90 of window 1, as in short_at_once
+      for (int r = rounds; r < 2 * rounds; r++)
+        targets.cluster(r * PARTS + p, 64 - half(r), SLOTS / WINDOW_GATES, 4000);
+      for (int r = 3 * rounds; r < 5 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+    end
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    if (core) begin
+      wait_header(3 * rounds * PARTS + PARTS - 1, 4.0 * rounds * gate_ns(0));
+      core_reset_access($realtime + 1000.0 * period_ns, 1);
+      wait_window(4, 3.0 * rounds * gate_ns(0));
+      wait_reader(4000.0 * period_ns);
+      expect_access(requests, beats);
+      expect_whole(4, RESET_SETTING);
+      return;
+    end
+
+    wait_window(1, 4.0 * rounds * gate_ns(0));
+    if (rounds > 1)
+      wait_window(3, 3.0 * rounds * gate_ns(0));
+    wait_window(4, 3.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    expect_whole(1, RESET_SETTING);
+    expect_gathered(1);
+    if (rounds == 1) begin
+      if (score.windows.exists(3))
+        error("window 3 sent records, and none of its headers had training data");
+    end else begin
+      for (int g = 0; g < PARTS; g++)
+        expect_empty(3, g);
+      expect_whole(3, RESET_SETTING);
+      expect_gathered(3);
+    end
+    expect_whole(4, RESET_SETTING);
+    expect_gathered(4);
+  endtask
+
+  // The skip of functional specification section 5.4 at the spread bound,
+  // with a short foreign packet. Ports 2 and 3 start 200 ns after port 0,
+  // and port 1 SPREAD_MAX_NS after port 0. In place of its gates of window
+  // 1, port 1 sends gate packets with port 2's numbers, the last of them
+  // ending after 249 beats, and then starts window 2 at once,
+  // SPREAD_MAX_NS before ports 2 and 3. It discards the foreign packets, so
+  // its gates of window 2 train on its last gate of window 0, and its first
+  // header of window 2 has training data and reclaims window 0 a few
+  // hundred ns after window 0 became readable. The foreign packets carry
+  // targets, so a gate trained on them would keep other bins. A
+  // configuration follows port 0's gates of window 0 and is stamped E = 2
+  // before any header of window 1 reaches the top, and every gate of window
+  // 2 must use it. With core set a core reset acts during the last foreign
+  // packet, and port 1's header of window 2 then takes the empty set.
+  task automatic skip_short(real start, bit core = 0);
+    setting_t  new_setting = '{16'h0800, 22'd4096};
+    int        rounds      = WINDOW_GATES / PARTS;
+    int        levels [$]  = '{3400, 6000, 11000, 16000};
+    int        requests    = first_requests;
+    int        beats       = first_beats;
+    int        skip_port   = 1;
+    int        foreign_beats;
+    real       lag [PARTS];
+    packet     pkt;
+    config_rec c;
+
+    lag = '{0.0, real'(SPREAD_MAX_NS), 200.0, 200.0};
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, rounds - 1, start + lag[p] * period_ns);
+      if (p == 0)
+        plans[0].push_back(config_packet(new_setting.scale, new_setting.floor));
+      if (p == skip_port) begin
+        for (int r = rounds; r < 2 * rounds; r++) begin
+          pkt = gate_packet(p, r);
+          pkt.header_gate = 24'(r * PARTS + 2);
+          if (r == 2 * rounds - 1)
+            pkt.samples = 248;
+          plans[p].push_back(pkt);
+          targets.cluster(r * PARTS + p, 0, 32, 16000);
+        end
+      end else begin
+        stream(p, rounds, 2 * rounds - 1, 0.0);
+      end
+      stream(p, 2 * rounds, 3 * rounds - 1, 0.0);
+      for (int r = rounds; r < 3 * rounds; r++)
+        if (p != skip_port || r >= 2 * rounds)
+          mixed(r * PARTS + p, half(r), 12, levels);
+    end
+    foreign_beats = (rounds - 1) * GATE_BEATS + 249;
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    if (core) begin
+      wait_ended((rounds - 1) * PARTS + skip_port, 3.0 * rounds * gate_ns(0));
+      core_reset_access(score.gates[(rounds - 1) * PARTS + skip_port].end_ns
+                        + (foreign_beats - 75) * ing_period[skip_port], 0);
+      wait_window(2, 4.0 * rounds * gate_ns(0));
+      wait_reader(4000.0 * period_ns);
+      expect_access(requests, beats);
+      expect_whole(2, RESET_SETTING);
+      return;
+    end
+
+    wait_window(0, 3.0 * rounds * gate_ns(0));
+    wait_window(1, 2.0 * rounds * gate_ns(0));
+    wait_window(2, 2.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    if (score.configs.size() != 1) begin
+      error($sformatf("bench: %0d configurations seen, one sent", score.configs.size()));
+      return;
+    end
+    c = score.configs[0];
+    if (c.e_lo != 2 || c.e_hi != 2)
+      error($sformatf("bench: configuration stamped for window %0d to %0d, not window 2", c.e_lo, c.e_hi));
+    if (score.windows.exists(0) && score.gates.exists(2 * rounds * PARTS + skip_port))
+      note($sformatf("window 0 readable at %0.1f ns, reclaimed by gate %0d at %0.1f ns",
+                     score.windows[0].announced_ns, 2 * rounds * PARTS + skip_port,
+                     score.gates[2 * rounds * PARTS + skip_port].head_ns));
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      if (g % PARTS == skip_port)
+        expect_empty(1, g);
+      expect_setting(2, g, new_setting, '{RESET_SETTING});
+    end
+  endtask
+
+  // Each ingest reset alone in mid-traffic with the spread at the bound.
+  // Port 0 starts first and port 1 SPREAD_MAX_NS later. Ports 0 and 2 are
+  // reset in their last gates of window 1, so their first headers of window
+  // 2 have no training data and reach the top ahead of port 3's, which has.
+  // Both are discarded and then delivered empty when port 3's header takes
+  // the set, and window 0 stays readable until then. Ports 3 and 1 are
+  // reset in their last gates of window 3. Each port takes a beat in the
+  // first cycle after its reset. With core set a core reset acts after the
+  // two discarded headers and before port 3's.
+  task automatic ingest_resets(real start, bit core = 0);
+    int  rounds               = WINDOW_GATES / PARTS;
+    int  levels [$]           = '{3400, 6000, 11000, 16000};
+    int  reset_window [PARTS] = '{1, 3, 1, 3};
+    real reset_into [PARTS]   = '{1000.0, 2500.0, 3000.0, 1500.0};
+    int  requests             = first_requests;
+    int  beats                = first_beats;
+    real offset [PARTS];
+
+    offset = '{0.0, real'(SPREAD_MAX_NS), real'(SPREAD_MAX_NS) / 3.0, 2.0 * real'(SPREAD_MAX_NS) / 3.0};
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, 4 * rounds - 1, start + offset[p] * period_ns);
+      for (int r = rounds; r < 4 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+      ing_reset(p, start + (offset[p] + reset_into[p]) * period_ns
+                   + ((reset_window[p] + 1) * rounds - 1) * gate_ns(p), 40.0 * period_ns);
+    end
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    if (core) begin
+      wait_header(2 * rounds * PARTS, 4.0 * rounds * gate_ns(0));
+      core_reset_access($realtime + 800.0 * period_ns, 1);
+      wait_window(2, 2.0 * rounds * gate_ns(0));
+      wait_window(3, 2.0 * rounds * gate_ns(0));
+      wait_reader(4000.0 * period_ns);
+      expect_access(requests, beats);
+      return;
+    end
+
+    wait_header(2 * rounds * PARTS, 4.0 * rounds * gate_ns(0));
+    for (int n = 0; n < 4; n++)
+      ask(0, n, 2 * n, n % 2, n, 0, $realtime + 900.0 * period_ns);
+    for (int w = 1; w <= 3; w++)
+      wait_window(w, 3.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+    if (first_beats - beats < PARTS)
+      error($sformatf("bench: %0d of the four ports offered a beat in the first cycle after their reset",
+                      first_beats - beats));
+    expect_empty(2, 0);
+    expect_empty(2, 2);
+    for (int w = 1; w <= 3; w++)
+      expect_gathered(w);
+  endtask
+
+  // A header with training data reclaims window 1 while its records go
+  // out. Port 1 ends its gates of window 1 after a few beats and sends its
+  // gates of window 2 in full at once, so that its header of window 3
+  // reaches the top as the full gates of ports 0, 2 and 3 make window 1
+  // readable. Port 1 then leads them by almost a gate time, beyond the
+  // spread bound, which keeps such a reclaim over 2,000 ns after the
+  // records. Every record read after the reclaim must be lost, and every
+  // one before it must show what window 1 stored. With core set a core
+  // reset acts during the records, and the header-only window after it
+  // must send records that are not lost.
+  task automatic lost_records(real start, bit core = 0);
+    int rounds      = WINDOW_GATES / PARTS;
+    int header_gate = 3 * rounds * PARTS + 1;
+    int requests    = first_requests;
+    int beats       = first_beats;
+    int lost        = 0;
+
+    // Length of port 1's short gates, which places its header between the
+    // records of gates 1 and 2 at both sizes. One beat more or less moves
+    // it by one record at 8 and by two at 16.
+    int short_beats = (WINDOW_GATES == PARTS) ? 12 : 6;
+
+    for (int p = 0; p < PARTS; p++) begin
+      stream(p, 0, rounds - 1, start + 10.0 * p * period_ns);
+      if (p == 1) begin
+        for (int r = rounds; r < 2 * rounds; r++)
+          plans[p].push_back(short_packet(p, r, short_beats - 1));
+        stream(p, 2 * rounds, 3 * rounds - 1, 0.0);
+        plans[p].push_back(short_packet(p, 3 * rounds, 1));
+      end else begin
+        stream(p, rounds, 2 * rounds - 1, 0.0);
+        for (int r = rounds; r < 2 * rounds; r++)
+          targets.cluster(r * PARTS + p, half(r), 40 / rounds, 4000);
+      end
+    end
+    auto_read   = 1;
+    cells_limit = 8;
+
+    if (core) begin
+      wait_header(header_gate, 4.0 * rounds * gate_ns(0));
+      while (gth_win_valid !== 1'b1)
+        @(negedge clk_core);
+      core_reset_access($realtime + 2.0 * period_ns, 1);
+
+      // Header-only gates wait for the first cycle after the reset
+      for (int p = 0; p < PARTS; p++)
+        for (int r = 4 * rounds; r < 5 * rounds; r++)
+          plans[p].push_back(short_packet(p, r, 0, $realtime + 20.0 * period_ns));
+      wait_window(4, 2000.0 * period_ns);
+      wait_reader(2000.0 * period_ns);
+      expect_access(requests, beats);
+      for (int g = 0; g < WINDOW_GATES; g++)
+        expect_empty(4, g);
+      return;
+    end
+
+    wait_window(1, 4.0 * rounds * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+    if (!score.windows.exists(1))
+      return;
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      int number = WINDOW_GATES + g;
+      if (score.windows[1].lost[g])
+        lost++;
+      else if (score.gates.exists(number))
+        if (score.windows[1].stored[g] != (score.gates[number].complete
+                                            ? score.gates[number].keep(SCALE_RESET, FLOOR_RESET) : '0))
+          error($sformatf("window 1 gate %0d record shows %032h, not what the window stored",
+                          g, score.windows[1].stored[g]));
+    end
+    note($sformatf("window 1 sent %0d of %0d records lost, header of gate %0d accepted at %0.1f ns",
+                   lost, WINDOW_GATES, header_gate,
+                   score.gates.exists(header_gate) ? score.gates[header_gate].head_ns : 0.0));
+    if (lost == 0 || lost == WINDOW_GATES)
+      error($sformatf("bench: header of gate %0d did not reach the top while window 1 sent its records",
+                      header_gate));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window number wrap
+  // --------------------------------------------------------------------------
+
+  // Headers start in the last window before the gate number wraps. A
+  // configuration follows the first gate of port 0, so it is stamped in that
+  // window for window 1 after the wrap. The other gates of that window start
+  // after the bus has settled and must still use the reset configuration.
+  task automatic test_wrap();
+    setting_t new_setting = '{16'h0800, 22'd4096};
+    int       levels [$] = '{3400, 6000, 11000, 16000};
+    int       shift  = (1 << GATE_BITS) - WINDOW_GATES;
+    int       wrap   = 1 << (GATE_BITS - $clog2(WINDOW_GATES));
+    int       rounds = 3 * WINDOW_GATES / PARTS;
+
+    stream(0, 0, 0, t0, shift);
+    plans[0].push_back(config_packet(new_setting.scale, new_setting.floor));
+    stream(0, 1, rounds - 1, t0 + gate_ns(0) + 150.0 * period_ns, shift);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, rounds - 1, t0 + (400.0 + 10.0 * p) * period_ns, shift);
+    for (int r = 1; r < rounds; r++)
+      for (int p = 0; p < PARTS; p++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+    cells_limit = SLOTS;
+
+    for (int w = wrap - 1; w <= wrap + 1; w++)
+      wait_window(w, 4.0 * gate_ns(0) * WINDOW_GATES / PARTS);
+    wait_reader(4000.0 * period_ns);
+
+    if (score.configs.size() != 1 || score.configs[0].e_lo != wrap + 1
+        || score.configs[0].e_hi != wrap + 1)
+      error("bench: the configuration was not stamped for window 1 after the wrap alone");
+    for (int w = wrap - 1; w <= wrap + 1; w++) begin
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = w * WINDOW_GATES + g;
+        if (number - shift < PARTS)
+          expect_empty(w, g);
+        else if (w > wrap)
+          expect_setting(w, g, new_setting, '{RESET_SETTING});
+        else
+          expect_setting(w, g, RESET_SETTING, '{new_setting});
+      end
+      if ((w + 1) * WINDOW_GATES - shift > PARTS)
+        expect_gathered(w);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Scan enable
   // --------------------------------------------------------------------------
 
@@ -1969,20 +2728,36 @@ module njombe_rdc_tb;
     started = 1;
 
     case (test_name)
-      "workload":    test_workload();
-      "skew":        test_skew();
-      "spread":      test_spread();
-      "reset_ing":   test_reset_ing();
-      "reset_core":  test_reset_core();
-      "config":      test_config();
-      "dense":       test_dense();
-      "late_reader": test_late_reader();
-      "vectors":     test_vectors();
-      "ratio":       test_ratio();
-      "handoff":     test_handoff();
-      "reclaim":     test_reclaim();
-      "scan":        test_scan();
-      default:       error($sformatf("unknown test %s", test_name));
+      "workload":           test_workload();
+      "skew":               test_skew();
+      "spread":             test_spread();
+      "reset_ing":          test_reset_ing();
+      "reset_core":         test_reset_core();
+      "config":             test_config();
+      "dense":              test_dense();
+      "late_reader":        test_late_reader();
+      "vectors":            test_vectors();
+      "ratio":              test_ratio();
+      "handoff":            test_handoff();
+      "reclaim":            test_reclaim();
+      "scan":               test_scan();
+      "early_end":          test_early_end();
+      "race":               test_race();
+      "race_at_once":       test_race_at_once();
+      "wrap":               test_wrap();
+      "all_short":          all_short(t0);
+      "short_pause":        short_at_once(t0, 1);
+      "short_pause_wide":   short_at_once(t0, 1, 0, 1);
+      "skip_short":         skip_short(t0);
+      "ingest_resets":      ingest_resets(t0);
+      "lost_records":       lost_records(t0);
+      "race_at_once_core":  short_at_once(t0, 0, 2);
+      "short_pause_core":   short_at_once(t0, 1, 1);
+      "all_short_core":     all_short(t0, 1);
+      "skip_short_core":    skip_short(t0, 1);
+      "ingest_resets_core": ingest_resets(t0, 1);
+      "lost_records_core":  lost_records(t0, 1);
+      default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
@@ -2026,12 +2801,25 @@ module njombe_rdc_tb;
     $finish;
   endtask
 
-  // Watchdog
+  // Watchdog. The runs of the functional change take twice as long at
+  // BITMAP_GATES = 16.
+  function automatic real watchdog_cycles();
+    case (test_name)
+      "handoff", "reclaim", "vectors", "reset_core", "config", "dense", "skew",
+      "reset_ing":
+        return 60000.0;
+      "race_at_once", "all_short", "short_pause", "short_pause_wide", "skip_short",
+      "ingest_resets", "lost_records", "race_at_once_core", "short_pause_core",
+      "all_short_core", "skip_short_core", "ingest_resets_core", "lost_records_core":
+        return 60000.0 * WINDOW_GATES / PARTS;
+      default:
+        return 40000.0;
+    endcase
+  endfunction
+
   initial begin
     wait (started);
-    #(((test_name == "handoff" || test_name == "reclaim" || test_name == "vectors"
-        || test_name == "reset_core" || test_name == "config" || test_name == "dense")
-       ? 60000.0 : 40000.0) * period_ns);
+    #(watchdog_cycles() * period_ns);
     error("watchdog: run did not end");
     $display("BENCH FAIL watchdog");
     $finish;

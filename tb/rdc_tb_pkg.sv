@@ -365,12 +365,14 @@ package rdc_tb_pkg;
     int  window;
     real at_ns;
     bit  lost;
+    bit  trained;
 
-    function new(int part, int window, real at_ns, bit lost = 0);
-      this.part   = part;
-      this.window = window;
-      this.at_ns  = at_ns;
-      this.lost   = lost;
+    function new(int part, int window, real at_ns, bit lost, bit trained);
+      this.part    = part;
+      this.window  = window;
+      this.at_ns   = at_ns;
+      this.lost    = lost;
+      this.trained = trained;
     endfunction
   endclass
 
@@ -384,6 +386,7 @@ package rdc_tb_pkg;
     real          announced_ns;
     logic [127:0] stored [BITMAP_GATES];
     int           dropped [BITMAP_GATES];
+    bit           lost [BITMAP_GATES];
     bit           closed_seen;
     int           open_kept;
 
@@ -422,7 +425,6 @@ package rdc_tb_pkg;
 
     gate_rec      gates [int];
     header_rec    headers [$];
-    real          first_header_ns [int];
     config_rec    configs [$];
     window_rec    windows [int];
     int           announced [$];
@@ -483,10 +485,8 @@ package rdc_tb_pkg;
               g = new(number, p, at_ns, last_done[p]);
               open_gate[p] = g;
               gates[number] = g;
-              header = new(p, g.window, at_ns);
+              header = new(p, g.window, at_ns, 0, last_done[p] != null && !last);
               headers.push_back(header);
-              if (!first_header_ns.exists(g.window))
-                first_header_ns[g.window] = at_ns;
               state[p] = ST_GATE;
               if (last)
                 end_early(p, at_ns);
@@ -539,12 +539,13 @@ package rdc_tb_pkg;
     // A beat accepted after a reset pin fell, before the reset acted. It
     // belongs to the packet in progress and is lost with it, but still moves
     // the packet boundary unless both domains are in reset. Its header may
-    // still reach the top.
+    // still reach the top, and is taken as trained because the partition
+    // loses its training only when the reset acts.
     function void lost_beat(int p, word_t data, bit last, real at_ns, bit joint);
       header_rec header;
       if (state[p] == ST_HEADER && data[127:124] == TYPE_GATE
           && int'(data[23:0]) % PARTS == p) begin
-        header = new(p, unwrap(data[23:0]) / WINDOW_GATES, at_ns, 1);
+        header = new(p, unwrap(data[23:0]) / WINDOW_GATES, at_ns, 1, !last);
         headers.push_back(header);
       end
       if (joint)
@@ -595,7 +596,6 @@ package rdc_tb_pkg;
       epoch++;
       gates.delete();
       headers.delete();
-      first_header_ns.delete();
       configs.delete();
       windows.delete();
     endfunction
@@ -762,14 +762,41 @@ package rdc_tb_pkg;
       return may_be_missing(p, at_ns) || skipped(p, window, at_ns);
     endfunction
 
-    // First header that reclaims the set of the window, lost ones optional
+    // First header that reclaims the set of the window, lost ones optional.
+    // A header without training data leaves a set that holds an older
+    // window as it is.
     function real reclaim_ns(int window, bit with_lost);
       real first = 1.0e12;
       foreach (headers[i])
         if (headers[i].window >= window + 2 && (headers[i].window - window) % 2 == 0
-            && (with_lost || !headers[i].lost) && headers[i].at_ns < first)
+            && headers[i].trained && (with_lost || !headers[i].lost)
+            && headers[i].at_ns < first)
           first = headers[i].at_ns;
       return first;
+    endfunction
+
+    // A window takes its set at a header with training data, or at a header
+    // that finds the set empty after the core reset. Only a window whose
+    // every header lacks training data and came surely after a header of
+    // another window of the set takes none.
+    function bit takes_set(int window);
+      real first = 1.0e12;
+      bit  seen  = 0;
+      foreach (headers[i])
+        if (headers[i].window == window) begin
+          if (headers[i].trained)
+            return 1;
+          seen = 1;
+          if (headers[i].at_ns < first)
+            first = headers[i].at_ns;
+        end
+      if (!seen)
+        return 1;
+      foreach (headers[i])
+        if (headers[i].window != window && (headers[i].window - window) % 2 == 0
+            && !headers[i].lost && headers[i].at_ns < first - band_ns)
+          return 0;
+      return 1;
     endfunction
 
     // A later window of the same set has sent its records
@@ -780,10 +807,12 @@ package rdc_tb_pkg;
       return 0;
     endfunction
 
-    // Match the records of one window against one configuration
+    // Match the records of one window against one configuration. A lost
+    // record shows nothing of the gate.
     function bit match_window(int window, logic [127:0] stored [BITMAP_GATES],
-                              int dropped [BITMAP_GATES], logic [15:0] scale,
-                              logic [21:0] floor, real at_ns, bit report);
+                              int dropped [BITMAP_GATES], bit lost [BITMAP_GATES],
+                              logic [15:0] scale, logic [21:0] floor, real at_ns,
+                              bit report);
       logic [127:0] expect_keep [WINDOW_GATES];
       bit           exact [WINDOW_GATES];
       int           total_keep   = 0;
@@ -823,7 +852,9 @@ package rdc_tb_pkg;
       for (int g = 0; g < WINDOW_GATES; g++) begin
         int kept_bits = $countones(expect_keep[g]);
         int stored_bits = $countones(stored[g]);
-        if ((stored[g] & ~expect_keep[g]) != '0) begin
+        if (lost[g]) begin
+          exact[g] = 0;
+        end else if ((stored[g] & ~expect_keep[g]) != '0) begin
           ok = 0;
           if (report)
             reporter::error($sformatf("window %0d gate %0d stored %032h, kept only %032h",
@@ -889,6 +920,9 @@ package rdc_tb_pkg;
         reporter::error($sformatf("window %0d announced twice", window));
         return;
       end
+      if (!takes_set(window))
+        reporter::error($sformatf("records of window %0d, whose headers had no training data and found its set in use",
+                                  window));
 
       rec = new(window);
       rec.last_edge    = last_edge;
@@ -896,17 +930,31 @@ package rdc_tb_pkg;
       for (int g = 0; g < BITMAP_GATES; g++) begin
         rec.stored[g]  = stored[g];
         rec.dropped[g] = dropped[g];
+        rec.lost[g]    = g < WINDOW_GATES && stored[g] == '0 && dropped[g] == 255;
       end
       windows[window] = rec;
       announced.push_back(window);
 
+      // Records read after a reclaim are lost, and so is every later one
+      for (int g = 0; g < WINDOW_GATES; g++)
+        if (rec.lost[g]) begin
+          if (reclaim_ns(window, 1) > at_ns)
+            reporter::error($sformatf("window %0d gate %0d record lost, no header with training data reclaimed the set",
+                                      window, g));
+          for (int later = g + 1; later < WINDOW_GATES; later++)
+            if (!rec.lost[later])
+              reporter::error($sformatf("window %0d gate %0d record not lost after gate %0d was",
+                                        window, later, g));
+          break;
+        end
+
       candidates(window, sure, maybe);
       scale = (sure == null) ? SCALE_RESET : sure.scale;
       floor = (sure == null) ? FLOOR_RESET : sure.floor;
-      fit_sure = match_window(window, stored, dropped, scale, floor, at_ns, 0);
+      fit_sure = match_window(window, stored, dropped, rec.lost, scale, floor, at_ns, 0);
       fit_maybe = 0;
       if (maybe != null)
-        fit_maybe = match_window(window, stored, dropped, maybe.scale, maybe.floor, at_ns, 0);
+        fit_maybe = match_window(window, stored, dropped, rec.lost, maybe.scale, maybe.floor, at_ns, 0);
 
       if (maybe != null && fit_maybe && !fit_sure)
         maybe.e_hi = window;
@@ -915,7 +963,7 @@ package rdc_tb_pkg;
       else if (!fit_sure && !fit_maybe) begin
         if (maybe != null)
           reporter::note($sformatf("window %0d fits neither configuration, report against the earlier", window));
-        void'(match_window(window, stored, dropped, scale, floor, at_ns, 1));
+        void'(match_window(window, stored, dropped, rec.lost, scale, floor, at_ns, 1));
       end
 
       for (int g = 0; g < WINDOW_GATES; g++) begin
@@ -942,9 +990,8 @@ package rdc_tb_pkg;
         if (gates[number].end_ns > last)
           last = gates[number].end_ns;
       end
-      if (first_header_ns.exists(window + 2))
-        if (first_header_ns[window + 2] < last + record_ns)
-          return 0;
+      if (!takes_set(window) || reclaim_ns(window, 1) < last + record_ns)
+        return 0;
       return now_ns > last + record_ns;
     endfunction
 
@@ -976,7 +1023,7 @@ package rdc_tb_pkg;
       real reclaim;
       real surely;
       window = full_window(req.window);
-      if (window == NONE)
+      if (window == NONE || !takes_set(window))
         return RS_CLOSED;
       reclaim = reclaim_ns(window, 1);
       surely  = reclaim_ns(window, 0);

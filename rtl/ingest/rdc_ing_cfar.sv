@@ -18,6 +18,7 @@ module rdc_ing_cfar
   input  logic [6:0]  ev_bin,
   input  logic        ev_done,
   input  logic        ev_early,
+  output logic        hdr_train,
   // configuration (ingest domain)
   input  logic [15:0] act_scale,
   input  logic [21:0] act_floor,
@@ -38,6 +39,7 @@ module rdc_ing_cfar
 );
 
   localparam int WSHIFT = $clog2(WINDOW_GATES);
+  localparam int WNUM   = GATE_BITS - WSHIFT;   // window number width at the top
   localparam int RW     = 27;     // 24 sums of up to 3,145,600
 
   // --------------------------------------------------------------------------
@@ -70,19 +72,22 @@ module rdc_ing_cfar
 
   assign cur_tag = cur_bank_q;
 
+  // Training data of the gate whose header is in stage A
+  assign hdr_train = train_q & ~ev_hdr_only;
+
   // Pending or active configuration
-  logic [WINDOW_BITS-1:0] hdr_window;
-  logic [WINDOW_BITS-1:0] window_ahead;
+  logic [WNUM-1:0] hdr_window;
+  logic [WNUM-1:0] window_ahead;
   logic        use_nxt;
   logic [15:0] g_scale_q;
   logic [21:0] g_floor_q;
   logic        gclk_g;
 
-  assign hdr_window = WINDOW_BITS'(hdr_gate >> WSHIFT);
+  assign hdr_window = WNUM'(hdr_gate >> WSHIFT);
   // Window numbers wrap, so the header is at or past the effective window
   // when their difference lies in the lower half of the range, as at the top.
-  assign window_ahead = hdr_window - nxt_window;
-  assign use_nxt      = nxt_valid && !window_ahead[WINDOW_BITS-1];
+  assign window_ahead = hdr_window - WNUM'(nxt_window);
+  assign use_nxt      = nxt_valid && !window_ahead[WNUM-1];
 
   rdc_clock_gate u_cg_g (.clk(clk), .enable(ev_hdr), .test_enable(test_en), .gated_clk(gclk_g));
 

@@ -112,7 +112,7 @@ module rdc_ing_out
           if (!f_sec_q) begin
             rec_more = f_data_q[127];
             rec_kind = KIND_HEAD;
-            rec_data = {104'd0, f_data_q[23:0]};
+            rec_data = {103'd0, f_data_q[24:0]};
           end
         end
         ENTRY_ENDZ: begin

@@ -106,6 +106,7 @@ module rdc_ingest
   logic [6:0]   s_bin;
   logic [21:0]  s_sum;
   logic         dec_v, dec_keep;
+  logic         hdr_train;
 
   // Framing and header decode
   rdc_ing_frame u_frame (
@@ -161,6 +162,7 @@ module rdc_ingest
     .ev_bin      (ev_bin),
     .ev_done     (ev_done),
     .ev_early    (ev_early),
+    .hdr_train   (hdr_train),
     .act_scale   (act_scale),
     .act_floor   (act_floor),
     .nxt_valid   (nxt_valid),
@@ -194,8 +196,9 @@ module rdc_ingest
                  : ev_early ? ENTRY_ENDZ
                  : ev_cfg   ? ENTRY_CONFIG
                  :            ENTRY_WORD;
-  // Header G in [23:0], header-only flag in [127]
-  assign wr_data = {(ev_hdr ? ev_hdr_only : a_data[127]), a_data[126:0]};
+  // Header G in [23:0], training mark in [24], header-only flag in [127]
+  assign wr_data = {(ev_hdr ? ev_hdr_only : a_data[127]), a_data[126:25],
+                    (ev_hdr ? hdr_train : a_data[24]), a_data[23:0]};
 
   rdc_ing_fifo #(.DEPTH(ING_FIFO_DEPTH)) u_fifo (
     .clk_ing   (clk_ing),

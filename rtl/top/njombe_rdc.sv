@@ -241,6 +241,7 @@ module njombe_rdc #(
 
   logic [3:0]        head_valid;
   logic [3:0][23:0]  head_gate;
+  logic [3:0]        head_train;
   logic [3:0]        end_valid;
   logic [3:0][127:0] end_bitmap;
   logic              config_valid;
@@ -286,6 +287,7 @@ module njombe_rdc #(
     .kept_bin      (kept_bin),
     .head_valid    (head_valid),
     .head_gate     (head_gate),
+    .head_train    (head_train),
     .end_valid     (end_valid),
     .end_bitmap    (end_bitmap),
     .config_valid  (config_valid),
@@ -317,6 +319,7 @@ module njombe_rdc #(
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_gate    (head_gate),
+    .head_train   (head_train),
     .end_valid    (end_valid),
     .end_bitmap   (end_bitmap),
     .live         (live),

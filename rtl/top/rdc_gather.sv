@@ -320,9 +320,11 @@ module rdc_gather #(
   logic [1:0] readable_last;
   logic [1:0] record_pending;
   logic       record_final;
+  logic       record_lost;
   logic       entry_clk;
   logic       entry_valid;
   logic       entry_last;
+  logic       entry_lost;
   logic [2:0] entry_gate;
   logic [3:0] entry_window;
 
@@ -344,6 +346,17 @@ module rdc_gather #(
         record_busy <= 1'b0;
     end
 
+  // A header with training data can reclaim the set while its records go
+  // out. The bitmap store is cleared on the edge after set_clear, so every
+  // record read from the next cycle on is sent as lost.
+  always_ff @(posedge clk_core)
+    if (!core_rst_n)
+      record_lost <= 1'b0;
+    else if (|record_start)
+      record_lost <= set_clear[record_choice];
+    else if (record_busy && set_clear[record_set])
+      record_lost <= 1'b1;
+
   always_ff @(posedge clk_core)
     if (|record_start) begin
       record_set    <= record_choice;
@@ -364,11 +377,13 @@ module rdc_gather #(
     if (!core_rst_n) begin
       entry_valid  <= 1'b0;
       entry_last   <= 1'b0;
+      entry_lost   <= 1'b0;
       entry_gate   <= 3'd0;
       entry_window <= 4'd0;
     end else begin
       entry_valid  <= record_step;
       entry_last   <= record_step & record_final;
+      entry_lost   <= record_lost;
       entry_gate   <= record_gate;
       entry_window <= record_window;
     end
@@ -395,9 +410,11 @@ module rdc_gather #(
     .gated_clk   (window_clk)
   );
 
+  // A lost record carries a zero bitmap and a drop count of 255, above the
+  // 128 cells that a gate can drop
   always_ff @(posedge window_clk) begin
-    gth_win_bitmap  <= record_bitmap;
-    gth_win_dropped <= record_dropped;
+    gth_win_bitmap  <= record_bitmap & ~{128{entry_lost}};
+    gth_win_dropped <= record_dropped | {8{entry_lost}};
   end
 
 endmodule

@@ -10,6 +10,7 @@ module rdc_window #(
   input  logic              scan_en,
   input  logic [3:0]        head_valid,
   input  logic [3:0][23:0]  head_gate,
+  input  logic [3:0]        head_train,
   input  logic [3:0]        end_valid,
   input  logic [3:0][127:0] end_bitmap,
   input  logic [3:0]        live,
@@ -46,6 +47,7 @@ module rdc_window #(
   logic [1:0][WINDOW_GATES-1:0]  delivered;
   logic [3:0]                    last_valid;
   logic [3:0][WIDTH-1:0]         last;
+  logic [3:0]                    last_second;
 
   assign set_window[0] = number[0][3:0];
   assign set_window[1] = number[1][3:0];
@@ -60,9 +62,11 @@ module rdc_window #(
   logic [WIDTH-1:0]        event_number;
   logic [SHIFT-1:0]        event_index;
   logic                    event_set;
+  logic                    event_train;
   logic [1:0]              event_older;
   logic [1:0]              event_same;
   logic [3:0]              event_behind;
+  logic [3:0]              event_passed;
 
   always_comb begin
     event_part = 2'd0;
@@ -76,6 +80,7 @@ module rdc_window #(
   assign event_number = head_gate[event_part][rdc_pkg::GATE_BITS-1:SHIFT];
   assign event_index  = head_gate[event_part][SHIFT-1:0];
   assign event_set    = event_number[0];
+  assign event_train  = head_train[event_part];
 
   // The set's window is older than the header's, or the same one
   always_comb begin
@@ -83,8 +88,10 @@ module rdc_window #(
       event_older[s] = later(event_number, number[s]);
       event_same[s]  = (event_number == number[s]);
     end
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       event_behind[p] = last_valid[p] & later(last[p], event_number);
+      event_passed[p] = last_valid[p] & (last[p] == event_number);
+    end
   end
 
   // ==========================================================================
@@ -97,6 +104,7 @@ module rdc_window #(
   logic [1:0][WINDOW_GATES-1:0]  delivered_next;
   logic [3:0]                    last_valid_next;
   logic [3:0][WIDTH-1:0]         last_next;
+  logic [3:0]                    last_second_next;
   logic [3:0]                    open_next;
   logic [3:0]                    open_set_next;
   logic [3:0][2:0]               open_index_next;
@@ -115,6 +123,7 @@ module rdc_window #(
     delivered_next  = delivered;
     last_valid_next = last_valid & live;
     last_next       = last;
+    last_second_next = last_second;
     open_next       = gate_open;
     open_set_next   = gate_set;
     open_index_next = gate_index;
@@ -161,8 +170,10 @@ module rdc_window #(
                 && (event_older[s] || (event_same[s] && g < int'(event_index))))
               delivered_next[s][g] = 1'b1;
 
-        // Reclaim of an empty set or one two windows back
-        reclaim = ~used[event_set] | event_older[event_set];
+        // Reclaim of an empty set or one two windows back. A gate without
+        // training data keeps nothing, so its header takes only an empty set
+        // and is discarded where an older window still fills or is read.
+        reclaim = ~used[event_set] | (event_older[event_set] & event_train);
         if (reclaim) begin
           clear_next[event_set]     = 1'b1;
           used_next[event_set]      = 1'b1;
@@ -172,8 +183,11 @@ module rdc_window #(
           for (int p = 0; p < 4; p++)
             if (gate_open[p] && gate_set[p] == event_set)
               open_next[p] = 1'b0;
+          // A partition whose header of this window was discarded for want
+          // of a set has its gates up to that one delivered empty
           for (int g = 0; g < WINDOW_GATES; g++)
             if ((g % 4 != int'(event_part) && event_behind[g%4])
+                || (g % 4 != int'(event_part) && event_passed[g%4] && (g < 4 || last_second[g%4]))
                 || (g % 4 == int'(event_part) && g < int'(event_index)))
               delivered_next[event_set][g] = 1'b1;
         end
@@ -187,8 +201,9 @@ module rdc_window #(
           open_index_next[event_part] = 3'(event_index);
         end
 
-        last_valid_next[event_part] = 1'b1;
-        last_next[event_part]       = event_number;
+        last_valid_next[event_part]  = 1'b1;
+        last_next[event_part]        = event_number;
+        last_second_next[event_part] = (WINDOW_GATES > 4) && (int'(event_index) >= 4);
       end
     end
   end
@@ -205,6 +220,7 @@ module rdc_window #(
       delivered    <= '0;
       last_valid   <= '0;
       last         <= '0;
+      last_second  <= '0;
       gate_open    <= '0;
       gate_set     <= '0;
       gate_index   <= '0;
@@ -217,6 +233,7 @@ module rdc_window #(
       delivered    <= delivered_next;
       last_valid   <= last_valid_next;
       last         <= last_next;
+      last_second  <= last_second_next;
       gate_open    <= open_next;
       gate_set     <= open_set_next;
       gate_index   <= open_index_next;

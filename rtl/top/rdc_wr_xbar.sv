@@ -15,6 +15,7 @@ module rdc_wr_xbar #(
   input  logic [3:0][6:0]   kept_bin,
   output logic [3:0]        head_valid,
   output logic [3:0][23:0]  head_gate,
+  output logic [3:0]        head_train,
   output logic [3:0]        end_valid,
   output logic [3:0][127:0] end_bitmap,
   output logic              config_valid,
@@ -157,6 +158,7 @@ module rdc_wr_xbar #(
       is_config[p]       = entry_valid[p][0] & (entry_kind[p][0] == rdc_pkg::KIND_CONFIG);
       control_request[p] = (is_head[p] | is_end[p]) & ~issued[p];
       head_gate[p]       = entry_data[p][0][23:0];
+      head_train[p]      = entry_data[p][0][24];
       end_bitmap[p]      = entry_data[p][0];
     end
 
