@@ -231,10 +231,10 @@ partition's gates of the window up to the discarded one.
 A window whose every header is discarded in this way takes no set and sends
 no records. Every partition's previous gate ended early, so the window kept
 nothing, and the reader sees the records of W+1 and W+3 with none of W+2
-between them. A header with training data reclaims as before, so a stuck
-partition, a late engine and a partition that skips a window (section 5.4)
-are handled as in release 1.2, and no gate that keeps cells is discarded
-where release 1.2 kept it.
+between them. A header with training data reclaims a set that holds an
+older window in any state, so a stuck partition, a late engine or a
+partition that skips a window (section 5.4) cannot hold a set. Only gates
+that keep nothing are discarded for want of training data.
 
 3.2 Slot allocation
 -------------------
@@ -821,11 +821,53 @@ W+2. The other engines start W+2 no sooner than L - s + 4,098 when their
 gates of W+1 are full, so the skipping partition's header of W+2 follows L
 by at least 4,098 - 2s ns, 298 ns at the bound, and sooner still when the
 other engines' gates of W+1 end early. A full read of W then needs the
-engines to keep the 2,158 ns themselves. A sooner header reclaims the set as
-in release 1.2. It sends W's later records as lost (section 3.5), answers
+engines to keep the 2,158 ns themselves. A sooner header still reclaims the
+set. It sends W's later records as lost (section 3.5), answers
 every later request for W closed and, beyond the spread bound, can discard a
 gate of W still open in another partition.
 
 The configuration choice of section 5.2 does not depend on any of this,
 because the gate after an early end keeps nothing under either
 configuration.
+
+8 Release history
+=================
+
+The releases of the block are listed in the following table. Each release
+replaces the one before it in the SoC on the same outline and pins. The
+figures column names the commit whose clean checkout gave the release's
+figures, and the documents column the commit that holds its documents.
+Findings are named as in the Njombe-RDC plan review.
+
+.. release 2.0 commits: to be filled in from the README
+
+=======  ===============================================  ==========  ==========
+Release  Change                                           Figures     Documents
+=======  ===============================================  ==========  ==========
+1.0      First release of both levels, on the RTL frozen  f70c1da     d3262e9
+         at commit ffb7454
+1.1      No change of function. The top's register tree   6266ff3     c247bc1
+         is built by script, the partition's clock gates
+         are sized to their loads, and each raw reset
+         has one budget across both levels
+1.2      An early end drops only the bins of its own      5f7166f     75af7e9
+         gate (R16), and the partition compares window
+         numbers in the top's width (R17). Functional
+         ECO of the partition's layout of release 1.1,
+         top layout unchanged
+1.3      A gate without training data never displaces a   194ddfa     aab126c
+         window, and window records read after a
+         reclaim are sent as lost (K8). Functional ECO
+         of both levels on the layouts of release 1.1
+2.0      Respin with the function of release 1.3 in the   see README  see README
+         RTL. Both levels are implemented from the RTL
+         by the release flow on the outline, pins, pin
+         order, floorplan, power grid and clock
+         structure of release 1.3. No change of function
+=======  ===============================================  ==========  ==========
+
+The commits of release 2.0 are named in the README once its release run has
+been recorded. Releases 1.2 and 1.3 left the RTL of release 1.1 in place and
+held their changes beside it, and their layouts were changed by script on
+the layouts of release 1.1. From release 2.0 on the RTL holds the function
+of every release before it.
