@@ -14,11 +14,13 @@ are checked in Murphi before their RTL is written. Each model is one file in
 ``model/murphi`` and is checked exhaustively by Rumur at the smallest size at
 which requests collide. ``make model`` generates each checker into
 ``build/model``, compiles it with ``-O2 -mcx16``, runs it for at most five
-minutes on four threads and fails on any error, deadlock or time-out.
-``make model-broken`` runs every deliberately broken variant of section 5 and
-fails unless each one gives a counterexample. A run is defined as a model and
-a list of constants that replace the values in its file, so the broken
-variants are the same files with one constant set to 1.
+minutes on four threads and fails on any error, deadlock or time-out of a
+clean run. It also runs the two broken runs of the training rule (section 9)
+and fails unless each gives a counterexample, which it prints. ``make
+model-broken`` runs the deliberately broken variants of section 5 and fails
+unless each one gives a counterexample. A run is defined as a model and a
+list of constants that replace the values in its file, so the broken
+variants are the same files with one constant changed.
 
 The models use the default ``BITMAP_GATES = 8``, so a window holds exactly one
 gate from each partition and "the gate of partition p in window W" is gate
@@ -62,15 +64,18 @@ writer window matches its set   An open gate writes only into a set that
 no stuck window                 A filling window whose every live partition
                                 is past it (or has ended its gate) is
                                 readable
-==============================================================================
+==============================  ==============================================
 
 Two cover properties (a kept cell readable in window 2, a readable set with a
-full pool) show that the properties are not met vacuously.
+full pool) show that the properties are not met vacuously. Section 9 gives
+the training mark of the headers, the rules that go with it and a fifth
+property.
 
 2.2 Sizes and omissions
 -----------------------
 
-The model is run at the two sizes of the following table. The four-partition
+The model is run at the two sizes of the following table, and at a third
+for the training rule (section 9). The four-partition
 size did not finish within five minutes (more than 110 million states at
 three slots, more than 20 million at three partitions and two slots), so the
 fourth partition is left out. Three partitions already give a leading, a
@@ -201,21 +206,28 @@ The model leaves out the following.
 5 Results
 =========
 
-The following table gives the clean runs of ``make model``.
+The following table gives the clean runs of ``make model``. The handoff
+runs are those recorded for release 1.3 on the handoff model that the tree
+now holds, and the gather and configuration models have not changed since
+their runs. Covers were not recorded for the handoff runs with the training
+mark. Before the mark, handoff (2,656,782 states) and handoff_pool (234,215
+states) hit both.
 
-==============  =========  ============  =======  ============================
-Run             Result     States        Time     Covers hit
-==============  =========  ============  =======  ============================
-handoff         no error   2,656,782     40 s     both
-handoff_pool    no error   234,215       3 s      both
-gather          no error   11,167        < 1 s    kept open response after a
-                                                  rewrite
-config          no error   4,634,415     37 s     second and held
-                                                  configuration used
-==============  =========  ============  =======  ============================
+===============  =========  ============  =======  ============================
+Run              Result     States        Time     Covers hit
+===============  =========  ============  =======  ============================
+handoff          no error   3,490,296     57 s     not recorded
+handoff_pool     no error   233,654       2 s      not recorded
+handoff_reclaim  no error   750,003       7 s      not recorded
+gather           no error   11,167        < 1 s    kept open response after a
+                                                   rewrite
+config           no error   4,634,415     37 s     second and held
+                                                   configuration used
+===============  =========  ============  =======  ============================
 
 Every broken variant of ``make model-broken`` gives a counterexample, as the
-following table shows.
+following table shows. The two broken runs of the training rule are given
+in section 9.
 
 =====================  ==========================  ===========================
 Run                    Broken rule                 Property failed
@@ -415,9 +427,9 @@ Early end       Takes complete gates only, each   The handoff model leaves out t
                 training on its partition's last  cell FIFO, where the pending bin
                 complete gate. A full gate's      is held, and the configuration
                 bitmap never depends on the gate  model leaves out early ends.
-                that follows it, which is the
-                corrected behaviour. An early
-                end cannot be written in a case.
+                that follows it, as in the
+                partition. An early end cannot
+                be written in a case.
 Window wrap     Fixes ``BITMAP_GATES`` at 8 and   The handoff and configuration
                 takes the window as G div         models hold a few windows
                 ``WINDOW_GATES`` without wrap. A  without wrap.
@@ -436,54 +448,55 @@ No model can express a skipped window together with a configuration change,
 so the safety of a skipped window rests on the argument of the functional
 specification (section 5.4) and has no model run. The early end is covered by
 the testbench run ``early_end`` and the wrap by ``wrap`` at ``BITMAP_GATES``
-= 16, with an equivalence proof that the compare in the top's width leaves
-the partition's function at the released size unchanged.
+= 16. An equivalence proof run at commit 194ddfa (release 1.3) showed that
+the compare in the top's width leaves the partition's function at
+``BITMAP_GATES`` = 8 as it was in release 1.1. That proof compared two
+versions of the RTL and is not part of the current tree.
 
 At ``BITMAP_GATES`` = 8 a gate that ends early, followed at once by the next
-gate, could bring the header that reclaims window W a few ns after W became
-readable (functional specification, section 7.4). The handoff model of the
-frozen design has no time and leaves out the ``gth_win_*`` records, so it
-allows that order, and its properties hold in it as in any other. Release
-1.3 removes the cause (section 9).
+gate, brings its partition's next header to the top a few ns after the
+window before it became readable (functional specification, section 7.4).
+That header has no training data and takes only an empty set (section 9).
+The handoff model has no time and leaves out the ``gth_win_*`` records, so
+without the training rule it let such a header clear a readable set, and
+its four properties held in that order as in any other. The fifth property
+of section 9 catches it.
 
 9 Headers without training data
 ===============================
 
-Release 1.3 lets the header of a gate without training data take only an
-empty set (functional specification, section 3.1). The handoff model takes
-the same change in the patch list of the change (``eco/``), and ``make
-eco-model`` checks the patched copy. The frozen model stays as section 2
-gives it. The reference model takes it in the test patch: its header action
-takes the training state, which a new function derives from whether the
-partition's previous gate completed and whether the packet has payload, and
-its self-test holds eight more cases. CI runs the self-test of both copies
-of the reference model.
+The header of a gate without training data takes only an empty set
+(functional specification, section 3.1), and both the handoff model and the
+reference model hold this rule. The reference model's header action takes
+the gate's training state, which it derives from whether the partition's
+previous gate completed and whether the packet has payload. Its self-test
+holds eight cases of the rule, and CI runs the self-test.
 
-Each partition stream now has a training flag. A full end of gate sets it,
-and a new rule, an early end with a zero end record between cells, clears
-it, as do both resets. Each header carries the flag as its mark, and a gate
-without training data sends no cells. At the top such a header takes its
-set only when the set is empty and is discarded otherwise, still counting as
-its partition's last header. A reclaim for W delivers empty the gate of
-every other partition whose last header is of W. A history flag records
-whether a header without training data ever cleared a filling or readable
-set, and the invariant "untrained header displaces no window" holds it
-false. The four properties of section 2.1 are kept.
+Each partition stream of the handoff model has a training flag. A full end
+of gate sets it, and an early end with a zero end record between cells
+clears it, as do both resets. Each header carries the flag as its mark, and
+a gate without training data sends no cells. At the top such a header takes
+its set only when the set is empty and is discarded otherwise, still
+counting as its partition's last header. A reclaim for W delivers empty the
+gate of every other partition whose last header is of W. A history flag
+records whether a header without training data ever cleared a filling or
+readable set, and the invariant "untrained header displaces no window"
+holds it false. This is the fifth property, beside the four of section 2.1.
 
 The first gate after a reset has no training data, so at three windows no
-set that a header can reclaim ever holds a cell. A third run therefore takes
-four windows at two partitions. The following table gives the runs of
-``make eco-model`` on four threads. Three partitions at four windows passed
-once in 252 s with every cover hit, too close to the five-minute limit to be
-part of the target.
+set that a header can reclaim ever holds a cell. The run ``handoff_reclaim``
+therefore takes four windows at two partitions and two slots (section 5).
+Three partitions at four windows passed once in 252 s with every cover hit,
+too close to the five-minute limit to be part of the target.
+
+The broken runs of the handoff model give the counterexamples in the
+following table. ``make model`` runs the last two, and ``make
+model-broken`` the first three. The figures were recorded for release 1.3
+on four threads, on the model that the tree now holds.
 
 ==========================  ========  ===========  ======  ==================================
 Run                         Result    States       Time    Broken rule
 ==========================  ========  ===========  ======  ==================================
-handoff                     no error  3,490,296    57 s
-handoff_pool                no error  233,654      2 s
-handoff_reclaim (2 parts,   no error  750,003      7 s
-4 windows, 2 slots)
 handoff_keep_open           fails     184          < 1 s   As in section 5
 handoff_no_guard            fails     56           < 1 s   As in section 5
 handoff_late_open           fails     108          < 1 s   As in section 5
@@ -499,8 +512,8 @@ window 0 becomes readable, and the header of window 2 without training data
 clears set 0. In ``handoff_no_passed`` partition 2's header of window 2 is
 discarded while set 0 holds window 0, partition 1's header of window 2 then
 takes the set, and set 0 stays filling window 2 for ever, because partition
-2's gate is never delivered. That is the failing case of R22 in the review
-table.
+2's gate is never delivered. That is the failing case of R22 in the
+Njombe-RDC plan review.
 
 The model leaves out the second gate of a partition in a window at
 ``BITMAP_GATES`` = 16, the window records and their lost form, the way the
