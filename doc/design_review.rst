@@ -254,8 +254,8 @@ mutants of both levels that survived the sign-off command's mutant check,
 the whole sign-off run as one command, the configuration race after a gate
 that ends early, the raw resets' budget and sign-off's reading of the wide
 clock rule. K8 came to light in the runs of the late change (section 5).
-None of them changed the RTL but K8, which the second late change closes
-(section 6).
+None of them changed the RTL but K8, which the second late change closed
+in release 1.3 (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ None of them changed the RTL but K8, which the second late change closes
        the full gate's last beat (specification, section 5.3). The rule on
        the engines' traffic is withdrawn (R14).
      - ``race`` and ``race_at_once``, at ``BITMAP_GATES`` = 8 in the
-       sign-off bench (``config``) and at 16 by ``make eco-wide``
+       sign-off bench (``config``) and at 16 by ``make bench-wide``
    * - K6
      - The partition bounded its raw resets from its pin and the top bounded
        the way to that pin, while the partition's timing view checked the
@@ -369,9 +369,9 @@ None of them changed the RTL but K8, which the second late change closes
        keeps nothing, so W stays readable until the first header of W+2
        with training data, which the spread bound places at least 2,198 ns
        after W's last beat.
-     - ``race_at_once``, ``short_pause`` and ``all_short`` (section 6.1),
-       failing on the RTL of release 1.2 at 8 and passing on the patched
-       RTL at both sizes
+     - ``race_at_once``, ``short_pause`` and ``all_short``, at 8 in the
+       sign-off bench and at 16 by ``make bench-wide``. At commit 194ddfa
+       they failed on the RTL of release 1.2 at 8 (section 6.1).
 
 4.1 Surviving mutants
 ---------------------
@@ -471,27 +471,28 @@ The table below lists the survivors of the partition's draw.
        the gate after it keeps nothing.
      - survives
 
-On the patched RTL of release 1.2 the partition's draw moves by one line
-in ``rdc_ing_cfar.sv``, so the released survivors 11, 102 and 103 are drawn
-as 11, 103 and 104, with the reasons above. The draw adds mutant 13, the
-flag ``u_fifo.pend_own_q`` of the early-end fix stuck at 0, which lets an
-early end keep the bin whose decision is still in flight. The ``early_pool``
-sequence of the ``skew`` run catches it: a port ends its gate three beats
-after a kept bin in a window that needs exactly its 128 slots, so the
-mutant's extra cells cost another gate one detection (specification,
-section 2.4). The partition's check of the ECO configuration catches 29 of
-30 and 18 of 20 (28 and 17 by the design's own bench alone), and the top's
-28 of 30 and 20 of 20.
+On the RTL of release 1.2 the partition's draw moves by one line in
+``rdc_ing_cfar.sv``, so the survivors 11, 102 and 103 of release 1.1 are
+drawn as 11, 103 and 104, with the reasons above. The draw adds mutant 13,
+the flag ``u_fifo.pend_own_q`` of the early-end rule stuck at 0, which lets
+an early end keep the bin whose decision is still in flight. The
+``early_pool`` sequence of the ``skew`` run catches it: a port ends its gate
+three beats after a kept bin in a window that needs exactly its 128 slots,
+so the mutant's extra cells cost another gate one detection (specification,
+section 2.4). The partition's check catches 29 of 30 and 18 of 20 (28 and 17
+by the design's own bench alone), and the top's 28 of 30 and 20 of 20.
 
-On the patched RTL of release 1.3 the draws are the same mutants with the
-line numbers of ``rdc_ing_cfar.sv`` moved by the training mark, and no
-drawn mutant lies in a line of the K8 change. The partition's check catches
-29 of 30 and 18 of 20 (28 and 17 by the design's own bench alone), with
-survivors 11, 103 and 104, and the top's catches 28 of 30 and 20 of 20,
-with survivors 24 and 25, each for the reasons above. Coverage on the
-patched RTL is 99.5% of lines and 98.9% of branches at the partition, and
-99.7% and 98.9% at the top. Copies of the RTL with parts of the change
-taken out by hand stand in for mutants of its lines (section 6.1).
+On the RTL of release 1.3, which is the RTL of the tree, the draws are the
+same mutants with the line numbers of ``rdc_ing_cfar.sv`` moved by the
+training mark, and no drawn mutant lies in a line of the K8 rule. The
+partition's check catches 29 of 30 and 18 of 20 (28 and 17 by the design's
+own bench alone), with survivors 11, 103 and 104, and the top's catches 28
+of 30 and 20 of 20, with survivors 24 and 25, each for the reasons above.
+Coverage is 99.5% of lines and 98.9% of branches at the partition, and
+99.7% and 98.9% at the top. These figures of releases 1.2 and 1.3 come from
+the sign-off configurations of their ECOs, the only ones that then held
+their RTL. The faults check of the top's configuration stands in for
+mutants of the K8 rule's lines (section 6.1).
 
 The table below lists the survivors of the top's draw. All three lie in
 partition 1.
@@ -572,12 +573,12 @@ command aims at.
 The first functional change after RTL freeze was planned to close K5 with a
 stall of ``ingp_ready`` after each gate's last beat. That plan was reviewed
 once by a reviewer who had the requirements, the plan, the documents and the
-RTL, and the table lists the cases shown and what was done. The released RTL
-and testbench stay locked, so each RTL or test change is a patch applied to
-a copy. ``make eco-shown`` runs the new tests on the released RTL,
-``make eco-wide`` runs them on the changed RTL at ``BITMAP_GATES`` = 16, and
-``make eco-equiv-r17`` proves the window compare of R17 equivalent at 8.
-``make eco-race-at-once`` runs K8, which release 1.3 closes (section 6).
+RTL, and the table lists the cases shown and what was done. The rules of
+R16 and R17 are part of the RTL from release 1.2 on. Their runs stand in
+the sign-off bench at ``BITMAP_GATES`` = 8 and in ``make bench-wide`` at 16.
+The runs that showed each case on the RTL of release 1.1 are cited from
+release 1.3 and are not part of the current tree (section 5.1). K8, which
+these runs brought to light, was closed in release 1.3 (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +602,9 @@ a copy. ``make eco-shown`` runs the new tests on the released RTL,
      - ``race`` (full gates, a gate that ends on its first payload beat,
        the next gate, and a configuration whose stamp races the short
        gate's header), which sends the next gate 25 ingest cycles after the
-       short one at 8, and ``race_at_once``, which sends it at once. In
-       release 1.3 the sign-off bench runs ``race_at_once`` in ``config``,
-       and ``make eco-wide`` runs both at 16.
+       short one at 8, and ``race_at_once``, which sends it at once. The
+       sign-off bench runs ``race_at_once`` in ``config`` at 8, and ``make
+       bench-wide`` runs both at 16.
    * - R15
      - ``stat_live`` is the ingest port's ready flop synchronized into the
        core domain. A stall lowers it, and the top then closes the
@@ -616,35 +617,35 @@ a copy. ``make eco-shown`` runs the new tests on the released RTL,
      - ``race``, which checks that the full gate before the short one is
        stored whole, at both sizes and with the same spacing as for R14
    * - R16
-     - In the frozen RTL an early end clears the cell FIFO's pending bin
-       (``rdc_ing_fifo``), which can still be bin 127 of the full gate
-       before it, decided some five ingest cycles after its last word. A
-       gate that ends on its first to third payload beat right after a full
-       gate loses a kept bin 127 of that full gate, uncounted.
+     - In the RTL of release 1.1 an early end cleared the cell FIFO's
+       pending bin (``rdc_ing_fifo``), which can still be bin 127 of the
+       full gate before it, decided some five ingest cycles after its last
+       word. A gate that ended on its first to third payload beat right
+       after a full gate lost a kept bin 127 of that full gate, uncounted.
      - serious
      - An early end drops only the bins of its own gate (flag
-       ``pend_own_q``). The partition's netlist changes, so the change is
-       made as an ECO on the released routed partition, and both levels are
-       signed off again (runs/rdc_ingest_eco.rst).
+       ``pend_own_q``), from release 1.2 on.
      - ``early_end`` (a full gate with bin 127 kept, then gates that end on
-       payload beats 1, 2 and 3 at once), failing on the released RTL in
-       ``make eco-shown`` (section 5.1) and passing on the changed RTL
+       payload beats 1, 2 and 3 at once), at 8 in the sign-off bench and at
+       16 by ``make bench-wide``. It failed on the RTL of release 1.1
+       (section 5.1).
    * - R17
-     - In the frozen RTL at ``BITMAP_GATES`` = 16 only, the partition
-       compares window numbers in a fixed 22 bits (``rdc_ing_cfar``) while
-       the top counts them modulo 2^21. After the gate number wraps (2^24
-       gates, about 17 s), a configuration stamped in the last window
-       before the wrap is used early by some gates of that window, which
-       then mixes two configurations.
+     - In the RTL of release 1.1, at ``BITMAP_GATES`` = 16 only, the
+       partition compared window numbers in a fixed 22 bits
+       (``rdc_ing_cfar``) while the top counts them modulo 2^21. After the
+       gate number wraps (2^24 gates, about 17 s), a configuration stamped
+       in the last window before the wrap was used early by some gates of
+       that window, which then mixed two configurations.
      - serious
      - The partition compares in the top's width, ``GATE_BITS`` -
        log2(``WINDOW_GATES``) bits. At ``BITMAP_GATES`` = 8 both widths are
        22 bits.
      - ``wrap`` at ``BITMAP_GATES`` = 16 (gate numbers crossing 2^24, a
-       configuration stamped in the last window), failing on the released
-       RTL in ``make eco-shown`` and passing in ``make eco-wide``.
-       The lines of ``make eco-shown`` are in section 5.1. Equivalence of
-       the released RTL and the R17 change at 8 by ``make eco-equiv-r17``.
+       configuration stamped in the last window) by ``make bench-wide``.
+       It failed on the RTL of release 1.1 (section 5.1). At commit
+       194ddfa an equivalence proof showed the compare of R17 equal to
+       that of release 1.1 at 8. The proof is not part of the current
+       tree.
    * - R18
      - The documents' handoff figures had no derivation and were wrong. A
        header was said to wait behind at most 2,048 words, in a cell FIFO
@@ -672,30 +673,35 @@ a copy. ``make eco-shown`` runs the new tests on the released RTL,
        configuration change (protocol models, section 8), so there is no
        model run.
 
-5.1 Runs on the released RTL
-----------------------------
+5.1 Runs on the RTL of release 1.1
+----------------------------------
 
-``make eco-src && make eco-shown`` runs the new sequences on the released
-RTL with the test change alone (build/eco/tests_only). Each run is the
-simulator on a file list that holds ``+define+RDC_BITMAP_GATES``, the
-copy's sources and ``+test``, and the target prints the verdict against the
-expected one and the first error lines of the log. In ``early_end`` the
-gates that end on payload beats 1, 2 and 3 lose the kept bin 127 of the
-full gate before them, and the header-only packet of port 3 loses nothing.
+The runs below put the sequences of release 1.2 on the RTL of release 1.1
+with the testbench of release 1.2. Each was the simulator on a file list
+that held ``+define+RDC_BITMAP_GATES``, the sources and ``+test``, and its
+verdict was compared with the expected one. The lines are those recorded in
+the documents of release 1.2 (commit 75af7e9), and the runs stood in CI up
+to commit 194ddfa (release 1.3). They are cited, not rerun, and are not part
+of the current tree, which holds the RTL of release 1.3 alone. In the lines
+below, the build folder of each run is replaced by the RTL that it held.
+
+In ``early_end`` the gates that end on payload beats 1, 2 and 3 lose the
+kept bin 127 of the full gate before them, and the header-only packet of
+port 3 loses nothing.
 
 ::
 
-   early_end at BITMAP_GATES = 8 on build/eco/tests_only: BENCH FAIL 9 errors, expected fail
+   early_end at BITMAP_GATES = 8 on the RTL of release 1.1: BENCH FAIL 9 errors, expected fail
    ERROR 8490.000 ns: window 1 gate 0 bitmap 40000000000000000000010000000000 dropped 0, expected c0000000000000000000010000000000 dropped 0
    ERROR 8670.500 ns: gate 4 kept bin 127 before an early end, and it was not stored
 
-``race`` passes at both sizes, and its log notes the windows of the stamp.
+``race`` passed at both sizes, and its log notes the windows of the stamp.
 
 ::
 
-   race at BITMAP_GATES = 8 on build/eco/tests_only: BENCH PASS, expected pass
+   race at BITMAP_GATES = 8 on the RTL of release 1.1: BENCH PASS, expected pass
    NOTE  17540.500 ns: configuration stamped for window 3 to 4, short gates in window 2
-   race at BITMAP_GATES = 16 on build/eco/tests_only: BENCH PASS, expected pass
+   race at BITMAP_GATES = 16 on the RTL of release 1.1: BENCH PASS, expected pass
    NOTE  22026.500 ns: configuration stamped for window 2 to 2, short gates in window 1
 
 In ``wrap`` the gates of the last window before the wrap use the new
@@ -703,30 +709,30 @@ configuration early and keep fewer bins than the reset configuration gives.
 
 ::
 
-   wrap at BITMAP_GATES = 16 on build/eco/tests_only: BENCH FAIL 8 errors, expected fail
+   wrap at BITMAP_GATES = 16 on the RTL of release 1.1: BENCH FAIL 8 errors, expected fail
    ERROR 8898.000 ns: window 2097151 gate 4 bitmap 00000000005050500000000000000000 dropped 0, expected 00000000005555550000000000000000 dropped 0
    ERROR 26080.500 ns: gate 16777212 stored 00000000005050500000000000000000, scale 02ab floor 4096 keeps 00000000005555550000000000000000
 
-On the patched copy (build/eco/src) ``early_end``, ``race`` and ``wrap``
-each pass at both sizes, and ``make eco-wide`` passes.
+On the RTL of release 1.2 ``early_end``, ``race`` and ``wrap`` each passed
+at both sizes.
 
-Under the rule of release 1.3 the bench expects window 1 of ``race`` to stay
-readable after the header that follows the short gate, so ``race`` at 8 now
-fails on the released RTL, with the requests for window 1 answered closed
-(section 6.1).
+Under the rule of K8 the testbench expects window 1 of ``race`` to stay
+readable after the header that follows the short gate, so with the
+testbench of release 1.3 ``race`` at 8 fails on the RTL of release 1.1,
+with the requests for window 1 answered closed (section 6.1).
 
 6 Review of the second late change
 ==================================
 
-The second functional change after RTL freeze closes K8. Its first plan held
+The second functional change after RTL freeze closed K8 in release 1.3.
+Its first plan held
 every header of a later window back until the window in its set had been
 readable for a full read, and discarded a sooner header with its gate. One
 reviewer, with the requirements, the plan, the documents and the RTL, looked
 at ordinary operation, at limits, errors and resets, and at the budgets. The
-table lists the cases shown and what was done. The change is the patch
-``eco/k8_untrained_header.patch`` after those of release 1.2, with the runs
-in ``eco/tests.patch`` and the handoff model in
-``eco/k8_handoff_model.patch`` (protocol models, section 9).
+table lists the cases shown and what was done. The change is part of the
+RTL from release 1.3 on, its runs are in the testbench, and the handoff
+model holds its rules (protocol models, section 9).
 
 .. list-table::
    :header-rows: 1
@@ -749,10 +755,10 @@ in ``eco/tests.patch`` and the handoff model in
        the partition marks its header records with the training state
        (interface datasheet, section 8). A header with training data
        reclaims as in release 1.2.
-     - ``skip_short`` at 8 in ``skew`` and at 16 by ``make eco-wide``: a
-       foreign packet of 249 beats at the spread bound, and the skipping
-       partition's gate stored as the model stores it. It passes on the
-       RTL of release 1.2 as on the patched RTL.
+     - ``skip_short`` at 8 in ``skew`` and at 16 by ``make bench-wide``:
+       a foreign packet of 249 beats at the spread bound, and the skipping
+       partition's gate stored as the model stores it. It passed on the
+       RTL of release 1.2 too (section 6.1).
    * - R21
      - An ingest reset of one partition (100 ns in mid-gate, spread 1,900
        ns) stalls its engine some 125 ns, so the other partitions' full
@@ -760,11 +766,12 @@ in ``eco/tests.patch`` and the handoff model in
        cells, window after window.
      - serious
      - As R20: a header with training data reclaims as in release 1.2.
-     - ``ingest_resets`` at 8 in ``reset_ing`` and at 16: each ingest reset
-       alone in mid-gate with the spread at the bound, every other
-       partition's gates stored as the model stores them, and a beat in the
-       first cycle after each reset. It fails on the RTL of release 1.2,
-       where the header after a reset closes window 0 early.
+     - ``ingest_resets`` at 8 in ``reset_ing`` and at 16 by ``make
+       bench-wide``: each ingest reset alone in mid-gate with the spread at
+       the bound, every other partition's gates stored as the model stores
+       them, and a beat in the first cycle after each reset. It failed on
+       the RTL of release 1.2, where the header after a reset closes
+       window 0 early (section 6.1).
    * - R22
      - A discarded header leaves its gate undelivered. The top's last
        header window of that partition equals the window that a later
@@ -774,12 +781,12 @@ in ``eco/tests.patch`` and the handoff model in
      - A reclaim for W delivers empty the gates of every partition whose
        header of W was discarded, up to that gate (at 16, the partition's
        second gate only when that one was discarded).
-     - ``short_pause`` at 8 in ``dense`` and at 16: the K8 sequence, then
-       every engine pauses after W+2, which becomes readable and is read in
-       full. ``short_pause_wide`` at 16 by ``make eco-wide``, where both of
-       the short partition's gates of W+2 are discarded. The handoff
-       model's ``no stuck window`` and the broken run
-       ``handoff_no_passed``.
+     - ``short_pause`` at 8 in ``dense`` and at 16 by ``make bench-wide``:
+       the K8 sequence, then every engine pauses after W+2, which becomes
+       readable and is read in full. ``short_pause_wide`` at 16 by ``make
+       bench-wide``, where both of the short partition's gates of W+2 are
+       discarded. The handoff model's ``no stuck window`` and the broken
+       run ``handoff_no_passed`` of ``make model``.
    * - R23
      - The hold could not start at the last record from inside
        ``rdc_window``, and a counter started at readable ends 10 to 35 ns
@@ -801,34 +808,35 @@ until ``stat_live`` fell. The revised change does.
 6.1 Runs on the RTL of release 1.2
 ----------------------------------
 
-``make eco-shown`` runs the new sequences on the RTL of release 1.2 with
-the new tests (build/eco/release_1_2, the patch list without the two K8
-patches) and the sequences of release 1.2 on the released RTL
-(build/eco/tests_only). The first error lines of each run that fails are
-below.
+The runs below put the sequences of release 1.3 on the RTL of release 1.2
+with the testbench of release 1.3, and ``race`` on the RTL of release 1.1.
+The lines are those recorded for release 1.3, whose CI ran these runs at
+commit 194ddfa. They are cited, not rerun, and are not part of the current
+tree. As in section 5.1, the build folder of each run is replaced by the
+RTL that it held. The first error lines of each run that fails are given.
 
 ::
 
-   race_at_once at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 1097 errors, expected fail
+   race_at_once at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH FAIL 1097 errors, expected fail
    ERROR 8760.000 ns: window 1 gate 2 bitmap 00000000000000000000000000000000 dropped 0, expected 00000000005555550000000000000000 dropped 0
    ERROR 8774.000 ns: request w1 g0 b64 o0 i0 closed, window 1 readable
-   race_at_once at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
-   all_short at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 8 errors, expected fail
+   race_at_once at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH PASS, expected pass
+   all_short at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH FAIL 8 errors, expected fail
    ERROR 8872.500 ns: window 1 not announced after its gates ended
    ERROR 12598.000 ns: records of window 3, whose headers had no training data and found its set in use
-   all_short at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 2 errors, expected fail
-   short_pause at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 890 errors, expected fail
+   all_short at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH FAIL 2 errors, expected fail
+   short_pause at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH FAIL 890 errors, expected fail
    ERROR 10650.000 ns: request w1 g0 b17 o0 i2 closed, window 1 readable
-   short_pause at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
-   skip_short at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH PASS, expected pass
-   skip_short at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH PASS, expected pass
-   ingest_resets at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 4 errors, expected fail
+   short_pause at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH PASS, expected pass
+   skip_short at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH PASS, expected pass
+   skip_short at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH PASS, expected pass
+   ingest_resets at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH FAIL 4 errors, expected fail
    ERROR 9370.000 ns: request w0 g0 b0 o0 i0 closed, window 0 readable
-   ingest_resets at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 4 errors, expected fail
-   lost_records at BITMAP_GATES = 8 on build/eco/release_1_2: BENCH FAIL 9 errors, expected fail
+   ingest_resets at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH FAIL 4 errors, expected fail
+   lost_records at BITMAP_GATES = 8 on the RTL of release 1.2: BENCH FAIL 9 errors, expected fail
    ERROR 4406.000 ns: request w0 g0 b0 o1 i2 closed, window 0 readable
-   lost_records at BITMAP_GATES = 16 on build/eco/release_1_2: BENCH FAIL 12 errors, expected fail
-   race at BITMAP_GATES = 8 on build/eco/tests_only: BENCH FAIL 395 errors, expected fail
+   lost_records at BITMAP_GATES = 16 on the RTL of release 1.2: BENCH FAIL 12 errors, expected fail
+   race at BITMAP_GATES = 8 on the RTL of release 1.1: BENCH FAIL 395 errors, expected fail
    ERROR 8774.000 ns: request w1 g0 b64 o0 i0 closed, window 1 readable
 
 At 16 a partition has two gates in each window, so one short gate leaves
@@ -836,40 +844,139 @@ the next window's header with training data only after a full gate, and
 ``race_at_once`` and ``short_pause`` pass on the RTL of release 1.2 there.
 ``all_short``, ``ingest_resets`` and ``lost_records`` fail at both sizes.
 
-Each run has a variant with a core reset at the point that matters in it
-(``make eco-resets``), with a request and a beat in the first cycle after
-the reset. The block has no reset of the output domain alone, because
-``rst_core_n`` resets the core and output domains together (interface
-datasheet, section 7). On the RTL of release 1.2 the variants of
-``all_short`` and ``lost_records`` fail before their reset and the others
-pass.
+Each of the six sequences has a variant with a core reset at the point that
+matters in it (the ``*_core`` runs), with a request and a beat in the first
+cycle after the reset. The block has no reset of the output domain alone,
+because ``rst_core_n`` resets the core and output domains together
+(interface datasheet, section 7). On the RTL of release 1.2 the variants of
+``all_short`` and ``lost_records`` failed before their reset and the others
+passed.
 
-On the patched copy (build/eco/src) every new run and every variant passes
-at both sizes, and so do ``early_end``, ``race`` and ``wrap``.
-``short_pause_wide`` passes on the RTL of release 1.2 at 16, where the first
-discarded header takes the set itself after window 1 has been read.
+In the same runs at commit 194ddfa, every new run and every variant passed
+on the RTL of release 1.3 at both sizes, and so did ``early_end``, ``race``
+and ``wrap``. ``race_at_once`` failed on the RTL of release 1.2 at 8 and
+passed on that of release 1.3 at 8 and 16. ``short_pause_wide`` passed on
+the RTL of release 1.2 at 16, where the first discarded header takes the set
+itself after window 1 has been read. In the current tree the sign-off bench
+runs each of these runs that has a run at 8, and ``make bench-wide`` runs
+every one of them at 16.
 
-Two copies of the patched RTL, each with one part of the change taken out
-by hand, show that the runs see it. With the delivery of a discarded gate at
-a reclaim removed (R22), ``short_pause`` fails at 8 ("window 3 not
-announced after its gates ended") and ``short_pause_wide`` at 16 ("window 3
-never became readable"), while ``short_pause`` at 16 and ``ingest_resets``
-at 8 pass, since a later header delivers the gate there. With the second-gate
-flag of ``rdc_window`` held at 0, ``short_pause_wide`` fails at 16 in the
+Three changes of the RTL, each taking out one part of the K8 rule by hand,
+show that the runs see it. They were first made for release 1.3 and are
+now ``[[fault]]`` entries of the top's sign-off configuration (tests/faults),
+which the sign-off command's faults check judges. The results of the copies
+of release 1.3 are as follows. With the delivery of a discarded gate at a
+reclaim removed (R22), ``short_pause`` failed at 8 ("window 3 not announced
+after its gates ended") and ``short_pause_wide`` at 16 ("window 3 never
+became readable"), while ``short_pause`` at 16 and ``ingest_resets`` at 8
+passed, since a later header delivers the gate there. With the second-gate
+flag of ``rdc_window`` held at 0, ``short_pause_wide`` failed at 16 in the
 same way. With the lost flag of the records held at 0, ``lost_records``
-fails at both sizes ("record shows 0..., not what the window stored"). These
-copies were made once and are not kept.
-``make eco-race-at-once`` passes only when ``race_at_once`` fails on the RTL
-of release 1.2 at 8 and passes on the patched RTL at 8 and 16.
+failed at both sizes ("record shows 0..., not what the window stored").
 
-The change makes four runs of the frozen bench expect other outcomes, and
-the test patch changes them. In ``race`` at 8 window 3 now takes no set and
-sends no records. In ``reset_core`` windows base+5 and base+6, whose every
-gate follows a short one, take no set, so the step in which an ingest reset
-of port 0 delivered both windows in one cycle now checks that they send no
-records. That coverage of the ingest reset is lost. In the wrap step of
-``config`` the header-only gates of round 5 no longer reclaim, so the last
-window before the wrap stays readable. In the two-reclaim step of
-``reclaim`` ports 1 and 2 now skip window 3 and send packets with one
-payload beat, which keep their training, so that the double reclaim in
-flight is still driven.
+The change made four runs of the testbench of release 1.2 expect other
+outcomes, and the testbench now expects them. In ``race`` at 8 window 3
+takes no set and sends no records. In ``reset_core`` windows base+5 and
+base+6, whose every gate follows a short one, take no set, so the step in
+which an ingest reset of port 0 delivered both windows in one cycle now
+checks that they send no records. That coverage of the ingest reset is
+lost. In the wrap step of ``config`` the header-only gates of round 5 no
+longer reclaim, so the last window before the wrap stays readable. In the
+two-reclaim step of ``reclaim`` ports 1 and 2 skip window 3 and send
+packets with one payload beat, which keep their training, so that the
+double reclaim in flight is still driven.
+
+7 Review of the respin plan
+===========================
+
+Release 2.0 takes the function of release 1.3 into the RTL and implements
+both levels from it by the release flow, on the outline, pins, pin order,
+floorplan, power grid and clock structure of release 1.3. Its plan was
+reviewed once by one reviewer, who had the requirements, the plan and the
+repository of release 1.3. The table lists the cases shown and what was
+done. Where the figures of a run are not yet known, the last column names
+the run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The K8 run of the handoff model (two partitions, four windows) and
+       its two broken runs were defined only in the make include of the
+       ECO. With the plan as written, ``make model`` would check the
+       handoff model at three windows alone, where no set that a header
+       can reclaim ever holds a cell, so the rules of K8 would pass without
+       being exercised.
+     - serious
+     - The three runs move into the model's own make include (protocol
+       models, section 9).
+     - ``make model``: ``handoff_reclaim`` passes, and
+       ``handoff_untrained_reclaim`` and ``handoff_no_passed`` each give
+       their counterexample
+   * - R25
+     - Seven runs at ``BITMAP_GATES`` = 8, ``all_short`` and the core-reset
+       variants of the six new sequences, ran only in make targets of the
+       ECO and not in the sign-off bench. For these sequences they are the
+       only runs at the shipped size of each reset alone with an access in
+       the first cycle after it.
+     - serious
+     - Every run added for releases 1.2 and 1.3 runs at 8 in the sign-off
+       bench, and every one of them at 16 in a CI target.
+     - The sign-off bench's run list in design.json; ``make bench-wide``
+   * - R26
+     - Carrying the 30 ps of extra hold uncertainty on ``clk_out`` that the
+       top's ECO repair used into the constraints would miss its aim in
+       shift mode, where ``clk_out`` is a port clock and the output registers run
+       on ``clk_core`` through the test mux. In functional mode it would ask
+       38 ps on every capture by ``clk_out`` and on every output port, which
+       counts the margin twice and passes it on to the SoC, while some 179
+       um2 of the top's hold-buffer budget remain.
+     - serious
+     - The margin is a setting of the flow's hold repair, stated with its
+       reason, or it goes with its cause. The constraints keep the
+       specification's hold uncertainty of 8 ps.
+     - Hold at FF in func and shift by the sign-off command's timing of
+       ``njombe_rdc``; the hold-buffer report of the new layout
+   * - R27
+     - The plan kept the hand-made changes of K8 as committed cases that CI
+       applies to a copy of the RTL and expects to fail. That would repeat
+       what the sign-off command's faults check does.
+     - serious
+     - The three hand-made changes that take out one part of K8 each
+       become ``[[fault]]`` entries of the top's sign-off configuration
+       (section 6.1).
+     - The faults check of ``njombe_rdc``
+   * - R28
+     - The plan let the frozen check of the drop-in replacement fall back
+       to an open ``tool:`` row, which contradicts a run with
+       ``--release``. Its start DEF of pins and die area alone lacks the
+       core outline that the outline item compares.
+     - serious
+     - The start DEF holds DIEAREA, ROWS and PINS. It is committed with
+       its generator as its record, is not rebuilt, and is tried before
+       the first layout. A ``tool:`` row would mean a release run without
+       ``--release``, as the README states.
+     - The frozen check of both levels at the release run
+
+The reviewer also noted the lesser points below.
+
+* The record check compares with the rows of release 1.1 until the release
+  run records new ones.
+* Defaults of the Makefile named the build folders of the ECO.
+* The partition's coverage and mutant checks had run only on its ECO
+  configuration.
+* The repair of the extracted top in the release flow
+  (flow/njombe_rdc/eco.tcl) is a stage of that flow, not a functional ECO,
+  and stays.
+* The layout has little room. The top's flat utilization was 51.79%
+  against the specification's 52% before the logic of R16, R17 and K8 was
+  placed from the RTL.
+* The sign-off of release 1.3 can no longer be rerun at its commit as it
+  stood. It would compare the lock of release 2.0 and fail on it, so its
+  figures stand as recorded.
