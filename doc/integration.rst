@@ -19,18 +19,25 @@ connect on the north edge, the angle FFT engine on the south edge, and the
 clocks, resets and test pins enter at the west end. The top routes signals on
 M2 to M7 and keeps M8 and M9 for its supply.
 
-The layouts of release 1.3 are those of commit 6266ff3 after the
-functional ECO of commit 194ddfa, which added nine cells to each partition
-and removed one, and added 238 cells to the top and removed 178, with no
-cell moved or resized at either level (runs/eco_release_1_3.rst). The ECO
-changed no port path and no clock net but the leaves of two new registers,
-so the figures of sections 2 and 3 come from the layouts of commit 6266ff3
-and the runs made on them. Section 9 gives the figures of the ECO'd layouts
-from the whole sign-off run of commit 194ddfa, and section 9.1 says which
-of them moved. The hand-off views are written from the ECO'd layouts.
+Release 2.0 implements both levels from the RTL by the release flow, on
+the outline, pins, pin order, floorplan, power grid and clock structure of
+release 1.3, and replaces release 1.3 in the SoC with no change of
+function. The releases and their commits are listed in the functional
+specification, section 8.
+
+The figures of this document are those of release 1.3 until the release run
+of 2.0 renews them. The layouts of release 1.3 were those of commit 6266ff3
+(release 1.1), changed by script at commit 194ddfa with no cell moved or
+resized at either level. That change touched no port path and no clock net
+but the leaves of two new registers, so the figures of sections 2 and 3
+come from the layouts of commit 6266ff3 and the runs made on them. Section
+9 gives the figures of the whole sign-off run of commit 194ddfa and says
+which of them moved.
 
 1.2 Pins
 --------
+
+.. figures: release 1.3, to be renewed
 
 The pin groups of the layouts of commit 6266ff3 are listed below with the
 span of their pin centres. The pin-order view (section 8) gives every bit.
@@ -92,6 +99,8 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 2.2 Insertion delay
 -------------------
 
+.. figures: release 1.3, to be renewed
+
 The table gives the clock arrival at the flops behind each pin in the layouts
 of commit 6266ff3, timed flat across both levels with the layout's own
 extracted wires (section 10.4), in one session for each corner. A flop's
@@ -115,6 +124,8 @@ clk_ing2           P2, 10,711            600     431.7 to 456.2  329.9 to 346.0 
 clk_ing3           P3, 10,711            600     453.1 to 477.6  346.4 to 362.5  282.9 to 298.4
 clk_core, divided  clk_out pin           -       280.4 to 326.6  207.2 to 240.4  165.8 to 191.0
 =================  ====================  ======  ==============  ==============  ==============
+
+.. figures: release 1.3, to be renewed
 
 The partition's own views count from its pins. Measured in the same way on the
 partition's layout alone, its insertion is as follows.
@@ -192,6 +203,8 @@ Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
 see 10 fF (about 40 um of wire and a receiver). Shift mode keeps the data
 ports' budgets, and section 7.3 gives those of the scan ports.
 
+.. figures: release 1.3, to be renewed
+
 Each raw reset has one budget, one period of the clock that samples it, which
 is split between the levels (functional specification, section 6.1). The
 table gives the top's part. The partition keeps the other 200 ps of each
@@ -202,6 +215,8 @@ the top's part alone. The partition's 200 ps is bounded by its own
 constraints, in which the sign-off command's timing of the partition at SS
 leaves +128.2 ps on rst_ing_n and +123.9 ps on rst_core_n, and the flat
 timing check (section 9.2) bounds the whole path by the sum of both parts.
+
+.. figures: release 1.3, to be renewed
 
 The worst slack of each interface against these budgets in the layouts of
 commit 6266ff3 is listed below as the sign-off command timed it (section
@@ -338,6 +353,8 @@ VDD    31.36 + 40 k, k = 0 to 16   37.60 and 108.47        34
 6.2 Static drop and power
 -------------------------
 
+.. figures: release 1.3, to be renewed
+
 The specification's limit of 3% static drop on each rail is shared between
 the levels, because their drops add: 2% for the top and 1% for a partition.
 The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
@@ -357,6 +374,8 @@ Drop, sum of both levels    3%       2.06% on VDD, 2.08% on VSS
 Power, top with partitions  -        108.1 mW, of which 85.1 mW in the SRAMs
 Power, one partition        -        3.94 mW
 ==========================  =======  ==============================================
+
+.. figures: release 1.3, to be renewed
 
 The top's worst drop lies at two buffers of its register tree in the
 bank-pair channels of the SRAM block, clk_core_branch_37_buffer (x = 378.3
@@ -392,9 +411,13 @@ scan_en reaches every flop through a buffer tree that the placement builds.
 
 Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
-chains 4+4p to 7+4p are chains 0 to 3 of partition p. The lengths below are
-those of the ECO'd layouts of release 1.3, whose new registers joined the
-top's chains 2 and 3 and the partition's chain 1 (runs/eco_release_1_3.rst).
+chains 4+4p to 7+4p are chains 0 to 3 of partition p.
+
+.. figures: release 1.3, to be renewed
+
+The lengths below are those of the layouts of release 1.3, in which the
+registers added at commit 194ddfa joined the top's chains 2 and 3 and the
+partition's chain 1.
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
@@ -409,6 +432,8 @@ Partition  1, 2          2,835 each    1 each   yes       clk_ing, clk_core
            (top 5+4p,
            6+4p)
 =========  ============  ============  =======  ========  ==================
+
+.. figures: release 1.3, to be renewed
 
 The top holds 8,791 flops in its own chains and each partition 11,338. A
 complete load takes 2,835 shift cycles, 28.35 us at 100 MHz. The layout writes
@@ -492,11 +517,13 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-No row stands in signoff/pending. In the whole ``make signoff`` of commit
-194ddfa, the sign-off command gave SIGNOFF PASS for the partition
-(rdc_ingest-eco) and for the top (njombe_rdc-eco), and every own check
-passed on the ECO'd layouts (section 9). The views were made from the
-ECO'd layouts by ``make handoff`` and passed its checks of them.
+No row stands in tb/pending, the list of open items. The release run of
+2.0 and the views that ``make handoff`` writes from its layouts are still to
+be recorded, and the README names their commits once they are. Release 1.3
+was signed off by the whole ``make signoff`` of commit 194ddfa, in which the
+sign-off command gave SIGNOFF PASS at both levels and every own check passed
+(section 9). Its views were made from those layouts by ``make handoff`` and
+passed its checks of them.
 
 8.3 Using the constraints
 -------------------------
@@ -524,16 +551,19 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
+The release run of 2.0 gives the sign-off command's figures of the layouts
+built from the RTL. Until it is recorded, this section gives those of
+release 1.3.
+
+.. figures: release 1.3, to be renewed
+
 A whole ``make signoff`` of commit 194ddfa (release 1.3) was run from a
-clean checkout with an empty build folder. It rebuilt the layouts below,
-applied the ECO of both levels, and ran the sign-off command on the ECO
-configurations, which gave SIGNOFF PASS at both levels in both modes at SS,
-TT and FF. The frozen check held placement, clock tree, pins, pin order and
-outline of each level to the release's, but for the cells that the ECO
-removed and its new registers. The partition's figures came out as in
-release 1.1 but for its cell area (5,904.0 um2). The top's moved as the
-following table shows, and its other checks gave the results of the table
-further below.
+clean checkout with an empty build folder. It rebuilt the layouts of
+release 1.1, changed both levels by script to the function of release 1.3,
+and the sign-off command gave SIGNOFF PASS at both levels in both modes at
+SS, TT and FF. The partition's figures came out as in release 1.1 but for
+its cell area (5,904.0 um2). The top's moved as the following table shows,
+and its other checks gave the results of the table further below.
 
 =====================  ==================  ==================
 Top, worst of modes    Release 1.1 and     Release 1.3
@@ -550,6 +580,8 @@ Static drop            1.89%               1.89%
 Power                  108.05 mW           108.06 mW
 =====================  ==================  ==================
 
+.. figures: release 1.3, to be renewed
+
 A whole ``make signoff`` of commit 6266ff3 was run from a clean checkout
 with an empty build folder. It rebuilt both levels to the same DEF, SPEF
 and netlist as the layouts that this document measures, and the sign-off
@@ -564,6 +596,8 @@ Level      Setup, SS   Hold, FF    Hold, TT    Electrical
 Partition  +99.1       +8.2        +18.8       Pass
 Top        +34.0       +10.2       +23.2       Pass
 =========  ==========  ==========  ==========  ==========
+
+.. figures: release 1.3, to be renewed
 
 The checks of that run and their results are listed below.
 
@@ -598,20 +632,21 @@ faults, record
 ==============================  ==================================  ==================================
 
 In the run of commit 194ddfa every check of the table gave the same result
-on the ECO'd layouts, with the bench's new runs in the sign-off runs, and
-the frozen check and the goals of the ECO's own targets passed at both
-levels (runs/eco_release_1_3.rst).
+on the layouts of release 1.3, with the runs of K8 in the sign-off bench,
+and the frozen check and the goals passed at both levels.
 
 9.2 Own checks
 --------------
 
-The project's own scripts check what the command does not. Their results on
-the layouts of commit 6266ff3 are listed below. In the whole run of commit
-194ddfa they ran on the ECO'd layouts of both levels and passed with the
-same figures, but for flat setup (+25.1 ps), the top's SLVT share (5.8%),
-the insertion through the divider (390.3 ps), and the top's scan chains 2
-and 3, each one flop longer with a register of the ECO
-(runs/eco_release_1_3.rst). The whole sign-off run of
+The project's own scripts check what the command does not.
+
+.. figures: release 1.3, to be renewed
+
+Their results on the layouts of commit 6266ff3 are listed below. In the
+whole run of commit 194ddfa they ran on the layouts of release 1.3 at both
+levels and passed with the same figures, but for flat setup (+25.1 ps), the
+top's SLVT share (5.8%), the insertion through the divider (390.3 ps), and
+the top's scan chains 2 and 3, each one flop longer. The whole sign-off run of
 that commit (section 9.1) made the checks of its target on its own build,
 and the results that it left, judged with the same limits, give the same
 figures. Each check was also run on these layouts by itself, with the
@@ -670,8 +705,8 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* The steps of ``make handoff`` made the views of the ECO'd layouts of
-  commit 194ddfa and passed its own checks of them, but no run uses the
+* The steps of ``make handoff`` made the views of the layouts of release
+  1.3 (commit 194ddfa) and passed its own checks of them, but no run uses the
   delivered views in a timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
@@ -683,12 +718,12 @@ The following were not checked, or only in part.
 10.1 Pending
 ------------
 
-Every miss stands in signoff/pending until the design is signed off. The two
-rows of release 1.0 were cleared at commit 9f92354, where the own checks
-passed. The row of release 1.2 for the top's frozen check, which refused to
-judge a top left as released, went at release 1.3, whose top ECO the check
-judged and passed. No row stands now. The rows are listed below with their figures
-on the layouts of release 1.0 and of commit 6266ff3 (section 9.2).
+Every miss stands in tb/pending, the list of open items, until the design
+is signed off. The two rows of release 1.0 were cleared at commit 9f92354,
+where the own checks passed, and a row of release 1.2 for the top's frozen
+check went at release 1.3. No row stands now. The rows of release 1.0 are
+listed below with their figures on the layouts of release 1.0 and of commit
+6266ff3 (section 9.2).
 
 =================  ======================  =============  ============================
 Row                Release 1.0 (layouts    Commit         Change
@@ -742,45 +777,42 @@ configuration with the others through the spread bound of section 4
 the same window, while no engine delivers a full gate of it, can leave the
 next window with two configurations.
 
-In the layouts of commit 6266ff3, a gate that ends on its first to third
-payload beat right after a full gate can lose a kept bin 127 of that full
-gate, uncounted. The partition of release 1.2 corrects this, so that an
-early end drops only the bins of its own gate (interface datasheet, section
-3.2).
+An early end drops only the bins of its own gate, so a kept bin 127 of the
+full gate before it is stored however soon the early end follows
+(interface datasheet, section 3.2). The RTL of releases 1.0 and 1.1 could
+lose that bin, uncounted, when a gate ended on its first to third payload
+beat right after a full gate.
 
 10.3 Window reclaim after a gate that ends early
 ------------------------------------------------
 
-The spread bound of section 4 leaves time for a full read of window W while
-every gate of W is full. In releases 1.1 and 1.2 it also needed full gates
-in W+1, because at ``BITMAP_GATES`` = 8 a gate of W+1 that ended early,
-followed at once by the next gate, brought that partition's header of W+2
-to the top a few ns after W became readable, and the header reclaimed W's
-set. The window records of W sent after it carried cleared bitmaps and
-every read of W was answered closed.
+The spread bound of section 4 leaves time for a full read of window W,
+whichever gates end early. Each partition marks its headers with the gate's
+training state, and the header of a gate without training data takes only
+an empty set (interface datasheet, section 6.1). The gate after an early
+end keeps nothing, so it loses nothing when its header is discarded, and W
+stays readable until the first header of W+2 with training data. A gate
+packet that ends on its header has no training data either, so an engine
+cannot close a window's set with such packets.
 
-From release 1.3 each partition marks its headers with the gate's training
-state, and the header of a gate without training data takes only an empty
-set (interface datasheet, section 6.1). The gate after an early end keeps
-nothing, so it loses nothing when its header is discarded, and W stays
-readable until the first header of W+2 with training data. A window whose
-every partition ended its previous gate early takes no set and sends no
-records. The reader then sees no records of that window and should not wait
-for them.
+A window whose every partition ended its previous gate early takes no set
+and sends no records. The reader then sees no records of that window and
+should not wait for them.
 
-Within the spread bound every window is now read in full, whichever gates
-end early, unless an engine sends a gate packet with another partition's
-number in place of its own gate of W+1. That partition keeps its training,
-and its header of W+2 can reclaim W's set as soon as 298 ns after the last
-beat of W (functional specification, section 7.4). A record of W that the
-top reads after such a reclaim is sent as lost, with a zero bitmap and
-``gth_win_dropped`` = 255, and every later record of W too. The reader
+The exception is an engine that sends a gate packet with another
+partition's number in place of its own gate of W+1. That partition keeps its
+training, and its header of W+2 can reclaim W's set as soon as 298 ns after
+the last beat of W (functional specification, section 7.4). A record of W
+that the top reads after such a reclaim is sent as lost, with a zero bitmap
+and ``gth_win_dropped`` = 255, and every later record of W too. The reader
 should treat a lost record as the end of W and request nothing more of it.
 
-A gate packet that ends on its header has no training data either, so an
-engine can no longer close a window's set with such packets. Only a header
-with training data reclaims a set that holds an older window. A header
-without it takes only an empty set, as after a core reset.
+Before release 1.3 the bound also needed full gates in W+1. At
+``BITMAP_GATES`` = 8 a gate of W+1 that ended early, followed at once by the
+next gate, brought that partition's header of W+2 to the top a few ns after
+W became readable, and the header reclaimed W's set. The window records of
+W sent after it carried cleared bitmaps, and every read of W was answered
+closed.
 
 10.4 Clock arrival under the sign-off command's extraction
 ----------------------------------------------------------
@@ -794,6 +826,8 @@ command's extraction prices them at minimum width, with about five times
 the resistance, so its clock arrivals on the trunks read later than the
 layout's own (physical specification, section 3.2). The clock pins of P2
 and P3, at the end of the longest lines, are affected most.
+
+.. figures: release 1.3, to be renewed
 
 A timing run of the SoC that extracts the block as the sign-off command does
 will therefore see later insertion than section 2.2 gives and less hold
