@@ -101,16 +101,20 @@ Flat utilization              At the basis                     51.9%
 
 A_t is the placed cell area of the first placement of the complete top RTL
 (7,943 um2, commit c8255c3), rounded up to 8,000 um2 for the spread between
-runs. The outline above is fixed at RTL freeze. The frozen RTL places
-7,934.2 um2 at the top and 5,409.3 um2 in a partition, which gives a flat
-utilization of 51.8% on this outline. Once the partitions' clock trees were
-rebuilt in LVT cells, their timing views asked more of the top's placement
-repair on the raw ingest reset, and the layouts of commit 6b112f0 place
-8,257.4 um2 at the top, or 52.14%. With one budget for each raw reset across
-the levels (specification, section 6.1), the layouts of commit 6b93e29 place
-7,796.3 um2 at the top and 5,421.2 um2 in a partition, or 51.73%. The
-command's own utilisation_pct counts each partition's whole outline, so it
-reads higher than the flat figure and is not the basis.
+runs. The outline above is fixed at RTL freeze.
+
+.. figures: release 1.3, to be renewed
+
+The RTL at freeze placed 7,934.2 um2 at the top and 5,409.3 um2 in a
+partition, which gives a flat utilization of 51.8% on this outline. Once the
+partitions' clock trees were rebuilt in LVT cells, their timing views asked
+more of the top's placement repair on the raw ingest reset, and the layouts
+of commit 6b112f0 place 8,257.4 um2 at the top, or 52.14%. With one budget
+for each raw reset across the levels (specification, section 6.1), the
+layouts of commit 6b93e29 place 7,796.3 um2 at the top and 5,421.2 um2 in a
+partition, or 51.73%. The command's own utilisation_pct counts each
+partition's whole outline, so it reads higher than the flat figure and is
+not the basis.
 
 1.4 SRAM block
 --------------
@@ -308,6 +312,8 @@ eleven branches each. Two local roots of five spines each keep the roots'
 loads near 70 fF. Each level below the trunk therefore costs one cell of 40
 to 55 ps and the wire to the next level.
 
+.. figures: release 1.3, to be renewed
+
 The budget below gives each stage as derived and as built, at SS, latest of
 rise with the 5% OCV derate, measured on the routed, extracted layout of
 the release (section 3.2).
@@ -331,6 +337,8 @@ Partitions' clk_core pins              BUFx24      200         201 to 209
 Partitions' clk_core flops             3 cells     345         347 at most
 =====================================  ==========  ==========  ==========
 
+.. figures: release 1.3, to be renewed
+
 The derived figures take each cell at its table delay for its load and add
 the wire on the rule. The built tree is some 10 to 30 ps later at each level
 than derived, because the loads are not equal: a spine drives two to eleven
@@ -342,6 +350,8 @@ top's registers (49 ps) and across both levels (61 ps) stays inside 80 and
 100 ps. The stage that could not be made shorter is the trunk with the
 local roots, 141 ps before the first spine. A single stage from the entry
 to the spines would put ten loads and the spines' wires on the port buffer.
+
+.. figures: release 1.3, to be renewed
 
 The partition's clk_core tree is three cells from its pin to every flop. Two
 BUFx24 roots at the pin drive the clock gates and a branch buffer for the
@@ -368,6 +378,8 @@ are kept 10 um apart, moved along the channel away from mid height.
 
 3.2 Trees as built
 ------------------
+
+.. figures: release 1.3, to be renewed
 
 The latest flop of each clock reads as follows at SS, for the layouts of
 commit 5b76ca0, where the builder built every tree from the ports, for the
@@ -470,6 +482,8 @@ taken at 2.5 mW.
 5 Scan
 ======
 
+.. figures: release 1.3, to be renewed
+
 Every flop is replaced by its scan twin (DFFHQNx1 to SDFHx1, and so on for each
 drive) before placement, with SE on scan_en. ASAP7 has no scan flop with an
 asynchronous reset, so the RTL uses synchronous resets only. The chains are
@@ -561,6 +575,8 @@ Cross-domain        The worst path is launched and captured by different
                     clocks
 Other               Any other buffer on a timed path
 ==================  ==========================================================
+
+.. figures: release 1.3, to be renewed
 
 ``make hold-buffer-report`` writes the report of each level from its final
 database. The layouts of commit 6b112f0 gave the following figures.
