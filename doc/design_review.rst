@@ -279,7 +279,7 @@ in release 1.3 (section 6).
        directly. Top flops 334.5 ps, clk_out 390.4 ps, partitions' clk_core
        flops 346.7 ps, skew 48.6 ps at the top and 60.8 ps across the
        hierarchy (physical specification, section 3).
-     - ``make clock-check``; runs/njombe_rdc_clock_structure.rst
+     - ``make clock-check``; run record of the top's clock structure
    * - K2
      - The FIFO depth and the delivery allowance rested on measured runs. No
        bound had been derived for four partitions whose words meet on the
@@ -310,7 +310,7 @@ in release 1.3 (section 6).
      - minor
      - Run from a clean checkout with an empty build folder on the closing
        commit, with its verdicts and time recorded.
-     - runs/njombe_rdc_release.rst
+     - Run record of make signoff from a clean checkout
    * - K5
      - A gate that ends early, followed at once by the next gate, can let
        that partition's next header reach the top before the configuration
@@ -338,7 +338,7 @@ in release 1.3 (section 6).
        section 6.1): one period of the sampling clock, 200 ps of it in the
        partition and the rest at the top. The partition's views carry no
        reset check. Flat utilization 51.79%.
-     - ``check_floorplan.py``; runs/njombe_rdc_reset_budget.rst
+     - ``check_floorplan.py``; run record of one budget for each raw reset
    * - K7
      - Sign-off's extraction prices the 0.16 um rule at minimum width. With
        the hand-built tree it read the spines up to 27 ps apart at FF where
@@ -350,7 +350,8 @@ in release 1.3 (section 6).
        SRAM hangs from its bank pair's spine, and the top's last hold
        repair takes the late wire delays of the spines' and local roots'
        nets twice. Sign-off hold at FF +10.2 ps.
-     - ``make flat-timing``; sign-off slack; runs/njombe_rdc_clock_structure.rst
+     - ``make flat-timing``; sign-off slack; run record of the top's clock
+       structure
    * - K8
      - At ``BITMAP_GATES`` = 8 a window holds one gate of each partition. A
        gate of window W+1 that ends early, followed at once by the next

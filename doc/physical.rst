@@ -363,8 +363,8 @@ ps after its pin, 43 ps earlier than the tree with a buffer beside each
 gate, and the partitions' latest clk_core flop follows the top's by 12 ps.
 
 Sign-off's extraction prices the 0.16 um rule at minimum width. On the
-layout of run 19 of runs/njombe_rdc_clock_structure.rst it read the east
-local root 17 ps later at FF than the west one and the spines up to 27 ps
+layout of run 19 of the run record of the top's clock structure it read the
+east local root 17 ps later at FF than the west one and the spines up to 27 ps
 apart, where the flow read 7 and 13 ps. Paths between two spines therefore
 read up to 24 ps less hold in sign-off than in the flow. The top's last
 hold repair on the extracted layout takes the late wire delays of the local
@@ -385,8 +385,8 @@ The latest flop of each clock reads as follows at SS, for the layouts of
 commit 5b76ca0, where the builder built every tree from the ports, for the
 layouts of commit 2803b10 with the trunk, the tap, the gate copies and LVT
 clock cells (release 1.0), and for the layouts of commit 6266ff3 with the
-register tree built by hand (release 1.1). The runs between them are in
-runs/njombe_rdc_clock_structure.rst.
+register tree built by hand (release 1.1). The runs between them are in the
+run record of the top's clock structure.
 
 =================================  ======  =======  =======  =======
 Flops                              Target  5b76ca0  2803b10  6266ff3
