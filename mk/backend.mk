@@ -17,7 +17,10 @@ ROUTE_INGEST := flow/rdc_ingest/route.tcl flow/common/route.tcl $(INGEST_TECH)
 FINAL_INGEST := flow/rdc_ingest/final.tcl flow/rdc_ingest/views.tcl flow/common/final.tcl \
                 flow/common/gds_merge.py flow/common/picture.tcl $(INGEST_TECH)
 
+# The placed design must meet its utilization and scan plan before the tree,
+# since the tree and repair only add to it
 cts-ingest: place-ingest
+	$(PYTHON) scripts/check_floorplan.py rdc_ingest $(INGEST)/place.def
 	$(call run_stage,cts-ingest,$(INGEST)/place.odb $(CTS_INGEST) $(INGEST_SDC),$(PNR_VERSION),$(INGEST)/cts.odb)
 
 do-cts-ingest:
@@ -73,6 +76,7 @@ do-views-top:
 	done
 
 cts-top: place-top views-top
+	$(PYTHON) scripts/check_floorplan.py njombe_rdc $(TOP)/place.def
 	$(call run_stage,cts-top,$(TOP)/place.odb $(CTS_TOP) $(TOP_SDC) $(TOP_VIEWS),$(PNR_VERSION),$(TOP)/cts.odb)
 
 do-cts-top:
