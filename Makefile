@@ -199,20 +199,6 @@ do-views-ingest-place:
 	done
 
 # ----------------------------------------------------------------------------
-# Layouts of the release
-# ----------------------------------------------------------------------------
-
-# Release 1.2 is the released layouts of 1.1 after the functional ECO
-# (mk/eco.mk, mk/eco_layout.mk), so the own checks and the hand-off read the
-# ECO's folders and the patched RTL unless others are given. The release 1.1
-# layouts are INGEST_LAYOUT=build/rdc_ingest TOP_LAYOUT=build/njombe_rdc.
-INGEST_LAYOUT ?= build/rdc_ingest_eco
-TOP_LAYOUT    ?= build/njombe_rdc_eco
-RESET_RTL     ?= $(addprefix build/eco/src/,$(TOP_RTL))
-RESET_INC     ?= $(addprefix build/eco/src/,$(TOP_INC))
-SPEF_SCRIPT   ?= flow/eco/$(LEVEL).tcl
-
-# ----------------------------------------------------------------------------
 # Model checks and continuous integration
 # ----------------------------------------------------------------------------
 
@@ -220,11 +206,6 @@ include model/model.mk
 include mk/backend.mk
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/eco_layout.mk
-
-# The reset check reads the patched copy
-reset-sim reset-sim-selftest: eco-src
 
 ci:
 	bash scripts/ci.sh
@@ -233,26 +214,26 @@ ci:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS as released, the ECO on each, the sign-off
-# command on each ECO configuration, partition first, and the own checks that
-# it does not make, on the ECO's layouts. Every step runs even when an earlier
-# one fails, and the target fails if any of them did. The layouts are built in
-# one make call, since the top's stages list the partition's views as they
-# stand when make starts.
-OWN_CHECKS := eco-top-except scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
+# Both levels from the RTL to GDS, the sign-off command on each, partition
+# first, and the own checks that it does not make. Every step runs even when
+# an earlier one fails, and the target fails if any of them did. The layouts
+# are built in one make call, since the top's stages list the partition's
+# views as they stand when make starts.
+OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
               hold-buffers vt-share
 
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release judges a release
 SIGNOFF_JOBS  := 12
 SIGNOFF_FLAGS :=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final-ingest final-top eco-top-eco || status=1; \
+	$(MAKE) --no-print-directory final-ingest final-top || status=1; \
 	python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def || status=1; \
 	python3 scripts/check_floorplan.py njombe_rdc build/njombe_rdc/place.def || status=1; \
-	signoff run signoff/rdc_ingest_eco.toml --out build/signoff_ingest_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/njombe_rdc_eco.toml --out build/signoff_top_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_ingest.toml --out build/signoff_ingest_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/njombe_rdc.toml --out build/signoff_top_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -12,10 +12,10 @@ CELL_MODELS  := $(CHECKS)/cells/cells.f
 # Layouts under check
 # ----------------------------------------------------------------------------
 
-# The released layouts unless others are given, as for an ECO:
-#   make hold-tt INGEST_LAYOUT=build/rdc_ingest_eco TOP_LAYOUT=build/njombe_rdc_eco
-# The top's folder holds, in block/views, the views of the partition that its
-# layout was made against, and those stand in for the partition at the top.
+# The release build's layouts unless INGEST_LAYOUT and TOP_LAYOUT name
+# others. The top's folder holds, in block/views, the views of the partition
+# that its layout was made against, and those stand in for the partition at
+# the top.
 INGEST_LAYOUT   ?= build/rdc_ingest
 TOP_LAYOUT      ?= build/njombe_rdc
 TOP_BLOCK_VIEWS  = $(TOP_LAYOUT)/block/views
@@ -29,7 +29,8 @@ block_views_of   = $(if $(filter njombe_rdc,$(1)),BLOCK_VIEWS=rdc_ingest BLOCK_V
 
 # The checks read the databases as they are and never start a layout stage.
 # A released folder holds the placed database, beside which the chain
-# reports were written. An ECO's folder holds only the routed one.
+# reports were written, and a folder with only the routed one is read from
+# that.
 scan_db       = $(firstword $(wildcard $(1)/place.odb) $(1)/final.odb)
 
 # A missing database or chain report stops make here
@@ -114,7 +115,7 @@ scan-sim-selftest: $(CELL_MODELS) $(INGEST_SCAN)
 
 RESET_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
 
-# The released RTL unless another list is given, such as the patched copy's
+# The design's own RTL unless another list is given
 RESET_RTL    ?= $(TOP_RTL)
 RESET_INC    ?= $(TOP_INC)
 

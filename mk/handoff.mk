@@ -67,8 +67,7 @@ LEVEL_WORK     = $(HANDOFF_WORK)/$(LEVEL)
 LEVEL_VIEWS    = $(HANDOFF)/$(LEVEL)/$(LEVEL)
 LEVEL_LAYOUT   = $(call layout_of,$(LEVEL))
 
-# The stage that wrote the layout's parasitics, named in the SPEF's header.
-# An ECO's layouts give their own (SPEF_SCRIPT='flow/eco/$(LEVEL).tcl').
+# The stage that wrote the layout's parasitics, named in the SPEF's header
 SPEF_SCRIPT   ?= flow/$(LEVEL)/final.tcl
 VIEW_SOURCES   = $(LEVEL_LAYOUT)/final.odb $(LEVEL_VIEWS).spef constraints/$(LEVEL).func.sdc \
                  $(if $(filter njombe_rdc,$(LEVEL)),$(HANDOFF)/rdc_ingest/rdc_ingest_$$corner.lib)

@@ -80,27 +80,12 @@ signoff_step() {
 # Reference model
 step model-selftest python3 model/rdc_model.py selftest
 
-# Function of the released and the changed top, and of the changed
-# partition, in the background while the steps below run
-step eco-src make eco-src
-step model-selftest-eco python3 build/eco/src/model/rdc_model.py selftest
+# Function of both levels, with coverage and mutants, in the background
+# while the steps below run
 begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function -j 4
-begin function-top-eco signoff_step "$out/function-top-eco.txt" signoff/njombe_rdc_eco.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci_signoff/top_function_eco -j 4
-begin function-ingest-eco signoff_step "$out/function-ingest-eco.txt" signoff/rdc_ingest_eco.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function_eco -j 4
-
-# Function of the released partition
-step function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
-  --only lock,design,bench --out build/ci_signoff/ingest_function -j 4
-
-# Runs of the change
-step eco-shown make eco-shown
-step eco-wide make eco-wide
-step eco-race-at-once make eco-race-at-once
-step eco-resets make eco-resets
-step eco-equiv-r17 make eco-equiv-r17
+begin function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function -j 4
 
 # Partition through placement, and its netlist against the RTL
 step place-ingest make place-ingest
@@ -115,14 +100,14 @@ step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
   --early build/njombe_rdc/synth.v -D partition_views=build/rdc_ingest/views \
   --out build/ci_signoff/top_early -j 4
 
-# Floorplan and scan targets. The own checks read the ECO's layouts unless
-# told otherwise, and CI builds only the released partition through placement.
+# Floorplan and scan targets. CI builds the partition only through
+# placement.
 step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def
 step floorplan-selftest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def --self-test
-step scan-sim-ingest make scan-sim-ingest INGEST_LAYOUT=build/rdc_ingest
+step scan-sim-ingest make scan-sim-ingest
 step reset-sim make reset-sim
 
-finish function-top function-top-eco function-ingest-eco
+finish function-top function-ingest
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
