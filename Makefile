@@ -206,6 +206,7 @@ include model/model.mk
 include mk/backend.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/bench.mk
 
 ci:
 	bash scripts/ci.sh

@@ -87,6 +87,9 @@ begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml 
 begin function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function -j 4
 
+# Runs at BITMAP_GATES = 16
+step bench-wide make bench-wide
+
 # Partition through placement, and its netlist against the RTL
 step place-ingest make place-ingest
 step equiv-ingest make equiv-ingest-place

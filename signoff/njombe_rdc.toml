@@ -35,7 +35,9 @@ lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_view
 # bitmap against the cells sent) and every clock gate (the clock passes while
 # scan_en is high), and the scan_en phase. The design's own bench may not
 # reach inside the design, so the checks run as a second bench, which counts
-# for coverage and mutants but not at a release.
+# for coverage and mutants but not at a release. The design's bench already
+# has the twelve runs that a bench may have, so the runs of early ends,
+# headers without training data and core resets after them run here alone.
 [[extra_bench]]
 top      = "njombe_rdc_tb"
 files    = [
@@ -56,5 +58,21 @@ plusargs = [
     "+test=ratio",
     "+test=handoff",
     "+test=reclaim",
-    "+test=scan"
+    "+test=scan",
+    "+test=early_end",
+    "+test=race",
+    "+test=wrap",
+    "+test=race_at_once",
+    "+test=all_short",
+    "+test=short_pause",
+    "+test=short_pause_wide",
+    "+test=skip_short",
+    "+test=ingest_resets",
+    "+test=lost_records",
+    "+test=race_at_once_core",
+    "+test=short_pause_core",
+    "+test=all_short_core",
+    "+test=skip_short_core",
+    "+test=ingest_resets_core",
+    "+test=lost_records_core"
 ]

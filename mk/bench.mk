@@ -1,0 +1,40 @@
+# ============================================================================
+# bench.mk  Testbench runs at BITMAP_GATES = 16
+# ============================================================================
+
+# The sign-off bench runs the design at its own size of 8 gates. The runs
+# below take the same RTL and testbench at 16.
+BENCH_RUNS   := build/bench_wide
+BENCH_GATES  := 16
+BENCH_FILES  := tb/rdc_tb_pkg.sv tb/njombe_rdc_tb.sv
+BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
+
+# Windows, early ends and the untrained headers, each with a core reset too
+WIDE_TESTS   := early_end race wrap race_at_once all_short short_pause short_pause_wide \
+                skip_short ingest_resets lost_records race_at_once_core short_pause_core \
+                all_short_core skip_short_core ingest_resets_core lost_records_core
+WIDE_TARGETS := $(addprefix bench-wide-,$(WIDE_TESTS))
+
+.PHONY: bench-wide $(WIDE_TARGETS)
+
+# bench_run GATES,TEST
+# A run passes on an exit status of 0 with BENCH PASS as its last verdict
+# and no BENCH FAIL, so a run that stops early or does not build fails.
+define bench_run
+	@mkdir -p $(BENCH_RUNS)
+	@run=$(BENCH_RUNS)/$(2)_$(1); \
+	printf '%s\n' +define+RDC_BITMAP_GATES=$(1) $(addprefix +incdir+,$(TOP_INC)) $(TOP_RTL) \
+	    $(BENCH_MODELS) $(BENCH_FILES) +test=$(2) > $$run.f; \
+	$(call sim_run,$$run.f,njombe_rdc_tb,$$run.log); \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$run.log | tail -1); \
+	echo "$(2) at BITMAP_GATES = $(1): $${verdict:-no verdict}"; \
+	grep -E '^ERROR' $$run.log | head -3; \
+	[ $$status -eq 0 ] && [ "$$verdict" = 'BENCH PASS' ] && ! grep -q '^BENCH FAIL' $$run.log \
+	    || { echo "bench: $(2) at BITMAP_GATES = $(1) failed, see $$run.log"; exit 1; }
+endef
+
+bench-wide: $(WIDE_TARGETS)
+
+$(WIDE_TARGETS): bench-wide-%:
+	$(call bench_run,$(BENCH_GATES),$*)
