@@ -76,3 +76,23 @@ plusargs = [
     "+test=ingest_resets_core",
     "+test=lost_records_core"
 ]
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Each part of the rule for headers without training data, taken out in turn.
+# A partition has a second gate in a window only at BITMAP_GATES = 16, so the
+# second-gate flag is judged by the run at that size.
+[[fault]]
+patch = "tests/faults/k8_no_discard_delivery.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/k8_second_gate_flag_low.patch"
+command = "make bench-wide-short_pause_wide"
+says    = "window 3 never became readable"
+
+[[fault]]
+patch = "tests/faults/k8_lost_flag_low.patch"
+fails = "bench"
