@@ -87,6 +87,10 @@ begin function-top signoff_step "$out/function-top.txt" signoff/njombe_rdc.toml 
 begin function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest.toml \
   --only lock,design,bench,coverage,mutants --out build/ci_signoff/ingest_function -j 4
 
+# Handoff, gather and configuration models, with the counterexamples of the
+# header rules
+step model make model
+
 # Runs at BITMAP_GATES = 16
 step bench-wide make bench-wide
 
