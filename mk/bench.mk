@@ -9,7 +9,7 @@ BENCH_GATES  := 16
 BENCH_FILES  := tb/rdc_tb_pkg.sv tb/njombe_rdc_tb.sv
 BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
 
-# Windows, early ends and the untrained headers, each with a core reset too
+# Early ends, headers without training data and core resets after them
 WIDE_TESTS   := early_end race wrap race_at_once all_short short_pause short_pause_wide \
                 skip_short ingest_resets lost_records race_at_once_core short_pause_core \
                 all_short_core skip_short_core ingest_resets_core lost_records_core
