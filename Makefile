@@ -220,7 +220,7 @@ ci:
 # an earlier one fails, and the target fails if any of them did. The layouts
 # are built in one make call, since the top's stages list the partition's
 # views as they stand when make starts.
-OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check \
+OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check dropin-check \
               hold-buffers vt-share
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and

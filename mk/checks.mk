@@ -389,3 +389,24 @@ vt-share-selftest:
 	@grep -q '^FAIL  vt_share/rdc_ingest ' $(OWN)/vt_selftest/judge.log \
 	    || { echo "vt-share-selftest: the run failed for another reason"; exit 1; }
 	@echo "vt-share-selftest: the swapped netlist was caught"
+
+# ----------------------------------------------------------------------------
+# Drop-in outline and pins
+# ----------------------------------------------------------------------------
+
+.PHONY: dropin-check dropin-selftest
+
+# The sign-off command's frozen check cannot take a start without cells, so
+# this comparison against the committed start stands in for it
+dropin-check:
+	@status=0; \
+	for level in rdc_ingest njombe_rdc; do \
+	    layout=$$([ $$level = njombe_rdc ] && echo $(TOP_LAYOUT) || echo $(INGEST_LAYOUT)); \
+	    echo "$$level: $$layout/final.def against signoff/start/$$level.def"; \
+	    $(PYTHON) scripts/check_dropin.py signoff/start/$$level.def $$layout/final.def || status=1; \
+	done; \
+	exit $$status
+
+dropin-selftest:
+	$(PYTHON) scripts/check_dropin.py --self-test
+	$(PYTHON) scripts/frozen_start.py --self-test

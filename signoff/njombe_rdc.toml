@@ -16,6 +16,17 @@ def   = "build/njombe_rdc/final.def"
 gds   = "build/njombe_rdc/final.gds"
 
 # ============================================================================
+# Drop-in outline and pins
+# ============================================================================
+
+# The start holds the die area, rows and pins of the release 1.3 layout,
+# written once by scripts/frozen_start.py and not rebuilt
+[frozen]
+start  = "signoff/start/njombe_rdc.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a drop-in replacement for release 1.3: outline, rows and the 1260 pins with their order stay as they are"
+
+# ============================================================================
 # Hardened partition
 # ============================================================================
 

@@ -11,6 +11,17 @@ def   = "build/rdc_ingest/final.def"
 gds   = "build/rdc_ingest/final.gds"
 
 # ============================================================================
+# Drop-in outline and pins
+# ============================================================================
+
+# The start holds the die area, rows and pins of the release 1.3 layout,
+# written once by scripts/frozen_start.py and not rebuilt
+[frozen]
+start  = "signoff/start/rdc_ingest.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a drop-in replacement for release 1.3: outline, rows and the 389 pins with their order stay as they are"
+
+# ============================================================================
 # Bound checks
 # ============================================================================
 
