@@ -4,8 +4,8 @@
 
 # The sign-off bench runs the design at its own size of 8 gates. The runs
 # below take the same RTL and testbench at 16.
-BENCH_RUNS   := build/bench_wide
-BENCH_GATES  := 16
+BENCH_RUNS   ?= build/bench_wide
+BENCH_GATES  ?= 16
 BENCH_FILES  := tb/rdc_tb_pkg.sv tb/njombe_rdc_tb.sv
 BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
 
@@ -38,3 +38,10 @@ bench-wide: $(WIDE_TARGETS)
 
 $(WIDE_TARGETS): bench-wide-%:
 	$(call bench_run,$(BENCH_GATES),$*)
+
+# The design's bench is held to twelve runs by the sign-off command, so these
+# tests run at the shipped size in the second bench and here as well
+.PHONY: bench-shipped
+
+bench-shipped:
+	$(MAKE) --no-print-directory bench-wide BENCH_GATES=8 BENCH_RUNS=build/bench_shipped

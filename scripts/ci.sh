@@ -91,8 +91,10 @@ begin function-ingest signoff_step "$out/function-ingest.txt" signoff/rdc_ingest
 # header rules
 step model make model
 
-# Runs at BITMAP_GATES = 16
+# Runs of the early ends and headers without training data at BITMAP_GATES = 16
+# and 8
 step bench-wide make bench-wide
+step bench-shipped make bench-shipped
 
 # Partition through placement, and its netlist against the RTL
 step place-ingest make place-ingest

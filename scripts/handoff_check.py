@@ -218,7 +218,7 @@ VIEWS = (
     ("Abstract", "LEVEL.lef", "scripts/handoff_views.tcl"),
     ("Netlist", "LEVEL.v", "scripts/handoff_views.tcl"),
     ("Timing model", "LEVEL_SS.lib, _TT.lib, _FF.lib", "scripts/handoff_views.tcl, one session a corner"),
-    ("Parasitics", "LEVEL.spef", "the extraction of the last layout stage: flow/eco/LEVEL.tcl after the ECO, else flow/LEVEL/final.tcl"),
+    ("Parasitics", "LEVEL.spef", "the extraction of the last layout stage, flow/LEVEL/final.tcl"),
     ("Constraints", "LEVEL.func.sdc, LEVEL.shift.sdc", "scripts/handoff_sdc.py"),
     ("Pin order", "LEVEL.pins", "scripts/handoff_views.tcl"),
     ("Hold buffers", "LEVEL.hold_buffers.rpt", "scripts/hold_buffer_report.py"),

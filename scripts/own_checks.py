@@ -108,8 +108,9 @@ def flat_timing(args):
 # ----------------------------------------------------------------------------
 
 # Folder of the layout that a sign-off run read, from its export script, and
-# the project root that the run was made in. The released and the ECO layouts
-# of a level share their constraints, so only this tells their runs apart.
+# the project root that the run was made in. Layouts of a level from
+# different folders share their constraints, so only this tells their runs
+# apart.
 def judged_folder(folder, text):
     script = Path(folder) / "layout" / "export.tcl"
     if not script.is_file():
