@@ -859,8 +859,10 @@ and ``wrap``. ``race_at_once`` failed on the RTL of release 1.2 at 8 and
 passed on that of release 1.3 at 8 and 16. ``short_pause_wide`` passed on
 the RTL of release 1.2 at 16, where the first discarded header takes the set
 itself after window 1 has been read. In the current tree the sign-off bench
-runs each of these runs that has a run at 8, and ``make bench-wide`` runs
-every one of them at 16.
+carries each of these sequences at 8 inside its existing runs, since the
+sign-off command allows a bench twelve runs. Every one of them also runs on
+its own at 8 in the second bench's list and by ``make bench-shipped``, and
+at 16 by ``make bench-wide``, all three in CI.
 
 Three changes of the RTL, each taking out one part of the K8 rule by hand,
 show that the runs see it. They were first made for release 1.3 and are
@@ -929,7 +931,13 @@ the run alone.
      - serious
      - Every run added for releases 1.2 and 1.3 runs at 8 in the sign-off
        bench, and every one of them at 16 in a CI target.
-     - The sign-off bench's run list in design.json; ``make bench-wide``
+     - The design's bench already holds twelve runs, the most that the
+       sign-off command allows (a trial with 28 failed its design check),
+       so it carries these sequences only inside its existing runs. Each
+       of the 16 runs stands on its own at 8 in the second bench's list,
+       which counts for coverage and mutants but not at a release, and in
+       ``make bench-shipped``, and at 16 in ``make bench-wide``. All pass
+       in the CI run of release 2.0.
    * - R26
      - Carrying the 30 ps of extra hold uncertainty on ``clk_out`` that the
        top's ECO repair used into the constraints would miss its aim in
