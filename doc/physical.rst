@@ -103,8 +103,6 @@ A_t is the placed cell area of the first placement of the complete top RTL
 (7,943 um2, commit c8255c3), rounded up to 8,000 um2 for the spread between
 runs. The outline above is fixed at RTL freeze.
 
-.. figures: release 1.3, to be renewed
-
 The RTL at freeze placed 7,934.2 um2 at the top and 5,409.3 um2 in a
 partition, which gives a flat utilization of 51.8% on this outline. Once the
 partitions' clock trees were rebuilt in LVT cells, their timing views asked
@@ -112,7 +110,9 @@ more of the top's placement repair on the raw ingest reset, and the layouts
 of commit 6b112f0 place 8,257.4 um2 at the top, or 52.14%. With one budget
 for each raw reset across the levels (specification, section 6.1), the
 layouts of commit 6b93e29 place 7,796.3 um2 at the top and 5,421.2 um2 in a
-partition, or 51.73%. The command's own utilisation_pct counts each
+partition, or 51.73%. The layouts of release 2.0 (commit 142f717) place
+7,770.0 um2 at the top and 5,422.3 um2 in a partition, or 51.71%, as the
+floorplan check reads them. The command's own utilisation_pct counts each
 partition's whole outline, so it reads higher than the flat figure and is
 not the basis.
 
@@ -312,55 +312,56 @@ eleven branches each. Two local roots of five spines each keep the roots'
 loads near 70 fF. Each level below the trunk therefore costs one cell of 40
 to 55 ps and the wire to the next level.
 
-.. figures: release 1.3, to be renewed
-
 The budget below gives each stage as derived and as built, at SS, latest of
-rise with the 5% OCV derate, measured on the routed, extracted layout of
-the release (section 3.2).
+rise with the 5% OCV derate, on the routed layouts of commit 6266ff3
+(release 1.1) and of commit 142f717 (release 2.0) with the layout's own
+extraction (section 3.2). The flops of release 2.0 were read by ``make
+clock-check`` and its other stages by arrival reports in a session of the
+same setup.
 
-=====================================  ==========  ==========  ==========
-Stage                                  Cell        Derived     As built
-                                                   (ps)        (ps)
-=====================================  ==========  ==========  ==========
-Port to the trunk's end at the tap     BUFx24      85          79
-Local roots' outputs                   BUFx24      135         140
-Spines' inputs                         -           145         151 to 164
-Spines' outputs, branches' inputs      BUFx24      190         201 to 232
-Gates' and leaves' inputs              BUFx12-24   240         250 to 286
-Top flops                              ICG, leaf   285         286 to 335
-Divider's clock pin                    BUFx12      120         138
-Clock mux output                       flop, mux   225         278
-clk_out flops                          branch,     320         372 to 390
+=====================================  ==========  ==========  ===========  ===========
+Stage                                  Cell        Derived     Release      Release
+                                                   (ps)        1.1 (ps)     2.0 (ps)
+=====================================  ==========  ==========  ===========  ===========
+Port to the trunk's end at the tap     BUFx24      85          79           80
+Local roots' outputs                   BUFx24      135         140          140
+Spines' inputs                         -           145         151 to 164   152 to 162
+Spines' outputs, branches' inputs      BUFx24      190         201 to 232   195 to 226
+Gates' and leaves' inputs              BUFx12-24   240         250 to 286   240 to 286
+Top flops                              ICG, leaf   285         286 to 335   273 to 333
+Divider's clock pin                    BUFx12      120         138          140
+Clock mux output                       flop, mux   225         278          296
+clk_out flops                          branch,     320         372 to 390   390 to 405
                                        gate
-Branch buffer output                   BUFx24      135         141
-Partitions' clk_core pins              BUFx24      200         201 to 209
-Partitions' clk_core flops             3 cells     345         347 at most
-=====================================  ==========  ==========  ==========
-
-.. figures: release 1.3, to be renewed
+Branch buffer output                   BUFx24      135         141          142
+Partitions' clk_core pins              BUFx24      200         201 to 209   203 to 209
+Partitions' clk_core flops             3 cells     345         347 at most  349 at most
+=====================================  ==========  ==========  ===========  ===========
 
 The derived figures take each cell at its table delay for its load and add
 the wire on the rule. The built tree is some 10 to 30 ps later at each level
-than derived, because the loads are not equal: a spine drives two to eleven
-branches, and the spine east of the tap with eleven is the latest. The
-divider's path to the mux came 50 ps later than derived and was left as it
-is, since clk_out meets its target. The latest top flop comes 16 ps inside
-the target of 350 ps, clk_out 30 ps inside 420 ps, and the skew of the
-top's registers (49 ps) and across both levels (61 ps) stays inside 80 and
-100 ps. The stage that could not be made shorter is the trunk with the
-local roots, 141 ps before the first spine. A single stage from the entry
-to the spines would put ten loads and the spines' wires on the port buffer.
-
-.. figures: release 1.3, to be renewed
+than derived, because the loads are not equal. In release 2.0 a spine drives
+two to nine buffers (branches and SRAM clock buffers), and the spine east of
+the tap with nine is the latest. The divider's path reaches the mux 71 ps
+later than derived (50 ps in release 1.1) and was left as it is, since
+clk_out meets its target. In release 2.0 the latest top flop comes 17 ps
+inside the target of 350 ps and clk_out 15 ps inside 420 ps, and the skew
+of the top's registers (60 ps) and across both levels (76 ps) stays inside
+80 and 100 ps. The stage that could not be made shorter is the trunk with
+the local roots, 140 ps before the first spine. A single stage from the
+entry to the spines would put ten loads and the spines' wires on the port
+buffer.
 
 The partition's clk_core tree is three cells from its pin to every flop. Two
-BUFx24 roots at the pin drive the clock gates and a branch buffer for the
+BUFx24 roots at the pin drive the clock gates and the branch buffers of the
 ungated flops, and each gate drives its leaves directly. A gate is the
 smallest LVT clock gate whose drive resistance times its load stays within
 45 ps (ICGx3 to ICGx8DC). The FIFO gate, whose flops span the block, has a
-copy for each group of leaves up to 25 fF. The tree reaches its flops 148
-ps after its pin, 43 ps earlier than the tree with a buffer beside each
-gate, and the partitions' latest clk_core flop follows the top's by 12 ps.
+copy for each group of leaves up to 25 fF. In the layouts of commit 6266ff3
+the tree reached its flops 148 ps after its pin, 43 ps earlier than the tree
+with a buffer beside each gate. In those of commit 142f717 it reaches its
+latest flop 150 ps after its pin, and the partitions' latest clk_core flop
+follows the top's by 16 ps (``make clock-check``).
 
 Sign-off's extraction prices the 0.16 um rule at minimum width. On the
 layout of run 19 of the run record of the top's clock structure it read the
@@ -369,7 +370,11 @@ apart, where the flow read 7 and 13 ps. Paths between two spines therefore
 read up to 24 ps less hold in sign-off than in the flow. The top's last
 hold repair on the extracted layout takes the late wire delays of the local
 roots' and spines' nets twice and repairs to 15 ps, which covers that
-spread.
+spread. On the layouts of commit 142f717, timed at FF with the parasitics
+that the sign-off command extracted from them, the local roots read within
+1 ps of each other and the spines' outputs up to 28 ps apart, where the flow
+reads 1 and 15 ps. A path between two spines therefore reads up to 15 ps
+less hold in sign-off than in the flow.
 
 Groups whose centres fall on the SRAMs get their buffers legalized into the
 nearest bank-pair channel. Four BUFx24 within 10 um of each other in
@@ -379,29 +384,29 @@ are kept 10 um apart, moved along the channel away from mid height.
 3.2 Trees as built
 ------------------
 
-.. figures: release 1.3, to be renewed
-
 The latest flop of each clock reads as follows at SS, for the layouts of
 commit 5b76ca0, where the builder built every tree from the ports, for the
 layouts of commit 2803b10 with the trunk, the tap, the gate copies and LVT
-clock cells (release 1.0), and for the layouts of commit 6266ff3 with the
-register tree built by hand (release 1.1). The runs between them are in the
-run record of the top's clock structure.
+clock cells (release 1.0), for the layouts of commit 6266ff3 with the
+register tree built by hand (release 1.1), and for the layouts of commit
+142f717, built from the RTL by the flow of release 1.1 (release 2.0). The
+runs between them are in the run record of the top's clock structure, and
+the figures of commit 142f717 come from ``make clock-check``.
 
-=================================  ======  =======  =======  =======
-Flops                              Target  5b76ca0  2803b10  6266ff3
-                                   (ps)    (ps)     (ps)     (ps)
-=================================  ======  =======  =======  =======
-Top, clk_core                      350     735.9    450.4    334.5
-Top, clk_out                       420     721.6    459.8    390.4
-Partitions, clk_core               600     704.1    429.2    346.7
-Partitions, clk_ing0 and clk_ing1  600     385.1    271.8    293.0
-                                           468.4    284.8    305.1
-Partitions, clk_ing2 and clk_ing3  600     750.8    434.7    456.2
-                                           769.5    456.0    477.6
-Skew, top clk_core                 80      71.2     50.9     48.6
-Skew, clk_core across levels       100     83.3     64.1     60.8
-=================================  ======  =======  =======  =======
+=================================  ======  =======  =======  =======  =======
+Flops                              Target  5b76ca0  2803b10  6266ff3  142f717
+                                   (ps)    (ps)     (ps)     (ps)     (ps)
+=================================  ======  =======  =======  =======  =======
+Top, clk_core                      350     735.9    450.4    334.5    332.9
+Top, clk_out                       420     721.6    459.8    390.4    405.3
+Partitions, clk_core               600     704.1    429.2    346.7    349.3
+Partitions, clk_ing0 and clk_ing1  600     385.1    271.8    293.0    278.2
+                                           468.4    284.8    305.1    290.3
+Partitions, clk_ing2 and clk_ing3  600     750.8    434.7    456.2    441.3
+                                           769.5    456.0    477.6    464.7
+Skew, top clk_core                 80      71.2     50.9     48.6     59.7
+Skew, clk_core across levels       100     83.3     64.1     60.8     76.1
+=================================  ======  =======  =======  =======  =======
 
 The top has no register on clk_ing0 to clk_ing3, so the budgets of the
 ingest ports count from the clock edge at the port, and the constraints name
@@ -413,8 +418,11 @@ Sign-off's extraction prices the wires of the 0.16 um rule at minimum width,
 so it reads the trunks later than the flow does. When the lines to P2 and P3
 had a 376 um segment, it read the clk_ing2 pin of P2 87 ps later at FF than
 the flow. The lines therefore keep segments of at most 217 um, and every
-hold repair of the flow keeps 50 ps of extra hold uncertainty on the ingest
-clocks, which covers the rest.
+hold repair of the flow keeps 50 ps of hold uncertainty on the ingest
+clocks, 42 ps above the constraints' 8 ps, which covers the rest. On the
+layouts of commit 142f717 the sign-off command's parasitics read the
+clk_ing2 pin of P2 47 ps and the clk_ing3 pin of P3 50 ps later at FF than
+the flow's.
 
 4 Power grid
 ============
@@ -482,8 +490,6 @@ taken at 2.5 mW.
 5 Scan
 ======
 
-.. figures: release 1.3, to be renewed
-
 Every flop is replaced by its scan twin (DFFHQNx1 to SDFHx1, and so on for each
 drive) before placement, with SE on scan_en. ASAP7 has no scan flop with an
 asynchronous reset, so the RTL uses synchronous resets only. The chains are
@@ -503,7 +509,10 @@ Lockup latches                4, one per chain           4, one per chain
 
 Chains 4 to 19 of the top pass through the partitions (chains 4+4p to 7+4p
 through partition p) and are wired in the RTL. The figures come from the
-placement runs of both levels at commit 18675e0.
+placement runs of both levels at commit 18675e0. The layouts of release 2.0
+(commit 142f717) hold 11,338 flops in the partition's chains, of 2,834 or
+2,835, and 8,791 in the top's own chains, of 2,197 or 2,198, with one
+lockup latch in each chain and the clock trees in the order above.
 
 The scan ports are timed on clk_core, so every chain ends with an equal share
 of the clk_core flops. The other trees come first, the largest first, and
@@ -576,25 +585,27 @@ Cross-domain        The worst path is launched and captured by different
 Other               Any other buffer on a timed path
 ==================  ==========================================================
 
-.. figures: release 1.3, to be renewed
-
 ``make hold-buffer-report`` writes the report of each level from its final
-database. The layouts of commit 6b112f0 gave the following figures.
+database. The layouts of commit 6b112f0 (release 1.0) and of commit 142f717
+(release 2.0) gave the following figures, each the number of buffers with
+their share of the cell area.
 
-==================  ==========  ==========  ==========  ==========
-Class               Partition   Partition   Top         Top
-                    buffers     share (%)   buffers     share (%)
-==================  ==========  ==========  ==========  ==========
-Cross-domain        0           0.00        75          0.06
-SRAM pins           0           0.00        261         0.18
-Partition pins      -           -           5,021       4.35
-Scan                3,157       3.97        2,026       1.27
-Other               276         0.44        199         0.12
-All                 3,433       4.41        7,582       5.98
-Limit                           under 8                 under 10
-==================  ==========  ==========  ==========  ==========
+==============  ==============  ==============  ==============  ==============
+Class           Partition,      Partition,      Top,            Top,
+                6b112f0         142f717         6b112f0         142f717
+==============  ==============  ==============  ==============  ==============
+Cross-domain    0 (0.00%)       0 (0.00%)       75 (0.06%)      1,485 (1.25%)
+SRAM pins       0 (0.00%)       0 (0.00%)       261 (0.18%)     406 (0.29%)
+Partition pins  -               -               5,021 (4.35%)   4,955 (4.50%)
+Scan            3,157 (3.97%)   3,776 (4.78%)   2,026 (1.27%)   2,168 (1.48%)
+Other           276 (0.44%)     327 (0.48%)     199 (0.12%)     465 (0.32%)
+All             3,433 (4.41%)   4,103 (5.26%)   7,582 (5.98%)   9,479 (7.84%)
+Limit           under 8%        under 8%        under 10%       under 10%
+==============  ==============  ==============  ==============  ==============
 
 At the top most of the area pads the ingest ports into the partitions' pins,
 because the top has no register on the ingest clocks (section 3.2). In the
 partition most of it pads scan hops from one clk_ing flop to the next, which
-have no logic between them.
+have no logic between them. In release 2.0, 1,448 of the top's 1,485
+cross-domain buffers pad paths from clk_core registers into the clk_out
+registers of the gather port.
