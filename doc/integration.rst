@@ -25,22 +25,18 @@ release 1.3, and replaces release 1.3 in the SoC with no change of
 function. The releases and their commits are listed in the functional
 specification, section 8.
 
-The figures of this document are those of release 1.3 until the release run
-of 2.0 renews them. The layouts of release 1.3 were those of commit 6266ff3
-(release 1.1), changed by script at commit 194ddfa with no cell moved or
-resized at either level. That change touched no port path and no clock net
-but the leaves of two new registers, so the figures of sections 2 and 3
-come from the layouts of commit 6266ff3 and the runs made on them. Section
-9 gives the figures of the whole sign-off run of commit 194ddfa and says
-which of them moved.
+The figures of this document are those of the layouts of commit 142f717,
+which the release run of 2.0 builds from a clean checkout. No ECO is applied
+at either level. Each figure names the run that made it, and section 9
+lists the runs.
 
 1.2 Pins
 --------
 
-.. figures: release 1.3, to be renewed
-
-The pin groups of the layouts of commit 6266ff3 are listed below with the
-span of their pin centres. The pin-order view (section 8) gives every bit.
+The pin groups of the layouts of commit 142f717 are listed below with the
+span of their pin centres. They are those of release 1.3, as ``make
+dropin-check`` confirms at both levels (section 9.2). The pin-order view
+(section 8) gives every bit.
 
 =======================  =====  =====  ======================  ==================
 Pins                     Edge   Layer  x (um)                  y (um)
@@ -99,33 +95,31 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 2.2 Insertion delay
 -------------------
 
-.. figures: release 1.3, to be renewed
-
 The table gives the clock arrival at the flops behind each pin in the layouts
-of commit 6266ff3, timed flat across both levels with the layout's own
+of commit 142f717, timed flat across both levels with the layout's own
 extracted wires (section 10.4), in one session for each corner. A flop's
 arrival is its late arrival with the 5% derate, and each entry runs from the
 earliest to the latest flop. The clk_out row gives the early and the late
-arrival of its rising edge at the clk_out pin. Every figure counts from the
-rising edge at the clock's input pin. The clock check measures SS, and TT and
-FF were measured with its script (scripts/clock_latency.tcl) in the same way.
-The targets are the specification's, at SS.
+arrival of its rising edge at the clk_out pin, read from the timer's arrival
+report in sessions of the same setup. Every figure counts from the rising
+edge at the clock's input pin. The clock check (``make clock-check``)
+measures SS, and TT and FF were measured with its script
+(scripts/clock_latency.tcl) in the same way. The targets are the
+specification's, at SS.
 
 =================  ====================  ======  ==============  ==============  ==============
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,103            350     286.0 to 334.5  218.9 to 259.4  181.4 to 221.8
-clk_core           Partitions, 2,504     600     316.4 to 346.7  246.0 to 275.5  206.6 to 235.2
-clk_core, divided  Top clk_out_div, 685  420     371.6 to 390.4  272.4 to 288.4  216.1 to 230.8
-clk_ing0           P0, 10,711            600     268.5 to 293.0  202.0 to 218.1  162.5 to 178.1
-clk_ing1           P1, 10,711            600     280.6 to 305.1  211.6 to 227.8  170.5 to 186.0
-clk_ing2           P2, 10,711            600     431.7 to 456.2  329.9 to 346.0  269.2 to 284.7
-clk_ing3           P3, 10,711            600     453.1 to 477.6  346.4 to 362.5  282.9 to 298.4
-clk_core, divided  clk_out pin           -       280.4 to 326.6  207.2 to 240.4  165.8 to 191.0
+clk_core           Top, 8,105            350     273.3 to 332.9  210.1 to 259.7  174.9 to 220.7
+clk_core           Partitions, 2,504     600     302.4 to 349.3  235.3 to 273.1  197.6 to 230.5
+clk_core, divided  Top clk_out_div, 685  420     390.4 to 405.3  286.6 to 298.6  227.9 to 238.4
+clk_ing0           P0, 10,712            600     253.8 to 278.2  188.8 to 206.3  151.1 to 168.3
+clk_ing1           P1, 10,712            600     265.9 to 290.3  198.3 to 215.9  159.0 to 176.1
+clk_ing2           P2, 10,712            600     416.9 to 441.3  316.7 to 334.2  257.8 to 274.9
+clk_ing3           P3, 10,712            600     440.3 to 464.7  335.3 to 352.8  273.4 to 290.5
+clk_core, divided  clk_out pin           -       296.8 to 343.8  218.9 to 252.7  174.9 to 200.7
 =================  ====================  ======  ==============  ==============  ==============
-
-.. figures: release 1.3, to be renewed
 
 The partition's own views count from its pins. Measured in the same way on the
 partition's layout alone, its insertion is as follows.
@@ -133,8 +127,8 @@ partition's layout alone, its insertion is as follows.
 =========  ======  ===============  ==============  ==============
 Pin        Flops   SS (ps)          TT (ps)         FF (ps)
 =========  ======  ===============  ==============  ==============
-clk_core   626     125.6 to 147.7   95.4 to 117.4   79.1 to 100.5
-clk_ing    10,711  238.9 to 263.4   179.6 to 195.7  144.1 to 159.6
+clk_core   626     110.3 to 150.2   83.7 to 114.9   69.3 to 95.8
+clk_ing    10,712  227.0 to 251.5   167.8 to 185.3  133.4 to 150.5
 =========  ======  ===============  ==============  ==============
 
 The budgets of the data ports (section 3) count from the clock edge at the
@@ -203,8 +197,6 @@ Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to
 see 10 fF (about 40 um of wire and a receiver). Shift mode keeps the data
 ports' budgets, and section 7.3 gives those of the scan ports.
 
-.. figures: release 1.3, to be renewed
-
 Each raw reset has one budget, one period of the clock that samples it, which
 is split between the levels (functional specification, section 6.1). The
 table gives the top's part. The partition keeps the other 200 ps of each
@@ -213,31 +205,30 @@ timing views, the delivered Liberty views included, carry no check on the
 raw resets. A timing run of the SoC that reads those views therefore times
 the top's part alone. The partition's 200 ps is bounded by its own
 constraints, in which the sign-off command's timing of the partition at SS
-leaves +128.2 ps on rst_ing_n and +123.9 ps on rst_core_n, and the flat
-timing check (section 9.2) bounds the whole path by the sum of both parts.
-
-.. figures: release 1.3, to be renewed
+leaves +126.6 ps on rst_ing_n and +129.2 ps on rst_core_n in the whole
+sign-off run of commit 142f717, and the flat timing check (section 9.2)
+bounds the whole path by the sum of both parts.
 
 The worst slack of each interface against these budgets in the layouts of
-commit 6266ff3 is listed below as the sign-off command timed it (section
-9.1), with setup at SS and hold at FF. The scan ports are timed in shift mode
-and the others in functional mode. An ingest input ends at the partition's
-pin, where the partition's timing view takes over, and the resets are
-bounded for setup only, against the top's part of their budgets.
+commit 142f717 is listed below as the sign-off command timed it in the whole
+sign-off run of that commit (section 9.1), with setup at SS and hold at FF.
+The scan ports are timed in shift mode and the others in functional mode. An ingest input ends at the
+partition's pin, where the partition's timing view takes over, and the
+resets are bounded for setup only, against the top's part of their budgets.
 
 =====================  =========  ==================  =========  ==================
 Interface              Setup, SS  Worst port          Hold, FF   Worst port
                        (ps)                           (ps)
 =====================  =========  ==================  =========  ==================
-Ingest p, inputs       +138.0     ing2_data[120]      +54.1      ing1_data[8]
-Ingest p, ready        +300.1     ing2_ready          +239.0     ing0_ready
-Gather request         +762.4     gth_req_gate[1]     +15.1      gth_req_index[0]
-Gather request, ready  +723.9     gth_req_ready       +77.5      gth_req_ready
-Gather response        +608.0     gth_rsp_data[408]   +71.6      gth_rsp_closed
-Window records         +684.8     gth_win_bitmap[69]  +67.6      gth_win_last
-Resets                 +215.2     rst_core_n          -          -
-Scan in, shift mode    +6,139.2   scan_in[14]         +139.1     scan_in[2]
-Scan out, shift mode   +6,431.8   scan_out[14]        +88.5      scan_out[4]
+Ingest p, inputs       +137.1     ing2_data[125]      +50.9      ing1_data[49]
+Ingest p, ready        +280.4     ing3_ready          +244.8     ing0_ready
+Gather request         +769.3     gth_req_gate[1]     +15.2      gth_req_bin[1]
+Gather request, ready  +717.2     gth_req_ready       +81.8      gth_req_ready
+Gather response        +623.6     gth_rsp_data[396]   +67.1      gth_rsp_window[2]
+Window records         +630.3     gth_win_bitmap[40]  +67.7      gth_win_bitmap[15]
+Resets                 +135.0     rst_core_n          -          -
+Scan in, shift mode    +6,218.3   scan_in[12]         +161.0     scan_in[2]
+Scan out, shift mode   +6,364.2   scan_out[15]        +89.8      scan_out[5]
 =====================  =========  ==================  =========  ==================
 
 The gather request inputs have the least hold slack, because their port
@@ -353,34 +344,30 @@ VDD    31.36 + 40 k, k = 0 to 16   37.60 and 108.47        34
 6.2 Static drop and power
 -------------------------
 
-.. figures: release 1.3, to be renewed
-
 The specification's limit of 3% static drop on each rail is shared between
 the levels, because their drops add: 2% for the top and 1% for a partition.
 The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
 SRAM's Liberty view gives at the workload's activity. The drop and power at
 that activity, at TT, are listed below as the sign-off command's power and ir
-checks measured them in the whole sign-off run of commit 6266ff3 (section
+checks measured them in the whole sign-off run of commit 142f717 (section
 9.1). The top's analyses count each partition at the power of the
 partition's own run. The drop is a share of 0.70 V.
 
 ==========================  =======  ==============================================
 Figure                      Limit    Measured
 ==========================  =======  ==============================================
-Drop, top                   2%       1.86% on VDD (13.0 mV), 1.89% on VSS (13.2 mV)
-Drop, partition             1%       0.20% on VDD (1.4 mV), 0.20% on VSS (1.4 mV)
-Drop, sum of both levels    3%       2.06% on VDD, 2.08% on VSS
-Power, top with partitions  -        108.1 mW, of which 85.1 mW in the SRAMs
-Power, one partition        -        3.94 mW
+Drop, top                   2%       1.63% on VDD (11.4 mV), 1.56% on VSS (10.9 mV)
+Drop, partition             1%       0.19% on VDD (1.4 mV), 0.16% on VSS (1.1 mV)
+Drop, sum of both levels    3%       1.82% on VDD, 1.72% on VSS
+Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs
+Power, one partition        -        3.95 mW
 ==========================  =======  ==============================================
 
-.. figures: release 1.3, to be renewed
-
-The top's worst drop lies at two buffers of its register tree in the
-bank-pair channels of the SRAM block, clk_core_branch_37_buffer (x = 378.3
-um, y = 96.4 um) on VDD and clk_core_branch_48_buffer (x = 426.0 um, y =
-39.4 um) on VSS. The tree's buffers are moved apart in steps of 10 um where
+The top's worst drop lies on both rails at the east local root of its
+register tree, clk_core_local_east, at the tap in the bank-pair channel
+nearest the centre of the SRAM block (x = 336.5 um, y = 70.5 um on VDD and
+70.2 um on VSS). The tree's buffers are moved apart in steps of 10 um where
 they crowd, because four of its largest buffers within 10 um of each other
 in one channel read 2.11% at commit 9f92354. The drop and the power rest on
 the SRAMs' assumed power and are estimates (section 8.4).
@@ -413,11 +400,9 @@ Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
 chains 4+4p to 7+4p are chains 0 to 3 of partition p.
 
-.. figures: release 1.3, to be renewed
-
-The lengths below are those of the layouts of release 1.3, in which the
-registers added at commit 194ddfa joined the top's chains 2 and 3 and the
-partition's chain 1.
+The lengths below are those of the layouts of commit 142f717, as each
+level's chain report gives them and the shift simulations of section 9.2
+found them.
 
 =========  ============  ============  =======  ========  ==================
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
@@ -425,15 +410,13 @@ Level      Chains        Flops         Lockup   Inverted  Clock trees, in
 =========  ============  ============  =======  ========  ==================
 Top        0, 2, 3       2,198 each    1 each   no        clk_out, clk_core
 Top        1             2,197         1        yes       clk_out, clk_core
-Partition  0, 3          2,834 each    1 each   no        clk_ing, clk_core
+Partition  0, 1          2,834 each    1 each   no        clk_ing, clk_core
            (top 4+4p,
+           5+4p)
+Partition  2, 3          2,835 each    1 each   yes       clk_ing, clk_core
+           (top 6+4p,
            7+4p)
-Partition  1, 2          2,835 each    1 each   yes       clk_ing, clk_core
-           (top 5+4p,
-           6+4p)
 =========  ============  ============  =======  ========  ==================
-
-.. figures: release 1.3, to be renewed
 
 The top holds 8,791 flops in its own chains and each partition 11,338. A
 complete load takes 2,835 shift cycles, 28.35 us at 100 MHz. The layout writes
@@ -517,9 +500,11 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-No row stands in tb/pending, the list of open items. The release run of
-2.0 and the views that ``make handoff`` writes from its layouts are still to
-be recorded, and the README names their commits once they are. Release 1.3
+tb/pending, the list of open items, holds one row for each level's frozen
+check, which cannot take the start of release 2.0 (section 9.1). The
+release run of 2.0 and the views that ``make handoff`` writes from its
+layouts are still to be recorded, and the README names their commits once
+they are. Release 1.3
 was signed off by the whole ``make signoff`` of commit 194ddfa, in which the
 sign-off command gave SIGNOFF PASS at both levels and every own check passed
 (section 9). Its views were made from those layouts by ``make handoff`` and
@@ -551,53 +536,27 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-The release run of 2.0 gives the sign-off command's figures of the layouts
-built from the RTL. Until it is recorded, this section gives those of
-release 1.3.
-
-.. figures: release 1.3, to be renewed
-
-A whole ``make signoff`` of commit 194ddfa (release 1.3) was run from a
-clean checkout with an empty build folder. It rebuilt the layouts of
-release 1.1, changed both levels by script to the function of release 1.3,
-and the sign-off command gave SIGNOFF PASS at both levels in both modes at
-SS, TT and FF. The partition's figures came out as in release 1.1 but for
-its cell area (5,904.0 um2). The top's moved as the following table shows,
-and its other checks gave the results of the table further below.
-
-=====================  ==================  ==================
-Top, worst of modes    Release 1.1 and     Release 1.3
-                       1.2
-=====================  ==================  ==================
-Setup at SS            +34.0 ps            +32.1 ps
-Setup at TT            +324.0 ps           +280.6 ps
-Setup at FF            +427.4 ps           +413.8 ps
-Hold at SS             +34.7 ps            +34.9 ps
-Hold at TT             +23.2 ps            +23.0 ps
-Hold at FF             +10.2 ps            +6.1 ps
-Cell area              9,110.9 um2         9,122.0 um2
-Static drop            1.89%               1.89%
-Power                  108.05 mW           108.06 mW
-=====================  ==================  ==================
-
-.. figures: release 1.3, to be renewed
-
-A whole ``make signoff`` of commit 6266ff3 was run from a clean checkout
-with an empty build folder. It rebuilt both levels to the same DEF, SPEF
-and netlist as the layouts that this document measures, and the sign-off
-command (``signoff run signoff/<level>.toml``) gave SIGNOFF PASS at both
-levels, in both modes at SS, TT and FF. The worst slack of each level in
-either mode is listed below.
+The whole ``make signoff`` of commit 142f717 (release 2.0) was run from a
+clean checkout with an empty build folder. It built both levels from the
+RTL to the same DEF, SPEF and netlist as the layouts that this document
+measures, and the sign-off command (``signoff run signoff/<level>.toml``)
+gave the verdict OPEN at both levels. Every check passed or was not applicable,
+in both modes at SS, TT and FF, but the frozen check at both levels and, at
+the top, the levels check, which reads the partition's verdict. The frozen
+check writes a netlist from its start, and the start of release 2.0 holds
+the die area, rows and pins of release 1.3 alone, so the check stops with
+"start.v holds no cell". Each level keeps a row for it in tb/pending, and
+``make dropin-check`` compares outline, rows, pins and pin order with that
+start in its place (section 9.2). The worst slack of each level in either
+mode is listed below.
 
 =========  ==========  ==========  ==========  ==========
 Level      Setup, SS   Hold, FF    Hold, TT    Electrical
            (ps)        (ps)        (ps)
 =========  ==========  ==========  ==========  ==========
-Partition  +99.1       +8.2        +18.8       Pass
-Top        +34.0       +10.2       +23.2       Pass
+Partition  +107.8      +8.2        +18.5       Pass
+Top        +82.4       +8.1        +23.8       Pass
 =========  ==========  ==========  ==========  ==========
-
-.. figures: release 1.3, to be renewed
 
 The checks of that run and their results are listed below.
 
@@ -612,76 +571,96 @@ mutants                         93% caught, 85% of control mutants  93% caught, 
                                 90% with the second bench)
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
-equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 33 of
-                                                                    30,233 points rest on 20,000
+equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 49 of
+                                                                    30,274 points rest on 20,000
                                                                     random cycles.
 crossings, structure            Pass, structure only                Pass, structure only
 sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 24 exceptions
 placement, macros, grid,        Pass, macros not applicable         Pass
 routing
-slack                           Setup +99.1 ps (SS), hold +8.2 ps   Setup +34.0 ps (SS), hold +10.2 ps
-                                (FF) and +18.8 ps (TT)              (FF) and +23.2 ps (TT)
-clocks, electrical              Pass                                Pass
+slack, clocks, electrical       Pass (table above)                  Pass (table above)
 power, ir                       Pass (section 6.2)                  Pass (section 6.2)
-drc                             No marker on 36 of 112 windows      No marker on 216 of 1,080 windows
+drc                             Pass on 36 of 112 windows. 14,961   Pass on 216 of 1,080 windows.
+                                markers of 8 rules that stock       172,553 markers of 14 rules that
+                                blocks break too were not judged.   stock blocks break too were not
+                                                                    judged.
 lvs                             Pass, traced to the cells' pins     Pass, traced to the cells' pins
                                                                     and the partitions' pins
-levels, goals                   Pass, levels not applicable         Pass
-antenna, frozen, rebuilt,       Not applicable                      Not applicable
-faults, record
+goals                           Pass                                Pass
+faults                          Not applicable                      Pass, 3 planted faults caught
+frozen                          Open, start without cells           Open, start without cells
+levels                          Not applicable                      Open, partition's verdict OPEN
+antenna, rebuilt, record        Not applicable                      Not applicable
 ==============================  ==================================  ==================================
 
-In the run of commit 194ddfa every check of the table gave the same result
-on the layouts of release 1.3, with the runs of K8 in the sign-off bench,
-and the frozen check and the goals passed at both levels.
+Release 1.3 was signed off by a whole ``make signoff`` of commit 194ddfa,
+run from a clean checkout with an empty build folder. It rebuilt the
+layouts of release 1.1, changed both levels by script to the function of
+release 1.3, and the sign-off command gave SIGNOFF PASS at both levels in
+both modes at SS, TT and FF. The partition's figures came out as in release
+1.1 but for its cell area (5,904.0 um2), which is 5,940.5 um2 in release
+2.0. The top's figures of the three releases compare as follows.
+
+=====================  ==================  ==================  ==================
+Top, worst of modes    Release 1.1 and     Release 1.3         Release 2.0
+                       1.2
+=====================  ==================  ==================  ==================
+Setup at SS            +34.0 ps            +32.1 ps            +82.4 ps
+Setup at TT            +324.0 ps           +280.6 ps           +306.1 ps
+Setup at FF            +427.4 ps           +413.8 ps           +404.1 ps
+Hold at SS             +34.7 ps            +34.9 ps            +36.3 ps
+Hold at TT             +23.2 ps            +23.0 ps            +23.8 ps
+Hold at FF             +10.2 ps            +6.1 ps             +8.1 ps
+Cell area              9,110.9 um2         9,122.0 um2         8,846.2 um2
+Static drop            1.89%               1.89%               1.63%
+Power                  108.05 mW           108.06 mW           107.81 mW
+=====================  ==================  ==================  ==================
 
 9.2 Own checks
 --------------
 
 The project's own scripts check what the command does not.
 
-.. figures: release 1.3, to be renewed
-
-Their results on the layouts of commit 6266ff3 are listed below. In the
-whole run of commit 194ddfa they ran on the layouts of release 1.3 at both
-levels and passed with the same figures, but for flat setup (+25.1 ps), the
-top's SLVT share (5.8%), the insertion through the divider (390.3 ps), and
-the top's scan chains 2 and 3, each one flop longer. The whole sign-off run of
-that commit (section 9.1) made the checks of its target on its own build,
-and the results that it left, judged with the same limits, give the same
-figures. Each check was also run on these layouts by itself, with the
-scripts and limits of its make target, and the hold-buffer report as ``make
-handoff`` runs it.
+Their results on the layouts of commit 142f717 are listed below. Each check
+ran on these layouts with the scripts and limits of its make target, and
+the hold-buffer report as ``make handoff`` runs it. The whole sign-off run
+of the same commit (section 9.1) made the checks of its target on its own
+build, and the results that it left give the same figures. Its ``make
+hold-tt`` found both modes of both levels timed at TT by its sign-off
+command and passed on those (section 9.1).
 
 =========================  ===================================================
 Check                      Result
 =========================  ===================================================
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
-                           +25.2 ps (func, SS), worst hold +8.7 ps (FF, both
+                           +71.2 ps (func, SS), worst hold +8.5 ps (FF, both
                            modes).
-make hold-tt               Pass. Hold at TT was taken from the whole sign-off
-                           run's timing of these layouts, in both modes at
-                           both levels (section 9.1).
-make clock-check           Pass. Skew at SS is 48.6 ps within the top's
-                           clk_core, 18.8 ps within clk_out_div and 60.8 ps
+make hold-tt               Pass. No sign-off run of these layouts stood in the
+                           build folder, so the check timed both modes at both
+                           levels itself. Worst hold at TT is +19.0 ps in the
+                           partition and +24.9 ps at the top.
+make clock-check           Pass. Skew at SS is 59.7 ps within the top's
+                           clk_core, 15.0 ps within clk_out_div and 76.1 ps
                            for clk_core across both levels, and every
                            insertion is within its target (section 2.2).
-make hold-buffers          Pass. 8.10% of the top's cell area (4.58% into
-                           macro and partition pins, 1.48% scan, 0.82%
-                           cross-domain, 1.22% other) and 4.59% of the
-                           partition's (4.08% scan, 0.51% other).
+make hold-buffers          Pass. 7.84% of the top's cell area (4.51% into
+                           macro and partition pins, 1.44% scan, 1.25%
+                           cross-domain, 0.65% other) and 5.26% of the
+                           partition's (4.78% scan, 0.48% other).
 make hold-buffer-report    Within the limits, with the same totals. The top
-                           splits into 4.62% partition pins, 1.64% scan,
-                           0.82% cross-domain, 0.64% SRAM pins and 0.39%
+                           splits into 4.50% partition pins, 1.48% scan,
+                           1.25% cross-domain, 0.29% SRAM pins and 0.32%
                            other, and the partition as above.
-make vt-share              Pass. SLVT 5.7% of the top's cells and 9 of the
-                           partition's 26,278.
+make vt-share              Pass. SLVT 6.4% of the top's cells and 16 of the
+                           partition's 26,774.
 make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
 make reset-sim             Pass. 11 control outputs known after reset from
-                           an unknown state.
+                           an unknown state, on the RTL.
+make dropin-check          Pass. Outline, rows, pins and pin order of both
+                           levels equal those of release 1.3.
 Floorplan and scan check   Pass. Every item passes at both levels. The top's
-                           flat utilization is 51.79% of the core after
+                           flat utilization is 51.71% of the core after
                            placement, against 52%.
 =========================  ===================================================
 
@@ -721,9 +700,10 @@ The following were not checked, or only in part.
 Every miss stands in tb/pending, the list of open items, until the design
 is signed off. The two rows of release 1.0 were cleared at commit 9f92354,
 where the own checks passed, and a row of release 1.2 for the top's frozen
-check went at release 1.3. No row stands now. The rows of release 1.0 are
+check went at release 1.3. The two rows that stand now are those of the
+frozen check at each level (section 9.1). The rows of release 1.0 are
 listed below with their figures on the layouts of release 1.0 and of commit
-6266ff3 (section 9.2).
+6266ff3, and section 9.2 gives those of release 2.0.
 
 =================  ======================  =============  ============================
 Row                Release 1.0 (layouts    Commit         Change
@@ -827,14 +807,27 @@ the resistance, so its clock arrivals on the trunks read later than the
 layout's own (physical specification, section 3.2). The clock pins of P2
 and P3, at the end of the longest lines, are affected most.
 
-.. figures: release 1.3, to be renewed
-
 A timing run of the SoC that extracts the block as the sign-off command does
 will therefore see later insertion than section 2.2 gives and less hold
-slack at the ingest ports than the layout's own extraction shows. The hold
-repair of the ingest ports keeps extra margin for this difference. The top's
-last hold repair takes the late wire delays of the local roots' and spines'
-nets twice, because the sign-off command reads paths between two spines
-further apart than the layout's own extraction does. The sign-off command's
-own timing of both levels passes on the layouts of commit 6266ff3 (section
-9.1).
+slack at the ingest ports than the layout's own extraction shows. In the
+layouts of commit 142f717, timed at FF with the parasitics that the sign-off
+command extracted from them, the clk_ing2 pin of P2 reads 47 ps and the
+clk_ing3 pin of P3 50 ps later than with the layout's own. The hold repair
+of the ingest ports keeps extra margin for this difference. The top's last
+hold repair takes the late wire delays of the local roots' and spines' nets
+twice, because the sign-off command reads paths between two spines further
+apart than the layout's own extraction does.
+
+clk_out carries no extra hold margin, in the flow or in the constraints,
+which keep the specification's 8 ps of hold uncertainty. The ECO's hold
+repair in release 1.3 kept 30 ps more on clk_out, because the sign-off
+command read the divided clock's branch into u_gather.gth_win_bitmap about
+60 ps later at FF than the layout's own extraction and failed ends that the
+repair read at +16 ps (run record of the second functional ECO). In the
+layouts of commit 142f717, timed at FF with the sign-off command's
+parasitics, the launching clk_core branch reads 63.5 ps and the divided
+clock's branch 60.1 ps later than with the layout's own, so the difference
+costs no hold. The worst hold path from clk_core into
+u_gather.gth_win_bitmap reads +16.2 ps with the layout's own extraction and
++19.0 ps in the sign-off command's timing in the whole run. That timing of
+both levels passes on the layouts of commit 142f717 (section 9.1).
