@@ -897,8 +897,7 @@ both levels from it by the release flow, on the outline, pins, pin order,
 floorplan, power grid and clock structure of release 1.3. Its plan was
 reviewed once by one reviewer, who had the requirements, the plan and the
 repository of release 1.3. The table lists the cases shown and what was
-done. Where the figures of a run are not yet known, the last column names
-the run alone.
+done, with the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -919,9 +918,9 @@ the run alone.
      - serious
      - The three runs move into the model's own make include (protocol
        models, section 9).
-     - ``make model``: ``handoff_reclaim`` passes, and
-       ``handoff_untrained_reclaim`` and ``handoff_no_passed`` each give
-       their counterexample
+     - ``make model``, in CI: ``handoff_reclaim`` passes (750,003
+       states), and ``handoff_untrained_reclaim`` and ``handoff_no_passed``
+       each give their counterexample
    * - R25
      - Seven runs at ``BITMAP_GATES`` = 8, ``all_short`` and the core-reset
        variants of the six new sequences, ran only in make targets of the
@@ -950,8 +949,11 @@ the run alone.
      - The margin is a setting of the flow's hold repair, stated with its
        reason, or it goes with its cause. The constraints keep the
        specification's hold uncertainty of 8 ps.
-     - Hold at FF in func and shift by the sign-off command's timing of
-       ``njombe_rdc``; the hold-buffer report of the new layout
+     - Hold at FF by the sign-off command's timing of ``njombe_rdc`` in the
+       release run of commit 142f717: +12.3 ps in func and +8.1 ps in shift,
+       with no margin in the flow or the constraints. Hold buffers 7.84% of
+       the top's cell area (``make hold-buffers``). The cause is traced in
+       the run record of release 2.0, section 5.3
    * - R27
      - The plan kept the hand-made changes of K8 as committed cases that CI
        applies to a copy of the RTL and expects to fail. That would repeat
@@ -960,7 +962,8 @@ the run alone.
      - The three hand-made changes that take out one part of K8 each
        become ``[[fault]]`` entries of the top's sign-off configuration
        (section 6.1).
-     - The faults check of ``njombe_rdc``
+     - The faults check of ``njombe_rdc`` in the release run of commit
+       142f717: 3 of 3 caught
    * - R28
      - The plan let the frozen check of the drop-in replacement fall back
        to an open ``tool:`` row, which contradicts a run with
@@ -971,7 +974,12 @@ the run alone.
        its generator as its record, is not rebuilt, and is tried before
        the first layout. A ``tool:`` row would mean a release run without
        ``--release``, as the README states.
-     - The frozen check of both levels at the release run
+     - The frozen check of both levels, tried on the start against the
+       release 1.3 layouts and the respin's first layouts before their
+       sign-off: it stops on a start without cells, so
+       the item is a ``tool:`` row of tb/pending at both levels and
+       ``make dropin-check`` stands in (4 of 4 at each level in the release
+       run). The release run went without ``--release``
 
 The reviewer also noted the lesser points below.
 

@@ -254,7 +254,8 @@ script in three levels, with no tree builder:
 Every gate's registers are cut into groups of at most 40 fF of pins and
 estimated wire, and each group beyond the first gets a copy of the gate
 with the same clock, enable and test enable, at the group's centre. The 77
-gates of the top become 291. Once the tree stands, each branch buffer, gate
+gates of the top became 291 in release 1.1 and 280 in release 2.0 (267 on
+clk_core and 13 on clk_out). Once the tree stands, each branch buffer, gate
 and leaf takes the size (BUFx12 to BUFx24, ICGx1 to ICGx8DC) whose delay on
 estimated wires comes nearest to that of three in four of its level at
 their largest size, so that lightly loaded gates do not run ahead.
@@ -308,7 +309,8 @@ The top's registers lie between x = 190 and 480 um, over 140 um of height,
 and the tap stands at x = 336 um. The gates' 5.8 fF clock pins (ICGx8DC)
 allow some eight gates on a BUFx24 at about 45 ps, so the 291 gates and 24
 leaves need some 36 branch buffers, and these in turn ten spines of three to
-eleven branches each. Two local roots of five spines each keep the roots'
+eleven branches each. The layouts of release 2.0 hold 32 branch buffers on
+spines of two to nine. Two local roots of five spines each keep the roots'
 loads near 70 fF. Each level below the trunk therefore costs one cell of 40
 to 55 ps and the wire to the next level.
 

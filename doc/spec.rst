@@ -839,8 +839,6 @@ figures column names the commit whose clean checkout gave the release's
 figures, and the documents column the commit that holds its documents.
 Findings are named as in the Njombe-RDC plan review.
 
-.. release 2.0 commits: to be filled in from the README
-
 =======  ===============================================  ==========  ==========
 Release  Change                                           Figures     Documents
 =======  ===============================================  ==========  ==========
@@ -859,7 +857,7 @@ Release  Change                                           Figures     Documents
          window, and window records read after a
          reclaim are sent as lost (K8). Functional ECO
          of both levels on the layouts of release 1.1
-2.0      Respin with the function of release 1.3 in the   see README  see README
+2.0      Respin with the function of release 1.3 in the   142f717     see README
          RTL. Both levels are implemented from the RTL
          by the release flow on the outline, pins, pin
          order, floorplan, power grid and clock

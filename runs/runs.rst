@@ -65,6 +65,8 @@ fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         - 
 5f7166f     njombe_rdc  ECO        +34.0     0            +10.2     0         0      9,110.9      rdc_ingest_eco.rst
 194ddfa     rdc_ingest  ECO        +99.1     0            +8.2      0         0      5,904.0      eco_release_1_3.rst
 194ddfa     njombe_rdc  ECO        +32.1     0            +6.1      0         0      9,122.0      eco_release_1_3.rst
+142f717     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_0.rst
+142f717     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_0.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
@@ -96,6 +98,7 @@ Release  Figures     Documents   Record
 1.1      6266ff3     c247bc1     njombe_rdc_release_1_1.rst, run 2
 1.2      5f7166f     75af7e9     rdc_ingest_eco.rst, section 4
 1.3      194ddfa     aab126c     eco_release_1_3.rst, section 4
+2.0      142f717     this        release_2_0.rst, section 1
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
@@ -104,4 +107,7 @@ of the commit that adds its row to this table, and the commit after it
 writes that commit's name here and in the README and changes nothing else.
 The ECO rows of releases 1.2 and 1.3 are the sign-off runs of the ECO
 configurations on the release 1.1 layouts after each release's ECO
-(rdc_ingest_eco.rst and eco_release_1_3.rst).
+(rdc_ingest_eco.rst and eco_release_1_3.rst). Release 2.0 built both levels
+again from RTL, and its rows are the whole runs of the released
+configurations, whose verdicts read SIGNOFF OPEN on the frozen check alone
+(release_2_0.rst, section 6). Their overflow was not kept.
