@@ -857,7 +857,7 @@ Release  Change                                           Figures     Documents
          window, and window records read after a
          reclaim are sent as lost (K8). Functional ECO
          of both levels on the layouts of release 1.1
-2.0      Respin with the function of release 1.3 in the   142f717     see README
+2.0      Respin with the function of release 1.3 in the   142f717     486e183   
          RTL. Both levels are implemented from the RTL
          by the release flow on the outline, pins, pin
          order, floorplan, power grid and clock
