@@ -220,8 +220,8 @@ ci:
 # an earlier one fails, and the target fails if any of them did. The layouts
 # are built in one make call, since the top's stages list the partition's
 # views as they stand when make starts.
-OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check dropin-check \
-              hold-buffers vt-share
+OWN_CHECKS := scan-sim-ingest scan-sim-top reset-sim flat-timing hold-tt clock-check hold-buffers \
+              vt-share
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release judges a release
@@ -231,6 +231,7 @@ SIGNOFF_FLAGS :=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-ingest final-top || status=1; \
+	$(MAKE) --no-print-directory frozen-start || status=1; \
 	python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def || status=1; \
 	python3 scripts/check_floorplan.py njombe_rdc build/njombe_rdc/place.def || status=1; \
 	signoff run signoff/rdc_ingest.toml --out build/signoff_ingest_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

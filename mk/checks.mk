@@ -391,22 +391,24 @@ vt-share-selftest:
 	@echo "vt-share-selftest: the swapped netlist was caught"
 
 # ----------------------------------------------------------------------------
-# Drop-in outline and pins
+# Drop-in start
 # ----------------------------------------------------------------------------
 
-.PHONY: dropin-check dropin-selftest
+.PHONY: frozen-start frozen-start-selftest
 
-# The sign-off command's frozen check cannot take a start without cells, so
-# this comparison against the committed start stands in for it
-dropin-check:
-	@status=0; \
-	for level in rdc_ingest njombe_rdc; do \
-	    layout=$$([ $$level = njombe_rdc ] && echo $(TOP_LAYOUT) || echo $(INGEST_LAYOUT)); \
-	    echo "$$level: $$layout/final.def against signoff/start/$$level.def"; \
-	    $(PYTHON) scripts/check_dropin.py signoff/start/$$level.def $$layout/final.def || status=1; \
-	done; \
-	exit $$status
+# The frozen check reads release 1.3's outline, rows, placed cells and pins
+# from build/start. The committed starts are compressed, and are expanded
+# every time, since a date says nothing about their content.
+FROZEN_STARTS := rdc_ingest njombe_rdc
 
-dropin-selftest:
-	$(PYTHON) scripts/check_dropin.py --self-test
+frozen-start:
+	@mkdir -p build/start
+	@for level in $(FROZEN_STARTS); do \
+	    gunzip -c signoff/start/$$level.def.gz > build/start/$$level.def.part \
+	        && mv build/start/$$level.def.part build/start/$$level.def \
+	        || { echo "frozen-start: signoff/start/$$level.def.gz did not expand"; exit 1; }; \
+	    echo "frozen-start: build/start/$$level.def"; \
+	done
+
+frozen-start-selftest:
 	$(PYTHON) scripts/frozen_start.py --self-test

@@ -113,7 +113,7 @@ step early-top signoff_step "$out/early-top.txt" signoff/njombe_rdc.toml \
 # placement.
 step floorplan-ingest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def
 step floorplan-selftest python3 scripts/check_floorplan.py rdc_ingest build/rdc_ingest/place.def --self-test
-step dropin-selftest make dropin-selftest
+step frozen-start-selftest make frozen-start-selftest
 step scan-sim-ingest make scan-sim-ingest
 step reset-sim make reset-sim
 

@@ -1,19 +1,24 @@
 #!/usr/bin/env python3
 # ============================================================================
-# frozen_start.py  Start DEF of outline, rows and pins
+# frozen_start.py  Start DEF of outline, rows, pins and cells
 # ============================================================================
 """Write the start of the sign-off command's frozen check for the drop-in
 items (outline, pins, pin order) from a routed layout's DEF.
 
-    frozen_start.py LAYOUT.def START.def --source TEXT
+    frozen_start.py LAYOUT.def START.def[.gz] --source TEXT
     frozen_start.py --self-test
 
-The start keeps the header, DIEAREA, every ROW and the PINS section, and
-drops the rest. A DEF without any of them, or whose counts disagree with the
-lines read, stops with an error.
+The start keeps the header, DIEAREA, every ROW, every placed component and
+the PINS section, and drops nets, wiring and the rest. The check writes a
+netlist from its start and refuses one without cells, so the components of
+the layout come along as they are placed. A DEF without any of these parts,
+or whose counts disagree with the statements read, stops with an error. A
+START ending in .gz is written compressed, without a time stamp, so that the
+same layout gives the same bytes.
 """
 
 import argparse
+import gzip
 import re
 import sys
 import tempfile
@@ -22,9 +27,45 @@ from pathlib import Path
 HEADER = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS")
 
 
+def read_section(lines, index, keyword):
+    """Return the declared count, the section's lines and the next index."""
+    match = re.match(keyword + r"\s+(\d+)\s*;", lines[index])
+    if not match:
+        raise ValueError(f"unparsed {keyword} line: {lines[index]!r}")
+    body = [lines[index]]
+    index += 1
+    while index < len(lines) and not lines[index].startswith("END " + keyword):
+        body.append(lines[index])
+        index += 1
+    if index == len(lines):
+        raise ValueError(f"{keyword} section has no END {keyword}")
+    body.append(lines[index])
+    return int(match.group(1)), body, index
+
+
+def statements(body):
+    """Split a section's inner lines into statements that start with '-'."""
+    found, current = [], []
+    for line in body[1:-1]:
+        if line.lstrip().startswith("- "):
+            if current:
+                found.append(current)
+            current = [line]
+        elif current:
+            current.append(line)
+        elif line.strip():
+            raise ValueError(f"unparsed line in section: {line!r}")
+    if current:
+        found.append(current)
+    for statement in found:
+        if not statement[-1].rstrip().endswith(";"):
+            raise ValueError(f"statement without ';': {statement[0].strip()!r}")
+    return found
+
+
 def read_start(text):
-    header, diearea, rows, pins = [], [], [], []
-    declared = None
+    header, diearea, rows, pins, components = [], [], [], [], []
+    declared_pins = declared_components = None
     lines = text.splitlines()
     index = 0
     while index < len(lines):
@@ -37,43 +78,49 @@ def read_start(text):
         elif word == "ROW":
             rows.append(line)
         elif word == "PINS":
-            match = re.match(r"PINS\s+(\d+)\s*;", line)
-            if not match:
-                raise ValueError(f"unparsed PINS line: {line!r}")
-            declared = int(match.group(1))
-            body = [line]
-            index += 1
-            while index < len(lines) and not lines[index].startswith("END PINS"):
-                body.append(lines[index])
-                index += 1
-            if index == len(lines):
-                raise ValueError("PINS section has no END PINS")
-            body.append(lines[index])
-            pins = body
+            declared_pins, pins, index = read_section(lines, index, "PINS")
+        elif word == "COMPONENTS":
+            declared_components, components, index = read_section(lines, index, "COMPONENTS")
         index += 1
 
     missing = [name for name, part in (("header", header), ("DIEAREA", diearea),
-                                       ("ROW", rows), ("PINS", pins)) if not part]
+                                       ("ROW", rows), ("PINS", pins),
+                                       ("COMPONENTS", components)) if not part]
     if missing:
         raise ValueError("no " + ", ".join(missing) + " in the layout's DEF")
     if len(diearea) != 1:
         raise ValueError(f"{len(diearea)} DIEAREA lines")
-    found = sum(1 for line in pins if line.lstrip().startswith("- "))
-    if found != declared:
-        raise ValueError(f"PINS declares {declared} pins and holds {found}")
-    return header, diearea, rows, pins
+    found = len(statements(pins))
+    if found != declared_pins:
+        raise ValueError(f"PINS declares {declared_pins} pins and holds {found}")
+    cells = statements(components)
+    if len(cells) != declared_components:
+        raise ValueError(f"COMPONENTS declares {declared_components} and holds {len(cells)}")
+    placed = [cell for cell in cells
+              if re.search(r"\+\s*(PLACED|FIXED|COVER)\b", " ".join(cell))]
+    return header, diearea, rows, pins, placed
 
 
 def write_start(source_def, start_def, source):
-    header, diearea, rows, pins = read_start(Path(source_def).read_text())
-    with open(start_def, "w") as stream:
-        stream.write(f"# Generated by scripts/frozen_start.py from {source}.\n")
-        stream.write("# Outline, rows and pins only: the start of the frozen check.\n")
-        for line in header + diearea + rows + pins:
-            stream.write(line + "\n")
-        stream.write("END DESIGN\n")
-    pin_count = sum(1 for line in pins if line.lstrip().startswith("- "))
-    print(f"{start_def}: die area, {len(rows)} rows, {pin_count} pins")
+    header, diearea, rows, pins, placed = read_start(Path(source_def).read_text())
+    lines = [f"# Generated by scripts/frozen_start.py from {source}.",
+             "# Outline, rows, placed cells and pins: the start of the frozen check."]
+    lines += header + diearea + rows
+    lines.append(f"COMPONENTS {len(placed)} ;")
+    for cell in placed:
+        lines += cell
+    lines.append("END COMPONENTS")
+    lines += pins
+    lines.append("END DESIGN")
+    data = ("\n".join(lines) + "\n").encode()
+    if str(start_def).endswith(".gz"):
+        with open(start_def, "wb") as stream:
+            with gzip.GzipFile(filename="", mode="wb", fileobj=stream, mtime=0) as packed:
+                packed.write(data)
+    else:
+        Path(start_def).write_bytes(data)
+    pin_count = len(statements(pins))
+    print(f"{start_def}: die area, {len(rows)} rows, {len(placed)} placed cells, {pin_count} pins")
 
 
 def self_test():
@@ -81,17 +128,26 @@ def self_test():
         "VERSION 5.8 ;", "DESIGN demo ;", "UNITS DISTANCE MICRONS 1000 ;",
         "DIEAREA ( 0 0 ) ( 1000 1000 ) ;",
         "ROW ROW_0 core 10 10 N DO 5 BY 1 STEP 54 0 ;",
-        "COMPONENTS 1 ;", "- u1 INVx1 + PLACED ( 10 10 ) N ;", "END COMPONENTS",
+        "COMPONENTS 2 ;", "- u1 INVx1 + PLACED ( 10 10 ) N ;",
+        "- u2 INVx1", "  + FIXED ( 64 10 ) N ;", "END COMPONENTS",
         "PINS 1 ;", "    - a + NET a + DIRECTION INPUT", "      + PLACED ( 0 5 ) N ;", "END PINS",
+        "NETS 1 ;", "- a ( PIN a ) ( u1 A ) ;", "END NETS",
         "END DESIGN", ""])
     bad_count = good.replace("PINS 1 ;", "PINS 2 ;")
+    bad_cells = good.replace("COMPONENTS 2 ;", "COMPONENTS 3 ;")
     no_rows = "\n".join(line for line in good.splitlines() if not line.startswith("ROW"))
+    no_cells = good.replace("COMPONENTS 2 ;", "").replace("END COMPONENTS", "")
+    unplaced = good.replace("+ FIXED ( 64 10 ) N ;", "+ UNPLACED ;")
     with tempfile.TemporaryDirectory() as folder:
-        header, diearea, rows, pins = read_start(good)
-        if len(rows) != 1 or len(pins) != 4 or any("COMPONENTS" in line for line in pins):
+        header, diearea, rows, pins, placed = read_start(good)
+        if len(rows) != 1 or len(pins) != 4 or len(placed) != 2:
             print("self-test: a good DEF was read wrong")
             return 1
-        for name, text in (("pin count", bad_count), ("no rows", no_rows)):
+        if len(read_start(unplaced)[4]) != 1:
+            print("self-test: an unplaced cell was kept")
+            return 1
+        for name, text in (("pin count", bad_count), ("cell count", bad_cells),
+                           ("no rows", no_rows), ("no cells", no_cells)):
             try:
                 read_start(text)
             except ValueError as error:
@@ -101,7 +157,11 @@ def self_test():
                 return 1
         layout = Path(folder) / "layout.def"
         layout.write_text(good)
-        write_start(layout, Path(folder) / "start.def", "a test layout")
+        write_start(layout, Path(folder) / "start.def.gz", "a test layout")
+        text = gzip.decompress((Path(folder) / "start.def.gz").read_bytes()).decode()
+        if "NETS" in text or "u2" not in text:
+            print("self-test: the written start holds nets or lacks a cell")
+            return 1
     print("self-test passed")
     return 0
 

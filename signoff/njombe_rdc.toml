@@ -19,12 +19,13 @@ gds   = "build/njombe_rdc/final.gds"
 # Drop-in outline and pins
 # ============================================================================
 
-# The start holds the die area, rows and pins of the release 1.3 layout,
-# written once by scripts/frozen_start.py and not rebuilt
+# The start holds the die area, rows, placed cells and pins of the release
+# 1.3 layout, without nets or wiring. scripts/frozen_start.py wrote it once
+# into signoff/start, and make frozen-start expands it into build/start.
 [frozen]
-start  = "signoff/start/njombe_rdc.def"
+start  = "build/start/njombe_rdc.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "a drop-in replacement for release 1.3: outline, rows and the 1260 pins with their order stay as they are"
+reason = "a drop-in replacement for release 1.3: die and core outline, the shapes of the 1260 pins and their edge and order stay as they are"
 
 # ============================================================================
 # Hardened partition

@@ -14,12 +14,13 @@ gds   = "build/rdc_ingest/final.gds"
 # Drop-in outline and pins
 # ============================================================================
 
-# The start holds the die area, rows and pins of the release 1.3 layout,
-# written once by scripts/frozen_start.py and not rebuilt
+# The start holds the die area, rows, placed cells and pins of the release
+# 1.3 layout, without nets or wiring. scripts/frozen_start.py wrote it once
+# into signoff/start, and make frozen-start expands it into build/start.
 [frozen]
-start  = "signoff/start/rdc_ingest.def"
+start  = "build/start/rdc_ingest.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "a drop-in replacement for release 1.3: outline, rows and the 389 pins with their order stay as they are"
+reason = "a drop-in replacement for release 1.3: die and core outline, the shapes of the 389 pins and their edge and order stay as they are"
 
 # ============================================================================
 # Bound checks
