@@ -1099,6 +1099,7 @@ module njombe_rdc_tb;
   endtask
 
   task automatic test_reset_core();
+    int  rounds = WINDOW_GATES / PARTS;
     real offset [PARTS] = '{0.0, 300.0, 310.0, 320.0};
     real reset_at;
     int  amplitudes [$] = '{3400, 5500};
@@ -1108,24 +1109,28 @@ module njombe_rdc_tb;
     setting_t c_setting = '{16'h02AB, 22'd400000};
     int  high;
     int  base;
+    int  first;
+    int  pair;
+    int  later;
+    int  side;
     real start;
+    real pin_ns;
     packet pkt;
 
     // Ports 1 to 3 pause after window 0 so that it becomes readable while
     // port 0 has already started window 1
     plans[0].push_back(gate_packet(0, 0, t0));
     plans[0].push_back(config_packet(16'h0400, 22'd4096));
-    stream(0, 1, 2, 0.0);
-    reset_at = t0 + gate_ns(0) + 600.0 * period_ns;
+    stream(0, 1, 3 * rounds - 1, 0.0);
+    reset_at = t0 + rounds * gate_ns(0) + 600.0 * period_ns;
     for (int p = 1; p < PARTS; p++) begin
-      stream(p, 0, 0, t0 + offset[p] * period_ns);
-      stream(p, 1, 2, reset_at + 10.0 * period_ns);
+      stream(p, 0, rounds - 1, t0 + offset[p] * period_ns);
+      stream(p, rounds, 3 * rounds - 1, reset_at + 10.0 * period_ns);
     end
 
-    for (int p = 0; p < PARTS; p++) begin
-      mixed(PARTS + p, 64, 10, amplitudes);
-      mixed(2 * PARTS + p, 0, 10, amplitudes);
-    end
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < 3 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 10, amplitudes);
 
     // Requests to window 0 before, during and after the reset
     for (int n = 0; n < 96; n++)
@@ -1135,14 +1140,14 @@ module njombe_rdc_tb;
     core_reset(reset_at, 30.0 * period_ns);
     ing_reset(0, reset_at + 6.0 * period_ns, 12.0 * period_ns);
 
-    wait_window(0, 3.0 * gate_ns(0));
+    wait_window(0, 3.0 * rounds * gate_ns(0));
     wait_until(reset_at + 40.0 * period_ns);
     cells_limit = 16;
-    wait_window(2, 3.0 * gate_ns(0));
+    wait_window(2, 3.0 * rounds * gate_ns(0));
     wait_reader(4000.0 * period_ns);
 
-    // High windows. Headers carry gate 12,000,000 and up, so window
-    // 3,000,000 lies in the upper half of the 22-bit window range. A first
+    // High windows. Headers carry gate 12,000,000 and up, so window base
+    // lies in the upper half of the window range at both sizes. A first
     // core reset clears the low windows, and the engines then keep running
     // through a second one.
     high = 12000000;
@@ -1151,111 +1156,154 @@ module njombe_rdc_tb;
     start = $realtime + 300.0 * period_ns;
     wait_until(start);
     targets = new;
-    pkt = gate_packet(0, 0, start);
-    pkt.header_gate = 24'(high);
-    plans[0].push_back(pkt);
+    stream(0, 0, rounds - 1, start, high);
     for (int p = 1; p < PARTS; p++) begin
-      stream(p, 0, 3, start + 800.0 * period_ns, high);
-      pkt = short_packet(p, 4, 4 + p);
-      pkt.header_gate = 24'(pkt.gate + high);
-      plans[p].push_back(pkt);
-    end
-    for (int p = 0; p < PARTS; p++) begin
-      mixed(2 * PARTS + p, 0, 12, levels);
-      mixed(3 * PARTS + p, 64, 12, levels);
-    end
-
-    // Port 0 has ended its gate when the pin falls and sends A first, while
-    // ports 1 to 3 still discard the rest of theirs. A reaches the top
-    // before any header, so it holds from window base + 1, whose gates keep
-    // nothing, without waiting for the window number to wrap.
-    reset_at = start + gate_ns(0) + 100.0 * period_ns;
-    core_reset(reset_at, 30.0 * period_ns);
-    plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1,
-                                     reset_at + 50.0 * period_ns));
-    stream(0, 1, 2, 0.0, high);
-    cells_limit = 8;
-    wait_window(base + 1, 4.0 * gate_ns(0));
-    wait_window(base + 2, 2.0 * gate_ns(0));
-    for (int g = 0; g < WINDOW_GATES; g++)
-      expect_setting(base + 2, g, a_setting, '{RESET_SETTING});
-
-    // Port 0 skips window base + 3 and ends its gate of base + 4 at the
-    // header, after ports 1 to 3 have ended theirs early. Both windows then
-    // become readable within a few cycles, the older first.
-    wait_ended(high + 4 * PARTS + 3, 2.0 * gate_ns(0));
-    pkt = short_packet(0, 4, 0);
-    pkt.header_gate = 24'(pkt.gate + high);
-    plans[0].push_back(pkt);
-    wait_window(base + 4, 2000.0 * period_ns);
-    wait_reader(2000.0 * period_ns);
-    expect_empty(base + 3, 0);
-    for (int g = 1; g < WINDOW_GATES; g++)
-      expect_setting(base + 3, g, a_setting, '{RESET_SETTING});
-    expect_order(base + 3, base + 4);
-
-    // Ports 1 to 3 end their gates of base + 5 and base + 6 early while
-    // port 0 sends none. Each of their headers follows a short gate, so it
-    // has no training data and finds the set holding base + 3 or base + 4.
-    // Neither window takes a set, and the ingest reset of port 0 then
-    // delivers no window.
-    for (int p = 1; p < PARTS; p++)
-      for (int n = 5; n <= 6; n++) begin
-        pkt = short_packet(p, n, 3 * p);
+      stream(p, 0, 4 * rounds - 1, start + 800.0 * period_ns, high);
+      for (int r = 4 * rounds; r < 5 * rounds; r++) begin
+        pkt = short_packet(p, r, 4 + p);
         pkt.header_gate = 24'(pkt.gate + high);
         plans[p].push_back(pkt);
       end
-    wait_ended(high + 6 * PARTS + 3, 1000.0 * period_ns);
-    ing_reset(0, $realtime + 100.0 * period_ns, 40.0 * period_ns);
-    wait_until($realtime + 140.0 * period_ns + score.record_ns);
-    wait_reader(1000.0 * period_ns);
-    for (int w = base + 5; w <= base + 6; w++)
+    end
+    for (int p = 0; p < PARTS; p++)
+      for (int r = 2 * rounds; r < 4 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+
+    // Port 0 has ended its gates of window base when the pin falls and
+    // sends A first, while ports 1 to 3 still discard the rest of theirs.
+    // A reaches the top before any header, so it holds from window base + 1
+    // on without waiting for the window number to wrap.
+    reset_at = start + rounds * gate_ns(0) + 100.0 * period_ns;
+    core_reset(reset_at, 30.0 * period_ns);
+    plans[0].push_back(config_packet(a_setting.scale, a_setting.floor, 1,
+                                     reset_at + 50.0 * period_ns));
+    stream(0, rounds, 3 * rounds - 1, 0.0, high);
+    cells_limit = 8;
+    wait_window(base + 1, 4.0 * rounds * gate_ns(0));
+    wait_window(base + 2, 2.0 * rounds * gate_ns(0));
+    for (int g = 0; g < WINDOW_GATES; g++)
+      expect_setting(base + 2, g, a_setting, '{RESET_SETTING});
+
+    // Port 0 skips window base + 3 and sends its gates of base + 4 as bare
+    // headers, after ports 1 to 3 have ended theirs early. Both windows
+    // then become readable within a few cycles, the older first.
+    wait_ended(high + (5 * rounds - 1) * PARTS + PARTS - 1, 2.0 * rounds * gate_ns(0));
+    for (int r = 4 * rounds; r < 5 * rounds; r++) begin
+      pkt = short_packet(0, r, 0);
+      pkt.header_gate = 24'(pkt.gate + high);
+      plans[0].push_back(pkt);
+    end
+    wait_window(base + 4, 2000.0 * period_ns);
+    wait_reader(2000.0 * period_ns);
+    for (int g = 0; g < WINDOW_GATES; g++)
+      if (g % PARTS == 0)
+        expect_empty(base + 3, g);
+      else
+        expect_setting(base + 3, g, a_setting, '{RESET_SETTING});
+    expect_order(base + 3, base + 4);
+
+    // Two windows readable in one cycle. Ports 1 to 3 send full gates while
+    // port 0 sends none. The header of their first gate follows a short
+    // gate and finds the set holding base + 3, so it is discarded, and the
+    // gate trains the headers after it. These reclaim both sets, for
+    // windows pair and pair + 1 (base + 6 and base + 7 at BITMAP_GATES = 8,
+    // where window base + 5 takes no set, and base + 5 and base + 6 at 16,
+    // where the discarded gates are delivered empty). The ingest reset of
+    // port 0 then counts its gates of both windows as delivered, so both
+    // become readable together.
+    first = 5 * rounds;
+    pair  = base + (first + 1) / rounds;
+    start = $realtime + 100.0 * period_ns;
+    for (int p = 1; p < PARTS; p++) begin
+      stream(p, first, (pair + 2 - base) * rounds - 1, start, high);
+      for (int r = first + 1; r < (pair + 2 - base) * rounds; r++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+    end
+    cells_limit = SLOTS;
+    wait_ended(high + ((pair + 2 - base) * rounds - 1) * PARTS + PARTS - 1,
+               ((pair + 2 - base) * rounds - first + 1) * gate_ns(0));
+    pin_ns = $realtime + 100.0 * period_ns;
+    ing_reset(0, pin_ns, 40.0 * period_ns);
+    wait_window(pair, 140.0 * period_ns + score.record_ns);
+    wait_window(pair + 1, 100.0 * period_ns);
+    wait_reader(4000.0 * period_ns);
+    for (int w = base + 5; w < pair; w++)
       if (score.windows.exists(w))
         error($sformatf("window %0d sent records, and none of its headers had training data", w));
+    for (int w = pair; w <= pair + 1; w++) begin
+      if (score.windows.exists(w) && score.windows[w].announced_ns < pin_ns)
+        error($sformatf("window %0d readable before the ingest reset of port 0", w));
+      for (int g = 0; g < WINDOW_GATES; g++)
+        if (g % PARTS == 0 || (w - base) * rounds + g / PARTS == first)
+          expect_empty(w, g);
+        else
+          expect_setting(w, g, a_setting, '{RESET_SETTING});
+      expect_gathered(w);
+    end
+    expect_order(pair, pair + 1);
+    if (score.windows.exists(pair) && score.windows.exists(pair + 1))
+      note($sformatf("records of windows %0d and %0d ended on output edges %0d and %0d", pair,
+                     pair + 1, score.windows[pair].last_edge, score.windows[pair + 1].last_edge));
+    cells_limit = 8;
 
-    // Second and third configuration. B follows the gate of window base + 7
+    // Second and third configuration. B follows the gates of window later
     // on port 0 while ports 1 to 3 are still in theirs, so it is stamped
-    // E = base + 9. Ports 1 to 3 skip to base + 9, and port 0 follows with
-    // base + 8 and an empty gate of base + 9, which makes B active. C comes
-    // after that and is stamped E = base + 11.
+    // E = later + 2. Ports 1 to 3 skip to later + 2, and port 0 follows
+    // with later + 1 and bare headers of later + 2, which make B active. C
+    // comes after that and is stamped E = later + 4.
+    later = pair + 2;
     start = $realtime + 200.0 * period_ns;
-    pkt = gate_packet(0, 7, start);
-    pkt.header_gate = 24'(pkt.gate + high);
-    plans[0].push_back(pkt);
+    stream(0, (later - base) * rounds, (later + 1 - base) * rounds - 1, start, high);
     plans[0].push_back(config_packet(b_setting.scale, b_setting.floor, 1));
-    stream(0, 8, 8, start + gate_ns(0) + 200.0 * period_ns, high);
-    pkt = short_packet(0, 9, 0);
-    pkt.header_gate = 24'(pkt.gate + high);
-    plans[0].push_back(pkt);
+    stream(0, (later + 1 - base) * rounds, (later + 2 - base) * rounds - 1,
+           start + rounds * gate_ns(0) + 200.0 * period_ns, high);
+    for (int r = (later + 2 - base) * rounds; r < (later + 3 - base) * rounds; r++) begin
+      pkt = short_packet(0, r, 0);
+      pkt.header_gate = 24'(pkt.gate + high);
+      plans[0].push_back(pkt);
+    end
     plans[0].push_back(config_packet(c_setting.scale, c_setting.floor, 1,
-                                     start + 2.0 * gate_ns(0) + 500.0 * period_ns));
-    pkt = short_packet(0, 11, 0, start + 2.0 * gate_ns(0) + 800.0 * period_ns);
-    pkt.header_gate = 24'(pkt.gate + high);
-    plans[0].push_back(pkt);
+                                     start + 2.0 * rounds * gate_ns(0) + 500.0 * period_ns));
+    for (int r = (later + 4 - base) * rounds; r < (later + 5 - base) * rounds; r++) begin
+      pkt = short_packet(0, r, 0, (r == (later + 4 - base) * rounds)
+                                  ? start + 2.0 * rounds * gate_ns(0) + 800.0 * period_ns : 0.0);
+      pkt.header_gate = 24'(pkt.gate + high);
+      plans[0].push_back(pkt);
+    end
     for (int p = 1; p < PARTS; p++) begin
-      stream(p, 7, 7, start + 400.0 * period_ns, high);
-      stream(p, 9, 9, 0.0, high);
-      stream(p, 11, 11, start + 2.0 * gate_ns(0) + 800.0 * period_ns, high);
-      mixed(9 * PARTS + p, 64, 12, levels);
-      mixed(11 * PARTS + p, 0, 12, levels);
+      stream(p, (later - base) * rounds, (later + 1 - base) * rounds - 1,
+             start + 400.0 * period_ns, high);
+      stream(p, (later + 2 - base) * rounds, (later + 3 - base) * rounds - 1, 0.0, high);
+      stream(p, (later + 4 - base) * rounds, (later + 5 - base) * rounds - 1,
+             start + 2.0 * rounds * gate_ns(0) + 800.0 * period_ns, high);
+      side = 64;
+      for (int w = later + 2; w <= later + 4; w += 2)
+        for (int r = (w - base) * rounds; r < (w + 1 - base) * rounds; r++) begin
+          mixed(r * PARTS + p, side, 12, levels);
+          side = 64 - side;
+        end
     end
-    mixed(8 * PARTS, 0, 12, levels);
+    for (int r = (later + 1 - base) * rounds; r < (later + 2 - base) * rounds; r++)
+      mixed(r * PARTS, half(r), 12, levels);
 
-    wait_window(base + 8, 3.0 * gate_ns(0));
-    wait_window(base + 9, 1000.0 * period_ns);
-    wait_window(base + 11, 2.0 * gate_ns(0));
+    wait_window(later + 1, 3.0 * rounds * gate_ns(0));
+    wait_window(later + 2, 1000.0 * period_ns);
+    wait_window(later + 4, 2.0 * rounds * gate_ns(0));
     wait_reader(2000.0 * period_ns);
-    expect_setting(base + 8, 0, a_setting, '{RESET_SETTING, b_setting, c_setting});
-    for (int g = 1; g < WINDOW_GATES; g++) begin
-      expect_setting(base + 9, g, b_setting, '{RESET_SETTING, a_setting, c_setting});
-      expect_setting(base + 11, g, c_setting, '{RESET_SETTING, a_setting, b_setting});
-    end
+    for (int g = 0; g < WINDOW_GATES; g++)
+      if (g % PARTS == 0) begin
+        expect_setting(later + 1, g, a_setting, '{RESET_SETTING, b_setting, c_setting});
+      end else begin
+        expect_setting(later + 2, g, b_setting, '{RESET_SETTING, a_setting, c_setting});
+        expect_setting(later + 4, g, c_setting, '{RESET_SETTING, a_setting, b_setting});
+      end
     if (score.configs.size() != 3)
       error($sformatf("bench: %0d configurations seen since the core reset, three sent",
                       score.configs.size()));
-    else if (score.configs[1].e_lo != base + 9 || score.configs[1].e_hi != base + 9
-             || score.configs[2].e_lo != base + 11 || score.configs[2].e_hi != base + 11)
-      error("bench: B and C were not stamped for windows base + 9 and base + 11 alone");
+    else if (score.configs[1].e_lo != later + 2 || score.configs[1].e_hi != later + 2
+             || score.configs[2].e_lo != later + 4 || score.configs[2].e_hi != later + 4)
+      error($sformatf("bench: B and C were not stamped for windows %0d and %0d alone",
+                      later + 2, later + 4));
   endtask
 
   // Both windows became readable close together, so the older one's
@@ -2805,9 +2853,10 @@ module njombe_rdc_tb;
   // BITMAP_GATES = 16.
   function automatic real watchdog_cycles();
     case (test_name)
-      "handoff", "reclaim", "vectors", "reset_core", "config", "dense", "skew",
-      "reset_ing":
+      "handoff", "reclaim", "vectors", "config", "dense", "skew", "reset_ing":
         return 60000.0;
+      "reset_core":
+        return 90000.0 * WINDOW_GATES / PARTS;
       "race_at_once", "all_short", "short_pause", "short_pause_wide", "skip_short",
       "ingest_resets", "lost_records", "race_at_once_core", "short_pause_core",
       "all_short_core", "skip_short_core", "ingest_resets_core", "lost_records_core":
