@@ -1042,6 +1042,20 @@ module njombe_rdc_tb;
     for (int n = 0; n < 4; n++)
       ask(1, n, 64 + n, n % 2, n);
     wait_reader(200.0 * period_ns);
+
+    // Window skipped at the spread bound, with a core reset inside
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    skip_short($realtime, 1);
+
+    // Next gates at once after a short gate, core reset at its header
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    short_at_once($realtime, 0, 2);
   endtask
 
   task automatic test_reset_ing();
@@ -1096,6 +1110,13 @@ module njombe_rdc_tb;
     wait_until($realtime + 300.0 * period_ns);
     targets = new;
     lost_records($realtime);
+
+    // Each ingest reset alone, with a core reset inside
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    ingest_resets($realtime, 1);
   endtask
 
   task automatic test_reset_core();
@@ -1569,6 +1590,27 @@ module njombe_rdc_tb;
       ask(2, n, n, n % 2, 3 - n);
     end
     wait_reader(200.0 * period_ns);
+
+    // Records of window 1 against a reclaim, with a core reset inside
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    lost_records($realtime, 1);
+
+    // Every port ends its gates of window 2 early
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    all_short($realtime);
+
+    // Early ends of every port, with a core reset inside
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    all_short($realtime, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1843,6 +1885,13 @@ module njombe_rdc_tb;
         end
         run_case({"tests/cases/", names[n]});
       end
+
+      // Short gate at the spread bound and a pause, with a core reset inside
+      wait_idle();
+      core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+      wait_until($realtime + 300.0 * period_ns);
+      targets = new;
+      short_at_once($realtime, 1, 1);
     end
   endtask
 
@@ -2853,8 +2902,10 @@ module njombe_rdc_tb;
   // BITMAP_GATES = 16.
   function automatic real watchdog_cycles();
     case (test_name)
-      "handoff", "reclaim", "vectors", "config", "dense", "skew", "reset_ing":
+      "handoff", "reclaim", "config", "dense", "skew":
         return 60000.0;
+      "spread", "vectors", "reset_ing", "late_reader":
+        return 80000.0;
       "reset_core":
         return 90000.0 * WINDOW_GATES / PARTS;
       "race_at_once", "all_short", "short_pause", "short_pause_wide", "skip_short",
