@@ -47,9 +47,12 @@ lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_view
 # bitmap against the cells sent) and every clock gate (the clock passes while
 # scan_en is high), and the scan_en phase. The design's own bench may not
 # reach inside the design, so the checks run as a second bench, which counts
-# for coverage and mutants but not at a release. The design's bench already
-# has the twelve runs that a bench may have, so the runs of early ends,
-# headers without training data and core resets after them run here alone.
+# for coverage and mutants but not at a release. The design's bench carries
+# the sequences of the early ends, the headers without training data and the
+# core resets after them inside its twelve runs; this list also runs each of
+# them alone. The runs race, race_at_once (its short gate at once, without a
+# core reset), wrap and short_pause_wide stand only here and in make
+# bench-shipped and bench-wide.
 [[extra_bench]]
 top      = "njombe_rdc_tb"
 files    = [
