@@ -997,3 +997,102 @@ The reviewer also noted the lesser points below.
 * The sign-off of release 1.3 can no longer be rerun at its commit as it
   stood. It would compare the lock of release 2.0 and fail on it, so its
   figures stand as recorded.
+
+8 Review of release 2.1
+=======================
+
+Release 2.1 changes no RTL, flow setting, constraint or layout. It moves
+the start of the frozen check of the drop-in property to the placed layout
+of release 1.3, and the runs that stood only in the second bench into the
+design's bench lists of both levels. Its plan was reviewed once by one
+reviewer, who had the requirements, the plan, the repository of release
+2.0 and the sign-off command's documentation. The table lists the cases
+shown and what was done, with the run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - The partition's sign-off configuration reads its own bench list
+       (designs/rdc_ingest.json), which the plan left at its twelve runs.
+       The partition's release run would then judge bench, gate-level
+       simulation, coverage and mutants without the added runs, although
+       the logic that they test (pending-bin ownership, the training mark)
+       lies in the partition. A renamed run would also fail there as an
+       unknown test.
+     - serious
+     - Both bench lists carry the added runs and are kept equal.
+     - Release run of commit 4351f8d: bench (16 of 16), gatesim (24 of 24),
+       coverage and mutants of rdc_ingest pass with the new list, as at the
+       top (run record of release 2.1, section 5).
+   * - R30
+     - Grouping sequences into runs cuts the number of runs but not their
+       time. The twelve runs already took 28 to 31 s of the 40 s that the
+       command's documentation gives for all runs together, each added sequence runs some 16,000 to
+       20,000 core cycles, and gate-level simulation and the mutants
+       repeat the bench many times. The plan also added again sequences
+       that the runs already carry (the skip with a short foreign packet,
+       the ingest resets, the lost records, the short gate with a pause,
+       the races and the wrap).
+     - serious
+     - Only ``all_short`` and the six core-reset variants are added, each
+       timed at ``BITMAP_GATES`` = 8 first. The twelve runs stay within
+       40 s together, and whatever does not fit stays in the second bench,
+       listed as not counted at a release. ``make bench-shipped`` leaves
+       CI once the design's bench repeats it.
+     - Run times of the twelve runs before and after, 21.9 and 30.0 s at the
+       top and 22.4 and 32.1 s at the partition, and the bench check in the
+       release run (run record of release 2.1, section 5). ``make
+       bench-shipped`` stays in CI, since race, wrap, the end of
+       race_at_once and short_pause_wide run only on their own.
+   * - R31
+     - The restored case of ``reset_core`` in which an ingest reset of port
+       0 delivers two windows in one cycle had no run at 16, because
+       ``make bench-wide`` did not list ``reset_core``.
+     - minor
+     - ``reset_core`` joins ``make bench-wide``.
+     - ``make bench-wide`` in CI (``bench-wide-reset_core`` at 16), and
+       ``reset_core`` at 8 in the design runs of both levels in the release
+       run.
+   * - R32
+     - A whole routed DEF as the start would commit a routed database of
+       about 100 MB at the top for a check that compares pins, pin order
+       and outline alone.
+     - serious
+     - The start holds the die area, rows, pins and placed components of
+       release 1.3, without nets or wiring, and is committed compressed.
+       The whole DEF would serve only if the check refused that start. No
+       cell is chosen to satisfy the check.
+     - The frozen check took the start alone (``--only frozen``) on the
+       release 2.0 layouts and in the release run of commit 4351f8d: 3 of 3
+       items, 0 changes, at both levels (run record of release 2.1, section
+       3).
+   * - R33
+     - The frozen check does not compare rows, pin direction or pin use,
+       which ``make dropin-check`` did. With that check removed, the
+       reasons of the ``[frozen]`` tables and the README would still name
+       rows, and the CI step of its self-test would fail on the removed
+       script.
+     - minor
+     - The reasons and the README say what the check compares. The own
+       check leaves the tree with its self-test and CI step.
+     - The frozen check's items in the release run (pins, pin order,
+       outline), the ``[frozen]`` reasons of both configurations, and CI,
+       whose step is now the frozen start's self-test.
+
+The reviewer also noted the points below.
+
+* The testbench was in the lock. It leaves the lock for the release and
+  returns to it afterwards.
+* Partition mutant 6 shows only with ``scan_en`` high, which shifts the
+  final netlist's chains in gate-level simulation, and the top masks
+  mutant 90 at its ports. Both stay listed, and a bench at the partition's
+  own ports is later work.
+* A fault entry runs ``make bench-wide-short_pause_wide``, so each
+  sequence keeps its own target in ``make bench-wide``.

@@ -22,20 +22,24 @@ M2 to M7 and keeps M8 and M9 for its supply.
 Release 2.0 implements both levels from the RTL by the release flow, on
 the outline, pins, pin order, floorplan, power grid and clock structure of
 release 1.3, and replaces release 1.3 in the SoC with no change of
-function. The releases and their commits are listed in the functional
-specification, section 8.
+function. Release 2.1 keeps the layouts of release 2.0 and is signed off
+with the release bars; it changes the testbench and the start of the
+drop-in check only. The releases and their commits are listed in the
+functional specification, section 8.
 
 The figures of this document are those of the layouts of commit 142f717,
-which the release run of 2.0 builds from a clean checkout. No ECO is applied
-at either level. Each figure names the run that made it, and section 9
+which the release run of 2.0 builds from a clean checkout. Release 2.1
+(commit 4351f8d) builds the same layouts: its final DEF, netlist and SPEF
+are byte-identical to those of a rebuild of commit 142f717 at both levels.
+No ECO is applied at either level. Each figure names the run that made it, and section 9
 lists the runs.
 
 1.2 Pins
 --------
 
 The pin groups of the layouts of commit 142f717 are listed below with the
-span of their pin centres. They are those of release 1.3, as ``make
-dropin-check`` confirms at both levels (section 9.2). The pin-order view
+span of their pin centres. They are those of release 1.3, as the sign-off
+command's frozen check confirms at both levels (section 9.1). The pin-order view
 (section 8) gives every bit.
 
 =======================  =====  =====  ======================  ==================
@@ -500,15 +504,12 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-tb/pending, the list of open items, holds one row for each level's frozen
-check, which cannot take the start of release 2.0 (section 9.1). The
-release run of 2.0 and the views that ``make handoff`` writes from its
-layouts are still to be recorded, and the README names their commits once
-they are. Release 1.3
-was signed off by the whole ``make signoff`` of commit 194ddfa, in which the
-sign-off command gave SIGNOFF PASS at both levels and every own check passed
-(section 9). Its views were made from those layouts by ``make handoff`` and
-passed its checks of them.
+Release 2.1 is signed off by the whole ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 4351f8d, in which the sign-off command
+gave SIGNOFF PASS at both levels with the release bars and every own check
+passed (section 9). ``make handoff`` made the views from those layouts and
+passed its checks of them. No item is open, and the tree holds no pending
+list.
 
 8.3 Using the constraints
 -------------------------
@@ -536,19 +537,16 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-The whole ``make signoff`` of commit 142f717 (release 2.0) was run from a
-clean checkout with an empty build folder. It built both levels from the
-RTL to the same DEF, SPEF and netlist as the layouts that this document
-measures, and the sign-off command (``signoff run signoff/<level>.toml``)
-gave the verdict OPEN at both levels. Every check passed or was not applicable,
-in both modes at SS, TT and FF, but the frozen check at both levels and, at
-the top, the levels check, which reads the partition's verdict. The frozen
-check writes a netlist from its start, and the start of release 2.0 holds
-the die area, rows and pins of release 1.3 alone, so the check stops with
-"start.v holds no cell". Each level keeps a row for it in tb/pending, and
-``make dropin-check`` compares outline, rows, pins and pin order with that
-start in its place (section 9.2). The worst slack of each level in either
-mode is listed below.
+The whole ``make signoff SIGNOFF_FLAGS=--release`` of commit 4351f8d
+(release 2.1) was run from a clean checkout with an empty build folder. It
+built both levels from the RTL to the same DEF, SPEF and netlist as the
+layouts that this document measures, and the sign-off command (``signoff
+run signoff/<level>.toml --release``) gave SIGNOFF PASS at both levels:
+every check passed or was not applicable, in both modes at SS, TT and FF.
+The frozen check compares the die and core outline, the pins' shapes and
+their edge and order with the start of release 1.3 (its placed layout
+without nets, in signoff/start) and found no change at either level. The
+worst slack of each level in either mode is listed below.
 
 =========  ==========  ==========  ==========  ==========
 Level      Setup, SS   Hold, FF    Hold, TT    Electrical
@@ -563,12 +561,12 @@ The checks of that run and their results are listed below.
 ==============================  ==================================  ==================================
 Checks                          Partition                           Top
 ==============================  ==================================  ==================================
-lock, design, bench             Pass, testbench run through the     Pass, 12 tests
-                                top
+lock, design, bench             Pass, 12 runs of the testbench      Pass, 12 runs
+                                through the top
 coverage                        99.5% of lines, 98.9% of branches   99.7% of lines, 98.9% of branches
 mutants                         93% caught, 85% of control mutants  93% caught, 100% of control
-                                by the project's bench (97% and     mutants
-                                90% with the second bench)
+                                by the design runs (97% and 90%     mutants
+                                with the second bench)
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
 equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 49 of
@@ -588,9 +586,11 @@ lvs                             Pass, traced to the cells' pins     Pass, traced
                                                                     and the partitions' pins
 goals                           Pass                                Pass
 faults                          Not applicable                      Pass, 3 planted faults caught
-frozen                          Open, start without cells           Open, start without cells
-levels                          Not applicable                      Open, partition's verdict OPEN
-antenna, rebuilt, record        Not applicable                      Not applicable
+frozen                          Pass, pins, pin order and outline   Pass, pins, pin order and outline
+                                with 0 changes                      with 0 changes
+levels                          Not applicable                      Pass, partition's verdict PASS
+record                          Pass, 20 figures as recorded        Pass, 20 figures as recorded
+antenna, rebuilt                Not applicable                      Not applicable
 ==============================  ==================================  ==================================
 
 Release 1.3 was signed off by a whole ``make signoff`` of commit 194ddfa,
@@ -599,7 +599,8 @@ layouts of release 1.1, changed both levels by script to the function of
 release 1.3, and the sign-off command gave SIGNOFF PASS at both levels in
 both modes at SS, TT and FF. The partition's figures came out as in release
 1.1 but for its cell area (5,904.0 um2), which is 5,940.5 um2 in release
-2.0. The top's figures of the three releases compare as follows.
+2.0. The top's figures of the three releases compare as follows. Release
+2.1 has the layouts of release 2.0 and gives the same figures.
 
 =====================  ==================  ==================  ==================
 Top, worst of modes    Release 1.1 and     Release 1.3         Release 2.0
@@ -624,8 +625,9 @@ The project's own scripts check what the command does not.
 Their results on the layouts of commit 142f717 are listed below. Each check
 ran on these layouts with the scripts and limits of its make target, and
 the hold-buffer report as ``make handoff`` runs it. The whole sign-off run
-of the same commit (section 9.1) made the checks of its target on its own
-build, and the results that it left give the same figures. Its ``make
+of commit 4351f8d (section 9.1), which built the same layouts, made the
+checks of its target on its own build, and the results that it left give
+the same figures. Its ``make
 hold-tt`` found both modes of both levels timed at TT by its sign-off
 command and passed on those (section 9.1).
 
@@ -657,8 +659,6 @@ make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
 make reset-sim             Pass. 11 control outputs known after reset from
                            an unknown state, on the RTL.
-make dropin-check          Pass. Outline, rows, pins and pin order of both
-                           levels equal those of release 1.3.
 Floorplan and scan check   Pass. Every item passes at both levels. The top's
                            flat utilization is 51.71% of the core after
                            placement, against 52%.
@@ -697,13 +697,15 @@ The following were not checked, or only in part.
 10.1 Pending
 ------------
 
-Every miss stands in tb/pending, the list of open items, until the design
-is signed off. The two rows of release 1.0 were cleared at commit 9f92354,
-where the own checks passed, and a row of release 1.2 for the top's frozen
-check went at release 1.3. The two rows that stand now are those of the
-frozen check at each level (section 9.1). The rows of release 1.0 are
+A miss of the sign-off command stands in a pending list of open items
+until the design is signed off. The two rows of release 1.0 were cleared
+at commit 9f92354, where the own checks passed, a row of release 1.2 for
+the top's frozen check went at release 1.3, and the two rows of release
+2.0 for the frozen check at each level went at release 2.1, whose start
+the check takes (section 9.1). No row stands now, and the list has left
+the tree. The rows of release 1.0 are
 listed below with their figures on the layouts of release 1.0 and of commit
-6266ff3, and section 9.2 gives those of release 2.0.
+6266ff3, and section 9.2 gives those of releases 2.0 and 2.1.
 
 =================  ======================  =============  ============================
 Row                Release 1.0 (layouts    Commit         Change

@@ -6,6 +6,10 @@
 Njombe-RDC physical specification
 ==================================
 
+Figures of layouts named after release 2.0 (commit 142f717) hold for
+release 2.1 too: its release run (commit 4351f8d) built the same final DEF,
+netlist and SPEF at both levels.
+
 1 Floorplan
 ===========
 

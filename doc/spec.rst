@@ -857,15 +857,20 @@ Release  Change                                           Figures     Documents
          window, and window records read after a
          reclaim are sent as lost (K8). Functional ECO
          of both levels on the layouts of release 1.1
-2.0      Respin with the function of release 1.3 in the   142f717     486e183   
+2.0      Respin with the function of release 1.3 in the   142f717     486e183
          RTL. Both levels are implemented from the RTL
          by the release flow on the outline, pins, pin
          order, floorplan, power grid and clock
          structure of release 1.3. No change of function
+2.1      No change of RTL or layout. The drop-in check    4351f8d     see README
+         starts from release 1.3's placed layout, the
+         design runs carry the sequences of releases 1.2
+         and 1.3 but four runs of their own (R29 to
+         R33), and the release is signed off with the
+         release bars
 =======  ===============================================  ==========  ==========
 
-The commits of release 2.0 are named in the README once its release run has
-been recorded. Releases 1.2 and 1.3 left the RTL of release 1.1 in place and
+Releases 1.2 and 1.3 left the RTL of release 1.1 in place and
 held their changes beside it, and their layouts were changed by script on
 the layouts of release 1.1. From release 2.0 on the RTL holds the function
 of every release before it.

@@ -67,6 +67,8 @@ fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         - 
 194ddfa     njombe_rdc  ECO        +32.1     0            +6.1      0         0      9,122.0      eco_release_1_3.rst
 142f717     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_0.rst
 142f717     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_0.rst
+4351f8d     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_1.rst
+4351f8d     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_1.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
@@ -99,6 +101,7 @@ Release  Figures     Documents   Record
 1.2      5f7166f     75af7e9     rdc_ingest_eco.rst, section 4
 1.3      194ddfa     aab126c     eco_release_1_3.rst, section 4
 2.0      142f717     486e183     release_2_0.rst, section 1
+2.1      4351f8d     this        release_2_1.rst, section 1
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
@@ -110,4 +113,6 @@ configurations on the release 1.1 layouts after each release's ECO
 (rdc_ingest_eco.rst and eco_release_1_3.rst). Release 2.0 built both levels
 again from RTL, and its rows are the whole runs of the released
 configurations, whose verdicts read SIGNOFF OPEN on the frozen check alone
-(release_2_0.rst, section 6). Their overflow was not kept.
+(release_2_0.rst, section 6). Their overflow was not kept. Release 2.1
+built the same layouts from a clean checkout and signed them off with
+``--release`` (SIGNOFF PASS at both levels, release_2_1.rst).
