@@ -862,7 +862,7 @@ Release  Change                                           Figures     Documents
          by the release flow on the outline, pins, pin
          order, floorplan, power grid and clock
          structure of release 1.3. No change of function
-2.1      No change of RTL or layout. The drop-in check    4351f8d     see README
+2.1      No change of RTL or layout. The drop-in check    4351f8d     7ecca1d
          starts from release 1.3's placed layout, the
          design runs carry the sequences of releases 1.2
          and 1.3 but four runs of their own (R29 to

@@ -101,7 +101,7 @@ Release  Figures     Documents   Record
 1.2      5f7166f     75af7e9     rdc_ingest_eco.rst, section 4
 1.3      194ddfa     aab126c     eco_release_1_3.rst, section 4
 2.0      142f717     486e183     release_2_0.rst, section 1
-2.1      4351f8d     this        release_2_1.rst, section 1
+2.1      4351f8d     7ecca1d     release_2_1.rst, section 1
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
