@@ -225,13 +225,28 @@ masks mutant 90's end-record bitmap with the cells that it stored; the
 second bench catches both. The README's open items give the reasons for
 11, 103, 104, 24 and 25.
 
-6 Review rows
+6 Continuous integration
+========================
+
+``.ci/run`` (``make ci``, the README's test command) ran on a clean clone
+of commit 7ecca1d, the documents of the release, with an empty build
+folder and an empty HOME. It passed 17 of 17 steps in 1,759 s (29
+minutes). The longest steps were the function checks of both levels,
+which run in the background: 1,751 s at the top and 1,492 s at the
+partition, each at four jobs (lock, design, bench, coverage and mutants).
+``make bench-wide`` ran every sequence at 16 gates, ``reset_core``
+included ("records of windows 1500005 and 1500006 ended on output edges
+38268 and 38276"), and ``make bench-shipped`` the same at 8. The step of
+the drop-in starts is now their writer's self-test (``make
+frozen-start-selftest``, 0 s).
+
+7 Review rows
 =============
 
 The plan of this release was reviewed in rows R29 to R33 (doc, review of
 the plan, section 8). The run that covers each is named there.
 
-7 Not run and open
+8 Not run and open
 ==================
 
 * The command refuses ``--release`` with ``--record``, so the release run
