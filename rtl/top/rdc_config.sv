@@ -128,23 +128,15 @@ module rdc_config #(
 
   // The stamp waits four cycles so that the highest window includes every
   // header that reached the top up to the cycle of the configuration record.
-  logic             record_clk;
-  logic [15:0]      record_scale_q;
-  logic [21:0]      record_floor_q;
+  // Each record's values move along with it, because a second record can
+  // arrive before the first one's stamp.
   logic [3:0]       stamp_delay;
+  logic [3:0]       record_clk;
+  logic [3:0][15:0] record_scale_q;
+  logic [3:0][21:0] record_floor_q;
   logic             stamp;
-
-  rdc_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (record_valid),
-    .test_enable (scan_en),
-    .gated_clk   (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
-    record_scale_q <= record_scale;
-    record_floor_q <= record_floor;
-  end
+  logic [15:0]      stamp_scale;
+  logic [21:0]      stamp_floor;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -152,7 +144,35 @@ module rdc_config #(
     else
       stamp_delay <= {stamp_delay[2:0], record_valid};
 
-  assign stamp = stamp_delay[3];
+  rdc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk[0])
+  );
+
+  always_ff @(posedge record_clk[0]) begin
+    record_scale_q[0] <= record_scale;
+    record_floor_q[0] <= record_floor;
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_record
+    rdc_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (stamp_delay[k-1]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[k])
+    );
+
+    always_ff @(posedge record_clk[k]) begin
+      record_scale_q[k] <= record_scale_q[k-1];
+      record_floor_q[k] <= record_floor_q[k-1];
+    end
+  end
+
+  assign stamp       = stamp_delay[3];
+  assign stamp_scale = record_scale_q[3];
+  assign stamp_floor = record_floor_q[3];
 
   // Held configuration
   // A record that arrives while a configuration is pending or about to be
@@ -195,8 +215,8 @@ module rdc_config #(
   );
 
   always_ff @(posedge held_clk) begin
-    held_scale <= record_scale_q;
-    held_floor <= record_floor_q;
+    held_scale <= stamp_scale;
+    held_floor <= stamp_floor;
   end
 
   // The held record advances two cycles after the promotion, so that the
@@ -248,8 +268,8 @@ module rdc_config #(
       pending_floor  <= rdc_pkg::FLOOR_RESET;
       pending_window <= '0;
     end else begin
-      pending_scale  <= advance ? held_scale : record_scale_q;
-      pending_floor  <= advance ? held_floor : record_floor_q;
+      pending_scale  <= advance ? held_scale : stamp_scale;
+      pending_floor  <= advance ? held_floor : stamp_floor;
       pending_window <= highest + WIDTH'(2);
     end
 
@@ -270,8 +290,8 @@ module rdc_config #(
       active_scale <= rdc_pkg::SCALE_RESET;
       active_floor <= rdc_pkg::FLOOR_RESET;
     end else if (direct_record) begin
-      active_scale <= record_scale_q;
-      active_floor <= record_floor_q;
+      active_scale <= stamp_scale;
+      active_floor <= stamp_floor;
     end else begin
       active_scale <= pending_scale;
       active_floor <= pending_floor;

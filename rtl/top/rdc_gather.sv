@@ -319,7 +319,9 @@ module rdc_gather #(
   // and the older window is then sent first.
   logic [1:0] readable_last;
   logic [1:0] record_pending;
+  logic [1:0] record_ready;
   logic       record_final;
+  logic       record_abort;
   logic       record_lost;
   logic       entry_clk;
   logic       entry_valid;
@@ -328,9 +330,14 @@ module rdc_gather #(
   logic [2:0] entry_gate;
   logic [3:0] entry_window;
 
-  assign record_choice = record_pending[1] & (~record_pending[0] | (set_window[0] - set_window[1] == 4'd1));
-  assign record_start  = (record_busy | ~(|record_pending)) ? 2'b00 : (record_choice ? 2'b10 : 2'b01);
+  // A set reclaimed in this cycle already shows its new window, so it starts
+  // no group. A group whose set is reclaimed before its first bitmap read
+  // sends nothing, as the window then has no record to send.
+  assign record_ready  = record_pending & ~set_clear;
+  assign record_choice = record_ready[1] & (~record_ready[0] | (set_window[0] - set_window[1] == 4'd1));
+  assign record_start  = (record_busy | ~(|record_ready)) ? 2'b00 : (record_choice ? 2'b10 : 2'b01);
   assign record_final  = (record_gate == 3'(WINDOW_GATES - 1));
+  assign record_abort  = record_busy & ~out_phase & (record_gate == 3'd0) & set_clear[record_set];
 
   always_ff @(posedge clk_core)
     if (!core_rst_n) begin
@@ -342,7 +349,7 @@ module rdc_gather #(
       record_pending <= (record_pending | (set_readable & ~readable_last)) & ~record_start & ~set_clear;
       if (|record_start)
         record_busy <= 1'b1;
-      else if (record_step && record_final)
+      else if (record_abort || (record_step && record_final))
         record_busy <= 1'b0;
     end
 
@@ -353,7 +360,7 @@ module rdc_gather #(
     if (!core_rst_n)
       record_lost <= 1'b0;
     else if (|record_start)
-      record_lost <= set_clear[record_choice];
+      record_lost <= 1'b0;
     else if (record_busy && set_clear[record_set])
       record_lost <= 1'b1;
 

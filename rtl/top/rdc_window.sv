@@ -48,6 +48,8 @@ module rdc_window #(
   logic [3:0]                    last_valid;
   logic [3:0][WIDTH-1:0]         last;
   logic [3:0]                    last_second;
+  logic [3:0]                    live_last;
+  logic [3:0]                    unheard;
 
   assign set_window[0] = number[0][3:0];
   assign set_window[1] = number[1][3:0];
@@ -134,10 +136,13 @@ module rdc_window #(
     filling_same    = 1'b0;
 
     // Readable once every gate is delivered, or missing from a partition
-    // that is not live. An open gate of such a partition is closed below
-    // and so counts a cycle later.
+    // that is not live, or that has sent no header since it stopped being
+    // live. An ingest reset can empty the partition's FIFO of a header that
+    // its port had accepted, and that gate is then never opened here. An
+    // open gate of a partition that is not live is closed below and so
+    // counts a cycle later.
     for (int g = 0; g < WINDOW_GATES; g++)
-      gate_live[g] = live[g%4];
+      gate_live[g] = live[g%4] & ~unheard[g%4];
     for (int s = 0; s < 2; s++) begin
       for (int g = 0; g < WINDOW_GATES; g++)
         gate_held[s][g] = gate_open[g%4] & (gate_set[g%4] == 1'(s)) & (gate_index[g%4] == 3'(g));
@@ -221,6 +226,8 @@ module rdc_window #(
       last_valid   <= '0;
       last         <= '0;
       last_second  <= '0;
+      live_last    <= '0;
+      unheard      <= '0;
       gate_open    <= '0;
       gate_set     <= '0;
       gate_index   <= '0;
@@ -234,6 +241,8 @@ module rdc_window #(
       last_valid   <= last_valid_next;
       last         <= last_next;
       last_second  <= last_second_next;
+      live_last    <= live;
+      unheard      <= (live_last & ~live) | (unheard & ~head_valid);
       gate_open    <= open_next;
       gate_set     <= open_set_next;
       gate_index   <= open_index_next;
