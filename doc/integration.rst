@@ -86,9 +86,11 @@ clk_out      out   2.0 ns    clk_core divided by two in the block,   clk_core
 
 Every clock is constrained with its rising edge at 0 and a 50% duty cycle.
 clk_out rises after every second rising edge of clk_core and falls after the
-edges between, so its duty cycle does not follow that of clk_core. Which of
-the two core edges it follows is set when the core reset releases the divider,
-and no port depends on it.
+edges between, so its duty cycle does not follow that of clk_core. The first
+cycle of a core reset drives clk_out low, so a low phase lasts one extra core
+cycle when clk_out was already low, which sets the phase. clk_out then
+toggles through the reset and its release, no pulse is shorter than a core
+period, and no port depends on the phase.
 
 The constraints set aside 30 ps of setup uncertainty on clk_core, 50 ps on the
 500 MHz clocks and 8 ps of hold uncertainty on every clock. The SoC's jitter

@@ -153,8 +153,8 @@ is G mod ``WINDOW_GATES``, and the window is stored in SRAM set W mod 2.
 
 A configuration packet is accepted on ingest port 0 only. It has a header and
 at least one payload beat. The first payload beat holds the fields below, and
-any further payload beats are ignored. A configuration packet on ports 1 to 3
-is discarded.
+any further payload beats are ignored. Other bits of the first payload beat
+are ignored. A configuration packet on ports 1 to 3 is discarded.
 
 ==========  ===========  =====================================================
 Bits        Field        Meaning
@@ -231,8 +231,8 @@ Window readable, gate not below                0       0       zero
 =============================================  ======  ======  ==============
 
 The first row that matches decides the outcome. While ``gth_rsp_valid`` is
-low, ``gth_rsp_data``, ``gth_win_bitmap`` and ``gth_win_dropped`` hold their
-last value and carry no meaning.
+low, ``gth_rsp_data`` holds its last value and carries no meaning, and so do
+``gth_win_bitmap`` and ``gth_win_dropped`` while ``gth_win_valid`` is low.
 
 ``GATHER_LATENCY`` is 5 output cycles: a request accepted on edge k of
 ``clk_out`` has its response on the outputs after edge k+5.
@@ -306,12 +306,11 @@ SRAM read.
 
 When a window becomes readable, the top sends ``WINDOW_GATES`` records on the
 ``gth_win_*`` outputs in consecutive output cycles, gate 0 first, with
-``gth_win_last`` on the final one. When both sets become readable close
-together, the older window's records go first and the newer window's follow
-them. Every request accepted after the cycle of
-the last record sees the window readable until its set is reclaimed by the
-first header of window W+2 that has training data. A readable set is never
-written.
+``gth_win_last`` on the final one. Records of two windows never interleave.
+When both wait to start, the older window's go first. Every request accepted
+after the cycle of the last record sees the window readable until its set is
+reclaimed by the first header of window W+2 that has training data. A readable
+set is never written.
 
 A header with training data can reclaim a set while its window's records go
 out. Within the spread bound this needs a partition that skipped the window
@@ -333,7 +332,8 @@ E = H+2, where H is the highest window whose header any partition has
 delivered. Each partition applies the pending configuration at the first
 header whose window is E or later, so every window uses one configuration in
 all partitions. Once every live partition has delivered a header of window E
-or later, the pending configuration becomes active.
+or later, the pending configuration becomes active. A header of window E or
+later still counts after its partition's ingest reset.
 
 A pending configuration is never replaced, because a partition may already
 have applied it before its header reaches the top. A configuration that
@@ -408,7 +408,10 @@ rst_core_n alone     Both sets become empty and every request returns closed
                      in the last five output cycles before
                      ``gth_req_ready`` falls may or may not be answered. No
                      response comes with another latency. A window record
-                     that started before the pin may still be completed.
+                     that started before the pin may still be completed. A
+                     group of window records in progress when the reset
+                     acts ends without ``gth_win_last``. The records sent
+                     before it are correct.
 ===================  =========================================================
 
 The partition follows the engine's packet boundaries through a reset of one
@@ -424,10 +427,10 @@ as edge 1.
 ==============================  ==============================================
 Last pin to rise                First edge that transfers a beat
 ==============================  ==============================================
-rst_ingp_n alone                11 while the partition's ``cfg_toggle`` input
-                                is low, 14 while it is high
-rst_core_n, or both together    14 or 15, by the phase of ``clk_ingp``
-                                against ``clk_core``
+rst_ingp_n (also after both     11 while the partition's ``cfg_toggle`` input
+were low)                       is low, 14 while it is high
+rst_core_n, or both in the      14 or 15, by the phase of ``clk_ingp``
+same cycle                      against ``clk_core``
 ==============================  ==============================================
 
 The partition's ingest side leaves reset on edge 4 and takes the
@@ -435,8 +438,12 @@ configuration bus on edge 6. A high ``cfg_toggle`` reaches the partition's
 synchronizer as a change from its reset value, so the bus is taken again
 three edges later. A core reset passes three core cycles and a two-stage
 synchronizer into ``clk_ingp`` first, and the top toggles ``cfg_toggle``
-once after it. A change of ``cfg_toggle`` within these edges delays the
-rise further.
+once after it. A change of ``cfg_toggle`` within these edges moves the first
+transfer to the tenth ingest edge after the change, where that is later.
+
+The first ``clk_out`` edge that transfers a request is edge 7 after
+``rst_core_n`` rises, counting the first ``clk_out`` edge after the pin as
+edge 1, for either phase of ``clk_out``.
 
 A reset acts when its synchronized copy reaches the logic behind a port.
 The resets are synchronized without an asynchronous clear, because no scan

@@ -181,8 +181,9 @@ decision and, when kept, is stored and named by the full gate's bitmap.
 
 A gate that ends early forwards the kept bins whose keep decision came
 before its end, and these take slots of the window although the gate's
-bitmap names none of them. A bin of that gate whose decision comes after the
-end, and the bin in progress, take no slot.
+bitmap names none of them. A bin takes a slot when the beat with
+``ingp_last`` comes at least 5 ingest cycles after the bin's sixteenth beat,
+and none when it comes sooner. The bin in progress takes no slot.
 
 A packet that the partition discards, such as a gate header with the number
 of another partition, leaves the training sums as they were. The next gate
@@ -463,7 +464,9 @@ Total, header at the top                                        58
 The header waits in the cell FIFO behind at most 27 entries, because the
 occupancy of the FIFO, the header included, stays at or below 28 of its 32
 entries (section 7.3). Without waits at the crossbar the header reaches the
-top within 50 ns of its acceptance.
+top within 50 ns of its acceptance. A configuration record takes a header's
+path to the top, within 58 ns of its payload beat, and is stamped four core
+cycles later.
 
 The highest window H takes a header four core cycles after it reaches the
 top, so the last stamp that leaves the header out writes the pending
@@ -779,7 +782,9 @@ cycle after the beat and shown to the core 22 ingest cycles later (46 ns in
 all). The synchronizer and the read add 3 core cycles, and no word waits more
 than 8 core cycles at the write crossbar, whatever the alignment of the
 partitions. The last word of a window is therefore written within 57 ns of
-its beat, inside the 84 ns of those lines.
+its beat, inside the 84 ns of those lines. A window that becomes readable at
+a header, at a fall of ``stat_live`` or at a reclaim sends its records within
+100 ns of that header's acceptance or of ``ingp_ready`` falling.
 
 With D = 100 ns the spread may reach 1,940 ns. The design uses
 ``rdc_pkg::SPREAD_MAX_NS`` = 1,900 ns, which leaves the margin shown below.
