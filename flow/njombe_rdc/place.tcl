@@ -37,7 +37,11 @@ repair_design
 # The crossbar and gather wires span the strip, and repeaters sized for slew
 # alone leave them far short, so setup is repaired before legalization, to
 # 50 ps of slack that the clock tree and the routed wires will take back.
-repair_timing -setup -setup_margin 50
+# The repair is held to 70.2% of the core in cells, partitions and SRAMs
+# included, which is the flat utilization limit of 52% with the taps. When
+# a few raw reset lines to the partitions started short, sizing every cell
+# together once upsized 16,623 cells and took the top over that limit.
+repair_timing -setup -setup_margin 50 -max_utilization 70.2
 
 detailed_placement
 optimize_mirroring
