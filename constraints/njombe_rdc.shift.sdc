@@ -13,6 +13,11 @@ create_clock -name clk_ing1 -period 10000 [get_ports clk_ing1]
 create_clock -name clk_ing2 -period 10000 [get_ports clk_ing2]
 create_clock -name clk_ing3 -period 10000 [get_ports clk_ing3]
 
+# Clocks of the four engines, as they reach the partitions' ingest flops
+foreach part {0 1 2 3} {
+    create_clock -name clk_ing${part}_engine -period 10000
+}
+
 # test_mode passes clk_core to the output domain and to the clk_out port
 create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 1 [get_ports clk_out]
 
@@ -62,13 +67,24 @@ set_output_delay {*}$shift_clock -min    0 [get_ports scan_out[*]]
 # clk_ing0 to clk_ing3: ingest ports
 # ============================================================================
 
-# The top has no register on the ingest clocks, so their budgets count from
-# the clock edge at the port, which is what at_mean_arrival gives here. The
-# edge is named outright so that a flat run, which sees the partitions'
-# registers, times the ports with the same budgets.
+# The ingest budgets count from the mean clock arrival at the partition's
+# ingest flops, as the partition's own budgets do. The top has no register on
+# these clocks, so each port is timed against its engine's virtual clock, which
+# takes that arrival as source latency once the tree is built.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    source constraints/ingest_arrival.tcl
+}
+
 foreach part {0 1 2 3} {
     set ing_inputs [get_ports "ing${part}_valid ing${part}_data[*] ing${part}_last"]
-    set ing_clock  [list -clock clk_ing$part]
+    set ing_clock  [list -clock clk_ing${part}_engine]
+
+    if {$tree_built} {
+        lassign [ingest_arrival $part] early late
+        set_clock_latency -source -early $early [get_clocks clk_ing${part}_engine]
+        set_clock_latency -source -late  $late  [get_clocks clk_ing${part}_engine]
+    }
 
     set_input_delay  {*}$ing_clock -max 900 $ing_inputs
     set_input_delay  {*}$ing_clock -min   0 $ing_inputs

@@ -53,7 +53,8 @@ do-final-ingest:
 TOP_TECH  := flow/common/tech.tcl flow/common/report.tcl flow/common/cts.tcl \
              flow/njombe_rdc/libraries.tcl
 TOP_VIEWS := $(TOP)/block/views/rdc_ingest.lef \
-             $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib)
+             $(foreach corner,SS TT FF,$(TOP)/block/views/rdc_ingest_$(corner).lib \
+                 $(TOP)/block/views/rdc_ingest_$(corner)_clock.tcl)
 CTS_TOP   := flow/njombe_rdc/cts.tcl tools/layout.tcl $(TOP_TECH)
 ROUTE_TOP := flow/njombe_rdc/route.tcl flow/common/route.tcl $(TOP_TECH)
 ECO_TOP   := flow/njombe_rdc/eco.tcl flow/common/route.tcl $(TOP_TECH)

@@ -85,6 +85,9 @@ handoff-level:
 	        || { tail -20 $(LEVEL_WORK)/views_$$corner.log; exit 1; }; \
 	    $(call stamp,scripts/handoff_views.tcl,$(VIEW_SOURCES),$(LEVEL_WORK)/$(LEVEL)_$$corner.lib,$(LEVEL_VIEWS)_$$corner.lib) \
 	        || exit 1; \
+	    if [ -f $(LEVEL_WORK)/$(LEVEL)_$${corner}_clock.tcl ]; then \
+	        cp $(LEVEL_WORK)/$(LEVEL)_$${corner}_clock.tcl $(HANDOFF)/$(LEVEL)/ || exit 1; \
+	    fi; \
 	done
 	@for suffix in .lef .v .pins; do \
 	    $(call stamp,scripts/handoff_views.tcl,$(LEVEL_LAYOUT)/final.odb,$(LEVEL_WORK)/$(LEVEL)$$suffix,$(LEVEL_VIEWS)$$suffix) \

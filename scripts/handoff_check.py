@@ -163,7 +163,7 @@ def read_session(path):
     result = {"unmatched": [], "unconstrained": set(), "slack": {}}
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if not words or words[0] in ("clock", "arrival"):
+        if not words or words[0] in ("clock", "arrival", "engine"):
             continue
         if words[0] == "unmatched":
             result["unmatched"].append(" ".join(words[1:]))

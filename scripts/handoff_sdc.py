@@ -11,6 +11,9 @@ from pathlib import Path
 SIGNOFF_SOURCE = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
 AT_MEAN = re.compile(r"\[at_mean_arrival\s+(\w+)\]")
 SIGNOFF_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "/opt/signoff")
+ARRIVAL_SOURCE = re.compile(r"^\s*source\s+constraints/ingest_arrival\.tcl\s*$")
+TREE_BUILT = re.compile(r"^(\s*)set tree_built \[.*\]\s*$")
+ENGINE_CALL = re.compile(r"\[ingest_arrival\s+\$(\w+)\]")
 
 
 # {clock: {pin: arrival (ps)}} of one corner's session
@@ -22,7 +25,22 @@ def read_arrivals(path):
             arrivals.setdefault(words[1], {})
         elif words[:1] == ["arrival"]:
             arrivals.setdefault(words[1], {})[words[2]] = float(words[3])
+        elif words[:1] == ["engine"]:
+            arrivals.setdefault("engine", {})[words[1]] = (float(words[2]), float(words[3]))
     return arrivals
+
+
+# {part: (earliest, latest)} latency of the engines' virtual clocks over the
+# corners, so that setup takes the slow corner's and hold the fast one's
+def engine_latencies(corners):
+    found = [arrivals.get("engine", {}) for arrivals in corners.values()]
+    if not all(found) or len({tuple(sorted(item)) for item in found}) != 1:
+        sys.exit("handoff_sdc: the sessions do not all list the engines' clock latencies")
+    parts = {}
+    for clock in found[0]:
+        part = re.fullmatch(r"clk_ing(\d)_engine", clock).group(1)
+        parts[part] = (min(item[clock][0] for item in found), max(item[clock][1] for item in found))
+    return parts
 
 
 # The register whose arrival lies nearest the mean at its worst corner, as
@@ -66,9 +84,23 @@ def main():
                f"# arrivals of {args.database} at {', '.join(corners)}.",
                "# One of the hand-off views that make handoff writes. Do not edit."]
     chosen = {}
+    engines = None
     for line in Path(args.sdc).read_text().splitlines():
-        if SIGNOFF_SOURCE.match(line):
+        if SIGNOFF_SOURCE.match(line) or ARRIVAL_SOURCE.match(line):
             continue
+        built = TREE_BUILT.match(line)
+        if built:
+            written.append(f"{built.group(1)}# The trees are built, so the engines' clocks take their latency")
+            line = f"{built.group(1)}set tree_built 1"
+        called = ENGINE_CALL.search(line)
+        if called:
+            if engines is None:
+                engines = engine_latencies(corners)
+            table = " ".join(f"{part} {{{early:.1f} {late:.1f}}}" for part, (early, late) in sorted(engines.items()))
+            indent = re.match(r"\s*", line).group(0)
+            written.append(f"{indent}# Mean arrival at the partition's ingest flops, earliest and latest over "
+                           f"{', '.join(corners)} (ps)")
+            line = line.replace(called.group(0), f"[dict get {{{table}}} ${called.group(1)}]")
         clocks = AT_MEAN.findall(line)
         for clock in clocks:
             if clock not in chosen:

@@ -60,4 +60,12 @@ foreach clock $clocks {
   }
 }
 
+# Latency that the constraints give each engine's virtual clock, which is
+# the mean arrival at the partition's ingest flops
+if {[info procs ::ingest_arrival] ne ""} {
+  foreach part {0 1 2 3} {
+    puts $stream [format "engine clk_ing%d_engine %.3f %.3f" $part {*}[ingest_arrival $part]]
+  }
+}
+
 close $stream

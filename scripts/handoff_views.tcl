@@ -54,6 +54,17 @@ if {$design eq "rdc_ingest"} {
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
+# The partition's mean insertion delays, which the top's constraints add to
+# the arrival at its clock pins, as in the flow's views
+if {$design eq "rdc_ingest"} {
+  set insertion [open $out/${design}_${corner}_clock.tcl w]
+  puts $insertion "# Written by scripts/handoff_views.tcl from [file tail $::env(DB)], corner $corner"
+  foreach clock {clk_ing clk_core} {
+    puts $insertion [format "set partition_insertion(%s) %.3f" $clock [mean_clock_arrival $clock]]
+  }
+  close $insertion
+}
+
 # ----------------------------------------------------------------------------
 # Abstract, netlist and pins, once
 # ----------------------------------------------------------------------------

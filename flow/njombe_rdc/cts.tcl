@@ -663,6 +663,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_on_wires
 
 # ----------------------------------------------------------------------------
 # Divider clock
@@ -943,6 +944,7 @@ global_connect
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_on_wires
 
 stage_report $build/reports/cts_tree.rpt \
   "Clock trees before repair, slow and fast corners, estimated wires" {}

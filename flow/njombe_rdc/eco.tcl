@@ -28,6 +28,7 @@ proc read_extraction {file} {
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $file
   }
+  read_constraints_on_wires
 }
 
 read_extraction $build/eco_before.spef

@@ -34,6 +34,7 @@ write_spef $build/final.spef
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $build/final.spef
 }
+read_constraints_on_wires
 
 lassign [note_hold_buffers $build/eco_hold.txt $build/final_hold.txt {}] hold_count hold_area
 stage_report $build/reports/final_timing.rpt \

@@ -23,3 +23,11 @@ proc read_top_libraries {corners {copies ""}} {
     }
   }
 }
+
+# The engines' clock latencies are read off the partitions' clock pins when
+# the constraints are read, so the constraints are read again whenever the
+# wires get new parasitics
+proc read_constraints_on_wires {} {
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}

@@ -16,10 +16,6 @@ set ::clock_tree_built 1
 setup_timing
 set_propagated_clock [all_clocks]
 
-# The ingest trees read later on estimated wires than after extraction, so
-# the flow keeps 150 ps more setup uncertainty on them while it pads hold
-set_clock_uncertainty -setup 200 [get_clocks clk_ing*]
-
 # M6 and M7 carry the wires over the partitions, whose own routing ends on M5
 set_partition_layers M2-M7 M4-M7
 
@@ -29,6 +25,11 @@ set_partition_layers M2-M7 M4-M7
 
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_on_wires
+
+# The ingest trees read later on estimated wires than after extraction, so
+# the flow keeps 150 ps more setup uncertainty on them while it pads hold
+set_clock_uncertainty -setup 200 [get_clocks clk_ing*]
 stage_report $build/reports/grt_routed.rpt \
   "Global route before repair, slow and fast corners, routed estimates" {}
 

@@ -47,6 +47,16 @@ if {$stage eq "place"} {
 set_false_path -from [get_ports {rst_ing_n rst_core_n}]
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Mean insertion delay of each clock to the partition's registers. The top
+# counts the ingest port budgets from the flops' arrival, which is the arrival
+# at the partition's clock pin plus this delay.
+set insertion [open $views/${design}_${corner}_clock.tcl w]
+puts $insertion "# Written by flow/rdc_ingest/views.tcl from the $stage layout, corner $corner"
+foreach clock {clk_ing clk_core} {
+  puts $insertion [format "set partition_insertion(%s) %.3f" $clock [mean_clock_arrival $clock]]
+}
+close $insertion
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
