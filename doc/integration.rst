@@ -137,9 +137,10 @@ clk_core   626     110.3 to 150.2   83.7 to 114.9   69.3 to 95.8
 clk_ing    10,712  227.0 to 251.5   167.8 to 185.3  133.4 to 150.5
 =========  ======  ===============  ==============  ==============
 
-The budgets of the data ports (section 3) count from the clock edge at the
-block's pins, so they hold for any latency of the SoC's tree, provided that
-each engine's clock is balanced to the pin that times its port. The SoC's tree
+The budgets of the ingest ports (section 3) count from the mean clock
+arrival at the ingest flops of the partition behind the port, so each
+engine's clock must be balanced to the middle of that partition's clk_ingp
+row in the table above. The gather ports count from clk_out at its pin. The SoC's tree
 builder must take the insertion above for the block's clock pins wherever it
 balances its own flops against the block's, for example on a shared clk_core
 root or in a flat timing run. Every group of flops is within the
@@ -171,9 +172,12 @@ Interface              Ports                             Reference edge       In
                                                                               min (ns)      max, min
                                                                                             (ns)
 =====================  ================================  ===================  ============  ==========
-Ingest p               ingp_valid, ingp_data, ingp_last  clk_ingp at its pin  0.9, 0        -
-Ingest p, ready        ingp_ready                        clk_ingp at its pin  -             0.9, 0
-Configuration          Configuration packets on ing0_*   clk_ing0 at its pin  0.9, 0        0.9, 0
+Ingest p               ingp_valid, ingp_data, ingp_last  clk_ingp at Pp's     0.9, 0        -
+                                                         ingest flops (mean)
+Ingest p, ready        ingp_ready                        clk_ingp at Pp's     -             0.9, 0
+                                                         ingest flops (mean)
+Configuration          Configuration packets on ing0_*   clk_ing0 at P0's     0.9, 0        0.9, 0
+                                                         ingest flops (mean)
 (in-band)
 Gather request         gth_req_valid, gth_req_window,    clk_out at its pin   1.0, 0        -
                        gth_req_gate, gth_req_bin,

@@ -414,11 +414,14 @@ Skew, top clk_core                 80      71.2     50.9     48.6     59.7
 Skew, clk_core across levels       100     83.3     64.1     60.8     76.1
 =================================  ======  =======  =======  =======  =======
 
-The top has no register on clk_ing0 to clk_ing3, so the budgets of the
-ingest ports count from the clock edge at the port, and the constraints name
-that edge. Every ingest bit is therefore padded for hold by the top's line
-and the partition's own tree, with the HB delay cells that the flow frees for
-hold repair.
+The top has no register on clk_ing0 to clk_ing3. The budgets of the ingest
+ports count from the mean clock arrival at the partition's ingest flops,
+which the constraints give each engine's virtual clock as source latency:
+the arrival at the partition's clock pin plus the partition's own mean
+insertion delay, which the partition's views step writes for each corner
+beside its Liberty view. Flat timing reads the same arrival off the
+partition's flops. The ingest bits then need hold padding only for the
+spread of the flops about that mean.
 
 Sign-off's extraction prices the wires of the 0.16 um rule at minimum width,
 so it reads the trunks later than the flow does. When the lines to P2 and P3
