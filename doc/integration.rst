@@ -102,7 +102,7 @@ delays carry a derate of 5% early and late, and the SRAM one of 10% (section
 -------------------
 
 The table gives the clock arrival at the flops behind each pin in the layouts
-of commit 142f717, timed flat across both levels with the layout's own
+of release 2.2, timed flat across both levels with the layout's own
 extracted wires (section 10.4), in one session for each corner. A flop's
 arrival is its late arrival with the 5% derate, and each entry runs from the
 earliest to the latest flop. The clk_out row gives the early and the late
@@ -117,14 +117,14 @@ specification's, at SS.
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,105            350     273.3 to 332.9  210.1 to 259.7  174.9 to 220.7
-clk_core           Partitions, 2,504     600     302.4 to 349.3  235.3 to 273.1  197.6 to 230.5
-clk_core, divided  Top clk_out_div, 685  420     390.4 to 405.3  286.6 to 298.6  227.9 to 238.4
-clk_ing0           P0, 10,712            600     253.8 to 278.2  188.8 to 206.3  151.1 to 168.3
-clk_ing1           P1, 10,712            600     265.9 to 290.3  198.3 to 215.9  159.0 to 176.1
-clk_ing2           P2, 10,712            600     416.9 to 441.3  316.7 to 334.2  257.8 to 274.9
-clk_ing3           P3, 10,712            600     440.3 to 464.7  335.3 to 352.8  273.4 to 290.5
-clk_core, divided  clk_out pin           -       296.8 to 343.8  218.9 to 252.7  174.9 to 200.7
+clk_core           Top, 8,227            350     284.6 to 334.8  219.3 to 260.2  180.1 to 220.3
+clk_core           Partitions, 2,504     600     301.2 to 348.7  234.5 to 272.8  197.0 to 230.3
+clk_core, divided  Top clk_out_div, 685  420     374.2 to 391.0  275.1 to 289.2  219.0 to 231.4
+clk_ing0           P0, 10,712            600     253.7 to 278.1  188.8 to 206.3  151.1 to 168.3
+clk_ing1           P1, 10,712            600     266.8 to 291.2  198.9 to 216.4  159.4 to 176.6
+clk_ing2           P2, 10,712            600     416.9 to 441.3  316.6 to 334.1  257.7 to 274.8
+clk_ing3           P3, 10,712            600     437.4 to 461.7  332.9 to 350.4  271.2 to 288.3
+clk_core, divided  clk_out pin           -       280.3 to 326.6  207.4 to 240.6  166.1 to 191.3
 =================  ====================  ======  ==============  ==============  ==============
 
 The partition's own views count from its pins. Measured in the same way on the
