@@ -9,12 +9,13 @@ BENCH_GATES  ?= 16
 BENCH_FILES  := tb/rdc_tb_pkg.sv tb/njombe_rdc_tb.sv
 BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
 
-# Early ends, headers without training data and core resets after them, and
-# the core reset run with its two windows made readable by one ingest reset
+# Early ends, headers without training data and core resets after them, the
+# core reset run with its two windows made readable by one ingest reset, and
+# the function faults of release 2.1: configurations on consecutive beats
 WIDE_TESTS   := early_end race wrap race_at_once all_short short_pause short_pause_wide \
                 skip_short ingest_resets lost_records race_at_once_core short_pause_core \
                 all_short_core skip_short_core ingest_resets_core lost_records_core \
-                reset_core
+                reset_core config_pair
 WIDE_TARGETS := $(addprefix bench-wide-,$(WIDE_TESTS))
 
 .PHONY: bench-wide $(WIDE_TARGETS)

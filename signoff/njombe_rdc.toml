@@ -49,10 +49,11 @@ lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_view
 # reach inside the design, so the checks run as a second bench, which counts
 # for coverage and mutants but not at a release. The design's bench carries
 # the sequences of the early ends, the headers without training data and the
-# core resets after them inside its twelve runs; this list also runs each of
-# them alone. The runs race, race_at_once (its short gate at once, without a
-# core reset), wrap and short_pause_wide stand only here and in make
-# bench-shipped and bench-wide.
+# core resets after them inside its twelve runs, and config_pair (the
+# configurations on consecutive beats of release 2.1) at the end of its config
+# run; this list also runs each of them alone. The runs race, race_at_once
+# (its short gate at once, without a core reset), wrap and short_pause_wide
+# stand only here and in make bench-shipped and bench-wide.
 [[extra_bench]]
 top      = "njombe_rdc_tb"
 files    = [
@@ -89,7 +90,8 @@ plusargs = [
     "+test=all_short_core",
     "+test=skip_short_core",
     "+test=ingest_resets_core",
-    "+test=lost_records_core"
+    "+test=lost_records_core",
+    "+test=config_pair"
 ]
 
 # ============================================================================
@@ -111,3 +113,4 @@ says    = "window 3 never became readable"
 [[fault]]
 patch = "tests/faults/k8_lost_flag_low.patch"
 fails = "bench"
+

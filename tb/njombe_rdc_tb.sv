@@ -1442,6 +1442,13 @@ module njombe_rdc_tb;
     wait_until($realtime + 300.0 * period_ns);
     targets = new;
     race($realtime, 1);
+
+    // Configurations on consecutive beats, from a core reset
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    config_pair($realtime);
   endtask
 
   // Every stored cell up to the read limit was read in all eight subarrays
@@ -2687,6 +2694,116 @@ module njombe_rdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Function faults of release 2.1
+  // --------------------------------------------------------------------------
+
+  // A window over its pool with one setting: each gate stores only cells
+  // that the setting keeps and counts the others as dropped, and every slot
+  // is taken
+  function automatic void expect_pool(int window, setting_t used, setting_t others [$]);
+    int total = 0;
+    if (!score.windows.exists(window)) begin
+      error($sformatf("window %0d sent no records", window));
+      return;
+    end
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      int           number  = window * WINDOW_GATES + g;
+      logic [127:0] stored  = score.windows[window].stored[g];
+      int           dropped = score.windows[window].dropped[g];
+      logic [127:0] want;
+      if (!score.gates.exists(number)) begin
+        error($sformatf("gate %0d has no records to show its configuration", number));
+        continue;
+      end
+      want = score.gates[number].keep(used.scale, used.floor);
+      if ((stored & ~want) != '0 || $countones(stored) + dropped != $countones(want))
+        error($sformatf("gate %0d stored %032h dropped %0d, scale %04h floor %0d keeps %0d cells %032h",
+                        number, stored, dropped, used.scale, used.floor, $countones(want), want));
+      foreach (others[i])
+        if ($countones(score.gates[number].keep(others[i].scale, others[i].floor)) == $countones(want))
+          error($sformatf("bench: gate %0d keeps as many cells with scale %04h floor %0d",
+                          number, others[i].scale, others[i].floor));
+      total += $countones(stored);
+    end
+    if (total != SLOTS)
+      error($sformatf("window %0d stored %0d cells, and scale %04h floor %0d fills its pool",
+                      window, total, used.scale, used.floor));
+  endfunction
+
+  // Configurations on consecutive beats (interface datasheet, section 6.2).
+  // C1 (scale 0, floor 4,096) reaches the top before any header and is
+  // active at once, so every trained gate keeps all of its bins and windows
+  // 1 and 2 fill their pools. Port 0 starts each window first, and ports 1
+  // to 3 start it 300, 900 and 1,500 ns later. Right after port 0's last
+  // beat of window 1 it sends C2 and C3 and then its gate of window 2, all
+  // on consecutive beats. The highest window at the top is 1, so C2 is
+  // stamped E = 3 and pending, and C3 is held and stamped E = 5 when C2
+  // becomes active: windows 3 and 4 use C2 and windows 5 on use C3. Right
+  // after port 0's last beat of window 5 it sends D2, D3 and D4 in the same
+  // way. D2 is stamped E = 7, D3 is held and D4 replaces it and is stamped
+  // E = 9, so windows 7 and 8 use D2 and window 9 uses D4. Every setting has
+  // scale 0 and keeps the bins whose sum passes its floor, and five target
+  // amplitudes tell the settings apart.
+  task automatic config_pair(real start);
+    int       rounds     = WINDOW_GATES / PARTS;
+    int       levels [$] = '{3400, 6000, 9000, 12500, 16000};
+    int       stamps [6] = '{NONE, 3, 5, 7, NONE, 9};
+    setting_t c1         = '{16'h0000, 22'd4096};
+    setting_t c2         = '{16'h0000, 22'd75000};
+    setting_t c3         = '{16'h0000, 22'd600000};
+    setting_t d2         = '{16'h0000, 22'd376000};
+    setting_t d3         = '{16'h0000, 22'd1140000};
+    setting_t d4         = '{16'h0000, 22'd860000};
+    real      lag [PARTS];
+
+    lag = '{0.0, 300.0, 900.0, 1500.0};
+    plans[0].push_back(config_packet(c1.scale, c1.floor, 1, start));
+    stream(0, 0, 2 * rounds - 1, 0.0);
+    plans[0].push_back(config_packet(c2.scale, c2.floor));
+    plans[0].push_back(config_packet(c3.scale, c3.floor));
+    stream(0, 2 * rounds, 6 * rounds - 1, 0.0);
+    plans[0].push_back(config_packet(d2.scale, d2.floor));
+    plans[0].push_back(config_packet(d3.scale, d3.floor));
+    plans[0].push_back(config_packet(d4.scale, d4.floor));
+    stream(0, 6 * rounds, 10 * rounds - 1, 0.0);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, 10 * rounds - 1, start + lag[p] * period_ns);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < 10 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+    auto_read   = 1;
+    cells_limit = 8;
+
+    for (int w = 0; w <= 9; w++)
+      wait_window(w, 3.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    if (score.configs.size() != 6) begin
+      error($sformatf("bench: %0d configurations seen, six sent", score.configs.size()));
+    end else begin
+      if (!score.configs[0].direct)
+        error("bench: C1 did not reach the top before the headers");
+      if (!score.configs[4].dropped)
+        error("bench: D3 was not replaced by D4 in the model");
+      for (int k = 1; k < 6; k++)
+        if (stamps[k] != NONE && (score.configs[k].e_lo != stamps[k] || score.configs[k].e_hi != stamps[k]))
+          error($sformatf("bench: configuration %0d stamped for window %0d to %0d, not window %0d",
+                          k, score.configs[k].e_lo, score.configs[k].e_hi, stamps[k]));
+    end
+    for (int w = 1; w <= 2; w++)
+      expect_pool(w, c1, '{c2, c3});
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      for (int w = 3; w <= 4; w++)
+        expect_setting(w, g, c2, '{c1, c3});
+      for (int w = 5; w <= 6; w++)
+        expect_setting(w, g, c3, '{c1, c2});
+      for (int w = 7; w <= 8; w++)
+        expect_setting(w, g, d2, '{c3, d3, d4});
+      expect_setting(9, g, d4, '{c3, d2, d3});
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window number wrap
   // --------------------------------------------------------------------------
 
@@ -2854,6 +2971,7 @@ module njombe_rdc_tb;
       "skip_short_core":    skip_short(t0, 1);
       "ingest_resets_core": ingest_resets(t0, 1);
       "lost_records_core":  lost_records(t0, 1);
+      "config_pair":        config_pair(t0);
       default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2902,16 +3020,21 @@ module njombe_rdc_tb;
   // BITMAP_GATES = 16.
   function automatic real watchdog_cycles();
     case (test_name)
-      "handoff", "reclaim", "config", "dense", "skew":
+      "handoff", "reclaim", "dense", "skew":
         return 60000.0;
       "spread", "vectors", "reset_ing", "late_reader":
         return 80000.0;
+      "config":
+        return 110000.0;
       "reset_core":
         return 90000.0 * WINDOW_GATES / PARTS;
       "race_at_once", "all_short", "short_pause", "short_pause_wide", "skip_short",
       "ingest_resets", "lost_records", "race_at_once_core", "short_pause_core",
       "all_short_core", "skip_short_core", "ingest_resets_core", "lost_records_core":
         return 60000.0 * WINDOW_GATES / PARTS;
+      "config_pair":
+        return 60000.0 * WINDOW_GATES / PARTS;
+
       default:
         return 40000.0;
     endcase
