@@ -745,6 +745,24 @@ package rdc_tb_pkg;
       return best;
     endfunction
 
+    // The window that a request names with its low four bits. A window that
+    // takes no set leaves the set to the older window there, which stays
+    // readable until a header with training data reclaims it, so a request
+    // names the newest window with those bits that takes a set.
+    function int named_window(int low);
+      int newest = full_window(low);
+      int best   = NONE;
+      if (newest == NONE || takes_set(newest))
+        return newest;
+      foreach (gates[g]) begin
+        int older = gates[g].window;
+        if (older % 16 == low && older < newest && older > best)
+          if (takes_set(older))
+            best = older;
+      end
+      return (best == NONE) ? newest : best;
+    endfunction
+
     function bit may_be_missing(int p, real at_ns);
       return held[p] || (at_ns - disturbed_ns[p] < 3.0 * gate_ns);
     endfunction
@@ -935,6 +953,12 @@ package rdc_tb_pkg;
       windows[window] = rec;
       announced.push_back(window);
 
+      // A window whose set is reclaimed before its first record sends no
+      // records, so a group never starts with a lost record
+      if (rec.lost[0])
+        reporter::error($sformatf("records of window %0d start with a lost one, its set was reclaimed before its first record",
+                                  window));
+
       // Records read after a reclaim are lost, and so is every later one
       for (int g = 0; g < WINDOW_GATES; g++)
         if (rec.lost[g]) begin
@@ -1022,7 +1046,7 @@ package rdc_tb_pkg;
                                  output int window);
       real reclaim;
       real surely;
-      window = full_window(req.window);
+      window = named_window(req.window);
       if (window == NONE || !takes_set(window))
         return RS_CLOSED;
       reclaim = reclaim_ns(window, 1);
