@@ -50,11 +50,21 @@ module njombe_rdc_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // A test moves an ingest clock to another phase by setting the time of a
+  // rising edge, at least three periods ahead. The clock then stays low
+  // longer once, so that it rises at that time.
+  real ing_rise_at [PARTS];
+
   for (genvar p = 0; p < PARTS; p++) begin : ing_clock
     initial begin
+      ing_rise_at[p] = 0.0;
       wait (clocks_on);
       #(ing_phase[p]);
-      forever #(ing_period[p] / 2.0) clk_ing[p] = ~clk_ing[p];
+      forever begin
+        #(ing_period[p] / 2.0) clk_ing[p] = ~clk_ing[p];
+        if (!clk_ing[p] && ing_rise_at[p] - $realtime > ing_period[p] / 2.0 + 0.0005)
+          #(ing_rise_at[p] - $realtime - ing_period[p] / 2.0);
+      end
     end
   end
 
@@ -2803,6 +2813,191 @@ module njombe_rdc_tb;
     end
   endtask
 
+  // Sets the ingest clocks to rise first at the given times (in ns at a
+  // core period of 1 ns) and every ingest period after them, from three
+  // periods on. Each clock stays low longer once.
+  task automatic ingest_phases(real first_edge [PARTS]);
+    real latest = 0.0;
+    for (int p = 0; p < PARTS; p++) begin
+      real edge_ns = first_edge[p] * period_ns;
+      real periods = $ceil(($realtime + 3.0 * ing_period[p] - edge_ns) / ing_period[p]);
+      ing_rise_at[p] = edge_ns + periods * ing_period[p];
+      if (ing_rise_at[p] > latest)
+        latest = ing_rise_at[p];
+    end
+    wait_until(latest + ing_period[0]);
+  endtask
+
+  // A window whose set is reclaimed before its first record (interface
+  // datasheet, section 6.1). Every port sends its gates of window W in full.
+  // Port 0 then sends header-only packets with port 1's gate numbers in
+  // place of its gates of W+1, which it discards and so keeps its training,
+  // and ports 1 to 3 end their gates of W+1 at their headers, so their
+  // headers of W+2 have no training data. Port 0's header of W+2 has
+  // training data and reclaims the set before, as or after window W becomes
+  // readable. It follows the last beat of W by a delay swept from 2 to 40 ns
+  // in steps of one ingest cycle and on to 48 + 2 x BITMAP_GATES ns in steps
+  // of two, and each W+2 is the next W. Ports 1 to 3 start W+2 in the ingest
+  // cycle of port 0, the one before or the one after, in seven patterns in
+  // turn, so that their last beats of the next W come before, with or after
+  // port 0's. A window reclaimed before its first record sends none, a record
+  // is lost only when read after the reclaim and every later one is lost
+  // too, and every record carries its own window's number and, unless lost,
+  // what the window stored. The sweep must give windows without records,
+  // windows with lost records and whole ones. It runs with the ingest clocks
+  // rising first at 1.50, 1.75, 2.00 and 2.25 ns on windows of set 1, and
+  // after a core reset at 1.528, 1.071, 1.707 and 2.330 ns on windows of set
+  // 0. Its first W on set 1 is the input of the fault report: every port has
+  // trained in window 0, ports 1 and 2 end window 1 one ingest cycle after
+  // ports 0 and 3, ports 1 to 3 start window 3 at once after their
+  // header-only packets, and port 0's header of gate 12 (at 16, gate 24)
+  // follows its last beat by 10 ns. It reaches the top in the core cycle
+  // after window 1 becomes readable, before the first record, and window 1
+  // must send none.
+  task automatic reclaim_unsent(real start);
+    real first_a [PARTS] = '{1.50, 1.75, 2.00, 2.25};
+    real first_b [PARTS] = '{1.528, 1.071, 1.707, 2.330};
+    unsent_sweep(start, first_a, 1, 10);
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    unsent_sweep($realtime, first_b, 2, 0);
+  endtask
+
+  function automatic real end_of(int gate);
+    return score.gates.exists(gate) ? score.gates[gate].end_ns : 0.0;
+  endfunction
+
+  task automatic unsent_sweep(real start, real first_edge [PARTS], int first, int lead);
+    int    rounds     = WINDOW_GATES / PARTS;
+    int    levels [$] = '{3400, 6000, 11000, 16000};
+    int    order [7][PARTS] = '{'{0, -1, -1, -1}, '{0, 0, -1, -1}, '{0, -1, 0, -1},
+                                '{0, -1, -1, 0}, '{0, 0, 0, 0}, '{0, 0, 0, -1},
+                                '{0, 1, -1, -1}};
+    real   phase [PARTS];
+    real   first_shift [PARTS] = '{0.0, 2.0, 2.0, 0.0};
+    int    delays [$];
+    int    none       = 0;
+    int    whole      = 0;
+    int    partial    = 0;
+    int    last;
+    packet pkt;
+
+    ingest_phases(first_edge);
+    for (int p = 0; p < PARTS; p++) begin
+      phase[p] = first_edge[p] - first_edge[0];
+      while (phase[p] < 0.0)
+        phase[p] += 2.0;
+    end
+    if (start < $realtime)
+      start = $realtime;
+    if (lead > 0)
+      delays.push_back(lead);
+    for (int d = 2; d <= 40; d += 2)
+      delays.push_back(d);
+    for (int d = 44; d <= 48 + 2 * WINDOW_GATES; d += 4)
+      delays.push_back(d);
+    last = first + 2 * delays.size();
+
+    // Windows 0 to first in full from every port, ports 1 and 2 one
+    // ingest cycle later before the first W on set 1. The full gates of
+    // each port put their targets in alternate halves, so no gate trains on
+    // targets.
+    for (int p = 0; p < PARTS; p++) begin
+      int full = 0;
+      stream(p, 0, (first + 1) * rounds - 1, start + ((lead > 0) ? first_shift[p] * period_ns : 0.0));
+      for (int r = 0; r < (last + 1) * rounds; r++)
+        if (r / rounds <= first || (r / rounds - first) % 2 == 0) begin
+          mixed(r * PARTS + p, 64 * (full % 2), 8, levels);
+          full++;
+        end
+    end
+    auto_read   = 1;
+    cells_limit = 4;
+
+    for (int k = 0; k < delays.size(); k++) begin
+      int  w      = first + 2 * k;
+      real latest = 0.0;
+      real resume;
+
+      // Every port's packets of W+1 follow its gates of W at once
+      wait_header(w * rounds * PARTS, 3.0 * rounds * gate_ns(0));
+      for (int p = 0; p < PARTS; p++)
+        for (int r = (w + 1) * rounds; r < (w + 2) * rounds; r++) begin
+          pkt = short_packet(p, r, 0);
+          if (p == 0)
+            pkt.header_gate = 24'(r * PARTS + 1);
+          plans[p].push_back(pkt);
+        end
+
+      // Port 0's gates of W+2 follow the last beat of W by the delay, from
+      // port 0's own last beat in the first W on set 1, and from the latest
+      // port's otherwise
+      for (int p = 0; p < PARTS; p++) begin
+        int number = (w + 1) * WINDOW_GATES - PARTS + p;
+        wait_ended(number, 2.0 * rounds * gate_ns(0));
+        if (!score.gates.exists(number))
+          return;
+        if (score.gates[number].end_ns > latest && (k > 0 || lead == 0 || p == 0))
+          latest = score.gates[number].end_ns;
+      end
+      resume = latest + delays[k] * period_ns - 1.001 * period_ns;
+      stream(0, (w + 2) * rounds, (w + 3) * rounds - 1, resume);
+
+      // Ports 1 to 3 start W+2 at once after the first W on set 1, and
+      // otherwise each in the ingest cycle of port 0 (order 0), the one
+      // before (-1) or the one after (1)
+      for (int p = 1; p < PARTS; p++)
+        stream(p, (w + 2) * rounds, (w + 3) * rounds - 1,
+               (k == 0 && lead > 0) ? 0.0
+               : resume + (phase[p] + 2.0 * order[k % 7][p]) * period_ns);
+    end
+    wait_window(last, 3.0 * rounds * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+
+    // What each delay gave
+    for (int k = 0; k < delays.size(); k++) begin
+      int    w      = first + 2 * k;
+      int    lost   = 0;
+      int    head   = (w + 2) * rounds * PARTS;
+      int    tail   = (w + 1) * WINDOW_GATES - PARTS;
+      real   latest = 0.0;
+      string what;
+      for (int g = 0; g < WINDOW_GATES; g++)
+        if (score.gates.exists(w * WINDOW_GATES + g))
+          if (score.gates[w * WINDOW_GATES + g].end_ns > latest)
+            latest = score.gates[w * WINDOW_GATES + g].end_ns;
+      if (!score.gates.exists(head) || !score.gates.exists(tail) || !score.gates[tail].complete) begin
+        error($sformatf("bench: gates %0d and %0d were not sent", tail, head));
+        continue;
+      end
+      if (!score.windows.exists(w)) begin
+        none++;
+        what = "sent no records";
+      end else begin
+        for (int g = 0; g < WINDOW_GATES; g++)
+          lost += score.windows[w].lost[g];
+        if (lost == 0)
+          whole++;
+        else
+          partial++;
+        what = $sformatf("sent %0d records, %0d of them lost", WINDOW_GATES, lost);
+      end
+      note($sformatf("ports 1 to 3 end window %0d %0.2f, %0.2f and %0.2f ns after port 0, header of gate %0d %0.2f ns after the last beat: window %0d %s",
+                     w, end_of(tail + 1) - end_of(tail), end_of(tail + 2) - end_of(tail),
+                     end_of(tail + 3) - end_of(tail), head, score.gates[head].head_ns - latest, w, what));
+      if (score.windows.exists(w + 1))
+        error($sformatf("window %0d sent records, and every port skipped it or ended its gates at the header", w + 1));
+    end
+    if (none == 0 || whole == 0 || partial == 0)
+      error($sformatf("bench: the delays gave %0d windows without records, %0d whole and %0d with lost records",
+                      none, whole, partial));
+    if (lead > 0 && score.windows.exists(first))
+      error($sformatf("window %0d sent records, and port 0's header of gate %0d reclaimed its set before the first",
+                      first, (first + 2) * rounds * PARTS));
+  endtask
+
   // --------------------------------------------------------------------------
   // Window number wrap
   // --------------------------------------------------------------------------
@@ -2972,6 +3167,7 @@ module njombe_rdc_tb;
       "ingest_resets_core": ingest_resets(t0, 1);
       "lost_records_core":  lost_records(t0, 1);
       "config_pair":        config_pair(t0);
+      "reclaim_unsent":     reclaim_unsent(t0);
       default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3034,7 +3230,8 @@ module njombe_rdc_tb;
         return 60000.0 * WINDOW_GATES / PARTS;
       "config_pair":
         return 60000.0 * WINDOW_GATES / PARTS;
-
+      "reclaim_unsent":
+        return 300000.0 * WINDOW_GATES / PARTS;
       default:
         return 40000.0;
     endcase
