@@ -52,10 +52,11 @@ lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_view
 # core resets after them inside its twelve runs, and config_pair (the
 # configurations on consecutive beats of release 2.1) at the end of its config
 # run; this list also runs each of them alone. The runs race, race_at_once
-# (its short gate at once, without a core reset), wrap, short_pause_wide and
-# reclaim_unsent stand only here and in make bench-shipped and bench-wide:
-# reclaim_unsent would take the design's twelve runs past the command's 40 s
-# on its own.
+# (its short gate at once, without a core reset), wrap, short_pause_wide,
+# reclaim_unsent and reset_after_header stand only here and in make
+# bench-shipped and bench-wide: reset_after_header would take the design's
+# twelve runs past the 36 s kept under the command's 40 s once config_pair is
+# in them, and reclaim_unsent past the 40 s on its own.
 [[extra_bench]]
 top      = "njombe_rdc_tb"
 files    = [
@@ -94,7 +95,8 @@ plusargs = [
     "+test=ingest_resets_core",
     "+test=lost_records_core",
     "+test=config_pair",
-    "+test=reclaim_unsent"
+    "+test=reclaim_unsent",
+    "+test=reset_after_header"
 ]
 
 # ============================================================================

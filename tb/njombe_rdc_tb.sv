@@ -2998,6 +2998,117 @@ module njombe_rdc_tb;
                       first, (first + 2) * rounds * PARTS));
   endtask
 
+  // rst_ingp_n low from a delay after the header of a gate is accepted
+  task automatic reset_at_header(int p, int gate, real delay_ns, real length_ns);
+    fork
+      begin
+        while (!score.gates.exists(gate))
+          @(negedge clk_core);
+        wait_until(align(score.gates[gate].head_ns + delay_ns));
+        assert_ing_reset(p, length_ns);
+      end
+    join_none
+  endtask
+
+  // An ingest reset just after a gate header (functional specification,
+  // section 6). Window 0 comes from all four ports together. In every later
+  // window ports 0 to 2 send their gates in full at once. Port 3 sends its
+  // gate of a window 400 ns later, or at BITMAP_GATES = 16 its first gate
+  // of the window 200 ns later and its second 400 ns later, and has
+  // rst_ing3_n low for 10 ns from a delay after that header, the delay from
+  // 1 to 40 ns in steps of 3 ns. Port 3 then sends the rest of its packet,
+  // which is discarded, and nothing more until the next window. The reset
+  // may empty the header from the partition's FIFO before it reaches the
+  // top, and the window must still become readable within the delivery
+  // allowance D = 100 ns after its last beat, with port 3's gate of it
+  // empty, and be read in full. In every other case the header follows a
+  // full gate of port 3 at once instead, behind that gate's end record in
+  // the FIFO, which holds it back for some 50 ns: at BITMAP_GATES = 8 port 3
+  // sends its gate of the window before in full, 400 ns late, and at 16 its
+  // first gate of the window, 400 ns late. Port 3 offers its next beat in
+  // the first cycle after each reset.
+  task automatic reset_after_header(real start);
+    int    rounds     = WINDOW_GATES / PARTS;
+    int    levels [$] = '{3400, 6000, 11000, 16000};
+    int    beats      = first_beats;
+    int    last_p     = PARTS - 1;
+    real   allowance  = 100.0 * period_ns;
+    int    delays [$];
+    int    cut_gate [int];
+    int    cut_delay [int];
+    int    windows;
+    int    w;
+    packet pkt;
+
+    for (int d = 1; d <= 40; d += 3)
+      delays.push_back(d);
+
+    // Port 3's gates, window by window
+    stream(last_p, 0, rounds - 1, start);
+    w = 1;
+    foreach (delays[k]) begin
+      bit behind = (k % 2 == 1);
+      if (behind && rounds == 1) begin
+        plans[last_p].push_back(gate_packet(last_p, w, start + w * gate_ns(0) + 400.0 * period_ns));
+        w++;
+      end
+      for (int r = w * rounds; r < (w + 1) * rounds - 1; r++)
+        plans[last_p].push_back(gate_packet(last_p, r, start + r * gate_ns(0)
+                                            + (behind ? 400.0 : 200.0) * period_ns));
+      pkt = gate_packet(last_p, (w + 1) * rounds - 1,
+                        behind ? 0.0 : start + ((w + 1) * rounds - 1) * gate_ns(0) + 400.0 * period_ns);
+      pkt.samples = BEATS_PER_GATE - 64;
+      plans[last_p].push_back(pkt);
+      cut_gate[w]  = pkt.gate;
+      cut_delay[w] = delays[k];
+      reset_at_header(last_p, pkt.gate, delays[k] * period_ns, 10.0 * period_ns);
+      w++;
+    end
+    windows = w - 1;
+    for (int p = 0; p < last_p; p++)
+      stream(p, 0, (windows + 1) * rounds - 1, start);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < (windows + 1) * rounds; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    // Each window readable within D of its last beat
+    for (int v = 1; v <= windows; v++) begin
+      real last = 0.0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = v * WINDOW_GATES + g;
+        if (cut_gate.exists(v) && number == cut_gate[v])
+          continue;
+        wait_ended(number, 3.0 * rounds * gate_ns(0));
+        if (score.gates.exists(number))
+          if (score.gates[number].end_ns > last)
+            last = score.gates[number].end_ns;
+      end
+      wait_until(last + allowance + 0.5 * period_ns);
+      if (!score.windows.exists(v) || score.windows[v].announced_ns > last + allowance) begin
+        if (cut_gate.exists(v))
+          error($sformatf("window %0d not readable %0.0f ns after its last beat, rst_ing3_n %0d ns after the header of gate %0d",
+                          v, allowance, cut_delay[v], cut_gate[v]));
+        else
+          error($sformatf("window %0d not readable %0.0f ns after its last beat", v, allowance));
+      end
+    end
+    wait_reader(4000.0 * period_ns);
+
+    for (int v = 1; v <= windows; v++) begin
+      expect_whole(v, RESET_SETTING);
+      expect_gathered(v);
+      if (score.windows.exists(v) && cut_gate.exists(v) && score.gates.exists(cut_gate[v]))
+        note($sformatf("window %0d readable %0.1f ns after the last beat of port 0, rst_ing3_n %0d ns after the header of gate %0d",
+                       v, score.windows[v].announced_ns - end_of((v + 1) * WINDOW_GATES - PARTS),
+                       cut_delay[v], cut_gate[v]));
+    end
+    if (first_beats - beats != delays.size())
+      error($sformatf("bench: port 3 offered a beat in the first cycle after %0d of its %0d resets",
+                      first_beats - beats, delays.size()));
+  endtask
+
   // --------------------------------------------------------------------------
   // Window number wrap
   // --------------------------------------------------------------------------
@@ -3168,6 +3279,7 @@ module njombe_rdc_tb;
       "lost_records_core":  lost_records(t0, 1);
       "config_pair":        config_pair(t0);
       "reclaim_unsent":     reclaim_unsent(t0);
+      "reset_after_header": reset_after_header(t0);
       default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3230,6 +3342,8 @@ module njombe_rdc_tb;
         return 60000.0 * WINDOW_GATES / PARTS;
       "config_pair":
         return 60000.0 * WINDOW_GATES / PARTS;
+      "reset_after_header":
+        return 120000.0 * WINDOW_GATES / PARTS;
       "reclaim_unsent":
         return 300000.0 * WINDOW_GATES / PARTS;
       default:
