@@ -119,3 +119,19 @@ says    = "window 3 never became readable"
 patch = "tests/faults/k8_lost_flag_low.patch"
 fails = "bench"
 
+# The three function faults of release 2.1, each put back in the repaired RTL.
+# config_pair runs in the design's config run, and the other two sequences
+# stand in the second bench, so their faults are judged by make bench-wide.
+[[fault]]
+patch = "tests/faults/r21_stamp_values.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/r21_group_after_reclaim.patch"
+command = "make bench-wide-reclaim_unsent"
+says    = "window 3 readable before gate 24 ended"
+
+[[fault]]
+patch   = "tests/faults/r21_gate_live.patch"
+command = "make bench-wide-reset_after_header"
+says    = "window 1 not readable 100 ns after its last beat"
