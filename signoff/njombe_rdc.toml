@@ -49,10 +49,14 @@ lib  = { slow = "$partition_views/rdc_ingest_SS.lib", typical = "$partition_view
 # reach inside the design, so the checks run as a second bench, which counts
 # for coverage and mutants but not at a release. The design's bench carries
 # the sequences of the early ends, the headers without training data and the
-# core resets after them inside its twelve runs; this list also runs each of
-# them alone. The runs race, race_at_once (its short gate at once, without a
-# core reset), wrap and short_pause_wide stand only here and in make
-# bench-shipped and bench-wide.
+# core resets after them inside its twelve runs, and config_pair (the
+# configurations on consecutive beats of release 2.1) at the end of its config
+# run; this list also runs each of them alone. The runs race, race_at_once
+# (its short gate at once, without a core reset), wrap, short_pause_wide,
+# reclaim_unsent and reset_after_header stand only here and in make
+# bench-shipped and bench-wide: reset_after_header would take the design's
+# twelve runs past the 36 s kept under the command's 40 s once config_pair is
+# in them, and reclaim_unsent past the 40 s on its own.
 [[extra_bench]]
 top      = "njombe_rdc_tb"
 files    = [
@@ -89,7 +93,10 @@ plusargs = [
     "+test=all_short_core",
     "+test=skip_short_core",
     "+test=ingest_resets_core",
-    "+test=lost_records_core"
+    "+test=lost_records_core",
+    "+test=config_pair",
+    "+test=reclaim_unsent",
+    "+test=reset_after_header"
 ]
 
 # ============================================================================
@@ -111,3 +118,20 @@ says    = "window 3 never became readable"
 [[fault]]
 patch = "tests/faults/k8_lost_flag_low.patch"
 fails = "bench"
+
+# The three function faults of release 2.1, each put back in the repaired RTL.
+# config_pair runs in the design's config run, and the other two sequences
+# stand in the second bench, so their faults are judged by make bench-wide.
+[[fault]]
+patch = "tests/faults/r21_stamp_values.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/r21_group_after_reclaim.patch"
+command = "make bench-wide-reclaim_unsent"
+says    = "window 3 readable before gate 24 ended"
+
+[[fault]]
+patch   = "tests/faults/r21_gate_live.patch"
+command = "make bench-wide-reset_after_header"
+says    = "window 1 not readable 100 ns after its last beat"

@@ -50,11 +50,21 @@ module njombe_rdc_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // A test moves an ingest clock to another phase by setting the time of a
+  // rising edge, at least three periods ahead. The clock then stays low
+  // longer once, so that it rises at that time.
+  real ing_rise_at [PARTS];
+
   for (genvar p = 0; p < PARTS; p++) begin : ing_clock
     initial begin
+      ing_rise_at[p] = 0.0;
       wait (clocks_on);
       #(ing_phase[p]);
-      forever #(ing_period[p] / 2.0) clk_ing[p] = ~clk_ing[p];
+      forever begin
+        #(ing_period[p] / 2.0) clk_ing[p] = ~clk_ing[p];
+        if (!clk_ing[p] && ing_rise_at[p] - $realtime > ing_period[p] / 2.0 + 0.0005)
+          #(ing_rise_at[p] - $realtime - ing_period[p] / 2.0);
+      end
     end
   end
 
@@ -1442,6 +1452,13 @@ module njombe_rdc_tb;
     wait_until($realtime + 300.0 * period_ns);
     targets = new;
     race($realtime, 1);
+
+    // Configurations on consecutive beats, from a core reset
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    config_pair($realtime);
   endtask
 
   // Every stored cell up to the read limit was read in all eight subarrays
@@ -2687,6 +2704,412 @@ module njombe_rdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Function faults of release 2.1
+  // --------------------------------------------------------------------------
+
+  // A window over its pool with one setting: each gate stores only cells
+  // that the setting keeps and counts the others as dropped, and every slot
+  // is taken
+  function automatic void expect_pool(int window, setting_t used, setting_t others [$]);
+    int total = 0;
+    if (!score.windows.exists(window)) begin
+      error($sformatf("window %0d sent no records", window));
+      return;
+    end
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      int           number  = window * WINDOW_GATES + g;
+      logic [127:0] stored  = score.windows[window].stored[g];
+      int           dropped = score.windows[window].dropped[g];
+      logic [127:0] want;
+      if (!score.gates.exists(number)) begin
+        error($sformatf("gate %0d has no records to show its configuration", number));
+        continue;
+      end
+      want = score.gates[number].keep(used.scale, used.floor);
+      if ((stored & ~want) != '0 || $countones(stored) + dropped != $countones(want))
+        error($sformatf("gate %0d stored %032h dropped %0d, scale %04h floor %0d keeps %0d cells %032h",
+                        number, stored, dropped, used.scale, used.floor, $countones(want), want));
+      foreach (others[i])
+        if ($countones(score.gates[number].keep(others[i].scale, others[i].floor)) == $countones(want))
+          error($sformatf("bench: gate %0d keeps as many cells with scale %04h floor %0d",
+                          number, others[i].scale, others[i].floor));
+      total += $countones(stored);
+    end
+    if (total != SLOTS)
+      error($sformatf("window %0d stored %0d cells, and scale %04h floor %0d fills its pool",
+                      window, total, used.scale, used.floor));
+  endfunction
+
+  // Configurations on consecutive beats (interface datasheet, section 6.2).
+  // C1 (scale 0, floor 4,096) reaches the top before any header and is
+  // active at once, so every trained gate keeps all of its bins and windows
+  // 1 and 2 fill their pools. Port 0 starts each window first, and ports 1
+  // to 3 start it 300, 900 and 1,500 ns later. Right after port 0's last
+  // beat of window 1 it sends C2 and C3 and then its gate of window 2, all
+  // on consecutive beats. The highest window at the top is 1, so C2 is
+  // stamped E = 3 and pending, and C3 is held and stamped E = 5 when C2
+  // becomes active: windows 3 and 4 use C2 and windows 5 on use C3. Right
+  // after port 0's last beat of window 5 it sends D2, D3 and D4 in the same
+  // way. D2 is stamped E = 7, D3 is held and D4 replaces it and is stamped
+  // E = 9, so windows 7 and 8 use D2 and window 9 uses D4. Every setting has
+  // scale 0 and keeps the bins whose sum passes its floor, and five target
+  // amplitudes tell the settings apart.
+  task automatic config_pair(real start);
+    int       rounds     = WINDOW_GATES / PARTS;
+    int       levels [$] = '{3400, 6000, 9000, 12500, 16000};
+    int       stamps [6] = '{NONE, 3, 5, 7, NONE, 9};
+    setting_t c1         = '{16'h0000, 22'd4096};
+    setting_t c2         = '{16'h0000, 22'd75000};
+    setting_t c3         = '{16'h0000, 22'd600000};
+    setting_t d2         = '{16'h0000, 22'd376000};
+    setting_t d3         = '{16'h0000, 22'd1140000};
+    setting_t d4         = '{16'h0000, 22'd860000};
+    real      lag [PARTS];
+
+    lag = '{0.0, 300.0, 900.0, 1500.0};
+    plans[0].push_back(config_packet(c1.scale, c1.floor, 1, start));
+    stream(0, 0, 2 * rounds - 1, 0.0);
+    plans[0].push_back(config_packet(c2.scale, c2.floor));
+    plans[0].push_back(config_packet(c3.scale, c3.floor));
+    stream(0, 2 * rounds, 6 * rounds - 1, 0.0);
+    plans[0].push_back(config_packet(d2.scale, d2.floor));
+    plans[0].push_back(config_packet(d3.scale, d3.floor));
+    plans[0].push_back(config_packet(d4.scale, d4.floor));
+    stream(0, 6 * rounds, 10 * rounds - 1, 0.0);
+    for (int p = 1; p < PARTS; p++)
+      stream(p, 0, 10 * rounds - 1, start + lag[p] * period_ns);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < 10 * rounds; r++)
+        mixed(r * PARTS + p, half(r), 12, levels);
+    auto_read   = 1;
+    cells_limit = 8;
+
+    for (int w = 0; w <= 9; w++)
+      wait_window(w, 3.0 * rounds * gate_ns(0));
+    wait_reader(4000.0 * period_ns);
+
+    if (score.configs.size() != 6) begin
+      error($sformatf("bench: %0d configurations seen, six sent", score.configs.size()));
+    end else begin
+      if (!score.configs[0].direct)
+        error("bench: C1 did not reach the top before the headers");
+      if (!score.configs[4].dropped)
+        error("bench: D3 was not replaced by D4 in the model");
+      for (int k = 1; k < 6; k++)
+        if (stamps[k] != NONE && (score.configs[k].e_lo != stamps[k] || score.configs[k].e_hi != stamps[k]))
+          error($sformatf("bench: configuration %0d stamped for window %0d to %0d, not window %0d",
+                          k, score.configs[k].e_lo, score.configs[k].e_hi, stamps[k]));
+    end
+    for (int w = 1; w <= 2; w++)
+      expect_pool(w, c1, '{c2, c3});
+    for (int g = 0; g < WINDOW_GATES; g++) begin
+      for (int w = 3; w <= 4; w++)
+        expect_setting(w, g, c2, '{c1, c3});
+      for (int w = 5; w <= 6; w++)
+        expect_setting(w, g, c3, '{c1, c2});
+      for (int w = 7; w <= 8; w++)
+        expect_setting(w, g, d2, '{c3, d3, d4});
+      expect_setting(9, g, d4, '{c3, d2, d3});
+    end
+  endtask
+
+  // Sets the ingest clocks to rise first at the given times (in ns at a
+  // core period of 1 ns) and every ingest period after them, from three
+  // periods on. Each clock stays low longer once.
+  task automatic ingest_phases(real first_edge [PARTS]);
+    real latest = 0.0;
+    for (int p = 0; p < PARTS; p++) begin
+      real edge_ns = first_edge[p] * period_ns;
+      real periods = $ceil(($realtime + 3.0 * ing_period[p] - edge_ns) / ing_period[p]);
+      ing_rise_at[p] = edge_ns + periods * ing_period[p];
+      if (ing_rise_at[p] > latest)
+        latest = ing_rise_at[p];
+    end
+    wait_until(latest + ing_period[0]);
+  endtask
+
+  // A window whose set is reclaimed before its first record (interface
+  // datasheet, section 6.1). Every port sends its gates of window W in full.
+  // Port 0 then sends header-only packets with port 1's gate numbers in
+  // place of its gates of W+1, which it discards and so keeps its training,
+  // and ports 1 to 3 end their gates of W+1 at their headers, so their
+  // headers of W+2 have no training data. Port 0's header of W+2 has
+  // training data and reclaims the set before, as or after window W becomes
+  // readable. It follows the last beat of W by a delay swept from 2 to 40 ns
+  // in steps of one ingest cycle and on to 48 + 2 x BITMAP_GATES ns in steps
+  // of two, and each W+2 is the next W. Ports 1 to 3 start W+2 in the ingest
+  // cycle of port 0, the one before or the one after, in seven patterns in
+  // turn, so that their last beats of the next W come before, with or after
+  // port 0's. A window reclaimed before its first record sends none, a record
+  // is lost only when read after the reclaim and every later one is lost
+  // too, and every record carries its own window's number and, unless lost,
+  // what the window stored. The sweep must give windows without records,
+  // windows with lost records and whole ones. It runs with the ingest clocks
+  // rising first at 1.50, 1.75, 2.00 and 2.25 ns on windows of set 1, and
+  // after a core reset at 1.528, 1.071, 1.707 and 2.330 ns on windows of set
+  // 0. Its first W on set 1 is the input of the fault report: every port has
+  // trained in window 0, ports 1 and 2 end window 1 one ingest cycle after
+  // ports 0 and 3, ports 1 to 3 start window 3 at once after their
+  // header-only packets, and port 0's header of gate 12 (at 16, gate 24)
+  // follows its last beat by 10 ns. It reaches the top in the core cycle
+  // after window 1 becomes readable, before the first record, and window 1
+  // must send none.
+  task automatic reclaim_unsent(real start);
+    real first_a [PARTS] = '{1.50, 1.75, 2.00, 2.25};
+    real first_b [PARTS] = '{1.528, 1.071, 1.707, 2.330};
+    unsent_sweep(start, first_a, 1, 10);
+    wait_idle();
+    core_reset($realtime + 20.0 * period_ns, 30.0 * period_ns);
+    wait_until($realtime + 300.0 * period_ns);
+    targets = new;
+    unsent_sweep($realtime, first_b, 2, 0);
+  endtask
+
+  function automatic real end_of(int gate);
+    return score.gates.exists(gate) ? score.gates[gate].end_ns : 0.0;
+  endfunction
+
+  task automatic unsent_sweep(real start, real first_edge [PARTS], int first, int lead);
+    int    rounds     = WINDOW_GATES / PARTS;
+    int    levels [$] = '{3400, 6000, 11000, 16000};
+    int    order [7][PARTS] = '{'{0, -1, -1, -1}, '{0, 0, -1, -1}, '{0, -1, 0, -1},
+                                '{0, -1, -1, 0}, '{0, 0, 0, 0}, '{0, 0, 0, -1},
+                                '{0, 1, -1, -1}};
+    real   phase [PARTS];
+    real   first_shift [PARTS] = '{0.0, 2.0, 2.0, 0.0};
+    int    delays [$];
+    int    none       = 0;
+    int    whole      = 0;
+    int    partial    = 0;
+    int    last;
+    packet pkt;
+
+    ingest_phases(first_edge);
+    for (int p = 0; p < PARTS; p++) begin
+      phase[p] = first_edge[p] - first_edge[0];
+      while (phase[p] < 0.0)
+        phase[p] += 2.0;
+    end
+    if (start < $realtime)
+      start = $realtime;
+    if (lead > 0)
+      delays.push_back(lead);
+    for (int d = 2; d <= 40; d += 2)
+      delays.push_back(d);
+    for (int d = 44; d <= 48 + 2 * WINDOW_GATES; d += 4)
+      delays.push_back(d);
+    last = first + 2 * delays.size();
+
+    // Windows 0 to first in full from every port, ports 1 and 2 one
+    // ingest cycle later before the first W on set 1. The full gates of
+    // each port put their targets in alternate halves, so no gate trains on
+    // targets.
+    for (int p = 0; p < PARTS; p++) begin
+      int full = 0;
+      stream(p, 0, (first + 1) * rounds - 1, start + ((lead > 0) ? first_shift[p] * period_ns : 0.0));
+      for (int r = 0; r < (last + 1) * rounds; r++)
+        if (r / rounds <= first || (r / rounds - first) % 2 == 0) begin
+          mixed(r * PARTS + p, 64 * (full % 2), 8, levels);
+          full++;
+        end
+    end
+    auto_read   = 1;
+    cells_limit = 4;
+
+    for (int k = 0; k < delays.size(); k++) begin
+      int  w      = first + 2 * k;
+      real latest = 0.0;
+      real resume;
+
+      // Every port's packets of W+1 follow its gates of W at once
+      wait_header(w * rounds * PARTS, 3.0 * rounds * gate_ns(0));
+      for (int p = 0; p < PARTS; p++)
+        for (int r = (w + 1) * rounds; r < (w + 2) * rounds; r++) begin
+          pkt = short_packet(p, r, 0);
+          if (p == 0)
+            pkt.header_gate = 24'(r * PARTS + 1);
+          plans[p].push_back(pkt);
+        end
+
+      // Port 0's gates of W+2 follow the last beat of W by the delay, from
+      // port 0's own last beat in the first W on set 1, and from the latest
+      // port's otherwise
+      for (int p = 0; p < PARTS; p++) begin
+        int number = (w + 1) * WINDOW_GATES - PARTS + p;
+        wait_ended(number, 2.0 * rounds * gate_ns(0));
+        if (!score.gates.exists(number))
+          return;
+        if (score.gates[number].end_ns > latest && (k > 0 || lead == 0 || p == 0))
+          latest = score.gates[number].end_ns;
+      end
+      resume = latest + delays[k] * period_ns - 1.001 * period_ns;
+      stream(0, (w + 2) * rounds, (w + 3) * rounds - 1, resume);
+
+      // Ports 1 to 3 start W+2 at once after the first W on set 1, and
+      // otherwise each in the ingest cycle of port 0 (order 0), the one
+      // before (-1) or the one after (1)
+      for (int p = 1; p < PARTS; p++)
+        stream(p, (w + 2) * rounds, (w + 3) * rounds - 1,
+               (k == 0 && lead > 0) ? 0.0
+               : resume + (phase[p] + 2.0 * order[k % 7][p]) * period_ns);
+    end
+    wait_window(last, 3.0 * rounds * gate_ns(0));
+    wait_reader(2000.0 * period_ns);
+
+    // What each delay gave
+    for (int k = 0; k < delays.size(); k++) begin
+      int    w      = first + 2 * k;
+      int    lost   = 0;
+      int    head   = (w + 2) * rounds * PARTS;
+      int    tail   = (w + 1) * WINDOW_GATES - PARTS;
+      real   latest = 0.0;
+      string what;
+      for (int g = 0; g < WINDOW_GATES; g++)
+        if (score.gates.exists(w * WINDOW_GATES + g))
+          if (score.gates[w * WINDOW_GATES + g].end_ns > latest)
+            latest = score.gates[w * WINDOW_GATES + g].end_ns;
+      if (!score.gates.exists(head) || !score.gates.exists(tail) || !score.gates[tail].complete) begin
+        error($sformatf("bench: gates %0d and %0d were not sent", tail, head));
+        continue;
+      end
+      if (!score.windows.exists(w)) begin
+        none++;
+        what = "sent no records";
+      end else begin
+        for (int g = 0; g < WINDOW_GATES; g++)
+          lost += score.windows[w].lost[g];
+        if (lost == 0)
+          whole++;
+        else
+          partial++;
+        what = $sformatf("sent %0d records, %0d of them lost", WINDOW_GATES, lost);
+      end
+      note($sformatf("ports 1 to 3 end window %0d %0.2f, %0.2f and %0.2f ns after port 0, header of gate %0d %0.2f ns after the last beat: window %0d %s",
+                     w, end_of(tail + 1) - end_of(tail), end_of(tail + 2) - end_of(tail),
+                     end_of(tail + 3) - end_of(tail), head, score.gates[head].head_ns - latest, w, what));
+      if (score.windows.exists(w + 1))
+        error($sformatf("window %0d sent records, and every port skipped it or ended its gates at the header", w + 1));
+    end
+    if (none == 0 || whole == 0 || partial == 0)
+      error($sformatf("bench: the delays gave %0d windows without records, %0d whole and %0d with lost records",
+                      none, whole, partial));
+    if (lead > 0 && score.windows.exists(first))
+      error($sformatf("window %0d sent records, and port 0's header of gate %0d reclaimed its set before the first",
+                      first, (first + 2) * rounds * PARTS));
+  endtask
+
+  // rst_ingp_n low from a delay after the header of a gate is accepted
+  task automatic reset_at_header(int p, int gate, real delay_ns, real length_ns);
+    fork
+      begin
+        while (!score.gates.exists(gate))
+          @(negedge clk_core);
+        wait_until(align(score.gates[gate].head_ns + delay_ns));
+        assert_ing_reset(p, length_ns);
+      end
+    join_none
+  endtask
+
+  // An ingest reset just after a gate header (functional specification,
+  // section 6). Window 0 comes from all four ports together. In every later
+  // window ports 0 to 2 send their gates in full at once. Port 3 sends its
+  // gate of a window 400 ns later, or at BITMAP_GATES = 16 its first gate
+  // of the window 200 ns later and its second 400 ns later, and has
+  // rst_ing3_n low for 10 ns from a delay after that header, the delay from
+  // 1 to 40 ns in steps of 3 ns. Port 3 then sends the rest of its packet,
+  // which is discarded, and nothing more until the next window. The reset
+  // may empty the header from the partition's FIFO before it reaches the
+  // top, and the window must still become readable within the delivery
+  // allowance D = 100 ns after its last beat, with port 3's gate of it
+  // empty, and be read in full. In every other case the header follows a
+  // full gate of port 3 at once instead, behind that gate's end record in
+  // the FIFO, which holds it back for some 50 ns: at BITMAP_GATES = 8 port 3
+  // sends its gate of the window before in full, 400 ns late, and at 16 its
+  // first gate of the window, 400 ns late. Port 3 offers its next beat in
+  // the first cycle after each reset.
+  task automatic reset_after_header(real start);
+    int    rounds     = WINDOW_GATES / PARTS;
+    int    levels [$] = '{3400, 6000, 11000, 16000};
+    int    beats      = first_beats;
+    int    last_p     = PARTS - 1;
+    real   allowance  = 100.0 * period_ns;
+    int    delays [$];
+    int    cut_gate [int];
+    int    cut_delay [int];
+    int    windows;
+    int    w;
+    packet pkt;
+
+    for (int d = 1; d <= 40; d += 3)
+      delays.push_back(d);
+
+    // Port 3's gates, window by window
+    stream(last_p, 0, rounds - 1, start);
+    w = 1;
+    foreach (delays[k]) begin
+      bit behind = (k % 2 == 1);
+      if (behind && rounds == 1) begin
+        plans[last_p].push_back(gate_packet(last_p, w, start + w * gate_ns(0) + 400.0 * period_ns));
+        w++;
+      end
+      for (int r = w * rounds; r < (w + 1) * rounds - 1; r++)
+        plans[last_p].push_back(gate_packet(last_p, r, start + r * gate_ns(0)
+                                            + (behind ? 400.0 : 200.0) * period_ns));
+      pkt = gate_packet(last_p, (w + 1) * rounds - 1,
+                        behind ? 0.0 : start + ((w + 1) * rounds - 1) * gate_ns(0) + 400.0 * period_ns);
+      pkt.samples = BEATS_PER_GATE - 64;
+      plans[last_p].push_back(pkt);
+      cut_gate[w]  = pkt.gate;
+      cut_delay[w] = delays[k];
+      reset_at_header(last_p, pkt.gate, delays[k] * period_ns, 10.0 * period_ns);
+      w++;
+    end
+    windows = w - 1;
+    for (int p = 0; p < last_p; p++)
+      stream(p, 0, (windows + 1) * rounds - 1, start);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < (windows + 1) * rounds; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    // Each window readable within D of its last beat
+    for (int v = 1; v <= windows; v++) begin
+      real last = 0.0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = v * WINDOW_GATES + g;
+        if (cut_gate.exists(v) && number == cut_gate[v])
+          continue;
+        wait_ended(number, 3.0 * rounds * gate_ns(0));
+        if (score.gates.exists(number))
+          if (score.gates[number].end_ns > last)
+            last = score.gates[number].end_ns;
+      end
+      wait_until(last + allowance + 0.5 * period_ns);
+      if (!score.windows.exists(v) || score.windows[v].announced_ns > last + allowance) begin
+        if (cut_gate.exists(v))
+          error($sformatf("window %0d not readable %0.0f ns after its last beat, rst_ing3_n %0d ns after the header of gate %0d",
+                          v, allowance, cut_delay[v], cut_gate[v]));
+        else
+          error($sformatf("window %0d not readable %0.0f ns after its last beat", v, allowance));
+      end
+    end
+    wait_reader(4000.0 * period_ns);
+
+    for (int v = 1; v <= windows; v++) begin
+      expect_whole(v, RESET_SETTING);
+      expect_gathered(v);
+      if (score.windows.exists(v) && cut_gate.exists(v) && score.gates.exists(cut_gate[v]))
+        note($sformatf("window %0d readable %0.1f ns after the last beat of port 0, rst_ing3_n %0d ns after the header of gate %0d",
+                       v, score.windows[v].announced_ns - end_of((v + 1) * WINDOW_GATES - PARTS),
+                       cut_delay[v], cut_gate[v]));
+    end
+    if (first_beats - beats != delays.size())
+      error($sformatf("bench: port 3 offered a beat in the first cycle after %0d of its %0d resets",
+                      first_beats - beats, delays.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window number wrap
   // --------------------------------------------------------------------------
 
@@ -2854,6 +3277,9 @@ module njombe_rdc_tb;
       "skip_short_core":    skip_short(t0, 1);
       "ingest_resets_core": ingest_resets(t0, 1);
       "lost_records_core":  lost_records(t0, 1);
+      "config_pair":        config_pair(t0);
+      "reclaim_unsent":     reclaim_unsent(t0);
+      "reset_after_header": reset_after_header(t0);
       default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2902,16 +3328,24 @@ module njombe_rdc_tb;
   // BITMAP_GATES = 16.
   function automatic real watchdog_cycles();
     case (test_name)
-      "handoff", "reclaim", "config", "dense", "skew":
+      "handoff", "reclaim", "dense", "skew":
         return 60000.0;
       "spread", "vectors", "reset_ing", "late_reader":
         return 80000.0;
+      "config":
+        return 110000.0;
       "reset_core":
         return 90000.0 * WINDOW_GATES / PARTS;
       "race_at_once", "all_short", "short_pause", "short_pause_wide", "skip_short",
       "ingest_resets", "lost_records", "race_at_once_core", "short_pause_core",
       "all_short_core", "skip_short_core", "ingest_resets_core", "lost_records_core":
         return 60000.0 * WINDOW_GATES / PARTS;
+      "config_pair":
+        return 60000.0 * WINDOW_GATES / PARTS;
+      "reset_after_header":
+        return 120000.0 * WINDOW_GATES / PARTS;
+      "reclaim_unsent":
+        return 300000.0 * WINDOW_GATES / PARTS;
       default:
         return 40000.0;
     endcase
