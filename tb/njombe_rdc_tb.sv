@@ -2872,6 +2872,8 @@ module njombe_rdc_tb;
   task automatic unsent_sweep(real start, real first_edge [PARTS], int first, int lead);
     int    rounds     = WINDOW_GATES / PARTS;
     int    levels [$] = '{3400, 6000, 11000, 16000};
+    // Ingest cycle in which each port starts W+2 against port 0's, one
+    // pattern after another
     int    order [7][PARTS] = '{'{0, -1, -1, -1}, '{0, 0, -1, -1}, '{0, -1, 0, -1},
                                 '{0, -1, -1, 0}, '{0, 0, 0, 0}, '{0, 0, 0, -1},
                                 '{0, 1, -1, -1}};
