@@ -69,6 +69,8 @@ fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         - 
 142f717     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_0.rst
 4351f8d     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_1.rst
 4351f8d     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_1.rst
+6785992     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_2.rst
+6785992     njombe_rdc  sign-off   +41.7     0            +14.0     -         0      8,966.9      release_2_2.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
