@@ -203,7 +203,18 @@ The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout after a ``--record`` run that writes the new figures, was not
 made.
 
-5 Not run and open
+5 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of commit 27ce213 with an empty HOME passed
+17 of 17 steps in 63 minutes, beside the top's whole sign-off run, the
+own checks and a faults run on the same machine. The function checks of
+both levels took most of it (3,789 s at the top and 3,465 s at the
+partition), since the second bench's three new runs lengthen every pass
+of the mutants check. The commits after it change documents, the record
+file and one fault patch, which CI does not run.
+
+6 Not run and open
 ==================
 
 * ``make handoff`` was not run on these layouts, so the hand-off
