@@ -277,8 +277,9 @@ Partition p not live (``stat_live`` low)        Every open or missing gate of
                                                 p counts as delivered while
                                                 ``stat_live`` stays low
 Partition p live again, with no header since    Every missing gate of p
-its ``stat_live`` fell                          counts as delivered until p's
-                                                next header reaches the top
+its ``stat_live`` fell, other than headers      counts as delivered until a
+that reached the top while it was low           header of p reaches the top
+                                                while p is live
 All gates of W delivered                        W readable, records sent
 Set reclaimed while its records go out          Later records sent as lost
 ==============================================  ==============================
@@ -393,9 +394,10 @@ rst_ingp_n alone     Partition p drops its packet in progress and its FIFO
                      contents. An open gate is delivered with an empty
                      bitmap. A header that the port accepted before the pin
                      but that had not reached the top is dropped with the
-                     FIFO, and its gate is delivered empty, because windows
-                     do not wait for p's gates until its next header reaches
-                     the top. The training data of p is lost, so its next
+                     FIFO, or reaches the top while ``stat_live`` is low;
+                     either way its gate is delivered empty, and windows do
+                     not wait for p's gates until a header of p reaches the
+                     top while p is live again. The training data of p is lost, so its next
                      gate keeps nothing. ``ingp_ready`` is low from the bound in the
                      table below until the reset has ended in both domains
                      and the configuration is loaded. Input up

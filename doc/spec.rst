@@ -575,8 +575,10 @@ flop, so the port's output budget is met from its own clock.
 A partition that is not live (``stat_live`` low) is counted as having
 delivered every open or missing gate of a filling window, so a window never
 waits for a partition held in reset. After an ingest reset its missing gates
-count as delivered until its next header reaches the top, because the reset
-can drop from the partition's FIFO a header that the port had accepted. When the core reset and an ingest reset
+count as delivered until a header of it reaches the top while it is live
+again, because the reset can drop from the partition's FIFO a header that the
+port had accepted, and a header already on its way out of the partition
+reaches the top while ``stat_live`` is still low. When the core reset and an ingest reset
 overlap, the outcome is that of the core reset.
 
 6.1 Delay budget of the raw resets

@@ -11,13 +11,14 @@ BENCH_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/mod
 
 # Early ends, headers without training data and core resets after them, the
 # core reset run with its two windows made readable by one ingest reset, and
-# the three function faults of release 2.1: configurations on consecutive
-# beats, a window reclaimed before its first record, and an ingest reset just
-# after a gate header
+# the function faults of release 2.1: configurations on consecutive beats, a
+# window reclaimed before its first record, and an ingest reset just after a
+# gate header, or while the header of a partition's first gate of a window is
+# on its way out of the partition
 WIDE_TESTS   := early_end race wrap race_at_once all_short short_pause short_pause_wide \
                 skip_short ingest_resets lost_records race_at_once_core short_pause_core \
                 all_short_core skip_short_core ingest_resets_core lost_records_core \
-                reset_core config_pair reclaim_unsent reset_after_header
+                reset_core config_pair reclaim_unsent reset_after_header reset_first_gate
 WIDE_TARGETS := $(addprefix bench-wide-,$(WIDE_TESTS))
 
 .PHONY: bench-wide $(WIDE_TARGETS)

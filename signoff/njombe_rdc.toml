@@ -135,3 +135,8 @@ says    = "window 3 readable before gate 24 ended"
 patch   = "tests/faults/r21_gate_live.patch"
 command = "make bench-wide-reset_after_header"
 says    = "window 1 not readable 100 ns after its last beat"
+
+[[fault]]
+patch   = "tests/faults/r22_header_while_down.patch"
+command = "make bench-wide-reset_first_gate"
+says    = "window 4 not readable 100 ns after its last beat"

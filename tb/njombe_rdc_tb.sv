@@ -3111,6 +3111,89 @@ module njombe_rdc_tb;
                       first_beats - beats, delays.size()));
   endtask
 
+  // An ingest reset while the header of a partition's first gate of a
+  // window is on its way out of the partition (functional specification,
+  // section 6). Ports 0 to 2 send every gate in full at once. Port 3 sends
+  // only its first gate of each window after window 0, 200 ns late, and has
+  // rst_ing3_n low for 10 ns from a delay after that header, the delay from
+  // 1 to 8 ns in steps of 0.5 ns and then 10, 15, 20, 30 and 40 ns. Port 3
+  // then sends the rest of its packet, which is discarded, and nothing more
+  // of that window. Depending on the delay the header is dropped with the
+  // partition's FIFO, reaches the top just after stat_live falls, or before.
+  // At BITMAP_GATES = 16 the window must not wait for port 3's second gate,
+  // which the engine never sends: every window becomes readable within the
+  // delivery allowance D = 100 ns after the last beat of ports 0 to 2, with
+  // port 3's gates of it empty, and is read in full.
+  task automatic reset_first_gate(real start);
+    int    rounds     = WINDOW_GATES / PARTS;
+    int    levels [$] = '{3400, 6000, 11000, 16000};
+    int    beats      = first_beats;
+    int    last_p     = PARTS - 1;
+    real   allowance  = 100.0 * period_ns;
+    real   delays [$];
+    int    cut_gate [int];
+    real   cut_delay [int];
+    int    windows;
+    int    w;
+    packet pkt;
+
+    for (real d = 1.0; d <= 8.0; d += 0.5)
+      delays.push_back(d);
+    delays.push_back(10.0);
+    delays.push_back(15.0);
+    delays.push_back(20.0);
+    delays.push_back(30.0);
+    delays.push_back(40.0);
+
+    // Port 3's first gate of each window, cut by the reset
+    stream(last_p, 0, rounds - 1, start);
+    w = 1;
+    foreach (delays[k]) begin
+      pkt = gate_packet(last_p, w * rounds, start + (w * rounds) * gate_ns(0) + 200.0 * period_ns);
+      pkt.samples = BEATS_PER_GATE - 64;
+      plans[last_p].push_back(pkt);
+      cut_gate[w]  = pkt.gate;
+      cut_delay[w] = delays[k];
+      reset_at_header(last_p, pkt.gate, delays[k] * period_ns, 10.0 * period_ns);
+      w++;
+    end
+    windows = w - 1;
+    for (int p = 0; p < last_p; p++)
+      stream(p, 0, (windows + 1) * rounds - 1, start);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = rounds; r < (windows + 1) * rounds; r++)
+        mixed(r * PARTS + p, half(r), 8, levels);
+    auto_read   = 1;
+    cells_limit = SLOTS;
+
+    // Each window readable within D of the last beat of ports 0 to 2
+    for (int v = 1; v <= windows; v++) begin
+      real last = 0.0;
+      for (int g = 0; g < WINDOW_GATES; g++) begin
+        int number = v * WINDOW_GATES + g;
+        if (g % PARTS == last_p)
+          continue;
+        wait_ended(number, 3.0 * rounds * gate_ns(0));
+        if (score.gates.exists(number))
+          if (score.gates[number].end_ns > last)
+            last = score.gates[number].end_ns;
+      end
+      wait_until(last + allowance + 0.5 * period_ns);
+      if (!score.windows.exists(v) || score.windows[v].announced_ns > last + allowance)
+        error($sformatf("window %0d not readable %0.0f ns after its last beat, rst_ing3_n %0.1f ns after the header of gate %0d",
+                        v, allowance, cut_delay[v], cut_gate[v]));
+    end
+    wait_reader(4000.0 * period_ns);
+
+    for (int v = 1; v <= windows; v++) begin
+      expect_whole(v, RESET_SETTING);
+      expect_gathered(v);
+    end
+    if (first_beats - beats != delays.size())
+      error($sformatf("bench: port 3 offered a beat in the first cycle after %0d of its %0d resets",
+                      first_beats - beats, delays.size()));
+  endtask
+
   // --------------------------------------------------------------------------
   // Window number wrap
   // --------------------------------------------------------------------------
@@ -3282,6 +3365,7 @@ module njombe_rdc_tb;
       "config_pair":        config_pair(t0);
       "reclaim_unsent":     reclaim_unsent(t0);
       "reset_after_header": reset_after_header(t0);
+      "reset_first_gate":   reset_first_gate(t0);
       default:              error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3346,6 +3430,8 @@ module njombe_rdc_tb;
         return 60000.0 * WINDOW_GATES / PARTS;
       "reset_after_header":
         return 120000.0 * WINDOW_GATES / PARTS;
+      "reset_first_gate":
+        return 160000.0 * WINDOW_GATES / PARTS;
       "reclaim_unsent":
         return 300000.0 * WINDOW_GATES / PARTS;
       default:

@@ -136,11 +136,13 @@ module rdc_window #(
     filling_same    = 1'b0;
 
     // Readable once every gate is delivered, or missing from a partition
-    // that is not live, or that has sent no header since it stopped being
-    // live. An ingest reset can empty the partition's FIFO of a header that
-    // its port had accepted, and that gate is then never opened here. An
-    // open gate of a partition that is not live is closed below and so
-    // counts a cycle later.
+    // that is not live, or that has sent no header while live since it
+    // stopped being live. An ingest reset can empty the partition's FIFO of a
+    // header that its port had accepted, and that gate is then never opened
+    // here. A header that was already on its way out of the partition reaches
+    // the top while stat_live is still low, opens its gate and leaves that
+    // time running. An open gate of a partition that is not live is closed
+    // below and so counts a cycle later.
     for (int g = 0; g < WINDOW_GATES; g++)
       gate_live[g] = live[g%4] & ~unheard[g%4];
     for (int s = 0; s < 2; s++) begin
@@ -242,7 +244,7 @@ module rdc_window #(
       last         <= last_next;
       last_second  <= last_second_next;
       live_last    <= live;
-      unheard      <= (live_last & ~live) | (unheard & ~head_valid);
+      unheard      <= (live_last & ~live) | (unheard & ~(head_valid & live));
       gate_open    <= open_next;
       gate_set     <= open_set_next;
       gate_index   <= open_index_next;
