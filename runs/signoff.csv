@@ -4,19 +4,19 @@ njombe_rdc,bench_gather_latency_cycles,5
 njombe_rdc,bench_gather_rate_pct,100
 njombe_rdc,bench_ingest_accept_pct,100
 njombe_rdc,bench_window_read_pct,50
-njombe_rdc,cell_area_um2,8966.85
+njombe_rdc,cell_area_um2,8946.29
 njombe_rdc,core_area_um2,100427
 njombe_rdc,die_area_um2,104119
 njombe_rdc,excepted_endpoints,1720
 njombe_rdc,exceptions,24
-njombe_rdc,hold_slack_ns,0.014017
+njombe_rdc,hold_slack_ns,0.013836
 njombe_rdc,max_delays_ns,5.6
 njombe_rdc,period_ns,1
-njombe_rdc,power_mw,91.7213
-njombe_rdc,setup_slack_ns,0.041685
-njombe_rdc,synth_cells,32627
-njombe_rdc,timed_endpoints,43874
-njombe_rdc,wire_length_um,788329
+njombe_rdc,power_mw,107.798
+njombe_rdc,setup_slack_ns,0.077025
+njombe_rdc,synth_cells,32640
+njombe_rdc,timed_endpoints,43946
+njombe_rdc,wire_length_um,826473
 rdc_ingest,bench_cycles,12725
 rdc_ingest,bench_gather_latency_cycles,5
 rdc_ingest,bench_gather_rate_pct,100

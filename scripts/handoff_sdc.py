@@ -121,7 +121,10 @@ def main():
 
     written += ["", "# The clock trees are built, so every clock is propagated",
                 "set_propagated_clock [all_clocks]"]
-    text = re.sub(r"\n{3,}", "\n\n", "\n".join(written) + "\n")
+    text = "\n".join(written) + "\n"
+    # A block that only read the arrival file is left empty without it
+    text = re.sub(r"^[ \t]*if \{\$tree_built\} \{\n[ \t]*\}\n", "", text, flags=re.M)
+    text = re.sub(r"\n{3,}", "\n\n", text)
 
     # Comments may name the sign-off procedures, commands may not
     commands = "\n".join(line for line in written if not line.lstrip().startswith("#"))
