@@ -24,20 +24,24 @@ the outline, pins, pin order, floorplan, power grid and clock structure of
 release 1.3, and replaces release 1.3 in the SoC with no change of
 function. Release 2.1 keeps the layouts of release 2.0 and is signed off
 with the release bars; it changes the testbench and the start of the
-drop-in check only. The releases and their commits are listed in the
-functional specification, section 8.
+drop-in check only. Release 2.2 repairs three faults of the top's function
+and counts the ingest port budgets from the mean clock arrival at the
+partitions' ingest flops. It lays the top out again on the same outline,
+pins, pin order, floorplan, power grid and clock structure, and keeps the
+partition's layout of release 2.0. The releases and their commits are
+listed in the functional specification, section 8.
 
-The figures of this document are those of the layouts of commit 142f717,
-which the release run of 2.0 builds from a clean checkout. Release 2.1
-(commit 4351f8d) builds the same layouts: its final DEF, netlist and SPEF
-are byte-identical to those of a rebuild of commit 142f717 at both levels.
-No ECO is applied at either level. Each figure names the run that made it, and section 9
+The figures of this document are those of the layouts of commit c8700d4,
+which the release run of 2.2 builds from a clean checkout. The partition's
+final DEF, netlist and SPEF there are byte-identical to those of release
+2.0 (commit 142f717), so a figure of the partition alone that names commit
+142f717 holds for release 2.2. No ECO is applied at either level. Each figure names the run that made it, and section 9
 lists the runs.
 
 1.2 Pins
 --------
 
-The pin groups of the layouts of commit 142f717 are listed below with the
+The pin groups of the layouts of commit c8700d4 are listed below with the
 span of their pin centres. They are those of release 1.3, as the sign-off
 command's frozen check confirms at both levels (section 9.1). The pin-order view
 (section 8) gives every bit.
@@ -117,14 +121,14 @@ specification's, at SS.
 Clock pin          Flops                 Target  SS (ps)         TT (ps)         FF (ps)
                                          (ps)
 =================  ====================  ======  ==============  ==============  ==============
-clk_core           Top, 8,227            350     284.6 to 334.8  219.3 to 260.2  180.1 to 220.3
-clk_core           Partitions, 2,504     600     301.2 to 348.7  234.5 to 272.8  197.0 to 230.3
-clk_core, divided  Top clk_out_div, 685  420     374.2 to 391.0  275.1 to 289.2  219.0 to 231.4
-clk_ing0           P0, 10,712            600     253.7 to 278.1  188.8 to 206.3  151.1 to 168.3
-clk_ing1           P1, 10,712            600     266.8 to 291.2  198.9 to 216.4  159.4 to 176.6
-clk_ing2           P2, 10,712            600     416.9 to 441.3  316.6 to 334.1  257.7 to 274.8
-clk_ing3           P3, 10,712            600     437.4 to 461.7  332.9 to 350.4  271.2 to 288.3
-clk_core, divided  clk_out pin           -       280.3 to 326.6  207.4 to 240.6  166.1 to 191.3
+clk_core           Top, 8,227            350     286.0 to 341.3  218.1 to 265.8  179.5 to 224.4
+clk_core           Partitions, 2,504     600     302.5 to 350.4  235.4 to 274.0  197.7 to 231.3
+clk_core, divided  Top clk_out_div, 685  420     395.9 to 411.9  291.2 to 303.6  231.8 to 242.2
+clk_ing0           P0, 10,712            600     253.7 to 278.1  188.7 to 206.2  151.0 to 168.2
+clk_ing1           P1, 10,712            600     266.2 to 290.6  198.5 to 216.1  159.1 to 176.3
+clk_ing2           P2, 10,712            600     417.0 to 441.4  316.9 to 334.4  258.0 to 275.2
+clk_ing3           P3, 10,712            600     441.2 to 465.6  336.4 to 353.9  274.5 to 291.7
+clk_core, divided  clk_out pin           -       301.2 to 348.7  222.2 to 256.4  177.4 to 203.5
 =================  ====================  ======  ==============  ==============  ==============
 
 The partition's own views count from its pins. Measured in the same way on the
@@ -216,11 +220,11 @@ raw resets. A timing run of the SoC that reads those views therefore times
 the top's part alone. The partition's 200 ps is bounded by its own
 constraints, in which the sign-off command's timing of the partition at SS
 leaves +126.6 ps on rst_ing_n and +129.2 ps on rst_core_n in the whole
-sign-off run of commit 142f717, and the flat timing check (section 9.2)
+sign-off run of commit c8700d4, and the flat timing check (section 9.2)
 bounds the whole path by the sum of both parts.
 
 The worst slack of each interface against these budgets in the layouts of
-commit 142f717 is listed below as the sign-off command timed it in the whole
+commit c8700d4 is listed below as the sign-off command timed it in the whole
 sign-off run of that commit (section 9.1), with setup at SS and hold at FF.
 The scan ports are timed in shift mode and the others in functional mode. An ingest input ends at the
 partition's pin, where the partition's timing view takes over, and the
@@ -230,15 +234,15 @@ resets are bounded for setup only, against the top's part of their budgets.
 Interface              Setup, SS  Worst port          Hold, FF   Worst port
                        (ps)                           (ps)
 =====================  =========  ==================  =========  ==================
-Ingest p, inputs       +137.1     ing2_data[125]      +50.9      ing1_data[49]
-Ingest p, ready        +280.4     ing3_ready          +244.8     ing0_ready
-Gather request         +769.3     gth_req_gate[1]     +15.2      gth_req_bin[1]
-Gather request, ready  +717.2     gth_req_ready       +81.8      gth_req_ready
-Gather response        +623.6     gth_rsp_data[396]   +67.1      gth_rsp_window[2]
-Window records         +630.3     gth_win_bitmap[40]  +67.7      gth_win_bitmap[15]
-Resets                 +135.0     rst_core_n          -          -
-Scan in, shift mode    +6,218.3   scan_in[12]         +161.0     scan_in[2]
-Scan out, shift mode   +6,364.2   scan_out[15]        +89.8      scan_out[5]
+Ingest p, inputs       +361.5     ing2_valid          +68.7      ing1_data[47]
+Ingest p, ready        +354.8     ing3_ready          +177.7     ing0_ready
+Gather request         +736.3     gth_req_window[0]   +28.1      gth_req_orient
+Gather request, ready  +711.6     gth_req_ready       +86.3      gth_req_ready
+Gather response        +635.7     gth_rsp_data[389]   +76.6      gth_rsp_closed
+Window records         +674.6     gth_win_dropped[2]  +70.2      gth_win_bitmap[12]
+Resets                 +171.2     rst_core_n          -          -
+Scan in, shift mode    +6,210.5   scan_in[15]         +103.8     scan_in[3]
+Scan out, shift mode   +6,463.5   scan_out[14]        +80.4      scan_out[6]
 =====================  =========  ==================  =========  ==================
 
 The gather request inputs have the least hold slack, because their port
@@ -360,24 +364,24 @@ The specification assumes 2.5 mW for each SRAM. The sign-off's analyses count
 each SRAM at 5.32 mW, which is that 2.5 mW added to the 2.82 mW that the
 SRAM's Liberty view gives at the workload's activity. The drop and power at
 that activity, at TT, are listed below as the sign-off command's power and ir
-checks measured them in the whole sign-off run of commit 142f717 (section
+checks measured them in the whole sign-off run of commit c8700d4 (section
 9.1). The top's analyses count each partition at the power of the
 partition's own run. The drop is a share of 0.70 V.
 
 ==========================  =======  ==============================================
 Figure                      Limit    Measured
 ==========================  =======  ==============================================
-Drop, top                   2%       1.63% on VDD (11.4 mV), 1.56% on VSS (10.9 mV)
+Drop, top                   2%       1.83% on VDD (12.8 mV), 1.57% on VSS (11.0 mV)
 Drop, partition             1%       0.19% on VDD (1.4 mV), 0.16% on VSS (1.1 mV)
-Drop, sum of both levels    3%       1.82% on VDD, 1.72% on VSS
+Drop, sum of both levels    3%       2.02% on VDD, 1.73% on VSS
 Power, top with partitions  -        107.8 mW, of which 85.1 mW in the SRAMs
 Power, one partition        -        3.95 mW
 ==========================  =======  ==============================================
 
-The top's worst drop lies on both rails at the east local root of its
-register tree, clk_core_local_east, at the tap in the bank-pair channel
-nearest the centre of the SRAM block (x = 336.5 um, y = 70.5 um on VDD and
-70.2 um on VSS). The tree's buffers are moved apart in steps of 10 um where
+The top's worst drop lies on both rails among the buffers of its register
+tree in the bank-pair channel nearest the centre of the SRAM block: on VDD
+at clk_core_branch (x = 336.5 um, y = 71.6 um) and on VSS at
+clk_core_leaf_13_buffer (x = 340.5 um, y = 70.7 um). The tree's buffers are moved apart in steps of 10 um where
 they crowd, because four of its largest buffers within 10 um of each other
 in one channel read 2.11% at commit 9f92354. The drop and the power rest on
 the SRAMs' assumed power and are estimates (section 8.4).
@@ -410,7 +414,7 @@ Every flop is a scan flop, and the chains are stitched by location. The top's
 scan_in[k] and scan_out[k] serve chain k. Chains 0 to 3 are the top's own, and
 chains 4+4p to 7+4p are chains 0 to 3 of partition p.
 
-The lengths below are those of the layouts of commit 142f717, as each
+The lengths below are those of the layouts of commit c8700d4, as each
 level's chain report gives them and the shift simulations of section 9.2
 found them.
 
@@ -418,8 +422,8 @@ found them.
 Level      Chains        Flops         Lockup   Inverted  Clock trees, in
                                        latches            chain order
 =========  ============  ============  =======  ========  ==================
-Top        0, 2, 3       2,198 each    1 each   no        clk_out, clk_core
-Top        1             2,197         1        yes       clk_out, clk_core
+Top        0             2,229         1        yes       clk_out, clk_core
+Top        1, 2, 3       2,228 each    1 each   no        clk_out, clk_core
 Partition  0, 1          2,834 each    1 each   no        clk_ing, clk_core
            (top 4+4p,
            5+4p)
@@ -428,7 +432,7 @@ Partition  2, 3          2,835 each    1 each   yes       clk_ing, clk_core
            7+4p)
 =========  ============  ============  =======  ========  ==================
 
-The top holds 8,791 flops in its own chains and each partition 11,338. A
+The top holds 8,913 flops in its own chains and each partition 11,338. A
 complete load takes 2,835 shift cycles, 28.35 us at 100 MHz. The layout writes
 the length, the latches, the inversion and the order of every chain of a
 level to reports/scan_chains.rpt and reports/scan_chains.order in its build
@@ -510,8 +514,8 @@ Hold-buffer report      build/handoff/<level>/<level>.hold_buffers.rpt
 8.2 Design state
 ----------------
 
-Release 2.1 is signed off by the whole ``make signoff
-SIGNOFF_FLAGS=--release`` of commit 4351f8d, in which the sign-off command
+Release 2.2 is signed off by the whole ``make signoff
+SIGNOFF_FLAGS=--release`` of commit c8700d4, in which the sign-off command
 gave SIGNOFF PASS at both levels with the release bars and every own check
 passed (section 9). ``make handoff`` made the views from those layouts and
 passed its checks of them. No item is open, and the tree holds no pending
@@ -543,8 +547,8 @@ and the static drop.
 9.1 Sign-off command
 --------------------
 
-The whole ``make signoff SIGNOFF_FLAGS=--release`` of commit 4351f8d
-(release 2.1) was run from a clean checkout with an empty build folder. It
+The whole ``make signoff SIGNOFF_FLAGS=--release`` of commit c8700d4
+(release 2.2) was run from a clean checkout with an empty build folder. It
 built both levels from the RTL to the same DEF, SPEF and netlist as the
 layouts that this document measures, and the sign-off command (``signoff
 run signoff/<level>.toml --release``) gave SIGNOFF PASS at both levels:
@@ -559,7 +563,7 @@ Level      Setup, SS   Hold, FF    Hold, TT    Electrical
            (ps)        (ps)        (ps)
 =========  ==========  ==========  ==========  ==========
 Partition  +107.8      +8.2        +18.5       Pass
-Top        +82.4       +8.1        +23.8       Pass
+Top        +77.0       +13.8       +23.8       Pass
 =========  ==========  ==========  ==========  ==========
 
 The checks of that run and their results are listed below.
@@ -575,8 +579,8 @@ mutants                         93% caught, 85% of control mutants  93% caught, 
                                 with the second bench)
 gatesim                         Pass, 12 tests from 4 start states  Pass, 12 tests from 4 start states
                                 on both netlists                    on both netlists
-equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 49 of
-                                                                    30,274 points rest on 20,000
+equiv, rtl                      Pass, with scan_en = 0              Pass, with scan_en = 0. 31 of
+                                                                    30,609 points rest on 20,000
                                                                     random cycles.
 crossings, structure            Pass, structure only                Pass, structure only
 sdc, constrained, exceptions    Pass, 42 exceptions                 Pass, 24 exceptions
@@ -585,13 +589,13 @@ routing
 slack, clocks, electrical       Pass (table above)                  Pass (table above)
 power, ir                       Pass (section 6.2)                  Pass (section 6.2)
 drc                             Pass on 36 of 112 windows. 14,961   Pass on 216 of 1,080 windows.
-                                markers of 8 rules that stock       172,553 markers of 14 rules that
+                                markers of 8 rules that stock       177,536 markers of 14 rules that
                                 blocks break too were not judged.   stock blocks break too were not
                                                                     judged.
 lvs                             Pass, traced to the cells' pins     Pass, traced to the cells' pins
                                                                     and the partitions' pins
 goals                           Pass                                Pass
-faults                          Not applicable                      Pass, 3 planted faults caught
+faults                          Not applicable                      Pass, 7 planted faults caught
 frozen                          Pass, pins, pin order and outline   Pass, pins, pin order and outline
                                 with 0 changes                      with 0 changes
 levels                          Not applicable                      Pass, partition's verdict PASS
@@ -605,35 +609,33 @@ layouts of release 1.1, changed both levels by script to the function of
 release 1.3, and the sign-off command gave SIGNOFF PASS at both levels in
 both modes at SS, TT and FF. The partition's figures came out as in release
 1.1 but for its cell area (5,904.0 um2), which is 5,940.5 um2 in release
-2.0. The top's figures of the three releases compare as follows. Release
-2.1 has the layouts of release 2.0 and gives the same figures.
+2.0 and 2.2. The top's figures of four releases compare as follows.
+Release 2.1 has the layouts of release 2.0 and gives the same figures.
 
-=====================  ==================  ==================  ==================
-Top, worst of modes    Release 1.1 and     Release 1.3         Release 2.0
+=====================  ==================  ==================  ==================  ==================
+Top, worst of modes    Release 1.1 and     Release 1.3         Release 2.0         Release 2.2
                        1.2
-=====================  ==================  ==================  ==================
-Setup at SS            +34.0 ps            +32.1 ps            +82.4 ps
-Setup at TT            +324.0 ps           +280.6 ps           +306.1 ps
-Setup at FF            +427.4 ps           +413.8 ps           +404.1 ps
-Hold at SS             +34.7 ps            +34.9 ps            +36.3 ps
-Hold at TT             +23.2 ps            +23.0 ps            +23.8 ps
-Hold at FF             +10.2 ps            +6.1 ps             +8.1 ps
-Cell area              9,110.9 um2         9,122.0 um2         8,846.2 um2
-Static drop            1.89%               1.89%               1.63%
-Power                  108.05 mW           108.06 mW           107.81 mW
-=====================  ==================  ==================  ==================
+=====================  ==================  ==================  ==================  ==================
+Setup at SS            +34.0 ps            +32.1 ps            +82.4 ps            +77.0 ps
+Setup at TT            +324.0 ps           +280.6 ps           +306.1 ps           +331.0 ps
+Setup at FF            +427.4 ps           +413.8 ps           +404.1 ps           +419.9 ps
+Hold at SS             +34.7 ps            +34.9 ps            +36.3 ps            +35.6 ps
+Hold at TT             +23.2 ps            +23.0 ps            +23.8 ps            +23.8 ps
+Hold at FF             +10.2 ps            +6.1 ps             +8.1 ps             +13.8 ps
+Cell area              9,110.9 um2         9,122.0 um2         8,846.2 um2         8,946.3 um2
+Static drop            1.89%               1.89%               1.63%               1.83%
+Power                  108.05 mW           108.06 mW           107.81 mW           107.80 mW
+=====================  ==================  ==================  ==================  ==================
 
 9.2 Own checks
 --------------
 
 The project's own scripts check what the command does not.
 
-Their results on the layouts of commit 142f717 are listed below. Each check
-ran on these layouts with the scripts and limits of its make target, and
-the hold-buffer report as ``make handoff`` runs it. The whole sign-off run
-of commit 4351f8d (section 9.1), which built the same layouts, made the
-checks of its target on its own build, and the results that it left give
-the same figures. Its ``make
+Their results on the layouts of commit c8700d4 are listed below, as the
+whole sign-off run of that commit (section 9.1) made them on its own build
+after the sign-off command, each with the scripts and limits of its make
+target, and the hold-buffer report as ``make handoff`` runs it. Its ``make
 hold-tt`` found both modes of both levels timed at TT by its sign-off
 command and passed on those (section 9.1).
 
@@ -641,32 +643,31 @@ command and passed on those (section 9.1).
 Check                      Result
 =========================  ===================================================
 make flat-timing           Pass in both modes at SS, TT and FF. Worst setup
-                           +71.2 ps (func, SS), worst hold +8.5 ps (FF, both
+                           +76.6 ps (func, SS), worst hold +8.5 ps (FF, both
                            modes).
-make hold-tt               Pass. No sign-off run of these layouts stood in the
-                           build folder, so the check timed both modes at both
-                           levels itself. Worst hold at TT is +19.0 ps in the
-                           partition and +24.9 ps at the top.
-make clock-check           Pass. Skew at SS is 59.7 ps within the top's
-                           clk_core, 15.0 ps within clk_out_div and 76.1 ps
+make hold-tt               Pass. Worst hold at TT in the sign-off command's
+                           timing is +18.5 ps in the partition and +23.8 ps
+                           at the top.
+make clock-check           Pass. Skew at SS is 55.3 ps within the top's
+                           clk_core, 15.9 ps within clk_out_div and 64.4 ps
                            for clk_core across both levels, and every
                            insertion is within its target (section 2.2).
-make hold-buffers          Pass. 7.84% of the top's cell area (4.51% into
-                           macro and partition pins, 1.44% scan, 1.25%
-                           cross-domain, 0.65% other) and 5.26% of the
+make hold-buffers          Pass. 6.10% of the top's cell area (1.73% into
+                           macro and partition pins, 1.71% scan, 1.16%
+                           cross-domain, 1.50% other) and 5.26% of the
                            partition's (4.78% scan, 0.48% other).
 make hold-buffer-report    Within the limits, with the same totals. The top
-                           splits into 4.50% partition pins, 1.48% scan,
-                           1.25% cross-domain, 0.29% SRAM pins and 0.32%
+                           splits into 1.77% partition pins, 1.76% scan,
+                           1.14% cross-domain, 0.66% SRAM pins and 0.78%
                            other, and the partition as above.
-make vt-share              Pass. SLVT 6.4% of the top's cells and 16 of the
+make vt-share              Pass. SLVT 6.8% of the top's cells and 16 of the
                            partition's 26,774.
 make scan-sim-ingest,      Pass. 4 and 20 chains flushed at 100 MHz without
 scan-sim-top               delays, on the placed netlists.
 make reset-sim             Pass. 11 control outputs known after reset from
                            an unknown state, on the RTL.
 Floorplan and scan check   Pass. Every item passes at both levels. The top's
-                           flat utilization is 51.71% of the core after
+                           flat utilization is 51.74% of the core after
                            placement, against 52%.
 =========================  ===================================================
 
@@ -690,9 +691,9 @@ The following were not checked, or only in part.
 * Power takes its activity from a run without cell delays, so glitch power is
   left out.
 * One set of RC rules serves every corner.
-* The steps of ``make handoff`` made the views of the layouts of release
-  1.3 (commit 194ddfa) and passed its own checks of them, but no run uses the
-  delivered views in a timing or layout check of the SoC.
+* ``make handoff`` made the views of the layouts of commit c8700d4 and
+  passed its own checks of them, but no run uses the delivered views in a
+  timing or layout check of the SoC.
 * The clock figures of section 2.2, the hold-buffer report and the own
   timing checks use the layout's own extraction, and the sign-off command
   its own (section 10.4).
@@ -837,5 +838,10 @@ parasitics, the launching clk_core branch reads 63.5 ps and the divided
 clock's branch 60.1 ps later than with the layout's own, so the difference
 costs no hold. The worst hold path from clk_core into
 u_gather.gth_win_bitmap reads +16.2 ps with the layout's own extraction and
-+19.0 ps in the sign-off command's timing in the whole run. That timing of
-both levels passes on the layouts of commit 142f717 (section 9.1).
++19.0 ps in the sign-off command's timing in the whole run.
+
+The differences in this section were measured on the layouts of commit
+142f717 and not again on those of commit c8700d4, whose top was laid out
+again by the same flow on the same floorplan and clock structure. The
+sign-off command's timing of both levels passes on the layouts of commit
+c8700d4 (section 9.1).

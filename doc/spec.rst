@@ -877,6 +877,13 @@ Release  Change                                           Figures     Documents
          and 1.3 but four runs of their own (R29 to
          R33), and the release is signed off with the
          release bars
+2.2      A pending configuration is kept when a second    c8700d4     see README
+         follows at once, a window reclaimed before its
+         first record sends none, and a header cut by an
+         ingest reset no longer holds its window. The
+         ingest port budgets count from the mean clock
+         arrival at the ingest flops. The top is laid
+         out again; the partition's layout is unchanged
 =======  ===============================================  ==========  ==========
 
 Releases 1.2 and 1.3 left the RTL of release 1.1 in place and

@@ -21,24 +21,30 @@ commit d91df48 in a copy of the tree), then repaired at its cause in
 commit 6b1bcf1. Each run passes on the repaired RTL at 8 and 16 gates, in
 ``make bench-shipped`` and ``make bench-wide``.
 
-==================  ========================================================
-Run                 First errors on the RTL of release 2.1
-==================  ========================================================
-config_pair, 8      ``ERROR 18156.000 ns: window 3 gate 0 bitmap
-                    ...05415 0000..., expected ...55555 5000...``
-config_pair, 16     ``ERROR 34556.000 ns: window 3 gate 0 bitmap
-                    ...054150, expected ...555555``
-reclaim_unsent, 8   ``ERROR 8462.000 ns: records of window 3 start with a
-                    lost one, its set was reclaimed before its first
-                    record``
-reclaim_unsent, 16  ``ERROR 16666.000 ns:`` the same message
-reset_after_header  ``ERROR 8496.000 ns: window 1 not readable 100 ns after
-8                   its last beat, rst_ing3_n 1 ns after the header of gate
-                    7``
-reset_after_header  ``ERROR 16692.000 ns: window 1 not readable 100 ns after
-16                  its last beat, rst_ing3_n 1 ns after the header of gate
-                    15``
-==================  ========================================================
+======================  ========================================================
+Run                     First errors on the RTL of release 2.1
+======================  ========================================================
+config_pair, 8          ``ERROR 18156.000 ns: window 3 gate 0 bitmap
+                        ...05415 0000..., expected ...55555 5000...``
+config_pair, 16         ``ERROR 34556.000 ns: window 3 gate 0 bitmap
+                        ...054150, expected ...555555``
+reclaim_unsent, 8       ``ERROR 8462.000 ns: records of window 3 start with a
+                        lost one, its set was reclaimed before its first
+                        record``
+reclaim_unsent, 16      ``ERROR 16666.000 ns:`` the same message
+reset_after_header, 8   ``ERROR 8496.000 ns: window 1 not readable 100 ns after
+                        its last beat, rst_ing3_n 1 ns after the header of gate
+                        7``
+reset_after_header, 16  ``ERROR 16692.000 ns: window 1 not readable 100 ns after
+                        its last beat, rst_ing3_n 1 ns after the header of gate
+                        15``
+reset_first_gate, 8     ``ERROR 16692.000 ns: window 3 not readable 100 ns after
+                        its last beat, rst_ing3_n 2.0 ns after the header of
+                        gate 15``
+reset_first_gate, 16    ``ERROR 33084.000 ns: window 3 not readable 100 ns after
+                        its last beat, rst_ing3_n 2.0 ns after the header of
+                        gate 27``
+======================  ========================================================
 
 Configuration records. rdc_config loaded the scale and floor of a record
 at its valid and used them four core cycles later at its stamp, so a
@@ -68,12 +74,27 @@ stored result. A core reset does not set the rule, and the windows after it
 wait for every live partition as before (the vectors run failed with the
 rule set at core reset too, and showed it).
 
+The first form of that repair (commit 6b1bcf1) let any header end the
+rule. An ingest reset 2.5 to 4.0 ns after the header of a partition's
+first gate of a window, at a 2 ns ingest clock, catches that header in the
+partition's output queue, and it reaches the top 1 ns after ``stat_live``
+falls. It ended the rule at once, so at 16 gates the window waited for the
+partition's second gate, which the engine did not send. The run
+``reset_first_gate`` shows it: on commit 9f33cc9 it failed at 16 gates
+(``ERROR 41280.000 ns: window 4 not readable 100 ns after its last beat,
+rst_ing3_n 2.5 ns after the header of gate 35``, and windows 5 to 7 at 3.0
+to 4.0 ns) and passed at 8. Commit 2ad0482 lets only a header that arrives
+while ``stat_live`` is high end the rule; ``stat_live`` stays low for 32 ns
+after the run's 10 ns resets. Every run of ``make bench-wide`` and
+``make bench-shipped`` (21 each) and the design bench pass on it.
+
 Each fault is planted again in the repaired RTL by a patch in tests/faults
 that the top's sign-off configuration lists under ``[[fault]]``: the
 stamp values through the design runs (config_pair is chained into the
-config run), the two others through ``make bench-wide-reclaim_unsent`` and
-``make bench-wide-reset_after_header``, with the message that each must
-print.
+config run), the others through ``make bench-wide-reclaim_unsent``,
+``make bench-wide-reset_after_header`` and
+``make bench-wide-reset_first_gate`` (r22_header_while_down, the first
+form of the delivery rule), with the message that each must print.
 
 The design runs' times were measured with scripts/bench_times.py on a
 loaded machine (a layout and a sign-off ran beside them), so they are
@@ -104,19 +125,22 @@ setup on the ports of P2 and P3::
 
 The 16 hold buffers (1,100 ps) padded the bit for a hold budget counted
 from the pin. Laid out again against the new reference, the top meets the
-budgets flat with margin:
+budgets flat with margin. The last column is the layout of commit c8700d4,
+timed flat in one session a corner from the own flat check's constraints,
+and its hold buffers are counted in the hold-buffer report of
+``make handoff``:
 
 ==========================  ==================  ==================
 Figure, flat timing         Release 2.1 layout  Release 2.2 layout
 ==========================  ==================  ==================
-Worst ingest input setup,   -316.4 ps (ing2)    +354.6 ps (ing3)
+Worst ingest input setup,   -316.4 ps (ing2)    +350.4 ps (ing3)
 SS
-Worst ingp_ready setup, SS  +726.2 ps           +358.0 ps
-Worst ingest input hold,    +204.2 ps (ing0)    +71.3 ps (ing0)
+Worst ingp_ready setup, SS  +726.2 ps           +370.8 ps (ing2)
+Worst ingest input hold,    +204.2 ps (ing0)    +71.2 ps (ing0)
 FF
-Hold buffers on ingest      4,955               2,000
+Hold buffers on ingest      4,955               2,049
 inputs
-Top hold-buffer area        7.84%               6.98%
+Top hold-buffer area        7.84%               6.10%
 ==========================  ==================  ==================
 
 The first layout of the new constraints computed the latency when the
@@ -133,98 +157,125 @@ with its own latency.
 3 Placement
 ===========
 
-The RTL repairs moved the top's placement. Its repair before
-legalization started with 47 failing ends, the raw reset line to P3 131 ps
-short, and its first step sized every cell together: 16,623 cells grew
-and the top's cells went from 7,770.0 to 8,272.5 um2, 52.21% flat against
-the 52% limit, which stopped the layout before the clock tree. Holding
-that repair to 70.2% of the core in cells, partitions and SRAMs included
-(the flat limit with the taps), it ended with no failing end at 7,820.4
-um2, 51.76% flat.
+The RTL repairs moved the top's placement. In the first layout of the
+repaired RTL, the repair before legalization started with 47 failing ends,
+the raw reset line to P3 131 ps short, and its first step sized every cell
+together: 16,623 cells grew and the top's cells went from 7,770.0 to
+8,272.5 um2, 52.21% flat against the 52% limit, which stopped the layout
+before the clock tree. That repair is now held to 70.2% of the core in
+cells, partitions and SRAMs included (the flat limit with the taps), in
+commit a6af1a1. In the layout of commit 2ad0482 it started with 58 failing
+ends, the raw reset line to P3 64.9 ps short, and ended with none at
+7,804.2 um2 of the top's cells, 51.74% flat.
 
 4 Sign-off
 ==========
 
-The layouts of commit 6785992 were built from an empty build folder in a
-clean clone with an empty HOME (``make final-ingest final-top``, 13
-minutes at four threads). Their final DEF, netlist and SPEF equal those of
-the working build byte for byte at both levels, and the partition's equal
-those of release 2.1.
+4.1 Record run
+--------------
 
-The sign-off command ran without the release bars, with ``--record``, on
-the working build: the partition through ``make signoff`` and the top as
-a run of its own beside it (``-j 10``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit 2ad0482 in the
+working build, whose partition layout was kept and whose top was laid out
+again on the repaired RTL (9 minutes at four threads). The sign-off
+command gave SIGNOFF PASS for rdc_ingest (28 passed; not applicable:
+macros, antenna, rebuilt, levels, faults, record) and njombe_rdc (31
+passed; not applicable: antenna, rebuilt, record), and every own check
+passed. The run took 107 minutes beside other jobs. It wrote runs/signoff.csv
+(commit c8700d4): the partition's rows are unchanged, and the top's read
+setup +77.0 ps, hold +13.8 ps, cell area 8,946.3 um2 and 107.8 mW.
 
-==========  ==============================================================
+4.2 Release run
+---------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+commit c8700d4 with an empty build folder and an empty HOME, at four
+threads a layout stage and twelve sign-off jobs, beside the CI run of
+section 5. It built both levels from the RTL to GDS, ran the sign-off
+command on rdc_ingest and njombe_rdc, then every own check, and exited 0
+after 117 minutes 16 s. The final DEF, netlist and SPEF of both levels,
+and the top's picture, are byte-identical to those of the record run's
+build. ``make handoff`` then built and checked every view in 3 minutes
+59 s (23 of 23 views, 24 of 24 checks of the hand-off constraints, and the LEF size, pins
+and pin order of both levels, 3 of 3 each).
+
+==========  ============================================================
 Level       Verdict
-==========  ==============================================================
-rdc_ingest  SIGNOFF PASS, 28 passed; not applicable: macros, antenna,
-            rebuilt, levels, faults, record
-njombe_rdc  SIGNOFF FAIL, 29 passed; failed: levels (``fail rdc_ingest:
-            no run of its own has judged this GDS``) and faults
-            (k8_lost_flag_low: ``patch exited with 1: 1 out of 1 hunk
-            FAILED``); not applicable: antenna, rebuilt, record
-==========  ==============================================================
+==========  ============================================================
+rdc_ingest  SIGNOFF PASS, 29 passed; not applicable: macros, antenna,
+            rebuilt, levels, faults
+njombe_rdc  SIGNOFF PASS, 32 passed; not applicable: antenna, rebuilt
+==========  ============================================================
 
-The partition's run hashes the testbench among its inputs, and the
-testbench file changed after it (commit 37e280f, a comment). The top's
-levels check then found no partition run on its current inputs. The patch
-of k8_lost_flag_low held the old start of the lost flag, which the repair
-of rdc_gather.sv replaced, so it no longer applied; it is rebased to take
-out only the flag's rise after a reclaim, and a faults run of its own (``--only faults``) on that commit passed 6 of 6, the rebased fault caught by the design run reset_ing (``window 1 gate 2 bitmap 0...0 dropped 0, expected 0...0ffffffffff0...0``). The other five
-faults were caught, the three new ones among them (r21_stamp_values by the
-config run, r21_group_after_reclaim and r21_gate_live by their
-``make bench-wide`` commands with the messages listed). The top's
-``--record`` run wrote its figures into runs/signoff.csv despite the
-verdict, and the partition's equal those of release 2.1. The top's
-figures from its runs on this layout are below.
+With ``--release`` the command applies the release bars, under which an
+open item fails. There is no pending list in the tree, so no item was
+open. The record check of each level passed 20 of 20 items against
+runs/signoff.csv. The faults check of the top caught all seven planted
+faults, among them r21_stamp_values (config run), r21_group_after_reclaim,
+r21_gate_live and r22_header_while_down (their ``make bench-wide``
+commands, with the messages listed in the configuration). The frozen
+check found the pins, the pin order and the outline unchanged at both
+levels.
 
-=====================================  ==========================
-Figure                                 Top
-=====================================  ==========================
-Setup at SS, func (shift)              +41.7 ps (+173.9 ps)
-Hold at FF, TT, SS                     +14.0, +25.6, +36.2 ps
-Static IR drop, VDD and VSS            1.76%, 1.58%
-Frozen check                           3 of 3: pins, pin order and
-                                       outline unchanged
-=====================================  ==========================
+=====================================  ==================  ==================
+Figure, sign-off command               rdc_ingest          njombe_rdc
+=====================================  ==================  ==================
+Setup at SS, func (shift)              +107.8 (+126.6) ps  +77.0 (+171.2) ps
+Setup at TT, FF                        +149.5, +161.2 ps   +331.0, +419.9 ps
+Hold at FF, TT, SS                     +8.2, +18.5,        +13.8, +23.8,
+                                       +33.7 ps            +35.6 ps
+Cell area                              5,940.5 um2         8,946.3 um2
+Power at TT, workload                  3.95 mW             107.8 mW
+Static IR drop, VDD and VSS            0.19%, 0.16%        1.83%, 1.57%
+Mutants caught, all and control        93.3% and 85.0%     93.3% and 100%
+(design runs)
+=====================================  ==================  ==================
 
-Every own check passed on the clean clone's layouts: the scan shift of
-4 and 20 chains (11,467 shift cycles each), the reset simulation (11
-control outputs known in 384 samples), flat timing in both modes at three
-corners (worst setup +10.6 ps at SS, worst hold +8.5 ps at FF), the clock
-check (top skew 50.2 ps, clk_core across the levels 64.2 ps, insertion
-334.8 ps at the top's flops, 391.0 ps through the divider, 461.7 ps at
-P3's ingest flops), hold buffers (5.26% of the partition's cells, 7.06%
-of the top's), the SLVT share (0.1% and 5.3%) and hold at TT (+19.0 ps
-and +26.2 ps).
+The own checks that followed all passed: the floorplan and scan check of
+both placed levels (10 of 10 each), the scan shift of 4 and 20 chains
+(11,467 shift cycles each), the four-state reset simulation (11 control
+outputs known in 384 samples), flat timing in both modes at three corners
+(24 of 24; worst setup +76.6 ps at SS, worst hold +8.5 ps at FF), hold at
+TT (4 of 4, timed by the sign-off runs), the clock check (14 of 14; top
+skew 55.3 ps, clk_core across the levels 64.4 ps, insertion 341.3 ps at
+the top's flops, 411.9 ps through the divider, 465.6 ps at P3's ingest
+flops), hold buffers (4 of 4; 5.26% of the partition's cell area, 6.10%
+of the top's) and the SLVT share (0.1% and 6.8%).
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout after a ``--record`` run that writes the new figures, was not
-made.
+4.3 Runs on the layouts of commit 6785992
+-----------------------------------------
+
+The first top layout of the repairs (commit 6785992) was judged without
+the release bars. The partition read SIGNOFF PASS (28 passed). At the top
+29 checks passed, and levels and faults failed: the testbench file
+changed after the partition's run (commit 37e280f, a comment), so the
+levels check found no partition run on the top's inputs, and the patch of
+k8_lost_flag_low no longer applied to the repaired rdc_gather.sv. The
+patch was rebased in commit c49a277, and a faults run of its own then
+passed 6 of 6. That top read setup +41.7 ps at SS and hold +14.0 ps at FF,
+1.76% of drop on VDD and 91.7 mW, and its own checks passed (flat +10.6 ps
+setup and +8.5 ps hold, top hold buffers 7.06%). Its release run was not
+made, since the repair of section 1's last paragraph changed the top's RTL
+again.
 
 5 Continuous integration
 ========================
 
-``.ci/run`` on a clean clone of commit 27ce213 with an empty HOME passed
-17 of 17 steps in 63 minutes, beside the top's whole sign-off run, the
-own checks and a faults run on the same machine. The function checks of
-both levels took most of it (3,789 s at the top and 3,465 s at the
-partition), since the second bench's three new runs lengthen every pass
-of the mutants check. The commits after it change documents, the record
-file and one fault patch, which CI does not run.
+``.ci/run`` on a clean clone of commit c8700d4 with an empty HOME passed
+17 of 17 steps in 60 minutes, beside the release run on the same machine.
+The function checks of both levels took most of it (3,596 s at the top
+and 3,263 s at the partition). The commits after it change documents and
+the layout picture, which CI does not read.
 
 6 Not run and open
 ==================
 
-* ``make handoff`` was not run on these layouts, so the hand-off
-  constraints with the engines' latencies as numbers and the partition's
-  insertion files among its views are untried.
-* The release run with the release bars, and the record of this release's
-  figures (section 4).
-* At 16 gates, whether a window waits for a partition's gates after an
-  ingest reset depends on whether a header accepted before the reset
-  reaches the top just after stat_live falls (README, open items).
+* The sign-off command's extraction was not compared with the layout's
+  own on these layouts (integration notes, section 10.4, gives the
+  figures of release 2.0's layouts).
+* The rule that only a header of a live partition ends the time in which
+  its missing gates count as delivered rests on such headers reaching the
+  top while ``stat_live`` is low; no proof bounds their wait (README, open
+  items).
 * The flow's hold repair at SS uses the fast corner's latency on the
   ingest ports (section 2), which pads more than sign-off needs.
 * The design runs' times were measured under load (section 1).

@@ -71,6 +71,8 @@ fbad955     njombe_rdc  sign-off   +45.7     0            +6.6      -         - 
 4351f8d     njombe_rdc  sign-off   +82.4     0            +8.1      -         0      8,846.2      release_2_1.rst
 6785992     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_2.rst
 6785992     njombe_rdc  sign-off   +41.7     0            +14.0     -         0      8,966.9      release_2_2.rst
+c8700d4     rdc_ingest  sign-off   +107.8    0            +8.2      -         0      5,940.5      release_2_2.rst
+c8700d4     njombe_rdc  sign-off   +77.0     0            +13.8     -         0      8,946.3      release_2_2.rst
 ==========  ==========  =========  ========  ===========  ========  ========  =====  ===========  ==========================
 
 (*) The top's DRC covered 115 of its 216 windows before the run was stopped.
@@ -104,6 +106,7 @@ Release  Figures     Documents   Record
 1.3      194ddfa     aab126c     eco_release_1_3.rst, section 4
 2.0      142f717     486e183     release_2_0.rst, section 1
 2.1      4351f8d     7ecca1d     release_2_1.rst, section 1
+2.2      c8700d4     this        release_2_2.rst, section 4
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
@@ -117,4 +120,6 @@ again from RTL, and its rows are the whole runs of the released
 configurations, whose verdicts read SIGNOFF OPEN on the frozen check alone
 (release_2_0.rst, section 6). Their overflow was not kept. Release 2.1
 built the same layouts from a clean checkout and signed them off with
-``--release`` (SIGNOFF PASS at both levels, release_2_1.rst).
+``--release`` (SIGNOFF PASS at both levels, release_2_1.rst). Release 2.2
+laid the top out again, and its rows are the release run of commit c8700d4
+(release_2_2.rst, section 4).
