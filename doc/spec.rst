@@ -877,7 +877,7 @@ Release  Change                                           Figures     Documents
          and 1.3 but four runs of their own (R29 to
          R33), and the release is signed off with the
          release bars
-2.2      A pending configuration is kept when a second    c8700d4     see README
+2.2      A pending configuration is kept when a second    c8700d4     14d1983
          follows at once, a window reclaimed before its
          first record sends none, and a header cut by an
          ingest reset no longer holds its window. The

@@ -106,7 +106,7 @@ Release  Figures     Documents   Record
 1.3      194ddfa     aab126c     eco_release_1_3.rst, section 4
 2.0      142f717     486e183     release_2_0.rst, section 1
 2.1      4351f8d     7ecca1d     release_2_1.rst, section 1
-2.2      c8700d4     this        release_2_2.rst, section 4
+2.2      c8700d4     14d1983     release_2_2.rst, section 4
 =======  ==========  ==========  ==============================================
 
 The tag v1.0 did not reach the repository that others check out, so
