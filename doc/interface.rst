@@ -385,7 +385,12 @@ top and in every partition.
 Each reset can be asserted alone, at any time, for at least 6 ns (three
 cycles of the slowest clock that it reaches). A shorter pulse may be missed
 by a domain, because the resets are synchronized without an asynchronous
-clear. The following table gives the outcome.
+clear. A reset pin of one domain must not fall less than 7 ns after a reset
+pin of the other domain rises (``rst_core_n`` against any ``rst_ingp_n``),
+and two such pins that overlap must be low together for at least 1 ns.
+Between these limits the partition counts the two resets as alone or as
+together by the phase of the clocks. The following table gives the outcome
+of each reset alone.
 
 ===================  =========================================================
 Reset                Outcome
@@ -427,6 +432,19 @@ The partition follows the engine's packet boundaries through a reset of one
 domain alone, because the engine is stalled and not reset, so the beats up to
 the next header are discarded. After both domains have been in reset together,
 as at power-up, the first beat is taken as a header.
+
+The partition counts the two resets as together when both synchronized copies
+are low at one edge of ``clk_ingp``. When the ingest reset rose first, its
+synchronizer ends on the third ingest edge after the pin, and a core reset
+reaches ``clk_ingp`` one core edge and one ingest edge after its pin, so a
+core pin that falls up to 4 ns after the ingest pin rises can still count as
+together. When the core reset rose first, the figure is 5 ns (three core
+cycles and the two-stage synchronizer into ``clk_ingp``). These figures hold
+at the worst phase of the clocks. At every phase, a second pin that falls
+within 1 ns (ingest first) or 2 ns (core first) counts as together. The delay
+budgets of the raw resets (specification, section 6.1) and the 1 ns bound on
+the synchronized core reset's crossing into ``clk_ingp`` move each figure by
+up to 2 ns, which gives the 7 ns spacing and the 1 ns overlap.
 
 ``ingp_ready`` rises a fixed number of ingest cycles after the last reset pin
 of partition p rises. The following table gives the first rising edge of
